@@ -1,0 +1,520 @@
+REDM specification
+==================
+
+REDM is the resource-element demapper of the 5G NR handset modem. It takes
+frequency-domain resource elements (REs) from the FFT, tags each one, forwards
+PDSCH REs to the equalizer and gathers PDCCH candidates for the demodulator.
+It serves up to four 100 MHz FR1 carriers at 30 kHz subcarrier spacing with
+four receive antennas. The block is one flat level, ``redm``, in ASAP7 with 16
+grid banks and 5 reorder buffers (21 SRAM macros).
+
+Everything seen at the ports (packet formats, status codes, handshakes, reset
+behaviour and the outcome wherever requests meet) is in the REDM interface
+specification. This document gives the internal rules that the RTL, the
+reference model and the testbenches follow. Where a rule here is cycle exact,
+it says so, and the gather unit testbench compares the RTL against the model
+on it.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   fft_* --> fft_fifo --> re_classifier --+--> pdsch_compactor --> pdsch_*
+   (fft_clk)  (8 x 141)   (core_clk)      |
+                                          +--> grid_writer --+
+   cfg_* --> cfg_decoder --> cand_gen --> occasion contexts  |  writes
+                                                             v
+             gather_engine x5 --> bank_arbiter --> bank_port xNB --> grid_bank xNB
+                                                                      | reads
+                                      reorder_buffer x5 <-- read_xbar <+
+                                             |
+                                             +--> pdcch_* lanes
+
+=================== ======================== ==================================================
+unit                module                   function
+=================== ======================== ==================================================
+config decoder      ``cfg_decoder``          parses packets, holds the CORESET, search-space and
+                                             rate-matching tables and the command queues
+input FIFO          ``fft_fifo``             8 entries in flops, Gray pointers, one RE per
+                                             ``fft_clk`` cycle into ``core_clk``
+classifier          ``re_classifier``        subcarrier counting, block starts, CORESET and
+                                             PDSCH tagging
+PDSCH compaction    ``pdsch_compactor``      16-entry output buffer, drop on overflow
+grid writer         ``grid_writer``          occasion contexts, ring allocation, REG-to-slot
+                                             mapping, bank writes, status reports
+candidate generator ``cand_gen``             hashing, used-CCE mask and ranks per occasion
+gather engines      ``gather_engine`` x5     bundle lists, RE sequence, four-entry window
+arbiter             ``bank_arbiter``         writer priority, round robin per bank
+bank ports          ``bank_port`` xNB        address, data and control mux beside each bank
+read crossbar       ``read_xbar``            NB to 5, 64 bits, two registered levels
+reorder buffers     ``reorder_buffer`` x5    in-order drain, lane output queue
+wrappers            ``grid_bank``,           ``fakeram_256x64``, ``fakeregfile_128x64``,
+                    ``rob_ram``,             ICG cell, two-flop synchronizer,
+                    ``clock_gate``,          reset synchronizer
+                    ``sync_cell``,
+                    ``reset_sync``
+=================== ======================== ==================================================
+
+The bank count ``NB`` is a parameter of ``redm`` (12 to 18, 16 as built). The
+grid is a ring of ``NB * 256`` slots of 64 bits, one data RE each. Slot ``s``
+lies in bank ``s mod NB`` at row ``s / NB``. Every formula below uses the ring
+size ``NS = NB * 256``.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (983.04 MHz, 1.01725 ns) clocks everything except the write side
+of the input FIFO, which runs on ``fft_clk`` (491.52 MHz, 2.0345 ns). The two
+clocks are asynchronous.
+
+Each reset input enters each domain through ``reset_sync``, a plain two-flop
+synchronizer without asynchronous clear, so every flop of a domain sees a
+reset assert and release on the same edge. No flop in the design has an
+asynchronous reset. Four synchronized resets exist:
+
+=================== ========== ==============================================
+signal              domain     use
+=================== ========== ==============================================
+``core_reset``      core       every core unit
+``fft_reset_core``  core       FIFO read side, occasion abort, discard
+``fft_reset``       fft        FIFO write side
+``core_reset_fft``  fft        FIFO write side
+=================== ========== ==============================================
+
+- The FIFO read side is reset by ``core_reset`` or ``fft_reset_core``, the
+  write side by ``fft_reset`` or ``core_reset_fft``. A reset of either domain
+  therefore empties the FIFO on both sides and no pointer restarts alone.
+- After any FIFO reset the classifier discards REs until the next
+  ``fft_first``.
+- ``fft_reset_core`` aborts every ARMED occasion (see Occasions). CLOSED
+  occasions are not affected and finish their gather.
+- ``core_reset`` returns every core register to its reset value, which frees
+  all contexts, empties the ring and every queue, and clears the tables and
+  flags.
+- In ``scan_mode`` each ``reset_sync`` passes its port reset straight through,
+  so the resets come from the ports during test.
+
+The minimum reset pulse on either reset input is 8 ``fft_clk`` cycles
+(16.3 ns). It covers the two-flop synchronizer in the far domain (at most 3
+cycles of that domain), the FIFO's Gray pointer synchronizers (2 cycles of
+each domain after both sides hold their reset value) and a margin of two
+``fft_clk`` cycles.
+
+Configuration
+-------------
+
+The decoder accepts one 32-bit word per cycle from the ``cfg_*`` stream
+(formats in the interface specification). Tables are written when the packet's
+last word is accepted. Commands copy every table field that they use when
+their last word is accepted, so later table writes never affect a queued or
+running command.
+
+- CORESET table: 16 entries, indexed by CORESET id.
+- Search-space table: 16 entries.
+- Rate-matching table: 4 patterns.
+- Occasion command queue: 4 entries.
+- PDSCH command table: 4 entries.
+
+A packet with an unknown type, a wrong length or a field out of range is
+discarded whole and sets the ``cfg_error`` flag. After ``core_reset`` the
+decoder discards words until one with ``cfg_first`` set.
+
+Input FIFO and classifier
+-------------------------
+
+The FIFO write side registers the FFT inputs at the port and writes one entry
+for every cycle with ``fft_valid``. An entry holds ``fft_data`` (128),
+``fft_first``, ``fft_carrier`` (2), ``fft_slot`` (5), ``fft_symbol`` (4) and a
+``gap`` bit, 141 bits in all. An RE that arrives when the FIFO is full is lost
+and the next written entry carries ``gap`` set. The storage flops of each entry
+are clock-gated by that entry's write enable.
+
+The classifier pops at most one entry a cycle. It keeps the subcarrier index
+``k`` (0 at ``fft_first``), ``rb = k / 12`` and ``sc = k mod 12``.
+
+- An entry with ``fft_first`` starts a block (one carrier-symbol). The
+  classifier passes a block-start event (carrier, slot, symbol) to the grid
+  writer and waits until the writer has applied it (arming, missing and
+  closing) before it tags the first RE.
+- An entry with ``gap`` set is treated as lost data: the classifier discards
+  it and the rest of the block, as after a reset.
+- An RE is CORESET data for context ``x`` when ``x`` is ARMED, its carrier is
+  the RE's carrier, the symbol lies in its CORESET symbols, bit ``rb / 6`` of
+  its frequency bitmap is set and ``sc`` is not 1, 5 or 9. REs at ``sc`` 1, 5
+  and 9 of a CORESET RB are PDCCH DMRS and are not stored.
+- An RE is PDSCH when an active PDSCH command of its carrier covers its symbol
+  and RB, no selected rate-matching pattern covers it, and it lies in no ARMED
+  context's CORESET RBs and symbols. It is tagged DMRS when its symbol is set
+  in that command's DMRS bitmap.
+- Every other RE is unused and dropped.
+
+CORESET data REs go to the grid writer with a 4-bit context mask. When the
+writer's input queue (4 REs) is full the classifier stalls and the FIFO
+absorbs the delay. The classifier never waits on ``pdsch_ready``.
+
+PDSCH compaction
+----------------
+
+The compactor holds a 16-entry buffer whose head is the output register.
+``pdsch_ready`` drives that register's load enable directly. A PDSCH RE that
+finds the buffer full is dropped, every later PDSCH RE of the same block is
+dropped too, and ``pdsch_drop`` is set. The next block starts normally with
+``pdsch_first``. At the FFT rate of one RE per two core cycles, 16 entries
+absorb a ``pdsch_ready`` stall of about 32 core cycles (the interface
+specification gives the exact rule).
+
+Occasions and the grid
+----------------------
+
+An occasion is one carrier's CORESET at one monitoring occasion. Its command
+names the carrier, slot, first CORESET symbol, CORESET and up to two
+search-space sets, and an RNTI. Four occasion contexts hold occasions from
+candidate generation until their slots are released.
+
+========= ===================================================================
+state     meaning
+========= ===================================================================
+FREE      context unused
+PENDING   candidates, used-CCE mask and ranks computed, waiting for its start
+ARMED     slots allocated, REs being stored
+CLOSED    every expected RE stored, waiting for or under gather
+ENDED     done, dropped, aborted, skipped, missed or rejected, waiting for
+          its report and, if it was armed, for its slots' release
+========= ===================================================================
+
+Candidate generation takes the head of the occasion queue when a context is
+FREE. A command that fails the checks of the next section is REJECTED. At a
+block start of carrier ``c``, slot ``s``, symbol ``l`` the writer applies, in
+this order:
+
+1. Closing. Every ARMED context whose last CORESET symbol has already started
+   in an earlier block ends as DROPPED (some RE was lost).
+2. Arming. Every PENDING context of carrier ``c`` with slot ``s`` and first
+   symbol ``l`` is armed if the ring has ``n * 54`` free slots (``n`` used
+   CCEs) and carrier ``c`` has fewer than two ARMED contexts. Otherwise it is
+   SKIPPED. Contexts are taken in index order.
+3. Missing. Every PENDING context of carrier ``c`` whose start has passed
+   (slot ``s`` and first symbol below ``l``, or ``(slot - s) mod 20`` of 10 or
+   more) is MISSED.
+
+Arming allocates ``n * 54`` consecutive slots from the allocation pointer
+``base``, in arming order. An ARMED context becomes CLOSED in the cycle when
+its stored-RE count reaches ``n * 54``. ``fft_reset_core`` ends every ARMED
+context as ABORTED.
+
+CLOSED contexts are gathered one at a time in arming order. The gather of an
+occasion starts (``gather_start``, a one-cycle pulse) when it is the oldest
+armed context still holding slots, and no gather is running. It ends when
+every read of every candidate has been granted; the context then ends as DONE.
+The oldest armed context's slots are released when it has ENDED, so slots are
+freed strictly in arming order. A DROPPED or ABORTED occasion that is the
+oldest is released at once.
+
+A context is FREE again when its report has been sent and, if it was armed,
+its slots released. Reports go out one a cycle, lowest context index first.
+The occasion count (2 bits a carrier) is given to a command when it is
+accepted into the queue and travels with its reports and lane beats.
+
+Two ARMED occasions of one carrier may share REs (CORESETs that overlap). Each
+keeps its own mapping, and a shared RE is written once for each. The writer
+performs one write a cycle, and with two occasions it needs at most 18 writes
+for every 12 REs, which arrive over 24 core cycles. A third occasion of a
+carrier that would overlap in time is SKIPPED.
+
+REG-to-slot mapping
+-------------------
+
+For one ARMED context with ``N`` CORESET symbols (1 to 3), bundle size ``L``,
+interleaver size ``R`` and shift ``nshift``:
+
+- ``NREG = NRB * N`` where ``NRB`` is six times the number of bitmap bits set.
+  ``NBUN = NREG / L``. For the interleaved mapping ``C = NBUN / R``, which must
+  be an integer.
+- An RB's rank ``rbr`` is its position among the CORESET's RBs (the writer
+  counts CORESET RBs as their first data RE arrives). Its REG in symbol
+  ``t = l - first`` is ``rbr * N + t``. Each bundle spans ``P = L / N`` RBs,
+  so the physical bundle is ``b = rbr / P`` and the REG within the bundle is
+  ``(rbr mod P) * N + t``.
+- Interleaved: ``b' = (b - nshift) mod NBUN``, ``r = b' / C``,
+  ``c = b' mod C`` and the logical bundle is ``x = c * R + r``
+  (TS 38.211 clause 7.3.2.2). Non-interleaved: ``x = b``. The writer steps
+  ``b'``, ``r`` and ``c`` once per bundle from start values computed by the
+  candidate generator, so it needs no divider.
+- CCE ``j = x / (6 / L)`` and the REG within the CCE is
+  ``g = (x mod (6 / L)) * L + (rbr mod P) * N + t``.
+- The data RE index ``d`` is the position of ``sc`` among 0, 2, 3, 4, 6, 7, 8,
+  10, 11.
+- If CCE ``j`` is used, with rank ``rank(j)`` among the used CCEs, the RE goes
+  to slot ``(base + 54 * rank(j) + 9 * g + d) mod NS``. REs of unused CCEs are
+  not stored and not counted.
+
+The stored value is the RE rounded to 8-bit I and Q: each 16-bit component
+``v`` becomes ``clamp((v + 128) >>> 8, -128, 127)``. Antenna ``a`` of the
+128-bit RE holds I in bits ``32a+15:32a`` and Q in ``32a+31:32a+16``, and the
+64-bit stored RE holds I in ``16a+7:16a`` and Q in ``16a+15:16a+8``.
+
+Candidate generation
+--------------------
+
+For each search-space set of the occasion (set 0, then set 1) and each
+aggregation level ``AL`` in 1, 2, 4, 8, 16 with ``M`` candidates, candidate
+``m`` starts at CCE
+
+.. code-block:: text
+
+   AL * ((Y + floor(m * NCCE / (AL * M))) mod floor(NCCE / AL))
+
+and covers ``AL`` consecutive CCEs (TS 38.213 clause 10.1, with
+``n_CI = 0``). ``NCCE = NREG / 6``. For a common set ``Y = 0``. For a
+UE-specific set ``Y`` is ``Y(slot)`` with ``Y(-1) = RNTI`` and
+``Y(k) = (A * Y(k-1)) mod 65537``, where ``A`` is 39827, 39829 or 39839 for
+CORESET id mod 3 equal to 0, 1 or 2.
+
+Candidates are numbered in the order AL 1, 2, 4, 8, 16 and, within a level,
+set 0's before set 1's. The number is ``pdcch_cand`` on the lanes. The
+candidate generator stores in the context each candidate's start CCE, the
+used-CCE mask (135 bits), a rank prefix table (the number of used CCEs below
+each multiple of 8) and the writer's start values for ``b'``, ``r`` and ``c``.
+
+A command is REJECTED when its occasion has more than 36 candidates, more than
+56 used CCEs, a level with candidates whose ``AL`` exceeds ``NCCE``, an empty
+bitmap, a bundle size or interleaver size not allowed for its duration (``L``
+in 2 and 6 for 1 or 2 symbols, 3 and 6 for 3 symbols, ``L = 6`` when not
+interleaved), or ``NBUN`` not a multiple of ``R``.
+
+Gather
+------
+
+Everything in this section is cycle exact. Cycle ``S`` is the cycle in which
+``gather_start`` is high.
+
+RE order
+~~~~~~~~
+
+Engine ``e`` serves aggregation level ``AL = 2^e`` and takes that level's
+candidates in order. For one candidate with start CCE ``j0`` the logical
+bundles are ``x0 = j0 * 6 / L`` up to ``x0 + nb - 1`` with
+``nb = AL * 6 / L``. The engine builds the candidate's bundle list sorted by
+physical bundle ``b``. For each entry it keeps
+``base + 54 * rank(x / (6 / L)) + 9 * L * (x mod (6 / L))``, the slot of the
+bundle's first REG.
+
+The RE sequence of the candidate is, in order (TS 38.211 clause 7.3.2.5):
+
+.. code-block:: text
+
+   for t in 0 .. N-1                  CORESET symbol
+     for each bundle in the list      rising frequency
+       for k in 0 .. P-1              RB within the bundle
+         for d in 0 .. 8              data RE
+           slot = (entry + 9 * (k * N + t) + d) mod NS
+
+so a candidate has ``AL * 54`` REs. Each RE gets a sequence number ``q`` (8
+bits, running across the engine's candidates and occasions, reset to 0).
+
+Timing of the RE stream
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- An engine with no candidate is idle for the whole gather.
+- Otherwise its first RE is offered to its window in cycle ``S + 2 * nb + 4``
+  (``nb`` of its first candidate). The list of each later candidate is built
+  while the previous one is walked, so from then on the engine offers one RE
+  in every cycle until its last RE has entered the window. An offered RE that
+  is not taken is offered again in the next cycle.
+
+Window and credit
+~~~~~~~~~~~~~~~~~
+
+Each engine holds a window of up to four REs in registers, each with its bank,
+row and ``q``. In every cycle:
+
+1. The engine requests the bank of the window head if the window is not empty.
+2. The arbiter answers (below).
+3. A granted engine removes its head. A refused engine moves its head to the
+   tail, behind the other entries.
+4. If the window now holds fewer than four REs and an RE is offered, the RE
+   enters at the tail when ``(q - rdptr) mod 256 < 128``, where ``rdptr`` is
+   the lane's reorder-buffer read pointer at the start of the cycle.
+
+An RE owns its reorder-buffer entry from the moment it enters the window, so
+the oldest RE can always issue and no entry is overwritten before it drains.
+
+Arbitration
+~~~~~~~~~~~
+
+The writer's request (valid, bank) comes from the writer's output register and
+always wins its bank. Every other bank ``b`` grants one of the engines that
+request it, searching from its pointer ``ptr[b]`` (0 to 4) upwards modulo 5.
+``ptr[b]`` then moves to the engine after the one granted, and is unchanged
+when the bank grants nobody. Pointers reset to 0. The request, arbitration,
+window update and pointer update all happen in the one cycle (cycle 0 below),
+which is the loop that must close at 983.04 MHz.
+
+The grant trace is, for every cycle from ``S``, the writer's bank (or none) and
+for each bank the engine granted (or none).
+
+Read pipeline
+~~~~~~~~~~~~~
+
+======= ================================================================
+cycle   stage
+======= ================================================================
+0       request, arbitration, window and pointer update, grant and the
+        issued row and ``q`` registered
+1       bank port selects the row (and the writer's data), macro captures
+2       read data through crossbar level one (per bank row), registered
+3       crossbar level two, registered beside the reorder buffers
+4       reorder buffer write port captures the RE at entry ``q mod 128``
+======= ================================================================
+
+The entry is readable from cycle 5.
+
+Reorder buffer and lane
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a three-entry output queue whose head is the port register, a
+written bit for each of the 128 entries, and ``rdptr``. In every cycle the
+lane issues a read of entry ``rdptr`` when its written bit is set and the
+queue occupancy at the start of the cycle plus the read issued in the previous
+cycle (0 or 1) is below 3. Issuing clears the written bit and increments
+``rdptr``; the data enters the queue at the end of the next cycle. The head
+leaves when ``pdcch_valid`` and ``pdcch_ready`` are both high.
+
+The candidate's number, the occasion tag and its length ``AL * 54`` go into a
+four-entry tag queue when the candidate's first RE enters the window. The lane
+marks ``pdcch_first`` and ``pdcch_last`` from a count of REs issued from the
+buffer.
+
+Gather end
+~~~~~~~~~~
+
+The gather ends in the cycle after the last grant of the occasion. The
+context is then DONE, its report is queued and its slots are released. The
+next occasion's ``gather_start`` comes no earlier than two cycles later.
+
+Status
+------
+
+Reports and flags are listed in the interface specification. Each context
+sends one report when it ends. Sticky flags are set by the unit that sees the
+event and cleared only by a clear packet or ``core_reset``.
+
+Clock gating
+------------
+
+Six ICG cells near the root of ``core_clk`` gate the classifier and compactor
+(``u_cg_input``), the writer (``u_cg_writer``), the candidate generator
+(``u_cg_cand``), the gather core (``u_cg_gather``: engines, arbiter, bank
+ports, crossbar and grid banks), the reorder buffers and lanes (``u_cg_rob``)
+and the configuration tables (``u_cg_cfg``). Each ``clock_gate`` holds the ICG
+cell and its enable flop ``en_q``, clocked by the free clock. ``scan_en``
+drives the ICG test enable.
+
+Each enable is the unit's reset OR its busy state OR its input's valid, taken
+one cycle ahead, so a gate never closes on data in flight and synchronous
+resets reach every gated flop. Busy counts every valid bit through the grant
+pipeline and every buffer that holds data.
+
+Idle is both clocks running, no FFT input, no configuration traffic and no
+occasion armed. Idle standard-cell power must be at most 15% of the
+full-load workload's.
+
+Sizes and margins
+-----------------
+
+- Ring: ``NS = 4096`` slots at ``NB = 16``, or 75 CCEs of 54 slots. The
+  full-load occasion takes 56 CCEs (3,024 slots), which leaves 19 CCEs for the
+  occasions that overlap it in time.
+- Throughput: the full-load occasion has 6,696 REs, 1,728 of them at AL 16 and
+  1,728 at AL 8. One engine takes at most one RE a cycle, so the occasion
+  takes at least about 1,830 cycles (3.66 REs a cycle). The target is 3.0.
+- Arbiter loop: one cycle of 1,017 ps, with 100 ps kept for the late change
+  at the slow corner.
+- Reorder buffer: 128 entries cover the four-cycle grant-to-write latency, the
+  window and the lane queue many times over. A lane stall only stops that
+  lane's engine once its 128 credits are taken.
+- FIFO: 8 entries. The core side drains at one RE a cycle against one RE
+  every two cycles written, so the FIFO only fills during a writer stall,
+  which lasts at most a few cycles.
+
+Gather core ports
+-----------------
+
+The gather units sit directly under ``redm``. Their ports are fixed so that the
+top, the gather unit testbench and the units agree. ``BW = $clog2(NB)`` and
+``SW = $clog2(NB * 256)``. Every unit has ``clk`` (its gated ``core_clk``) and
+``rst`` (``core_reset``, active high, synchronous). Engine numbers are 0 to 4.
+
+``gather_engine #(NB, ENGINE)``
+
+=========================== ===== ================================================
+port                        dir   meaning
+=========================== ===== ================================================
+``gather_start``            in    one-cycle pulse, cycle ``S``
+``ctx_base[SW-1:0]``        in    first slot of the occasion
+``ctx_duration[1:0]``       in    ``N``, 1 to 3
+``ctx_bundle[2:0]``         in    ``L``, 2, 3 or 6
+``ctx_interleave[2:0]``     in    ``R``, 2, 3 or 6
+``ctx_columns[7:0]``        in    ``C``
+``ctx_bundles[8:0]``        in    ``NBUN``
+``ctx_shift[8:0]``          in    ``nshift mod NBUN``
+``ctx_interleaved``         in    interleaved mapping
+``ctx_tag[3:0]``            in    carrier (3:2) and occasion count (1:0)
+``ctx_first_cand[5:0]``     in    number of this level's first candidate
+``ctx_num_cand[4:0]``       in    candidates at this level, 0 to 16
+``ctx_cand_start[287:0]``   in    start CCE of candidate ``n`` in ``8n+7:8n``
+``ctx_mask[134:0]``         in    used-CCE mask
+``ctx_prefix[101:0]``       in    used CCEs below CCE ``8i`` in ``6i+5:6i``
+``grant``                   in    same-cycle grant from the arbiter
+``rob_rdptr[7:0]``          in    the lane's read pointer
+``tag_full``                in    the lane's tag queue is full
+``req_valid``               out   window not empty (from flops)
+``req_bank[BW-1:0]``        out   bank of the window head (from flops)
+``issue_valid``             out   registered: granted in the previous cycle
+``issue_row[7:0]``          out   registered row of that RE
+``issue_q[7:0]``            out   registered ``q`` of that RE
+``tag_push``                out   a candidate's first RE entered the window
+``tag_cand[5:0]``           out   its number
+``tag_occ[3:0]``            out   ``ctx_tag``
+``tag_length[9:0]``         out   ``AL * 54``
+``done``                    out   every RE of this gather granted, or idle
+``busy``                    out   list, window or offered RE holds work
+=========================== ===== ================================================
+
+The ``ctx_*`` inputs hold from ``gather_start`` until every ``done`` is high.
+The engine does not start a candidate while ``tag_full`` is high.
+
+``bank_arbiter #(NB)``: inputs ``wr_valid``, ``wr_bank[BW-1:0]`` (the writer's
+output register), ``req_valid[4:0]``, ``req_bank[5*BW-1:0]``; outputs
+``grant[4:0]`` (combinational, same cycle) and the registered
+``bank_valid[NB-1:0]``, ``bank_write[NB-1:0]`` and ``bank_engine[3*NB-1:0]``
+of cycle 1. These registered outputs, shifted back one cycle, are the grant
+trace.
+
+``bank_port``: inputs ``bank_valid``, ``bank_write``, ``bank_engine[2:0]``,
+``wr_row[7:0]`` and ``wr_data[63:0]`` (the writer's issue register, cycle 1),
+``issue_row[39:0]`` (the five engines' issue rows); outputs ``ram_ce``,
+``ram_we``, ``ram_addr[7:0]``, ``ram_wdata[63:0]`` (cycle 1, to the bank) and
+the registered ``read_valid``, ``read_engine[2:0]`` of cycle 2.
+
+``grid_bank``: ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``,
+``rdata[63:0]``, read data in the cycle after the access.
+
+``read_xbar #(NB)``: inputs ``rdata[64*NB-1:0]``, ``read_valid[NB-1:0]``,
+``read_engine[3*NB-1:0]`` (cycle 2); outputs ``lane_valid[4:0]`` and
+``lane_data[319:0]`` registered at the end of cycle 3. Level one selects within
+each bank row (banks 0 to ``NB/2 - 1`` north, the rest south) and registers
+there, level two merges the two rows.
+
+``reorder_buffer #(LANE)``: inputs ``issue_valid``, ``issue_q[7:0]`` (cycle
+1, from its engine), ``wr_valid``, ``wr_data[63:0]`` (cycle 4, from the
+crossbar), ``tag_push``, ``tag_cand[5:0]``, ``tag_occ[3:0]``,
+``tag_length[9:0]``, ``lane_ready``; outputs ``rdptr[7:0]``, ``tag_full``,
+``lane_valid``, ``lane_first``, ``lane_last``, ``lane_cand[5:0]``,
+``lane_occ[3:0]``, ``lane_data[63:0]`` (the port registers) and ``busy``. It
+holds ``rob_ram u_rob_ram`` with the macro ``fakeregfile_128x64 u_ram``.
+
+The writer drives ``wr_valid``, ``wr_bank`` (its output register, cycle 0)
+and ``wr_row``, ``wr_data`` (its issue register, cycle 1). The writer pops its
+output register in every cycle in which it is valid.
