@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. Each finding below has its failing case, its
+severity, the fix taken into the specification (or the reason for none) and
+the testbench run, model or layout run that covers it. Bench runs are named as
+in the testbench (``+test=NAME``). The second table holds the cases of a
+second reading of the plan, and the third the review of the changed plan
+(the specification and interface specification as they now stand).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A 56-CCE occasion holds most of the ring, a second carrier's
+       overlapping occasion arms late after the first is freed and is gathered
+       over stale slots or never completes.
+     - high
+     - An occasion is armed or skipped once, at its first CORESET symbol,
+       and never armed later. Parameters are copied when the command is
+       accepted. An occasion closes at the end of its last CORESET symbol and
+       is dropped if any RE is missing.
+     - run ``overlap``, occasion model
+   * - DR-2
+     - With a lane stalled and the buffer nearly full, a refused RE rotates
+       in the window while younger REs write over undrained entries.
+     - high
+     - An RE takes its reorder-buffer entry when it enters the window.
+     - run ``credit``, gather unit bench, gather model
+   * - DR-3
+     - A 270-RB CORESET has 90 CCEs (4,860 slots), more than the ring.
+     - high
+     - Only the CCEs used by the candidates are stored, at most 56, packed by
+       rank. An occasion using more is rejected.
+     - run ``big_coreset``
+   * - DR-4
+     - A long ``pdsch_ready`` stall backs up into the FIFO and loses CORESET
+       REs at the FFT port.
+     - high
+     - The classifier never waits on ``pdsch_ready``. A full PDSCH buffer
+       drops PDSCH REs to the end of the block with a sticky flag. The
+       tolerated stall is stated.
+     - run ``pdsch_stall``
+   * - DR-5
+     - A reset of one domain in mid-occasion loses REs and blocks the ring,
+       or restarts subcarrier counting in mid-symbol.
+     - high
+     - After any FIFO reset the core discards REs until the next
+       ``fft_first``. An FFT reset aborts armed occasions. Occasions close by
+       symbol, not by count.
+     - runs ``reset_fft``, ``reset_core``, ``reset_both``
+   * - DR-6
+     - Setting the bank count by cell count can land at 12 to 14 banks,
+       where the locked 3.0 REs a cycle is not reachable.
+     - medium
+     - None to the sizing rule, which the requirements set. The throughput
+       target follows the bank count as the requirements state.
+     - trial synthesis cell counts, model throughput by bank count
+   * - DR-7
+     - The grant order depends on the phase between the two clocks.
+     - medium
+     - The grant order is defined on the writer's core-side requests and
+       the lane readies, and compared cycle by cycle in a unit bench. The top
+       bench runs clocks whose edges never coincide.
+     - gather unit bench, all top-level runs
+   * - DR-8
+     - Root clock gates block synchronous reset and close on reads in
+       flight.
+     - medium
+     - Each enable is the unit's reset or busy state, and busy covers every
+       valid bit of the read pipeline and every buffer.
+     - four-state reset simulation, every run ends with an idle drain
+   * - DR-9
+     - Registered ready inputs halve the lane rate.
+     - medium
+     - Ready inputs drive the output registers' load enable directly.
+     - run ``workload`` (throughput), run ``lanes`` (random readies)
+   * - DR-10
+     - Over a bank row only about 420 M6 tracks remain for 458 bits.
+     - low
+     - Read data and PDSCH run in the centre band on M4 and M6.
+     - global-route congestion map of the trial placement
+   * - DR-11
+     - The scan swap adds about 2 points of utilization after the outline
+       is frozen.
+     - low
+     - Utilization is measured on the placed design with scan flops, clock
+       gates and taps before the outline is fixed.
+     - floorplan check script
+   * - DR-12
+     - Lanes do not say which occasion a candidate belongs to, so a dropped
+       occasion shifts the demodulator's count.
+     - low
+     - ``pdcch_occ`` (carrier and a 2-bit count) on every lane beat and a
+       report for every occasion.
+     - run ``lanes``
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - The FFT port carries no slot, so a command for slot 6 is armed by
+       symbol 0 of slot 5 and gathered with the wrong hashing.
+     - high
+     - ``fft_slot[4:0]`` is added, valid with ``fft_first`` and carried
+       through the FIFO. Occasions arm and PDSCH commands apply only in their
+       own slot. A command not ready when its slot's first CORESET symbol
+       begins is reported missed.
+     - run ``slots``
+   * - SR-2
+     - A reset synchronizer that asserts asynchronously reaches running core
+       flops on different edges, so the abort is seen by some flops and not
+       others and ring slots leak.
+     - high
+     - Every reset enters each domain through a plain two-flop synchronizer,
+       so assertion and release are both synchronous.
+     - runs ``reset_fft``, ``reset_both``, crossings check
+   * - SR-3
+     - An FFT reset before an armed occasion stores its first RE leaves it
+       open forever. A reset during a gather releases slots under the
+       engines.
+     - high
+     - An FFT reset aborts every occasion that is armed and not closed,
+       whatever it has stored. Closed occasions finish their gather.
+     - run ``reset_fft``, occasion model
+   * - SR-4
+     - After a core reset in mid-packet the decoder takes a payload word as
+       a header.
+     - medium
+     - ``cfg_first`` marks the first word of a packet. After reset the
+       decoder discards words until ``cfg_first``.
+     - runs ``reset_core``, ``config``
+   * - SR-5
+     - Two CORESETs of one carrier share REs. The writer stores each RE once,
+       so one occasion is always dropped.
+     - medium
+     - Each armed occasion keeps its own mapping and a shared RE is written
+       once for each. At most two overlapping occasions per carrier, a third
+       is skipped.
+     - run ``overlap``

@@ -1,0 +1,71 @@
+Integration notes
+=================
+
+REDM sits between the FFT, the layer-1 controller, the PDSCH equalizer and the
+PDCCH demodulator. These notes list what the chip around it must provide and
+what it can rely on. Port behaviour is defined in the interface
+specification.
+
+Clocks and resets
+-----------------
+
+- ``core_clk`` is 983.04 MHz (eight times the 122.88 Msps sample rate) and
+  enters at the middle of the north edge. ``fft_clk`` is 491.52 MHz,
+  asynchronous to ``core_clk``, and enters at the middle of the west edge.
+  The block gates its own clocks. Nothing in the block is clocked by a
+  divided or forwarded clock.
+- ``core_rst_n`` and ``fft_rst_n`` may be asserted and released at any time.
+  Each must be held low for at least 8 ``fft_clk`` cycles (16.3 ns).
+- In scan mode both resets act directly. Leaving shift needs both resets.
+
+Port timing
+-----------
+
+Budgets are taken from the mean clock arrival at the port registers, with a
+``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output.
+
+============================ ===== ==========================================
+interface                    edge  budget inside the block
+============================ ===== ==========================================
+FFT input                    west  inputs arrive up to 0.9 ns after the edge
+configuration and status     north 0.46 ns in and out
+PDCCH lanes                  east  0.41 ns in (``pdcch_ready``) and out
+PDSCH                        east  0.51 ns in (``pdsch_ready``) and out
+scan                         north 3.0 ns in shift mode
+============================ ===== ==========================================
+
+``pdcch_ready`` and ``pdsch_ready`` are not registered inside the block. The
+neighbouring block must drive them from a flop close to the east edge.
+
+Layer-1 controller
+------------------
+
+- Send each occasion command before its slot. Candidate generation takes at
+  most 2,000 core cycles for each command, and the queue holds four.
+- Keep the used CCEs of all occasions that are armed or waiting for their
+  gather within the ring, 75 CCEs at 16 banks. A full-load occasion of 56
+  CCEs leaves 19 for the occasions that overlap it in time.
+- At most two occasions of one carrier may overlap in time. A third is
+  skipped.
+- Every command ends in one report on the status port. A missed, skipped,
+  rejected, dropped or aborted occasion is never gathered, so the demodulator
+  must not wait for it.
+- When the next occasion's CORESET is written while an occasion is gathered,
+  the writer takes bank cycles from the engines, so the gather takes longer
+  and the lane schedule moves. The demodulator must rely on the handshake,
+  never on a fixed beat schedule.
+
+Equalizer
+---------
+
+The PDSCH buffer holds 16 REs. With continuous PDSCH input ``pdsch_ready`` may
+stay low for 30 core cycles without a loss. A longer stall drops PDSCH REs to
+the end of the block and sets ``pdsch_drop``. PDCCH traffic is never held up.
+
+Supply and scan
+---------------
+
+- The supply pins ``VDD`` and ``VSS`` are on M9. The drop analysis assumes
+  bumps on a 50 um array. Signal routing uses M1 to M7 only.
+- 16 scan chains, each within one clock domain. ``scan_en`` also drives the
+  test enable of every clock gate.
