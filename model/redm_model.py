@@ -1,0 +1,843 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+
+from gather_core import GatherCore, GatherJob, run_occasion
+
+LEVELS = (1, 2, 4, 8, 16)
+DATA_SC = (0, 2, 3, 4, 6, 7, 8, 10, 11)
+DATA_INDEX = {sc: d for d, sc in enumerate(DATA_SC)}
+HASH_A = (39827, 39829, 39839)
+SIZE_CODES = (2, 3, 6)
+MAX_RB = 270
+MAX_USED_CCES = 56
+MAX_CANDIDATES = 36
+SLOTS_PER_FRAME = 20
+CCE_SLOTS = 54
+
+# REPORT CODES
+DONE, DROPPED, ABORTED, SKIPPED, MISSED, REJECTED = range(6)
+EVENT_NAMES = ("DONE", "DROPPED", "ABORTED", "SKIPPED", "MISSED", "REJECTED")
+
+# STATUS FLAGS
+FIFO_OVERFLOW = 0x01
+PDSCH_DROP = 0x02
+CFG_ERROR = 0x04
+PDSCH_MISSED = 0x08
+OCCASION_SKIPPED = 0x10
+OCCASION_REJECTED = 0x20
+OCCASION_MISSED = 0x40
+OCCASION_LOST = 0x80
+REPORT_FLAG = {DROPPED: OCCASION_LOST, ABORTED: OCCASION_LOST, SKIPPED: OCCASION_SKIPPED,
+               MISSED: OCCASION_MISSED, REJECTED: OCCASION_REJECTED}
+
+# PACKET TYPES AND LENGTHS
+CORESET_ENTRY, SEARCH_SPACE_ENTRY, RATE_MATCH_ENTRY, OCCASION_COMMAND, PDSCH_COMMAND, CLEAR_FLAGS = range(1, 7)
+PACKET_WORDS = {1: 3, 2: 2, 3: 2, 4: 2, 5: 3, 6: 1}
+
+
+class CaseError(Exception):
+    pass
+
+
+def signed16(value):
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def round_component(value):
+    return max(-128, min(127, (signed16(value) + 128) >> 8))
+
+
+def round_re(data):
+    stored = 0
+    for antenna in range(4):
+        i = round_component((data >> (32 * antenna)) & 0xFFFF)
+        q = round_component((data >> (32 * antenna + 16)) & 0xFFFF)
+        stored |= (i & 0xFF) << (16 * antenna)
+        stored |= (q & 0xFF) << (16 * antenna + 8)
+    return stored
+
+
+def field(word, high, low):
+    return (word >> low) & ((1 << (high - low + 1)) - 1)
+
+
+# TABLE ENTRIES
+
+class Coreset:
+    def __init__(self, bitmap=0, duration=0, interleaved=False, bundle=2, interleave=2, shift=0):
+        self.bitmap = bitmap
+        self.duration = duration
+        self.interleaved = interleaved
+        self.bundle = bundle
+        self.interleave = interleave
+        self.shift = shift
+
+    def copy(self):
+        return Coreset(self.bitmap, self.duration, self.interleaved, self.bundle, self.interleave, self.shift)
+
+    def has_rb(self, rb):
+        return rb < MAX_RB and (self.bitmap >> (rb // 6)) & 1
+
+
+class SearchSpace:
+    def __init__(self, common=False, counts=(0, 0, 0, 0, 0)):
+        self.common = common
+        self.counts = tuple(counts)
+
+
+class RateMatch:
+    def __init__(self, first_rb=0, count=0, symbols=0):
+        self.first_rb = first_rb
+        self.count = count
+        self.symbols = symbols
+
+    def covers(self, rb, symbol):
+        return self.first_rb <= rb < self.first_rb + self.count and (self.symbols >> symbol) & 1
+
+
+class OccasionCommand:
+    def __init__(self, carrier, slot, first, coreset_id, coreset, sets, rnti):
+        self.carrier = carrier
+        self.slot = slot
+        self.first = first
+        self.coreset_id = coreset_id
+        self.coreset = coreset
+        self.sets = sets
+        self.rnti = rnti
+        self.count = 0
+
+
+class PdschCommand:
+    def __init__(self, carrier, slot, first, length, patterns, first_rb, count, dmrs):
+        self.carrier = carrier
+        self.slot = slot
+        self.first = first
+        self.length = length
+        self.patterns = patterns
+        self.first_rb = first_rb
+        self.count = count
+        self.dmrs = dmrs
+        self.started = False
+
+    def covers(self, rb, symbol):
+        if not (self.first <= symbol < self.first + self.length):
+            return False
+        if not (self.first_rb <= rb < self.first_rb + self.count):
+            return False
+        return not any(p.covers(rb, symbol) for p in self.patterns)
+
+
+# PACKET ENCODING
+
+def coreset_packet(ident, coreset):
+    w2 = (coreset.bitmap >> 32) | (coreset.duration << 13) | (int(coreset.interleaved) << 15)
+    w2 |= SIZE_CODES.index(coreset.bundle) << 16 | SIZE_CODES.index(coreset.interleave) << 18
+    w2 |= coreset.shift << 20
+    return [CORESET_ENTRY << 28 | ident, coreset.bitmap & 0xFFFFFFFF, w2]
+
+
+def search_space_packet(ident, space):
+    w1 = int(space.common)
+    for level_index, count in enumerate(space.counts):
+        w1 |= count << (4 + 4 * level_index)
+    return [SEARCH_SPACE_ENTRY << 28 | ident, w1]
+
+
+def rate_match_packet(index, pattern):
+    return [RATE_MATCH_ENTRY << 28 | index,
+            pattern.first_rb | pattern.count << 9 | pattern.symbols << 18]
+
+
+def occasion_packet(carrier, slot, first, coreset_id, set0, set1=None, rnti=0):
+    w0 = OCCASION_COMMAND << 28 | carrier << 26 | slot << 21 | first << 17 | coreset_id << 13 | set0 << 9
+    if set1 is not None:
+        w0 |= set1 << 5 | 1 << 4
+    return [w0, rnti]
+
+
+def pdsch_packet(carrier, slot, first, length, mask, first_rb, count, dmrs):
+    w0 = PDSCH_COMMAND << 28 | carrier << 26 | slot << 21 | first << 17 | length << 13 | mask
+    return [w0, first_rb | count << 9, dmrs]
+
+
+def clear_packet(flags):
+    return [CLEAR_FLAGS << 28 | flags]
+
+
+# OCCASION GEOMETRY AND CANDIDATES
+
+class Candidate:
+    def __init__(self, number, level_index, start):
+        self.number = number
+        self.level_index = level_index
+        self.level = LEVELS[level_index]
+        self.start = start
+
+
+def hash_y(rnti, slot, coreset_id):
+    y = rnti
+    for _ in range(slot + 1):
+        y = (HASH_A[coreset_id % 3] * y) % 65537
+    return y
+
+
+def reject_reason(command):
+    coreset = command.coreset
+    if coreset.bitmap == 0:
+        return "empty bitmap"
+    if coreset.duration < 1 or command.first + coreset.duration - 1 > 13:
+        return "symbols beyond 13"
+    n = coreset.duration
+    allowed = (3, 6) if n == 3 else (2, 6)
+    if coreset.bundle not in allowed or (not coreset.interleaved and coreset.bundle != 6):
+        return "bundle size"
+    ncce = bin(coreset.bitmap).count("1") * n
+    nbun = ncce * 6 // coreset.bundle
+    if coreset.interleaved and nbun % coreset.interleave:
+        return "bundle count"
+    total = 0
+    for level_index, level in enumerate(LEVELS):
+        count = sum(space.counts[level_index] for space in command.sets)
+        total += count
+        if count and level > ncce:
+            return "level beyond the CORESET"
+    if total > MAX_CANDIDATES:
+        return "too many candidates"
+    if total == 0:
+        return "no candidates"
+    return None
+
+
+class Occasion:
+    def __init__(self, command, nb):
+        self.command = command
+        self.carrier = command.carrier
+        self.slot = command.slot
+        self.first = command.first
+        self.tag = command.carrier << 2 | command.count
+        self.ns = nb * 256
+        coreset = command.coreset
+        self.n = coreset.duration
+        self.bundle = coreset.bundle
+        self.interleaved = coreset.interleaved
+        self.interleave = coreset.interleave if coreset.interleaved else 1
+        self.rbs = [rb for rb in range(MAX_RB) if coreset.has_rb(rb)]
+        self.rank_of_rb = {rb: rank for rank, rb in enumerate(self.rbs)}
+        self.nreg = len(self.rbs) * self.n
+        self.ncce = self.nreg // 6
+        self.nbun = self.nreg // self.bundle
+        self.columns = self.nbun // self.interleave
+        self.shift = coreset.shift % self.nbun if self.interleaved else 0
+        self.per_bundle_rbs = self.bundle // self.n
+        self.bundles_per_cce = 6 // self.bundle
+        self.reason = reject_reason(command)
+        self.candidates = []
+        self.used = []
+        self.rank = {}
+        self.base = 0
+        self.stored = {}
+        if self.reason is None:
+            self.generate()
+
+    def generate(self):
+        number = 0
+        command = self.command
+        for level_index, level in enumerate(LEVELS):
+            for space in command.sets:
+                count = space.counts[level_index]
+                if count == 0:
+                    continue
+                y = 0 if space.common else hash_y(command.rnti, command.slot, command.coreset_id)
+                for m in range(count):
+                    start = level * ((y + (m * self.ncce) // (level * count)) % (self.ncce // level))
+                    self.candidates.append(Candidate(number, level_index, start))
+                    number += 1
+        used = set()
+        for cand in self.candidates:
+            used.update(range(cand.start, cand.start + cand.level))
+        self.used = sorted(used)
+        self.rank = {cce: rank for rank, cce in enumerate(self.used)}
+        if len(self.used) > MAX_USED_CCES:
+            self.reason = "more than 56 used CCEs"
+
+    @property
+    def slots_needed(self):
+        return len(self.used) * CCE_SLOTS
+
+    # TS 38.211 clause 7.3.2.2 interleaver and its inverse
+    def physical_bundle(self, x):
+        if not self.interleaved:
+            return x
+        r = x % self.interleave
+        c = x // self.interleave
+        return (r * self.columns + c + self.shift) % self.nbun
+
+    def logical_bundle(self, b):
+        if not self.interleaved:
+            return b
+        shifted = (b - self.shift) % self.nbun
+        return (shifted % self.columns) * self.interleave + shifted // self.columns
+
+    # writer side: one data RE of the CORESET to its slot, or None
+    def slot_of(self, rb, t, sc):
+        rbr = self.rank_of_rb[rb]
+        b = rbr // self.per_bundle_rbs
+        x = self.logical_bundle(b)
+        j = x // self.bundles_per_cce
+        if j not in self.rank:
+            return None
+        g = (x % self.bundles_per_cce) * self.bundle + (rbr % self.per_bundle_rbs) * self.n + t
+        return (self.base + CCE_SLOTS * self.rank[j] + 9 * g + DATA_INDEX[sc]) % self.ns
+
+    def bundles_of(self, cand):
+        return cand.level * self.bundles_per_cce
+
+    # engine side: the RE sequence of one candidate in slots
+    def candidate_slots(self, cand):
+        x0 = cand.start * self.bundles_per_cce
+        entries = []
+        for x in range(x0, x0 + self.bundles_of(cand)):
+            entry = self.base + CCE_SLOTS * self.rank[x // self.bundles_per_cce]
+            entry += 9 * self.bundle * (x % self.bundles_per_cce)
+            entries.append((self.physical_bundle(x), entry))
+        entries.sort()
+        slots = []
+        for t in range(self.n):
+            for _, entry in entries:
+                for k in range(self.per_bundle_rbs):
+                    for d in range(9):
+                        slots.append((entry + 9 * (k * self.n + t) + d) % self.ns)
+        return slots
+
+    # direct TS 38.211 order, used to check the two paths above
+    def candidate_res(self, cand):
+        regs = set()
+        for j in range(cand.start, cand.start + cand.level):
+            for i in range(self.bundles_per_cce):
+                b = self.physical_bundle(j * self.bundles_per_cce + i)
+                regs.update(range(b * self.bundle, (b + 1) * self.bundle))
+        places = sorted((reg % self.n, reg // self.n) for reg in regs)
+        return [(self.first + t, self.rbs[rbr] * 12 + sc) for t, rbr in places for sc in DATA_SC]
+
+    def engine_inputs(self):
+        values = [self.base, self.n, self.bundle, self.interleave, self.columns, self.nbun,
+                  self.shift, int(self.interleaved), self.tag]
+        for level_index in range(5):
+            numbers = [c.number for c in self.candidates if c.level_index == level_index]
+            values += [numbers[0] if numbers else 0, len(numbers)]
+        starts = [c.start for c in self.candidates] + [0] * (MAX_CANDIDATES - len(self.candidates))
+        values += starts
+        mask = sum(1 << cce for cce in self.used)
+        values.append(mask)
+        values += [sum(1 for cce in self.used if cce < 8 * i) for i in range(17)]
+        return values
+
+
+# OCCASION CONTEXTS
+
+FREE, PENDING, ARMED, CLOSED, ENDED = ("FREE", "PENDING", "ARMED", "CLOSED", "ENDED")
+
+
+class Context:
+    def __init__(self, index):
+        self.index = index
+        self.state = FREE
+        self.occasion = None
+        self.free_since = 0
+
+
+class Redm:
+    def __init__(self, nb=16, latency=6, generation_cycles=2000, gather_scale=1.0):
+        self.nb = nb
+        self.ns = nb * 256
+        self.latency = latency
+        self.generation_cycles = generation_cycles
+        self.gather_scale = gather_scale
+        self.lanes = [[] for _ in range(5)]
+        self.pdsch_blocks = []
+        self.reports = []
+        self.log = []
+        self.writes = []
+        self.gathers = []
+        self.lanes_busy_until = 0
+        self.core_reset(0)
+
+    def note(self, time, text):
+        self.log.append((time, text))
+
+    # CORE RESET
+    def core_reset(self, time):
+        self.coresets = [Coreset() for _ in range(16)]
+        self.spaces = [SearchSpace() for _ in range(16)]
+        self.patterns = [RateMatch() for _ in range(4)]
+        self.queue = []
+        self.pdsch_table = []
+        self.contexts = [Context(i) for i in range(4)]
+        self.counts = [0] * 4
+        self.flags = 0
+        self.alloc_pointer = 0
+        self.held = []
+        self.ring = {}
+        self.generator_busy = 0
+        self.gather = None
+        self.last_gather_end = -10
+        self.packet = None
+        self.wait_first = True
+        self.discard = True
+        self.block = None
+
+    def set_flag(self, mask):
+        self.flags |= mask
+
+    def report(self, time, ctx, event):
+        occasion = ctx.occasion
+        self.reports.append((event, occasion.carrier, occasion.command.count))
+        self.note(time, "ctx %d %s carrier %d count %d" % (ctx.index, EVENT_NAMES[event],
+                                                           occasion.carrier, occasion.command.count))
+        if event in REPORT_FLAG:
+            self.set_flag(REPORT_FLAG[event])
+
+    def end(self, time, ctx, event):
+        self.report(time, ctx, event)
+        ctx.state = ENDED
+        ctx.event = event
+        if ctx not in self.held:
+            ctx.state = FREE
+            ctx.free_since = time
+        self.release(time)
+
+    def release(self, time):
+        # slots are freed strictly in arming order
+        while self.held and self.held[0].state == ENDED:
+            ctx = self.held.pop(0)
+            ctx.state = FREE
+            ctx.free_since = time
+            self.note(time, "ctx %d released" % ctx.index)
+
+    def free_slots(self):
+        return self.ns - sum(ctx.occasion.slots_needed for ctx in self.held)
+
+    # CONFIGURATION DECODER
+    def cfg_word(self, time, first, last, data):
+        if self.wait_first and not first:
+            return
+        self.wait_first = False
+        if first:
+            if self.packet is not None:
+                self.set_flag(CFG_ERROR)
+            self.packet = [data]
+        elif self.packet is None:
+            self.set_flag(CFG_ERROR)
+            return
+        else:
+            self.packet.append(data)
+        if last:
+            packet, self.packet = self.packet, None
+            if not self.apply_packet(time, packet):
+                self.set_flag(CFG_ERROR)
+
+    def apply_packet(self, time, words):
+        kind = words[0] >> 28
+        if PACKET_WORDS.get(kind) != len(words):
+            return False
+        w = words + [0, 0]
+        if kind == CORESET_ENTRY:
+            duration = field(w[2], 14, 13)
+            codes = (field(w[2], 17, 16), field(w[2], 19, 18))
+            shift = field(w[2], 28, 20)
+            if field(w[0], 27, 4) or field(w[2], 31, 29) or not 1 <= duration <= 3:
+                return False
+            if max(codes) > 2 or shift > 274:
+                return False
+            bitmap = w[1] | field(w[2], 12, 0) << 32
+            self.coresets[field(w[0], 3, 0)] = Coreset(bitmap, duration, bool(field(w[2], 15, 15)),
+                                                       SIZE_CODES[codes[0]], SIZE_CODES[codes[1]], shift)
+        elif kind == SEARCH_SPACE_ENTRY:
+            counts = [field(w[1], 7 + 4 * i, 4 + 4 * i) for i in range(5)]
+            if field(w[0], 27, 4) or field(w[1], 3, 1) or field(w[1], 31, 24) or max(counts) > 8:
+                return False
+            self.spaces[field(w[0], 3, 0)] = SearchSpace(bool(w[1] & 1), counts)
+        elif kind == RATE_MATCH_ENTRY:
+            if field(w[0], 27, 2):
+                return False
+            self.patterns[field(w[0], 1, 0)] = RateMatch(field(w[1], 8, 0), field(w[1], 17, 9),
+                                                         field(w[1], 31, 18))
+        elif kind == OCCASION_COMMAND:
+            slot = field(w[0], 25, 21)
+            first = field(w[0], 20, 17)
+            if field(w[0], 3, 0) or field(w[1], 31, 16) or slot >= SLOTS_PER_FRAME or first > 13:
+                return False
+            coreset_id = field(w[0], 16, 13)
+            sets = [self.spaces[field(w[0], 12, 9)]]
+            if field(w[0], 4, 4):
+                sets.append(self.spaces[field(w[0], 8, 5)])
+            command = OccasionCommand(field(w[0], 27, 26), slot, first, coreset_id,
+                                      self.coresets[coreset_id].copy(), sets, field(w[1], 15, 0))
+            command.count = self.counts[command.carrier]
+            self.counts[command.carrier] = (command.count + 1) % 4
+            command.accepted = time
+            self.queue.append(command)
+            self.note(time, "command carrier %d slot %d count %d accepted" %
+                      (command.carrier, slot, command.count))
+        elif kind == PDSCH_COMMAND:
+            slot = field(w[0], 25, 21)
+            first = field(w[0], 20, 17)
+            length = field(w[0], 16, 13)
+            if field(w[0], 12, 4) or field(w[1], 31, 18) or field(w[2], 31, 14):
+                return False
+            if slot >= SLOTS_PER_FRAME or first > 13 or not 1 <= length <= 14 or first + length > 14:
+                return False
+            patterns = [RateMatch(p.first_rb, p.count, p.symbols)
+                        for i, p in enumerate(self.patterns) if (w[0] >> i) & 1]
+            self.pdsch_table.append(PdschCommand(field(w[0], 27, 26), slot, first, length, patterns,
+                                                 field(w[1], 8, 0), field(w[1], 17, 9), field(w[2], 13, 0)))
+        elif kind == CLEAR_FLAGS:
+            if field(w[0], 27, 8):
+                return False
+            self.flags &= ~field(w[0], 7, 0)
+        else:
+            return False
+        return True
+
+    def cfg_ready(self):
+        return len(self.queue) <= 2 and len(self.pdsch_table) <= 2
+
+    # CANDIDATE GENERATION, GATHER AND RELEASE
+    def advance(self, time):
+        progress = True
+        while progress:
+            progress = False
+            if self.queue and any(c.state == FREE for c in self.contexts):
+                command = self.queue[0]
+                free_since = min(c.free_since for c in self.contexts if c.state == FREE)
+                done = max(command.accepted, self.generator_busy, free_since) + self.generation_cycles
+                if done <= time:
+                    self.queue.pop(0)
+                    self.generator_busy = done
+                    ctx = next(c for c in self.contexts if c.state == FREE)
+                    ctx.occasion = Occasion(command, self.nb)
+                    ctx.pending_since = done
+                    if ctx.occasion.reason is not None:
+                        self.note(done, "rejected: " + ctx.occasion.reason)
+                        self.end(done, ctx, REJECTED)
+                    else:
+                        ctx.state = PENDING
+                    progress = True
+            if self.gather is not None and self.gather[1] <= time:
+                ctx, end_time = self.gather
+                self.gather = None
+                self.last_gather_end = end_time
+                self.end(end_time, ctx, DONE)
+                progress = True
+            if self.gather is None and self.held and self.held[0].state == CLOSED:
+                ctx = self.held[0]
+                start = max(ctx.closed_at + 1, self.last_gather_end + 2)
+                if start <= time:
+                    self.start_gather(start, ctx)
+                    progress = True
+
+    def start_gather(self, start, ctx):
+        occasion = ctx.occasion
+        core = run_occasion(occasion, self.nb)
+        duration = math.ceil((core.last_grant + 1) * self.gather_scale)
+        drain = math.ceil((core.cycle - core.last_grant) * self.gather_scale)
+        self.gather = (ctx, start + duration)
+        self.lanes_busy_until = start + duration + drain + 64
+        self.gathers.append((ctx.index, start, start + duration, core))
+        self.note(start, "ctx %d gather start, %d cycles" % (ctx.index, duration))
+        for cand in occasion.candidates:
+            slots = occasion.candidate_slots(cand)
+            places = occasion.candidate_res(cand)
+            for position, slot in enumerate(slots):
+                value = self.ring[slot]
+                if value != round_re(ctx.grid[places[position]]):
+                    raise CaseError("slot mapping and TS 38.211 order disagree")
+                self.lanes[cand.level_index].append(
+                    (position == 0, position == len(slots) - 1, cand.number, occasion.tag, value))
+
+    # CLASSIFIER AND WRITER
+    def block_start(self, time, carrier, slot, symbol):
+        self.block = dict(carrier=carrier, slot=slot, symbol=symbol, k=0, pdsch=None, closed=[])
+        for ctx in self.contexts:
+            if ctx.state == ARMED and ctx.last_started:
+                self.note(time, "ctx %d closing with %d of %d REs" %
+                          (ctx.index, ctx.stored, ctx.occasion.slots_needed))
+                self.end(time, ctx, DROPPED)
+        for ctx in self.contexts:
+            occasion = ctx.occasion
+            if ctx.state != PENDING or occasion.carrier != carrier:
+                continue
+            if occasion.slot == slot and occasion.first == symbol:
+                armed = sum(1 for c in self.contexts if c.state == ARMED and c.occasion.carrier == carrier)
+                if self.free_slots() >= occasion.slots_needed and armed < 2:
+                    occasion.base = self.alloc_pointer
+                    self.alloc_pointer = (self.alloc_pointer + occasion.slots_needed) % self.ns
+                    ctx.state = ARMED
+                    ctx.stored = 0
+                    ctx.last_started = False
+                    ctx.grid = {}
+                    self.held.append(ctx)
+                    self.note(time, "ctx %d armed at base %d, %d CCEs" %
+                              (ctx.index, occasion.base, len(occasion.used)))
+                else:
+                    self.end(time, ctx, SKIPPED)
+        for ctx in self.contexts:
+            occasion = ctx.occasion
+            if ctx.state != PENDING or occasion.carrier != carrier:
+                continue
+            if (occasion.slot == slot and occasion.first < symbol) or \
+                    (occasion.slot - slot) % SLOTS_PER_FRAME >= 10:
+                self.end(time, ctx, MISSED)
+        for ctx in self.contexts:
+            occasion = ctx.occasion
+            if ctx.state == ARMED and occasion.carrier == carrier and occasion.slot == slot \
+                    and symbol == occasion.first + occasion.n - 1:
+                ctx.last_started = True
+        kept = []
+        for command in self.pdsch_table:
+            if command.carrier == carrier:
+                if command.slot == slot:
+                    command.started = True
+                elif command.started:
+                    continue
+                elif (command.slot - slot) % SLOTS_PER_FRAME >= 10:
+                    self.set_flag(PDSCH_MISSED)
+                    continue
+            kept.append(command)
+        self.pdsch_table = kept
+
+    def classify(self, time, data, index):
+        block = self.block
+        carrier, slot, symbol = block["carrier"], block["slot"], block["symbol"]
+        k = block["k"]
+        block["k"] += 1
+        rb, sc = divmod(k, 12)
+        in_coreset = False
+        for ctx in self.contexts:
+            occasion = ctx.occasion
+            if ctx.state != ARMED or occasion.carrier != carrier:
+                continue
+            t = symbol - occasion.first
+            if not (0 <= t < occasion.n) or not occasion.command.coreset.has_rb(rb):
+                continue
+            in_coreset = True
+            ctx.grid[(symbol, k)] = data
+            if sc in DATA_INDEX:
+                target = occasion.slot_of(rb, t, sc)
+                if target is not None:
+                    self.ring[target] = round_re(data)
+                    occasion.stored[target] = round_re(data)
+                    self.writes.append((time, occasion, target, round_re(data)))
+                    ctx.stored += 1
+                    if ctx.stored == occasion.slots_needed:
+                        ctx.state = CLOSED
+                        ctx.closed_at = time
+                        block["closed"].append(ctx)
+                        self.note(time, "ctx %d closed" % ctx.index)
+        covering = [c for c in self.pdsch_table
+                    if c.carrier == carrier and c.slot == slot and c.started and c.covers(rb, symbol)]
+        if not covering or in_coreset:
+            return
+        for ctx in block["closed"]:
+            occasion = ctx.occasion
+            if 0 <= symbol - occasion.first < occasion.n and occasion.command.coreset.has_rb(rb):
+                raise CaseError("PDSCH RE %d follows the close of its CORESET in one block" % index)
+        if block["pdsch"] is None:
+            block["pdsch"] = dict(carrier=carrier, symbol=symbol, res=[], times=[], truncate=False)
+            self.pdsch_blocks.append(block["pdsch"])
+        dmrs = any((c.dmrs >> symbol) & 1 for c in covering)
+        block["pdsch"]["res"].append((dmrs, data))
+        block["pdsch"]["times"].append(time)
+
+    # FFT-SIDE RESET SEEN IN THE CORE
+    def fft_reset(self, time):
+        for ctx in self.contexts:
+            if ctx.state == ARMED:
+                self.end(time, ctx, ABORTED)
+        self.discard = True
+
+    # WHOLE CASE
+    def run(self, case):
+        events, self.word_due, self.reset_windows = self.schedule(case)
+        self.case = case
+        self.next_word = 0
+        self.word_time = 0
+        self.blocked_until = 0
+        for time, order, kind, payload in events:
+            self.deliver_words(time)
+            self.advance(time)
+            if kind == "re":
+                index, epoch = payload
+                if epoch != self.epoch:
+                    continue
+                re = case.res[index]
+                if re.first:
+                    self.discard = False
+                    self.block_start(time, re.carrier, re.slot, re.symbol)
+                elif self.discard:
+                    continue
+                self.classify(time, re.data, index)
+            elif kind == "reset":
+                reset_kind, start = payload
+                self.epoch += 1
+                if reset_kind & 2:
+                    if self.gather is not None or self.lanes_busy_until > time:
+                        raise CaseError("core reset while the lanes still carry an occasion")
+                    if any(c.state != FREE for c in self.contexts) or self.queue:
+                        raise CaseError("core reset with an occasion in flight")
+                    self.core_reset(time)
+                if reset_kind & 1:
+                    self.fft_reset(time)
+                self.truncate_near(start, time)
+            elif kind == "stall":
+                self.stalls.append(payload)
+            self.blocked_until = max(self.blocked_until, time + 1)
+        self.deliver_words(1 << 40)
+        if self.next_word < len(case.cfg):
+            raise CaseError("configuration words left unsent")
+        self.advance(1 << 40)
+        if self.gather is not None or any(c.state != FREE for c in self.contexts):
+            states = [c.state for c in self.contexts]
+            raise CaseError("case ends with occasions in flight: %s" % states)
+        if self.lanes_busy_until > self.end_time:
+            raise CaseError("case ends before the lanes drain (%d > %d)" %
+                            (self.lanes_busy_until, self.end_time))
+        self.compact()
+        return self.results()
+
+    def deliver_words(self, upto):
+        # a word waits for its block count, for cfg_ready and for the end of a core reset
+        while self.next_word < len(self.case.cfg):
+            time = max(self.word_time + 1, self.word_due[self.next_word], self.blocked_until)
+            for low, high in self.reset_windows:
+                if low <= time < high:
+                    time = high
+            if time > upto:
+                return
+            self.advance(time)
+            if not self.cfg_ready():
+                self.blocked_until = upto + 1
+                return
+            word = self.case.cfg[self.next_word]
+            self.cfg_word(time, word.first, word.last, word.data)
+            self.word_time = time
+            self.next_word += 1
+
+    def truncate_near(self, start, time):
+        for block in self.pdsch_blocks:
+            if block["times"] and block["times"][-1] >= start - 96:
+                block["truncate"] = True
+
+    def schedule(self, case):
+        # times in core cycles: an RE sent in fft cycle f reaches the classifier at 2 f + latency
+        self.epoch = 0
+        self.stalls = []
+        events = []
+        f = 0
+        block_times = []
+        epoch = 0
+        reset_windows = []
+        quiet_until = -1
+        by_at = {}
+        for event in case.events:
+            by_at.setdefault(event.at, []).append(event)
+        for index, re in enumerate(case.res):
+            f += re.gap
+            for event in by_at.get(index, []):
+                if event.kind in (1, 2, 3):
+                    events.append((2 * f + 3, 0, "reset", (event.kind, 2 * f)))
+                    epoch += 1
+                    if event.kind & 2:
+                        reset_windows.append((2 * f, 2 * (f + event.length) + 4))
+                    f += event.length
+                    quiet_until = f + 4
+            for event in by_at.get(index, []):
+                if event.kind == 4:
+                    events.append((2 * f, 1, "stall", (2 * f + self.latency, event.length)))
+            if re.first:
+                if f < quiet_until:
+                    raise CaseError("block start %d too close after a reset" % index)
+                block_times.append(2 * f)
+            events.append((2 * f + self.latency, 2, "re", (index, epoch)))
+            f += 1
+        self.end_time = 2 * f + self.latency
+        due = [0 if word.wait == 0 else block_times[word.wait - 1] + 1 for word in case.cfg]
+        events.sort(key=lambda e: (e[0], e[1]))
+        return events, due, reset_windows
+
+    def compact(self):
+        # PDSCH output buffer of 16 REs under the ready stalls of the case
+        arrivals = []
+        for block in self.pdsch_blocks:
+            for time in block["times"]:
+                arrivals.append((time, block))
+        arrivals.sort(key=lambda a: a[0])
+        low = set()
+        for start, length in self.stalls:
+            low.update(range(start, start + length))
+        occupancy = 0
+        last = arrivals[0][0] if arrivals else 0
+        position = 0
+        cycle = last
+        while position < len(arrivals):
+            arriving = []
+            while position < len(arrivals) and arrivals[position][0] == cycle:
+                arriving.append(arrivals[position][1])
+                position += 1
+            start_occupancy = occupancy
+            for block in arriving:
+                if block.get("dropping"):
+                    continue
+                if start_occupancy >= 16:
+                    block["dropping"] = True
+                    block["truncate"] = True
+                    self.set_flag(PDSCH_DROP)
+                else:
+                    occupancy += 1
+            if start_occupancy > 0 and cycle not in low:
+                occupancy -= 1
+            cycle += 1
+
+    def results(self):
+        pdsch = []
+        for block in self.pdsch_blocks:
+            for position, (dmrs, data) in enumerate(block["res"]):
+                pdsch.append((block["truncate"], position == 0, dmrs, block["carrier"], block["symbol"], data))
+        return dict(lanes=self.lanes, pdsch=pdsch, status=sorted(self.reports), flags=self.flags)
+
+
+# THROUGHPUT OF THE FULL-LOAD OCCASION
+
+def throughput_table():
+    from cases_full_load import full_load_occasion, next_occasion_writes
+    rows = []
+    for nb in (12, 14, 16, 18):
+        occasion = full_load_occasion(nb)
+        core = run_occasion(occasion, nb)
+        res = sum(len(occasion.candidate_slots(c)) for c in occasion.candidates)
+        alone = res / (core.last_grant - core.first_grant + 1)
+        shared = None
+        writes = next_occasion_writes(nb)
+        if writes is not None:
+            core = run_occasion(occasion, nb, writes)
+            shared = res / (core.last_grant - core.first_grant + 1)
+        rows.append((nb, res, alone, shared))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--throughput", action="store_true")
+    args = parser.parse_args()
+    if args.throughput:
+        print("NB  REs   alone  with writes")
+        for nb, res, alone, shared in throughput_table():
+            shared_text = "%.3f" % shared if shared is not None else "-"
+            print("%-3d %-5d %.3f  %s" % (nb, res, alone, shared_text))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
