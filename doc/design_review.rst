@@ -157,3 +157,135 @@ Second reading
        once for each. At most two overlapping occasions per carrier, a third
        is skipped.
      - run ``overlap``
+
+Review of the changed plan
+--------------------------
+
+The specification and interface specification, with the second reading's
+fixes, were read again against the requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - Four carriers each send a current and a next PDSCH command, but the
+       table of four held ready low with two entries free, so three commands
+       fit and every other packet waited.
+     - high
+     - Eight PDSCH entries, and ``cfg_ready`` falls only when a queue is
+       full.
+     - run ``config``
+   * - CR-2
+     - The check that the bundle count is a multiple of ``R`` rejected every
+       non-interleaved CORESET of an odd number of 6-RB groups.
+     - high
+     - The check applies to the interleaved mapping only.
+     - run ``lanes`` (non-interleaved CORESET of 5 groups)
+   * - CR-3
+     - PDSCH tagging excluded ARMED CORESETs, so the forwarded REs changed
+       with ring occupancy and with the writer's latency after an occasion
+       closed early.
+     - high
+     - PDSCH tagging uses only the command and its rate-matching patterns.
+     - runs ``pdsch_stall``, ``overlap``
+   * - CR-4
+     - A 3-symbol CORESET starting at symbol 12 is armed, never closes and
+       blocks every later release.
+     - medium
+     - Rejected when its symbols pass 13.
+     - run ``config``
+   * - CR-5
+     - A lost ``fft_first`` or a carrier that stops leaves a context ARMED or
+       PENDING for good.
+     - medium
+     - Closing, missing and PDSCH removal compare block times of any
+       carrier.
+     - run ``slots``, occasion model
+   * - CR-6
+     - The two documents gave opposite slot-distance rules for MISSED.
+     - medium
+     - One rule on block times, stated once in the interface specification.
+     - run ``slots``
+   * - CR-7
+     - Arming in context order differs from acceptance order once contexts
+       are reused.
+     - medium
+     - Arm in acceptance order.
+     - run ``overlap``
+   * - CR-8
+     - Seven occasions of one carrier can be in flight, so the 2-bit count
+       repeats before a report.
+     - medium
+     - The controller keeps at most four commands of a carrier between
+       acceptance and report (integration notes).
+     - none in the bench; stated for the controller
+   * - CR-9
+     - The four-context limit was not stated, so the 2,000-cycle promise was
+       wrong behind four held contexts.
+     - medium
+     - The interface states the contexts and when generation starts.
+     - run ``slots``
+   * - CR-10
+     - A command with no candidates never closes or has no last grant.
+     - medium
+     - Rejected.
+     - run ``config``
+   * - CR-11
+     - The next block start can be applied while the last RE of a block is
+       still queued, so a complete occasion is dropped.
+     - medium
+     - A block start waits until the writer is empty, and closing counts
+       issued writes.
+     - run ``workload`` (CORESET to the carrier's top RB)
+   * - CR-12
+     - A 30-cycle stall drops when the FIFO holds a backlog.
+     - medium
+     - The stated stall is 16 core cycles, allowing for a backlog of 8.
+     - run ``pdsch_stall``
+   * - CR-13
+     - Registered ready and valid outputs lag the synchronized reset by a
+       cycle, so one transfer can complete in reset, and REs just before a
+       reset are lost silently.
+     - low
+     - ``cfg_ready`` and valid outputs are forced low by the synchronized
+       reset. The interface states the 4-cycle loss window.
+     - runs ``reset_core``, ``reset_fft``
+   * - CR-14
+     - A FIFO gap flagged on a block's first RE discards a clean block.
+     - low
+     - A gap entry with ``fft_first`` starts its block.
+     - not reachable from the ports at the rated input rate; listed
+   * - CR-15
+     - The late change's grant rules were not specified.
+     - medium
+     - The specification's late change section gives them.
+     - the late change's bench
+   * - CR-16
+     - The kit's SRAM models OR the written word into the old one, and the
+       register file model has a single port.
+     - medium
+     - Own models with plain overwrite and the Liberty pins. Macro timing is
+       typical only and marked as an estimate.
+     - every run (own models)
+   * - CR-17
+     - The crossing had no bound, inviting a blanket false path.
+     - low
+     - The specification gives the maximum delays.
+     - constraints, sign-off ``constrained``
+   * - CR-18
+     - The full-load occasion and its measurement window were not defined.
+     - low
+     - The specification defines both.
+     - run ``workload``
+   * - CR-19
+     - The plan had no floorplan section, and 8 banks side by side are too
+       long for 250 um only if turned.
+     - low
+     - The floorplan is derived in the layout scripts and the README.
+     - floorplan check script

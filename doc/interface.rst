@@ -104,16 +104,19 @@ PDSCH
 
 REs are forwarded unchanged in arrival order. ``pdsch_first`` marks the first
 forwarded RE of each carrier-symbol block. ``pdsch_dmrs`` is set when the RE's
-symbol is a DMRS symbol of a command that covers it.
+symbol is a DMRS symbol of a command that covers it. An RE is PDSCH when an
+active command covers its symbol and RB and no rate-matching pattern selected
+by that command covers it. Occasions never change PDSCH tagging, so the
+controller covers an overlapping CORESET with a rate-matching pattern.
 
 The PDSCH output buffer holds 16 REs, counting the one on the port. A PDSCH RE
 is dropped when the buffer holds 16 REs at the start of the cycle in which the
 RE reaches it (a beat leaving in that cycle does not make room). Every later
 PDSCH RE of the same block is then dropped too, and flag ``pdsch_drop`` is
-set. The next block is forwarded normally. REs reach the buffer at most one
-per core cycle and on average one per two core cycles, so with the buffer
-empty ``pdsch_ready`` may stay low for 30 core cycles of continuous PDSCH
-input without a loss. PDCCH traffic is never affected by ``pdsch_ready``.
+set. The next block is forwarded normally. With the buffer empty,
+``pdsch_ready`` may stay low for 16 core cycles without a loss. A longer stall
+may drop REs, and the point at which it does depends on the input FIFO's fill.
+PDCCH traffic is never affected by ``pdsch_ready``.
 
 Configuration packets
 ---------------------
@@ -121,7 +124,8 @@ Configuration packets
 A packet is one or more words. Its first word has ``cfg_first`` set and
 carries the type in bits 31:28. Its last word has ``cfg_last`` set. Fields not
 listed must be zero. ``cfg_ready`` is low during core reset and while the
-occasion queue or the PDSCH command table has fewer than two free entries.
+occasion queue (4 commands) or the PDSCH command table (8 commands) is full.
+Every packet type then waits, table writes included.
 
 ==== ================== ===== =====================================================
 type packet             words fields
@@ -161,20 +165,26 @@ Occasions
 ~~~~~~~~~
 
 Each accepted occasion command gets the next occasion count of its carrier
-(2 bits, from 0 after reset). It ends in exactly one report. A command must
-be accepted early enough for candidate generation, which takes at most 2,000
-core cycles for each command queued ahead of it, plus its own, before the
-first CORESET symbol of its slot begins. A command applies only in its own
-slot. At the start of each block of carrier ``c``, slot ``s``, symbol ``l``:
+(2 bits, from 0 after reset). It ends in exactly one report. The controller
+must keep at most four commands of one carrier between acceptance and report,
+so that the count names one occasion. Commands are taken in acceptance order.
+Four occasion contexts hold occasions from candidate generation to their
+report; a command's candidate generation starts when it is at the head of the
+queue and a context is free, and takes at most 2,000 core cycles. A command
+applies only in its own slot.
 
-- An ARMED occasion whose last CORESET symbol started in an earlier block and
-  that has not stored every RE ends as DROPPED.
+Block times are ``T = 14 * slot + symbol`` modulo 280, and a time ``A`` is
+past ``B`` when ``(A - B) mod 280`` lies in 1 to 139. At the start of each
+block of carrier ``c``, slot ``s``, symbol ``l``:
+
+- An ARMED occasion that has not stored every RE ends as DROPPED once its last
+  CORESET symbol has started in an earlier block or its time is past.
 - A pending occasion of carrier ``c`` with slot ``s`` and first symbol ``l``
   is ARMED if the ring has room for all its used CCEs and carrier ``c`` has
-  fewer than two ARMED occasions, else it is SKIPPED.
-- A pending occasion of carrier ``c`` whose start has passed (slot ``s`` with
-  a first symbol below ``l``, or a slot 10 or more behind ``s`` modulo 20) is
-  MISSED.
+  fewer than two ARMED occasions, else it is SKIPPED. Occasions that start
+  together are taken in acceptance order.
+- A pending occasion of any carrier whose first CORESET symbol time is past
+  is MISSED.
 
 An ARMED occasion that has stored every data RE of its used CCEs closes and
 is gathered. Occasions are gathered one at a time in arming order, and each
@@ -184,12 +194,12 @@ grid, before the lanes have drained it. The ring holds ``NB * 256 / 54`` CCEs
 occasions that are ARMED or not yet gathered at the same time within that
 figure, and at most two overlapping occasions per carrier.
 
-A command is REJECTED when it has more than 36 candidates, uses more than 56
+A command is REJECTED when it has no candidate, more than 36 candidates, uses more than 56
 CCEs, has a level whose ``AL`` exceeds the CORESET's CCEs while it has
 candidates there, names a CORESET with an empty bitmap, CORESET symbols beyond
 13, a bundle size not allowed for its duration (2 or 6 for 1 or 2 symbols, 3
-or 6 for 3 symbols, 6 when not interleaved), or a REG bundle count that is
-not a multiple of the interleaver size.
+or 6 for 3 symbols, 6 when not interleaved), or, when interleaved, a REG
+bundle count that is not a multiple of the interleaver size.
 
 PDSCH commands
 ~~~~~~~~~~~~~~
@@ -197,11 +207,10 @@ PDSCH commands
 A PDSCH command is active for the blocks of its carrier and slot. It covers
 symbols ``first`` to ``first + length - 1`` and RBs ``first RB`` to
 ``first RB + count - 1``, less the REs of each rate-matching pattern in its
-mask (pattern RBs in the pattern's symbols) and less the CORESET RBs and
-symbols of every ARMED occasion of its carrier. A command leaves the table at
-the first block of its carrier with another slot after its own slot has
-started. A command whose slot is 10 or more behind the current slot of its
-carrier before it started is removed and sets ``pdsch_missed``.
+mask (pattern RBs in the pattern's symbols). A command leaves the table at the
+first block start, of any carrier, whose time is past symbol 13 of its slot.
+If no block of its carrier and slot started before that, it sets
+``pdsch_missed``.
 
 Status
 ------
@@ -261,9 +270,12 @@ reset             effect at the ports
                   not affected.
 ================= =============================================================
 
-No port accepts a transfer while the logic behind it is in reset. The first
-configuration word can be accepted in the first cycle after ``cfg_ready``
-rises.
+No port accepts a transfer while the logic behind it is in reset:
+``cfg_ready`` and the ``valid`` outputs are forced low by the synchronized
+reset in the cycle it asserts. The first configuration word can be accepted
+in the first cycle after ``cfg_ready`` rises. REs sent in the 4 ``fft_clk``
+cycles before ``fft_rst_n`` or ``core_rst_n`` falls may be lost with the
+FIFO's contents, so the block they belong to may be cut short.
 
 Where requests meet
 -------------------
@@ -274,10 +286,10 @@ case                                             outcome
 writer and an engine want one bank in a cycle    the writer; the engine retries later
 several engines want one bank in a cycle         round robin per bank (specification)
 two ARMED occasions own one RE                   stored once for each
-an RE of an ARMED CORESET inside a PDSCH         not forwarded as PDSCH
-allocation
+an RE of an ARMED CORESET inside a PDSCH         stored and forwarded, unless a
+allocation                                       selected pattern excludes it
 two PDSCH commands cover one RE                  forwarded once, DMRS if either says so
-two occasions of one carrier start together      armed in command order while room and
+two occasions of one carrier start together      armed in acceptance order while room and
                                                  the two-per-carrier limit allow
 a table write while a command that uses it is    the command keeps its copied values
 queued

@@ -95,6 +95,10 @@ signal              domain     use
 - In ``scan_mode`` each ``reset_sync`` passes its port reset straight through,
   so the resets come from the ports during test.
 
+``cfg_ready`` and every ``valid`` output are forced low by the synchronized
+reset of their domain in the same cycle, so no transfer completes while the
+logic behind a port is in reset.
+
 The minimum reset pulse on either reset input is 8 ``fft_clk`` cycles
 (16.3 ns). It covers the two-flop synchronizer in the far domain (at most 3
 cycles of that domain), the FIFO's Gray pointer synchronizers (2 cycles of
@@ -114,10 +118,12 @@ running command.
 - Search-space table: 16 entries.
 - Rate-matching table: 4 patterns.
 - Occasion command queue: 4 entries.
-- PDSCH command table: 4 entries.
+- PDSCH command table: 8 entries (a current and a next command for each
+  carrier).
 
-A packet with an unknown type, a wrong length or a field out of range is
-discarded whole and sets the ``cfg_error`` flag. After ``core_reset`` the
+``cfg_ready`` is low while the occasion queue or the PDSCH command table is
+full, and during core reset. A packet with an unknown type, a wrong length or
+a field out of range is discarded whole and sets the ``cfg_error`` flag. After ``core_reset`` the
 decoder discards words until one with ``cfg_first`` set.
 
 Input FIFO and classifier
@@ -137,16 +143,24 @@ The classifier pops at most one entry a cycle. It keeps the subcarrier index
   classifier passes a block-start event (carrier, slot, symbol) to the grid
   writer and waits until the writer has applied it (arming, missing and
   closing) before it tags the first RE.
-- An entry with ``gap`` set is treated as lost data: the classifier discards
-  it and the rest of the block, as after a reset.
+- An entry with ``gap`` set and ``fft_first`` clear is treated as lost data:
+  the classifier discards it and the rest of the block, as after a reset. An
+  entry with both set starts its block normally (only the previous block lost
+  REs).
+- The classifier applies a block start only when the writer's input queue
+  and output register are empty, so every RE of earlier blocks has been
+  written before closing is decided. The wait is at most 9 cycles and the
+  FIFO absorbs it.
 - An RE is CORESET data for context ``x`` when ``x`` is ARMED, its carrier is
   the RE's carrier, the symbol lies in its CORESET symbols, bit ``rb / 6`` of
   its frequency bitmap is set and ``sc`` is not 1, 5 or 9. REs at ``sc`` 1, 5
   and 9 of a CORESET RB are PDCCH DMRS and are not stored.
 - An RE is PDSCH when an active PDSCH command of its carrier covers its symbol
-  and RB, no selected rate-matching pattern covers it, and it lies in no ARMED
-  context's CORESET RBs and symbols. It is tagged DMRS when its symbol is set
-  in that command's DMRS bitmap.
+  and RB and no rate-matching pattern selected by that command covers it. It
+  is tagged DMRS when its symbol is set in the DMRS bitmap of a command that
+  covers it. PDSCH tagging never depends on occasion state: the controller
+  covers CORESETs that a PDSCH allocation overlaps with rate-matching
+  patterns, as the network does.
 - Every other RE is unused and dropped.
 
 CORESET data REs go to the grid writer with a 4-bit context mask. When the
@@ -160,9 +174,11 @@ The compactor holds a 16-entry buffer whose head is the output register.
 ``pdsch_ready`` drives that register's load enable directly. A PDSCH RE that
 finds the buffer full is dropped, every later PDSCH RE of the same block is
 dropped too, and ``pdsch_drop`` is set. The next block starts normally with
-``pdsch_first``. At the FFT rate of one RE per two core cycles, 16 entries
-absorb a ``pdsch_ready`` stall of about 32 core cycles (the interface
-specification gives the exact rule).
+``pdsch_first``. REs reach the buffer at one per two core cycles on average,
+but up to one a cycle while the FIFO drains a backlog of up to 8 REs. With
+the buffer empty, a ``pdsch_ready`` stall of 16 core cycles therefore never
+drops (16 entries less a backlog of 8, at two cycles an RE), and a longer one
+may.
 
 Occasions and the grid
 ----------------------
@@ -184,24 +200,29 @@ ENDED     done, dropped, aborted, skipped, missed or rejected, waiting for
 ========= ===================================================================
 
 Candidate generation takes the head of the occasion queue when a context is
-FREE. A command that fails the checks of the next section is REJECTED. At a
-block start of carrier ``c``, slot ``s``, symbol ``l`` the writer applies, in
-this order:
+FREE, so at most four occasions are held between candidate generation and
+their report, and a queued command waits for a context. A command that fails
+the checks of the next section is REJECTED.
+
+Block starts are ordered by their time ``T = 14 * slot + symbol`` modulo 280
+(all carriers share the slot timing). A time ``A`` is past a time ``B`` when
+``(A - B) mod 280`` lies in 1 to 139. At a block start of carrier ``c``, slot
+``s``, symbol ``l`` and time ``T`` the writer applies, in this order:
 
 1. Closing. Every ARMED context whose last CORESET symbol has already started
-   in an earlier block ends as DROPPED (some RE was lost).
+   in an earlier block, or whose last CORESET symbol time ``T`` is past, ends
+   as DROPPED (some RE was lost).
 2. Arming. Every PENDING context of carrier ``c`` with slot ``s`` and first
    symbol ``l`` is armed if the ring has ``n * 54`` free slots (``n`` used
    CCEs) and carrier ``c`` has fewer than two ARMED contexts. Otherwise it is
-   SKIPPED. Contexts are taken in index order.
-3. Missing. Every PENDING context of carrier ``c`` whose start has passed
-   (slot ``s`` and first symbol below ``l``, or ``(slot - s) mod 20`` of 10 or
-   more) is MISSED.
+   SKIPPED. Contexts are taken in the order their commands were accepted.
+3. Missing. Every PENDING context, of any carrier, whose first CORESET symbol
+   time ``T`` is past is MISSED.
 
 Arming allocates ``n * 54`` consecutive slots from the allocation pointer
 ``base``, in arming order. An ARMED context becomes CLOSED in the cycle when
-its stored-RE count reaches ``n * 54``. ``fft_reset_core`` ends every ARMED
-context as ABORTED.
+its count of issued writes reaches ``n * 54``. ``fft_reset_core`` ends every
+ARMED context as ABORTED.
 
 CLOSED contexts are gathered one at a time in arming order. The gather of an
 occasion starts (``gather_start``, a one-cycle pulse) when it is the oldest
@@ -277,11 +298,12 @@ candidate generator stores in the context each candidate's start CCE, the
 used-CCE mask (135 bits), a rank prefix table (the number of used CCEs below
 each multiple of 8) and the writer's start values for ``b'``, ``r`` and ``c``.
 
-A command is REJECTED when its occasion has more than 36 candidates, more than
-56 used CCEs, a level with candidates whose ``AL`` exceeds ``NCCE``, an empty
-bitmap, a bundle size or interleaver size not allowed for its duration (``L``
-in 2 and 6 for 1 or 2 symbols, 3 and 6 for 3 symbols, ``L = 6`` when not
-interleaved), or ``NBUN`` not a multiple of ``R``.
+A command is REJECTED when its occasion has no candidate, more than 36
+candidates, more than 56 used CCEs, a level with candidates whose ``AL``
+exceeds ``NCCE``, an empty bitmap, CORESET symbols beyond 13, a bundle size
+not allowed for its duration (``L`` in 2 and 6 for 1 or 2 symbols, 3 and 6
+for 3 symbols, ``L = 6`` when not interleaved), or, when interleaved,
+``NBUN`` not a multiple of ``R``.
 
 Gather
 ------
@@ -518,3 +540,41 @@ holds ``rob_ram u_rob_ram`` with the macro ``fakeregfile_128x64 u_ram``.
 The writer drives ``wr_valid``, ``wr_bank`` (its output register, cycle 0)
 and ``wr_row``, ``wr_data`` (its issue register, cycle 1). The writer pops its
 output register in every cycle in which it is valid.
+
+Crossing budgets
+----------------
+
+The FIFO's Gray pointers cross with ``set_max_delay -ignore_clock_latency`` of
+one period of the receiving clock (1.017 ns for the write pointer into the
+core, 2.035 ns for the read pointer into the FFT side), so that the bits of one
+pointer change arrive within one sampling period of each other. The storage
+flops to the core-side read register are bounded at 2.0 ns, because an entry is
+read no earlier than two core edges after its write pointer is sampled. The
+reset inputs into their first synchronizer stages are bounded at one period of
+the receiving clock.
+
+Full-load occasion
+------------------
+
+The workload's occasion is one carrier with a 2-symbol CORESET of 168 RBs (the
+bitmap's 28 lowest bits), 56 CCEs, interleaved with ``L = 2``, ``R = 3`` and a
+nonzero shift. Set 0 is UE-specific with ``M`` of 8, 8, 4, 2 and 1 at AL 1 to
+16, and set 1 is UE-specific with 4, 4, 2, 2 and 1, so there are 12, 12, 6, 4
+and 2 candidates. The RNTI and slot are chosen so that the candidates use all
+56 CCEs. The next occasion (at most 19 CCEs) is on another carrier, and its
+CORESET symbols overlap so that its writes run during the gather. Lanes are
+always ready. The figure is the REs gathered divided by the cycles from the
+occasion's first grant to its last grant (at the ports: from its first lane
+beat to its last).
+
+Late change: starvation guard
+-----------------------------
+
+The late change adds a 2-bit count of consecutive refusals to each engine.
+It counts up, saturating at 3, in every cycle in which the engine requests
+and is not granted (also when the writer takes the bank), and clears in every
+cycle in which the engine is granted or does not request. An engine whose
+count is 3 is starved. A bank that the writer does not take grants a starved
+engine before any other, searching the starved engines from its pointer
+``ptr[b]`` upwards modulo 5. The pointer then moves to the engine after the
+one granted, as in every other grant. The base revision has no such count.
