@@ -40,8 +40,15 @@ neighbouring block must drive them from a flop close to the east edge.
 Layer-1 controller
 ------------------
 
-- Send each occasion command before its slot. Candidate generation takes at
-  most 2,000 core cycles for each command, and the queue holds four.
+- Send each occasion command before its slot. Commands are taken in
+  acceptance order. Four contexts hold occasions from candidate generation to
+  their report, and a command waits in the queue of four until a context is
+  free. Candidate generation then takes at most 2,000 core cycles.
+- Keep at most four commands of one carrier between acceptance and report,
+  so that the 2-bit occasion count names one occasion.
+- Cover every CORESET that a PDSCH allocation overlaps with a rate-matching
+  pattern of that PDSCH command. The block does not exclude CORESETs from
+  PDSCH by itself.
 - Keep the used CCEs of all occasions that are armed or waiting for their
   gather within the ring, 75 CCEs at 16 banks. A full-load occasion of 56
   CCEs leaves 19 for the occasions that overlap it in time.
@@ -58,8 +65,8 @@ Layer-1 controller
 Equalizer
 ---------
 
-The PDSCH buffer holds 16 REs. With continuous PDSCH input ``pdsch_ready`` may
-stay low for 30 core cycles without a loss. A longer stall drops PDSCH REs to
+The PDSCH buffer holds 16 REs. With continuous PDSCH input and the buffer
+empty, ``pdsch_ready`` may stay low for 16 core cycles without a loss. A longer stall drops PDSCH REs to
 the end of the block and sets ``pdsch_drop``. PDCCH traffic is never held up.
 
 Supply and scan
