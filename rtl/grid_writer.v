@@ -1,0 +1,771 @@
+// Grid writer: occasion contexts, ring allocation, REG-to-slot mapping, bank writes and status reports.
+module grid_writer #(
+  parameter NB = 16
+) (
+  input  wire            clk,
+  input  wire            rst,
+  input  wire            fft_reset_core,
+  input  wire            active,
+  output wire            busy,
+  output wire            write_busy,      // a bank write is in the pipeline
+  output wire            gather_wake,     // a gather starts next cycle or runs
+
+  // classifier queue
+  input  wire            wq_valid,
+  output wire            wq_ready,
+  input  wire            wq_event,
+  input  wire [3:0]      wq_mask,
+  input  wire [3:0]      wq_index,
+  input  wire [63:0]     wq_data,
+  output wire            block_ack,
+
+  // candidate generator result
+  output wire            ctx_available,
+  input  wire            res_valid,
+  output wire            res_taken,
+  input  wire            res_rejected,
+  input  wire [1:0]      res_carrier,
+  input  wire [1:0]      res_count,
+  input  wire [4:0]      res_slot,
+  input  wire [3:0]      res_first,
+  input  wire [1:0]      res_duration,
+  input  wire [2:0]      res_bundle,
+  input  wire [2:0]      res_interleave,
+  input  wire            res_interleaved,
+  input  wire [7:0]      res_columns,
+  input  wire [8:0]      res_bundles,
+  input  wire [8:0]      res_shift,
+  input  wire [2:0]      res_rstart,
+  input  wire [7:0]      res_cstart,
+  input  wire [5:0]      res_used,
+  input  wire [44:0]     res_bitmap,
+  input  wire [134:0]    res_mask,
+  input  wire [101:0]    res_prefix,
+  input  wire [287:0]    res_cand_start,
+  input  wire [29:0]     res_first_cand,
+  input  wire [24:0]     res_num_cand,
+
+  // contexts seen by the classifier
+  output wire [3:0]      ctx_armed,
+  output wire [3:0]      ctx_held,
+  output wire [7:0]      ctx_carrier,
+  output wire [19:0]     ctx_slot,
+  output wire [15:0]     ctx_first,
+  output wire [7:0]      ctx_duration,
+  output wire [179:0]    ctx_bitmap,
+
+  // bank writes
+  output wire                    wr_valid,
+  output wire [$clog2(NB)-1:0]   wr_bank,
+  output wire [7:0]              wr_row,
+  output wire [63:0]             wr_data,
+
+  // gather
+  output wire                      gather_start,
+  input  wire [4:0]                engine_done,
+  output wire [$clog2(NB*256)-1:0] gather_base,
+  output wire [1:0]                gather_duration,
+  output wire [2:0]                gather_bundle,
+  output wire [2:0]                gather_interleave,
+  output wire [7:0]                gather_columns,
+  output wire [8:0]                gather_bundles,
+  output wire [8:0]                gather_shift,
+  output wire                      gather_interleaved,
+  output wire [3:0]                gather_tag,
+  output wire [29:0]               gather_first_cand,
+  output wire [24:0]               gather_num_cand,
+  output wire [287:0]              gather_cand_start,
+  output wire [134:0]              gather_mask,
+  output wire [101:0]              gather_prefix,
+
+  // status reports
+  output wire            status_valid,
+  output wire [2:0]      status_event,
+  output wire [1:0]      status_carrier,
+  output wire [1:0]      status_count
+);
+
+  localparam BW = $clog2(NB);
+  localparam SW = $clog2(NB * 256);
+  localparam [SW:0] NS = NB * 256;
+  // Row of a slot by multiplication with a rounded-up reciprocal, exact for every slot below 2^SW.
+  localparam K = SW + 5;
+  localparam [K:0] RECIP = ((1 << K) + NB - 1) / NB;
+
+  localparam [2:0] ST_FREE    = 3'd0;
+  localparam [2:0] ST_PENDING = 3'd1;
+  localparam [2:0] ST_ARMED   = 3'd2;
+  localparam [2:0] ST_CLOSED  = 3'd3;
+  localparam [2:0] ST_ENDED   = 3'd4;
+
+  localparam [2:0] EV_DONE     = 3'd0;
+  localparam [2:0] EV_DROPPED  = 3'd1;
+  localparam [2:0] EV_ABORTED  = 3'd2;
+  localparam [2:0] EV_SKIPPED  = 3'd3;
+  localparam [2:0] EV_MISSED   = 3'd4;
+  localparam [2:0] EV_REJECTED = 3'd5;
+
+  integer n;
+  integer y;
+
+  // CONTEXT STORAGE
+  reg [2:0]   st_q          [0:3];
+  reg [2:0]   code_q        [0:3];
+  reg         reported_q    [0:3];
+  reg         holds_q       [0:3];     // owns ring slots
+  reg [1:0]   carrier_q     [0:3];
+  reg [1:0]   count_q       [0:3];
+  reg [4:0]   slot_q        [0:3];
+  reg [3:0]   first_q       [0:3];
+  reg [1:0]   duration_q    [0:3];
+  reg [2:0]   bundle_q      [0:3];
+  reg [2:0]   interleave_q  [0:3];
+  reg         interleaved_q [0:3];
+  reg [7:0]   columns_q     [0:3];
+  reg [8:0]   bundles_q     [0:3];
+  reg [8:0]   shift_q       [0:3];
+  reg [2:0]   rstart_q      [0:3];
+  reg [7:0]   cstart_q      [0:3];
+  reg [44:0]  bitmap_q      [0:3];
+  reg [134:0] mask_q        [0:3];
+  reg [101:0] prefix_q      [0:3];
+  reg [287:0] cand_start_q  [0:3];
+  reg [29:0]  first_cand_q  [0:3];
+  reg [24:0]  num_cand_q    [0:3];
+  reg [11:0]  need_q        [0:3];     // used CCEs times 54
+  reg [2:0]   span_q        [0:3];     // P, RBs per bundle
+  reg [4:0]   nine_n_q      [0:3];     // 9 * N
+  reg [SW-1:0] base_q       [0:3];
+  reg [11:0]  stored_q      [0:3];
+  reg         last_started_q[0:3];
+
+  // per-block mapping state
+  reg         blk_on_q      [0:3];
+  reg [4:0]   t9_q          [0:3];     // 9 * t
+  reg [2:0]   rb_pos_q      [0:3];
+  reg [SW-1:0] rb_slot_q    [0:3];
+  reg         used_cur_q    [0:3];
+
+  reg [3:0] is_free;
+  reg [3:0] is_pending;
+  reg [3:0] is_armed;
+  reg [3:0] is_closed;
+  reg [3:0] is_ended;
+
+  always @(*) begin
+    for (n = 0; n < 4; n = n + 1) begin
+      is_free[n]    = (st_q[n] == ST_FREE);
+      is_pending[n] = (st_q[n] == ST_PENDING);
+      is_armed[n]   = (st_q[n] == ST_ARMED);
+      is_closed[n]  = (st_q[n] == ST_CLOSED);
+      is_ended[n]   = (st_q[n] == ST_ENDED);
+    end
+  end
+
+  // INPUT QUEUE
+  reg [72:0] queue_q [0:3];
+  reg [1:0]  q_head_q;
+  reg [1:0]  q_tail_q;
+  reg [2:0]  q_count_q;
+  reg        q_pop;
+
+  wire        q_valid = (q_count_q != 3'd0);
+  wire [72:0] q_item  = queue_q[q_head_q];
+  wire        q_event = q_item[72];
+  wire [3:0]  q_mask  = q_item[71:68];
+  wire [3:0]  q_index = q_item[67:64];
+  wire [63:0] q_data  = q_item[63:0];
+  wire        q_push  = wq_valid & wq_ready;
+
+  assign wq_ready = active & (q_count_q != 3'd4);
+
+  always @(posedge clk) begin
+    if (rst | fft_reset_core) begin
+      q_head_q  <= 2'd0;
+      q_tail_q  <= 2'd0;
+      q_count_q <= 3'd0;
+    end else begin
+      if (q_push)
+        q_tail_q <= q_tail_q + 2'd1;
+      if (q_pop)
+        q_head_q <= q_head_q + 2'd1;
+      q_count_q <= q_count_q + {2'd0, q_push} - {2'd0, q_pop};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (q_push)
+      queue_q[q_tail_q] <= {wq_event, wq_mask, wq_index, wq_data};
+  end
+
+  // BUNDLE LOOKAHEAD
+  // Each context computes the slot of its next REG bundle while the current one streams, stepping
+  // b' as (r, c) so that no divider is needed.
+  reg  [3:0]    pre_load;
+  reg  [3:0]    pre_step;
+  wire [3:0]    next_ready;
+  wire [3:0]    next_used;
+  wire [4*SW-1:0] next_slot;
+
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_lookahead
+      reg [2:0]  row_q;        // r
+      reg [7:0]  col_q;        // c
+      reg [4:0]  pipe_q;       // stage valid bits
+      reg [8:0]  x_q;
+      reg [7:0]  cce_q;
+      reg [1:0]  xm_q;
+      reg [1:0]  xm2_q;
+      reg [1:0]  xm3_q;
+      reg [7:0]  group_q;
+      reg [5:0]  below_q;
+      reg [2:0]  low_q;
+      reg        used_q;
+      reg        used2_q;
+      reg        used3_q;
+      reg [5:0]  rank_q;
+      reg [SW:0] sum_q;
+      reg [SW-1:0] bundle_slot_q;
+      reg        ready_q;
+      reg        used4_q;
+
+      wire [2:0] r_eff = interleaved_q[g] ? interleave_q[g] : 3'd1;
+      wire [7:0] c_eff = interleaved_q[g] ? columns_q[g] : bundles_q[g][7:0];
+      wire last_col    = (col_q == c_eff - 8'd1);
+      wire last_row    = (row_q == r_eff - 3'd1);
+      wire [2:0] row_step = (last_col & last_row) ? 3'd0 : last_col ? row_q + 3'd1 : row_q;
+      wire [7:0] col_step = last_col ? 8'd0 : col_q + 8'd1;
+      wire [2:0] row_use  = pre_step[g] ? row_step : pre_load[g] ? rstart_q[g] : row_q;
+      wire [7:0] col_use  = pre_step[g] ? col_step : pre_load[g] ? cstart_q[g] : col_q;
+      wire [9:0] col_times_r = (r_eff == 3'd1) ? {2'd0, col_use} :
+                               (r_eff == 3'd2) ? {1'b0, col_use, 1'b0} :
+                               (r_eff == 3'd3) ? {2'd0, col_use} + {1'b0, col_use, 1'b0} :
+                                                 {1'b0, col_use, 1'b0} + {col_use, 2'b00};
+      wire [9:0] x_next = col_times_r + {7'd0, row_use};
+
+      // x / 3 as (x * 683) >> 11, exact for x below 1024
+      wire [18:0] third = x_q * 10'd683;
+      wire [7:0]  j_two = third[18:11];
+      wire [1:0]  j_two_times3 = j_two[1:0] + {j_two[0], 1'b0};
+      wire [7:0]  cce_next = (bundle_q[g] == 3'd2) ? j_two : (bundle_q[g] == 3'd3) ? x_q[8:1] : x_q[7:0];
+      wire [1:0]  xm_next  = (bundle_q[g] == 3'd2) ? (x_q[1:0] - j_two_times3) :
+                             (bundle_q[g] == 3'd3) ? {1'b0, x_q[0]} : 2'd0;
+
+      wire [135:0] mask_pad = {1'b0, mask_q[g]};
+      wire [101:0] prefix_bits = prefix_q[g];
+      wire [7:0] group_bits = mask_pad[8*cce_q[7:3] +: 8];
+      wire [7:0] low_bits   = group_q & ((8'd1 << low_q) - 8'd1);
+      reg  [3:0] low_count;
+      always @(*) begin
+        low_count = 4'd0;
+        for (y = 0; y < 8; y = y + 1)
+          low_count = low_count + {3'd0, low_bits[y]};
+      end
+
+      wire [5:0] reg_offset = (bundle_q[g] == 3'd2) ? (xm3_q == 2'd0 ? 6'd0 : xm3_q == 2'd1 ? 6'd18 : 6'd36) :
+                              (bundle_q[g] == 3'd3) ? (xm3_q[0] ? 6'd27 : 6'd0) : 6'd0;
+      wire [11:0] rank54   = {rank_q, 6'd0} - {3'd0, rank_q, 3'd0} - {5'd0, rank_q, 1'b0};
+      wire [SW:0] sum_next = {1'b0, base_q[g]} + {{(SW-11){1'b0}}, rank54} + {{(SW-5){1'b0}}, reg_offset};
+
+      always @(posedge clk) begin
+        if (rst) begin
+          pipe_q  <= 5'd0;
+          ready_q <= 1'b0;
+        end else begin
+          pipe_q <= {pipe_q[3:0], pre_load[g] | pre_step[g]};
+          if (pre_load[g] | pre_step[g])
+            ready_q <= 1'b0;
+          else if (pipe_q[4])
+            ready_q <= 1'b1;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (pre_load[g] | pre_step[g]) begin
+          row_q <= row_use;
+          col_q <= col_use;
+          x_q   <= x_next[8:0];
+        end
+        cce_q   <= cce_next;
+        xm_q    <= xm_next;
+        group_q <= group_bits;
+        below_q <= prefix_bits[6*cce_q[7:3] +: 6];
+        low_q   <= cce_q[2:0];
+        used_q  <= mask_pad[cce_q];
+        xm2_q   <= xm_q;
+        rank_q  <= below_q + {2'd0, low_count};
+        used2_q <= used_q;
+        xm3_q   <= xm2_q;
+        used3_q <= used2_q;
+        sum_q   <= sum_next;
+        used4_q <= used3_q;
+        if (pipe_q[4]) begin
+          bundle_slot_q <= (sum_q >= NS) ? sum_q[SW-1:0] - NS[SW-1:0] : sum_q[SW-1:0];
+        end
+      end
+
+      assign next_ready[g] = ready_q;
+      assign next_used[g]  = used4_q;
+      assign next_slot[SW*g +: SW] = bundle_slot_q;
+    end
+  endgenerate
+
+  // RE MAPPING (W0)
+  reg  [3:0] served_q;
+  reg        ev_busy;
+  wire [3:0] targets = q_mask & is_armed & {blk_on_q[3], blk_on_q[2], blk_on_q[1], blk_on_q[0]} & ~served_q;
+  reg  [1:0] pick;
+  always @(*) begin
+    pick = 2'd0;
+    if (targets[0])
+      pick = 2'd0;
+    else if (targets[1])
+      pick = 2'd1;
+    else if (targets[2])
+      pick = 2'd2;
+    else
+      pick = 2'd3;
+  end
+
+  wire [3:0]    pick_bit   = 4'd1 << pick;
+  wire          new_reg    = (q_index == 4'd0);
+  wire          new_bundle = new_reg & (rb_pos_q[pick] == span_q[pick] - 3'd1);
+  wire [SW-1:0] slot_a     = new_bundle ? next_slot[SW*pick +: SW] : rb_slot_q[pick];
+  wire [5:0]    slot_b     = new_bundle ? {1'b0, t9_q[pick]} : new_reg ? {1'b0, nine_n_q[pick]} : {2'd0, q_index};
+  wire [SW:0]   slot_sum   = {1'b0, slot_a} + {{(SW-5){1'b0}}, slot_b};
+  wire [SW-1:0] slot_now   = (slot_sum >= NS) ? slot_sum[SW-1:0] - NS[SW-1:0] : slot_sum[SW-1:0];
+  wire          used_now   = new_bundle ? next_used[pick] : used_cur_q[pick];
+  wire          re_head    = q_valid & ~q_event & ~ev_busy;
+  wire          re_wait    = new_bundle & ~next_ready[pick];
+  wire          re_serve   = re_head & (targets != 4'd0) & ~re_wait;
+  wire          re_last    = ((targets & ~pick_bit) == 4'd0);
+  wire          re_drop    = re_head & (targets == 4'd0);
+
+  // WRITE PIPELINE
+  reg            w1_valid_q;
+  reg [SW-1:0]   w1_slot_q;
+  reg [63:0]     w1_data_q;
+  reg [1:0]      w1_ctx_q;
+  reg            w2_valid_q;
+  reg [SW-1:0]   w2_slot_q;
+  reg [7:0]      w2_row_q;
+  reg [63:0]     w2_data_q;
+  reg [1:0]      w2_ctx_q;
+  reg            out_valid_q;
+  reg [BW-1:0]   out_bank_q;
+  reg [7:0]      out_row_q;
+  reg [63:0]     out_data_q;
+  reg [1:0]      out_ctx_q;
+  reg [7:0]      issue_row_q;
+  reg [63:0]     issue_data_q;
+
+  wire [SW+K:0]  w1_product = w1_slot_q * RECIP;
+  wire [SW+7:0]  w2_row_nb  = w2_row_q * NB;
+  wire [SW-1:0]  w2_bank    = w2_slot_q - w2_row_nb[SW-1:0];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      w1_valid_q  <= 1'b0;
+      w2_valid_q  <= 1'b0;
+      out_valid_q <= 1'b0;
+    end else begin
+      w1_valid_q  <= re_serve & used_now;
+      w2_valid_q  <= w1_valid_q;
+      out_valid_q <= w2_valid_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (re_serve) begin
+      w1_slot_q <= slot_now;
+      w1_data_q <= q_data;
+      w1_ctx_q  <= pick;
+    end
+    if (w1_valid_q) begin
+      w2_slot_q <= w1_slot_q;
+      w2_row_q  <= w1_product[K +: 8];
+      w2_data_q <= w1_data_q;
+      w2_ctx_q  <= w1_ctx_q;
+    end
+    if (w2_valid_q) begin
+      out_bank_q <= w2_bank[BW-1:0];
+      out_row_q  <= w2_row_q;
+      out_data_q <= w2_data_q;
+      out_ctx_q  <= w2_ctx_q;
+    end
+    if (out_valid_q) begin
+      issue_row_q  <= out_row_q;
+      issue_data_q <= out_data_q;
+    end
+  end
+
+  assign wr_valid   = out_valid_q;
+  assign wr_bank    = out_bank_q;
+  assign wr_row     = issue_row_q;
+  assign wr_data    = issue_data_q;
+  assign write_busy = w1_valid_q | w2_valid_q | out_valid_q;
+
+  // BLOCK START SEQUENCE
+  localparam [2:0] EV_IDLE  = 3'd0;
+  localparam [2:0] EV_DRAIN = 3'd1;
+  localparam [2:0] EV_CLOSE = 3'd2;
+  localparam [2:0] EV_ARM   = 3'd3;
+  localparam [2:0] EV_MISS  = 3'd4;
+  localparam [2:0] EV_SETUP = 3'd5;
+  localparam [2:0] EV_MAP   = 3'd6;
+  localparam [2:0] EV_ACK   = 3'd7;
+
+  reg [2:0] ev_state_q;
+  wire [1:0] ev_carrier = q_data[10:9];
+  wire [4:0] ev_slot    = q_data[8:4];
+  wire [3:0] ev_symbol  = q_data[3:0];
+
+  always @(*) begin
+    ev_busy = (ev_state_q != EV_IDLE);
+  end
+
+  // ring
+  reg [SW:0]   free_q;
+  reg [SW-1:0] alloc_q;
+  reg [1:0]    order_q [0:3];     // contexts in arming order
+  reg [1:0]    order_head_q;
+  reg [2:0]    order_count_q;
+  wire [1:0]   oldest = order_q[order_head_q];
+
+  // closing, arming and missing tests
+  reg [3:0] close_now;
+  reg [3:0] arm_cand;
+  reg [3:0] miss_now;
+  reg [3:0] on_block;
+  reg [4:0] ctx_last;
+  reg [4:0] behind;
+  reg [2:0] carrier_armed;
+  always @(*) begin
+    carrier_armed = 3'd0;
+    for (n = 0; n < 4; n = n + 1) begin
+      ctx_last = {1'b0, first_q[n]} + {3'd0, duration_q[n]} - 5'd1;
+      behind   = (slot_q[n] >= ev_slot) ? slot_q[n] - ev_slot : slot_q[n] + 5'd20 - ev_slot;
+      close_now[n] = is_armed[n] & (last_started_q[n] | ((carrier_q[n] == ev_carrier) & ((slot_q[n] != ev_slot) | ({1'b0, ev_symbol} > ctx_last))));
+      arm_cand[n]  = is_pending[n] & (carrier_q[n] == ev_carrier) & (slot_q[n] == ev_slot) & (first_q[n] == ev_symbol);
+      miss_now[n]  = is_pending[n] & (carrier_q[n] == ev_carrier) & (((slot_q[n] == ev_slot) & (first_q[n] < ev_symbol)) | (behind >= 5'd10));
+      on_block[n]  = is_armed[n] & (carrier_q[n] == ev_carrier) & (slot_q[n] == ev_slot) & (ev_symbol >= first_q[n]) & ({1'b0, ev_symbol} <= ctx_last);
+      if (is_armed[n] & (carrier_q[n] == ev_carrier))
+        carrier_armed = carrier_armed + 3'd1;
+    end
+  end
+
+  reg [1:0] arm_pick;
+  always @(*) begin
+    arm_pick = 2'd0;
+    if (arm_cand[0])
+      arm_pick = 2'd0;
+    else if (arm_cand[1])
+      arm_pick = 2'd1;
+    else if (arm_cand[2])
+      arm_pick = 2'd2;
+    else
+      arm_pick = 2'd3;
+  end
+
+  wire          arm_room   = (free_q >= {{(SW-11){1'b0}}, need_q[arm_pick]}) & (carrier_armed < 3'd2);
+  wire [SW:0]   alloc_sum  = {1'b0, alloc_q} + {{(SW-11){1'b0}}, need_q[arm_pick]};
+  wire [SW-1:0] alloc_next = (alloc_sum >= NS) ? alloc_sum[SW-1:0] - NS[SW-1:0] : alloc_sum[SW-1:0];
+  wire          arm_now    = (ev_state_q == EV_ARM) & (arm_cand != 4'd0);
+
+  reg [3:0] map_pending;
+  always @(*) begin
+    for (n = 0; n < 4; n = n + 1) begin
+      map_pending[n] = blk_on_q[n] & is_armed[n] & ~next_ready[n];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst | fft_reset_core)
+      ev_state_q <= EV_IDLE;
+    else begin
+      case (ev_state_q)
+        EV_IDLE:  if (q_valid & q_event) ev_state_q <= EV_DRAIN;
+        EV_DRAIN: if (~w1_valid_q & ~w2_valid_q & ~out_valid_q) ev_state_q <= EV_CLOSE;
+        EV_CLOSE: ev_state_q <= EV_ARM;
+        EV_ARM:   if (arm_cand == 4'd0) ev_state_q <= EV_MISS;
+        EV_MISS:  ev_state_q <= EV_SETUP;
+        EV_SETUP: ev_state_q <= EV_MAP;
+        EV_MAP:   if (map_pending == 4'd0) ev_state_q <= EV_ACK;
+        default:  ev_state_q <= EV_IDLE;
+      endcase
+    end
+  end
+
+  assign block_ack = (ev_state_q == EV_ACK);
+
+  always @(*) begin
+    q_pop = (ev_state_q == EV_ACK) | re_drop | (re_serve & re_last);
+  end
+
+  always @(*) begin
+    for (n = 0; n < 4; n = n + 1) begin
+      pre_load[n] = (ev_state_q == EV_SETUP) & on_block[n];
+      pre_step[n] = re_serve & (pick == n[1:0]) & new_bundle;
+    end
+  end
+
+  // GATHER CONTROL
+  reg        running_q;
+  reg        start_q;
+  reg [1:0]  gather_ctx_q;
+  reg [1:0]  settle_q;
+  wire       start_next = ~running_q & ~start_q & (order_count_q != 3'd0) & is_closed[oldest];
+  wire       gather_end = running_q & (settle_q == 2'd0) & (engine_done == 5'h1f);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      running_q <= 1'b0;
+      start_q   <= 1'b0;
+      settle_q  <= 2'd0;
+    end else begin
+      start_q <= start_next;
+      if (start_next) begin
+        running_q    <= 1'b1;
+        gather_ctx_q <= oldest;
+        settle_q     <= 2'd2;
+      end else if (gather_end)
+        running_q <= 1'b0;
+      if (settle_q != 2'd0)
+        settle_q <= settle_q - 2'd1;
+    end
+  end
+
+  assign gather_start = start_q;
+  assign gather_wake  = start_next | start_q | running_q;
+
+  // REPORTS
+  reg [3:0] report_due;
+  always @(*) begin
+    for (n = 0; n < 4; n = n + 1)
+      report_due[n] = is_ended[n] & ~reported_q[n];
+  end
+
+  wire [1:0] report_pick = report_due[0] ? 2'd0 : report_due[1] ? 2'd1 : report_due[2] ? 2'd2 : 2'd3;
+
+  reg       status_valid_q;
+  reg [2:0] status_event_q;
+  reg [1:0] status_carrier_q;
+  reg [1:0] status_count_q;
+
+  always @(posedge clk) begin
+    if (rst)
+      status_valid_q <= 1'b0;
+    else
+      status_valid_q <= (report_due != 4'd0);
+  end
+
+  always @(posedge clk) begin
+    if (report_due != 4'd0) begin
+      status_event_q   <= code_q[report_pick];
+      status_carrier_q <= carrier_q[report_pick];
+      status_count_q   <= count_q[report_pick];
+    end
+  end
+
+  assign status_valid   = status_valid_q;
+  assign status_event   = status_event_q;
+  assign status_carrier = status_carrier_q;
+  assign status_count   = status_count_q;
+
+  // CONTEXT UPDATE
+  wire [1:0] fill_pick = is_free[0] ? 2'd0 : is_free[1] ? 2'd1 : is_free[2] ? 2'd2 : 2'd3;
+  wire       fill      = active & res_valid & (is_free != 4'd0);
+  wire       ring_release   = (order_count_q != 3'd0) & is_ended[oldest];
+
+  assign res_taken     = fill;
+  assign ctx_available = (is_free != 4'd0);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      free_q        <= NS;
+      alloc_q       <= {SW{1'b0}};
+      order_head_q  <= 2'd0;
+      order_count_q <= 3'd0;
+      served_q      <= 4'd0;
+      for (n = 0; n < 4; n = n + 1) begin
+        st_q[n]           <= ST_FREE;
+        code_q[n]         <= EV_DONE;
+        reported_q[n]     <= 1'b0;
+        holds_q[n]        <= 1'b0;
+        stored_q[n]       <= 12'd0;
+        last_started_q[n] <= 1'b0;
+        blk_on_q[n]       <= 1'b0;
+        rb_pos_q[n]       <= 3'd0;
+      end
+    end else begin
+      // new contexts from the candidate generator
+      if (fill) begin
+        st_q[fill_pick]       <= res_rejected ? ST_ENDED : ST_PENDING;
+        code_q[fill_pick]     <= EV_REJECTED;
+        reported_q[fill_pick] <= 1'b0;
+        holds_q[fill_pick]    <= 1'b0;
+      end
+
+      // reports
+      if (report_due != 4'd0)
+        reported_q[report_pick] <= 1'b1;
+      for (n = 0; n < 4; n = n + 1) begin
+        if (is_ended[n] & reported_q[n] & ~holds_q[n])
+          st_q[n] <= ST_FREE;
+      end
+
+      // stored count and closing by count
+      if (out_valid_q & is_armed[out_ctx_q])
+        stored_q[out_ctx_q] <= stored_q[out_ctx_q] + 12'd1;
+      for (n = 0; n < 4; n = n + 1) begin
+        if (is_armed[n] & (stored_q[n] == need_q[n]))
+          st_q[n] <= ST_CLOSED;
+      end
+
+      // block start
+      if (ev_state_q == EV_CLOSE) begin
+        for (n = 0; n < 4; n = n + 1) begin
+          if (close_now[n]) begin
+            st_q[n]   <= ST_ENDED;
+            code_q[n] <= EV_DROPPED;
+          end
+        end
+      end
+      if (arm_now) begin
+        if (arm_room) begin
+          st_q[arm_pick]           <= ST_ARMED;
+          holds_q[arm_pick]        <= 1'b1;
+          base_q[arm_pick]         <= alloc_q;
+          stored_q[arm_pick]       <= 12'd0;
+          last_started_q[arm_pick] <= 1'b0;
+          alloc_q                  <= alloc_next;
+          order_q[order_head_q + order_count_q[1:0]] <= arm_pick;
+        end else begin
+          st_q[arm_pick]   <= ST_ENDED;
+          code_q[arm_pick] <= EV_SKIPPED;
+        end
+      end
+      if (ev_state_q == EV_MISS) begin
+        for (n = 0; n < 4; n = n + 1) begin
+          if (miss_now[n]) begin
+            st_q[n]   <= ST_ENDED;
+            code_q[n] <= EV_MISSED;
+          end
+        end
+      end
+      if (ev_state_q == EV_SETUP) begin
+        for (n = 0; n < 4; n = n + 1) begin
+          blk_on_q[n] <= on_block[n];
+          if (on_block[n]) begin
+            t9_q[n]     <= {ev_symbol[1:0] - first_q[n][1:0], 3'd0} + {3'd0, ev_symbol[1:0] - first_q[n][1:0]};
+            rb_pos_q[n] <= span_q[n] - 3'd1;
+            if ({1'b0, ev_symbol} == {1'b0, first_q[n]} + {3'd0, duration_q[n]} - 5'd1)
+              last_started_q[n] <= 1'b1;
+          end
+        end
+      end
+
+      // RE mapping
+      if (re_serve) begin
+        served_q <= re_last ? 4'd0 : (served_q | pick_bit);
+        if (new_reg)
+          rb_slot_q[pick] <= slot_now;
+        if (new_bundle) begin
+          rb_pos_q[pick]   <= 3'd0;
+          used_cur_q[pick] <= next_used[pick];
+        end else if (new_reg)
+          rb_pos_q[pick] <= rb_pos_q[pick] + 3'd1;
+      end
+
+      // gather end
+      if (gather_end) begin
+        st_q[gather_ctx_q]   <= ST_ENDED;
+        code_q[gather_ctx_q] <= EV_DONE;
+      end
+
+      // ring_release in arming order
+      if (ring_release)
+        holds_q[oldest] <= 1'b0;
+
+      // FFT reset aborts every armed context
+      if (fft_reset_core) begin
+        served_q <= 4'd0;
+        for (n = 0; n < 4; n = n + 1) begin
+          if (is_armed[n]) begin
+            st_q[n]   <= ST_ENDED;
+            code_q[n] <= EV_ABORTED;
+          end
+        end
+      end
+
+      free_q <= free_q + (ring_release ? {{(SW-11){1'b0}}, need_q[oldest]} : {(SW+1){1'b0}})
+                       - ((arm_now & arm_room) ? {{(SW-11){1'b0}}, need_q[arm_pick]} : {(SW+1){1'b0}});
+      if (ring_release)
+        order_head_q <= order_head_q + 2'd1;
+      order_count_q <= order_count_q + {2'd0, arm_now & arm_room} - {2'd0, ring_release};
+    end
+  end
+
+  // parameters copied from the candidate generator
+  always @(posedge clk) begin
+    if (fill) begin
+      carrier_q[fill_pick]     <= res_carrier;
+      count_q[fill_pick]       <= res_count;
+      slot_q[fill_pick]        <= res_slot;
+      first_q[fill_pick]       <= res_first;
+      duration_q[fill_pick]    <= res_duration;
+      bundle_q[fill_pick]      <= res_bundle;
+      interleave_q[fill_pick]  <= res_interleave;
+      interleaved_q[fill_pick] <= res_interleaved;
+      columns_q[fill_pick]     <= res_columns;
+      bundles_q[fill_pick]     <= res_bundles;
+      shift_q[fill_pick]       <= res_shift;
+      rstart_q[fill_pick]      <= res_rstart;
+      cstart_q[fill_pick]      <= res_cstart;
+      bitmap_q[fill_pick]      <= res_bitmap;
+      mask_q[fill_pick]        <= res_mask;
+      prefix_q[fill_pick]      <= res_prefix;
+      cand_start_q[fill_pick]  <= res_cand_start;
+      first_cand_q[fill_pick]  <= res_first_cand;
+      num_cand_q[fill_pick]    <= res_num_cand;
+      need_q[fill_pick]        <= {res_used, 6'd0} - {3'd0, res_used, 3'd0} - {5'd0, res_used, 1'b0};
+      span_q[fill_pick]        <= (res_bundle == 3'd6) ? ((res_duration == 2'd1) ? 3'd6 : (res_duration == 2'd2) ? 3'd3 : 3'd2) :
+                                  (res_bundle == 3'd3) ? 3'd1 :
+                                  (res_duration == 2'd1) ? 3'd2 : 3'd1;
+      nine_n_q[fill_pick]      <= {res_duration, 3'd0} + {3'd0, res_duration};
+    end
+  end
+
+  // OUTPUTS
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_ctx_out
+      assign ctx_armed[g]              = is_armed[g];
+      assign ctx_held[g]               = is_armed[g] | is_closed[g];
+      assign ctx_carrier[2*g+1:2*g]    = carrier_q[g];
+      assign ctx_slot[5*g+4:5*g]       = slot_q[g];
+      assign ctx_first[4*g+3:4*g]      = first_q[g];
+      assign ctx_duration[2*g+1:2*g]   = duration_q[g];
+      assign ctx_bitmap[45*g+44:45*g]  = bitmap_q[g];
+    end
+  endgenerate
+
+  assign gather_base        = base_q[gather_ctx_q];
+  assign gather_duration    = duration_q[gather_ctx_q];
+  assign gather_bundle      = bundle_q[gather_ctx_q];
+  assign gather_interleave  = interleave_q[gather_ctx_q];
+  assign gather_columns     = columns_q[gather_ctx_q];
+  assign gather_bundles     = bundles_q[gather_ctx_q];
+  assign gather_shift       = shift_q[gather_ctx_q];
+  assign gather_interleaved = interleaved_q[gather_ctx_q];
+  assign gather_tag         = {carrier_q[gather_ctx_q], count_q[gather_ctx_q]};
+  assign gather_first_cand  = first_cand_q[gather_ctx_q];
+  assign gather_num_cand    = num_cand_q[gather_ctx_q];
+  assign gather_cand_start  = cand_start_q[gather_ctx_q];
+  assign gather_mask        = mask_q[gather_ctx_q];
+  assign gather_prefix      = prefix_q[gather_ctx_q];
+
+  assign busy = (is_armed | is_closed | is_ended) != 4'd0
+              | q_valid | ev_busy | write_busy | status_valid_q | running_q | start_q | (served_q != 4'd0);
+
+endmodule

@@ -1,0 +1,331 @@
+// Resource-element classifier: counts subcarriers and tags each RE as CORESET data, PDSCH or unused.
+module re_classifier (
+  input  wire          clk,
+  input  wire          rst,             // core_reset or fft_reset_core
+  input  wire          active,
+  output wire          busy,
+
+  // input FIFO
+  input  wire          rd_valid,
+  input  wire [140:0]  rd_entry,
+  output wire          rd_pop,
+  output wire          set_fifo_overflow,
+
+  // occasion contexts
+  input  wire [3:0]    ctx_armed,
+  input  wire [3:0]    ctx_held,        // ARMED or CLOSED
+  input  wire [7:0]    ctx_carrier,
+  input  wire [19:0]   ctx_slot,
+  input  wire [15:0]   ctx_first,
+  input  wire [7:0]    ctx_duration,
+  input  wire [179:0]  ctx_bitmap,
+
+  // PDSCH command table
+  output wire          block_valid,
+  output wire [1:0]    block_carrier,
+  output wire [4:0]    block_slot,
+  input  wire [3:0]    pd_valid,
+  input  wire [7:0]    pd_carrier,
+  input  wire [19:0]   pd_slot,
+  input  wire [15:0]   pd_first,
+  input  wire [15:0]   pd_length,
+  input  wire [35:0]   pd_rb_first,
+  input  wire [35:0]   pd_rb_count,
+  input  wire [55:0]   pd_dmrs,
+  input  wire [15:0]   pd_rm_mask,
+  input  wire [511:0]  pd_rm,
+
+  // grid writer queue
+  output wire          wq_valid,
+  input  wire          wq_ready,
+  output wire          wq_event,        // block start, carrier, slot and symbol in wq_data[10:0]
+  output wire [3:0]    wq_mask,
+  output wire [3:0]    wq_index,        // data RE index d within the REG
+  output wire [63:0]   wq_data,
+  input  wire          block_ack,
+
+  // PDSCH compactor
+  output wire          px_valid,
+  output wire          px_first,
+  output wire          px_dmrs,
+  output wire [1:0]    px_carrier,
+  output wire [3:0]    px_symbol,
+  output wire [127:0]  px_data
+);
+
+  localparam [1:0] ST_DISCARD = 2'd0;
+  localparam [1:0] ST_RUN     = 2'd1;
+  localparam [1:0] ST_WAIT    = 2'd2;
+  localparam [1:0] ST_LATCH   = 2'd3;
+
+  integer n;
+  integer m;
+
+  reg [1:0] state_q;
+
+  // INPUT STAGE
+  reg         in_valid_q;
+  reg [140:0] in_entry_q;
+
+  wire         in_gap     = in_entry_q[140];
+  wire         in_first   = in_entry_q[139];
+  wire [1:0]   in_carrier = in_entry_q[138:137];
+  wire [4:0]   in_slot    = in_entry_q[136:132];
+  wire [3:0]   in_symbol  = in_entry_q[131:128];
+  wire [127:0] in_data    = in_entry_q[127:0];
+
+  reg  s3_valid_q;
+  reg  s3_event_q;
+  reg  [3:0] s3_mask_q;
+  wire stall = s3_valid_q & (s3_event_q | (s3_mask_q != 4'd0)) & ~wq_ready;
+
+  wire take_gap   = in_valid_q & in_gap & (state_q != ST_WAIT) & (state_q != ST_LATCH);
+  wire take_start = in_valid_q & ~in_gap & in_first & ((state_q == ST_RUN) | (state_q == ST_DISCARD));
+  wire take_drop  = in_valid_q & ~in_gap & ~in_first & (state_q == ST_DISCARD);
+  wire take_data  = in_valid_q & ~in_gap & (((state_q == ST_RUN) & ~in_first) | (state_q == ST_LATCH));
+  wire consume    = ~stall & (take_gap | take_drop | take_data);
+
+  assign rd_pop = active & rd_valid & (~in_valid_q | consume);
+  assign set_fifo_overflow = ~stall & take_gap;
+
+  always @(posedge clk) begin
+    if (rst)
+      in_valid_q <= 1'b0;
+    else if (rd_pop)
+      in_valid_q <= 1'b1;
+    else if (consume)
+      in_valid_q <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rd_pop)
+      in_entry_q <= rd_entry;
+  end
+
+  // BLOCK CONTROL
+  always @(posedge clk) begin
+    if (rst)
+      state_q <= ST_DISCARD;
+    else if (~stall) begin
+      case (state_q)
+        ST_DISCARD: if (take_start) state_q <= ST_WAIT;
+        ST_RUN: begin
+          if (take_start)
+            state_q <= ST_WAIT;
+          else if (take_gap)
+            state_q <= ST_DISCARD;
+        end
+        ST_WAIT:  if (block_ack) state_q <= ST_LATCH;
+        default:  state_q <= ST_RUN;
+      endcase
+    end else if ((state_q == ST_WAIT) & block_ack)
+      state_q <= ST_LATCH;
+  end
+
+  // BLOCK LATCH
+  reg [1:0]  blk_carrier_q;
+  reg [3:0]  blk_symbol_q;
+  reg [3:0]  ctx_on_q;
+  reg [3:0]  pd_on_q;
+  reg [3:0]  pd_dmrs_on_q;
+  reg [15:0] rm_on_q;
+  reg [9:0]  pd_end_q [0:3];
+  reg [9:0]  rm_end_q [0:15];
+  reg        pdsch_seen_q;
+
+  reg [3:0]  ctx_on_next;
+  reg [3:0]  pd_on_next;
+  reg [3:0]  pd_dmrs_next;
+  reg [15:0] rm_on_next;
+  reg [4:0]  last_next;
+
+  always @(*) begin
+    for (n = 0; n < 4; n = n + 1) begin
+      last_next = {1'b0, ctx_first[4*n +: 4]} + {3'd0, ctx_duration[2*n +: 2]};
+      ctx_on_next[n] = ctx_armed[n] & (ctx_carrier[2*n +: 2] == in_carrier) & (ctx_slot[5*n +: 5] == in_slot)
+                     & (in_symbol >= ctx_first[4*n +: 4]) & ({1'b0, in_symbol} < last_next);
+      last_next = {1'b0, pd_first[4*n +: 4]} + {1'b0, pd_length[4*n +: 4]};
+      pd_on_next[n] = pd_valid[n] & (pd_carrier[2*n +: 2] == in_carrier) & (pd_slot[5*n +: 5] == in_slot)
+                    & (in_symbol >= pd_first[4*n +: 4]) & ({1'b0, in_symbol} < last_next);
+      pd_dmrs_next[n] = pd_dmrs[14*n + {28'd0, in_symbol}];
+      for (m = 0; m < 4; m = m + 1)
+        rm_on_next[4*n+m] = pd_rm_mask[4*n+m] & pd_rm[128*n + 32*m + 18 + {28'd0, in_symbol}];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (state_q == ST_LATCH) begin
+      blk_carrier_q <= in_carrier;
+      blk_symbol_q  <= in_symbol;
+      ctx_on_q      <= ctx_on_next;
+      pd_on_q       <= pd_on_next;
+      pd_dmrs_on_q  <= pd_dmrs_next;
+      rm_on_q       <= rm_on_next;
+      for (n = 0; n < 4; n = n + 1) begin
+        pd_end_q[n] <= {1'b0, pd_rb_first[9*n +: 9]} + {1'b0, pd_rb_count[9*n +: 9]};
+        for (m = 0; m < 4; m = m + 1)
+          rm_end_q[4*n+m] <= {1'b0, pd_rm[128*n + 32*m +: 9]} + {1'b0, pd_rm[128*n + 32*m + 9 +: 9]};
+      end
+    end
+  end
+
+  assign block_valid   = (state_q == ST_LATCH);
+  assign block_carrier = in_carrier;
+  assign block_slot    = in_slot;
+
+  // SUBCARRIER COUNT
+  reg [8:0] rb_q;
+  reg [3:0] sc_q;
+  reg [5:0] group_q;       // rb / 6, the bitmap bit
+  reg [2:0] group_pos_q;   // rb mod 6
+
+  wire [8:0] rb_now        = (state_q == ST_LATCH) ? 9'd0 : rb_q;
+  wire [3:0] sc_now        = (state_q == ST_LATCH) ? 4'd0 : sc_q;
+  wire [5:0] group_now     = (state_q == ST_LATCH) ? 6'd0 : group_q;
+  wire [2:0] group_pos_now = (state_q == ST_LATCH) ? 3'd0 : group_pos_q;
+
+  always @(posedge clk) begin
+    if (~stall & take_data) begin
+      if (sc_now == 4'd11) begin
+        sc_q <= 4'd0;
+        rb_q <= rb_now + 9'd1;
+        if (group_pos_now == 3'd5) begin
+          group_pos_q <= 3'd0;
+          group_q     <= group_now + 6'd1;
+        end else begin
+          group_pos_q <= group_pos_now + 3'd1;
+          group_q     <= group_now;
+        end
+      end else begin
+        sc_q        <= sc_now + 4'd1;
+        rb_q        <= rb_now;
+        group_q     <= group_now;
+        group_pos_q <= group_pos_now;
+      end
+    end
+  end
+
+  // STAGE 2: CORESET RB LOOKUP
+  reg         s2_valid_q;
+  reg         s2_event_q;
+  reg [127:0] s2_data_q;
+  reg [8:0]   s2_rb_q;
+  reg [3:0]   s2_sc_q;
+  reg [3:0]   s2_ctx_rb_q;
+  reg [3:0]   s2_ctx_live_q;
+
+  reg [3:0]   ctx_rb_hit;
+  always @(*) begin
+    for (n = 0; n < 4; n = n + 1)
+      ctx_rb_hit[n] = (group_now < 6'd45) & ctx_bitmap[45*n + {26'd0, group_now}];
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      s2_valid_q <= 1'b0;
+    else if (~stall)
+      s2_valid_q <= take_data | take_start;
+  end
+
+  always @(posedge clk) begin
+    if (~stall) begin
+      s2_event_q    <= take_start;
+      s2_data_q     <= take_start ? {117'd0, in_carrier, in_slot, in_symbol} : in_data;
+      s2_rb_q       <= rb_now;
+      s2_sc_q       <= sc_now;
+      s2_ctx_rb_q   <= ctx_rb_hit & ((state_q == ST_LATCH) ? ctx_on_next : ctx_on_q);
+      s2_ctx_live_q <= ctx_held;
+    end
+  end
+
+  // STAGE 3: TAGS
+  reg        s3_pdsch_q;
+  reg        s3_first_q;
+  reg        s3_dmrs_q;
+  reg [3:0]  s3_index_q;
+  reg [127:0] s3_data_q;
+  reg [63:0] s3_round_q;
+
+  wire [3:0] coreset_rb   = s2_ctx_rb_q & s2_ctx_live_q;
+  wire       dmrs_sc      = (s2_sc_q == 4'd1) | (s2_sc_q == 4'd5) | (s2_sc_q == 4'd9);
+  wire [3:0] coreset_data = dmrs_sc ? 4'd0 : coreset_rb;
+
+  reg [3:0] pd_cover;
+  reg       rm_hit;
+  reg [3:0] data_index;
+
+  always @(*) begin
+    for (n = 0; n < 4; n = n + 1) begin
+      rm_hit = 1'b0;
+      for (m = 0; m < 4; m = m + 1)
+        rm_hit = rm_hit | (rm_on_q[4*n+m] & (s2_rb_q >= pd_rm[128*n + 32*m +: 9]) & ({1'b0, s2_rb_q} < rm_end_q[4*n+m]));
+      pd_cover[n] = pd_on_q[n] & (s2_rb_q >= pd_rb_first[9*n +: 9]) & ({1'b0, s2_rb_q} < pd_end_q[n]) & ~rm_hit;
+    end
+    case (s2_sc_q)
+      4'd0:    data_index = 4'd0;
+      4'd2:    data_index = 4'd1;
+      4'd3:    data_index = 4'd2;
+      4'd4:    data_index = 4'd3;
+      4'd6:    data_index = 4'd4;
+      4'd7:    data_index = 4'd5;
+      4'd8:    data_index = 4'd6;
+      4'd10:   data_index = 4'd7;
+      default: data_index = 4'd8;
+    endcase
+  end
+
+  wire pdsch_tag = ~s2_event_q & (pd_cover != 4'd0) & (coreset_rb == 4'd0);
+
+  // Each 16-bit component becomes clamp((v + 128) >>> 8, -128, 127).
+  reg [63:0] rounded;
+  reg [16:0] biased;
+  always @(*) begin
+    for (n = 0; n < 8; n = n + 1) begin
+      biased = {s2_data_q[16*n+15], s2_data_q[16*n +: 16]} + 17'd128;
+      rounded[8*n +: 8] = (~biased[16] & biased[15]) ? 8'h7f : biased[15:8];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      s3_valid_q   <= 1'b0;
+      pdsch_seen_q <= 1'b0;
+    end else if (~stall) begin
+      s3_valid_q <= s2_valid_q;
+      if (s2_valid_q & s2_event_q)
+        pdsch_seen_q <= 1'b0;
+      else if (s2_valid_q & pdsch_tag)
+        pdsch_seen_q <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (~stall) begin
+      s3_event_q <= s2_event_q;
+      s3_mask_q  <= s2_event_q ? 4'd0 : coreset_data;
+      s3_pdsch_q <= pdsch_tag;
+      s3_first_q <= ~pdsch_seen_q;
+      s3_dmrs_q  <= (pd_cover & pd_dmrs_on_q) != 4'd0;
+      s3_index_q <= data_index;
+      s3_data_q  <= s2_data_q;
+      s3_round_q <= s2_event_q ? s2_data_q[63:0] : rounded;
+    end
+  end
+
+  // OUTPUTS
+  assign wq_valid   = s3_valid_q & (s3_event_q | (s3_mask_q != 4'd0));
+  assign wq_event   = s3_event_q;
+  assign wq_mask    = s3_mask_q;
+  assign wq_index   = s3_index_q;
+  assign wq_data    = s3_round_q;
+
+  assign px_valid   = s3_valid_q & s3_pdsch_q;
+  assign px_first   = s3_first_q;
+  assign px_dmrs    = s3_dmrs_q;
+  assign px_carrier = blk_carrier_q;
+  assign px_symbol  = blk_symbol_q;
+  assign px_data    = s3_data_q;
+
+  assign busy = in_valid_q | s2_valid_q | s3_valid_q | (state_q == ST_WAIT) | (state_q == ST_LATCH);
+
+endmodule
