@@ -1,0 +1,654 @@
+// Gather engine of one aggregation level: builds each candidate's bundle list and offers its REs to the bank arbiter.
+module gather_engine #(
+  parameter NB = 16,
+  parameter ENGINE = 0
+) (
+  input                        clk,
+  input                        rst,
+  input                        gather_start,
+  input  [$clog2(NB*256)-1:0]  ctx_base,
+  input  [1:0]                 ctx_duration,
+  input  [2:0]                 ctx_bundle,
+  input  [2:0]                 ctx_interleave,
+  input  [7:0]                 ctx_columns,
+  input  [8:0]                 ctx_bundles,
+  input  [8:0]                 ctx_shift,
+  input                        ctx_interleaved,
+  input  [3:0]                 ctx_tag,
+  input  [5:0]                 ctx_first_cand,
+  input  [4:0]                 ctx_num_cand,
+  input  [287:0]               ctx_cand_start,
+  input  [134:0]               ctx_mask,
+  input  [101:0]               ctx_prefix,
+  input                        grant,
+  input  [7:0]                 rob_rdptr,
+  input                        tag_full,
+  output reg                   req_valid,
+  output [$clog2(NB)-1:0]      req_bank,
+  output reg                   issue_valid,
+  output reg [7:0]             issue_row,
+  output reg [7:0]             issue_q,
+  output reg                   tag_push,   // one cycle after the first RE entered the window
+  output reg [5:0]             tag_cand,
+  output reg [3:0]             tag_occ,
+  output [9:0]                 tag_length,
+  output reg                   done,
+  // The gather-core clock gate must also be enabled by the core reset, by gather_start and the writer's
+  // wr_valid one cycle ahead, by wr_valid itself and by every reorder buffer's busy, because this busy
+  // ends with issue_valid and the read pipeline behind it runs four more cycles.
+  output                       busy
+);
+
+  localparam BW = $clog2(NB);
+  localparam SW = $clog2(NB * 256);
+  localparam PW = BW + 8;                // slot as {row, bank}
+  localparam EW = PW + 3;                // list entry: CCE slot and REG offset
+  localparam AL = 1 << ENGINE;
+  localparam LMAX = 3 * AL;              // most bundles in one candidate
+  localparam IW = $clog2(LMAX + 1);
+  localparam [BW:0] BANKS = NB;
+  localparam [IW-1:0] BUNDLES_L2 = 3 * AL;
+  localparam [IW-1:0] BUNDLES_L3 = 2 * AL;
+  localparam [IW-1:0] BUNDLES_L6 = AL;
+  localparam [9:0] CAND_LENGTH = 54 * AL;
+
+  integer n;
+
+  // SLOT ARITHMETIC
+  function [PW-1:0] slot_split;
+    input integer slot;
+    integer row;
+    integer bank;
+    begin
+      row = (slot / NB) % 256;
+      bank = slot % NB;
+      slot_split = {row[7:0], bank[BW-1:0]};  // row and bank are narrow by construction
+    end
+  endfunction
+
+  function [PW-1:0] slot_add;
+    input [PW-1:0] a;
+    input [PW-1:0] b;
+    reg [BW:0] bank;
+    reg [7:0] row;
+    begin
+      bank = {1'b0, a[BW-1:0]} + {1'b0, b[BW-1:0]};
+      row = a[PW-1:BW] + b[PW-1:BW];
+      if (bank >= BANKS) begin
+        bank = bank - BANKS;
+        row = row + 8'd1;
+      end
+      slot_add = {row, bank[BW-1:0]};
+    end
+  endfunction
+
+  function [PW-1:0] slot_next;
+    input [PW-1:0] a;
+    begin
+      if ({1'b0, a[BW-1:0]} == BANKS - 1'b1)
+        slot_next = {a[PW-1:BW] + 8'd1, {BW{1'b0}}};
+      else
+        slot_next = {a[PW-1:BW], a[BW-1:0] + 1'b1};
+    end
+  endfunction
+
+  // GATHER CONSTANTS
+  reg [1:0] per_cce;
+  reg [IW-1:0] bundles;
+  reg [2:0] rows;
+  always @* begin
+    case (ctx_bundle)
+      3'd2: begin
+        per_cce = 2'd3;
+        bundles = BUNDLES_L2;
+      end
+      3'd3: begin
+        per_cce = 2'd2;
+        bundles = BUNDLES_L3;
+      end
+      default: begin
+        per_cce = 2'd1;
+        bundles = BUNDLES_L6;
+      end
+    endcase
+    rows = 3'd1;
+    if (ctx_interleaved)
+      rows = ctx_interleave;
+  end
+
+  wire [IW-1:0] bundles_half = bundles / 2;
+  wire [IW-1:0] bundles_third = bundles / 3;
+  wire [IW-1:0] bundles_sixth = bundles / 6;
+  wire [2:0] bundles_third_rem = bundles % 3;
+  wire [2:0] bundles_sixth_rem = bundles % 6;
+
+  reg [IW-1:0] run_length;               // bundles of the candidate in each interleaver row
+  reg [2:0] run_extra;                   // rows that hold one bundle more
+  always @(posedge clk) begin
+    if (gather_start) begin
+      case (rows)
+        3'd2: begin
+          run_length <= bundles_half;
+          run_extra <= {2'd0, bundles[0]};
+        end
+        3'd3: begin
+          run_length <= bundles_third;
+          run_extra <= bundles_third_rem;
+        end
+        3'd6: begin
+          run_length <= bundles_sixth;
+          run_extra <= bundles_sixth_rem;
+        end
+        default: begin
+          run_length <= bundles;
+          run_extra <= 3'd0;
+        end
+      endcase
+    end
+  end
+
+  // Split the base slot into row and bank over two cycles, so each step divides a narrow value.
+  wire [SW-5:0] base_high = ctx_base[SW-1:4];
+  wire [3:0] base_high_quot = base_high / NB;
+  wire [BW-1:0] base_high_rem = base_high % NB;
+  reg [3:0] base_row_high;
+  reg [BW+3:0] base_low;
+  reg base_split;
+  always @(posedge clk) begin
+    if (gather_start) begin
+      base_row_high <= base_high_quot;
+      base_low <= {base_high_rem, ctx_base[3:0]};
+    end
+  end
+
+  wire [3:0] base_low_quot = base_low / NB;
+  wire [BW-1:0] base_low_rem = base_low % NB;
+  reg [PW-1:0] base_slot;
+  always @(posedge clk) begin
+    if (rst)
+      base_split <= 1'b0;
+    else
+      base_split <= gather_start;
+    if (base_split)
+      base_slot <= {base_row_high, base_low_quot, base_low_rem};
+  end
+
+  // ENGINE STATE
+  reg active;
+  reg [4:0] build_count;                 // candidates whose list has been started
+  reg [5:0] build_index;
+  reg build_busy;
+  reg write_buffer;
+  reg [1:0] ready;                       // list complete and not yet walked
+  reg [IW-1:0] start0;                   // first list entry in frequency order
+  reg [IW-1:0] start1;
+  reg [EW-1:0] list0 [0:LMAX-1];
+  reg [EW-1:0] list1 [0:LMAX-1];
+
+  // CANDIDATE PICK
+  wire [5:0] pick_index = gather_start ? ctx_first_cand : build_index;
+  reg [7:0] pick_cce;
+  always @* begin
+    pick_cce = 8'd0;
+    for (n = 0; n < 36; n = n + 1)
+      if (pick_index == n[5:0])
+        pick_cce = ctx_cand_start[8*n +: 8];
+  end
+
+  wire build_more = build_count != ctx_num_cand;
+  wire build_start = gather_start ? (ctx_num_cand != 5'd0) : (active & build_more & ~build_busy & ~ready[write_buffer]);
+  wire [9:0] pick_bundle = pick_cce * per_cce;
+
+  // LIST BUILD, CCE SIDE
+  reg [IW-1:0] cce_left;
+  reg [7:0] cce;
+  reg [2:0] cce_reg;                     // first REG of the bundle within its CCE
+  wire [3:0] cce_reg_step = cce_reg + ctx_bundle;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      cce_left <= {IW{1'b0}};
+    end else if (build_start) begin
+      cce_left <= bundles;
+    end else if (cce_left != {IW{1'b0}}) begin
+      cce_left <= cce_left - 1'b1;
+    end
+    if (build_start) begin
+      cce <= pick_cce;
+      cce_reg <= 3'd0;
+    end else if (cce_left != {IW{1'b0}}) begin
+      if (cce_reg_step >= 4'd6) begin
+        cce <= cce + 8'd1;
+        cce_reg <= 3'd0;
+      end else begin
+        cce_reg <= cce_reg_step[2:0];
+      end
+    end
+  end
+
+  // rank among the used CCEs
+  wire [135:0] mask_wide = {1'b0, ctx_mask};
+  reg [5:0] rank_base;
+  reg [7:0] rank_byte;
+  always @* begin
+    rank_base = 6'd0;
+    rank_byte = 8'd0;
+    for (n = 0; n < 17; n = n + 1)
+      if (cce[7:3] == n[4:0]) begin
+        rank_base = ctx_prefix[6*n +: 6];
+        rank_byte = mask_wide[8*n +: 8];
+      end
+  end
+
+  wire [6:0] rank_below = rank_byte[6:0] & ((7'd1 << cce[2:0]) - 7'd1);
+  wire [1:0] rank_pair0 = rank_below[0] + rank_below[1];
+  wire [1:0] rank_pair1 = rank_below[2] + rank_below[3];
+  wire [1:0] rank_pair2 = rank_below[4] + rank_below[5];
+  wire [2:0] rank_low = (rank_pair0 + rank_pair1) + (rank_pair2 + rank_below[6]);
+
+  reg [5:0] rank;
+  reg [2:0] rank_reg;
+  always @(posedge clk) begin
+    rank <= rank_base + {3'd0, rank_low};
+    rank_reg <= cce_reg;
+  end
+
+  reg [PW-1:0] rank_slot;
+  always @* begin
+    rank_slot = {PW{1'b0}};
+    for (n = 0; n < 64; n = n + 1)
+      if (rank == n[5:0])
+        rank_slot = slot_split(54 * n);
+  end
+
+  reg [EW-1:0] entry;
+  always @(posedge clk)
+    entry <= {slot_add(base_slot, rank_slot), rank_reg};
+
+  // LIST BUILD, FREQUENCY SIDE
+  reg init_valid;
+  reg [9:0] init_bundle;                 // first logical bundle
+  always @(posedge clk) begin
+    if (rst)
+      init_valid <= 1'b0;
+    else
+      init_valid <= build_start;
+    if (build_start)
+      init_bundle <= pick_bundle;
+  end
+
+  wire [2:0] init_third_rem = init_bundle % 3;
+  wire [2:0] init_sixth_rem = init_bundle % 6;
+
+  reg order_valid;
+  reg [2:0] first_row;                   // interleaver row of the first bundle
+  reg [9:0] first_column;
+  always @(posedge clk) begin
+    if (rst)
+      order_valid <= 1'b0;
+    else
+      order_valid <= init_valid;
+    if (init_valid) begin
+      case (rows)
+        3'd2: begin
+          first_column <= init_bundle / 10'd2;
+          first_row <= {2'd0, init_bundle[0]};
+        end
+        3'd3: begin
+          first_column <= init_bundle / 10'd3;
+          first_row <= init_third_rem;
+        end
+        3'd6: begin
+          first_column <= init_bundle / 10'd6;
+          first_row <= init_sixth_rem;
+        end
+        default: begin
+          first_column <= init_bundle;
+          first_row <= 3'd0;
+        end
+      endcase
+    end
+  end
+
+  // list position of each interleaver row's first bundle
+  reg [IW-1:0] row_start [0:5];
+  reg [IW-1:0] row_start_next [0:5];
+  reg [2:0] row_offset;
+  always @* begin
+    row_start_next[0] = {IW{1'b0}};
+    for (n = 1; n < 6; n = n + 1) begin
+      row_offset = n[2:0] - 3'd1 - first_row;
+      if (n[2:0] - 3'd1 < first_row)
+        row_offset = row_offset + rows;
+      row_start_next[n] = row_start_next[n-1] + run_length + {{(IW-1){1'b0}}, row_offset < run_extra};
+    end
+  end
+
+  wire [9:0] first_physical = first_row * ctx_columns + first_column;
+
+  reg [IW-1:0] order_left;
+  reg [2:0] order_row;
+  reg [2:0] order_row0;
+  reg [IW-1:0] order_run;
+  reg [9:0] order_physical;              // b' of the bundle, before the shift
+  reg [IW-1:0] unwrapped;                // bundles whose shifted index stays below NBUN
+
+  wire [2:0] order_row_step = (order_row + 3'd1 == rows) ? 3'd0 : order_row + 3'd1;
+  wire [9:0] shifted = order_physical + {1'b0, ctx_shift};
+  wire order_wraps = ctx_interleaved & (shifted >= {1'b0, ctx_bundles});
+  wire [IW-1:0] order_pos = row_start[order_row] + order_run;
+  wire order_write = order_left != {IW{1'b0}};
+  wire order_last = order_left == {{(IW-1){1'b0}}, 1'b1};
+  wire [IW-1:0] unwrapped_total = unwrapped + {{(IW-1){1'b0}}, ~order_wraps};
+  wire [IW-1:0] list_start = (unwrapped_total == bundles) ? {IW{1'b0}} : unwrapped_total;
+
+  always @(posedge clk) begin
+    if (order_valid) begin
+      for (n = 0; n < 6; n = n + 1)
+        row_start[n] <= row_start_next[n];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      order_left <= {IW{1'b0}};
+    end else if (order_valid) begin
+      order_left <= bundles;
+    end else if (order_write) begin
+      order_left <= order_left - 1'b1;
+    end
+    if (order_valid) begin
+      order_row <= first_row;
+      order_row0 <= first_row;
+      order_run <= {IW{1'b0}};
+      order_physical <= first_physical;
+      unwrapped <= {IW{1'b0}};
+    end else if (order_write) begin
+      order_row <= order_row_step;
+      if (order_row_step == order_row0)
+        order_run <= order_run + 1'b1;
+      if (order_row + 3'd1 == rows)
+        order_physical <= order_physical - {1'b0, ctx_bundles} + {2'd0, ctx_columns} + 10'd1;
+      else
+        order_physical <= order_physical + {2'd0, ctx_columns};
+      unwrapped <= unwrapped_total;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (order_write & ~write_buffer)
+      list0[order_pos] <= entry;
+    if (order_write & write_buffer)
+      list1[order_pos] <= entry;
+    if (order_write & order_last & ~write_buffer)
+      start0 <= list_start;
+    if (order_write & order_last & write_buffer)
+      start1 <= list_start;
+  end
+
+  // WALK OF THE LIST
+  reg read_buffer;
+  reg [1:0] walk_symbol;
+  reg [IW-1:0] walk_bundle;
+  reg [IW-1:0] walk_entry;               // list index of walk_bundle
+  reg [2:0] walk_reg;                    // REG within the bundle, k * N + t
+  reg [4:0] walk_count;                  // candidates whose REGs have all been taken
+  reg [PW-1:0] reg_slot;
+  reg reg_first;
+  reg reg_ready;
+  reg [3:0] re_step;                     // data RE within the REG
+  reg [PW-1:0] re_slot;
+  reg [6:0] start_wait;
+  reg [7:0] q_next;
+  reg [1:0] fifo_count;
+
+  wire [6:0] wait_cycles = {bundles, 1'b0} + 2;
+  wire walk_done = walk_count == ctx_num_cand;
+  wire walk_valid = active & ready[read_buffer] & ~walk_done;
+  wire [EW-1:0] walk_item = read_buffer ? list1[walk_entry] : list0[walk_entry];
+  wire [2:0] walk_offset = walk_item[2:0] + walk_reg;
+
+  reg [PW-1:0] offset_slot;
+  always @* begin
+    offset_slot = {PW{1'b0}};
+    for (n = 0; n < 8; n = n + 1)
+      if (walk_offset == n[2:0])
+        offset_slot = slot_split(9 * n);
+  end
+
+  wire push = (fifo_count != 2'd2) & ((re_step != 4'd0) | (reg_ready & (start_wait == 7'd0)));
+  wire take_reg = push & (re_step == 4'd0);
+  wire [PW-1:0] push_slot = (re_step == 4'd0) ? reg_slot : slot_next(re_slot);
+  wire push_first = (re_step == 4'd0) & reg_first;
+
+  wire [3:0] walk_reg_step = walk_reg + {2'd0, ctx_duration};
+  wire bundle_end = walk_reg_step >= {1'b0, ctx_bundle};
+  wire pass_end = bundle_end & (walk_bundle + 1'b1 == bundles);
+  wire cand_end = pass_end & (walk_symbol + 2'd1 == ctx_duration);
+  wire read_next = cand_end ? ~read_buffer : read_buffer;
+  wire [IW-1:0] walk_entry_step = (walk_entry + 1'b1 == bundles) ? {IW{1'b0}} : walk_entry + 1'b1;
+  wire build_last = order_write & order_last;
+
+  always @(posedge clk) begin
+    reg_slot <= slot_add(walk_item[EW-1:3], offset_slot);
+    reg_first <= (walk_symbol == 2'd0) & (walk_bundle == {IW{1'b0}}) & (walk_reg == 3'd0);
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      read_buffer <= 1'b0;
+      walk_symbol <= 2'd0;
+      walk_bundle <= {IW{1'b0}};
+      walk_reg <= 3'd0;
+      walk_count <= 5'd0;
+      reg_ready <= 1'b0;
+    end else if (gather_start) begin
+      read_buffer <= 1'b0;
+      walk_symbol <= 2'd0;
+      walk_bundle <= {IW{1'b0}};
+      walk_reg <= 3'd0;
+      walk_count <= 5'd0;
+      reg_ready <= 1'b0;
+    end else begin
+      reg_ready <= walk_valid & ~take_reg;
+      if (take_reg) begin
+        if (!bundle_end) begin
+          walk_reg <= walk_reg_step[2:0];
+        end else if (!pass_end) begin
+          walk_bundle <= walk_bundle + 1'b1;
+          walk_reg <= {1'b0, walk_symbol};
+        end else if (!cand_end) begin
+          walk_symbol <= walk_symbol + 2'd1;
+          walk_bundle <= {IW{1'b0}};
+          walk_reg <= {1'b0, walk_symbol + 2'd1};
+        end else begin
+          read_buffer <= ~read_buffer;
+          walk_symbol <= 2'd0;
+          walk_bundle <= {IW{1'b0}};
+          walk_reg <= 3'd0;
+          walk_count <= walk_count + 5'd1;
+        end
+      end
+    end
+  end
+
+  // A list finished in the cycle the walk turns to it has its start only on the build side, so take it from there.
+  always @(posedge clk) begin
+    if (build_last & (write_buffer == read_next))
+      walk_entry <= list_start;
+    else if (take_reg & bundle_end & cand_end)
+      walk_entry <= read_buffer ? start0 : start1;
+    else if (take_reg & bundle_end & pass_end)
+      walk_entry <= read_buffer ? start1 : start0;
+    else if (take_reg & bundle_end)
+      walk_entry <= walk_entry_step;
+  end
+
+  // RE STEP
+  always @(posedge clk) begin
+    if (rst) begin
+      re_step <= 4'd0;
+      q_next <= 8'd0;
+      start_wait <= 7'd0;
+    end else begin
+      if (push) begin
+        re_step <= (re_step == 4'd8) ? 4'd0 : re_step + 4'd1;
+        q_next <= q_next + 8'd1;
+      end
+      if (gather_start)
+        start_wait <= wait_cycles;
+      else if (start_wait != 7'd0)
+        start_wait <= start_wait - 7'd1;
+    end
+    if (push)
+      re_slot <= push_slot;
+  end
+
+  // OFFER QUEUE
+  // Two entries, refilled from a registered count, so the late grant only moves the head and never the walk.
+  reg [PW+8:0] fifo_head;                // {first, q, row, bank}
+  reg [PW+8:0] fifo_spare;
+  wire [PW+8:0] fifo_in = {push_first, q_next, push_slot};
+  wire [7:0] credit = fifo_head[PW+7:PW] - rob_rdptr;
+  wire offer_ok = (fifo_count != 2'd0) & ~credit[7] & ~(fifo_head[PW+8] & tag_full);
+
+  // WINDOW
+  reg [2:0] win_count;
+  reg [PW+7:0] win [0:3];                // {q, row, bank}
+  wire [PW+7:0] offered = fifo_head[PW+7:0];
+  wire win_full = win_count == 3'd4;
+  wire enter = offer_ok & (grant | ~win_full);
+
+  reg [PW+7:0] win_granted [0:3];
+  reg [PW+7:0] win_refused [0:3];
+  reg [2:0] count_granted;
+  reg [2:0] count_refused;
+  always @* begin
+    win_granted[0] = win[1];
+    win_granted[1] = win[2];
+    win_granted[2] = win[3];
+    win_granted[3] = win[3];
+    count_granted = win_count - 3'd1;
+    if (offer_ok) begin
+      for (n = 0; n < 4; n = n + 1)
+        if (count_granted == n[2:0])
+          win_granted[n] = offered;
+      count_granted = win_count;
+    end
+
+    win_refused[0] = (win_count >= 3'd2) ? win[1] : win[0];
+    win_refused[1] = (win_count >= 3'd3) ? win[2] : (win_count == 3'd2) ? win[0] : win[1];
+    win_refused[2] = win_full ? win[3] : (win_count == 3'd3) ? win[0] : win[2];
+    win_refused[3] = win_full ? win[0] : win[3];
+    count_refused = win_count;
+    if (offer_ok & ~win_full) begin
+      for (n = 0; n < 4; n = n + 1)
+        if (win_count == n[2:0])
+          win_refused[n] = offered;
+      count_refused = win_count + 3'd1;
+    end
+  end
+
+  wire [2:0] win_count_next = grant ? count_granted : count_refused;
+
+  always @(posedge clk) begin
+    for (n = 0; n < 4; n = n + 1)
+      win[n] <= grant ? win_granted[n] : win_refused[n];
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      win_count <= 3'd0;
+      req_valid <= 1'b0;
+      fifo_count <= 2'd0;
+    end else begin
+      win_count <= win_count_next;
+      req_valid <= win_count_next != 3'd0;
+      fifo_count <= fifo_count + {1'b0, push} - {1'b0, enter};
+    end
+    if (push & ((fifo_count == 2'd0) | enter))
+      fifo_head <= fifo_in;
+    else if (enter)
+      fifo_head <= fifo_spare;
+    if (push & (fifo_count == 2'd1))
+      fifo_spare <= fifo_in;
+  end
+
+  assign req_bank = win[0][BW-1:0];
+
+  // ISSUE AND TAG
+  reg [5:0] tag_index;
+  always @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+      tag_push <= 1'b0;
+    end else begin
+      issue_valid <= grant;
+      tag_push <= enter & fifo_head[PW+8];
+    end
+    if (req_valid) begin
+      issue_row <= win[0][PW-1:BW];
+      issue_q <= win[0][PW+7:PW];
+    end
+    if (gather_start)
+      tag_index <= ctx_first_cand;
+    else if (enter & fifo_head[PW+8])
+      tag_index <= tag_index + 6'd1;
+    if (enter & fifo_head[PW+8]) begin
+      tag_cand <= tag_index;
+      tag_occ <= ctx_tag;
+    end
+  end
+
+  assign tag_length = CAND_LENGTH;
+
+  // BUILD CONTROL AND END OF GATHER
+  wire finish = active & walk_done & (re_step == 4'd0) & (fifo_count == 2'd0) & (win_count_next == 3'd0);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      done <= 1'b1;
+      build_count <= 5'd0;
+      build_busy <= 1'b0;
+      write_buffer <= 1'b0;
+      ready <= 2'b00;
+    end else begin
+      if (gather_start) begin
+        active <= ctx_num_cand != 5'd0;
+        done <= ctx_num_cand == 5'd0;
+      end else if (finish) begin
+        active <= 1'b0;
+        done <= 1'b1;
+      end
+      if (gather_start) begin
+        build_count <= {4'd0, build_start};
+        write_buffer <= 1'b0;
+        ready <= 2'b00;
+        build_busy <= build_start;
+      end else begin
+        if (build_start) begin
+          build_count <= build_count + 5'd1;
+          build_busy <= 1'b1;
+        end else if (build_last) begin
+          build_busy <= 1'b0;
+        end
+        if (build_last)
+          write_buffer <= ~write_buffer;
+        if (build_last & ~write_buffer)
+          ready[0] <= 1'b1;
+        else if (take_reg & cand_end & ~read_buffer)
+          ready[0] <= 1'b0;
+        if (build_last & write_buffer)
+          ready[1] <= 1'b1;
+        else if (take_reg & cand_end & read_buffer)
+          ready[1] <= 1'b0;
+      end
+    end
+    if (build_start)
+      build_index <= pick_index + 6'd1;
+  end
+
+  assign busy = active | issue_valid | tag_push;
+
+endmodule

@@ -1,0 +1,20 @@
+// Simulation model of the 256x64 single-port SRAM macro.
+module fakeram_256x64 (
+  output reg [63:0] rd_out,
+  input             clk,
+  input             we_in,
+  input             ce_in,
+  input      [7:0]  addr_in,
+  input      [63:0] wd_in
+);
+
+  reg [63:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in & we_in)
+      mem[addr_in] <= wd_in;
+    if (ce_in & ~we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule
