@@ -74,6 +74,7 @@ class GatherCore:
         self.first_grant = None
         self.granted_reads = 0
         self.beats = [[] for _ in range(ENGINES)]
+        self.credit_stalls = [0] * ENGINES
         self.trace = []
 
     def start(self, job):
@@ -153,6 +154,7 @@ class GatherCore:
             if first is not None and tag_full[engine.index]:
                 continue
             if (engine.q - rdptr_start[engine.index]) % 256 >= ROB_ENTRIES:
+                self.credit_stalls[engine.index] += 1
                 continue
             engine.window.append((slot, slot % self.nb, engine.q))
             engine.q = (engine.q + 1) % 256

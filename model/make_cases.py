@@ -3,13 +3,14 @@ import argparse
 import os
 import random
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from redm_model import (CaseError, Coreset, OccasionCommand, Occasion, RateMatch, Redm, SearchSpace,
                         clear_packet, coreset_packet, occasion_packet, pdsch_packet, rate_match_packet,
                         search_space_packet)
-from gather_core import GatherCore, GatherJob
+from gather_core import GatherCore, GatherJob, run_occasion
 
 NB = 16
 MAX_GAP = 255
@@ -51,7 +52,7 @@ class Case:
         self.res = []
         self.events = []
         self.blocks = 0
-        self.pending_gap = 0
+        self.lead_idle = 0
         self.last_block = None
 
     def send(self, words, first=True, last=True):
@@ -64,16 +65,31 @@ class Case:
         self.cfg.append(Word(self.blocks, first, last, data))
 
     def idle(self, fft_cycles):
-        self.pending_gap += fft_cycles
+        # the FFT pauses before the last REs of the previous block, or before a leading filler block
+        if not self.res:
+            self.lead_idle += fft_cycles
+            return
+        index = len(self.res) - 1
+        while fft_cycles > 0:
+            if self.res[index].first:
+                raise CaseError("%s: block too short for the idle time" % self.name)
+            extra = min(MAX_GAP - self.res[index].gap, fft_cycles)
+            self.res[index].gap += extra
+            fft_cycles -= extra
+            index -= 1
 
     def block(self, carrier, slot, symbol, nrb, res=None):
+        if self.lead_idle:
+            count = -(-self.lead_idle // MAX_GAP)
+            for k in range(count):
+                self.res.append(Re(MAX_GAP, k == 0, carrier, (slot - 1) % 20, 13, 0))
+            self.lead_idle = 0
+            self.blocks += 1
         count = res if res is not None else 12 * nrb
         start = len(self.res)
         for k in range(count):
-            gap = min(self.pending_gap, MAX_GAP)
-            self.pending_gap -= gap
             data = self.random.getrandbits(128)
-            self.res.append(Re(gap, k == 0, carrier, slot, symbol, data))
+            self.res.append(Re(0, k == 0, carrier, slot, symbol, data))
         self.blocks += 1
         self.last_block = (carrier, slot, symbol)
         return start
@@ -85,11 +101,13 @@ class Case:
     def event(self, kind, at, length):
         self.events.append(Event(kind, at, length))
 
-    def finish(self, fft_cycles, carrier=3, slot=19, symbol=13):
-        # a short block that carries the idle time for the lanes to drain
-        self.idle(fft_cycles)
-        count = max(1, -(-self.pending_gap // MAX_GAP))
-        self.block(carrier, slot, symbol, 1, res=count)
+    def finish(self, fft_cycles):
+        # a short block of the last carrier and slot at symbol 13 carries the idle time for the lanes
+        carrier, slot, symbol = self.last_block
+        count = -(-fft_cycles // MAX_GAP)
+        for k in range(count):
+            self.res.append(Re(MAX_GAP, k == 0, carrier, slot, 13, self.random.getrandbits(128)))
+        self.blocks += 1
 
 
 def occasion_for(coreset, sets, carrier, slot, first, coreset_id, rnti):
@@ -167,7 +185,320 @@ def case_workload():
     return case
 
 
-CASES = [case_workload]
+def pick(coreset, sets, slot, coreset_id, low, high, start=1):
+    return search_rnti(coreset, sets, slot, coreset_id,
+                       lambda o: low <= len(o.used) <= high and distinct(o), start)
+
+
+def bitmap(first_rb, count):
+    return ((1 << (count // 6)) - 1) << (first_rb // 6)
+
+
+def case_lanes():
+    case = Case("lanes", "Back-to-back occasions on all four carriers and one DROPPED occasion (carrier 1, "
+                "its block ends at RB 60 inside a 96-RB CORESET), then a second occasion of carrier 0 in the "
+                "next slot. Checks every beat and tag (pdcch_occ, pdcch_cand, first, last) while the testbench "
+                "toggles every lane's ready at random.", seed=2)
+    three = Coreset(bitmap(0, 36), 3, True, 3, 2, 5)
+    wide = Coreset(bitmap(0, 96), 1, False, 6, 2, 0)
+    pair = Coreset(bitmap(0, 48), 2, True, 6, 2, 3)
+    fine = Coreset(bitmap(0, 72), 2, True, 2, 6, 11)
+    small = SearchSpace(False, (2, 2, 2, 1, 1))
+    most = SearchSpace(False, (4, 4, 2, 1, 1))
+    common = SearchSpace(True, (0, 0, 1, 1, 0))
+    for ident, coreset in ((2, three), (3, wide), (4, pair), (5, fine)):
+        case.send(coreset_packet(ident, coreset))
+    case.send(search_space_packet(3, small))
+    case.send(search_space_packet(5, most))
+    case.send(search_space_packet(6, common))
+    case.send(occasion_packet(0, 0, 0, 2, 3, 6, pick(three, [small, common], 0, 2, 1, 18)))
+    case.send(occasion_packet(1, 0, 0, 3, 3, None, pick(wide, [small], 0, 3, 1, 16)))
+    case.send(occasion_packet(3, 0, 0, 5, 5, None, pick(fine, [most], 0, 5, 20, 24)))
+    case.send(occasion_packet(2, 0, 1, 4, 3, None, pick(pair, [small], 0, 4, 1, 16, start=300)))
+    case.idle(4500)
+    for symbol in range(3):
+        case.symbol(0, symbol, {0: 36, 1: 60, 2: 48, 3: 72})
+    case.send(occasion_packet(0, 1, 0, 2, 3, 6, pick(three, [small, common], 1, 2, 1, 18, start=900)))
+    case.symbol(0, 3, {0: 36, 1: 24, 2: 48, 3: 24})
+    case.idle(3000)
+    for symbol in range(4):
+        case.symbol(1, symbol, {0: 36, 1: 24, 2: 24, 3: 24})
+    case.finish(4000)
+    return case
+
+
+def case_overlap():
+    case = Case("overlap", "Carrier 0 arms the 56-CCE occasion, so carrier 1's 20-CCE occasion in the same "
+                "symbols finds no ring room and is SKIPPED and flagged. Carrier 1's occasion of the next slot "
+                "is gathered. Two occasions of carrier 2 whose CORESETs share RBs 24 to 47 in symbol 1 are "
+                "both armed and gathered.", seed=3)
+    configure = [(0, FULL_CORESET)]
+    twenty = Coreset(bitmap(0, 60), 2, False, 6, 2, 0)
+    low = Coreset(bitmap(0, 48), 2, True, 6, 2, 1)
+    high = Coreset(bitmap(24, 48), 2, True, 2, 2, 9)
+    for ident, coreset in configure + [(1, twenty), (2, low), (3, high)]:
+        case.send(coreset_packet(ident, coreset))
+    spread = SearchSpace(False, (0, 0, 1, 0, 1))
+    small = SearchSpace(False, (2, 2, 1, 1, 0))
+    case.send(search_space_packet(0, FULL_COMMON))
+    case.send(search_space_packet(1, FULL_UE))
+    case.send(search_space_packet(2, spread))
+    case.send(search_space_packet(3, small))
+    full_rnti = search_rnti(FULL_CORESET, [FULL_COMMON, FULL_UE], 4, 0, lambda o: len(o.used) == 56)
+    case.send(occasion_packet(0, 4, 0, 0, 0, 1, full_rnti))
+    case.send(occasion_packet(1, 4, 0, 1, 2, None, pick(twenty, [spread], 4, 1, 20, 20)))
+    case.idle(2200)
+    for symbol in range(3):
+        case.symbol(4, symbol, {0: 168, 1: 60})
+    case.send(occasion_packet(1, 5, 1, 1, 2, None, pick(twenty, [spread], 5, 1, 20, 20)))
+    case.send(occasion_packet(2, 5, 0, 2, 3, None, pick(low, [small], 5, 2, 1, 16)))
+    case.send(occasion_packet(2, 5, 1, 3, 3, None, pick(high, [small], 5, 3, 1, 16, start=77)))
+    case.symbol(4, 3, {0: 24, 1: 24})
+    case.idle(4000)
+    for symbol in range(4):
+        case.symbol(5, symbol, {0: 24, 1: 60, 2: 72})
+    case.finish(3000)
+    return case
+
+
+def case_credit():
+    case = Case("credit", "pdcch_ready[4] is held low (event kind 9) from the first RE after the 32-CCE "
+                "occasion of carrier 0 closes until lane 4's reorder buffer has filled and engine 4 has "
+                "stalled, while carrier 1's occasion is written into the grid, then released.", seed=4)
+    wide = Coreset(bitmap(0, 96), 2, True, 6, 2, 6)
+    other = Coreset(bitmap(0, 60), 2, False, 6, 2, 0)
+    case.send(coreset_packet(0, wide))
+    case.send(coreset_packet(1, other))
+    common = SearchSpace(True, (0, 0, 1, 1, 1))
+    heavy = SearchSpace(False, (2, 2, 2, 1, 1))
+    light = SearchSpace(False, (2, 2, 1, 1, 0))
+    case.send(search_space_packet(0, common))
+    case.send(search_space_packet(1, heavy))
+    case.send(search_space_packet(2, light))
+    case.send(occasion_packet(0, 7, 0, 0, 0, 1, pick(wide, [common, heavy], 7, 0, 28, 32)))
+    case.send(occasion_packet(1, 7, 0, 1, 2, None, pick(other, [light], 7, 1, 1, 19)))
+    case.send(pdsch_packet(1, 7, 0, 14, 0, 60, 36, 0b100))
+    case.idle(2200)
+    case.symbol(7, 0, {0: 96, 1: 96})
+    case.block(0, 7, 1, 96)
+    start = case.block(1, 7, 1, 96)
+    case.event(9, start, 900)
+    for symbol in (2, 3):
+        case.symbol(7, symbol, {0: 48, 1: 96})
+    case.finish(3000)
+    return case
+
+
+def case_big_coreset():
+    case = Case("big_coreset", "A 2-symbol CORESET of 270 RBs (90 CCEs, L = 6, R = 6) on carrier 0 whose "
+                "21 candidates use at most 56 CCEs, gathered, and an occasion on carrier 1 whose candidates "
+                "use 57 CCEs of the same CORESET, REJECTED and flagged.", seed=6)
+    whole = Coreset((1 << 45) - 1, 2, True, 6, 6, 200)
+    spread = SearchSpace(False, (6, 6, 4, 3, 2))
+    many = SearchSpace(False, (8, 8, 6, 4, 2))
+    case.send(coreset_packet(0, whole))
+    case.send(search_space_packet(0, spread))
+    case.send(search_space_packet(1, many))
+    case.send(occasion_packet(0, 9, 0, 0, 0, None, pick(whole, [spread], 9, 0, 48, 56)))
+    case.send(occasion_packet(1, 9, 0, 0, 1, None,
+                              search_rnti(whole, [many], 9, 0, lambda o: len(o.used) == 57)))
+    case.idle(4500)
+    for symbol in range(2):
+        case.symbol(9, symbol, {0: 270, 1: 24})
+    case.symbol(9, 2, {0: 24, 1: 24})
+    case.finish(3000)
+    return case
+
+
+def case_pdsch_stall():
+    case = Case("pdsch_stall", "PDSCH on RBs 48 to 119 of carrier 0 beside a 2-symbol CORESET. pdsch_ready is "
+                "held low (event kind 4) for 30 core cycles in symbol 0, which loses nothing, and for 40 in "
+                "symbol 1, which drops the rest of that block's PDSCH REs (truncate set) and sets pdsch_drop. "
+                "The occasion is gathered intact.", seed=7)
+    coreset = Coreset(bitmap(0, 48), 2, True, 6, 2, 2)
+    space = SearchSpace(False, (2, 2, 2, 1, 0))
+    case.send(coreset_packet(0, coreset))
+    case.send(search_space_packet(0, space))
+    case.send(occasion_packet(0, 3, 0, 0, 0, None, pick(coreset, [space], 3, 0, 1, 16)))
+    case.send(pdsch_packet(0, 3, 0, 14, 0, 48, 72, 0b0100))
+    case.idle(2200)
+    within = case.block(0, 3, 0, 120)
+    case.event(4, within + 48 * 12 + 200, 30)
+    beyond = case.block(0, 3, 1, 120)
+    case.event(4, beyond + 48 * 12 + 200, 40)
+    for symbol in (2, 3):
+        case.block(0, 3, symbol, 120)
+    case.finish(1500)
+    return case
+
+
+def case_reset_fft():
+    case = Case("reset_fft", "fft_rst_n alone for 8 fft_clk cycles 700 REs into carrier 1's symbol 1, inside its CORESET RBs, while "
+                "carrier 1's occasion is ARMED (reported ABORTED) and carrier 0's 32-CCE occasion is CLOSED "
+                "and being gathered (reported DONE, every beat delivered). The FFT resumes with the next RE "
+                "of the block, which is discarded, and carrier 1's occasion of slot 3 is gathered.", seed=8)
+    wide = Coreset(bitmap(0, 96), 2, True, 6, 2, 6)
+    other = Coreset(bitmap(48, 48), 2, True, 6, 2, 0)
+    common = SearchSpace(True, (0, 0, 1, 1, 1))
+    heavy = SearchSpace(False, (2, 2, 2, 1, 1))
+    light = SearchSpace(False, (2, 2, 1, 1, 0))
+    case.send(coreset_packet(0, wide))
+    case.send(coreset_packet(1, other))
+    case.send(search_space_packet(0, common))
+    case.send(search_space_packet(1, heavy))
+    case.send(search_space_packet(2, light))
+    case.send(occasion_packet(0, 2, 0, 0, 0, 1, pick(wide, [common, heavy], 2, 0, 28, 32)))
+    case.send(occasion_packet(1, 2, 0, 1, 2, None, pick(other, [light], 2, 1, 1, 16)))
+    case.send(occasion_packet(1, 3, 0, 1, 2, None, pick(other, [light], 3, 1, 1, 16, start=500)))
+    case.send(pdsch_packet(1, 2, 0, 14, 0, 0, 48, 0b1000))
+    case.idle(3200)
+    case.symbol(2, 0, {0: 96, 1: 96})
+    case.block(0, 2, 1, 96)
+    start = case.block(1, 2, 1, 96)
+    case.event(1, start + 700, 8)
+    for symbol in (2, 3):
+        case.symbol(2, symbol, {0: 24, 1: 96})
+    case.idle(1000)
+    for symbol in (0, 1, 2):
+        case.symbol(3, symbol, {0: 24, 1: 96})
+    case.finish(2500)
+    return case
+
+
+def small_setup(case, slot, symbol, rnti_start=1):
+    coreset = Coreset(bitmap(0, 48), 1, False, 6, 2, 0)
+    space = SearchSpace(False, (2, 2, 1, 1, 0))
+    case.send(coreset_packet(0, coreset))
+    case.send(search_space_packet(0, space))
+    case.send(pdsch_packet(0, slot, 0, 14, 0, 0, 96, 0b0100))
+    case.send(occasion_packet(0, slot, symbol, 0, 0, None, pick(coreset, [space], slot, 0, 1, 8, rnti_start)))
+
+
+def case_reset_core():
+    case = Case("reset_core", "core_rst_n alone for 8 fft_clk cycles twice. The first lands 300 REs into a "
+                "PDSCH block while a CORESET packet is half sent: its later words are discarded without a "
+                "flag, the flags set before the reset are cleared and occasion counts restart at 0. The "
+                "second lands while three PDSCH commands hold cfg_ready low, so the next packet's first "
+                "word is accepted in the first cycle after the reset ends. A full occasion is gathered "
+                "after each reset.", seed=9)
+    small_setup(case, 1, 0)
+    case.send([7 << 28, 0])
+    case.idle(2200)
+    for symbol in range(3):
+        case.symbol(1, symbol, {0: 96, 1: 24})
+    case.idle(1200)
+    start = case.block(0, 1, 3, 96)
+    case.send(coreset_packet(3, Coreset(bitmap(0, 24), 1, False, 6, 2, 0))[:1], last=False)
+    case.event(2, start + 300, 8)
+    case.block(0, 1, 4, 96)
+    case.word(coreset_packet(3, Coreset(bitmap(0, 24), 1, False, 6, 2, 0))[1], False, False)
+    case.word(coreset_packet(3, Coreset(bitmap(0, 24), 1, False, 6, 2, 0))[2], False, True)
+    small_setup(case, 2, 0, rnti_start=40)
+    case.idle(2200)
+    for symbol in range(3):
+        case.symbol(2, symbol, {0: 96, 1: 24})
+    case.idle(1200)
+    start = case.block(0, 3, 0, 96)
+    for slot in (5, 6, 7):
+        case.send(pdsch_packet(0, slot, 0, 14, 0, 0, 24, 0))
+    small_setup(case, 4, 1, rnti_start=90)
+    case.event(2, start + 400, 8)
+    case.block(0, 3, 1, 96)
+    case.idle(2200)
+    for symbol in range(3):
+        case.symbol(4, symbol, {0: 96, 1: 24})
+    case.finish(1500)
+    return case
+
+
+def case_reset_both():
+    case = Case("reset_both", "Both resets together for 8 fft_clk cycles, four times, at REs 40 to 43 of a "
+                "PDSCH block so that they meet the FIFO transfer in different cycles. Each is followed by a "
+                "new configuration, clean traffic and an occasion gathered with occasion count 0.", seed=10)
+    for repeat in range(4):
+        slot = 2 * repeat + 1
+        small_setup(case, slot, 1, rnti_start=1 + 50 * repeat)
+        case.idle(2200)
+        for symbol in range(3):
+            case.block(0, slot, symbol, 48)
+        case.idle(1000)
+        start = case.block(0, slot, 3, 48)
+        case.event(3, start + 40 + repeat, 8)
+        case.block(0, slot, 4, 24)
+    case.finish(500)
+    return case
+
+
+def case_slots():
+    case = Case("slots", "Commands for slots 4 and 6 of carrier 0 queued in slot 3. Slot 4 arms the first, "
+                "slot 5's CORESET symbol arms neither, slot 6 arms the second. A command for slot 7 accepted "
+                "during slot 7 is MISSED. A PDSCH command for slot 5 is forwarded only in slot 5, including "
+                "the CORESET RBs since nothing is armed there, and a PDSCH command for slot 4 sent in slot 5 "
+                "is removed with pdsch_missed.", seed=11)
+    coreset = Coreset(bitmap(0, 48), 1, True, 2, 3, 2)
+    space = SearchSpace(False, (2, 2, 1, 1, 0))
+    case.send(coreset_packet(0, coreset))
+    case.send(search_space_packet(0, space))
+    case.send(occasion_packet(0, 4, 1, 0, 0, None, pick(coreset, [space], 4, 0, 1, 8)))
+    case.send(occasion_packet(0, 6, 1, 0, 0, None, pick(coreset, [space], 6, 0, 1, 8)))
+    case.send(pdsch_packet(0, 5, 0, 4, 0, 0, 48, 0b1000))
+    for slot in (3, 4):
+        for symbol in range(4):
+            case.block(0, slot, symbol, 48)
+    case.block(0, 5, 0, 48)
+    case.send(pdsch_packet(0, 4, 0, 4, 0, 0, 48, 0))
+    for symbol in (1, 2, 3):
+        case.block(0, 5, symbol, 48)
+    for symbol in range(4):
+        case.block(0, 6, symbol, 48)
+    for symbol in range(3):
+        case.block(0, 7, symbol, 48)
+    case.send(occasion_packet(0, 7, 1, 0, 0, None, pick(coreset, [space], 7, 0, 1, 8)))
+    for symbol in (3, 4, 5):
+        case.block(0, 7, symbol, 48)
+    case.block(0, 8, 0, 48)
+    case.finish(1500)
+    return case
+
+
+def case_config():
+    case = Case("config", "Packets with an unknown type, a wrong length, a field out of range and cfg_first "
+                "inside a packet, each discarded with cfg_error. A command for carrier 1 that names the "
+                "CORESET the short packet failed to write is REJECTED. Carrier 0's command of slot 1 keeps "
+                "the CORESET it copied when CORESET 0 is rewritten, and its command of slot 2 uses the new "
+                "entry. A clear removes cfg_error and occasion_rejected, and the last error sets cfg_error "
+                "again.", seed=12)
+    old = Coreset(bitmap(0, 48), 1, False, 6, 2, 0)
+    new = Coreset(bitmap(24, 48), 2, True, 6, 2, 4)
+    later = Coreset(bitmap(0, 36), 3, True, 3, 6, 1)
+    space = SearchSpace(False, (2, 2, 1, 1, 0))
+    case.send(coreset_packet(0, old))
+    case.send(search_space_packet(0, space))
+    case.send([7 << 28, 0])
+    case.send(coreset_packet(1, old)[:2])
+    case.send(occasion_packet(0, 25, 0, 0, 0, None, 5))
+    case.send(occasion_packet(1, 1, 0, 1, 0, None, 5))
+    case.send(occasion_packet(0, 1, 0, 0, 0, None, pick(old, [space], 1, 0, 1, 8)))
+    case.send(coreset_packet(0, new))
+    case.send(occasion_packet(0, 2, 0, 0, 0, None, pick(new, [space], 2, 0, 1, 16, start=60)))
+    case.idle(4500)
+    for symbol in range(4):
+        case.block(0, 0, symbol, 72)
+    case.send(clear_packet(0x24))
+    case.send(search_space_packet(1, space)[:1], last=False)
+    case.send(coreset_packet(2, later))
+    case.send(occasion_packet(2, 2, 0, 2, 0, None, pick(later, [space], 2, 2, 1, 18, start=30)))
+    case.idle(2200)
+    for slot in (1, 2):
+        for symbol in range(3):
+            case.symbol(slot, symbol, {0: 72, 2: 36})
+    case.finish(2500)
+    return case
+
+
+CASES = [case_workload, case_lanes, case_overlap, case_credit, case_big_coreset, case_pdsch_stall,
+         case_reset_fft, case_reset_core, case_reset_both, case_slots, case_config]
+
 
 
 # FILE WRITERS
@@ -213,7 +544,7 @@ def write_top_case(folder, case, result):
 def write_note(folder, text):
     with open(os.path.join(folder, "NOTE.txt"), "w") as out:
         out.write("Generated by model/make_cases.py.\n\n")
-        out.write(text + "\n")
+        out.write(textwrap.fill(text, 78) + "\n")
 
 
 # TIMING VARIANTS
@@ -226,11 +557,17 @@ VARIANTS = [dict(latency=6, generation_cycles=2000, gather_scale=1.0),
             dict(latency=8, generation_cycles=200, gather_scale=2.0)]
 
 
-def run_case(case):
+def run_case(case, debug=False):
     results = []
     for variant in VARIANTS:
         model = Redm(NB, **variant)
-        results.append((model.run(case), model))
+        try:
+            results.append((model.run(case), model))
+        finally:
+            if debug:
+                print(variant)
+                for time, text in model.log:
+                    print("%8d  %s" % (time, text))
     first = results[0][0]
     for result, _ in results[1:]:
         for key in first:
@@ -241,42 +578,45 @@ def run_case(case):
 
 # GATHER UNIT CASE
 
-def gather_full(model, case, folder):
+def gather_inputs(model):
+    # the full-load occasion's slots, then the next occasion's writes before and after gather_start
     _, start, _, first_core = model.gathers[0]
     occasion = first_core.job.occasion
-    # prefill: the full-load occasion's slots in ring order, then the next occasion's early writes
-    prefill = sorted(occasion.stored.items())
     early = [(s, v) for time, owner, s, v in model.writes if owner is not occasion and time < start]
     late = [(time - start, s, v) for time, owner, s, v in model.writes if owner is not occasion and time >= start]
     writes = {}
-    prefill_writes = prefill + early
-    cycle = 0
-    for s, v in prefill_writes:
-        writes[cycle] = (s, v)
-        cycle += 1
-    p = cycle + 2
+    for cycle, item in enumerate(sorted(occasion.stored.items()) + early):
+        writes[cycle] = item
+    p = len(writes) + 2
     for offset, s, v in late:
         writes[p + offset] = (s, v)
+    return occasion, writes, p
 
-    core = GatherCore(NB)
-    rng = random.Random(5)
-    readies = []
+
+def simulate_gather(occasion, writes, p, nb, ready):
+    core = GatherCore(nb)
     for t in range(p):
         core.step(writes.get(t), record=False)
     core.start(GatherJob(occasion))
+    readies = []
     t = p
-    while True:
-        ready = tuple(1 if rng.random() < 0.7 else 0 for _ in range(5))
-        readies.append(ready)
-        core.step(writes.get(t), ready)
+    while not (core.gather_done() and core.drained() and t >= max(writes) + 2):
+        readies.append(ready(t))
+        core.step(writes.get(t), readies[-1])
         t += 1
-        if core.gather_done() and core.drained() and t >= max(writes) + 2:
-            break
     for _ in range(8):
         readies.append((1, 1, 1, 1, 1))
-        core.step(writes.get(t), (1, 1, 1, 1, 1))
+        core.step(writes.get(t), readies[-1])
         t += 1
-    trace_cycles = t - p
+    return core, readies
+
+
+def gather_full(model, folder):
+    occasion, writes, p = gather_inputs(model)
+    rng = random.Random(5)
+    core, readies = simulate_gather(occasion, writes, p, NB,
+                                    lambda t: tuple(1 if rng.random() < 0.7 else 0 for _ in range(5)))
+    trace_cycles = len(readies)
 
     os.makedirs(folder, exist_ok=True)
     write_list(os.path.join(folder, "gparams.hex"), [p, trace_cycles, NB], 8, 31)
@@ -321,24 +661,64 @@ def gather_full(model, case, folder):
     return rate
 
 
+def check_credit(model):
+    # lane 4 held low for the event's length from gather_start must exhaust engine 4's credit
+    _, _, _, core = model.gathers[0]
+    occasion = core.job.occasion
+    hold = next(e.length for e in model.case.events if e.kind == 9)
+    stalled = run_occasion(occasion, NB, ready=lambda t: (1, 1, 1, 1, 0) if t < hold else (1, 1, 1, 1, 1))
+    if stalled.credit_stalls[4] == 0:
+        raise CaseError("credit: lane 4 hold does not fill its reorder buffer")
+    return stalled.credit_stalls[4]
+
+
+def throughput_rows():
+    # the full-load occasion alone, and with the workload's next-occasion writes where the ring holds both
+    case = case_workload()
+    model = Redm(NB, **VARIANTS[0])
+    model.run(case)
+    _, writes, p = gather_inputs(model)
+    late = {t - p: item for t, item in writes.items() if t >= p}
+    rows = []
+    for nb in (12, 14, 16, 18):
+        occasion = full_load_occasion(nb)
+        res = sum(len(occasion.candidate_slots(c)) for c in occasion.candidates)
+        rates = []
+        for traffic in ({}, late):
+            if traffic and max(s for s, _ in traffic.values()) >= nb * 256:
+                rates.append(None)
+                continue
+            core = GatherCore(nb)
+            core.memory = [occasion.stored.get(s, 0) for s in range(nb * 256)]
+            core.start(GatherJob(occasion))
+            while not (core.gather_done() and core.drained()):
+                core.step(traffic.get(core.cycle))
+            rates.append((core.last_grant - core.first_grant + 1, res / (core.last_grant - core.first_grant + 1)))
+        rows.append((nb, res, rates[0], rates[1]))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--debug", action="store_true")
     args = parser.parse_args()
     for make in CASES:
         case = make()
         if args.only and case.name not in args.only:
             continue
-        result, model = run_case(case)
+        result, model = run_case(case, args.debug)
+        if case.name == "credit":
+            check_credit(model)
         folder = os.path.join(args.out, case.name)
         write_top_case(folder, case, result)
         write_note(folder, case.note)
         print("%-12s %6d REs %4d words %5d beats %6d PDSCH %2d reports flags %02x" %
               (case.name, len(case.res), len(case.cfg), sum(len(l) for l in result["lanes"]),
                len(result["pdsch"]), len(result["status"]), result["flags"]))
-        if case.name == "workload" and (not args.only or "gather_full" in args.only or True):
-            rate = gather_full(model, case, os.path.join(args.out, "gather_full"))
+        if case.name == "workload":
+            rate = gather_full(model, os.path.join(args.out, "gather_full"))
             print("%-12s %.3f REs a cycle" % ("gather_full", rate))
     return 0
 

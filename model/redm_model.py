@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import os
 import sys
 
-from gather_core import GatherCore, GatherJob, run_occasion
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from gather_core import run_occasion
 
 LEVELS = (1, 2, 4, 8, 16)
 DATA_SC = (0, 2, 3, 4, 6, 7, 8, 10, 11)
@@ -218,6 +221,14 @@ class Occasion:
         self.first = command.first
         self.tag = command.carrier << 2 | command.count
         self.ns = nb * 256
+        self.reason = reject_reason(command)
+        self.candidates = []
+        self.used = []
+        self.rank = {}
+        self.base = 0
+        self.stored = {}
+        if self.reason is not None:
+            return
         coreset = command.coreset
         self.n = coreset.duration
         self.bundle = coreset.bundle
@@ -232,14 +243,7 @@ class Occasion:
         self.shift = coreset.shift % self.nbun if self.interleaved else 0
         self.per_bundle_rbs = self.bundle // self.n
         self.bundles_per_cce = 6 // self.bundle
-        self.reason = reject_reason(command)
-        self.candidates = []
-        self.used = []
-        self.rank = {}
-        self.base = 0
-        self.stored = {}
-        if self.reason is None:
-            self.generate()
+        self.generate()
 
     def generate(self):
         number = 0
@@ -362,6 +366,7 @@ class Redm:
         self.writes = []
         self.gathers = []
         self.lanes_busy_until = 0
+        self.shared_res = 0
         self.core_reset(0)
 
     def note(self, time, text):
@@ -615,6 +620,7 @@ class Redm:
         block["k"] += 1
         rb, sc = divmod(k, 12)
         in_coreset = False
+        owners = 0
         for ctx in self.contexts:
             occasion = ctx.occasion
             if ctx.state != ARMED or occasion.carrier != carrier:
@@ -627,11 +633,16 @@ class Redm:
             if sc in DATA_INDEX:
                 target = occasion.slot_of(rb, t, sc)
                 if target is not None:
+                    owners += 1
+                    if owners == 2:
+                        self.shared_res += 1
                     self.ring[target] = round_re(data)
                     occasion.stored[target] = round_re(data)
                     self.writes.append((time, occasion, target, round_re(data)))
                     ctx.stored += 1
                     if ctx.stored == occasion.slots_needed:
+                        if index in self.late:
+                            raise CaseError("occasion closes on an RE that a reset may lose")
                         ctx.state = CLOSED
                         ctx.closed_at = time
                         block["closed"].append(ctx)
@@ -681,6 +692,7 @@ class Redm:
                 self.classify(time, re.data, index)
             elif kind == "reset":
                 reset_kind, start = payload
+                self.note(time, "reset kind %d" % reset_kind)
                 self.epoch += 1
                 if reset_kind & 2:
                     if self.gather is not None or self.lanes_busy_until > time:
@@ -721,13 +733,15 @@ class Redm:
                 self.blocked_until = upto + 1
                 return
             word = self.case.cfg[self.next_word]
+            if time != max(self.word_time + 1, self.word_due[self.next_word]):
+                self.note(time, "word %d held until cfg_ready" % self.next_word)
             self.cfg_word(time, word.first, word.last, word.data)
             self.word_time = time
             self.next_word += 1
 
     def truncate_near(self, start, time):
         for block in self.pdsch_blocks:
-            if block["times"] and block["times"][-1] >= start - 96:
+            if block["times"] and block["times"][-1] >= start - 64:
                 block["truncate"] = True
 
     def schedule(self, case):
@@ -760,8 +774,20 @@ class Redm:
                 if f < quiet_until:
                     raise CaseError("block start %d too close after a reset" % index)
                 block_times.append(2 * f)
-            events.append((2 * f + self.latency, 2, "re", (index, epoch)))
+            events.append([2 * f + self.latency, 2, "re", (index, epoch)])
             f += 1
+        # an RE sent before a reset is taken as arriving before it, and marked late if it might not
+        reset_times = sorted(e[0] for e in events if e[2] == "reset")
+        late = set()
+        for event in events:
+            if event[2] != "re":
+                continue
+            index, re_epoch = event[3]
+            if re_epoch < len(reset_times) and event[0] >= reset_times[re_epoch] - 1:
+                event[0] = reset_times[re_epoch] - 1
+                late.add(index)
+        self.late = late
+        events = [tuple(e) for e in events]
         self.end_time = 2 * f + self.latency
         due = [0 if word.wait == 0 else block_times[word.wait - 1] + 1 for word in case.cfg]
         events.sort(key=lambda e: (e[0], e[1]))
@@ -808,34 +834,16 @@ class Redm:
         return dict(lanes=self.lanes, pdsch=pdsch, status=sorted(self.reports), flags=self.flags)
 
 
-# THROUGHPUT OF THE FULL-LOAD OCCASION
-
-def throughput_table():
-    from cases_full_load import full_load_occasion, next_occasion_writes
-    rows = []
-    for nb in (12, 14, 16, 18):
-        occasion = full_load_occasion(nb)
-        core = run_occasion(occasion, nb)
-        res = sum(len(occasion.candidate_slots(c)) for c in occasion.candidates)
-        alone = res / (core.last_grant - core.first_grant + 1)
-        shared = None
-        writes = next_occasion_writes(nb)
-        if writes is not None:
-            core = run_occasion(occasion, nb, writes)
-            shared = res / (core.last_grant - core.first_grant + 1)
-        rows.append((nb, res, alone, shared))
-    return rows
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--throughput", action="store_true")
     args = parser.parse_args()
     if args.throughput:
-        print("NB  REs   alone  with writes")
-        for nb, res, alone, shared in throughput_table():
-            shared_text = "%.3f" % shared if shared is not None else "-"
-            print("%-3d %-5d %.3f  %s" % (nb, res, alone, shared_text))
+        from make_cases import throughput_rows
+        print("NB  REs   cycles  REs/cycle  cycles with writes  REs/cycle with writes")
+        for nb, res, alone, shared in throughput_rows():
+            shared_text = "%6d  %.3f" % shared if shared is not None else "     -      -"
+            print("%-3d %-5d %6d  %.3f      %s" % (nb, res, alone[0], alone[1], shared_text))
     return 0
 
 
