@@ -43,16 +43,17 @@ module cfg_decoder (
   input  wire          block_valid,
   input  wire [1:0]    block_carrier,
   input  wire [4:0]    block_slot,
-  output wire [3:0]    pd_valid,
-  output wire [7:0]    pd_carrier,
-  output wire [19:0]   pd_slot,
-  output wire [15:0]   pd_first,
-  output wire [15:0]   pd_length,
-  output wire [35:0]   pd_rb_first,
-  output wire [35:0]   pd_rb_count,
-  output wire [55:0]   pd_dmrs,
-  output wire [15:0]   pd_rm_mask,
-  output wire [511:0]  pd_rm             // command p, pattern m: bits 128p+32m+31 : 128p+32m
+  input  wire [3:0]    block_symbol,
+  output wire [7:0]    pd_valid,
+  output wire [15:0]   pd_carrier,
+  output wire [39:0]   pd_slot,
+  output wire [31:0]   pd_first,
+  output wire [31:0]   pd_length,
+  output wire [71:0]   pd_rb_first,
+  output wire [71:0]   pd_rb_count,
+  output wire [111:0]  pd_dmrs,
+  output wire [31:0]   pd_rm_mask,
+  output wire [1023:0] pd_rm             // command p, pattern m: bits 128p+32m+31 : 128p+32m
 );
 
   localparam [3:0] TYPE_CORESET = 4'd1;
@@ -86,7 +87,7 @@ module cfg_decoder (
     end
   end
 
-  assign cfg_ready = ready_q;
+  assign cfg_ready = ready_q & ~rst;
 
   // PACKET ASSEMBLY
   reg        synced_q;    // a first word was seen since reset
@@ -344,41 +345,37 @@ module cfg_decoder (
   assign occ_rnti            = q_rnti_q[occ_rd_q[1:0]];
 
   // PDSCH COMMAND TABLE
-  reg [3:0] pd_valid_q;
-  reg [3:0] pd_started_q;
-  reg [1:0] pd_slot_pick;
+  reg [7:0] pd_valid_q;
+  reg [7:0] pd_started_q;
+  reg [2:0] pd_slot_pick;
   reg       pd_room;
 
   always @(*) begin
-    pd_room      = 1'b1;
-    pd_slot_pick = 2'd0;
-    if (!pd_valid_q[0])
-      pd_slot_pick = 2'd0;
-    else if (!pd_valid_q[1])
-      pd_slot_pick = 2'd1;
-    else if (!pd_valid_q[2])
-      pd_slot_pick = 2'd2;
-    else if (!pd_valid_q[3])
-      pd_slot_pick = 2'd3;
-    else
-      pd_room = 1'b0;
+    pd_room      = 1'b0;
+    pd_slot_pick = 3'd0;
+    for (n = 7; n >= 0; n = n - 1) begin
+      if (!pd_valid_q[n]) begin
+        pd_room      = 1'b1;
+        pd_slot_pick = n[2:0];
+      end
+    end
   end
 
   wire write_pd = write_pdsch & pd_room;
 
-  reg [1:0]   pd_carrier_q [0:3];
-  reg [4:0]   pd_slot_q    [0:3];
-  reg [3:0]   pd_first_q   [0:3];
-  reg [3:0]   pd_length_q  [0:3];
-  reg [8:0]   pd_rb_first_q[0:3];
-  reg [8:0]   pd_rb_count_q[0:3];
-  reg [13:0]  pd_dmrs_q    [0:3];
-  reg [3:0]   pd_rm_mask_q [0:3];
-  reg [127:0] pd_rm_q      [0:3];
+  reg [1:0]   pd_carrier_q [0:7];
+  reg [4:0]   pd_slot_q    [0:7];
+  reg [3:0]   pd_first_q   [0:7];
+  reg [3:0]   pd_length_q  [0:7];
+  reg [8:0]   pd_rb_first_q[0:7];
+  reg [8:0]   pd_rb_count_q[0:7];
+  reg [13:0]  pd_dmrs_q    [0:7];
+  reg [3:0]   pd_rm_mask_q [0:7];
+  reg [127:0] pd_rm_q      [0:7];
 
   always @(posedge table_clk) begin
     if (rst) begin
-      for (n = 0; n < 4; n = n + 1) begin
+      for (n = 0; n < 8; n = n + 1) begin
         pd_carrier_q[n]  <= 2'd0;
         pd_slot_q[n]     <= 5'd0;
         pd_first_q[n]    <= 4'd0;
@@ -402,32 +399,39 @@ module cfg_decoder (
     end
   end
 
-  // Block starts move each command of the block's carrier through its slot.
-  reg [3:0] pd_leave;
-  reg [3:0] pd_miss;
-  reg [3:0] pd_start;
-  reg [4:0] slot_behind;
+  // Block times are 14 * slot + symbol modulo 280. A command leaves at the first block start,
+  // of any carrier, whose time is past the last symbol of the command's slot.
+  wire [8:0] block_time = {block_slot, 4'd0} - {3'd0, block_slot, 1'b0} + {5'd0, block_symbol};
+
+  reg [7:0] pd_start;
+  reg [7:0] pd_leave;
+  reg [8:0] slot_end;
+  reg [9:0] since_end;
 
   always @(*) begin
-    for (n = 0; n < 4; n = n + 1) begin
-      slot_behind = (pd_slot_q[n] >= block_slot) ? (pd_slot_q[n] - block_slot) : (pd_slot_q[n] + 5'd20 - block_slot);
+    for (n = 0; n < 8; n = n + 1) begin
+      slot_end  = {pd_slot_q[n], 4'd0} - {3'd0, pd_slot_q[n], 1'b0} + 9'd13;
+      since_end = {1'b0, block_time} - {1'b0, slot_end};
+      if (since_end[9])
+        since_end = since_end + 10'd280;
       pd_start[n] = block_valid & pd_valid_q[n] & (pd_carrier_q[n] == block_carrier) & (pd_slot_q[n] == block_slot);
-      pd_leave[n] = block_valid & pd_valid_q[n] & (pd_carrier_q[n] == block_carrier) & (pd_slot_q[n] != block_slot) & pd_started_q[n];
-      pd_miss[n]  = block_valid & pd_valid_q[n] & (pd_carrier_q[n] == block_carrier) & ~pd_started_q[n] & (slot_behind >= 5'd10);
+      pd_leave[n] = block_valid & pd_valid_q[n] & (since_end != 10'd0) & (since_end < 10'd140);
     end
   end
 
+  wire [7:0] pd_miss = pd_leave & ~pd_started_q;
+
   always @(posedge clk) begin
     if (rst) begin
-      pd_valid_q   <= 4'd0;
-      pd_started_q <= 4'd0;
+      pd_valid_q   <= 8'd0;
+      pd_started_q <= 8'd0;
     end else begin
-      for (n = 0; n < 4; n = n + 1) begin
-        if (write_pd & (pd_slot_pick == n[1:0])) begin
+      for (n = 0; n < 8; n = n + 1) begin
+        if (write_pd & (pd_slot_pick == n[2:0])) begin
           pd_valid_q[n]   <= 1'b1;
           pd_started_q[n] <= 1'b0;
         end else begin
-          if (pd_leave[n] | pd_miss[n])
+          if (pd_leave[n])
             pd_valid_q[n] <= 1'b0;
           if (pd_start[n])
             pd_started_q[n] <= 1'b1;
@@ -438,7 +442,7 @@ module cfg_decoder (
 
   genvar p;
   generate
-    for (p = 0; p < 4; p = p + 1) begin : g_pd_out
+    for (p = 0; p < 8; p = p + 1) begin : g_pd_out
       assign pd_carrier[2*p+1:2*p]     = pd_carrier_q[p];
       assign pd_slot[5*p+4:5*p]        = pd_slot_q[p];
       assign pd_first[4*p+3:4*p]       = pd_first_q[p];
@@ -454,21 +458,26 @@ module cfg_decoder (
   assign pd_valid = pd_valid_q;
 
   // READY
-  // Commands between the port and the queues are counted, so that two free entries always
-  // cover the packet accepted while the registered ready falls.
+  // Commands between the port and the queues are counted, so that the registered ready falls
+  // before the packet that would overfill a queue can be accepted.
   wire       word_is_last_occ   = word_valid_q & word_last_q & ~word_first_q & open_q & (w0_q[31:28] == TYPE_OCC);
   wire       word_is_last_pdsch = word_valid_q & word_last_q & ~word_first_q & open_q & (w0_q[31:28] == TYPE_PDSCH);
   wire       packet_is_occ      = packet_q & (packet_type == TYPE_OCC);
   wire       packet_is_pdsch    = packet_q & (packet_type == TYPE_PDSCH);
   wire [2:0] occ_pending        = occ_used + {2'd0, word_is_last_occ} + {2'd0, packet_is_occ};
-  wire [2:0] pd_pending         = {2'd0, pd_valid_q[0]} + {2'd0, pd_valid_q[1]} + {2'd0, pd_valid_q[2]}
-                                + {2'd0, pd_valid_q[3]} + {2'd0, word_is_last_pdsch} + {2'd0, packet_is_pdsch};
+  reg  [3:0] pd_pending;
+
+  always @(*) begin
+    pd_pending = {3'd0, word_is_last_pdsch} + {3'd0, packet_is_pdsch};
+    for (n = 0; n < 8; n = n + 1)
+      pd_pending = pd_pending + {3'd0, pd_valid_q[n]};
+  end
 
   always @(posedge clk) begin
     if (rst)
       ready_q <= 1'b0;
     else
-      ready_q <= (occ_pending <= 3'd2) & (pd_pending <= 3'd2);
+      ready_q <= (occ_pending < 3'd4) & (pd_pending < 4'd8);
   end
 
   // FLAGS

@@ -47,7 +47,6 @@ module grid_writer #(
 
   // contexts seen by the classifier
   output wire [3:0]      ctx_armed,
-  output wire [3:0]      ctx_held,
   output wire [7:0]      ctx_carrier,
   output wire [19:0]     ctx_slot,
   output wire [15:0]     ctx_first,
@@ -138,6 +137,9 @@ module grid_writer #(
   reg [SW-1:0] base_q       [0:3];
   reg [11:0]  stored_q      [0:3];
   reg         last_started_q[0:3];
+  reg [8:0]   time_first_q  [0:3];     // block time of the first CORESET symbol
+  reg [8:0]   time_last_q   [0:3];     // block time of the last CORESET symbol
+  reg [3:0]   older_q       [0:3];     // older_q[x][y]: x was accepted before y
 
   // per-block mapping state
   reg         blk_on_q      [0:3];
@@ -433,36 +435,61 @@ module grid_writer #(
   reg [2:0]    order_count_q;
   wire [1:0]   oldest = order_q[order_head_q];
 
+  // Block times are 14 * slot + symbol modulo 280, and a time is past when it lies 1 to 139 behind.
+  wire [8:0] ev_time = {ev_slot, 4'd0} - {3'd0, ev_slot, 1'b0} + {5'd0, ev_symbol};
+
+  function past;
+    input [8:0] now;
+    input [8:0] then;
+    reg   [9:0] since;
+    begin
+      since = {1'b0, now} - {1'b0, then};
+      if (since[9])
+        since = since + 10'd280;
+      past = (since != 10'd0) & (since < 10'd140);
+    end
+  endfunction
+
   // closing, arming and missing tests
   reg [3:0] close_now;
   reg [3:0] arm_cand;
   reg [3:0] miss_now;
   reg [3:0] on_block;
   reg [4:0] ctx_last;
-  reg [4:0] behind;
   reg [2:0] carrier_armed;
   always @(*) begin
     carrier_armed = 3'd0;
     for (n = 0; n < 4; n = n + 1) begin
-      ctx_last = {1'b0, first_q[n]} + {3'd0, duration_q[n]} - 5'd1;
-      behind   = (slot_q[n] >= ev_slot) ? slot_q[n] - ev_slot : slot_q[n] + 5'd20 - ev_slot;
-      close_now[n] = is_armed[n] & (last_started_q[n] | ((carrier_q[n] == ev_carrier) & ((slot_q[n] != ev_slot) | ({1'b0, ev_symbol} > ctx_last))));
+      ctx_last     = {1'b0, first_q[n]} + {3'd0, duration_q[n]} - 5'd1;
+      close_now[n] = is_armed[n] & (last_started_q[n] | past(ev_time, time_last_q[n]));
       arm_cand[n]  = is_pending[n] & (carrier_q[n] == ev_carrier) & (slot_q[n] == ev_slot) & (first_q[n] == ev_symbol);
-      miss_now[n]  = is_pending[n] & (carrier_q[n] == ev_carrier) & (((slot_q[n] == ev_slot) & (first_q[n] < ev_symbol)) | (behind >= 5'd10));
+      miss_now[n]  = is_pending[n] & past(ev_time, time_first_q[n]);
       on_block[n]  = is_armed[n] & (carrier_q[n] == ev_carrier) & (slot_q[n] == ev_slot) & (ev_symbol >= first_q[n]) & ({1'b0, ev_symbol} <= ctx_last);
       if (is_armed[n] & (carrier_q[n] == ev_carrier))
         carrier_armed = carrier_armed + 3'd1;
     end
   end
 
+  // Occasions that start together are armed in the order their commands were accepted.
+  reg [3:0] arm_first;
+  reg       arm_blocked;
+  always @(*) begin
+    for (n = 0; n < 4; n = n + 1) begin
+      arm_blocked = 1'b0;
+      for (y = 0; y < 4; y = y + 1)
+        arm_blocked = arm_blocked | (arm_cand[y] & older_q[y][n]);
+      arm_first[n] = arm_cand[n] & ~arm_blocked;
+    end
+  end
+
   reg [1:0] arm_pick;
   always @(*) begin
     arm_pick = 2'd0;
-    if (arm_cand[0])
+    if (arm_first[0])
       arm_pick = 2'd0;
-    else if (arm_cand[1])
+    else if (arm_first[1])
       arm_pick = 2'd1;
-    else if (arm_cand[2])
+    else if (arm_first[2])
       arm_pick = 2'd2;
     else
       arm_pick = 2'd3;
@@ -568,7 +595,7 @@ module grid_writer #(
     end
   end
 
-  assign status_valid   = status_valid_q;
+  assign status_valid   = status_valid_q & ~rst;
   assign status_event   = status_event_q;
   assign status_carrier = status_carrier_q;
   assign status_count   = status_count_q;
@@ -594,6 +621,7 @@ module grid_writer #(
         reported_q[n]     <= 1'b0;
         holds_q[n]        <= 1'b0;
         stored_q[n]       <= 12'd0;
+        older_q[n]        <= 4'd0;
         last_started_q[n] <= 1'b0;
         blk_on_q[n]       <= 1'b0;
         rb_pos_q[n]       <= 3'd0;
@@ -605,6 +633,10 @@ module grid_writer #(
         code_q[fill_pick]     <= EV_REJECTED;
         reported_q[fill_pick] <= 1'b0;
         holds_q[fill_pick]    <= 1'b0;
+        for (n = 0; n < 4; n = n + 1) begin
+          older_q[n][fill_pick] <= ~is_free[n];
+          older_q[fill_pick][n] <= 1'b0;
+        end
       end
 
       // reports
@@ -729,6 +761,8 @@ module grid_writer #(
       cand_start_q[fill_pick]  <= res_cand_start;
       first_cand_q[fill_pick]  <= res_first_cand;
       num_cand_q[fill_pick]    <= res_num_cand;
+      time_first_q[fill_pick]  <= {res_slot, 4'd0} - {3'd0, res_slot, 1'b0} + {5'd0, res_first};
+      time_last_q[fill_pick]   <= {res_slot, 4'd0} - {3'd0, res_slot, 1'b0} + {5'd0, res_first} + {7'd0, res_duration} - 9'd1;
       need_q[fill_pick]        <= {res_used, 6'd0} - {3'd0, res_used, 3'd0} - {5'd0, res_used, 1'b0};
       span_q[fill_pick]        <= (res_bundle == 3'd6) ? ((res_duration == 2'd1) ? 3'd6 : (res_duration == 2'd2) ? 3'd3 : 3'd2) :
                                   (res_bundle == 3'd3) ? 3'd1 :
@@ -741,7 +775,6 @@ module grid_writer #(
   generate
     for (g = 0; g < 4; g = g + 1) begin : g_ctx_out
       assign ctx_armed[g]              = is_armed[g];
-      assign ctx_held[g]               = is_armed[g] | is_closed[g];
       assign ctx_carrier[2*g+1:2*g]    = carrier_q[g];
       assign ctx_slot[5*g+4:5*g]       = slot_q[g];
       assign ctx_first[4*g+3:4*g]      = first_q[g];

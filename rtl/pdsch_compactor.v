@@ -89,7 +89,7 @@ module pdsch_compactor (
       out_q <= in_word;
   end
 
-  assign pdsch_valid   = out_valid_q;
+  assign pdsch_valid   = out_valid_q & ~rst;
   assign pdsch_first   = out_q[135];
   assign pdsch_dmrs    = out_q[134];
   assign pdsch_carrier = out_q[133:132];

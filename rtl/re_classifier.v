@@ -13,7 +13,6 @@ module re_classifier (
 
   // occasion contexts
   input  wire [3:0]    ctx_armed,
-  input  wire [3:0]    ctx_held,        // ARMED or CLOSED
   input  wire [7:0]    ctx_carrier,
   input  wire [19:0]   ctx_slot,
   input  wire [15:0]   ctx_first,
@@ -24,16 +23,17 @@ module re_classifier (
   output wire          block_valid,
   output wire [1:0]    block_carrier,
   output wire [4:0]    block_slot,
-  input  wire [3:0]    pd_valid,
-  input  wire [7:0]    pd_carrier,
-  input  wire [19:0]   pd_slot,
-  input  wire [15:0]   pd_first,
-  input  wire [15:0]   pd_length,
-  input  wire [35:0]   pd_rb_first,
-  input  wire [35:0]   pd_rb_count,
-  input  wire [55:0]   pd_dmrs,
-  input  wire [15:0]   pd_rm_mask,
-  input  wire [511:0]  pd_rm,
+  output wire [3:0]    block_symbol,
+  input  wire [7:0]    pd_valid,
+  input  wire [15:0]   pd_carrier,
+  input  wire [39:0]   pd_slot,
+  input  wire [31:0]   pd_first,
+  input  wire [31:0]   pd_length,
+  input  wire [71:0]   pd_rb_first,
+  input  wire [71:0]   pd_rb_count,
+  input  wire [111:0]  pd_dmrs,
+  input  wire [31:0]   pd_rm_mask,
+  input  wire [1023:0] pd_rm,
 
   // grid writer queue
   output wire          wq_valid,
@@ -79,14 +79,15 @@ module re_classifier (
   reg  [3:0] s3_mask_q;
   wire stall = s3_valid_q & (s3_event_q | (s3_mask_q != 4'd0)) & ~wq_ready;
 
-  wire take_gap   = in_valid_q & in_gap & (state_q != ST_WAIT) & (state_q != ST_LATCH);
-  wire take_start = in_valid_q & ~in_gap & in_first & ((state_q == ST_RUN) | (state_q == ST_DISCARD));
+  // A gap entry that starts a block only says that the previous block lost REs.
+  wire take_gap   = in_valid_q & in_gap & ~in_first & (state_q != ST_WAIT) & (state_q != ST_LATCH);
+  wire take_start = in_valid_q & in_first & ((state_q == ST_RUN) | (state_q == ST_DISCARD));
   wire take_drop  = in_valid_q & ~in_gap & ~in_first & (state_q == ST_DISCARD);
-  wire take_data  = in_valid_q & ~in_gap & (((state_q == ST_RUN) & ~in_first) | (state_q == ST_LATCH));
+  wire take_data  = in_valid_q & (((state_q == ST_RUN) & ~in_first & ~in_gap) | (state_q == ST_LATCH));
   wire consume    = ~stall & (take_gap | take_drop | take_data);
 
   assign rd_pop = active & rd_valid & (~in_valid_q | consume);
-  assign set_fifo_overflow = ~stall & take_gap;
+  assign set_fifo_overflow = ~stall & (take_gap | (take_start & in_gap));
 
   always @(posedge clk) begin
     if (rst)
@@ -126,17 +127,17 @@ module re_classifier (
   reg [1:0]  blk_carrier_q;
   reg [3:0]  blk_symbol_q;
   reg [3:0]  ctx_on_q;
-  reg [3:0]  pd_on_q;
-  reg [3:0]  pd_dmrs_on_q;
-  reg [15:0] rm_on_q;
-  reg [9:0]  pd_end_q [0:3];
-  reg [9:0]  rm_end_q [0:15];
+  reg [7:0]  pd_on_q;
+  reg [7:0]  pd_dmrs_on_q;
+  reg [31:0] rm_on_q;
+  reg [9:0]  pd_end_q [0:7];
+  reg [9:0]  rm_end_q [0:31];
   reg        pdsch_seen_q;
 
   reg [3:0]  ctx_on_next;
-  reg [3:0]  pd_on_next;
-  reg [3:0]  pd_dmrs_next;
-  reg [15:0] rm_on_next;
+  reg [7:0]  pd_on_next;
+  reg [7:0]  pd_dmrs_next;
+  reg [31:0] rm_on_next;
   reg [4:0]  last_next;
 
   always @(*) begin
@@ -144,6 +145,8 @@ module re_classifier (
       last_next = {1'b0, ctx_first[4*n +: 4]} + {3'd0, ctx_duration[2*n +: 2]};
       ctx_on_next[n] = ctx_armed[n] & (ctx_carrier[2*n +: 2] == in_carrier) & (ctx_slot[5*n +: 5] == in_slot)
                      & (in_symbol >= ctx_first[4*n +: 4]) & ({1'b0, in_symbol} < last_next);
+    end
+    for (n = 0; n < 8; n = n + 1) begin
       last_next = {1'b0, pd_first[4*n +: 4]} + {1'b0, pd_length[4*n +: 4]};
       pd_on_next[n] = pd_valid[n] & (pd_carrier[2*n +: 2] == in_carrier) & (pd_slot[5*n +: 5] == in_slot)
                     & (in_symbol >= pd_first[4*n +: 4]) & ({1'b0, in_symbol} < last_next);
@@ -161,7 +164,7 @@ module re_classifier (
       pd_on_q       <= pd_on_next;
       pd_dmrs_on_q  <= pd_dmrs_next;
       rm_on_q       <= rm_on_next;
-      for (n = 0; n < 4; n = n + 1) begin
+      for (n = 0; n < 8; n = n + 1) begin
         pd_end_q[n] <= {1'b0, pd_rb_first[9*n +: 9]} + {1'b0, pd_rb_count[9*n +: 9]};
         for (m = 0; m < 4; m = m + 1)
           rm_end_q[4*n+m] <= {1'b0, pd_rm[128*n + 32*m +: 9]} + {1'b0, pd_rm[128*n + 32*m + 9 +: 9]};
@@ -172,6 +175,7 @@ module re_classifier (
   assign block_valid   = (state_q == ST_LATCH);
   assign block_carrier = in_carrier;
   assign block_slot    = in_slot;
+  assign block_symbol  = in_symbol;
 
   // SUBCARRIER COUNT
   reg [8:0] rb_q;
@@ -212,7 +216,6 @@ module re_classifier (
   reg [8:0]   s2_rb_q;
   reg [3:0]   s2_sc_q;
   reg [3:0]   s2_ctx_rb_q;
-  reg [3:0]   s2_ctx_live_q;
 
   reg [3:0]   ctx_rb_hit;
   always @(*) begin
@@ -234,7 +237,6 @@ module re_classifier (
       s2_rb_q       <= rb_now;
       s2_sc_q       <= sc_now;
       s2_ctx_rb_q   <= ctx_rb_hit & ((state_q == ST_LATCH) ? ctx_on_next : ctx_on_q);
-      s2_ctx_live_q <= ctx_held;
     end
   end
 
@@ -246,16 +248,15 @@ module re_classifier (
   reg [127:0] s3_data_q;
   reg [63:0] s3_round_q;
 
-  wire [3:0] coreset_rb   = s2_ctx_rb_q & s2_ctx_live_q;
   wire       dmrs_sc      = (s2_sc_q == 4'd1) | (s2_sc_q == 4'd5) | (s2_sc_q == 4'd9);
-  wire [3:0] coreset_data = dmrs_sc ? 4'd0 : coreset_rb;
+  wire [3:0] coreset_data = dmrs_sc ? 4'd0 : (s2_ctx_rb_q & ctx_armed);
 
-  reg [3:0] pd_cover;
+  reg [7:0] pd_cover;
   reg       rm_hit;
   reg [3:0] data_index;
 
   always @(*) begin
-    for (n = 0; n < 4; n = n + 1) begin
+    for (n = 0; n < 8; n = n + 1) begin
       rm_hit = 1'b0;
       for (m = 0; m < 4; m = m + 1)
         rm_hit = rm_hit | (rm_on_q[4*n+m] & (s2_rb_q >= pd_rm[128*n + 32*m +: 9]) & ({1'b0, s2_rb_q} < rm_end_q[4*n+m]));
@@ -274,7 +275,7 @@ module re_classifier (
     endcase
   end
 
-  wire pdsch_tag = ~s2_event_q & (pd_cover != 4'd0) & (coreset_rb == 4'd0);
+  wire pdsch_tag = ~s2_event_q & (pd_cover != 8'd0);
 
   // Each 16-bit component becomes clamp((v + 128) >>> 8, -128, 127).
   reg [63:0] rounded;
@@ -305,7 +306,7 @@ module re_classifier (
       s3_mask_q  <= s2_event_q ? 4'd0 : coreset_data;
       s3_pdsch_q <= pdsch_tag;
       s3_first_q <= ~pdsch_seen_q;
-      s3_dmrs_q  <= (pd_cover & pd_dmrs_on_q) != 4'd0;
+      s3_dmrs_q  <= (pd_cover & pd_dmrs_on_q) != 8'd0;
       s3_index_q <= data_index;
       s3_data_q  <= s2_data_q;
       s3_round_q <= s2_event_q ? s2_data_q[63:0] : rounded;

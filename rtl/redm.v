@@ -233,16 +233,17 @@ module redm #(
   wire        block_valid;
   wire [1:0]  block_carrier;
   wire [4:0]  block_slot;
-  wire [3:0]  pd_valid;
-  wire [7:0]  pd_carrier;
-  wire [19:0] pd_slot;
-  wire [15:0] pd_first;
-  wire [15:0] pd_length;
-  wire [35:0] pd_rb_first;
-  wire [35:0] pd_rb_count;
-  wire [55:0] pd_dmrs;
-  wire [15:0] pd_rm_mask;
-  wire [511:0] pd_rm;
+  wire [3:0]  block_symbol;
+  wire [7:0]  pd_valid;
+  wire [15:0] pd_carrier;
+  wire [39:0] pd_slot;
+  wire [31:0] pd_first;
+  wire [31:0] pd_length;
+  wire [71:0] pd_rb_first;
+  wire [71:0] pd_rb_count;
+  wire [111:0] pd_dmrs;
+  wire [31:0] pd_rm_mask;
+  wire [1023:0] pd_rm;
 
   cfg_decoder u_cfg_decoder (
     .clk                 (core_clk),
@@ -281,6 +282,7 @@ module redm #(
     .block_valid         (block_valid),
     .block_carrier       (block_carrier),
     .block_slot          (block_slot),
+    .block_symbol        (block_symbol),
     .pd_valid            (pd_valid),
     .pd_carrier          (pd_carrier),
     .pd_slot             (pd_slot),
@@ -295,7 +297,6 @@ module redm #(
 
   // CLASSIFIER AND PDSCH COMPACTION
   wire [3:0]   ctx_armed;
-  wire [3:0]   ctx_held;
   wire [7:0]   ctx_carrier;
   wire [19:0]  ctx_slot;
   wire [15:0]  ctx_first;
@@ -324,7 +325,6 @@ module redm #(
     .rd_pop            (fifo_pop),
     .set_fifo_overflow (set_fifo_overflow),
     .ctx_armed         (ctx_armed),
-    .ctx_held          (ctx_held),
     .ctx_carrier       (ctx_carrier),
     .ctx_slot          (ctx_slot),
     .ctx_first         (ctx_first),
@@ -333,6 +333,7 @@ module redm #(
     .block_valid       (block_valid),
     .block_carrier     (block_carrier),
     .block_slot        (block_slot),
+    .block_symbol      (block_symbol),
     .pd_valid          (pd_valid),
     .pd_carrier        (pd_carrier),
     .pd_slot           (pd_slot),
@@ -516,7 +517,6 @@ module redm #(
     .res_first_cand     (res_first_cand),
     .res_num_cand       (res_num_cand),
     .ctx_armed          (ctx_armed),
-    .ctx_held           (ctx_held),
     .ctx_carrier        (ctx_carrier),
     .ctx_slot           (ctx_slot),
     .ctx_first          (ctx_first),
