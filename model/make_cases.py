@@ -432,16 +432,20 @@ def case_reset_both():
 def case_slots():
     case = Case("slots", "Commands for slots 4 and 6 of carrier 0 queued in slot 3. Slot 4 arms the first, "
                 "slot 5's CORESET symbol arms neither, slot 6 arms the second. A command for slot 7 accepted "
-                "during slot 7 is MISSED. A PDSCH command for slot 5 is forwarded only in slot 5, including "
-                "the CORESET RBs since nothing is armed there, and a PDSCH command for slot 4 sent in slot 5 "
-                "is removed with pdsch_missed.", seed=11)
+                "during slot 7 is MISSED. Two PDSCH commands for slot 5 are forwarded only in slot 5, including "
+                "the CORESET RBs since nothing is armed there. Where both cover an RE it is forwarded once, "
+                "marked DMRS if either command says so, and the second command's rate-matching pattern "
+                "removes RBs 30 to 35 only from that command. A PDSCH command for slot 4 sent in slot 5 is "
+                "removed with pdsch_missed.", seed=11)
     coreset = Coreset(bitmap(0, 48), 1, True, 2, 3, 2)
     space = SearchSpace(False, (2, 2, 1, 1, 0))
     case.send(coreset_packet(0, coreset))
     case.send(search_space_packet(0, space))
     case.send(occasion_packet(0, 4, 1, 0, 0, None, pick(coreset, [space], 4, 0, 1, 8)))
     case.send(occasion_packet(0, 6, 1, 0, 0, None, pick(coreset, [space], 6, 0, 1, 8)))
+    case.send(rate_match_packet(1, RateMatch(30, 6, 0b0110)))
     case.send(pdsch_packet(0, 5, 0, 4, 0, 0, 48, 0b1000))
+    case.send(pdsch_packet(0, 5, 2, 2, 0b0010, 24, 24, 0b0100))
     for slot in (3, 4):
         for symbol in range(4):
             case.block(0, slot, symbol, 48)

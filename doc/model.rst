@@ -1,0 +1,221 @@
+Reference model
+===============
+
+The reference model predicts every output transaction of ``redm`` from the
+configuration words, the FFT stream and the reset and stall events of a case.
+It is written in Python 3.11 with the standard library only, from the REDM
+specification and the REDM interface specification, without reference to the
+RTL. It has two parts:
+
+- ``model/redm_model.py`` is the transaction model of the whole block. It
+  holds the configuration decoder and its tables, the occasion queue and the
+  four occasion contexts, candidate generation, the classifier, the grid
+  writer with its ring, the PDSCH compactor, the status reports and flags, and
+  the two resets.
+- ``model/gather_core.py`` is the cycle model of the gather core from
+  ``gather_start``: the engines' RE streams and windows, credit, the arbiter
+  with its per-bank pointers, the four-cycle read pipeline, the reorder
+  buffers, the tag queues and the lane output queues.
+
+``model/make_cases.py`` builds the test cases with both parts and writes them
+in the formats of the test case README.
+
+Transaction model
+-----------------
+
+Each gathered candidate is produced twice and the two must agree. The first
+path is the hardware's: the writer maps each arriving CORESET RE to its slot
+through the inverse interleaver and the CCE ranks, and the engine walks the
+candidate's bundle list in slot arithmetic. The second path takes the
+candidate's REGs straight from TS 38.211 clause 7.3.2.2, sorts them time
+first and frequency second as in clause 7.3.2.5, and reads the rounded REs
+from the received grid. A mismatch stops case generation.
+
+The model keeps time in core cycles. An RE sent in ``fft_clk`` cycle ``f``
+reaches the classifier at ``2 f`` plus a fixed input latency. Configuration
+words are accepted one a cycle from the block count given in ``cfg.hex``, and
+wait while ``cfg_ready`` is low. Candidate generation takes a fixed time per
+command, one command at a time. A gather lasts as long as the cycle model
+says for that occasion with the lanes always ready, scaled by a factor.
+
+These timings are not fixed by the specification, so every case is run under
+four variants and its outputs must be the same in all of them:
+
+========= ================= ===================== =============
+variant   input latency     generation (cycles)   gather scale
+========= ================= ===================== =============
+1         6                 2,000                 1.0
+2         4                 20                    1.0
+3         12                2,000                 3.0
+4         8                 200                   2.0
+========= ================= ===================== =============
+
+The model also refuses a case in which an occasion could close on an RE that
+a reset may lose, a PDSCH RE could meet an occasion that closed earlier in
+the same block, a block starts within 4 ``fft_clk`` cycles after a reset, a
+core reset meets an occasion in flight or lanes that have not drained, or the
+case ends before the lanes drain.
+
+Cycle model
+-----------
+
+Everything in the Gather section of the REDM specification is modelled cycle
+by cycle. Within one cycle the model takes the steps in this order:
+
+1. The bank ports apply the writer's request of the previous cycle and read
+   the slots granted in the previous cycle.
+2. Each engine with a non-empty window requests the bank of its head. The
+   writer's request wins its bank. Every other bank grants by round robin
+   from its pointer, which moves to the engine after the one granted.
+3. Granted heads leave the window, refused heads move to the tail. An offered
+   RE enters when the window holds fewer than four REs and its ``q`` is
+   within 128 of the lane's ``rdptr`` at the start of the cycle.
+4. Each lane issues a read of entry ``rdptr`` if it is written and the queue
+   has room, and the head beat leaves if its ready is high.
+5. Reads granted four cycles earlier are written into the reorder buffers and
+   can be issued from the next cycle.
+
+The grant trace is recorded in step 2, from ``gather_start`` on. The
+transaction model checks the lane beats of the cycle model against its own
+for the ``gather_full`` case.
+
+Test cases
+----------
+
+``make cases`` writes ``tests/cases``, and ``make cases-check`` regenerates
+the cases into ``build/cases`` and fails on any difference. Each folder has a
+``NOTE.txt`` that says what the case exercises. The FFT stream carries only
+the RBs that a case needs, with every RB of the CORESETs that a carrier
+serves, at one RE per ``fft_clk`` cycle. Idle time, where a case needs it for
+candidate generation or for the lanes to drain, is spent as ``gap`` cycles
+before the last REs of a block or in a short block of the last carrier at
+symbol 13.
+
+============== ======== ========== ============ ======= ======= =====
+case           FFT REs  cfg words  lane beats   PDSCH   reports flags
+============== ======== ========== ============ ======= ======= =====
+workload       19,587   27         7,668        8,355   2       00
+lanes          14,578   28         9,828        0       5       80
+overlap        16,293   30         9,720        0       5       10
+credit         8,085    19         4,536        1,728   2       00
+big_coreset    7,662    11         4,860        0       2       20
+pdsch_stall    5,775    10         1,188        3,456   1       02
+reset_fft      11,831   21         4,536        2,304   3       80
+reset_core     17,583   44         2,916        8,940   3       00
+reset_both     10,379   40         3,888        4,774   4       00
+slots          13,254   22         1,944        2,304   3       48
+config         11,260   27         2,916        0       4       04
+============== ======== ========== ============ ======= ======= =====
+
+The longest case runs about 56,000 core cycles. The whole tree is about
+8 MB. The workload case's full-load occasion (CORESET 0 on carrier 0, slot 2)
+uses a common set with 4, 4, 2, 2 and 1 candidates and a UE-specific set with
+8, 8, 4, 2 and 1. The generator takes the first RNTI from 0x4601 up that
+gives 56 used CCEs with no repeated candidate.
+
+``gather_full`` takes the workload's full-load occasion. Its 3,024 slots and
+the next occasion's writes that come before ``gather_start`` are written one a
+cycle, ``gather_start`` follows two cycles after the last of them, and the
+next occasion's later writes come at the cycles that the workload case gives
+them relative to ``gather_start``. Lane readies are random with seed 5 and
+probability 0.7.
+
+Throughput
+----------
+
+The table gives the cycle model's figures for the full-load occasion (6,696
+REs) with all lanes ready, as REs divided by the cycles from its first grant
+to its last. The last column adds the workload's next-occasion writes, where
+the ring holds both occasions. It was made with ``make throughput``.
+
+==== ================ ========== =========================== ==========
+NB   cycles, alone    REs/cycle  cycles, with writes         REs/cycle
+==== ================ ========== =========================== ==========
+12   1,925            3.48       (ring too small)
+14   1,875            3.57       (ring too small)
+16   1,896            3.53       1,938                       3.46
+18   1,818            3.68       1,846                       3.63
+==== ================ ========== =========================== ==========
+
+These are figures of the cycle model, not of the RTL. Engine 4 takes at most
+one RE a cycle, has 1,728 REs and offers its first in cycle ``S + 100``, while
+engine 0 is first granted in cycle ``S + 11``. So no bank count can bring the
+occasion below 1,818 cycles (3.68 REs a cycle), which ``NB = 18`` reaches.
+
+Decisions
+---------
+
+The documents leave the following points open. The model and the cases
+follow these rules, which are proposed for the specification as written.
+
+Case files:
+
+- ``flags.hex`` holds one line, the eight flag bits, without a valid bit
+  (two digits leave no room for both).
+- ``gwrite.hex`` has exactly ``P + T`` lines and ``gready.hex`` and
+  ``gtrace.hex`` exactly ``T`` lines, where ``P`` and ``T`` are the first two
+  lines of ``gparams.hex``. They have no end line. Bit 77 of ``gwrite.hex``
+  and bit 59 of ``gtrace.hex`` are the writer's valid, and bit 7 of every
+  ``gready.hex`` line is set.
+- ``gparams.hex`` and ``gctx.hex`` carry their valid bit in bit 31 and bit
+  135 and end with a zero line, like the top-level files.
+- ``T`` runs until every lane has drained and the last write is done, plus 8
+  cycles with all lanes ready.
+- Event kinds 5 to 9 hold ``pdcch_ready`` of lane ``kind - 5`` low for
+  ``length`` core cycles from the moment RE ``at`` is sent. The ``credit``
+  case uses kind 9.
+- A PDSCH block is marked ``truncate`` when a reset starts while the block is
+  sent or within 64 core cycles after its last PDSCH RE, or when the
+  compactor model drops one of its REs.
+
+Gather core:
+
+- A tag leaves the lane's tag queue when the candidate's last RE is issued
+  from the reorder buffer. ``tag_full`` is four tags at the start of the
+  cycle, and while it is high a candidate's first RE does not enter the
+  window (it stays offered). With 128 credits and 54 REs a candidate the
+  queue never holds more than four tags, so ``tag_full`` never stops an
+  engine.
+- With a non-interleaved CORESET the model drives ``ctx_interleave`` as 1 and
+  ``ctx_columns`` as ``NBUN``. The engines must ignore both.
+
+Configuration:
+
+- A word without ``cfg_first`` outside a packet is discarded and sets
+  ``cfg_error``. While the decoder waits for ``cfg_first`` after a core reset,
+  such words are discarded without a flag.
+- A nonzero bit in a field that a packet type does not list is a field out of
+  range. The packet is discarded and sets ``cfg_error``.
+- A length error is judged at ``cfg_last``: the packet is discarded when its
+  word count differs from its type's.
+- An occasion command whose search-space sets have no candidate at all is
+  REJECTED.
+- A PDSCH command applies from the first block start of its carrier and slot
+  after it is accepted, so a command accepted inside a block of its own slot
+  takes effect at the next block.
+- ``cfg_ready`` counts a PDSCH command until it leaves the table, at the first
+  block of its carrier with another slot after its slot started, or when it
+  is found missed.
+
+Occasions and the input path:
+
+- The writer applies a block start only after every RE of earlier blocks has
+  been written, so the closing step sees the final stored count.
+- An FFT RE offered in the first 4 ``fft_clk`` cycles after a reset input
+  rises may be discarded, because the synchronizer and the port register
+  release on the second or third edge. The cases start no block there.
+
+Open points
+-----------
+
+- The PDSCH exclusion is tied to the ARMED state. An occasion whose used CCEs
+  end before the CORESET's last RB closes inside its last CORESET symbol, and
+  the RBs after that point are then forwarded as PDSCH or not depending on
+  the classifier's lead over the writer. We propose that the exclusion cover
+  an occasion's CORESET RBs and symbols from its arming block to the end of
+  its last CORESET symbol, whatever its state. The cases avoid the race.
+- An ARMED occasion whose carrier never sends its last CORESET symbol stays
+  ARMED, since the closing rule waits for that symbol to start. A block of its
+  carrier with a later slot could also end it as DROPPED.
+- The cycle model gives about 3.5 REs a cycle at every bank count from 12 to
+  18, far above the 2.5 that the requirements scale to at ``NB = 12``.
