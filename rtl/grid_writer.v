@@ -148,6 +148,8 @@ module grid_writer #(
   reg [SW-1:0] rb_slot_q    [0:3];
   reg         used_cur_q    [0:3];
 
+  reg        fill_q;         // a context was filled in the previous cycle
+  reg [1:0]  fill_pick_q;
   reg [3:0] is_free;
   reg [3:0] is_pending;
   reg [3:0] is_armed;
@@ -202,9 +204,13 @@ module grid_writer #(
 
   // BUNDLE LOOKAHEAD
   // Each context computes the slot of its next REG bundle while the current one streams, stepping
-  // b' as (r, c) so that no divider is needed.
+  // b' as (r, c) so that no divider is needed. Every symbol starts again at b = 0, so the first
+  // bundle is computed once, relative to base, when the context is filled, and a block start only
+  // adds base to it.
+  reg  [3:0]    pre_fill;
   reg  [3:0]    pre_load;
   reg  [3:0]    pre_step;
+  wire [3:0]    prepared;
   wire [3:0]    next_ready;
   wire [3:0]    next_used;
   wire [4*SW-1:0] next_slot;
@@ -215,6 +221,7 @@ module grid_writer #(
       reg [2:0]  row_q;        // r
       reg [7:0]  col_q;        // c
       reg [4:0]  pipe_q;       // stage valid bits
+      reg        relative_q;   // the pipeline computes the first bundle without base
       reg [8:0]  x_q;
       reg [7:0]  cce_q;
       reg [1:0]  xm_q;
@@ -229,8 +236,11 @@ module grid_writer #(
       reg [5:0]  rank_q;
       reg [SW:0] sum_q;
       reg [SW-1:0] bundle_slot_q;
+      reg        bundle_used_q;
       reg        ready_q;
-      reg        used4_q;
+      reg [SW-1:0] first_rel_q;
+      reg        first_used_q;
+      reg        prepared_q;
 
       wire [2:0] r_eff = interleaved_q[g] ? interleave_q[g] : 3'd1;
       wire [7:0] c_eff = interleaved_q[g] ? columns_q[g] : bundles_q[g][7:0];
@@ -238,8 +248,8 @@ module grid_writer #(
       wire last_row    = (row_q == r_eff - 3'd1);
       wire [2:0] row_step = (last_col & last_row) ? 3'd0 : last_col ? row_q + 3'd1 : row_q;
       wire [7:0] col_step = last_col ? 8'd0 : col_q + 8'd1;
-      wire [2:0] row_use  = pre_step[g] ? row_step : pre_load[g] ? rstart_q[g] : row_q;
-      wire [7:0] col_use  = pre_step[g] ? col_step : pre_load[g] ? cstart_q[g] : col_q;
+      wire [2:0] row_use  = pre_step[g] ? row_step : rstart_q[g];
+      wire [7:0] col_use  = pre_step[g] ? col_step : cstart_q[g];
       wire [9:0] col_times_r = (r_eff == 3'd1) ? {2'd0, col_use} :
                                (r_eff == 3'd2) ? {1'b0, col_use, 1'b0} :
                                (r_eff == 3'd3) ? {2'd0, col_use} + {1'b0, col_use, 1'b0} :
@@ -265,29 +275,43 @@ module grid_writer #(
           low_count = low_count + {3'd0, low_bits[y]};
       end
 
-      wire [5:0] reg_offset = (bundle_q[g] == 3'd2) ? (xm3_q == 2'd0 ? 6'd0 : xm3_q == 2'd1 ? 6'd18 : 6'd36) :
-                              (bundle_q[g] == 3'd3) ? (xm3_q[0] ? 6'd27 : 6'd0) : 6'd0;
-      wire [11:0] rank54   = {rank_q, 6'd0} - {3'd0, rank_q, 3'd0} - {5'd0, rank_q, 1'b0};
-      wire [SW:0] sum_next = {1'b0, base_q[g]} + {{(SW-11){1'b0}}, rank54} + {{(SW-5){1'b0}}, reg_offset};
+      wire [5:0]    reg_offset = (bundle_q[g] == 3'd2) ? (xm3_q == 2'd0 ? 6'd0 : xm3_q == 2'd1 ? 6'd18 : 6'd36) :
+                                 (bundle_q[g] == 3'd3) ? (xm3_q[0] ? 6'd27 : 6'd0) : 6'd0;
+      wire [11:0]   rank54     = {rank_q, 6'd0} - {3'd0, rank_q, 3'd0} - {5'd0, rank_q, 1'b0};
+      wire [SW-1:0] sum_base   = relative_q ? {SW{1'b0}} : base_q[g];
+      wire [SW:0]   sum_next   = {1'b0, sum_base} + {{(SW-11){1'b0}}, rank54} + {{(SW-5){1'b0}}, reg_offset};
+      wire [SW-1:0] sum_mod    = (sum_q >= NS) ? sum_q[SW-1:0] - NS[SW-1:0] : sum_q[SW-1:0];
+      wire [SW:0]   first_sum  = {1'b0, base_q[g]} + {1'b0, first_rel_q};
+      wire [SW-1:0] first_slot = (first_sum >= NS) ? first_sum[SW-1:0] - NS[SW-1:0] : first_sum[SW-1:0];
 
       always @(posedge clk) begin
         if (rst) begin
-          pipe_q  <= 5'd0;
-          ready_q <= 1'b0;
+          pipe_q     <= 5'd0;
+          ready_q    <= 1'b0;
+          prepared_q <= 1'b0;
         end else begin
-          pipe_q <= {pipe_q[3:0], pre_load[g] | pre_step[g]};
-          if (pre_load[g] | pre_step[g])
+          pipe_q <= {pipe_q[3:0], pre_fill[g] | pre_step[g]};
+          if (pre_fill[g])
+            prepared_q <= 1'b0;
+          else if (pipe_q[4] & relative_q)
+            prepared_q <= 1'b1;
+          if (pre_load[g])
+            ready_q <= 1'b1;
+          else if (pre_step[g])
             ready_q <= 1'b0;
-          else if (pipe_q[4])
+          else if (pipe_q[4] & ~relative_q)
             ready_q <= 1'b1;
         end
       end
 
       always @(posedge clk) begin
-        if (pre_load[g] | pre_step[g]) begin
+        if (pre_fill[g] | pre_step[g] | pre_load[g]) begin
           row_q <= row_use;
           col_q <= col_use;
-          x_q   <= x_next[8:0];
+        end
+        if (pre_fill[g] | pre_step[g]) begin
+          x_q        <= x_next[8:0];
+          relative_q <= pre_fill[g];
         end
         cce_q   <= cce_next;
         xm_q    <= xm_next;
@@ -301,14 +325,22 @@ module grid_writer #(
         xm3_q   <= xm2_q;
         used3_q <= used2_q;
         sum_q   <= sum_next;
-        used4_q <= used3_q;
-        if (pipe_q[4]) begin
-          bundle_slot_q <= (sum_q >= NS) ? sum_q[SW-1:0] - NS[SW-1:0] : sum_q[SW-1:0];
+        if (pipe_q[4] & relative_q) begin
+          first_rel_q  <= sum_mod;
+          first_used_q <= used3_q;
+        end
+        if (pre_load[g]) begin
+          bundle_slot_q <= first_slot;
+          bundle_used_q <= first_used_q;
+        end else if (pipe_q[4] & ~relative_q) begin
+          bundle_slot_q <= sum_mod;
+          bundle_used_q <= used3_q;
         end
       end
 
+      assign prepared[g]   = prepared_q;
       assign next_ready[g] = ready_q;
-      assign next_used[g]  = used4_q;
+      assign next_used[g]  = bundle_used_q;
       assign next_slot[SW*g +: SW] = bundle_slot_q;
     end
   endgenerate
@@ -409,22 +441,13 @@ module grid_writer #(
   assign write_busy = w1_valid_q | w2_valid_q | out_valid_q;
 
   // BLOCK START SEQUENCE
-  localparam [2:0] EV_IDLE  = 3'd0;
-  localparam [2:0] EV_DRAIN = 3'd1;
-  localparam [2:0] EV_CLOSE = 3'd2;
-  localparam [2:0] EV_ARM   = 3'd3;
-  localparam [2:0] EV_MISS  = 3'd4;
-  localparam [2:0] EV_SETUP = 3'd5;
-  localparam [2:0] EV_MAP   = 3'd6;
-  localparam [2:0] EV_ACK   = 3'd7;
-
-  reg [2:0] ev_state_q;
+  reg  ev_arm_q;
   wire [1:0] ev_carrier = q_data[10:9];
   wire [4:0] ev_slot    = q_data[8:4];
   wire [3:0] ev_symbol  = q_data[3:0];
 
   always @(*) begin
-    ev_busy = (ev_state_q != EV_IDLE);
+    ev_busy = ev_arm_q | (q_valid & q_event);
   end
 
   // ring
@@ -461,8 +484,8 @@ module grid_writer #(
     carrier_armed = 3'd0;
     for (n = 0; n < 4; n = n + 1) begin
       ctx_last     = {1'b0, first_q[n]} + {3'd0, duration_q[n]} - 5'd1;
-      close_now[n] = is_armed[n] & (last_started_q[n] | past(ev_time, time_last_q[n]));
-      arm_cand[n]  = is_pending[n] & (carrier_q[n] == ev_carrier) & (slot_q[n] == ev_slot) & (first_q[n] == ev_symbol);
+      close_now[n] = is_armed[n] & (stored_q[n] != need_q[n]) & (last_started_q[n] | past(ev_time, time_last_q[n]));
+      arm_cand[n]  = is_pending[n] & prepared[n] & (carrier_q[n] == ev_carrier) & (slot_q[n] == ev_slot) & (first_q[n] == ev_symbol);
       miss_now[n]  = is_pending[n] & past(ev_time, time_first_q[n]);
       on_block[n]  = is_armed[n] & (carrier_q[n] == ev_carrier) & (slot_q[n] == ev_slot) & (ev_symbol >= first_q[n]) & ({1'b0, ev_symbol} <= ctx_last);
       if (is_armed[n] & (carrier_q[n] == ev_carrier))
@@ -498,41 +521,34 @@ module grid_writer #(
   wire          arm_room   = (free_q >= {{(SW-11){1'b0}}, need_q[arm_pick]}) & (carrier_armed < 3'd2);
   wire [SW:0]   alloc_sum  = {1'b0, alloc_q} + {{(SW-11){1'b0}}, need_q[arm_pick]};
   wire [SW-1:0] alloc_next = (alloc_sum >= NS) ? alloc_sum[SW-1:0] - NS[SW-1:0] : alloc_sum[SW-1:0];
-  wire          arm_now    = (ev_state_q == EV_ARM) & (arm_cand != 4'd0);
+  wire          arm_now    = ev_arm_q & (arm_cand != 4'd0);
 
-  reg [3:0] map_pending;
-  always @(*) begin
-    for (n = 0; n < 4; n = n + 1) begin
-      map_pending[n] = blk_on_q[n] & is_armed[n] & ~next_ready[n];
-    end
-  end
+  // Closing and missing are applied when the event reaches the head with no write in flight,
+  // then one arming a cycle, and the cycle that finds nothing left to arm sets up the block and
+  // acknowledges it.
+  wire drained  = ~w1_valid_q & ~w2_valid_q & ~out_valid_q;
+  wire ev_begin = ~ev_arm_q & q_valid & q_event & drained;
+  wire ev_setup = ev_arm_q & (arm_cand == 4'd0);
 
   always @(posedge clk) begin
     if (rst | fft_reset_core)
-      ev_state_q <= EV_IDLE;
-    else begin
-      case (ev_state_q)
-        EV_IDLE:  if (q_valid & q_event) ev_state_q <= EV_DRAIN;
-        EV_DRAIN: if (~w1_valid_q & ~w2_valid_q & ~out_valid_q) ev_state_q <= EV_CLOSE;
-        EV_CLOSE: ev_state_q <= EV_ARM;
-        EV_ARM:   if (arm_cand == 4'd0) ev_state_q <= EV_MISS;
-        EV_MISS:  ev_state_q <= EV_SETUP;
-        EV_SETUP: ev_state_q <= EV_MAP;
-        EV_MAP:   if (map_pending == 4'd0) ev_state_q <= EV_ACK;
-        default:  ev_state_q <= EV_IDLE;
-      endcase
-    end
+      ev_arm_q <= 1'b0;
+    else if (ev_begin)
+      ev_arm_q <= 1'b1;
+    else if (ev_setup)
+      ev_arm_q <= 1'b0;
   end
 
-  assign block_ack = (ev_state_q == EV_ACK);
+  assign block_ack = ev_setup;
 
   always @(*) begin
-    q_pop = (ev_state_q == EV_ACK) | re_drop | (re_serve & re_last);
+    q_pop = ev_setup | re_drop | (re_serve & re_last);
   end
 
   always @(*) begin
     for (n = 0; n < 4; n = n + 1) begin
-      pre_load[n] = (ev_state_q == EV_SETUP) & on_block[n];
+      pre_fill[n] = fill_q & (fill_pick_q == n[1:0]);
+      pre_load[n] = ev_setup & on_block[n];
       pre_step[n] = re_serve & (pick == n[1:0]) & new_bundle;
     end
   end
@@ -605,6 +621,14 @@ module grid_writer #(
   wire       fill      = active & res_valid & (is_free != 4'd0);
   wire       ring_release   = (order_count_q != 3'd0) & is_ended[oldest];
 
+  always @(posedge clk) begin
+    if (rst)
+      fill_q <= 1'b0;
+    else
+      fill_q <= fill & ~res_rejected;
+    fill_pick_q <= fill_pick;
+  end
+
   assign res_taken     = fill;
   assign ctx_available = (is_free != 4'd0);
 
@@ -656,7 +680,7 @@ module grid_writer #(
       end
 
       // block start
-      if (ev_state_q == EV_CLOSE) begin
+      if (ev_begin) begin
         for (n = 0; n < 4; n = n + 1) begin
           if (close_now[n]) begin
             st_q[n]   <= ST_ENDED;
@@ -678,7 +702,7 @@ module grid_writer #(
           code_q[arm_pick] <= EV_SKIPPED;
         end
       end
-      if (ev_state_q == EV_MISS) begin
+      if (ev_begin) begin
         for (n = 0; n < 4; n = n + 1) begin
           if (miss_now[n]) begin
             st_q[n]   <= ST_ENDED;
@@ -686,7 +710,7 @@ module grid_writer #(
           end
         end
       end
-      if (ev_state_q == EV_SETUP) begin
+      if (ev_setup) begin
         for (n = 0; n < 4; n = n + 1) begin
           blk_on_q[n] <= on_block[n];
           if (on_block[n]) begin

@@ -80,10 +80,12 @@ module re_classifier (
   wire stall = s3_valid_q & (s3_event_q | (s3_mask_q != 4'd0)) & ~wq_ready;
 
   // A gap entry that starts a block only says that the previous block lost REs.
+  wire block_go   = (state_q == ST_WAIT) & block_ack;
+  wire latching   = block_go | (state_q == ST_LATCH);
   wire take_gap   = in_valid_q & in_gap & ~in_first & (state_q != ST_WAIT) & (state_q != ST_LATCH);
   wire take_start = in_valid_q & in_first & ((state_q == ST_RUN) | (state_q == ST_DISCARD));
   wire take_drop  = in_valid_q & ~in_gap & ~in_first & (state_q == ST_DISCARD);
-  wire take_data  = in_valid_q & (((state_q == ST_RUN) & ~in_first & ~in_gap) | (state_q == ST_LATCH));
+  wire take_data  = in_valid_q & (((state_q == ST_RUN) & ~in_first & ~in_gap) | latching);
   wire consume    = ~stall & (take_gap | take_drop | take_data);
 
   assign rd_pop = active & rd_valid & (~in_valid_q | consume);
@@ -116,7 +118,7 @@ module re_classifier (
           else if (take_gap)
             state_q <= ST_DISCARD;
         end
-        ST_WAIT:  if (block_ack) state_q <= ST_LATCH;
+        ST_WAIT:  if (block_ack) state_q <= ST_RUN;
         default:  state_q <= ST_RUN;
       endcase
     end else if ((state_q == ST_WAIT) & block_ack)
@@ -157,7 +159,7 @@ module re_classifier (
   end
 
   always @(posedge clk) begin
-    if (state_q == ST_LATCH) begin
+    if (latching) begin
       blk_carrier_q <= in_carrier;
       blk_symbol_q  <= in_symbol;
       ctx_on_q      <= ctx_on_next;
@@ -172,7 +174,7 @@ module re_classifier (
     end
   end
 
-  assign block_valid   = (state_q == ST_LATCH);
+  assign block_valid   = block_go;
   assign block_carrier = in_carrier;
   assign block_slot    = in_slot;
   assign block_symbol  = in_symbol;
@@ -183,10 +185,10 @@ module re_classifier (
   reg [5:0] group_q;       // rb / 6, the bitmap bit
   reg [2:0] group_pos_q;   // rb mod 6
 
-  wire [8:0] rb_now        = (state_q == ST_LATCH) ? 9'd0 : rb_q;
-  wire [3:0] sc_now        = (state_q == ST_LATCH) ? 4'd0 : sc_q;
-  wire [5:0] group_now     = (state_q == ST_LATCH) ? 6'd0 : group_q;
-  wire [2:0] group_pos_now = (state_q == ST_LATCH) ? 3'd0 : group_pos_q;
+  wire [8:0] rb_now        = latching ? 9'd0 : rb_q;
+  wire [3:0] sc_now        = latching ? 4'd0 : sc_q;
+  wire [5:0] group_now     = latching ? 6'd0 : group_q;
+  wire [2:0] group_pos_now = latching ? 3'd0 : group_pos_q;
 
   always @(posedge clk) begin
     if (~stall & take_data) begin
@@ -236,7 +238,7 @@ module re_classifier (
       s2_data_q     <= take_start ? {117'd0, in_carrier, in_slot, in_symbol} : in_data;
       s2_rb_q       <= rb_now;
       s2_sc_q       <= sc_now;
-      s2_ctx_rb_q   <= ctx_rb_hit & ((state_q == ST_LATCH) ? ctx_on_next : ctx_on_q);
+      s2_ctx_rb_q   <= ctx_rb_hit & (latching ? ctx_on_next : ctx_on_q);
     end
   end
 

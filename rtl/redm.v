@@ -117,7 +117,7 @@ module redm #(
   wire [4:0] xbar_valid;
 
   wire input_enable  = core_reset | fft_reset_core | fifo_valid | classifier_busy | compactor_busy;
-  wire writer_enable = core_reset | fft_reset_core | writer_busy | wq_valid | res_valid;
+  wire writer_enable = core_reset | fft_reset_core | writer_busy | classifier_busy | res_valid;
   wire cand_enable   = core_reset | cand_busy | (occ_valid & ctx_available);
   wire cfg_enable    = core_reset | table_write_soon;
 
