@@ -51,10 +51,11 @@ variant   input latency     generation (cycles)   gather scale
 ========= ================= ===================== =============
 
 The model also refuses a case in which an occasion could close on an RE that
-a reset may lose, a PDSCH RE could meet an occasion that closed earlier in
-the same block, a block starts within 4 ``fft_clk`` cycles after a reset, a
-core reset meets an occasion in flight or lanes that have not drained, or the
-case ends before the lanes drain.
+a reset may lose, a block starts within 4 ``fft_clk`` cycles after a reset, a
+core reset meets an occasion in flight or lanes that have not drained, a
+carrier holds more than two PDSCH commands, a PDSCH command is accepted
+while a block of its own carrier and slot is in progress, or the case ends
+before the lanes drain.
 
 Cycle model
 -----------
@@ -94,23 +95,23 @@ symbol 13.
 ============== ======== ========== ============ ======= ======= =====
 case           FFT REs  cfg words  lane beats   PDSCH   reports flags
 ============== ======== ========== ============ ======= ======= =====
-workload       19,587   27         7,668        8,355   2       00
+workload       19,587   29         7,668        8,355   2       00
 lanes          14,578   28         9,828        0       5       80
 overlap        16,293   30         9,720        0       5       10
 credit         8,085    19         4,536        1,728   2       00
 big_coreset    7,662    11         4,860        0       2       20
-pdsch_stall    5,775    10         1,188        3,456   1       02
+pdsch_stall    5,775    10         1,188        4,608   1       02
 reset_fft      11,831   21         4,536        2,304   3       80
-reset_core     17,583   44         2,916        8,940   3       00
-reset_both     10,379   40         3,888        4,774   4       00
+reset_core     18,735   59         2,916        10,668  3       00
+reset_both     10,379   40         3,888        7,078   4       00
 slots          13,254   22         1,944        2,304   3       48
 config         11,260   27         2,916        0       4       04
 ============== ======== ========== ============ ======= ======= =====
 
-The longest case runs about 56,000 core cycles. The whole tree is about
+The longest case runs about 59,000 core cycles. The whole tree is about
 8 MB. The workload case's full-load occasion (CORESET 0 on carrier 0, slot 2)
-uses a common set with 4, 4, 2, 2 and 1 candidates and a UE-specific set with
-8, 8, 4, 2 and 1. The generator takes the first RNTI from 0x4601 up that
+has a UE-specific set 0 with 8, 8, 4, 2 and 1 candidates and a common set 1
+with 4, 4, 2, 2 and 1. The generator takes the first RNTI from 0x4601 up that
 gives 56 used CCEs with no repeated candidate.
 
 ``gather_full`` takes the workload's full-load occasion. Its 3,024 slots and
@@ -131,9 +132,9 @@ the ring holds both occasions. It was made with ``make throughput``.
 ==== ================ ========== =========================== ==========
 NB   cycles, alone    REs/cycle  cycles, with writes         REs/cycle
 ==== ================ ========== =========================== ==========
-12   1,925            3.48       (ring too small)
-14   1,875            3.57       (ring too small)
-16   1,896            3.53       1,938                       3.46
+12   1,894            3.54       (ring too small)
+14   1,864            3.59       (ring too small)
+16   1,888            3.55       1,949                       3.44
 18   1,818            3.68       1,846                       3.63
 ==== ================ ========== =========================== ==========
 
@@ -145,8 +146,16 @@ occasion below 1,818 cycles (3.68 REs a cycle), which ``NB = 18`` reaches.
 Decisions
 ---------
 
-The documents leave the following points open. The model and the cases
-follow these rules, which are proposed for the specification as written.
+The documents leave the following points open or, in one place, cannot be
+met. The model and the cases follow these rules, which are proposed for the
+specification as written.
+
+Full-load occasion:
+
+- Set 1 of the full-load occasion is a common set (``Y = 0``) with 4, 4, 2,
+  2 and 1 candidates. With both sets UE-specific they share ``Y``, every
+  set 1 candidate repeats one of set 0, and no RNTI or slot gives more than
+  51 used CCEs.
 
 Case files:
 
@@ -188,19 +197,13 @@ Configuration:
   range. The packet is discarded and sets ``cfg_error``.
 - A length error is judged at ``cfg_last``: the packet is discarded when its
   word count differs from its type's.
-- An occasion command whose search-space sets have no candidate at all is
-  REJECTED.
-- A PDSCH command applies from the first block start of its carrier and slot
-  after it is accepted, so a command accepted inside a block of its own slot
-  takes effect at the next block.
-- ``cfg_ready`` counts a PDSCH command until it leaves the table, at the first
-  block of its carrier with another slot after its slot started, or when it
-  is found missed.
+- The cases keep at most two PDSCH commands of one carrier in the table, so
+  they hold whether the eight entries are shared or kept as a current and a
+  next command for each carrier. The ``reset_core`` case fills the table
+  with two commands for each carrier.
 
-Occasions and the input path:
+Input path:
 
-- The writer applies a block start only after every RE of earlier blocks has
-  been written, so the closing step sees the final stored count.
 - An FFT RE offered in the first 4 ``fft_clk`` cycles after a reset input
   rises may be discarded, because the synchronizer and the port register
   release on the second or third edge. The cases start no block there.
@@ -208,14 +211,8 @@ Occasions and the input path:
 Open points
 -----------
 
-- The PDSCH exclusion is tied to the ARMED state. An occasion whose used CCEs
-  end before the CORESET's last RB closes inside its last CORESET symbol, and
-  the RBs after that point are then forwarded as PDSCH or not depending on
-  the classifier's lead over the writer. We propose that the exclusion cover
-  an occasion's CORESET RBs and symbols from its arming block to the end of
-  its last CORESET symbol, whatever its state. The cases avoid the race.
-- An ARMED occasion whose carrier never sends its last CORESET symbol stays
-  ARMED, since the closing rule waits for that symbol to start. A block of its
-  carrier with a later slot could also end it as DROPPED.
+- A PDSCH command accepted while a block of its own carrier and slot is in
+  progress may apply to the rest of that block or only from the next one.
+  The cases never send one there.
 - The cycle model gives about 3.5 REs a cycle at every bank count from 12 to
   18, far above the 2.5 that the requirements scale to at ``NB = 12``.

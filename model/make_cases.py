@@ -131,11 +131,13 @@ def distinct(occasion):
 
 # FULL-LOAD OCCASION
 
+# Set 1 is common: two UE-specific sets share Y, so set 1's candidates would repeat set 0's
+# and the two sets would cover at most 51 CCEs.
 FULL_CORESET = Coreset(bitmap=(1 << 28) - 1, duration=2, interleaved=True, bundle=2, interleave=3, shift=7)
-FULL_COMMON = SearchSpace(True, (4, 4, 2, 2, 1))
 FULL_UE = SearchSpace(False, (8, 8, 4, 2, 1))
+FULL_COMMON = SearchSpace(True, (4, 4, 2, 2, 1))
 FULL_SLOT = 2
-FULL_RNTI = search_rnti(FULL_CORESET, [FULL_COMMON, FULL_UE], FULL_SLOT, 0,
+FULL_RNTI = search_rnti(FULL_CORESET, [FULL_UE, FULL_COMMON], FULL_SLOT, 0,
                         lambda o: len(o.used) == 56 and distinct(o), start=0x4601)
 
 NEXT_CORESET = Coreset(bitmap=(1 << 10) - 1, duration=2, interleaved=False, bundle=6, interleave=2, shift=0)
@@ -145,7 +147,7 @@ NEXT_RNTI = search_rnti(NEXT_CORESET, [NEXT_UE], FULL_SLOT, 1,
 
 
 def full_load_occasion(nb):
-    command = OccasionCommand(0, FULL_SLOT, 0, 0, FULL_CORESET, [FULL_COMMON, FULL_UE], FULL_RNTI)
+    command = OccasionCommand(0, FULL_SLOT, 0, 0, FULL_CORESET, [FULL_UE, FULL_COMMON], FULL_RNTI)
     occasion = Occasion(command, nb)
     rng = random.Random(11)
     occasion.stored = {}
@@ -158,8 +160,8 @@ def full_load_occasion(nb):
 def configure_full_load(case, carrier_next=1):
     case.send(coreset_packet(0, FULL_CORESET))
     case.send(coreset_packet(1, NEXT_CORESET))
-    case.send(search_space_packet(0, FULL_COMMON))
-    case.send(search_space_packet(1, FULL_UE))
+    case.send(search_space_packet(0, FULL_UE))
+    case.send(search_space_packet(1, FULL_COMMON))
     case.send(search_space_packet(2, NEXT_UE))
     case.send(occasion_packet(0, FULL_SLOT, 0, 0, 0, 1, FULL_RNTI))
     case.send(occasion_packet(carrier_next, FULL_SLOT, 0, 1, 2, None, NEXT_RNTI))
@@ -168,11 +170,13 @@ def configure_full_load(case, carrier_next=1):
 def case_workload():
     case = Case("workload", "The full-load occasion (56 CCEs, 36 candidates) on carrier 0 while all four "
                 "carriers stream at the full FFT rate, and the next occasion (carrier 1, at most 19 CCEs) "
-                "written during the gather. Lanes always ready. The run that measures "
+                "written during the gather. Carrier 0's PDSCH allocation covers the CORESET, which a "
+                "rate-matching pattern removes from it. Lanes always ready. The run that measures "
                 "gather_re_per_cycle.", seed=1)
     case.send(rate_match_packet(0, RateMatch(12, 12, 0b0000000001100)))
+    case.send(rate_match_packet(1, RateMatch(0, 168, 0b0000000000011)))
     configure_full_load(case)
-    case.send(pdsch_packet(0, FULL_SLOT, 0, 14, 0, 0, 168, 0b00000000000100))
+    case.send(pdsch_packet(0, FULL_SLOT, 0, 14, 0b0010, 0, 168, 0b00000000000100))
     case.send(pdsch_packet(2, FULL_SLOT, 0, 14, 0, 0, 48, 0b00000000000100))
     case.send(pdsch_packet(3, FULL_SLOT, 0, 14, 1, 0, 48, 0b00000000001000))
     sizes = {0: 24, 1: 24, 2: 24, 3: 24}
@@ -240,11 +244,11 @@ def case_overlap():
         case.send(coreset_packet(ident, coreset))
     spread = SearchSpace(False, (0, 0, 1, 0, 1))
     small = SearchSpace(False, (2, 2, 1, 1, 0))
-    case.send(search_space_packet(0, FULL_COMMON))
-    case.send(search_space_packet(1, FULL_UE))
+    case.send(search_space_packet(0, FULL_UE))
+    case.send(search_space_packet(1, FULL_COMMON))
     case.send(search_space_packet(2, spread))
     case.send(search_space_packet(3, small))
-    full_rnti = search_rnti(FULL_CORESET, [FULL_COMMON, FULL_UE], 4, 0, lambda o: len(o.used) == 56)
+    full_rnti = search_rnti(FULL_CORESET, [FULL_UE, FULL_COMMON], 4, 0, lambda o: len(o.used) == 56)
     case.send(occasion_packet(0, 4, 0, 0, 0, 1, full_rnti))
     case.send(occasion_packet(1, 4, 0, 1, 2, None, pick(twenty, [spread], 4, 1, 20, 20)))
     case.idle(2200)
@@ -311,21 +315,22 @@ def case_big_coreset():
 
 
 def case_pdsch_stall():
-    case = Case("pdsch_stall", "PDSCH on RBs 48 to 119 of carrier 0 beside a 2-symbol CORESET. pdsch_ready is "
-                "held low (event kind 4) for 30 core cycles in symbol 0, which loses nothing, and for 40 in "
-                "symbol 1, which drops the rest of that block's PDSCH REs (truncate set) and sets pdsch_drop. "
-                "The occasion is gathered intact.", seed=7)
+    case = Case("pdsch_stall", "PDSCH on RBs 24 to 119 of carrier 0 over a 2-symbol CORESET on RBs 0 to 47, so "
+                "RBs 24 to 47 are both stored and forwarded. pdsch_ready is held low (event kind 4) for 16 "
+                "core cycles in symbol 0, which loses nothing, and for 64 in symbol 1, which drops the rest of "
+                "that block's PDSCH REs (truncate set) and sets pdsch_drop. The occasion is gathered "
+                "intact.", seed=7)
     coreset = Coreset(bitmap(0, 48), 2, True, 6, 2, 2)
     space = SearchSpace(False, (2, 2, 2, 1, 0))
     case.send(coreset_packet(0, coreset))
     case.send(search_space_packet(0, space))
     case.send(occasion_packet(0, 3, 0, 0, 0, None, pick(coreset, [space], 3, 0, 1, 16)))
-    case.send(pdsch_packet(0, 3, 0, 14, 0, 48, 72, 0b0100))
+    case.send(pdsch_packet(0, 3, 0, 14, 0, 24, 96, 0b0100))
     case.idle(2200)
     within = case.block(0, 3, 0, 120)
-    case.event(4, within + 48 * 12 + 200, 30)
+    case.event(4, within + 60 * 12, 16)
     beyond = case.block(0, 3, 1, 120)
-    case.event(4, beyond + 48 * 12 + 200, 40)
+    case.event(4, beyond + 60 * 12, 64)
     for symbol in (2, 3):
         case.block(0, 3, symbol, 120)
     case.finish(1500)
@@ -378,7 +383,7 @@ def case_reset_core():
     case = Case("reset_core", "core_rst_n alone for 8 fft_clk cycles twice. The first lands 300 REs into a "
                 "PDSCH block while a CORESET packet is half sent: its later words are discarded without a "
                 "flag, the flags set before the reset are cleared and occasion counts restart at 0. The "
-                "second lands while three PDSCH commands hold cfg_ready low, so the next packet's first "
+                "second lands while eight PDSCH commands fill the table and hold cfg_ready low, so the next packet's first "
                 "word is accepted in the first cycle after the reset ends. A full occasion is gathered "
                 "after each reset.", seed=9)
     small_setup(case, 1, 0)
@@ -398,12 +403,14 @@ def case_reset_core():
     for symbol in range(3):
         case.symbol(2, symbol, {0: 96, 1: 24})
     case.idle(1200)
-    start = case.block(0, 3, 0, 96)
-    for slot in (5, 6, 7):
-        case.send(pdsch_packet(0, slot, 0, 14, 0, 0, 24, 0))
+    case.block(0, 3, 0, 96)
+    start = case.block(0, 3, 1, 96)
+    for carrier in range(4):
+        for slot in (5, 6):
+            case.send(pdsch_packet(carrier, slot, 0, 14, 0, 0, 24, 0))
     small_setup(case, 4, 1, rnti_start=90)
     case.event(2, start + 400, 8)
-    case.block(0, 3, 1, 96)
+    case.block(0, 3, 2, 96)
     case.idle(2200)
     for symbol in range(3):
         case.symbol(4, symbol, {0: 96, 1: 24})
@@ -432,11 +439,10 @@ def case_reset_both():
 def case_slots():
     case = Case("slots", "Commands for slots 4 and 6 of carrier 0 queued in slot 3. Slot 4 arms the first, "
                 "slot 5's CORESET symbol arms neither, slot 6 arms the second. A command for slot 7 accepted "
-                "during slot 7 is MISSED. Two PDSCH commands for slot 5 are forwarded only in slot 5, including "
-                "the CORESET RBs since nothing is armed there. Where both cover an RE it is forwarded once, "
-                "marked DMRS if either command says so, and the second command's rate-matching pattern "
-                "removes RBs 30 to 35 only from that command. A PDSCH command for slot 4 sent in slot 5 is "
-                "removed with pdsch_missed.", seed=11)
+                "during slot 7 is MISSED. Two PDSCH commands for slot 5 are forwarded only in slot 5. Where "
+                "both cover an RE it is forwarded once, marked DMRS if either command says so, and the second "
+                "command's rate-matching pattern removes RBs 30 to 35 only from that command. A PDSCH command "
+                "for slot 4 sent in slot 6 is removed with pdsch_missed.", seed=11)
     coreset = Coreset(bitmap(0, 48), 1, True, 2, 3, 2)
     space = SearchSpace(False, (2, 2, 1, 1, 0))
     case.send(coreset_packet(0, coreset))
@@ -449,11 +455,12 @@ def case_slots():
     for slot in (3, 4):
         for symbol in range(4):
             case.block(0, slot, symbol, 48)
-    case.block(0, 5, 0, 48)
-    case.send(pdsch_packet(0, 4, 0, 4, 0, 0, 48, 0))
-    for symbol in (1, 2, 3):
-        case.block(0, 5, symbol, 48)
     for symbol in range(4):
+        case.block(0, 5, symbol, 48)
+    case.block(0, 6, 0, 48)
+    case.block(0, 6, 1, 48)
+    case.send(pdsch_packet(0, 4, 0, 4, 0, 0, 48, 0))
+    for symbol in (2, 3):
         case.block(0, 6, symbol, 48)
     for symbol in range(3):
         case.block(0, 7, symbol, 48)

@@ -62,6 +62,14 @@ def round_re(data):
     return stored
 
 
+def block_time(slot, symbol):
+    return (14 * slot + symbol) % 280
+
+
+def is_past(a, b):
+    return 1 <= (a - b) % 280 <= 139
+
+
 def field(word, high, low):
     return (word >> low) & ((1 << (high - low + 1)) - 1)
 
@@ -123,6 +131,7 @@ class PdschCommand:
         self.count = count
         self.dmrs = dmrs
         self.started = False
+        self.end_time = block_time(slot, 13)
 
     def covers(self, rb, symbol):
         if not (self.first <= symbol < self.first + self.length):
@@ -389,6 +398,7 @@ class Redm:
         self.gather = None
         self.last_gather_end = -10
         self.packet = None
+        self.accepted = 0
         self.wait_first = True
         self.discard = True
         self.block = None
@@ -482,6 +492,8 @@ class Redm:
                                       self.coresets[coreset_id].copy(), sets, field(w[1], 15, 0))
             command.count = self.counts[command.carrier]
             self.counts[command.carrier] = (command.count + 1) % 4
+            self.accepted += 1
+            command.order = self.accepted
             command.accepted = time
             self.queue.append(command)
             self.note(time, "command carrier %d slot %d count %d accepted" %
@@ -496,8 +508,14 @@ class Redm:
                 return False
             patterns = [RateMatch(p.first_rb, p.count, p.symbols)
                         for i, p in enumerate(self.patterns) if (w[0] >> i) & 1]
-            self.pdsch_table.append(PdschCommand(field(w[0], 27, 26), slot, first, length, patterns,
-                                                 field(w[1], 8, 0), field(w[1], 17, 9), field(w[2], 13, 0)))
+            command = PdschCommand(field(w[0], 27, 26), slot, first, length, patterns,
+                                   field(w[1], 8, 0), field(w[1], 17, 9), field(w[2], 13, 0))
+            if sum(1 for c in self.pdsch_table if c.carrier == command.carrier) >= 2:
+                raise CaseError("more than two PDSCH commands of carrier %d" % command.carrier)
+            block = self.block
+            if block is not None and block["carrier"] == command.carrier and block["slot"] == slot:
+                raise CaseError("PDSCH command accepted inside a block of its own slot")
+            self.pdsch_table.append(command)
         elif kind == CLEAR_FLAGS:
             if field(w[0], 27, 8):
                 return False
@@ -507,7 +525,7 @@ class Redm:
         return True
 
     def cfg_ready(self):
-        return len(self.queue) <= 2 and len(self.pdsch_table) <= 2
+        return len(self.queue) < 4 and len(self.pdsch_table) < 8
 
     # CANDIDATE GENERATION, GATHER AND RELEASE
     def advance(self, time):
@@ -564,36 +582,36 @@ class Redm:
 
     # CLASSIFIER AND WRITER
     def block_start(self, time, carrier, slot, symbol):
-        self.block = dict(carrier=carrier, slot=slot, symbol=symbol, k=0, pdsch=None, closed=[])
+        now = block_time(slot, symbol)
+        self.block = dict(carrier=carrier, slot=slot, symbol=symbol, k=0, pdsch=None)
         for ctx in self.contexts:
-            if ctx.state == ARMED and ctx.last_started:
+            if ctx.state != ARMED:
+                continue
+            occasion = ctx.occasion
+            if ctx.last_started or is_past(now, block_time(occasion.slot, occasion.first + occasion.n - 1)):
                 self.note(time, "ctx %d closing with %d of %d REs" %
-                          (ctx.index, ctx.stored, ctx.occasion.slots_needed))
+                          (ctx.index, ctx.stored, occasion.slots_needed))
                 self.end(time, ctx, DROPPED)
-        for ctx in self.contexts:
+        pending = sorted((c for c in self.contexts if c.state == PENDING), key=lambda c: c.occasion.command.order)
+        for ctx in pending:
             occasion = ctx.occasion
-            if ctx.state != PENDING or occasion.carrier != carrier:
+            if occasion.carrier != carrier or occasion.slot != slot or occasion.first != symbol:
                 continue
-            if occasion.slot == slot and occasion.first == symbol:
-                armed = sum(1 for c in self.contexts if c.state == ARMED and c.occasion.carrier == carrier)
-                if self.free_slots() >= occasion.slots_needed and armed < 2:
-                    occasion.base = self.alloc_pointer
-                    self.alloc_pointer = (self.alloc_pointer + occasion.slots_needed) % self.ns
-                    ctx.state = ARMED
-                    ctx.stored = 0
-                    ctx.last_started = False
-                    ctx.grid = {}
-                    self.held.append(ctx)
-                    self.note(time, "ctx %d armed at base %d, %d CCEs" %
-                              (ctx.index, occasion.base, len(occasion.used)))
-                else:
-                    self.end(time, ctx, SKIPPED)
+            armed = sum(1 for c in self.contexts if c.state == ARMED and c.occasion.carrier == carrier)
+            if self.free_slots() >= occasion.slots_needed and armed < 2:
+                occasion.base = self.alloc_pointer
+                self.alloc_pointer = (self.alloc_pointer + occasion.slots_needed) % self.ns
+                ctx.state = ARMED
+                ctx.stored = 0
+                ctx.last_started = False
+                ctx.grid = {}
+                self.held.append(ctx)
+                self.note(time, "ctx %d armed at base %d, %d CCEs" %
+                          (ctx.index, occasion.base, len(occasion.used)))
+            else:
+                self.end(time, ctx, SKIPPED)
         for ctx in self.contexts:
-            occasion = ctx.occasion
-            if ctx.state != PENDING or occasion.carrier != carrier:
-                continue
-            if (occasion.slot == slot and occasion.first < symbol) or \
-                    (occasion.slot - slot) % SLOTS_PER_FRAME >= 10:
+            if ctx.state == PENDING and is_past(now, block_time(ctx.occasion.slot, ctx.occasion.first)):
                 self.end(time, ctx, MISSED)
         for ctx in self.contexts:
             occasion = ctx.occasion
@@ -602,14 +620,12 @@ class Redm:
                 ctx.last_started = True
         kept = []
         for command in self.pdsch_table:
-            if command.carrier == carrier:
-                if command.slot == slot:
-                    command.started = True
-                elif command.started:
-                    continue
-                elif (command.slot - slot) % SLOTS_PER_FRAME >= 10:
+            if is_past(now, command.end_time):
+                if not command.started:
                     self.set_flag(PDSCH_MISSED)
-                    continue
+                continue
+            if command.carrier == carrier and command.slot == slot:
+                command.started = True
             kept.append(command)
         self.pdsch_table = kept
 
@@ -619,7 +635,6 @@ class Redm:
         k = block["k"]
         block["k"] += 1
         rb, sc = divmod(k, 12)
-        in_coreset = False
         owners = 0
         for ctx in self.contexts:
             occasion = ctx.occasion
@@ -628,7 +643,6 @@ class Redm:
             t = symbol - occasion.first
             if not (0 <= t < occasion.n) or not occasion.command.coreset.has_rb(rb):
                 continue
-            in_coreset = True
             ctx.grid[(symbol, k)] = data
             if sc in DATA_INDEX:
                 target = occasion.slot_of(rb, t, sc)
@@ -645,16 +659,11 @@ class Redm:
                             raise CaseError("occasion closes on an RE that a reset may lose")
                         ctx.state = CLOSED
                         ctx.closed_at = time
-                        block["closed"].append(ctx)
                         self.note(time, "ctx %d closed" % ctx.index)
         covering = [c for c in self.pdsch_table
-                    if c.carrier == carrier and c.slot == slot and c.started and c.covers(rb, symbol)]
-        if not covering or in_coreset:
+                    if c.carrier == carrier and c.slot == slot and c.covers(rb, symbol)]
+        if not covering:
             return
-        for ctx in block["closed"]:
-            occasion = ctx.occasion
-            if 0 <= symbol - occasion.first < occasion.n and occasion.command.coreset.has_rb(rb):
-                raise CaseError("PDSCH RE %d follows the close of its CORESET in one block" % index)
         if block["pdsch"] is None:
             block["pdsch"] = dict(carrier=carrier, symbol=symbol, res=[], times=[], truncate=False)
             self.pdsch_blocks.append(block["pdsch"])
