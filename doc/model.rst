@@ -76,7 +76,10 @@ by cycle. Within one cycle the model takes the steps in this order:
 5. Reads granted four cycles earlier are written into the reorder buffers and
    can be issued from the next cycle.
 
-The grant trace is recorded in step 2, from ``gather_start`` on. The
+The grant trace is recorded in step 2, from ``gather_start`` on. The model
+can also apply the starvation guard of the late change (``--guard``), in which
+an engine refused three cycles in a row is searched before the others at
+every bank that the writer does not take. The cases are made without it. The
 transaction model checks the lane beats of the cycle model against its own
 for the ``gather_full`` case.
 
@@ -138,6 +141,10 @@ NB   cycles, alone    REs/cycle  cycles, with writes         REs/cycle
 18   1,818            3.68       1,846                       3.63
 ==== ================ ========== =========================== ==========
 
+With the guard (``python3 model/redm_model.py --throughput --guard``) the
+occasion takes 1,879 cycles at ``NB = 16`` (3.56 REs a cycle), and 1,928 with
+the writes.
+
 These are figures of the cycle model, not of the RTL. Engine 4 takes at most
 one RE a cycle, has 1,728 REs and offers its first in cycle ``S + 100``, while
 engine 0 is first granted in cycle ``S + 11``. So no bank count can bring the
@@ -170,6 +177,8 @@ Case files:
   135 and end with a zero line, like the top-level files.
 - ``T`` runs until every lane has drained and the last write is done, plus 8
   cycles with all lanes ready.
+- RE numbers in ``event.hex`` count from 0 at the first line of
+  ``fft.hex``.
 - Event kinds 5 to 9 hold ``pdcch_ready`` of lane ``kind - 5`` low for
   ``length`` core cycles from the moment RE ``at`` is sent. The ``credit``
   case uses kind 9.

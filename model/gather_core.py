@@ -58,8 +58,10 @@ class Lane:
 
 
 class GatherCore:
-    def __init__(self, nb, memory=None):
+    def __init__(self, nb, memory=None, guard=False):
         self.nb = nb
+        self.guard = guard
+        self.refusals = [0] * ENGINES
         self.ns = nb * 256
         self.memory = memory if memory is not None else [0] * self.ns
         self.pointer = [0] * nb
@@ -120,12 +122,23 @@ class GatherCore:
         for bank in range(self.nb):
             if bank == write_bank or bank not in requests:
                 continue
+            eligible = requests[bank]
+            # starvation guard of the late change: three refusals in a row win the bank
+            starved = [e for e in eligible if self.refusals[e] == 3]
+            if self.guard and starved:
+                eligible = starved
             for step in range(ENGINES):
                 candidate = (self.pointer[bank] + step) % ENGINES
-                if candidate in requests[bank]:
+                if candidate in eligible:
                     granted[bank] = candidate
                     self.pointer[bank] = (candidate + 1) % ENGINES
                     break
+        winners = set(granted.values())
+        for engine in self.engines:
+            if engine.window and engine.index not in winners:
+                self.refusals[engine.index] = min(3, self.refusals[engine.index] + 1)
+            else:
+                self.refusals[engine.index] = 0
         if record:
             self.trace.append((write_bank, [granted.get(b, NO_ENGINE) for b in range(self.nb)]))
 
@@ -202,9 +215,9 @@ class GatherCore:
         return granted
 
 
-def run_occasion(occasion, nb, writes=None, ready=None, limit=200000):
+def run_occasion(occasion, nb, writes=None, ready=None, limit=200000, guard=False):
     # gather one occasion from cycle 0 with optional writer traffic and readies
-    core = GatherCore(nb, dict_memory(occasion, nb))
+    core = GatherCore(nb, dict_memory(occasion, nb), guard)
     core.start(GatherJob(occasion))
     writes = writes or {}
     while not (core.gather_done() and core.drained()):

@@ -683,7 +683,7 @@ def check_credit(model):
     return stalled.credit_stalls[4]
 
 
-def throughput_rows():
+def throughput_rows(guard=False):
     # the full-load occasion alone, and with the workload's next-occasion writes where the ring holds both
     case = case_workload()
     model = Redm(NB, **VARIANTS[0])
@@ -699,7 +699,7 @@ def throughput_rows():
             if traffic and max(s for s, _ in traffic.values()) >= nb * 256:
                 rates.append(None)
                 continue
-            core = GatherCore(nb)
+            core = GatherCore(nb, guard=guard)
             core.memory = [occasion.stored.get(s, 0) for s in range(nb * 256)]
             core.start(GatherJob(occasion))
             while not (core.gather_done() and core.drained()):

@@ -795,6 +795,9 @@ class Redm:
             if re_epoch < len(reset_times) and event[0] >= reset_times[re_epoch] - 1:
                 event[0] = reset_times[re_epoch] - 1
                 late.add(index)
+        for index in late:
+            if case.res[index].first:
+                raise CaseError("block start %d may be lost to a reset" % index)
         self.late = late
         events = [tuple(e) for e in events]
         self.end_time = 2 * f + self.latency
@@ -846,11 +849,12 @@ class Redm:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--throughput", action="store_true")
+    parser.add_argument("--guard", action="store_true", help="add the starvation guard of the late change")
     args = parser.parse_args()
     if args.throughput:
         from make_cases import throughput_rows
         print("NB  REs   cycles  REs/cycle  cycles with writes  REs/cycle with writes")
-        for nb, res, alone, shared in throughput_rows():
+        for nb, res, alone, shared in throughput_rows(args.guard):
             shared_text = "%6d  %.3f" % shared if shared is not None else "     -      -"
             print("%-3d %-5d %6d  %.3f      %s" % (nb, res, alone[0], alone[1], shared_text))
     return 0
