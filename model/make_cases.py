@@ -103,7 +103,7 @@ class Case:
 
     def finish(self, fft_cycles):
         # a short block of the last carrier and slot at symbol 13 carries the idle time for the lanes
-        carrier, slot, symbol = self.last_block
+        carrier, slot, _ = self.last_block
         count = -(-fft_cycles // MAX_GAP)
         for k in range(count):
             self.res.append(Re(MAX_GAP, k == 0, carrier, slot, 13, self.random.getrandbits(128)))

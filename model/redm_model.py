@@ -541,7 +541,6 @@ class Redm:
                     self.generator_busy = done
                     ctx = next(c for c in self.contexts if c.state == FREE)
                     ctx.occasion = Occasion(command, self.nb)
-                    ctx.pending_since = done
                     if ctx.occasion.reason is not None:
                         self.note(done, "rejected: " + ctx.occasion.reason)
                         self.end(done, ctx, REJECTED)
@@ -847,16 +846,16 @@ class Redm:
 
 
 def main():
+    # the cycle model's throughput on the full-load occasion
     parser = argparse.ArgumentParser()
-    parser.add_argument("--throughput", action="store_true")
+    parser.add_argument("--throughput", action="store_true", help="print the throughput table (the default)")
     parser.add_argument("--guard", action="store_true", help="add the starvation guard of the late change")
     args = parser.parse_args()
-    if args.throughput:
-        from make_cases import throughput_rows
-        print("NB  REs   cycles  REs/cycle  cycles with writes  REs/cycle with writes")
-        for nb, res, alone, shared in throughput_rows(args.guard):
-            shared_text = "%6d  %.3f" % shared if shared is not None else "     -      -"
-            print("%-3d %-5d %6d  %.3f      %s" % (nb, res, alone[0], alone[1], shared_text))
+    from make_cases import throughput_rows
+    print("NB  REs   cycles  REs/cycle  cycles with writes  REs/cycle with writes")
+    for nb, res, alone, shared in throughput_rows(args.guard):
+        shared_text = "%6d  %.3f" % shared if shared is not None else "     -      -"
+        print("%-3d %-5d %6d  %.3f      %s" % (nb, res, alone[0], alone[1], shared_text))
     return 0
 
 
