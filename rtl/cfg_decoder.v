@@ -458,17 +458,23 @@ module cfg_decoder (
   assign pd_valid = pd_valid_q;
 
   // READY
-  // Commands between the port and the queues are counted, so that the registered ready falls
-  // before the packet that would overfill a queue can be accepted.
+  // Commands between the port and the queues are counted, and so is a command whose last word is
+  // accepted in this cycle, so that cfg_ready is low in the cycle after a packet fills a queue.
+  // That last term takes cfg_valid and cfg_last straight from the port.
+  wire [3:0] open_type          = word_start ? word_data_q[31:28] : w0_q[31:28];
+  wire       open_now           = word_valid_q ? (~word_last_q & (word_first_q | open_q)) : open_q;
+  wire       last_now           = cfg_valid & ready_q & cfg_last & ~cfg_first & open_now;
+  wire       fill_occ_now       = last_now & (open_type == TYPE_OCC);
+  wire       fill_pdsch_now     = last_now & (open_type == TYPE_PDSCH);
   wire       word_is_last_occ   = word_valid_q & word_last_q & ~word_first_q & open_q & (w0_q[31:28] == TYPE_OCC);
   wire       word_is_last_pdsch = word_valid_q & word_last_q & ~word_first_q & open_q & (w0_q[31:28] == TYPE_PDSCH);
   wire       packet_is_occ      = packet_q & (packet_type == TYPE_OCC);
   wire       packet_is_pdsch    = packet_q & (packet_type == TYPE_PDSCH);
-  wire [2:0] occ_pending        = occ_used + {2'd0, word_is_last_occ} + {2'd0, packet_is_occ};
+  wire [2:0] occ_pending        = occ_used + {2'd0, word_is_last_occ} + {2'd0, packet_is_occ} + {2'd0, fill_occ_now};
   reg  [3:0] pd_pending;
 
   always @(*) begin
-    pd_pending = {3'd0, word_is_last_pdsch} + {3'd0, packet_is_pdsch};
+    pd_pending = {3'd0, word_is_last_pdsch} + {3'd0, packet_is_pdsch} + {3'd0, fill_pdsch_now};
     for (n = 0; n < 8; n = n + 1)
       pd_pending = pd_pending + {3'd0, pd_valid_q[n]};
   end
