@@ -182,9 +182,10 @@ Case files:
 - Event kinds 5 to 9 hold ``pdcch_ready`` of lane ``kind - 5`` low for
   ``length`` core cycles from the moment RE ``at`` is sent. The ``credit``
   case uses kind 9.
-- A PDSCH block is marked ``truncate`` when a reset starts while the block is
-  sent or within 64 core cycles after its last PDSCH RE, or when the
-  compactor model drops one of its REs.
+- A PDSCH block is marked ``truncate`` when a reset starts less than 64 core
+  cycles after one of its PDSCH REs was sent, or when the compactor model
+  drops one of its REs. Outside event kind 4, ``pdsch_ready`` is taken to be
+  high.
 
 Gather core:
 
