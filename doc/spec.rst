@@ -559,9 +559,11 @@ Full-load occasion
 The workload's occasion is one carrier with a 2-symbol CORESET of 168 RBs (the
 bitmap's 28 lowest bits), 56 CCEs, interleaved with ``L = 2``, ``R = 3`` and a
 nonzero shift. Set 0 is UE-specific with ``M`` of 8, 8, 4, 2 and 1 at AL 1 to
-16, and set 1 is UE-specific with 4, 4, 2, 2 and 1, so there are 12, 12, 6, 4
-and 2 candidates. The RNTI and slot are chosen so that the candidates use all
-56 CCEs. The next occasion (at most 19 CCEs) is on another carrier, and its
+16, and set 1 is a common set with 4, 4, 2, 2 and 1, so there are 12, 12, 6, 4
+and 2 candidates. Two UE-specific sets on one CORESET share ``Y``, so set 1's
+candidates would repeat set 0's and at most 51 CCEs could be used. The RNTI is
+the first from 0x4601 upwards that gives 56 used CCEs with no candidate
+repeated. The next occasion (at most 19 CCEs) is on another carrier, and its
 CORESET symbols overlap so that its writes run during the gather. Lanes are
 always ready. The figure is the REs gathered divided by the cycles from the
 occasion's first grant to its last grant (at the ports: from its first lane
