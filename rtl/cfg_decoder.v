@@ -479,8 +479,13 @@ module cfg_decoder (
       pd_pending = pd_pending + {3'd0, pd_valid_q[n]};
   end
 
+  // Ready rises no earlier than the second cycle after the reset ends, so that it stays low for
+  // three edges after the reset input rises whatever the phase of that edge.
+  reg reset_tail_q;
+
   always @(posedge clk) begin
-    if (rst)
+    reset_tail_q <= rst;
+    if (rst | reset_tail_q)
       ready_q <= 1'b0;
     else
       ready_q <= (occ_pending < 3'd4) & (pd_pending < 4'd8);
