@@ -17,8 +17,8 @@ module gather_tb;
   string test;
   real period_ns;
   realtime half_period;
-  bit settings_ready;
-  bit loaded;
+  bit settings_ready = 1'b0;
+  bit loaded = 1'b0;
   logic clk = 1'b0;
 
   function automatic string case_file(string name);
@@ -35,6 +35,22 @@ module gather_tb;
     forever #(half_period) clk = ~clk;
   end
 
+  // OCCASION CONTEXT
+  logic [SW-1:0] ctx_base;
+  logic [1:0] ctx_duration;
+  logic [2:0] ctx_bundle;
+  logic [2:0] ctx_interleave;
+  logic [7:0] ctx_columns;
+  logic [8:0] ctx_bundles;
+  logic [8:0] ctx_shift;
+  logic ctx_interleaved;
+  logic [3:0] ctx_tag;
+  logic [5:0] ctx_first_cand [5];
+  logic [4:0] ctx_num_cand [5];
+  logic [287:0] ctx_cand_start;
+  logic [134:0] ctx_mask;
+  logic [101:0] ctx_prefix;
+
   // CASE FILES
   // The per-cycle lists have no valid bit of their own, so each is one bit
   // wider than its file and that bit is set before reading. It marks the
@@ -44,10 +60,10 @@ module gather_tb;
   logic [80:0] write_list [WRITE_MAX];
   logic [8:0] ready_list [TRACE_MAX];
   logic [60:0] trace_list [TRACE_MAX];
-  int prefill;
-  int trace_cycles;
-  int write_count;
-  int ready_count;
+  int prefill = 0;
+  int trace_cycles = 0;
+  int write_count = 0;
+  int ready_count = 0;
 
   initial begin
     wait (settings_ready);
@@ -70,33 +86,12 @@ module gather_tb;
     $display("case %s: prefill %0d cycles, trace %0d cycles, %0d writer cycles, %0d ready cycles",
              test, prefill, trace_cycles, write_count, ready_count);
     if (params[2] != {1'b1, 31'(NB)} || !context_lines[CTX_LINES - 1][135] || context_lines[CTX_LINES][135] ||
-        trace_cycles > TRACE_MAX ||
-        trace_list[trace_cycles - 1][60]) begin
+        trace_cycles > TRACE_MAX || trace_list[trace_cycles - 1][60]) begin
       $display("case %s does not fit this bench: NB %0d, context lines or trace incomplete", test,
                params[2][30:0]);
       $display("BENCH FAIL");
       $finish;
     end
-    loaded = 1'b1;
-  end
-
-  // OCCASION CONTEXT
-  logic [SW-1:0] ctx_base;
-  logic [1:0] ctx_duration;
-  logic [2:0] ctx_bundle;
-  logic [2:0] ctx_interleave;
-  logic [7:0] ctx_columns;
-  logic [8:0] ctx_bundles;
-  logic [8:0] ctx_shift;
-  logic ctx_interleaved;
-  logic [3:0] ctx_tag;
-  logic [5:0] ctx_first_cand [5];
-  logic [4:0] ctx_num_cand [5];
-  logic [287:0] ctx_cand_start;
-  logic [134:0] ctx_mask;
-  logic [101:0] ctx_prefix;
-
-  always @(posedge loaded) begin
     ctx_base = context_lines[0][SW-1:0];
     ctx_duration = context_lines[1][1:0];
     ctx_bundle = context_lines[2][2:0];
@@ -115,6 +110,7 @@ module gather_tb;
     ctx_mask = context_lines[55][134:0];
     for (int i = 0; i < 17; i++)
       ctx_prefix[6*i +: 6] = context_lines[56 + i][5:0];
+    loaded = 1'b1;
   end
 
   // GATHER CORE
@@ -276,7 +272,7 @@ module gather_tb;
   // edge in the middle of their cycle and outputs are sampled at the rising
   // edge that ends it, so every check reads the cycle that ends.
   int cycle = -1;
-  bit started;
+  bit started = 1'b0;
 
   initial begin
     wait (loaded);
@@ -308,9 +304,9 @@ module gather_tb;
   // The arbiter's registered outputs seen in cycle c are the grants of
   // cycle c - 1, which is trace line c - 1 - S. Outside the trace no engine
   // may be granted.
-  int trace_errors;
-  int trace_checked;
-  int engine_grants;
+  int trace_errors = 0;
+  int trace_checked = 0;
+  int engine_grants = 0;
   int first_grant = -1;
   int last_grant = -1;
 
@@ -369,12 +365,12 @@ module gather_tb;
 
   // LANES
   wire [4:0] lane_consumed;
-  int lane_errors [5];
+  int lane_errors [5] = '{default: 0};
 
   for (genvar i = 0; i < 5; i++) begin : g_lane
     logic [79:0] expected [LANE_MAX];
-    int count;
-    int next;
+    int count = 0;
+    int next = 0;
     wire [75:0] beat = {lane_first[i], lane_last[i], lane_cand[6*i +: 6], lane_occ[4*i +: 4],
                         lane_data[64*i +: 64]};
 

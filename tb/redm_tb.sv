@@ -16,15 +16,15 @@ module redm_tb;
 
   // SETTINGS
   string test;
-  int unsigned seed;
+  int unsigned seed = 0;
   bit random_lanes;
   real period_ns;
   int core_half_ps;
   realtime core_half;
   realtime fft_half;
   realtime fft_offset;
-  bit settings_ready;
-  bit loaded;
+  bit settings_ready = 1'b0;
+  bit loaded = 1'b0;
 
   logic core_clk = 1'b0;
   logic fft_clk = 1'b0;
@@ -151,12 +151,12 @@ module redm_tb;
   logic [7:0] status_list [STATUS_MAX];
   logic [7:0] flags_list [1];
   bit status_used [STATUS_MAX];
-  int cfg_count;
-  int fft_count;
-  int event_count;
-  int pdsch_count;
-  int status_total;
-  int stall_count;
+  int cfg_count = 0;
+  int fft_count = 0;
+  int event_count = 0;
+  int pdsch_count = 0;
+  int status_total = 0;
+  int stall_count = 0;
   int stall_at [EVENT_MAX];
 
   initial begin
@@ -169,6 +169,7 @@ module redm_tb;
     for (int n = 0; n < EVENT_MAX; n++) event_list[n] = '0;
     for (int n = 0; n < PDSCH_MAX; n++) pdsch_list[n] = '0;
     for (int n = 0; n < STATUS_MAX; n++) status_list[n] = '0;
+    for (int n = 0; n < STATUS_MAX; n++) status_used[n] = 1'b0;
     flags_list[0] = 'x;
     $readmemh(case_file("cfg.hex"), cfg_list);
     $readmemh(case_file("fft.hex"), fft_list);
@@ -224,13 +225,13 @@ module redm_tb;
   // fourth edge after the fall to the third edge after the rise. The counts
   // are taken at the falling edge for the rising edge that follows. The reset
   // inputs change on FFT edges, which never fall between the two.
-  int core_cycle;
-  int reset_low_edges;
-  int reset_high_edges;
-  int last_low_run;
-  bit reset_acted;
-  bit in_reset;
-  bit near_reset;
+  int core_cycle = 0;
+  int reset_low_edges = 0;
+  int reset_high_edges = 0;
+  int last_low_run = 0;
+  bit reset_acted = 1'b0;
+  bit in_reset = 1'b0;
+  bit near_reset = 1'b1;
 
   always @(negedge core_clk) begin
     core_cycle = core_cycle + 1;
@@ -249,12 +250,12 @@ module redm_tb;
   end
 
   // FFT DRIVER
-  int blocks_started;
-  int stall_request;
-  int lane_hold_request [5];
-  int next_stall;
-  bit stall_near;
-  bit fft_done;
+  int blocks_started = 0;
+  int stall_request = 0;
+  int lane_hold_request [5] = '{default: 0};
+  int next_stall = 0;
+  bit stall_near = 1'b0;
+  bit fft_done = 1'b0;
 
   task automatic apply_resets(int index);
     for (int i = 0; i < event_count; i++)
@@ -314,7 +315,7 @@ module redm_tb;
   end
 
   // CONFIGURATION DRIVER
-  bit cfg_done;
+  bit cfg_done = 1'b0;
 
   initial begin
     wait (loaded);
@@ -350,10 +351,10 @@ module redm_tb;
   // Outside a case's long stall the ready drops at random for at most three
   // cycles, and stays high around the long stall so that its length alone
   // decides whether the buffer overflows.
-  logic [31:0] pdsch_random;
-  int pdsch_hold;
-  int pdsch_low_run;
-  int pdsch_recovery;
+  logic [31:0] pdsch_random = 32'h2545f491;
+  int pdsch_hold = 0;
+  int pdsch_low_run = 0;
+  int pdsch_recovery = 0;
 
   initial begin
     wait (settings_ready);
@@ -383,15 +384,15 @@ module redm_tb;
 
   // PDCCH LANES
   wire [4:0] lane_consumed;
-  int lane_errors [5];
+  int lane_errors [5] = '{default: 0};
 
   for (genvar i = 0; i < 5; i++) begin : g_lane
     logic [79:0] expected [LANE_MAX];
-    int count;
-    int next;
+    int count = 0;
+    int next = 0;
     logic ready = 1'b1;
     logic [31:0] random_state;
-    bit stalled;
+    bit stalled = 1'b0;
     logic [75:0] held;
     wire [75:0] beat = {pdcch_first[i], pdcch_last[i], pdcch_cand[6*i +: 6], pdcch_occ[4*i +: 4],
                         pdcch_data[64*i +: 64]};
@@ -437,7 +438,7 @@ module redm_tb;
     end
 
     // A case holds one lane's ready low with event kinds 5 to 9
-    int hold;
+    int hold = 0;
 
     always @(negedge core_clk) begin
       random_state = next_random(random_state);
@@ -456,9 +457,9 @@ module redm_tb;
   // PDSCH CHECK
   // A block marked truncate may end after any of its REs, or be lost whole,
   // and the next expected block then follows.
-  int pdsch_next;
-  int pdsch_errors;
-  bit pdsch_stalled;
+  int pdsch_next = 0;
+  int pdsch_errors = 0;
+  bit pdsch_stalled = 1'b0;
   logic [135:0] pdsch_held;
   wire [135:0] pdsch_beat = {pdsch_first, pdsch_dmrs, pdsch_carrier, pdsch_symbol, pdsch_data};
 
@@ -514,8 +515,8 @@ module redm_tb;
   end
 
   // STATUS CHECK
-  int status_seen;
-  int status_errors;
+  int status_seen = 0;
+  int status_errors = 0;
 
   always @(posedge core_clk) begin
     bit found;
@@ -538,8 +539,8 @@ module redm_tb;
   end
 
   // RESET AND UNKNOWN-VALUE ASSERTIONS
-  int reset_errors;
-  int flag_errors;
+  int reset_errors = 0;
+  int flag_errors = 0;
 
   always @(posedge core_clk) begin
     if (in_reset)
@@ -581,10 +582,10 @@ module redm_tb;
   // Measured at the ports: beats of one occasion on every lane over the core
   // cycles from its first lane beat to its last. With every lane ready this is
   // the gather rate, since the lanes drain as fast as the reorder buffers fill.
-  int occasion_beats [16];
-  int occasion_first [16];
-  int occasion_last [16];
-  int idle_cycles;
+  int occasion_beats [16] = '{default: 0};
+  int occasion_first [16] = '{default: 0};
+  int occasion_last [16] = '{default: 0};
+  int idle_cycles = 0;
 
   always @(posedge core_clk) begin
     bit moved;
