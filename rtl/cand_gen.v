@@ -209,7 +209,8 @@ module cand_gen (
   reg [4:0]  hash_bit_q;
   reg [4:0]  hash_step_q;
   wire [15:0] hash_a = (id_mod3_q == 2'd0) ? 16'd39827 : (id_mod3_q == 2'd1) ? 16'd39829 : 16'd39839;
-  wire [18:0] hash_sum = {1'b0, hash_acc_q, 1'b0} + (hash_q[hash_bit_q] ? {3'd0, hash_a} : 19'd0);
+  wire [31:0] hash_pad = {15'd0, hash_q};
+  wire [18:0] hash_sum = {1'b0, hash_acc_q, 1'b0} + (hash_pad[hash_bit_q] ? {3'd0, hash_a} : 19'd0);
   // The reduced value fits 17 bits, so the subtraction is done modulo 2^17.
   wire        hash_over2 = (hash_sum >= {1'b0, MODULUS, 1'b0});
   wire        hash_over1 = (hash_sum >= {2'd0, MODULUS});
@@ -235,7 +236,9 @@ module cand_gen (
   reg [4:0]  group_q;
   reg [7:0]  used_q;
 
-  wire [3:0] set_m      = set_q ? set1_m_q[4*level_q +: 4] : set0_m_q[4*level_q +: 4];
+  wire [31:0] set0_pad  = {12'd0, set0_m_q};
+  wire [31:0] set1_pad  = {12'd0, set1_m_q};
+  wire [3:0] set_m      = set_q ? set1_pad[4*level_q +: 4] : set0_pad[4*level_q +: 4];
   wire       set_common = set_q ? set1_common_q : set0_common_q;
   wire [7:0] level_f    = cces_q >> level_q;
   wire [8:0] cand_sum   = {1'b0, hash_mod_q} + {1'b0, div_quotient};
@@ -450,7 +453,9 @@ module cand_gen (
         end
 
         S_MARK: begin
-          mask_q[mark_cce_q] <= 1'b1;
+          for (n = 0; n < 136; n = n + 1)
+            if (mark_cce_q == n[7:0])
+              mask_q[n] <= 1'b1;
           mark_cce_q  <= mark_cce_q + 8'd1;
           mark_left_q <= mark_left_q - 5'd1;
           if (mark_left_q == 5'd1) begin

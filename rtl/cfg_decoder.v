@@ -195,36 +195,42 @@ module cfg_decoder (
   reg [19:0] ss_m_q          [0:15];
   reg [31:0] rm_q            [0:3];
 
-  always @(posedge table_clk) begin
+  // Table entries carry no reset. An entry not written since reset reads as zero, which is
+  // what a cleared table would hold.
+  reg [15:0] cs_written_q;
+  reg [15:0] ss_written_q;
+  reg [3:0]  rm_written_q;
+
+  always @(posedge clk) begin
     if (rst) begin
-      for (n = 0; n < 16; n = n + 1) begin
-        cs_bitmap_q[n]      <= 45'd0;
-        cs_duration_q[n]    <= 2'd0;
-        cs_interleaved_q[n] <= 1'b0;
-        cs_bundle_q[n]      <= 2'd0;
-        cs_interleave_q[n]  <= 2'd0;
-        cs_shift_q[n]       <= 9'd0;
-        ss_common_q[n]      <= 1'b0;
-        ss_m_q[n]           <= 20'd0;
-      end
-      for (n = 0; n < 4; n = n + 1)
-        rm_q[n] <= 32'd0;
+      cs_written_q <= 16'd0;
+      ss_written_q <= 16'd0;
+      rm_written_q <= 4'd0;
     end else begin
-      if (write_coreset) begin
-        cs_bitmap_q[w0_q[3:0]]      <= {w2_q[12:0], w1_q};
-        cs_duration_q[w0_q[3:0]]    <= cs_duration;
-        cs_interleaved_q[w0_q[3:0]] <= w2_q[15];
-        cs_bundle_q[w0_q[3:0]]      <= cs_bundle;
-        cs_interleave_q[w0_q[3:0]]  <= cs_interleave;
-        cs_shift_q[w0_q[3:0]]       <= cs_shift;
-      end
-      if (write_search) begin
-        ss_common_q[w0_q[3:0]] <= w1_q[0];
-        ss_m_q[w0_q[3:0]]      <= w1_q[23:4];
-      end
+      if (write_coreset)
+        cs_written_q[w0_q[3:0]] <= 1'b1;
+      if (write_search)
+        ss_written_q[w0_q[3:0]] <= 1'b1;
       if (write_rate)
-        rm_q[w0_q[1:0]] <= w1_q;
+        rm_written_q[w0_q[1:0]] <= 1'b1;
     end
+  end
+
+  always @(posedge table_clk) begin
+    if (write_coreset) begin
+      cs_bitmap_q[w0_q[3:0]]      <= {w2_q[12:0], w1_q};
+      cs_duration_q[w0_q[3:0]]    <= cs_duration;
+      cs_interleaved_q[w0_q[3:0]] <= w2_q[15];
+      cs_bundle_q[w0_q[3:0]]      <= cs_bundle;
+      cs_interleave_q[w0_q[3:0]]  <= cs_interleave;
+      cs_shift_q[w0_q[3:0]]       <= cs_shift;
+    end
+    if (write_search) begin
+      ss_common_q[w0_q[3:0]] <= w1_q[0];
+      ss_m_q[w0_q[3:0]]      <= w1_q[23:4];
+    end
+    if (write_rate)
+      rm_q[w0_q[1:0]] <= w1_q;
   end
 
   // OCCASION QUEUE
@@ -255,6 +261,9 @@ module cfg_decoder (
   wire [3:0] new_set0    = w0_q[12:9];
   wire [3:0] new_set1    = w0_q[8:5];
   wire       new_set1_on = w0_q[4];
+  wire       cs_on       = cs_written_q[new_coreset];
+  wire       set0_on     = ss_written_q[new_set0];
+  wire       set1_on     = ss_written_q[new_set1];
   reg  [1:0] new_id_mod3;
 
   always @(*) begin
@@ -282,43 +291,23 @@ module cfg_decoder (
   end
 
   always @(posedge table_clk) begin
-    if (rst) begin
-      for (n = 0; n < 4; n = n + 1) begin
-        q_carrier_q[n]      <= 2'd0;
-        q_count_q[n]        <= 2'd0;
-        q_slot_q[n]         <= 5'd0;
-        q_first_q[n]        <= 4'd0;
-        q_id_mod3_q[n]      <= 2'd0;
-        q_bitmap_q[n]       <= 45'd0;
-        q_duration_q[n]     <= 2'd0;
-        q_interleaved_q[n]  <= 1'b0;
-        q_bundle_q[n]       <= 2'd0;
-        q_interleave_q[n]   <= 2'd0;
-        q_shift_q[n]        <= 9'd0;
-        q_set0_common_q[n]  <= 1'b0;
-        q_set0_m_q[n]       <= 20'd0;
-        q_set1_present_q[n] <= 1'b0;
-        q_set1_common_q[n]  <= 1'b0;
-        q_set1_m_q[n]       <= 20'd0;
-        q_rnti_q[n]         <= 16'd0;
-      end
-    end else if (write_occ) begin
+    if (write_occ) begin
       q_carrier_q[occ_wr_q[1:0]]      <= new_carrier;
       q_count_q[occ_wr_q[1:0]]        <= occ_counter_q[new_carrier];
       q_slot_q[occ_wr_q[1:0]]         <= w0_q[25:21];
       q_first_q[occ_wr_q[1:0]]        <= w0_q[20:17];
       q_id_mod3_q[occ_wr_q[1:0]]      <= new_id_mod3;
-      q_bitmap_q[occ_wr_q[1:0]]       <= cs_bitmap_q[new_coreset];
-      q_duration_q[occ_wr_q[1:0]]     <= cs_duration_q[new_coreset];
-      q_interleaved_q[occ_wr_q[1:0]]  <= cs_interleaved_q[new_coreset];
-      q_bundle_q[occ_wr_q[1:0]]       <= cs_bundle_q[new_coreset];
-      q_interleave_q[occ_wr_q[1:0]]   <= cs_interleave_q[new_coreset];
-      q_shift_q[occ_wr_q[1:0]]        <= cs_shift_q[new_coreset];
-      q_set0_common_q[occ_wr_q[1:0]]  <= ss_common_q[new_set0];
-      q_set0_m_q[occ_wr_q[1:0]]       <= ss_m_q[new_set0];
+      q_bitmap_q[occ_wr_q[1:0]]       <= cs_bitmap_q[new_coreset] & {45{cs_on}};
+      q_duration_q[occ_wr_q[1:0]]     <= cs_duration_q[new_coreset] & {2{cs_on}};
+      q_interleaved_q[occ_wr_q[1:0]]  <= cs_interleaved_q[new_coreset] & cs_on;
+      q_bundle_q[occ_wr_q[1:0]]       <= cs_bundle_q[new_coreset] & {2{cs_on}};
+      q_interleave_q[occ_wr_q[1:0]]   <= cs_interleave_q[new_coreset] & {2{cs_on}};
+      q_shift_q[occ_wr_q[1:0]]        <= cs_shift_q[new_coreset] & {9{cs_on}};
+      q_set0_common_q[occ_wr_q[1:0]]  <= ss_common_q[new_set0] & set0_on;
+      q_set0_m_q[occ_wr_q[1:0]]       <= ss_m_q[new_set0] & {20{set0_on}};
       q_set1_present_q[occ_wr_q[1:0]] <= new_set1_on;
-      q_set1_common_q[occ_wr_q[1:0]]  <= ss_common_q[new_set1];
-      q_set1_m_q[occ_wr_q[1:0]]       <= ss_m_q[new_set1];
+      q_set1_common_q[occ_wr_q[1:0]]  <= ss_common_q[new_set1] & set1_on;
+      q_set1_m_q[occ_wr_q[1:0]]       <= ss_m_q[new_set1] & {20{set1_on}};
       q_rnti_q[occ_wr_q[1:0]]         <= w1_q[15:0];
     end
   end
@@ -374,19 +363,7 @@ module cfg_decoder (
   reg [127:0] pd_rm_q      [0:7];
 
   always @(posedge table_clk) begin
-    if (rst) begin
-      for (n = 0; n < 8; n = n + 1) begin
-        pd_carrier_q[n]  <= 2'd0;
-        pd_slot_q[n]     <= 5'd0;
-        pd_first_q[n]    <= 4'd0;
-        pd_length_q[n]   <= 4'd0;
-        pd_rb_first_q[n] <= 9'd0;
-        pd_rb_count_q[n] <= 9'd0;
-        pd_dmrs_q[n]     <= 14'd0;
-        pd_rm_mask_q[n]  <= 4'd0;
-        pd_rm_q[n]       <= 128'd0;
-      end
-    end else if (write_pd) begin
+    if (write_pd) begin
       pd_carrier_q[pd_slot_pick]  <= w0_q[27:26];
       pd_slot_q[pd_slot_pick]     <= w0_q[25:21];
       pd_first_q[pd_slot_pick]    <= w0_q[20:17];
@@ -395,7 +372,8 @@ module cfg_decoder (
       pd_rb_count_q[pd_slot_pick] <= w1_q[17:9];
       pd_dmrs_q[pd_slot_pick]     <= w2_q[13:0];
       pd_rm_mask_q[pd_slot_pick]  <= w0_q[3:0];
-      pd_rm_q[pd_slot_pick]       <= {rm_q[3], rm_q[2], rm_q[1], rm_q[0]};
+      pd_rm_q[pd_slot_pick]       <= {rm_q[3] & {32{rm_written_q[3]}}, rm_q[2] & {32{rm_written_q[2]}},
+                                      rm_q[1] & {32{rm_written_q[1]}}, rm_q[0] & {32{rm_written_q[0]}}};
     end
   end
 

@@ -264,8 +264,8 @@ module grid_writer #(
       wire [1:0]  xm_next  = (bundle_q[g] == 3'd2) ? (x_q[1:0] - j_two_times3) :
                              (bundle_q[g] == 3'd3) ? {1'b0, x_q[0]} : 2'd0;
 
-      wire [135:0] mask_pad = {1'b0, mask_q[g]};
-      wire [101:0] prefix_bits = prefix_q[g];
+      wire [255:0] mask_pad = {121'd0, mask_q[g]};
+      wire [191:0] prefix_bits = {90'd0, prefix_q[g]};
       wire [7:0] group_bits = mask_pad[8*cce_q[7:3] +: 8];
       wire [7:0] low_bits   = group_q & ((8'd1 << low_q) - 8'd1);
       reg  [3:0] low_count;
@@ -347,6 +347,7 @@ module grid_writer #(
 
   // RE MAPPING (W0)
   reg  [3:0] served_q;
+  reg  [3:0] step_q;           // a context entered a new bundle in the previous cycle
   reg        ev_busy;
   wire [3:0] targets = q_mask & is_armed & {blk_on_q[3], blk_on_q[2], blk_on_q[1], blk_on_q[0]} & ~served_q;
   reg  [1:0] pick;
@@ -442,9 +443,21 @@ module grid_writer #(
 
   // BLOCK START SEQUENCE
   reg  ev_arm_q;
-  wire [1:0] ev_carrier = q_data[10:9];
-  wire [4:0] ev_slot    = q_data[8:4];
-  wire [3:0] ev_symbol  = q_data[3:0];
+  // Only one block start can wait in the queue, because the classifier holds the next block
+  // until it is acknowledged, so its fields are kept in registers from the push on.
+  reg [1:0] ev_carrier;
+  reg [4:0] ev_slot;
+  reg [3:0] ev_symbol;
+  reg [8:0] ev_time;
+
+  always @(posedge clk) begin
+    if (q_push & wq_event) begin
+      ev_carrier <= wq_data[10:9];
+      ev_slot    <= wq_data[8:4];
+      ev_symbol  <= wq_data[3:0];
+      ev_time    <= {wq_data[8:4], 4'd0} - {3'd0, wq_data[8:4], 1'b0} + {5'd0, wq_data[3:0]};
+    end
+  end
 
   always @(*) begin
     ev_busy = ev_arm_q | (q_valid & q_event);
@@ -459,7 +472,6 @@ module grid_writer #(
   wire [1:0]   oldest = order_q[order_head_q];
 
   // Block times are 14 * slot + symbol modulo 280, and a time is past when it lies 1 to 139 behind.
-  wire [8:0] ev_time = {ev_slot, 4'd0} - {3'd0, ev_slot, 1'b0} + {5'd0, ev_symbol};
 
   function past;
     input [8:0] now;
@@ -539,7 +551,16 @@ module grid_writer #(
       ev_arm_q <= 1'b0;
   end
 
-  assign block_ack = ev_setup;
+  reg ack_q;
+
+  always @(posedge clk) begin
+    if (rst | fft_reset_core)
+      ack_q <= 1'b0;
+    else
+      ack_q <= ev_setup;
+  end
+
+  assign block_ack = ack_q;
 
   always @(*) begin
     q_pop = ev_setup | re_drop | (re_serve & re_last);
@@ -549,7 +570,7 @@ module grid_writer #(
     for (n = 0; n < 4; n = n + 1) begin
       pre_fill[n] = fill_q & (fill_pick_q == n[1:0]);
       pre_load[n] = ev_setup & on_block[n];
-      pre_step[n] = re_serve & (pick == n[1:0]) & new_bundle;
+      pre_step[n] = step_q[n];
     end
   end
 
@@ -557,20 +578,23 @@ module grid_writer #(
   reg        running_q;
   reg        start_q;
   reg [1:0]  gather_ctx_q;
+  reg [3:0]  gather_sel_q;     // gather_ctx_q, one-hot
   reg [1:0]  settle_q;
   wire       start_next = ~running_q & ~start_q & (order_count_q != 3'd0) & is_closed[oldest];
   wire       gather_end = running_q & (settle_q == 2'd0) & (engine_done == 5'h1f);
 
   always @(posedge clk) begin
     if (rst) begin
-      running_q <= 1'b0;
-      start_q   <= 1'b0;
-      settle_q  <= 2'd0;
+      running_q    <= 1'b0;
+      start_q      <= 1'b0;
+      settle_q     <= 2'd0;
+      gather_sel_q <= 4'd0;
     end else begin
       start_q <= start_next;
       if (start_next) begin
         running_q    <= 1'b1;
         gather_ctx_q <= oldest;
+        gather_sel_q <= 4'd1 << oldest;
         settle_q     <= 2'd2;
       end else if (gather_end)
         running_q <= 1'b0;
@@ -639,6 +663,7 @@ module grid_writer #(
       order_head_q  <= 2'd0;
       order_count_q <= 3'd0;
       served_q      <= 4'd0;
+      step_q        <= 4'd0;
       for (n = 0; n < 4; n = n + 1) begin
         st_q[n]           <= ST_FREE;
         code_q[n]         <= EV_DONE;
@@ -723,6 +748,7 @@ module grid_writer #(
       end
 
       // RE mapping
+      step_q <= (re_serve & new_bundle) ? pick_bit : 4'd0;
       if (re_serve) begin
         served_q <= re_last ? 4'd0 : (served_q | pick_bit);
         if (new_reg)
@@ -807,20 +833,69 @@ module grid_writer #(
     end
   endgenerate
 
-  assign gather_base        = base_q[gather_ctx_q];
-  assign gather_duration    = duration_q[gather_ctx_q];
-  assign gather_bundle      = bundle_q[gather_ctx_q];
-  assign gather_interleave  = interleave_q[gather_ctx_q];
-  assign gather_columns     = columns_q[gather_ctx_q];
-  assign gather_bundles     = bundles_q[gather_ctx_q];
-  assign gather_shift       = shift_q[gather_ctx_q];
-  assign gather_interleaved = interleaved_q[gather_ctx_q];
-  assign gather_tag         = {carrier_q[gather_ctx_q], count_q[gather_ctx_q]};
-  assign gather_first_cand  = first_cand_q[gather_ctx_q];
-  assign gather_num_cand    = num_cand_q[gather_ctx_q];
-  assign gather_cand_start  = cand_start_q[gather_ctx_q];
-  assign gather_mask        = mask_q[gather_ctx_q];
-  assign gather_prefix      = prefix_q[gather_ctx_q];
+  // The engines read the gathering context through an AND-OR selector on the one-hot select.
+  reg [SW-1:0] sel_base;
+  reg [1:0]    sel_duration;
+  reg [2:0]    sel_bundle;
+  reg [2:0]    sel_interleave;
+  reg [7:0]    sel_columns;
+  reg [8:0]    sel_bundles;
+  reg [8:0]    sel_shift;
+  reg          sel_interleaved;
+  reg [3:0]    sel_tag;
+  reg [29:0]   sel_first_cand;
+  reg [24:0]   sel_num_cand;
+  reg [287:0]  sel_cand_start;
+  reg [134:0]  sel_mask;
+  reg [101:0]  sel_prefix;
+
+  always @(*) begin
+    sel_base        = {SW{1'b0}};
+    sel_duration    = 2'd0;
+    sel_bundle      = 3'd0;
+    sel_interleave  = 3'd0;
+    sel_columns     = 8'd0;
+    sel_bundles     = 9'd0;
+    sel_shift       = 9'd0;
+    sel_interleaved = 1'b0;
+    sel_tag         = 4'd0;
+    sel_first_cand  = 30'd0;
+    sel_num_cand    = 25'd0;
+    sel_cand_start  = 288'd0;
+    sel_mask        = 135'd0;
+    sel_prefix      = 102'd0;
+    for (n = 0; n < 4; n = n + 1) begin
+      sel_base        = sel_base        | (base_q[n]        & {SW{gather_sel_q[n]}});
+      sel_duration    = sel_duration    | (duration_q[n]    & {2{gather_sel_q[n]}});
+      sel_bundle      = sel_bundle      | (bundle_q[n]      & {3{gather_sel_q[n]}});
+      sel_interleave  = sel_interleave  | (interleave_q[n]  & {3{gather_sel_q[n]}});
+      sel_columns     = sel_columns     | (columns_q[n]     & {8{gather_sel_q[n]}});
+      sel_bundles     = sel_bundles     | (bundles_q[n]     & {9{gather_sel_q[n]}});
+      sel_shift       = sel_shift       | (shift_q[n]       & {9{gather_sel_q[n]}});
+      sel_interleaved = sel_interleaved | (interleaved_q[n] & gather_sel_q[n]);
+      sel_tag         = sel_tag         | ({carrier_q[n], count_q[n]} & {4{gather_sel_q[n]}});
+      sel_first_cand  = sel_first_cand  | (first_cand_q[n]  & {30{gather_sel_q[n]}});
+      sel_num_cand    = sel_num_cand    | (num_cand_q[n]    & {25{gather_sel_q[n]}});
+      sel_cand_start  = sel_cand_start  | (cand_start_q[n]  & {288{gather_sel_q[n]}});
+      sel_mask        = sel_mask        | (mask_q[n]        & {135{gather_sel_q[n]}});
+      sel_prefix      = sel_prefix      | (prefix_q[n]      & {102{gather_sel_q[n]}});
+    end
+  end
+
+  assign gather_base        = sel_base;
+  assign gather_duration    = sel_duration;
+  assign gather_bundle      = sel_bundle;
+  assign gather_interleave  = sel_interleave;
+  assign gather_columns     = sel_columns;
+  assign gather_bundles     = sel_bundles;
+  assign gather_shift       = sel_shift;
+  assign gather_interleaved = sel_interleaved;
+  assign gather_tag         = sel_tag;
+  assign gather_first_cand  = sel_first_cand;
+  assign gather_num_cand    = sel_num_cand;
+  assign gather_cand_start  = sel_cand_start;
+  assign gather_mask        = sel_mask;
+  assign gather_prefix      = sel_prefix;
 
   assign busy = (is_armed | is_closed | is_ended) != 4'd0
               | q_valid | ev_busy | write_busy | status_valid_q | running_q | start_q | (served_q != 4'd0);

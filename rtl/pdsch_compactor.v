@@ -44,7 +44,7 @@ module pdsch_compactor (
   assign set_pdsch_drop = drop;
 
   // BUFFER
-  reg [135:0] entry_q [0:DEPTH-1];
+  reg [135:0] entry_q [0:15];   // entry 15 is never written
   reg [3:0]   head_q;
   reg [3:0]   tail_q;
   reg [135:0] out_q;
@@ -82,11 +82,13 @@ module pdsch_compactor (
 
   // PORT REGISTER
   // pdsch_ready is the load enable here with no register in between, so a beat can leave every cycle.
+  // The word to load is chosen without it, so that the port only passes one gate to the enables.
+  wire [135:0] next_word = (fill_q != 4'd0) ? entry_q[head_q] : in_word;
+  wire         has_word  = (fill_q != 4'd0) | px_valid;
+
   always @(posedge clk) begin
-    if (from_buf)
-      out_q <= entry_q[head_q];
-    else if (bypass)
-      out_q <= in_word;
+    if (load & has_word)
+      out_q <= next_word;
   end
 
   assign pdsch_valid   = out_valid_q & ~rst;

@@ -141,6 +141,7 @@ module re_classifier (
   reg [7:0]  pd_dmrs_next;
   reg [31:0] rm_on_next;
   reg [4:0]  last_next;
+  reg [15:0] symbol_bits;
 
   always @(*) begin
     for (n = 0; n < 4; n = n + 1) begin
@@ -152,9 +153,12 @@ module re_classifier (
       last_next = {1'b0, pd_first[4*n +: 4]} + {1'b0, pd_length[4*n +: 4]};
       pd_on_next[n] = pd_valid[n] & (pd_carrier[2*n +: 2] == in_carrier) & (pd_slot[5*n +: 5] == in_slot)
                     & (in_symbol >= pd_first[4*n +: 4]) & ({1'b0, in_symbol} < last_next);
-      pd_dmrs_next[n] = pd_dmrs[14*n + {28'd0, in_symbol}];
-      for (m = 0; m < 4; m = m + 1)
-        rm_on_next[4*n+m] = pd_rm_mask[4*n+m] & pd_rm[128*n + 32*m + 18 + {28'd0, in_symbol}];
+      symbol_bits = {2'b00, pd_dmrs[14*n +: 14]};
+      pd_dmrs_next[n] = symbol_bits[in_symbol];
+      for (m = 0; m < 4; m = m + 1) begin
+        symbol_bits = {2'b00, pd_rm[128*n + 32*m + 18 +: 14]};
+        rm_on_next[4*n+m] = pd_rm_mask[4*n+m] & symbol_bits[in_symbol];
+      end
     end
   end
 
@@ -220,9 +224,12 @@ module re_classifier (
   reg [3:0]   s2_ctx_rb_q;
 
   reg [3:0]   ctx_rb_hit;
+  reg [63:0]  bitmap_bits;
   always @(*) begin
-    for (n = 0; n < 4; n = n + 1)
-      ctx_rb_hit[n] = (group_now < 6'd45) & ctx_bitmap[45*n + {26'd0, group_now}];
+    for (n = 0; n < 4; n = n + 1) begin
+      bitmap_bits   = {19'd0, ctx_bitmap[45*n +: 45]};
+      ctx_rb_hit[n] = bitmap_bits[group_now];
+    end
   end
 
   always @(posedge clk) begin
