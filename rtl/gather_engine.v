@@ -122,10 +122,13 @@ module gather_engine #(
   wire [2:0] bundles_third_rem = bundles % 3;
   wire [2:0] bundles_sixth_rem = bundles % 6;
 
+  reg [2:0] row_count;                   // interleaver rows of this gather
   reg [IW-1:0] run_length;               // bundles of the candidate in each interleaver row
   reg [2:0] run_extra;                   // rows that hold one bundle more
+  reg [IW-1:0] run_multiple [1:5];
   always @(posedge clk) begin
     if (gather_start) begin
+      row_count <= rows;
       case (rows)
         3'd2: begin
           run_length <= bundles_half;
@@ -145,6 +148,8 @@ module gather_engine #(
         end
       endcase
     end
+    for (n = 1; n < 6; n = n + 1)
+      run_multiple[n] <= run_length * n[2:0];
   end
 
   // Split the base slot into row and bank over two cycles, so each step divides a narrow value.
@@ -197,7 +202,6 @@ module gather_engine #(
 
   wire build_more = build_count != ctx_num_cand;
   wire build_start = gather_start ? (ctx_num_cand != 5'd0) : (active & build_more & ~build_busy & ~ready[write_buffer]);
-  wire [9:0] pick_bundle = pick_cce * per_cce;
 
   // LIST BUILD, CCE SIDE
   reg [IW-1:0] cce_left;
@@ -226,30 +230,36 @@ module gather_engine #(
     end
   end
 
-  // rank among the used CCEs
+  // RANK AMONG THE USED CCES
+  // Every CCE of a candidate is used, so the ranks within a candidate are consecutive and only the
+  // first CCE is looked up.
   wire [135:0] mask_wide = {1'b0, ctx_mask};
   reg [5:0] rank_base;
-  reg [7:0] rank_byte;
+  reg [6:0] rank_byte;
   always @* begin
     rank_base = 6'd0;
-    rank_byte = 8'd0;
+    rank_byte = 7'd0;
     for (n = 0; n < 17; n = n + 1)
       if (cce[7:3] == n[4:0]) begin
         rank_base = ctx_prefix[6*n +: 6];
-        rank_byte = mask_wide[8*n +: 8];
+        rank_byte = mask_wide[8*n +: 7];
       end
   end
 
-  wire [6:0] rank_below = rank_byte[6:0] & ((7'd1 << cce[2:0]) - 7'd1);
+  wire [6:0] rank_below = rank_byte & ((7'd1 << cce[2:0]) - 7'd1);
   wire [1:0] rank_pair0 = rank_below[0] + rank_below[1];
   wire [1:0] rank_pair1 = rank_below[2] + rank_below[3];
   wire [1:0] rank_pair2 = rank_below[4] + rank_below[5];
   wire [2:0] rank_low = (rank_pair0 + rank_pair1) + (rank_pair2 + rank_below[6]);
 
+  reg init_valid;
   reg [5:0] rank;
   reg [2:0] rank_reg;
   always @(posedge clk) begin
-    rank <= rank_base + {3'd0, rank_low};
+    if (init_valid)
+      rank <= rank_base + {3'd0, rank_low};
+    else if (cce_left != {IW{1'b0}})
+      rank <= rank + {5'd0, cce_reg == 3'd0};
     rank_reg <= cce_reg;
   end
 
@@ -266,19 +276,35 @@ module gather_engine #(
     entry <= {slot_add(base_slot, rank_slot), rank_reg};
 
   // LIST BUILD, FREQUENCY SIDE
-  reg init_valid;
-  reg [9:0] init_bundle;                 // first logical bundle
   always @(posedge clk) begin
     if (rst)
       init_valid <= 1'b0;
     else
       init_valid <= build_start;
-    if (build_start)
-      init_bundle <= pick_bundle;
   end
 
-  wire [2:0] init_third_rem = init_bundle % 3;
-  wire [2:0] init_sixth_rem = init_bundle % 6;
+  // Only a division by 3 is left once the factor 6 / L is folded into each case. It is a multiply by
+  // 683 / 2048, exact below 1024, with the remainder from the base-4 digit sum.
+  reg [9:0] third_in;
+  always @* begin
+    case ({ctx_bundle, row_count})
+      {3'd3, 3'd3}: third_in = {1'b0, cce, 1'b0};
+      {3'd6, 3'd6}: third_in = {3'd0, cce[7:1]};
+      default: third_in = {2'd0, cce};
+    endcase
+  end
+
+  wire [20:0] third_product = third_in * 11'd683;
+  wire [9:0] third = third_product[20:11];
+  wire [3:0] digit_sum = {2'd0, third_in[1:0]} + {2'd0, third_in[3:2]} + {2'd0, third_in[5:4]} + {2'd0, third_in[7:6]} + {2'd0, third_in[9:8]};
+  reg [1:0] third_rem;
+  always @* begin
+    case (digit_sum)
+      4'd1, 4'd4, 4'd7, 4'd10, 4'd13: third_rem = 2'd1;
+      4'd2, 4'd5, 4'd8, 4'd11, 4'd14: third_rem = 2'd2;
+      default: third_rem = 2'd0;
+    endcase
+  end
 
   reg order_valid;
   reg [2:0] first_row;                   // interleaver row of the first bundle
@@ -289,21 +315,41 @@ module gather_engine #(
     else
       order_valid <= init_valid;
     if (init_valid) begin
-      case (rows)
-        3'd2: begin
-          first_column <= init_bundle / 10'd2;
-          first_row <= {2'd0, init_bundle[0]};
+      case ({ctx_bundle, row_count})
+        {3'd2, 3'd2}: begin
+          first_column <= {2'd0, cce} + {3'd0, cce[7:1]};
+          first_row <= {2'd0, cce[0]};
         end
-        3'd3: begin
-          first_column <= init_bundle / 10'd3;
-          first_row <= init_third_rem;
+        {3'd2, 3'd3}: begin
+          first_column <= {2'd0, cce};
+          first_row <= 3'd0;
         end
-        3'd6: begin
-          first_column <= init_bundle / 10'd6;
-          first_row <= init_sixth_rem;
+        {3'd2, 3'd6}: begin
+          first_column <= {3'd0, cce[7:1]};
+          first_row <= {1'b0, cce[0], cce[0]};
+        end
+        {3'd3, 3'd2}: begin
+          first_column <= {2'd0, cce};
+          first_row <= 3'd0;
+        end
+        {3'd3, 3'd3}, {3'd6, 3'd3}: begin
+          first_column <= third;
+          first_row <= {1'b0, third_rem};
+        end
+        {3'd3, 3'd6}: begin
+          first_column <= third;
+          first_row <= {third_rem, 1'b0};
+        end
+        {3'd6, 3'd2}: begin
+          first_column <= {3'd0, cce[7:1]};
+          first_row <= {2'd0, cce[0]};
+        end
+        {3'd6, 3'd6}: begin
+          first_column <= third;
+          first_row <= {third_rem, cce[0]};
         end
         default: begin
-          first_column <= init_bundle;
+          first_column <= {2'd0, cce} * per_cce;
           first_row <= 3'd0;
         end
       endcase
@@ -312,19 +358,21 @@ module gather_engine #(
 
   // list position of each interleaver row's first bundle
   reg [IW-1:0] row_start [0:5];
-  reg [IW-1:0] row_start_next [0:5];
+  reg [4:0] row_extra;                   // rows 0 to 4 that hold one bundle more
   reg [2:0] row_offset;
   always @* begin
-    row_start_next[0] = {IW{1'b0}};
-    for (n = 1; n < 6; n = n + 1) begin
-      row_offset = n[2:0] - 3'd1 - first_row;
-      if (n[2:0] - 3'd1 < first_row)
-        row_offset = row_offset + rows;
-      row_start_next[n] = row_start_next[n-1] + run_length + {{(IW-1){1'b0}}, row_offset < run_extra};
+    for (n = 0; n < 5; n = n + 1) begin
+      row_offset = n[2:0] - first_row;
+      if (n[2:0] < first_row)
+        row_offset = row_offset + row_count;
+      row_extra[n] = row_offset < run_extra;
     end
   end
 
-  wire [9:0] first_physical = first_row * ctx_columns + first_column;
+  wire [1:0] extra_low = row_extra[0] + row_extra[1];
+  wire [1:0] extra_high = row_extra[2] + row_extra[3];
+
+    wire [9:0] first_physical = first_row * ctx_columns + first_column;
 
   reg [IW-1:0] order_left;
   reg [2:0] order_row;
@@ -333,7 +381,7 @@ module gather_engine #(
   reg [9:0] order_physical;              // b' of the bundle, before the shift
   reg [IW-1:0] unwrapped;                // bundles whose shifted index stays below NBUN
 
-  wire [2:0] order_row_step = (order_row + 3'd1 == rows) ? 3'd0 : order_row + 3'd1;
+  wire [2:0] order_row_step = (order_row + 3'd1 == row_count) ? 3'd0 : order_row + 3'd1;
   wire [9:0] shifted = order_physical + {1'b0, ctx_shift};
   wire order_wraps = ctx_interleaved & (shifted >= {1'b0, ctx_bundles});
   wire [IW-1:0] order_pos = row_start[order_row] + order_run;
@@ -344,8 +392,12 @@ module gather_engine #(
 
   always @(posedge clk) begin
     if (order_valid) begin
-      for (n = 0; n < 6; n = n + 1)
-        row_start[n] <= row_start_next[n];
+      row_start[0] <= {IW{1'b0}};
+      row_start[1] <= run_multiple[1] + {{(IW-1){1'b0}}, row_extra[0]};
+      row_start[2] <= run_multiple[2] + {{(IW-2){1'b0}}, extra_low};
+      row_start[3] <= run_multiple[3] + {{(IW-2){1'b0}}, extra_low} + {{(IW-1){1'b0}}, row_extra[2]};
+      row_start[4] <= run_multiple[4] + {{(IW-2){1'b0}}, extra_low} + {{(IW-2){1'b0}}, extra_high};
+      row_start[5] <= run_multiple[5] + {{(IW-2){1'b0}}, extra_low} + {{(IW-2){1'b0}}, extra_high} + {{(IW-1){1'b0}}, row_extra[4]};
     end
   end
 
@@ -367,7 +419,7 @@ module gather_engine #(
       order_row <= order_row_step;
       if (order_row_step == order_row0)
         order_run <= order_run + 1'b1;
-      if (order_row + 3'd1 == rows)
+      if (order_row + 3'd1 == row_count)
         order_physical <= order_physical - {1'b0, ctx_bundles} + {2'd0, ctx_columns} + 10'd1;
       else
         order_physical <= order_physical + {2'd0, ctx_columns};
@@ -517,7 +569,8 @@ module gather_engine #(
   reg [PW+7:0] win [0:3];                // {q, row, bank}
   wire [PW+7:0] offered = fifo_head[PW+7:0];
   wire win_full = win_count == 3'd4;
-  wire enter = offer_ok & (grant | ~win_full);
+  wire enter_refused = offer_ok & ~win_full;
+  wire enter = grant ? offer_ok : enter_refused;
 
   reg [PW+7:0] win_granted [0:3];
   reg [PW+7:0] win_refused [0:3];
@@ -566,13 +619,14 @@ module gather_engine #(
       req_valid <= win_count_next != 3'd0;
       fifo_count <= fifo_count + {1'b0, push} - {1'b0, enter};
     end
-    if (push & ((fifo_count == 2'd0) | enter))
-      fifo_head <= fifo_in;
-    else if (enter)
-      fifo_head <= fifo_spare;
+    fifo_head <= enter ? head_after_enter : head_kept;
     if (push & (fifo_count == 2'd1))
       fifo_spare <= fifo_in;
   end
+
+  // The grant is the last select of every window and head register, so both outcomes are prepared first.
+  wire [PW+8:0] head_after_enter = push ? fifo_in : fifo_spare;
+  wire [PW+8:0] head_kept = (push & (fifo_count == 2'd0)) ? fifo_in : fifo_head;
 
   assign req_bank = win[0][BW-1:0];
 
@@ -594,7 +648,7 @@ module gather_engine #(
       tag_index <= ctx_first_cand;
     else if (enter & fifo_head[PW+8])
       tag_index <= tag_index + 6'd1;
-    if (enter & fifo_head[PW+8]) begin
+    if (offer_ok & fifo_head[PW+8]) begin
       tag_cand <= tag_index;
       tag_occ <= ctx_tag;
     end

@@ -53,23 +53,30 @@ module reorder_buffer #(
   reg [1:0] tag_tail;
   reg [2:0] tag_count;
   wire [TW-1:0] tag_now = tag_queue[tag_head];
-  wire [9:0] cand_length = tag_now[9:0];
+  wire [9:0] cand_end = tag_now[9:0];     // candidate length less one
 
   // ISSUE
+  // head_written mirrors the written bit of entry rdptr, so the 128-way select stays off the issue path.
   reg [127:0] written;
+  reg head_written;
+  reg [6:0] entry_after;                 // rdptr + 1
   reg reading;                           // a read was issued in the previous cycle
   reg [9:0] beat;                        // REs of the head candidate already issued
   reg [2:0] queue_valid;
   wire beat_first = beat == 10'd0;
-  wire beat_last = beat + 10'd1 == cand_length;
+  wire beat_last = beat == cand_end;
   wire room = ~queue_valid[2] & ~(queue_valid[1] & reading);
-  wire issue = written[rdptr[6:0]] & room;
+  wire issue = head_written & room;
   wire tag_pop = issue & beat_last;
+  wire written_now = written[rdptr[6:0]] | (wr_valid & (stage_entry[3] == rdptr[6:0]));
+  wire written_after = written[entry_after] | (wr_valid & (stage_entry[3] == entry_after));
 
   always @(posedge clk) begin
     if (rst) begin
       written <= 128'd0;
+      head_written <= 1'b0;
       rdptr <= 8'd0;
+      entry_after <= 7'd1;
       reading <= 1'b0;
       beat <= 10'd0;
     end else begin
@@ -79,9 +86,11 @@ module reorder_buffer #(
         else if (issue & (rdptr[6:0] == n[6:0]))
           written[n] <= 1'b0;
       end
+      head_written <= issue ? written_after : written_now;
       reading <= issue;
       if (issue) begin
         rdptr <= rdptr + 8'd1;
+        entry_after <= entry_after + 7'd1;
         beat <= beat_last ? 10'd0 : beat + 10'd1;
       end
     end
@@ -100,7 +109,7 @@ module reorder_buffer #(
       tag_count <= tag_count + {2'd0, tag_push} - {2'd0, tag_pop};
     end
     if (tag_push)
-      tag_queue[tag_tail] <= {tag_cand, tag_occ, tag_length};
+      tag_queue[tag_tail] <= {tag_cand, tag_occ, tag_length - 10'd1};
   end
 
   assign tag_full = tag_count == 3'd4;
