@@ -52,6 +52,24 @@ module gather_engine #(
   localparam [IW-1:0] BUNDLES_L6 = AL;
   localparam [9:0] CAND_LENGTH = 54 * AL;
 
+  // bundles of a candidate per interleaver row, and rows with one more, by bundle size L and rows R
+  localparam [IW-1:0] RUN_L2_R2 = 3 * AL / 2;
+  localparam [IW-1:0] RUN_L2_R3 = AL;
+  localparam [IW-1:0] RUN_L2_R6 = AL / 2;
+  localparam [IW-1:0] RUN_L3_R2 = AL;
+  localparam [IW-1:0] RUN_L3_R3 = 2 * AL / 3;
+  localparam [IW-1:0] RUN_L3_R6 = AL / 3;
+  localparam [IW-1:0] RUN_L6_R2 = AL / 2;
+  localparam [IW-1:0] RUN_L6_R3 = AL / 3;
+  localparam [IW-1:0] RUN_L6_R6 = AL / 6;
+  localparam [2:0] EXTRA_L2_R2 = 3 * AL % 2;
+  localparam [2:0] EXTRA_L2_R6 = 3 * AL % 6;
+  localparam [2:0] EXTRA_L3_R3 = 2 * AL % 3;
+  localparam [2:0] EXTRA_L3_R6 = 2 * AL % 6;
+  localparam [2:0] EXTRA_L6_R2 = AL % 2;
+  localparam [2:0] EXTRA_L6_R3 = AL % 3;
+  localparam [2:0] EXTRA_L6_R6 = AL % 6;
+
   integer n;
 
   // SLOT ARITHMETIC
@@ -116,12 +134,6 @@ module gather_engine #(
       rows = ctx_interleave;
   end
 
-  wire [IW-1:0] bundles_half = bundles / 2;
-  wire [IW-1:0] bundles_third = bundles / 3;
-  wire [IW-1:0] bundles_sixth = bundles / 6;
-  wire [2:0] bundles_third_rem = bundles % 3;
-  wire [2:0] bundles_sixth_rem = bundles % 6;
-
   reg [2:0] row_count;                   // interleaver rows of this gather
   reg [IW-1:0] run_length;               // bundles of the candidate in each interleaver row
   reg [2:0] run_extra;                   // rows that hold one bundle more
@@ -129,18 +141,42 @@ module gather_engine #(
   always @(posedge clk) begin
     if (gather_start) begin
       row_count <= rows;
-      case (rows)
-        3'd2: begin
-          run_length <= bundles_half;
-          run_extra <= {2'd0, bundles[0]};
+      case ({ctx_bundle, rows})
+        {3'd2, 3'd2}: begin
+          run_length <= RUN_L2_R2;
+          run_extra <= EXTRA_L2_R2;
         end
-        3'd3: begin
-          run_length <= bundles_third;
-          run_extra <= bundles_third_rem;
+        {3'd2, 3'd3}: begin
+          run_length <= RUN_L2_R3;
+          run_extra <= 3'd0;
         end
-        3'd6: begin
-          run_length <= bundles_sixth;
-          run_extra <= bundles_sixth_rem;
+        {3'd2, 3'd6}: begin
+          run_length <= RUN_L2_R6;
+          run_extra <= EXTRA_L2_R6;
+        end
+        {3'd3, 3'd2}: begin
+          run_length <= RUN_L3_R2;
+          run_extra <= 3'd0;
+        end
+        {3'd3, 3'd3}: begin
+          run_length <= RUN_L3_R3;
+          run_extra <= EXTRA_L3_R3;
+        end
+        {3'd3, 3'd6}: begin
+          run_length <= RUN_L3_R6;
+          run_extra <= EXTRA_L3_R6;
+        end
+        {3'd6, 3'd2}: begin
+          run_length <= RUN_L6_R2;
+          run_extra <= EXTRA_L6_R2;
+        end
+        {3'd6, 3'd3}: begin
+          run_length <= RUN_L6_R3;
+          run_extra <= EXTRA_L6_R3;
+        end
+        {3'd6, 3'd6}: begin
+          run_length <= RUN_L6_R6;
+          run_extra <= EXTRA_L6_R6;
         end
         default: begin
           run_length <= bundles;
@@ -149,7 +185,7 @@ module gather_engine #(
       endcase
     end
     for (n = 1; n < 6; n = n + 1)
-      run_multiple[n] <= run_length * n[2:0];
+      run_multiple[n] <= run_length * n[IW-1:0];
   end
 
   // Split the base slot into row and bank over two cycles, so each step divides a narrow value.
@@ -604,6 +640,10 @@ module gather_engine #(
 
   wire [2:0] win_count_next = grant ? count_granted : count_refused;
 
+  // The grant is the last select of every window and head register, so both outcomes are prepared first.
+  wire [PW+8:0] head_after_enter = push ? fifo_in : fifo_spare;
+  wire [PW+8:0] head_kept = (push & (fifo_count == 2'd0)) ? fifo_in : fifo_head;
+
   always @(posedge clk) begin
     for (n = 0; n < 4; n = n + 1)
       win[n] <= grant ? win_granted[n] : win_refused[n];
@@ -624,9 +664,6 @@ module gather_engine #(
       fifo_spare <= fifo_in;
   end
 
-  // The grant is the last select of every window and head register, so both outcomes are prepared first.
-  wire [PW+8:0] head_after_enter = push ? fifo_in : fifo_spare;
-  wire [PW+8:0] head_kept = (push & (fifo_count == 2'd0)) ? fifo_in : fifo_head;
 
   assign req_bank = win[0][BW-1:0];
 

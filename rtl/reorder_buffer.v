@@ -126,16 +126,23 @@ module reorder_buffer #(
     .write_data(wr_data)
   );
 
+  // The port register's tag fields are reset, and so is their source, so first and last are never unknown.
   reg [QW-65:0] read_tag;                // first, last, candidate, occasion of the RE being read
   always @(posedge clk)
-    if (issue)
+    if (rst)
+      read_tag <= {(QW-64){1'b0}};
+    else if (issue)
       read_tag <= {beat_first, beat_last, tag_now[TW-1:10]};
 
   // OUTPUT QUEUE
   // Entry 0 is the port register, and lane_ready is its load enable.
-  reg [QW-1:0] queue [0:2];
+  reg [QW-65:0] port_tag;
+  reg [63:0] port_data;
+  reg [QW-1:0] queue [1:2];
   wire [QW-1:0] arriving = {read_tag, read_data};
   wire pop = queue_valid[0] & lane_ready;
+  wire port_load = ~queue_valid[0] | lane_ready;
+  wire [QW-1:0] port_next = queue_valid[1] ? queue[1] : arriving;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -152,8 +159,12 @@ module reorder_buffer #(
   end
 
   always @(posedge clk) begin
-    if (~queue_valid[0] | lane_ready)
-      queue[0] <= queue_valid[1] ? queue[1] : arriving;
+    if (rst)
+      port_tag <= {(QW-64){1'b0}};
+    else if (port_load)
+      port_tag <= port_next[QW-1:64];
+    if (port_load)
+      port_data <= port_next[63:0];
     if (pop)
       queue[1] <= queue_valid[2] ? queue[2] : arriving;
     else if (~queue_valid[1])
@@ -163,7 +174,8 @@ module reorder_buffer #(
   end
 
   assign lane_valid = queue_valid[0];
-  assign {lane_first, lane_last, lane_cand, lane_occ, lane_data} = queue[0];
+  assign {lane_first, lane_last, lane_cand, lane_occ} = port_tag;
+  assign lane_data = port_data;
 
   assign busy = (|stage_valid) | (|written) | reading | queue_valid[0] | (tag_count != 3'd0);
 
