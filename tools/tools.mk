@@ -1,0 +1,3 @@
+# Tool-specific make rules: synthesis and equivalence, then place and route.
+include tools/synth.mk
+include tools/pnr.mk
