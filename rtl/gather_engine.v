@@ -42,10 +42,10 @@ module gather_engine #(
   localparam BW = $clog2(NB);
   localparam SW = $clog2(NB * 256);
   localparam PW = BW + 8;                // slot as {row, bank}
-  localparam EW = PW + 3;                // list entry: CCE slot and REG offset
   localparam AL = 1 << ENGINE;
   localparam LMAX = 3 * AL;              // most bundles in one candidate
   localparam IW = $clog2(LMAX + 1);
+  localparam HW = $clog2(6 * AL);        // REG offset within a candidate
   localparam [BW:0] BANKS = NB;
   localparam [IW-1:0] BUNDLES_L2 = 3 * AL;
   localparam [IW-1:0] BUNDLES_L3 = 2 * AL;
@@ -223,8 +223,10 @@ module gather_engine #(
   reg [1:0] ready;                       // list complete and not yet walked
   reg [IW-1:0] start0;                   // first list entry in frequency order
   reg [IW-1:0] start1;
-  reg [EW-1:0] list0 [0:LMAX-1];
-  reg [EW-1:0] list1 [0:LMAX-1];
+  reg [HW-1:0] list0 [0:LMAX-1];         // first REG of each bundle, in frequency order
+  reg [HW-1:0] list1 [0:LMAX-1];
+  reg [PW-1:0] cand_slot0;               // slot of the candidate's first REG
+  reg [PW-1:0] cand_slot1;
 
   // CANDIDATE PICK
   wire [5:0] pick_index = gather_start ? ctx_first_cand : build_index;
@@ -240,35 +242,14 @@ module gather_engine #(
   wire build_start = gather_start ? (ctx_num_cand != 5'd0) : (active & build_more & ~build_busy & ~ready[write_buffer]);
 
   // LIST BUILD, CCE SIDE
-  reg [IW-1:0] cce_left;
   reg [7:0] cce;
-  reg [2:0] cce_reg;                     // first REG of the bundle within its CCE
-  wire [3:0] cce_reg_step = cce_reg + ctx_bundle;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      cce_left <= {IW{1'b0}};
-    end else if (build_start) begin
-      cce_left <= bundles;
-    end else if (cce_left != {IW{1'b0}}) begin
-      cce_left <= cce_left - 1'b1;
-    end
-    if (build_start) begin
+  always @(posedge clk)
+    if (build_start)
       cce <= pick_cce;
-      cce_reg <= 3'd0;
-    end else if (cce_left != {IW{1'b0}}) begin
-      if (cce_reg_step >= 4'd6) begin
-        cce <= cce + 8'd1;
-        cce_reg <= 3'd0;
-      end else begin
-        cce_reg <= cce_reg_step[2:0];
-      end
-    end
-  end
 
   // RANK AMONG THE USED CCES
-  // Every CCE of a candidate is used, so the ranks within a candidate are consecutive and only the
-  // first CCE is looked up.
+  // Every CCE of a candidate is used, so their ranks are consecutive and the slot of REG g of bundle
+  // x0 + i is the candidate's first slot plus 9 * (L * i + g). Only the first CCE is looked up.
   wire [135:0] mask_wide = {1'b0, ctx_mask};
   reg [5:0] rank_base;
   reg [6:0] rank_byte;
@@ -290,14 +271,9 @@ module gather_engine #(
 
   reg init_valid;
   reg [5:0] rank;
-  reg [2:0] rank_reg;
-  always @(posedge clk) begin
+  always @(posedge clk)
     if (init_valid)
       rank <= rank_base + {3'd0, rank_low};
-    else if (cce_left != {IW{1'b0}})
-      rank <= rank + {5'd0, cce_reg == 3'd0};
-    rank_reg <= cce_reg;
-  end
 
   reg [PW-1:0] rank_slot;
   always @* begin
@@ -306,10 +282,6 @@ module gather_engine #(
       if (rank == n[5:0])
         rank_slot = slot_split(54 * n);
   end
-
-  reg [EW-1:0] entry;
-  always @(posedge clk)
-    entry <= {slot_add(base_slot, rank_slot), rank_reg};
 
   // LIST BUILD, FREQUENCY SIDE
   always @(posedge clk) begin
@@ -416,6 +388,7 @@ module gather_engine #(
   reg [IW-1:0] order_run;
   reg [9:0] order_physical;              // b' of the bundle, before the shift
   reg [IW-1:0] unwrapped;                // bundles whose shifted index stays below NBUN
+  reg [HW-1:0] order_offset;             // L * i for bundle x0 + i
 
   wire [2:0] order_row_step = (order_row + 3'd1 == row_count) ? 3'd0 : order_row + 3'd1;
   wire [9:0] shifted = order_physical + {1'b0, ctx_shift};
@@ -451,7 +424,9 @@ module gather_engine #(
       order_run <= {IW{1'b0}};
       order_physical <= first_physical;
       unwrapped <= {IW{1'b0}};
+      order_offset <= {HW{1'b0}};
     end else if (order_write) begin
+      order_offset <= order_offset + ctx_bundle;
       order_row <= order_row_step;
       if (order_row_step == order_row0)
         order_run <= order_run + 1'b1;
@@ -464,10 +439,14 @@ module gather_engine #(
   end
 
   always @(posedge clk) begin
+    if (order_valid & ~write_buffer)
+      cand_slot0 <= slot_add(base_slot, rank_slot);
+    if (order_valid & write_buffer)
+      cand_slot1 <= slot_add(base_slot, rank_slot);
     if (order_write & ~write_buffer)
-      list0[order_pos] <= entry;
+      list0[order_pos] <= order_offset;
     if (order_write & write_buffer)
-      list1[order_pos] <= entry;
+      list1[order_pos] <= order_offset;
     if (order_write & order_last & ~write_buffer)
       start0 <= list_start;
     if (order_write & order_last & write_buffer)
@@ -481,6 +460,10 @@ module gather_engine #(
   reg [IW-1:0] walk_entry;               // list index of walk_bundle
   reg [2:0] walk_reg;                    // REG within the bundle, k * N + t
   reg [4:0] walk_count;                  // candidates whose REGs have all been taken
+  reg [HW-1:0] reg_offset;
+  reg [PW-1:0] reg_base;
+  reg offset_first;
+  reg offset_ready;
   reg [PW-1:0] reg_slot;
   reg reg_first;
   reg reg_ready;
@@ -493,14 +476,15 @@ module gather_engine #(
   wire [6:0] wait_cycles = {bundles, 1'b0} + 2;
   wire walk_done = walk_count == ctx_num_cand;
   wire walk_valid = active & ready[read_buffer] & ~walk_done;
-  wire [EW-1:0] walk_item = read_buffer ? list1[walk_entry] : list0[walk_entry];
-  wire [2:0] walk_offset = walk_item[2:0] + walk_reg;
+  // A one-bundle candidate needs no list, so its walk starts before the list is written.
+  wire single = bundles == {{(IW-1){1'b0}}, 1'b1};
+  wire [HW-1:0] walk_item = single ? {HW{1'b0}} : read_buffer ? list1[walk_entry] : list0[walk_entry];
 
   reg [PW-1:0] offset_slot;
   always @* begin
     offset_slot = {PW{1'b0}};
-    for (n = 0; n < 8; n = n + 1)
-      if (walk_offset == n[2:0])
+    for (n = 0; n < 6 * AL; n = n + 1)
+      if (reg_offset == n[HW-1:0])
         offset_slot = slot_split(9 * n);
   end
 
@@ -517,9 +501,13 @@ module gather_engine #(
   wire [IW-1:0] walk_entry_step = (walk_entry + 1'b1 == bundles) ? {IW{1'b0}} : walk_entry + 1'b1;
   wire build_last = order_write & order_last;
 
+  // REG start in two steps: offset within the candidate, then the slot
   always @(posedge clk) begin
-    reg_slot <= slot_add(walk_item[EW-1:3], offset_slot);
-    reg_first <= (walk_symbol == 2'd0) & (walk_bundle == {IW{1'b0}}) & (walk_reg == 3'd0);
+    reg_offset <= walk_item + walk_reg;
+    reg_base <= read_buffer ? cand_slot1 : cand_slot0;
+    offset_first <= (walk_symbol == 2'd0) & (walk_bundle == {IW{1'b0}}) & (walk_reg == 3'd0);
+    reg_slot <= slot_add(reg_base, offset_slot);
+    reg_first <= offset_first;
   end
 
   always @(posedge clk) begin
@@ -529,6 +517,7 @@ module gather_engine #(
       walk_bundle <= {IW{1'b0}};
       walk_reg <= 3'd0;
       walk_count <= 5'd0;
+      offset_ready <= 1'b0;
       reg_ready <= 1'b0;
     end else if (gather_start) begin
       read_buffer <= 1'b0;
@@ -536,9 +525,11 @@ module gather_engine #(
       walk_bundle <= {IW{1'b0}};
       walk_reg <= 3'd0;
       walk_count <= 5'd0;
+      offset_ready <= 1'b0;
       reg_ready <= 1'b0;
     end else begin
-      reg_ready <= walk_valid & ~take_reg;
+      offset_ready <= walk_valid & ~take_reg;
+      reg_ready <= offset_ready & ~take_reg;
       if (take_reg) begin
         if (!bundle_end) begin
           walk_reg <= walk_reg_step[2:0];
@@ -726,11 +717,11 @@ module gather_engine #(
         end
         if (build_last)
           write_buffer <= ~write_buffer;
-        if (build_last & ~write_buffer)
+        if ((build_last | (order_valid & single)) & ~write_buffer)
           ready[0] <= 1'b1;
         else if (take_reg & cand_end & ~read_buffer)
           ready[0] <= 1'b0;
-        if (build_last & write_buffer)
+        if ((build_last | (order_valid & single)) & write_buffer)
           ready[1] <= 1'b1;
         else if (take_reg & cand_end & read_buffer)
           ready[1] <= 1'b0;
