@@ -1,0 +1,86 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {L R SL}
+set slow_corner SS
+set macro_masters {fakeram_256x64 fakeregfile_128x64}
+set site_name asap7sc7p5t
+
+# FLOORPLAN
+# Utilization counts standard cells, taps and macros over the core, measured after the scan swap.
+set core_utilization 0.52
+set core_aspect 1.6
+set core_margin 2.16
+# M4 pins of the macros sit on a 0.288 um pitch, so macro origins go on 2.16 um, a common multiple of the row height and the M4 pitch.
+set macro_grid 2.16
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_rule 30
+
+# MACROS
+set bank_master fakeram_256x64
+set rob_master fakeregfile_128x64
+set macro_halo 2.16
+# Each macro pin turns onto a vertical track in its channel. M3, M5 and M7 give 64 tracks per um, of which half are counted free of supply straps and cell pins.
+set channel_tracks_per_um 32
+# Hold repair puts about five buffers on each macro input.
+set hold_buffers_per_input 5
+set hold_buffer_master BUFx2_ASAP7_75t_R
+set channel_density 0.6
+set rob_step_limit 8.64
+set east_strip 5.4
+
+# PINS
+set pin_layers_hor {M4 M6}
+set pin_layers_ver {M5 M7}
+set clock_pin_span 4.0
+set pin_sides {
+  north {core_clk core_rst_n scan_en scan_mode scan_in* scan_out* cfg_* status_*}
+  west  {fft_clk fft_rst_n fft_*}
+  east  {pdcch_* pdsch_*}
+}
+
+# SUPPLY GRID
+set supply_pin_layer M9
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set macro_m5_width 0.12
+set macro_m5_pitch 2.7
+set mesh_width 1.6
+set mesh_pitch 10.8
+set mesh_offset 2.0
+# M6 and M8 both run west to east, so the mesh lands on the M5 straps. Cut pitches keep the stacked vias within the V6 and V8 spacing rules.
+set cut_pitch_m5_m8 0.078
+set cut_pitch_m8_m9 0.114
+# The platform gives M8 and M9 no resistance; these are the extraction rules' values.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# ROUTING
+# M1 carries cell pins and rails only.
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_layers {M8 M9}
+
+# PLACEMENT
+set place_density 0.60
+# The arbiter and gather engines stay sparse so the late change can add gates beside them.
+set sparse_patterns {u_bank_arbiter.* g_engine\[*\].u_gather_engine.*}
+set sparse_padding 2
+
+# SCAN
+# Instance patterns here and in the flow match names with their escapes removed.
+set scan_chain_count 16
+set scan_swap_from {DFFHQNx(\d)_ASAP7_75t_(\w+)}
+set scan_swap_to {SDFHx\1_ASAP7_75t_\2}
+set scan_clock_ports {core_clk fft_clk}
+set sync_first_stage {*.meta_q*}
+set scan_bin_height 10.8
