@@ -46,7 +46,7 @@ module gather_engine #(
   localparam LMAX = 3 * AL;              // most bundles in one candidate
   localparam IW = $clog2(LMAX + 1);
   localparam HW = $clog2(6 * AL);        // REG offset within a candidate
-  localparam [BW:0] BANKS = NB;
+  localparam [BW:0] BANKS = NB[BW:0];
   localparam [IW-1:0] BUNDLES_L2 = 3 * AL;
   localparam [IW-1:0] BUNDLES_L3 = 2 * AL;
   localparam [IW-1:0] BUNDLES_L6 = AL;
