@@ -79,15 +79,29 @@ proc input_pins {master} {
   }
   return $count
 }
-proc module_area {pattern} {
+proc pin_logic_area {master_name} {
   global block
   set area 0.0
+  set macros 0
   foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
-      set area [expr {$area + [master_area [$inst getMaster]]}]
+    if {[[$inst getMaster] getName] ne $master_name} { continue }
+    incr macros
+    set neighbours {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+      # Clock and broadcast nets reach far beyond the macro and are left out.
+      if {[$net getITermCount] > 8} { continue }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {![[$cell getMaster] isBlock]} { dict set neighbours [$cell getId] $cell }
+      }
+    }
+    dict for {id cell} $neighbours {
+      set area [expr {$area + [master_area [$cell getMaster]]}]
     }
   }
-  return $area
+  expr {$area / max(1, $macros)}
 }
 
 set bank [$db findMaster $bank_master]
@@ -114,15 +128,14 @@ set robs [lsort -integer -index 0 $robs]
 set bank_count [llength $banks]
 puts "floorplan: $bank_count grid banks, [llength $robs] reorder buffers"
 
-# A channel must turn every pin of its macros onto a vertical track, and hold their port logic and hold buffers.
-set bank_port_area [expr {[module_area {g_bank\[*\].u_bank_port.*}] / $bank_count}]
-set bank_cells [expr {$bank_port_area + [input_pins $bank] * $hold_buffers_per_input * $hold_area}]
+# A channel must turn every pin of its macros onto a vertical track, and hold the cells wired to those pins and
+# their hold buffers.
+set bank_cells [expr {[pin_logic_area $bank_master] + [input_pins $bank] * $hold_buffers_per_input * $hold_area}]
 set bank_channel_routes [expr {2.0 * [signal_pins $bank] / $channel_tracks_per_um}]
 set bank_channel_cells [expr {2.0 * $bank_cells / ($channel_density * $bank_height) + 2 * $macro_halo}]
 set bank_channel [snap_up [expr {max($bank_channel_routes, $bank_channel_cells)}] 1.08]
 
-set rob_logic_area [expr {[module_area {g_lane\[*\].u_reorder_buffer.*}] / [llength $robs]}]
-set rob_cells [expr {$rob_logic_area + [input_pins $rob] * $hold_buffers_per_input * $hold_area}]
+set rob_cells [expr {[pin_logic_area $rob_master] + [input_pins $rob] * $hold_buffers_per_input * $hold_area}]
 set rob_channel_routes [expr {1.0 * [signal_pins $rob] / $channel_tracks_per_um}]
 set rob_channel_cells [expr {$rob_cells / ($channel_density * $rob_height) + 2 * $macro_halo}]
 set rob_channel [snap_up [expr {max($rob_channel_routes, $rob_channel_cells)}] 1.08]

@@ -26,7 +26,11 @@ foreach clock [get_clocks *] {
   foreach path $paths { set tns [expr {$tns + [get_property $path slack]}] }
   set worst [find_timing_paths -path_group $name -sort_by_slack -group_path_count 1]
   set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
-  puts $report [format "clock %s wns %s tns %.1f failing %d" $name $wns $tns [llength $paths]]
+  set inner [find_timing_paths -path_group $name -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -sort_by_slack -group_path_count 1]
+  set inner_wns [expr {[llength $inner] ? [get_property [lindex $inner 0] slack] : "none"}]
+  puts $report [format "clock %s wns %s tns %.1f failing %d, register to register wns %s" \
+    $name $wns $tns [llength $paths] $inner_wns]
 }
 
 set arbiter_pins {}
