@@ -80,7 +80,7 @@ module gather_engine #(
     begin
       row = (slot / NB) % 256;
       bank = slot % NB;
-      slot_split = {row[7:0], bank[BW-1:0]};  // row and bank are narrow by construction
+      slot_split = {row[7:0], bank[BW-1:0]};
     end
   endfunction
 
@@ -185,7 +185,7 @@ module gather_engine #(
       endcase
     end
     for (n = 1; n < 6; n = n + 1)
-      run_multiple[n] <= run_length * n[IW-1:0];
+      run_multiple[n] <= run_length * n[2:0];
   end
 
   // Split the base slot into row and bank over two cycles, so each step divides a narrow value.
@@ -389,6 +389,11 @@ module gather_engine #(
   reg [9:0] order_physical;              // b' of the bundle, before the shift
   reg [IW-1:0] unwrapped;                // bundles whose shifted index stays below NBUN
   reg [HW-1:0] order_offset;             // L * i for bundle x0 + i
+  reg [HW-1:0] bundle_step;
+  always @* begin
+    bundle_step = {HW{1'b0}};
+    bundle_step[2:0] = ctx_bundle;
+  end
 
   wire [2:0] order_row_step = (order_row + 3'd1 == row_count) ? 3'd0 : order_row + 3'd1;
   wire [9:0] shifted = order_physical + {1'b0, ctx_shift};
@@ -426,7 +431,7 @@ module gather_engine #(
       unwrapped <= {IW{1'b0}};
       order_offset <= {HW{1'b0}};
     end else if (order_write) begin
-      order_offset <= order_offset + ctx_bundle;
+      order_offset <= order_offset + bundle_step;
       order_row <= order_row_step;
       if (order_row_step == order_row0)
         order_run <= order_run + 1'b1;
@@ -473,7 +478,12 @@ module gather_engine #(
   reg [7:0] q_next;
   reg [1:0] fifo_count;
 
-  wire [6:0] wait_cycles = {bundles, 1'b0} + 2;
+  reg [6:0] wait_cycles;                 // 2 * nb + 2
+  always @* begin
+    wait_cycles = 7'd0;
+    wait_cycles[IW:1] = bundles;
+    wait_cycles = wait_cycles + 7'd2;
+  end
   wire walk_done = walk_count == ctx_num_cand;
   wire walk_valid = active & ready[read_buffer] & ~walk_done;
   // A one-bundle candidate needs no list, so its walk starts before the list is written.
@@ -502,8 +512,14 @@ module gather_engine #(
   wire build_last = order_write & order_last;
 
   // REG start in two steps: offset within the candidate, then the slot
+  reg [HW-1:0] walk_reg_wide;
+  always @* begin
+    walk_reg_wide = {HW{1'b0}};
+    walk_reg_wide[2:0] = walk_reg;
+  end
+
   always @(posedge clk) begin
-    reg_offset <= walk_item + walk_reg;
+    reg_offset <= walk_item + walk_reg_wide;
     reg_base <= read_buffer ? cand_slot1 : cand_slot0;
     offset_first <= (walk_symbol == 2'd0) & (walk_bundle == {IW{1'b0}}) & (walk_reg == 3'd0);
     reg_slot <= slot_add(reg_base, offset_slot);
