@@ -365,7 +365,7 @@ module gather_engine #(
   end
 
   // list position of each interleaver row's first bundle
-  reg [IW-1:0] row_start [0:5];
+  reg [IW-1:0] row_start [1:5];
   reg [4:0] row_extra;                   // rows 0 to 4 that hold one bundle more
   reg [2:0] row_offset;
   always @* begin
@@ -398,7 +398,7 @@ module gather_engine #(
   wire [2:0] order_row_step = (order_row + 3'd1 == row_count) ? 3'd0 : order_row + 3'd1;
   wire [9:0] shifted = order_physical + {1'b0, ctx_shift};
   wire order_wraps = ctx_interleaved & (shifted >= {1'b0, ctx_bundles});
-  wire [IW-1:0] order_pos = row_start[order_row] + order_run;
+  wire [IW-1:0] order_pos = (order_row == 3'd0) ? order_run : row_start[order_row] + order_run;
   wire order_write = order_left != {IW{1'b0}};
   wire order_last = order_left == {{(IW-1){1'b0}}, 1'b1};
   wire [IW-1:0] unwrapped_total = unwrapped + {{(IW-1){1'b0}}, ~order_wraps};
@@ -406,7 +406,6 @@ module gather_engine #(
 
   always @(posedge clk) begin
     if (order_valid) begin
-      row_start[0] <= {IW{1'b0}};
       row_start[1] <= run_multiple[1] + {{(IW-1){1'b0}}, row_extra[0]};
       row_start[2] <= run_multiple[2] + {{(IW-2){1'b0}}, extra_low};
       row_start[3] <= run_multiple[3] + {{(IW-2){1'b0}}, extra_low} + {{(IW-1){1'b0}}, row_extra[2]};
