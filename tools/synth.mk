@@ -1,0 +1,97 @@
+THREADS ?= 4
+DESIGN_JSON ?= design.json
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# DESIGN
+design_field = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; print(" ".join(v if isinstance(v, list) else [v]))')
+ifneq ($(wildcard $(DESIGN_JSON)),)
+TOP := $(call design_field,top)
+RTL_FILES := $(call design_field,files)
+RTL_INCLUDE := $(call design_field,inc)
+RTL_DEFINES := $(call design_field,defines)
+endif
+
+# Parameters of the top for a trial, such as NB=12; empty keeps the RTL's own.
+SYNTH_PARAMETERS ?=
+RTL_OPTIONS = $(addprefix -I ,$(RTL_INCLUDE)) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix -G ,$(SYNTH_PARAMETERS))
+
+# LIBRARIES
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*))) \
+          $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+PHYSICAL_CELLS = $(foreach vt,L R SL,TAPCELL_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) \
+                 $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+# SYNTHESIS
+SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/redm_func.sdc
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: synth eqcheck-synth eqcheck-placed
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/redm_*) tools/synth.tcl
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl -top $(TOP) -out $(SYNTH_DIR) -sdc $(SYNTH_SDC) -threads $(THREADS) \
+	    -liberty "$(LIBERTY)" -files "$(RTL_FILES)" -include "$(RTL_INCLUDE)" -defines "$(RTL_DEFINES)" \
+	    -parameters "$(SYNTH_PARAMETERS)" \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|ERROR)|FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/units.tsv $(SYNTH_DIR)/thresholds.txt
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
+# everything it reads one level below. Scan outputs are left out, since the chains drive them after stitching.
+EQCHECK_DIR ?= build/eqcheck
+EQCHECK_WALL ?= 1800
+PLACED_NETLIST ?= build/pnr/placed.v
+SCAN_OUTPUTS = scan_out
+
+comma = ,
+yaml_list = [$(subst $() ,$(comma) ,$(foreach item,$(1),'$(item)'))]
+
+# Where the reference holds an x, as its findings list, the netlist may take any value there.
+# $(1) netlist, $(2) folder, $(3) cells without function
+define run_eqcheck
+	rm -rf $(EQCHECK_DIR)/$(2)
+	mkdir -p $(EQCHECK_DIR)/$(2)/in
+	python3 tools/strip_ports.py $(1) $(EQCHECK_DIR)/$(2)/in/$(TOP).v $(SCAN_OUTPUTS)
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/$(2)/in/stages
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIBERTY)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+	    --threads $(THREADS) -o $(EQCHECK_DIR)/$(2)/in/ref.v --findings $(EQCHECK_DIR)/$(2)/in/ref.findings \
+	    $(RTL_OPTIONS) $(RTL_FILES)
+	if grep -E '^(x|undriven|full_case|parallel_case)\b' $(EQCHECK_DIR)/$(2)/in/ref.findings; then \
+	    golden_x=dont_care; else golden_x=free; fi; \
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/$(TOP).v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: $(call yaml_list,$(abspath $(LIBERTY)))" \
+	    $(if $(3),"ignored_cells: $(call yaml_list,$(3))") \
+	    "mode: replace" \
+	    "golden_x: $$golden_x" \
+	    "coarse_cells: true" \
+	    "clock: ['core_clk', 'fft_clk']" \
+	    "reset: {core_rst_n: 0, fft_rst_n: 0}" \
+	    "reset_cycles: 4" \
+	    "constants: {scan_en: 0}" \
+	    "control_rule: off" \
+	    "hints: ['in/stages']" \
+	    "budget_wall_s: $(EQCHECK_WALL)" \
+	    "threads: $(THREADS)" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'eqcheck.log'" \
+	    > $(EQCHECK_DIR)/$(2)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)/$(2)) && eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -1 run.log; exit $$status
+endef
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(call run_eqcheck,$(SYNTH_NETLIST),synth)
+
+eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(call run_eqcheck,$(PLACED_NETLIST),placed,$(PHYSICAL_CELLS))
