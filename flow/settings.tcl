@@ -14,8 +14,8 @@ set core_margin 2.16
 # M4 pins of the macros sit on a 0.288 um pitch, so macro origins go on 2.16 um, a common multiple of the row height and the M4 pitch.
 set macro_grid 2.16
 set tap_master TAPCELL_ASAP7_75t_R
+# Taps 25 um apart keep every cell inside the kit's 30 um rule.
 set tap_distance 25
-set tap_rule 30
 
 # MACROS
 set bank_master fakeram_256x64
