@@ -146,7 +146,7 @@ puts [format "floorplan: bank channel %.2f um (routes %.2f, cells %.2f), reorder
 # Each row is split into units: a facing pair (MY, channel, R0) or, for an odd row, one R0 bank behind its channel.
 # Units are spread evenly along the row with equal gaps at both ends.
 proc place_bank_row {row_banks y} {
-  global core_lx core_width bank_width bank_channel site_width macro_grid
+  global core_lx core_width bank_width bank_height bank_channel site_width macro_grid channels
   set units {}
   for {set i 0} {$i + 1 < [llength $row_banks]} {incr i 2} {
     lappend units [list pair [lindex $row_banks $i] [lindex $row_banks [expr {$i + 1}]]]
@@ -165,18 +165,23 @@ proc place_bank_row {row_banks y} {
     set x [snap_down $x $site_width]
     if {[lindex $unit 0] eq "pair"} {
       place_macro -macro_name [[lindex $unit 1 1] getName] -location [list $x $y] -orientation MY
+      set channel_lx [expr {$x + $bank_width}]
       set x [snap_up [expr {$x + $bank_width + $bank_channel}] $site_width]
       place_macro -macro_name [[lindex $unit 2 1] getName] -location [list $x $y] -orientation R0
+      lappend channels [list $channel_lx $x $y [expr {$y + $bank_height}] [lindex $unit 1 0] [lindex $unit 2 0]]
       set x [expr {$x + $bank_width + $gap}]
     } else {
+      set channel_lx $x
       set x [snap_up [expr {$x + $bank_channel}] $site_width]
       place_macro -macro_name [[lindex $unit 1 1] getName] -location [list $x $y] -orientation R0
+      lappend channels [list $channel_lx $x $y [expr {$y + $bank_height}] [lindex $unit 1 0]]
       set x [expr {$x + $bank_width + $gap}]
     }
   }
   return $gap
 }
 
+set channels {}
 set half [expr {($bank_count + 1) / 2}]
 set south_banks [lrange $banks 0 [expr {$half - 1}]]
 set north_banks [lrange $banks $half end]
@@ -185,6 +190,7 @@ set north_y [expr {$core_ly + [snap_down [expr {$core_height - $bank_height}] $m
 set south_gap [place_bank_row $south_banks $south_y]
 set north_gap [place_bank_row $north_banks $north_y]
 puts [format "floorplan: bank rows at y %.2f and %.2f, gaps %.2f and %.2f um" $south_y $north_y $south_gap $north_gap]
+
 
 # REORDER BUFFERS
 # They stand side by side at the east end of the centre band, pins west, and step down from lane 0 so that each lane's
@@ -235,6 +241,30 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "floorplan: $swapped flops swapped to scan flops"
+
+# BANK PORT FENCES
+# Each channel holds the bank ports and wrapper logic of the banks on either side of it. The fence is inclusive,
+# so other cells may use what room is left. It comes after the swap, which rebuilds the flops.
+set bank_ports {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  if {[regexp {^g_bank\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> index]} {
+    dict lappend bank_ports $index $inst
+  }
+}
+foreach channel $channels {
+  lassign $channel channel_lx channel_ux channel_ly channel_uy
+  set name "bank_port_channel_[join [lrange $channel 4 end] _]"
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($channel_lx * $dbu)}] [expr {round($channel_ly * $dbu)}] \
+    [expr {round($channel_ux * $dbu)}] [expr {round($channel_uy * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach index [lrange $channel 4 end] {
+    if {![dict exists $bank_ports $index]} { error "bank $index has no bank port cells" }
+    foreach inst [dict get $bank_ports $index] { $group addInst $inst }
+  }
+}
+puts "floorplan: [llength $channels] bank port fences"
 
 # PINS
 proc port_names {patterns} {

@@ -169,6 +169,44 @@ if {[catch {
   foreach edge $row_edges { if {$edge > 2.16 + 1e-6} { set flush 0 } }
   result $flush "bank rows lie along the south and north core edges, gaps $row_edges um"
 
+  # Every bank port and wrapper cell stands on its bank's pin side, between the pin edge and the next macro, within the bank's
+  # height.
+  set bank_of {}
+  foreach inst $banks {
+    regexp {^g_bank\[(\d+)\]} [plain_name $inst] -> index
+    dict set bank_of $index $inst
+  }
+  set port_cells 0
+  set strays 0
+  foreach inst $cells {
+    if {![regexp {^g_bank\[(\d+)\]\.} [plain_name $inst] -> index]} { continue }
+    incr port_cells
+    if {![dict exists $bank_of $index]} { incr strays; continue }
+    set bank [dict get $bank_of $index]
+    set m [$bank getBBox]
+    set box [$inst getBBox]
+    if {[$bank getOrient] eq "MY"} {
+      set lo [$m xMax]
+      set hi $core_ux
+      foreach other $macros {
+        set o [$other getBBox]
+        if {[$o xMin] >= [$m xMax] && [$o yMin] < [$m yMax] && [$m yMin] < [$o yMax]} { set hi [expr {min($hi, [$o xMin])}] }
+      }
+    } else {
+      set hi [$m xMin]
+      set lo $core_lx
+      foreach other $macros {
+        set o [$other getBBox]
+        if {[$o xMax] <= [$m xMin] && [$o yMin] < [$m yMax] && [$m yMin] < [$o yMax]} { set lo [expr {max($lo, [$o xMax])}] }
+      }
+    }
+    if {[$box xMin] < $lo || [$box xMax] > $hi || [$box yMin] < [$m yMin] || [$box yMax] > [$m yMax]} {
+      if {$strays < 3} { puts "  [plain_name $inst] stands outside the channel of [plain_name $bank]" }
+      incr strays
+    }
+  }
+  result [expr {$port_cells > 0 && $strays == 0}] "$strays of $port_cells bank port and wrapper cells outside their bank's channel"
+
   set west_facing 1
   set rob_spans {}
   foreach inst $robs {
