@@ -375,7 +375,6 @@ if {[catch {
       set current $in_port
       dict set file_chains $current [list $out_port $clock $length {}]
     } elseif {[regexp {^\s+(\S+) \S+ \S+$} $line -> name]} {
-      dict with file_chains $current {}
       set entry [dict get $file_chains $current]
       lset entry 3 [concat [lindex $entry 3] [list $name]]
       dict set file_chains $current $entry
