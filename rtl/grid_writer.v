@@ -211,6 +211,7 @@ module grid_writer #(
   reg  [3:0]    pre_load;
   reg  [3:0]    pre_step;
   wire [3:0]    prepared;
+  wire [3:0]    lookahead_busy;
   wire [3:0]    next_ready;
   wire [3:0]    next_used;
   wire [4*SW-1:0] next_slot;
@@ -339,6 +340,7 @@ module grid_writer #(
       end
 
       assign prepared[g]   = prepared_q;
+      assign lookahead_busy[g] = (pipe_q != 5'd0) | pre_fill[g] | pre_step[g];
       assign next_ready[g] = ready_q;
       assign next_used[g]  = bundle_used_q;
       assign next_slot[SW*g +: SW] = bundle_slot_q;
@@ -898,6 +900,7 @@ module grid_writer #(
   assign gather_prefix      = sel_prefix;
 
   assign busy = (is_armed | is_closed | is_ended) != 4'd0
-              | q_valid | ev_busy | write_busy | status_valid_q | running_q | start_q | (served_q != 4'd0);
+              | q_valid | ev_busy | write_busy | status_valid_q | running_q | start_q | (served_q != 4'd0)
+              | fill_q | ack_q | (lookahead_busy != 4'd0);
 
 endmodule
