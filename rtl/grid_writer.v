@@ -86,10 +86,13 @@ module grid_writer #(
 
   localparam BW = $clog2(NB);
   localparam SW = $clog2(NB * 256);
-  localparam [SW:0] NS = NB * 256;
+  localparam integer SLOTS = NB * 256;
+  localparam [SW:0] NS = SLOTS[SW:0];
   // Row of a slot by multiplication with a rounded-up reciprocal, exact for every slot below 2^SW.
   localparam K = SW + 5;
-  localparam [K:0] RECIP = ((1 << K) + NB - 1) / NB;
+  localparam integer RECIP_INT = ((1 << K) + NB - 1) / NB;
+  localparam [K:0] RECIP = RECIP_INT[K:0];
+  localparam [SW+7:0] NB_WIDE = NB[SW+7:0];
 
   localparam [2:0] ST_FREE    = 3'd0;
   localparam [2:0] ST_PENDING = 3'd1;
@@ -398,7 +401,7 @@ module grid_writer #(
   reg [63:0]     issue_data_q;
 
   wire [SW+K:0]  w1_product = w1_slot_q * RECIP;
-  wire [SW+7:0]  w2_row_nb  = w2_row_q * NB;
+  wire [SW+7:0]  w2_row_nb  = {{SW{1'b0}}, w2_row_q} * NB_WIDE;
   wire [SW-1:0]  w2_bank    = w2_slot_q - w2_row_nb[SW-1:0];
 
   always @(posedge clk) begin
