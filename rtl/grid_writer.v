@@ -230,7 +230,6 @@ module grid_writer #(
       reg [7:0]  cce_q;
       reg [1:0]  xm_q;
       reg [1:0]  xm2_q;
-      reg [1:0]  xm3_q;
       reg [7:0]  group_q;
       reg [5:0]  below_q;
       reg [2:0]  low_q;
@@ -279,11 +278,12 @@ module grid_writer #(
           low_count = low_count + {3'd0, low_bits[y]};
       end
 
-      wire [5:0]    reg_offset = (bundle_q[g] == 3'd2) ? (xm3_q == 2'd0 ? 6'd0 : xm3_q == 2'd1 ? 6'd18 : 6'd36) :
-                                 (bundle_q[g] == 3'd3) ? (xm3_q[0] ? 6'd27 : 6'd0) : 6'd0;
+      reg  [5:0]    offset_q;     // 9 * L * (x mod 6/L), registered beside the rank
+      wire [5:0]    reg_offset = (bundle_q[g] == 3'd2) ? (xm2_q == 2'd0 ? 6'd0 : xm2_q == 2'd1 ? 6'd18 : 6'd36) :
+                                 (bundle_q[g] == 3'd3) ? (xm2_q[0] ? 6'd27 : 6'd0) : 6'd0;
       wire [11:0]   rank54     = {rank_q, 6'd0} - {3'd0, rank_q, 3'd0} - {5'd0, rank_q, 1'b0};
       wire [SW-1:0] sum_base   = relative_q ? {SW{1'b0}} : base_q[g];
-      wire [SW:0]   sum_next   = {1'b0, sum_base} + {{(SW-11){1'b0}}, rank54} + {{(SW-5){1'b0}}, reg_offset};
+      wire [SW:0]   sum_next   = {1'b0, sum_base} + {{(SW-11){1'b0}}, rank54} + {{(SW-5){1'b0}}, offset_q};
       wire [SW-1:0] sum_mod    = (sum_q >= NS) ? sum_q[SW-1:0] - NS[SW-1:0] : sum_q[SW-1:0];
       wire [SW:0]   first_sum  = {1'b0, base_q[g]} + {1'b0, first_rel_q};
       wire [SW-1:0] first_slot = (first_sum >= NS) ? first_sum[SW-1:0] - NS[SW-1:0] : first_sum[SW-1:0];
@@ -326,7 +326,7 @@ module grid_writer #(
         xm2_q   <= xm_q;
         rank_q  <= below_q + {2'd0, low_count};
         used2_q <= used_q;
-        xm3_q   <= xm2_q;
+        offset_q <= reg_offset;
         used3_q <= used2_q;
         sum_q   <= sum_next;
         if (pipe_q[4] & relative_q) begin
