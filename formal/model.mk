@@ -1,6 +1,6 @@
 MODEL_SRC := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_DIR ?= build/model
-MODEL_THREADS ?= 4
+MODEL_DIR ?= $(or $(BUILD),build)/model
+MODEL_THREADS ?= $(or $(THREADS),4)
 MODEL_TIMEOUT ?= 300
 RUMUR ?= rumur
 MODEL_CC ?= cc

@@ -16,6 +16,7 @@ const
   -- Rule choices; the defaults are the fixed rules
   LITERAL_MISS : 0;      -- 1: missed when (s - slot) mod NSLOT >= HALF, as first written
   FFT_RESET_MISSES : 1;  -- 1: an FFT reset also misses every pending context
+  LATE_EDGE : 0;         -- 1: a command may also name a slot HALF slots back
 
   -- Symbols the stream may skip around an FFT reset. Pending contexts see the
   -- skip only when the reset leaves them pending.
@@ -293,7 +294,7 @@ end;
 -- a slot up to HALF - 1 slots ahead of the stream or behind it.
 ruleset k : car_t; offset : slotnum_t; first : sym_t; length : 1..NSYM; cces : 1..NMAX do
 rule "command"
-  first + length <= NSYM & (offset < HALF | offset > NSLOT - HALF)
+  first + length <= NSYM & (offset < HALF | offset > NSLOT - HALF - LATE_EDGE)
   & exists c : ctx_t do context[c].state = FREE end
 ==>
 var c : ctx_t;
