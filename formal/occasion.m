@@ -13,7 +13,7 @@ const
   FFT_RESET : 1;
   RE_LOSS : 1;     -- an RE may be lost before the writer (FIFO overflow)
 
-  -- Rule choices; the defaults are the fixed rules
+  -- Rule choices, with the fixed rules as defaults
   LITERAL_MISS : 0;      -- 1: missed when (s - slot) mod NSLOT >= HALF, as first written
   FFT_RESET_MISSES : 1;  -- 1: an FFT reset also misses every pending context
   LATE_EDGE : 0;         -- 1: a command may also name a slot HALF slots back
@@ -59,7 +59,7 @@ type
 var
   context : array [ctx_t] of context_t;
 
-  -- stream position as seen in the core; slots are counted from it
+  -- stream position as seen in the core, from which slots are counted
   symbol_now : sym_t;
   served : array [car_t] of boolean;   -- carrier's block of this symbol has begun
   block : car_t;                       -- undefined while REs are discarded
