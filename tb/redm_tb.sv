@@ -224,7 +224,10 @@ module redm_tb;
   // the outputs are forced low from then on, so they are checked from the
   // fourth edge after the fall to the third edge after the rise. The counts
   // are taken at the falling edge for the rising edge that follows. The reset
-  // inputs change on FFT edges, which never fall between the two.
+  // inputs change on FFT edges, which never fall between the two. With
+  // scan_mode high the reset acts on the first edge, so the registered flags
+  // are checked from the second. scan_mode falls as the reset rises, and the
+  // release then takes the synchronizer's usual two or three edges.
   int core_cycle = 0;
   int reset_low_edges = 0;
   int reset_high_edges = 0;
@@ -245,7 +248,8 @@ module redm_tb;
     end
     if (reset_low_edges >= 4)
       reset_acted = 1'b1;
-    in_reset = (reset_low_edges >= 4) || (reset_high_edges <= 3 && last_low_run >= 4);
+    in_reset = (reset_low_edges >= 4) || (scan_mode && reset_low_edges >= 2) ||
+               (reset_high_edges <= 3 && last_low_run >= 4);
     near_reset = !core_rst_n || reset_high_edges <= 4;
   end
 
@@ -259,12 +263,13 @@ module redm_tb;
 
   task automatic apply_resets(int index);
     for (int i = 0; i < event_count; i++)
-      if (int'(event_list[i][39:16]) == index && event_list[i][43:40] inside {4'd1, 4'd2, 4'd3}) begin
+      if (int'(event_list[i][39:16]) == index && event_list[i][43:40] inside {4'd1, 4'd2, 4'd3, 4'd10}) begin
         int length = int'(event_list[i][15:0]);
         @(negedge fft_clk);
         fft_valid = 1'b0;
-        if (event_list[i][43:40] != 4'd2) fft_rst_n = 1'b0;
+        if (event_list[i][43:40] inside {4'd1, 4'd3}) fft_rst_n = 1'b0;
         if (event_list[i][43:40] != 4'd1) core_rst_n = 1'b0;
+        if (event_list[i][43:40] == 4'd10) scan_mode = 1'b1;
         repeat (length - 1) @(negedge fft_clk);
       end
   endtask
@@ -286,6 +291,7 @@ module redm_tb;
       @(negedge fft_clk);
       core_rst_n = 1'b1;
       fft_rst_n = 1'b1;
+      scan_mode = 1'b0;
       fft_valid = 1'b1;
       fft_first = fft_list[n][139];
       fft_carrier = fft_list[n][138:137];
@@ -309,6 +315,7 @@ module redm_tb;
     @(negedge fft_clk);
     core_rst_n = 1'b1;
     fft_rst_n = 1'b1;
+    scan_mode = 1'b0;
     fft_valid = 1'b0;
     fft_first = 1'b0;
     fft_done = 1'b1;
