@@ -99,23 +99,50 @@ symbol 13.
 case           FFT REs  cfg words  lane beats   PDSCH   reports flags
 ============== ======== ========== ============ ======= ======= =====
 workload       19,587   29         7,668        8,355   2       00
-lanes          14,578   28         9,828        0       5       80
+lanes          15,154   35         10,260       0       6       80
 overlap        16,293   30         9,720        0       5       10
 credit         8,085    19         4,536        1,728   2       00
 big_coreset    7,662    11         4,860        0       2       20
 pdsch_stall    5,775    10         1,188        4,608   1       02
-reset_fft      11,831   21         4,536        2,304   3       80
-reset_core     18,735   59         2,916        10,668  3       00
+reset_fft      12,207   25         4,536        2,602   3       80
+reset_core     21,039   61         2,916        10,868  3       00
 reset_both     10,379   40         3,888        7,078   4       00
-slots          13,254   22         1,944        2,304   3       48
-config         11,260   27         2,916        0       4       04
+slots          29,382   52         1,944        11,760  6       48
+config         11,260   33         2,916        0       6       04
 ============== ======== ========== ============ ======= ======= =====
 
-The longest case runs about 59,000 core cycles. The whole tree is about
-8 MB. The workload case's full-load occasion (CORESET 0 on carrier 0, slot 2)
+The longest case runs about 66,000 core cycles. The whole tree is about
+9 MB. The workload case's full-load occasion (CORESET 0 on carrier 0, slot 2)
 has a UE-specific set 0 with 8, 8, 4, 2 and 1 candidates and a common set 1
 with 4, 4, 2, 2 and 1. The generator takes the first RNTI from 0x4601 up that
 gives 56 used CCEs with no repeated candidate.
+
+Some of the stimulus targets logic that the plain traffic leaves alone:
+
+- ``big_coreset`` takes the first RNTI from 700 up whose gather, run alone in
+  the cycle model with every lane ready, makes lane 3 find reorder-buffer
+  entry 31 unwritten after the buffer has wrapped and lane 4 find entry 89
+  unwritten. A written bit that a read fails to clear, or that a write to
+  another entry sets, then releases a read ahead of its data.
+- ``slots`` ends with eight PDSCH commands, two for each carrier in slots 9
+  and 10, so that every table entry holds a command. Each has its own DMRS
+  symbols and covers symbol 8, and all 14 symbols of both slots are sent on
+  every carrier. Earlier in the case, five occasion commands are queued in
+  slot 3, so the fifth waits for a free context.
+- ``reset_fft`` ends with 44 blocks of two REs at the full rate. Their block
+  starts take longer than the FIFO can absorb, so REs are lost and entries
+  with ``gap`` set and ``fft_first`` clear reach the classifier. The model
+  does not simulate the FIFO's fill. The short blocks carry no PDSCH or
+  CORESET RE and a clear packet at the end removes ``fifo_overflow``, so the
+  expected outputs do not depend on which REs are lost.
+- ``reset_core`` ends with a core reset taken with ``scan_mode`` high (event
+  kind 10), which must act from the first core edge. The model treats it as a
+  plain core reset.
+- ``lanes`` gathers a non-interleaved CORESET of five 6-RB groups on
+  carrier 2 in slot 1, whose bundle count is odd.
+- ``config`` has three REJECTED commands: one that names an unwritten
+  CORESET, one for a 3-symbol CORESET starting at symbol 12 and one whose
+  search-space set has no candidates.
 
 ``gather_full`` takes the workload's full-load occasion. Its 3,024 slots and
 the next occasion's writes that come before ``gather_start`` are written one a

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from redm_model import (CaseError, Coreset, OccasionCommand, Occasion, RateMatch, Redm, SearchSpace,
                         clear_packet, coreset_packet, occasion_packet, pdsch_packet, rate_match_packet,
                         search_space_packet)
-from gather_core import GatherCore, GatherJob, run_occasion
+from gather_core import LANE_QUEUE, ROB_ENTRIES, GatherCore, GatherJob, dict_memory, run_occasion
 
 NB = 16
 MAX_GAP = 255
@@ -35,10 +35,18 @@ class Re:
 
 
 class Event:
-    def __init__(self, kind, at, length):
+    def __init__(self, kind, at, length, scan=False):
         self.kind = kind
         self.at = at
         self.length = length
+        self.scan = scan
+
+    def file_kind(self):
+        # the model sees a scan-mode core reset as a plain one
+        return SCAN_CORE_RESET if self.scan else self.kind
+
+
+SCAN_CORE_RESET = 10
 
 
 # CASE BUILDER
@@ -98,8 +106,8 @@ class Case:
         # one block per carrier, in carrier order
         return {carrier: self.block(carrier, slot, symbol, nrb) for carrier, nrb in sizes.items()}
 
-    def event(self, kind, at, length):
-        self.events.append(Event(kind, at, length))
+    def event(self, kind, at, length, scan=False):
+        self.events.append(Event(kind, at, length, scan))
 
     def finish(self, fft_cycles):
         # a short block of the last carrier and slot at symbol 13 carries the idle time for the lanes
@@ -127,6 +135,26 @@ def search_rnti(coreset, sets, slot, coreset_id, accept, start=1):
 def distinct(occasion):
     starts = [(c.level, c.start) for c in occasion.candidates]
     return len(set(starts)) == len(starts)
+
+
+def head_waits(occasion):
+    # sequence numbers at which a lane had room to read but found its head entry unwritten,
+    # for the occasion gathered alone after reset with every lane ready
+    core = GatherCore(NB, dict_memory(occasion, NB))
+    core.start(GatherJob(occasion))
+    total = [sum(len(slots) for _, slots, _ in core.job.per_engine[lane]) for lane in range(5)]
+    issued = [0] * 5
+    waits = [set() for _ in range(5)]
+    while not (core.gather_done() and core.drained()):
+        for index, lane in enumerate(core.lanes):
+            room = len(lane.queue) + (lane.last_issue is not None) < LANE_QUEUE
+            if issued[index] < total[index] and room and not lane.written[lane.rdptr % ROB_ENTRIES]:
+                waits[index].add(issued[index])
+        before = [lane.rdptr for lane in core.lanes]
+        core.step()
+        for index, lane in enumerate(core.lanes):
+            issued[index] += (lane.rdptr - before[index]) % 256
+    return waits
 
 
 # FULL-LOAD OCCASION
@@ -201,15 +229,17 @@ def bitmap(first_rb, count):
 def case_lanes():
     case = Case("lanes", "Back-to-back occasions on all four carriers and one DROPPED occasion (carrier 1, "
                 "its block ends at RB 60 inside a 96-RB CORESET), then a second occasion of carrier 0 in the "
-                "next slot. Checks every beat and tag (pdcch_occ, pdcch_cand, first, last) while the testbench "
+                "next slot, together with carrier 2's non-interleaved CORESET of five 6-RB groups. Checks every beat and tag (pdcch_occ, pdcch_cand, first, last) while the testbench "
                 "toggles every lane's ready at random.", seed=2)
     three = Coreset(bitmap(0, 36), 3, True, 3, 2, 5)
     wide = Coreset(bitmap(0, 96), 1, False, 6, 2, 0)
     pair = Coreset(bitmap(0, 48), 2, True, 6, 2, 3)
     fine = Coreset(bitmap(0, 72), 2, True, 2, 6, 11)
+    five = Coreset(bitmap(0, 30), 1, False, 6, 2, 0)
     small = SearchSpace(False, (2, 2, 2, 1, 1))
     most = SearchSpace(False, (4, 4, 2, 1, 1))
     common = SearchSpace(True, (0, 0, 1, 1, 0))
+    narrow = SearchSpace(False, (2, 1, 1, 0, 0))
     for ident, coreset in ((2, three), (3, wide), (4, pair), (5, fine)):
         case.send(coreset_packet(ident, coreset))
     case.send(search_space_packet(3, small))
@@ -223,10 +253,13 @@ def case_lanes():
     for symbol in range(3):
         case.symbol(0, symbol, {0: 36, 1: 60, 2: 48, 3: 72})
     case.send(occasion_packet(0, 1, 0, 2, 3, 6, pick(three, [small, common], 1, 2, 1, 18, start=900)))
+    case.send(coreset_packet(6, five))
+    case.send(search_space_packet(7, narrow))
+    case.send(occasion_packet(2, 1, 1, 6, 7, None, pick(five, [narrow], 1, 6, 1, 5)))
     case.symbol(0, 3, {0: 36, 1: 24, 2: 48, 3: 24})
     case.idle(3000)
     for symbol in range(4):
-        case.symbol(1, symbol, {0: 36, 1: 24, 2: 24, 3: 24})
+        case.symbol(1, symbol, {0: 36, 1: 24, 2: 36, 3: 24})
     case.finish(4000)
     return case
 
@@ -296,14 +329,24 @@ def case_credit():
 def case_big_coreset():
     case = Case("big_coreset", "A 2-symbol CORESET of 270 RBs (90 CCEs, L = 6, R = 6) on carrier 0 whose "
                 "21 candidates use at most 56 CCEs, gathered, and an occasion on carrier 1 whose candidates "
-                "use 57 CCEs of the same CORESET, REJECTED and flagged.", seed=6)
+                "use 57 CCEs of the same CORESET, REJECTED and flagged. The gathered occasion's RNTI makes lane 3 "
+                "wait for reorder-buffer entry 31 after the buffer has wrapped, and lane 4 for entry 89.", seed=6)
     whole = Coreset((1 << 45) - 1, 2, True, 6, 6, 200)
     spread = SearchSpace(False, (6, 6, 4, 3, 2))
     many = SearchSpace(False, (8, 8, 6, 4, 2))
     case.send(coreset_packet(0, whole))
     case.send(search_space_packet(0, spread))
     case.send(search_space_packet(1, many))
-    case.send(occasion_packet(0, 9, 0, 0, 0, None, pick(whole, [spread], 9, 0, 48, 56)))
+    # Lane 3 must wait on entry 31 after its buffer has wrapped and lane 4 on entry 89, where a
+    # written bit left set by the previous pass, or set by a write to another entry, would let
+    # the read go ahead of the write.
+    def waits_on_entries(occasion):
+        waits = head_waits(occasion)
+        return any(q >= ROB_ENTRIES and q % ROB_ENTRIES == 31 for q in waits[3]) and \
+            any(q % ROB_ENTRIES == 89 for q in waits[4])
+    rnti = search_rnti(whole, [spread], 9, 0,
+                       lambda o: 48 <= len(o.used) <= 56 and distinct(o) and waits_on_entries(o), start=700)
+    case.send(occasion_packet(0, 9, 0, 0, 0, None, rnti))
     case.send(occasion_packet(1, 9, 0, 0, 1, None,
                               search_rnti(whole, [many], 9, 0, lambda o: len(o.used) == 57)))
     case.idle(4500)
@@ -341,7 +384,10 @@ def case_reset_fft():
     case = Case("reset_fft", "fft_rst_n alone for 8 fft_clk cycles 700 REs into carrier 1's symbol 1, inside its CORESET RBs, while "
                 "carrier 1's occasion is ARMED (reported ABORTED) and carrier 0's 32-CCE occasion is CLOSED "
                 "and being gathered (reported DONE, every beat delivered). The FFT resumes with the next RE "
-                "of the block, which is discarded, and carrier 1's occasion of slot 3 is gathered.", seed=8)
+                "of the block, which is discarded, and carrier 1's occasion of slot 3 is gathered. Then 44 blocks of "
+                "two REs each arrive at the full rate and overflow the input FIFO. A clear packet removes "
+                "fifo_overflow, and the PDSCH block of slot 4 that follows a short pause is forwarded whole.",
+                seed=8)
     wide = Coreset(bitmap(0, 96), 2, True, 6, 2, 6)
     other = Coreset(bitmap(48, 48), 2, True, 6, 2, 0)
     common = SearchSpace(True, (0, 0, 1, 1, 1))
@@ -366,7 +412,18 @@ def case_reset_fft():
     case.idle(1000)
     for symbol in (0, 1, 2):
         case.symbol(3, symbol, {0: 24, 1: 96})
+
+    # Two-RE blocks at the full rate take more block starts than the FIFO can absorb, so REs are
+    # lost and later entries carry the gap bit. They hold no PDSCH or CORESET RE, so the ports
+    # only show that the next block, after a pause, is forwarded whole.
+    case.send(pdsch_packet(0, 4, 0, 14, 0, 0, 24, 0b1))
+    for symbol in range(3, 14):
+        for carrier in range(4):
+            case.block(carrier, 3, symbol, 0, res=2)
+    case.idle(100)
+    case.block(0, 4, 0, 24)
     case.finish(2500)
+    case.send(clear_packet(0x01))
     return case
 
 
@@ -385,7 +442,8 @@ def case_reset_core():
                 "flag, the flags set before the reset are cleared and occasion counts restart at 0. The "
                 "second lands while eight PDSCH commands fill the table and hold cfg_ready low, so the next packet's first "
                 "word is accepted in the first cycle after the reset ends. A full occasion is gathered "
-                "after each reset.", seed=9)
+                "after each reset. A third core reset, 200 REs into a PDSCH block with scan_mode high (event "
+                "kind 10), must act at once and clear the cfg_error flag set just before it.", seed=9)
     small_setup(case, 1, 0)
     case.send([7 << 28, 0])
     case.idle(2200)
@@ -414,6 +472,11 @@ def case_reset_core():
     case.idle(2200)
     for symbol in range(3):
         case.symbol(4, symbol, {0: 96, 1: 24})
+    case.send([7 << 28, 0])
+    case.idle(1500)
+    start = case.block(0, 4, 3, 96)
+    case.event(2, start + 200, 8, scan=True)
+    case.block(0, 4, 4, 96)
     case.finish(1500)
     return case
 
@@ -438,23 +501,31 @@ def case_reset_both():
 
 def case_slots():
     case = Case("slots", "Commands for slots 4 and 6 of carrier 0 queued in slot 3. Slot 4 arms the first, "
-                "slot 5's CORESET symbol arms neither, slot 6 arms the second. A command for slot 7 accepted "
+                "slot 5's CORESET symbol arms neither, slot 6 arms the second. Carrier 1's commands for slots "
+                "4, 6 and 8, queued with them, see no block of their carrier and are MISSED, and the last "
+                "waits for a free context. A command for slot 7 accepted "
                 "during slot 7 is MISSED. Two PDSCH commands for slot 5 are forwarded only in slot 5. Where "
                 "both cover an RE it is forwarded once, marked DMRS if either command says so, and the second "
                 "command's rate-matching pattern removes RBs 30 to 35 only from that command. A PDSCH command "
-                "for slot 4 sent in slot 6 is removed with pdsch_missed.", seed=11)
+                "for slot 4 sent in slot 6 is removed with pdsch_missed. Last, eight PDSCH commands fill the table, "
+                "one for each carrier in slots 9 and 10, with eight different DMRS symbol sets, and every symbol "
+                "of both slots is sent on all four carriers.", seed=11)
     coreset = Coreset(bitmap(0, 48), 1, True, 2, 3, 2)
     space = SearchSpace(False, (2, 2, 1, 1, 0))
     case.send(coreset_packet(0, coreset))
     case.send(search_space_packet(0, space))
-    case.send(occasion_packet(0, 4, 1, 0, 0, None, pick(coreset, [space], 4, 0, 1, 8)))
-    case.send(occasion_packet(0, 6, 1, 0, 0, None, pick(coreset, [space], 6, 0, 1, 8)))
     case.send(rate_match_packet(1, RateMatch(30, 6, 0b0110)))
     case.send(pdsch_packet(0, 5, 0, 4, 0, 0, 48, 0b1000))
     case.send(pdsch_packet(0, 5, 2, 2, 0b0010, 24, 24, 0b0100))
-    for slot in (3, 4):
-        for symbol in range(4):
-            case.block(0, slot, symbol, 48)
+    case.block(0, 3, 0, 48)
+    case.send(occasion_packet(0, 4, 1, 0, 0, None, pick(coreset, [space], 4, 0, 1, 8)))
+    case.send(occasion_packet(0, 6, 1, 0, 0, None, pick(coreset, [space], 6, 0, 1, 8)))
+    for slot in (4, 6, 8):
+        case.send(occasion_packet(1, slot, 0, 0, 0, None, pick(coreset, [space], slot, 0, 1, 8)))
+    for symbol in (1, 2, 3):
+        case.block(0, 3, symbol, 48)
+    for symbol in range(4):
+        case.block(0, 4, symbol, 48)
     for symbol in range(4):
         case.block(0, 5, symbol, 48)
     case.block(0, 6, 0, 48)
@@ -468,6 +539,17 @@ def case_slots():
     for symbol in (3, 4, 5):
         case.block(0, 7, symbol, 48)
     case.block(0, 8, 0, 48)
+
+    # two commands for each carrier fill the table, each with its own DMRS symbols
+    dmrs = (0x0004, 0x0808, 0x0110, 0x2044, 0x1101, 0x0622, 0x0184, 0x0410)
+    for carrier in range(4):
+        for slot in (9, 10):
+            entry = 2 * carrier + slot - 9
+            first = entry % 3
+            case.send(pdsch_packet(carrier, slot, first, 14 - first, 0, 2 + entry % 3, 6 + entry % 4, dmrs[entry]))
+    for slot in (9, 10):
+        for symbol in range(14):
+            case.symbol(slot, symbol, {0: 12, 1: 12, 2: 12, 3: 12})
     case.finish(1500)
     return case
 
@@ -475,7 +557,9 @@ def case_slots():
 def case_config():
     case = Case("config", "Packets with an unknown type, a wrong length, a field out of range and cfg_first "
                 "inside a packet, each discarded with cfg_error. A command for carrier 1 that names the "
-                "CORESET the short packet failed to write is REJECTED. Carrier 0's command of slot 1 keeps "
+                "CORESET the short packet failed to write is REJECTED, and so are carrier 3's commands for a "
+                "3-symbol CORESET starting at symbol 12 and for search-space sets with no candidates. Carrier "
+                "0's command of slot 1 keeps "
                 "the CORESET it copied when CORESET 0 is rewritten, and its command of slot 2 uses the new "
                 "entry. A clear removes cfg_error and occasion_rejected, and the last error sets cfg_error "
                 "again.", seed=12)
@@ -492,12 +576,15 @@ def case_config():
     case.send(occasion_packet(0, 1, 0, 0, 0, None, pick(old, [space], 1, 0, 1, 8)))
     case.send(coreset_packet(0, new))
     case.send(occasion_packet(0, 2, 0, 0, 0, None, pick(new, [space], 2, 0, 1, 16, start=60)))
+    case.send(coreset_packet(2, later))
+    case.send(search_space_packet(3, SearchSpace(False, (0, 0, 0, 0, 0))))
+    case.send(occasion_packet(3, 2, 12, 2, 0, None, 5))
+    case.send(occasion_packet(3, 2, 0, 0, 3, None, 5))
     case.idle(4500)
     for symbol in range(4):
         case.block(0, 0, symbol, 72)
     case.send(clear_packet(0x24))
     case.send(search_space_packet(1, space)[:1], last=False)
-    case.send(coreset_packet(2, later))
     case.send(occasion_packet(2, 2, 0, 2, 0, None, pick(later, [space], 2, 2, 1, 18, start=30)))
     case.idle(2200)
     for slot in (1, 2):
@@ -539,7 +626,7 @@ def write_top_case(folder, case, result):
                [r.gap << 140 | int(r.first) << 139 | r.carrier << 137 | r.slot << 132 | r.symbol << 128 | r.data
                 for r in case.res], 38, 148)
     write_list(os.path.join(folder, "event.hex"),
-               [e.kind << 40 | e.at << 16 | e.length for e in case.events], 12, 44)
+               [e.file_kind() << 40 | e.at << 16 | e.length for e in case.events], 12, 44)
     for lane in range(5):
         write_list(os.path.join(folder, "lane%d.hex" % lane),
                    [lane_word(b) for b in result["lanes"][lane]], 20, 76)
