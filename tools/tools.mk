@@ -1,3 +1,4 @@
 # Tool-specific make rules: synthesis and equivalence, then place and route.
 include tools/synth.mk
 include tools/pnr.mk
+include tools/checks.mk
