@@ -23,12 +23,12 @@ step() {
 }
 
 signoff_only() {
-    signoff run signoff/redm.toml --only "$1" | tee build/ci_signoff_$2.log
+    signoff run signoff/redm.toml --only "$1" -j "$THREADS" --out build/signoff_ci_$2 | tee build/ci_signoff_$2.log
     grep -q "^SIGNOFF \(PASS\|PARTIAL\|OPEN\)" build/ci_signoff_$2.log
 }
 
 early() {
-    signoff run signoff/redm.toml --early build/pnr/placed.def | tee build/ci_early.log
+    signoff run signoff/redm.toml --early build/pnr/placed.def -j "$THREADS" | tee build/ci_early.log
     grep -q "^SIGNOFF \(PASS\|PARTIAL\|OPEN\)" build/ci_early.log
 }
 
@@ -36,12 +36,13 @@ mkdir -p build
 
 # FUNCTION
 step cases make cases-check
-step signoff_function signoff_only lock,design,bench function
+step signoff_function signoff_only lock,design,bench,mutants function
 step gather_unit make bench-gather
 
 # LAYOUT THROUGH PLACEMENT
 step synthesis make synth THREADS="$THREADS"
 step placement make place THREADS="$THREADS"
+step placement_gates make check-place THREADS="$THREADS"
 step floorplan_check make check-floorplan
 step equivalence make eqcheck-placed THREADS="$THREADS"
 step early_signoff early
