@@ -186,6 +186,13 @@ block of carrier ``c``, slot ``s``, symbol ``l``:
 - A pending occasion of any carrier whose first CORESET symbol time is past
   is MISSED.
 
+Because times wrap every frame, a command must name a first CORESET symbol
+less than 140 symbol times (10 slots) ahead of the stream, or it is taken as
+past and MISSED. For the same reason, if the FFT stream stops for more than
+half a frame (after an FFT reset, say) while a command is pending, the command
+can be armed one frame late; the controller must then reset the core or let
+such commands end before it sends new ones.
+
 An ARMED occasion that has stored every data RE of its used CCEs closes and
 is gathered. Occasions are gathered one at a time in arming order, and each
 gathered occasion is reported DONE when its last RE has been read from the

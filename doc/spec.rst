@@ -56,7 +56,11 @@ wrappers            ``grid_bank``,           ``fakeram_256x64``, ``fakeregfile_1
                     ``reset_sync``
 =================== ======================== ==================================================
 
-The bank count ``NB`` is a parameter of ``redm`` (12 to 18, 16 as built). The
+The bank count ``NB`` is a parameter of ``redm`` (12 to 18, 16 as built).
+Trial synthesis gave about 87,000 cells at every bank count from 12 to 18
+(about 250 cells a bank), far from the 50,000 first planned, so the bank count
+stays at 16 and the planned size is corrected to the measured one (see the
+trial netlist's run record). The
 grid is a ring of ``NB * 256`` slots of 64 bits, one data RE each. Slot ``s``
 lies in bank ``s mod NB`` at row ``s / NB``. Every formula below uses the ring
 size ``NS = NB * 256``.
