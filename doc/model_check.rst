@@ -351,3 +351,20 @@ Running
 ``GATHER_WAITMAX`` sets the wait bound. ``MODEL_DIR`` moves the build folder
 and ``MODEL_TIMEOUT`` the limit per run. A constant that the model does not
 have is an error.
+
+Rules changed since these runs
+------------------------------
+
+Two rules of the specification were restated after the models ran, and the
+models were not run again on them:
+
+- Missing, closing and PDSCH removal compare block times
+  ``14 * slot + symbol`` modulo 280, of any carrier. The modelled fix of
+  counterexample 1 is the same rule at slot granularity, and counterexample 2
+  became the controller's command window of the interface specification.
+- Occasions that start together are armed in acceptance order. The model
+  fills contexts in acceptance order and arms in context order, which agree
+  until a context is reused out of order, which the model does not cover.
+
+Counterexample 3 (a pending context across a long FFT stop) is left to the
+controller, as the interface specification says, and not changed in the RTL.
