@@ -9,15 +9,32 @@ foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
 
+# Stages from the clock tree on set load_corners and time every corner of timing_corners. The SRAMs have one
+# typical view, which serves in each corner.
 set lib_dir $platform_dir/lib/NLDM
-foreach vt $vt_tags {
-  foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SEQ_*_220123.lib SIMPLE_*_211120.lib.gz} {
-    set pattern [string map [list * ${vt}VT_${slow_corner}_nldm] $group]
-    read_liberty $lib_dir/asap7sc7p5t_$pattern
-  }
+if {[info exists load_corners]} {
+  define_corners {*}[dict keys $timing_corners]
+  set corner_list $timing_corners
+} else {
+  set corner_list [list {} $slow_corner]
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+set corner_libraries {}
+foreach {corner tag} $corner_list {
+  set corner_option [expr {$corner eq {} ? {} : [list -corner $corner]}]
+  set files {}
+  foreach vt $vt_tags {
+    foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SEQ_*_220123.lib SIMPLE_*_211120.lib.gz} {
+      set pattern [string map [list * ${vt}VT_${tag}_nldm] $group]
+      lappend files $lib_dir/asap7sc7p5t_$pattern
+    }
+  }
+  foreach macro $macro_masters {
+    lappend files $lib_dir/$macro.lib
+  }
+  foreach file $files {
+    read_liberty {*}$corner_option $file
+  }
+  dict set corner_libraries $corner $files
 }
 
 # DESIGN
@@ -37,4 +54,14 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 if {![info exists load_netlist]} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# MODES
+# The first corner's scenes take the functional mode. The shift mode gets one scene for each corner.
+if {[info exists load_corners]} {
+  read_sdc -mode func $::env(SDC_FUNC)
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  foreach {corner tag} $timing_corners {
+    define_scene shift_$corner -mode shift -liberty [dict get $corner_libraries $corner]
+  }
 }

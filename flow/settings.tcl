@@ -84,3 +84,26 @@ set scan_swap_to {SDFHx\1_ASAP7_75t_\2}
 set scan_clock_ports {core_clk fft_clk}
 set sync_first_stage {*.meta_q*}
 set scan_bin_height 10.8
+
+# TIMING CORNERS
+# Stages from the clock tree on repair and report at both corners.
+set timing_corners {slow SS fast FF}
+
+# CLOCK TREE
+# The platform estimates clock wire at the signal layers' 51 ohm/um, while the trunks run on M5 at 19.
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_sink_slew 60
+set root_gate_patterns {u_cg_*.u_icg u_cg_*.en_q*}
+set root_gate_rows 3
+set sram_clock_pins {clk wclk rclk}
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 5
+set port_buffer_master BUFx2_ASAP7_75t_R
+set arbiter_loop_reserve 100
+set arbiter_loop_from {g_engine\[*\].u_gather_engine.* u_grid_writer.*}
+set arbiter_loop_through {u_bank_arbiter.*}
