@@ -35,7 +35,7 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # Weak cells crowd the pins, so the platform bars them. DFFHQx4, DFFLQx4 and DFFASRHQNx1 have no scan twin,
-# latches and scan flops belong to later steps, and the only clock gates are those that the RTL instantiates.
+# and latches and scan flops belong to later steps. Clock gates are freed one by one below.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
 
 # Flops are LVT, the threshold of the clock tree that drives them.
@@ -45,8 +45,19 @@ set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# CLOCK GATING
+# ASAP7 has no flop with an enable, so every held register costs a hold mux and an inverter on QN.
+# Banks of 16 bits or more that share an enable get an LVT gate instead. Smaller sets keep their
+# muxes, because a gate there saves little and adds a sink that the clock tree has to balance.
+unset_dont_use ICGx1_ASAP7_75t_L
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16
+
 # SYNTHESIS
-synthesize -stages [file join $out stages]
+# High effort with the area goal takes about 50 s and gives 1,500 fewer cells than the default.
+synthesize -goal area -effort high -stages [file join $out stages]
+
+# The equivalence check finds the hints for inferred gates beside the stages.
+write_hints [file join $out stages]
 
 # REPORTS
 report_results > [file join $out results.txt]
@@ -115,3 +126,48 @@ if {$slvt_share > 35} {
 }
 
 write_netlist -flat -paths [file join $out $top.v]
+
+# TEST ENABLE OF INFERRED GATES
+# Synthesis ties the SE pin of the gates that it infers to a tie-low cell. They are moved to scan_en,
+# as the instantiated gates are, so that every gated register still shifts in scan mode.
+set netlist_file [file join $out $top.v]
+set channel [open $netlist_file]
+set text [read $channel]
+close $channel
+
+set tie_low_nets {}
+foreach {match net} [regexp -all -inline {TIELOx\d+_ASAP7_75t_\w+ +\S+ +\(\s*\.L\(([^)]+)\)} $text] {
+    lappend tie_low_nets [string trim $net]
+}
+
+set lines {}
+set gates {}
+set gate {}
+set on_scan_en 0
+set moved 0
+foreach line [split $text \n] {
+    if {[regexp {^\s+ICGx\w+_ASAP7_75t_\w+ +(\S+)} $line -> gate]} {
+        lappend gates $gate
+    }
+    if {$gate ne {} && [regexp {^(\s*\.SE\()([^)]+)(\).*)$} $line -> head net tail]} {
+        set net [string trim $net]
+        if {$net in $tie_low_nets} {
+            set line "${head}scan_en$tail"
+            incr moved
+            incr on_scan_en
+        } elseif {$net eq "scan_en"} {
+            incr on_scan_en
+        }
+        set gate {}
+    }
+    lappend lines $line
+}
+
+set channel [open $netlist_file w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+
+if {$on_scan_en != [llength $gates]} {
+    error "[expr {[llength $gates] - $on_scan_en}] of [llength $gates] clock gates have SE off scan_en"
+}
+puts "clock gates: [llength $gates], of which $moved were moved to scan_en"
