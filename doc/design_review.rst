@@ -259,8 +259,10 @@ fixes, were read again against the requirements alone.
    * - CR-14
      - A FIFO gap flagged on a block's first RE discards a clean block.
      - low
-     - A gap entry with ``fft_first`` starts its block.
-     - not reachable from the ports at the rated input rate; listed
+     - A gap entry with ``fft_first`` starts its block. Blocks must hold at
+       least one RB, since blocks of 1 to 4 REs at the full rate overflow
+       the FIFO.
+     - run ``reset_fft`` (ends with 44 two-RE blocks that overflow the FIFO)
    * - CR-15
      - The late change's grant rules were not specified.
      - medium

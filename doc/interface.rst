@@ -74,7 +74,10 @@ time, its REs in rising subcarrier order, starting with ``fft_first``. The
 subcarrier index counts from 0 at ``fft_first``, and RB ``k / 12`` is the
 carrier's RB. ``fft_carrier``, ``fft_slot`` and ``fft_symbol`` are read with
 ``fft_first`` and hold for the block. The block absorbs one RE in every
-``fft_clk`` cycle.
+``fft_clk`` cycle as long as every block holds at least one RB (12 REs). Each
+block start costs the core a few cycles, so a run of blocks of 1 to 4 REs at
+the full rate overflows the input FIFO; the lost REs are then flagged as
+``fifo_overflow``.
 
 PDCCH lanes
 ~~~~~~~~~~~

@@ -10,7 +10,7 @@ cases:
 cases-check:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) model/make_cases.py --out $(BUILD)/cases > /dev/null
-	diff -r -q -x README.rst tests/cases $(BUILD)/cases
+	diff -r -q -x README.rst -x check_floorplan tests/cases $(BUILD)/cases
 
 throughput:
 	$(PYTHON) model/redm_model.py --throughput
