@@ -28,6 +28,8 @@ set hold_buffers_per_input 5
 set hold_buffer_master BUFx2_ASAP7_75t_R
 set channel_density 0.6
 set rob_step_limit 8.64
+# Least distance from a reorder buffer's west edge to the core M5 strap west of it, and to the next one east of it
+set rob_strap_clearance {2.16 0.6}
 set east_strip 5.4
 
 # PINS
@@ -107,3 +109,11 @@ set port_buffer_master BUFx2_ASAP7_75t_R
 set arbiter_loop_reserve 100
 set arbiter_loop_from {g_engine\[*\].u_gather_engine.* u_grid_writer.*}
 set arbiter_loop_through {u_bank_arbiter.*}
+
+# GLOBAL ROUTE
+# A first route with no adjustment used 15% of the tracks without overflow, 23% on M4 and M6. M2 and M3 are held
+# back most because the cells' pins are reached through them.
+set layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.15}
+
+# DETAILED ROUTE
+set rcx_rules $platform_dir/rcx_patterns.rules
