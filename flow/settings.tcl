@@ -117,3 +117,6 @@ set layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.15}
 
 # DETAILED ROUTE
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# FINISH
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,24 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set load_db $::env(BUILD_DIR)/5_route.odb
+set load_corners 1
+set ::clock_tree_built 1
+source $flow_dir/load.tcl
+source $flow_dir/report.tcl
+
+# FILLERS
+# Plain fillers of every threshold, each filling beside its own implant. Decap cells placed after routing can break
+# spacing to the wires.
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+# FINAL VIEWS
+# The DEF is written before extraction, which drops the router's patches.
+write_db $::env(BUILD_DIR)/final.odb
+write_def $::env(BUILD_DIR)/final.def
+write_verilog $::env(BUILD_DIR)/final.v
+
+# FINAL TIMING
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+write_stage_report 6_final
