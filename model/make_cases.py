@@ -648,11 +648,12 @@ def write_note(folder, text):
 # TIMING VARIANTS
 #
 # A case must give the same outputs whatever the candidate generation time (up to the
-# stated 2,000 cycles a command), the input latency and a slower gather under lane stalls.
-VARIANTS = [dict(latency=6, generation_cycles=2000, gather_scale=1.0),
-            dict(latency=4, generation_cycles=20, gather_scale=1.0),
-            dict(latency=12, generation_cycles=2000, gather_scale=3.0),
-            dict(latency=8, generation_cycles=200, gather_scale=2.0)]
+# stated 2,000 cycles a command), the input latency, a slower gather under lane stalls and
+# the core edge on which a core reset acts.
+VARIANTS = [dict(latency=6, generation_cycles=2000, gather_scale=1.0, reset_edge=3),
+            dict(latency=4, generation_cycles=20, gather_scale=1.0, reset_edge=2),
+            dict(latency=12, generation_cycles=2000, gather_scale=3.0, reset_edge=2),
+            dict(latency=8, generation_cycles=200, gather_scale=2.0, reset_edge=3)]
 
 
 def run_case(case, debug=False):

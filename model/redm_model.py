@@ -362,12 +362,13 @@ class Context:
 
 
 class Redm:
-    def __init__(self, nb=16, latency=6, generation_cycles=2000, gather_scale=1.0):
+    def __init__(self, nb=16, latency=6, generation_cycles=2000, gather_scale=1.0, reset_edge=3):
         self.nb = nb
         self.ns = nb * 256
         self.latency = latency
         self.generation_cycles = generation_cycles
         self.gather_scale = gather_scale
+        self.reset_edge = reset_edge
         self.lanes = [[] for _ in range(5)]
         self.pdsch_blocks = []
         self.reports = []
@@ -772,7 +773,10 @@ class Redm:
                     events.append((2 * f + 3, 0, "reset", (event.kind, 2 * f)))
                     epoch += 1
                     if event.kind & 2:
-                        reset_windows.append((2 * f, 2 * (f + event.length) + 4))
+                        # Words are still accepted until the synchronized reset acts on the second or
+                        # third core edge after the input falls, or on the first in scan mode.
+                        acts = 1 if event.scan else self.reset_edge
+                        reset_windows.append((2 * f + acts, 2 * (f + event.length) + 4))
                     f += event.length
                     quiet_until = f + 4
             for event in by_at.get(index, []):
