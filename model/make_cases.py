@@ -268,7 +268,9 @@ def case_overlap():
     case = Case("overlap", "Carrier 0 arms the 56-CCE occasion, so carrier 1's 20-CCE occasion in the same "
                 "symbols finds no ring room and is SKIPPED and flagged. Carrier 1's occasion of the next slot "
                 "is gathered. Two occasions of carrier 2 whose CORESETs share RBs 24 to 47 in symbol 1 are "
-                "both armed and gathered.", seed=3)
+                "both armed and gathered. Last, two occasions of carrier 3 in slot 6 whose CORESETs cover RBs 0 "
+                "to 47 and 0 to 167 in symbols 0 and 1 use 16 and 40 CCEs, 56 in all, and are both "
+                "gathered.", seed=3)
     configure = [(0, FULL_CORESET)]
     twenty = Coreset(bitmap(0, 60), 2, False, 6, 2, 0)
     low = Coreset(bitmap(0, 48), 2, True, 6, 2, 1)
@@ -294,6 +296,16 @@ def case_overlap():
     case.idle(4000)
     for symbol in range(4):
         case.symbol(5, symbol, {0: 24, 1: 60, 2: 72})
+
+    # carrier 3's CORESETs on RBs 0 to 47 and 0 to 167 share both symbols, and every CCE of the
+    # smaller one and 40 of the larger one are used, 56 in all
+    whole = SearchSpace(False, (2, 2, 1, 1, 1))
+    case.send(search_space_packet(4, whole))
+    case.send(occasion_packet(3, 6, 0, 2, 4, None, pick(low, [whole], 6, 2, 16, 16)))
+    case.send(occasion_packet(3, 6, 0, 0, 0, None, pick(FULL_CORESET, [FULL_UE], 6, 0, 40, 40)))
+    case.idle(3000)
+    for symbol in range(3):
+        case.symbol(6, symbol, {3: 168})
     case.finish(3000)
     return case
 
@@ -384,9 +396,14 @@ def case_reset_fft():
     case = Case("reset_fft", "fft_rst_n alone for 8 fft_clk cycles 700 REs into carrier 1's symbol 1, inside its CORESET RBs, while "
                 "carrier 1's occasion is ARMED (reported ABORTED) and carrier 0's 32-CCE occasion is CLOSED "
                 "and being gathered (reported DONE, every beat delivered). The FFT resumes with the next RE "
-                "of the block, which is discarded, and carrier 1's occasion of slot 3 is gathered. Then 44 blocks of "
-                "two REs each arrive at the full rate and overflow the input FIFO. A clear packet removes "
-                "fifo_overflow, and the PDSCH block of slot 4 that follows a short pause is forwarded whole.",
+                "of the block, which is discarded. In slot 3 a second FFT reset comes 600 REs into carrier 0's "
+                "symbol 0, after its occasion on a one-symbol CORESET at RBs 168 to 215 was armed and before "
+                "its first RE, and the occasion is reported ABORTED. Carrier 1's occasion of slot 3, still "
+                "pending then, is gathered. In slot 4 the 56-CCE occasion of carrier 0 and a 19-CCE occasion "
+                "of carrier 1 are armed together and gathered, which needs all 75 CCEs of the ring. Then 44 "
+                "blocks of two REs each arrive at the full rate and overflow the input FIFO. A clear packet "
+                "removes fifo_overflow, and the PDSCH block of slot 5 that follows a short pause is forwarded "
+                "whole.",
                 seed=8)
     wide = Coreset(bitmap(0, 96), 2, True, 6, 2, 6)
     other = Coreset(bitmap(48, 48), 2, True, 6, 2, 0)
@@ -402,6 +419,9 @@ def case_reset_fft():
     case.send(occasion_packet(1, 2, 0, 1, 2, None, pick(other, [light], 2, 1, 1, 16)))
     case.send(occasion_packet(1, 3, 0, 1, 2, None, pick(other, [light], 3, 1, 1, 16, start=500)))
     case.send(pdsch_packet(1, 2, 0, 14, 0, 0, 48, 0b1000))
+    upper = Coreset(bitmap(168, 48), 1, True, 2, 2, 5)
+    case.send(coreset_packet(2, upper))
+    case.send(occasion_packet(0, 3, 0, 2, 2, None, pick(upper, [light], 3, 2, 1, 8)))
     case.idle(3200)
     case.symbol(2, 0, {0: 96, 1: 96})
     case.block(0, 2, 1, 96)
@@ -410,18 +430,40 @@ def case_reset_fft():
     for symbol in (2, 3):
         case.symbol(2, symbol, {0: 24, 1: 96})
     case.idle(1000)
-    for symbol in (0, 1, 2):
+
+    # carrier 0's one-symbol CORESET on RBs 168 to 215 is armed at the block start and aborted
+    # 600 REs later, before its first RE, while carrier 1's occasion of the slot is still pending
+    start = case.block(0, 3, 0, 216)
+    case.event(1, start + 600, 8)
+    case.block(1, 3, 0, 96)
+    for symbol in (1, 2):
         case.symbol(3, symbol, {0: 24, 1: 96})
+
+    # 56 and 19 CCEs armed together fill the ring's 75 CCEs, so both fit only if the aborted
+    # occasions gave back every slot
+    case.send(coreset_packet(3, FULL_CORESET))
+    case.send(coreset_packet(4, NEXT_CORESET))
+    case.send(search_space_packet(3, FULL_UE))
+    case.send(search_space_packet(4, FULL_COMMON))
+    nineteen = SearchSpace(False, (2, 2, 1, 0, 1))
+    case.send(search_space_packet(5, nineteen))
+    case.send(occasion_packet(0, 4, 0, 3, 3, 4, pick(FULL_CORESET, [FULL_UE, FULL_COMMON], 4, 3, 56, 56,
+                                                      start=0x4601)))
+    case.send(occasion_packet(1, 4, 0, 4, 5, None, pick(NEXT_CORESET, [nineteen], 4, 4, 19, 19)))
+    case.idle(2200)
+    for symbol in (0, 1, 2):
+        case.symbol(4, symbol, {0: 168, 1: 60})
+    case.idle(3000)
 
     # Two-RE blocks at the full rate take more block starts than the FIFO can absorb, so REs are
     # lost and later entries carry the gap bit. They hold no PDSCH or CORESET RE, so the ports
     # only show that the next block, after a pause, is forwarded whole.
-    case.send(pdsch_packet(0, 4, 0, 14, 0, 0, 24, 0b1))
+    case.send(pdsch_packet(0, 5, 0, 14, 0, 0, 24, 0b1))
     for symbol in range(3, 14):
         for carrier in range(4):
-            case.block(carrier, 3, symbol, 0, res=2)
+            case.block(carrier, 4, symbol, 0, res=2)
     case.idle(100)
-    case.block(0, 4, 0, 24)
+    case.block(0, 5, 0, 24)
     case.finish(2500)
     case.send(clear_packet(0x01))
     return case
@@ -441,9 +483,14 @@ def case_reset_core():
                 "PDSCH block while a CORESET packet is half sent: its later words are discarded without a "
                 "flag, the flags set before the reset are cleared and occasion counts restart at 0. The "
                 "second lands while eight PDSCH commands fill the table and hold cfg_ready low, so the next packet's first "
-                "word is accepted in the first cycle after the reset ends. A full occasion is gathered "
-                "after each reset. A third core reset, 200 REs into a PDSCH block with scan_mode high (event "
-                "kind 10), must act at once and clear the cfg_error flag set just before it.", seed=9)
+                "word is accepted in the first cycle after the reset ends. Between the two, a core reset 6 REs "
+                "into a block cuts a CORESET packet for CORESET 5 after its second word, and its third word "
+                "is held with cfg_valid high through the reset. It must be discarded, so a later command "
+                "that names CORESET 5 is REJECTED. A full occasion is gathered after each reset. A third "
+                "core reset, 200 REs into a PDSCH block with scan_mode high (event kind 10), must act at "
+                "once and clear the cfg_error flag set just before it. A fourth, also with scan_mode high, "
+                "cuts an occasion command after its first word and holds the second through the reset. No "
+                "command may come of it, so the next occasion is gathered with count 0.", seed=9)
     small_setup(case, 1, 0)
     case.send([7 << 28, 0])
     case.idle(2200)
@@ -456,7 +503,19 @@ def case_reset_core():
     case.block(0, 1, 4, 96)
     case.word(coreset_packet(3, Coreset(bitmap(0, 24), 1, False, 6, 2, 0))[1], False, False)
     case.word(coreset_packet(3, Coreset(bitmap(0, 24), 1, False, 6, 2, 0))[2], False, True)
+
+    # Words due at a block start are accepted one a cycle, so with the reset 6 REs into the block
+    # the first 14 are taken before it and the 15th is held through it (the 14th with a reset
+    # that acts on the second edge, which leaves the same outcome). The held word is the third
+    # of a CORESET packet, and its shift of 260 makes it read as a CORESET header.
+    start = case.block(0, 1, 5, 24)
+    for ident in range(8, 14):
+        case.send(search_space_packet(ident, SearchSpace(False, (1, 1, 1, 0, 0))))
+    case.send(coreset_packet(5, Coreset(bitmap(0, 24), 1, False, 6, 2, 260)))
+    case.event(2, start + 6, 8)
+    case.block(0, 1, 6, 24)
     small_setup(case, 2, 0, rnti_start=40)
+    case.send(occasion_packet(1, 2, 0, 5, 0, None, 7))
     case.idle(2200)
     for symbol in range(3):
         case.symbol(2, symbol, {0: 96, 1: 24})
@@ -477,6 +536,19 @@ def case_reset_core():
     start = case.block(0, 4, 3, 96)
     case.event(2, start + 200, 8, scan=True)
     case.block(0, 4, 4, 96)
+
+    # A scan-mode reset acts on the first edge, so 8 REs into the block the 17th word due at its
+    # start is held. That is the second word of an occasion command.
+    start = case.block(0, 4, 5, 24)
+    for ident in range(5, 10):
+        case.send(coreset_packet(ident, Coreset(bitmap(0, 48), 1, False, 6, 2, 0)))
+    case.send(occasion_packet(0, 5, 0, 5, 0, None, 9))
+    case.event(2, start + 8, 8, scan=True)
+    case.block(0, 4, 6, 24)
+    small_setup(case, 5, 0, rnti_start=130)
+    case.idle(2200)
+    for symbol in range(3):
+        case.symbol(5, symbol, {0: 96, 1: 24})
     case.finish(1500)
     return case
 
