@@ -511,7 +511,7 @@ def case_reset_core():
     start = case.block(0, 1, 5, 24)
     for ident in range(8, 14):
         case.send(search_space_packet(ident, SearchSpace(False, (1, 1, 1, 0, 0))))
-    case.send(coreset_packet(5, Coreset(bitmap(0, 24), 1, False, 6, 2, 260)))
+    case.send(coreset_packet(5, Coreset(bitmap(0, 48), 1, False, 6, 2, 260)))
     case.event(2, start + 6, 8)
     case.block(0, 1, 6, 24)
     small_setup(case, 2, 0, rnti_start=40)
