@@ -202,24 +202,26 @@ set rob_step [expr {min($rob_step_limit, ($band_hi - $band_lo - $rob_height) / m
 if {$rob_step < 0} { error "centre band of [format %.1f [expr {$band_hi - $band_lo}]] um is lower than a reorder buffer" }
 set rob_step [snap_down $rob_step $macro_grid]
 set rob_top [snap_down [expr {$band_hi - $core_ly}] $macro_grid]
-# The pins are reached from M5, so each west edge lies on an M5 track and clear of the core M5 straps. Edges 1.0 and
-# 1.3 um east of a strap left the router markers at every pin row there that it could not clear.
+# The pins are reached from M5, so each west edge lies on an M5 track, on the site grid and clear of the core M5
+# straps. Edges 1.0 and 1.3 um east of a strap left the router markers at every pin row there that it could not clear.
 set m5_grid [$block findTrackGrid [[$db getTech] findLayer M5]]
 lassign [$m5_grid getGridPatternX 0] m5_track_origin m5_track_count m5_track_step
 proc strap_clear_edge {x} {
-  global core_lx m5_offset m5_pitch rob_strap_clearance dbu m5_track_origin m5_track_step
-  set step [expr {double($m5_track_step) / $dbu}]
-  set origin [expr {double($m5_track_origin) / $dbu}]
-  set x [expr {$origin + floor(($x - $origin) / $step + 1e-9) * $step}]
-  for {set tracks 0} {$tracks < 200} {incr tracks} {
-    foreach candidate [list [expr {$x + $tracks * $step}] [expr {$x - $tracks * $step}]] {
-      set gap [expr {fmod($candidate - $core_lx - $m5_offset + 100 * $m5_pitch, $m5_pitch)}]
+  global core_lx m5_offset m5_pitch rob_strap_clearance dbu m5_track_origin m5_track_step site_width
+  set site [expr {round($site_width * $dbu)}]
+  set core [expr {round($core_lx * $dbu)}]
+  set start [expr {$core + (round($x * $dbu) - $core) / $site * $site}]
+  for {set sites 0} {$sites < 4000} {incr sites} {
+    foreach candidate [list [expr {$start + $sites * $site}] [expr {$start - $sites * $site}]] {
+      if {($candidate - $m5_track_origin) % $m5_track_step != 0} { continue }
+      set edge [expr {double($candidate) / $dbu}]
+      set gap [expr {fmod($edge - $core_lx - $m5_offset + 100 * $m5_pitch, $m5_pitch)}]
       if {$gap >= [lindex $rob_strap_clearance 0] && $gap <= $m5_pitch - [lindex $rob_strap_clearance 1]} {
-        return [expr {round($candidate * $dbu) / double($dbu)}]
+        return $edge
       }
     }
   }
-  error "no edge clear of the M5 straps near x $x"
+  error "no edge on the site and M5 track grids clear of the M5 straps near x $x"
 }
 
 set x [expr {$core_ux - $east_strip}]
