@@ -125,7 +125,11 @@ Second reading
        through the FIFO. Occasions arm and PDSCH commands apply only in their
        own slot. A command not ready when its slot's first CORESET symbol
        begins is reported missed.
-     - run ``slots``
+     - run ``slots``: carrier 0's commands for slots 4 and 6 are queued in
+       slot 3, the slot-6 command is still pending at slot 5's CORESET
+       symbol and is gathered with slot 6's REs, the slot-7 command
+       accepted after its symbol is MISSED, and the slot-5 PDSCH commands
+       forward nothing in slots 3, 4 and 6
    * - SR-2
      - A reset synchronizer that asserts asynchronously reaches running core
        flops on different edges, so the abort is seen by some flops and not
@@ -133,7 +137,9 @@ Second reading
      - high
      - Every reset enters each domain through a plain two-flop synchronizer,
        so assertion and release are both synchronous.
-     - runs ``reset_fft``, ``reset_both``, crossings check
+     - run ``reset_fft``: after two aborts, 56 and 19 CCEs are armed
+       together in slot 4 and gathered, which needs all 75 CCEs of the
+       ring. Runs ``reset_both``, crossings check
    * - SR-3
      - An FFT reset before an armed occasion stores its first RE leaves it
        open forever. A reset during a gather releases slots under the
@@ -141,14 +147,23 @@ Second reading
      - high
      - An FFT reset aborts every occasion that is armed and not closed,
        whatever it has stored. Closed occasions finish their gather.
-     - run ``reset_fft``, occasion model
+     - run ``reset_fft``: carrier 0's occasion on a one-symbol CORESET at
+       RBs 168 to 215 is armed, meets an FFT reset 600 REs into the block,
+       before its first RE, and is reported ABORTED. Carrier 1's occasion
+       of that slot is then armed and gathered. The 32-CCE occasion under
+       gather at the first reset delivers every beat, ``pdcch_last``
+       included, and is DONE. Occasion model
    * - SR-4
      - After a core reset in mid-packet the decoder takes a payload word as
        a header.
      - medium
      - ``cfg_first`` marks the first word of a packet. After reset the
        decoder discards words until ``cfg_first``.
-     - runs ``reset_core``, ``config``
+     - run ``reset_core``: a CORESET packet cut after its second word, the
+       third held with ``cfg_valid`` high through a core reset, leaves the
+       CORESET empty, so the command naming it is REJECTED. An occasion
+       command cut after its first word by a scan-mode core reset forms no
+       command, and the next occasion has count 0. Run ``config``
    * - SR-5
      - Two CORESETs of one carrier share REs. The writer stores each RE once,
        so one occasion is always dropped.
@@ -156,7 +171,9 @@ Second reading
      - Each armed occasion keeps its own mapping and a shared RE is written
        once for each. At most two overlapping occasions per carrier, a third
        is skipped.
-     - run ``overlap``
+     - run ``overlap``: carrier 3's CORESETs on RBs 0 to 47 and 0 to 167
+       in symbols 0 and 1, with 16 and 40 used CCEs, are both gathered
+       with every beat checked
 
 Review of the changed plan
 --------------------------

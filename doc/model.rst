@@ -38,17 +38,23 @@ wait while ``cfg_ready`` is low. Candidate generation takes a fixed time per
 command, one command at a time. A gather lasts as long as the cycle model
 says for that occasion with the lanes always ready, scaled by a factor.
 
+A core reset stops the decoder from taking words once the synchronized reset
+acts, on the second or third core edge after ``core_rst_n`` falls (the
+interface specification allows either), or on the first with ``scan_mode``
+high. Words due before that edge are accepted, and the rest wait until the
+reset has ended.
+
 These timings are not fixed by the specification, so every case is run under
 four variants and its outputs must be the same in all of them:
 
-========= ================= ===================== =============
-variant   input latency     generation (cycles)   gather scale
-========= ================= ===================== =============
-1         6                 2,000                 1.0
-2         4                 20                    1.0
-3         12                2,000                 3.0
-4         8                 200                   2.0
-========= ================= ===================== =============
+========= ================= ===================== ============= ==========
+variant   input latency     generation (cycles)   gather scale  reset edge
+========= ================= ===================== ============= ==========
+1         6                 2,000                 1.0           3
+2         4                 20                    1.0           2
+3         12                2,000                 3.0           2
+4         8                 200                   2.0           3
+========= ================= ===================== ============= ==========
 
 The model also refuses a case in which an occasion could close on an RE that
 a reset may lose, a block starts within 4 ``fft_clk`` cycles after a reset, a
@@ -100,20 +106,20 @@ case           FFT REs  cfg words  lane beats   PDSCH   reports flags
 ============== ======== ========== ============ ======= ======= =====
 workload       19,587   29         7,668        8,355   2       00
 lanes          15,154   35         10,260       0       6       80
-overlap        16,293   30         9,720        0       5       10
+overlap        22,341   36         15,444       0       7       10
 credit         8,085    19         4,536        1,728   2       00
 big_coreset    7,662    11         4,860        0       2       20
 pdsch_stall    5,775    10         1,188        4,608   1       02
-reset_fft      12,207   25         4,536        2,602   3       80
-reset_core     21,039   61         2,916        10,868  3       00
+reset_fft      22,719   46         12,636       2,602   6       80
+reset_core     26,511   105        3,888        14,324  5       00
 reset_both     10,379   40         3,888        7,078   4       00
 slots          29,382   52         1,944        11,760  6       48
 config         11,260   33         2,916        0       6       04
 ============== ======== ========== ============ ======= ======= =====
 
-The longest case runs about 66,000 core cycles. The whole tree is about
-9 MB. The workload case's full-load occasion (CORESET 0 on carrier 0, slot 2)
-has a UE-specific set 0 with 8, 8, 4, 2 and 1 candidates and a common set 1
+The longest case (``reset_core``) runs about 84,000 core cycles. The whole
+tree is about 11 MB. The workload case's full-load occasion (CORESET 0 on
+carrier 0, slot 2) has a UE-specific set 0 with 8, 8, 4, 2 and 1 candidates and a common set 1
 with 4, 4, 2, 2 and 1. The generator takes the first RNTI from 0x4601 up that
 gives 56 used CCEs with no repeated candidate.
 
@@ -135,9 +141,39 @@ Some of the stimulus targets logic that the plain traffic leaves alone:
   does not simulate the FIFO's fill. The short blocks carry no PDSCH or
   CORESET RE and a clear packet at the end removes ``fifo_overflow``, so the
   expected outputs do not depend on which REs are lost.
-- ``reset_core`` ends with a core reset taken with ``scan_mode`` high (event
-  kind 10), which must act from the first core edge. The model treats it as a
-  plain core reset.
+- ``reset_core`` has a core reset taken with ``scan_mode`` high (event kind
+  10), which must act from the first core edge. The model treats it as a
+  plain core reset that holds words from the first edge.
+- ``reset_core`` also holds a packet's later word at the port through a core
+  reset. Words due at a block start are sent one a cycle, so their position
+  fixes which one is held. With a functional reset 6 REs into the block,
+  words 0 to 12 are accepted, word 13 is accepted only if the reset acts on
+  the third edge, and word 14 is held. Six search-space packets fill words 0
+  to 11 and a CORESET packet for CORESET 5 takes words 12 to 14, so either
+  way no part of it survives the reset. Its third word has a shift of 260,
+  which makes bits 31:28 read as a CORESET header. After the reset a command
+  for carrier 1 names CORESET 5 and must be REJECTED for its empty bitmap.
+  The RTL accepts word 13 and holds word 14.
+- The case's last core reset has ``scan_mode`` high and comes 8 REs into a
+  block, so exactly 16 words are accepted. Five CORESET packets fill words 0
+  to 14, word 15 is the first word of an occasion command and its second word
+  is held. The next occasion must be gathered with count 0 and the flags must
+  stay clear, which fails if the held word forms a command or is taken as a
+  stray word.
+- ``reset_fft`` has a second FFT reset 600 REs into carrier 0's symbol 0 of
+  slot 3. Carrier 0's occasion there uses a one-symbol CORESET on RBs 168 to
+  215, so it is armed at the block start and has stored nothing when the reset
+  comes. It must be reported ABORTED, while carrier 1's occasion of the slot,
+  still pending, is armed afterwards and gathered.
+- ``reset_fft`` then arms the 56-CCE occasion on carrier 0 and a 19-CCE
+  occasion on carrier 1 in slot 4, each with the first RNTI that gives that
+  CCE count with no repeated candidate. Together they need 75 CCEs, which is
+  the whole ring at ``NB = 16``, so the second is SKIPPED if either aborted
+  occasion kept a single CCE of slots.
+- ``overlap`` ends with two occasions of carrier 3 in slot 6 on CORESET 2
+  (RBs 0 to 47) and CORESET 0 (RBs 0 to 167), both in symbols 0 and 1. The
+  first uses all 16 CCEs and the second 40, so the writer stores 630 of the
+  864 data REs of RBs 0 to 47 twice, and both are gathered.
 - ``lanes`` gathers a non-interleaved CORESET of five 6-RB groups on
   carrier 2 in slot 1, whose bundle count is odd.
 - ``config`` has three REJECTED commands: one that names an unwritten
