@@ -55,6 +55,11 @@ module pdsch_compactor (
   wire         bypass   = load & (fill_q == 4'd0) & enter;
   wire         push     = enter & ~bypass;
 
+  // Both fill counts are formed ahead of pdsch_ready, which arrives late and only selects between them.
+  wire       buffered  = fill_q != 4'd0;
+  wire [3:0] fill_keep = fill_q + {3'd0, enter};
+  wire [3:0] fill_load = buffered ? fill_q - {3'd0, ~enter} : 4'd0;
+
   wire [3:0] head_next = (head_q == DEPTH[3:0] - 4'd1) ? 4'd0 : head_q + 4'd1;
   wire [3:0] tail_next = (tail_q == DEPTH[3:0] - 4'd1) ? 4'd0 : tail_q + 4'd1;
 
@@ -69,7 +74,7 @@ module pdsch_compactor (
         head_q <= head_next;
       if (push)
         tail_q <= tail_next;
-      fill_q <= fill_q + {3'd0, push} - {3'd0, from_buf};
+      fill_q <= load ? fill_load : fill_keep;
       if (load)
         out_valid_q <= from_buf | bypass;
     end
