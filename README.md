@@ -7,26 +7,27 @@ candidates of up to four 100 MHz carriers into five aggregation-level lanes
 for the demodulator. It is one flat block in ASAP7 at 983.04 MHz with 16 grid
 banks and 5 reorder buffers (21 SRAM macros).
 
-![Placed layout, trial netlist](runs/placed_trial.png)
+![Placed layout](runs/placed.png)
 
-The picture is the trial placement (run place-trial, commit f861e96): grid
-banks in facing pairs along the north and south edges, the reorder buffers at
-the east end beside the lane pins.
+The picture is the placement of run place-gating (commit ad9e056): grid banks
+in facing pairs along the north and south edges with their bank ports in the
+channels between them, and the reorder buffers at the east end beside the
+lane pins.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup WNS at SS, placed, ideal clocks | >= -0.051 ns | -0.427 ns (scan-in paths only); register to register +0.013 ns | place-trial, f861e96 |
-| fft_clk setup WNS at SS, placed | >= 0 | +0.833 ns | place-trial, f861e96 |
-| hold at FF | >= 0 | not yet run (no clock tree) | |
-| arbiter loop slack at SS, placed | >= 0.100 ns reserve | +0.128 ns | place-trial, f861e96 |
-| synthesized cells | about 50,000 planned, locked ceiling 100,000 | 86,762 (20,578 registers) | place-trial, f861e96 |
-| placed instances | | 102,029 with taps and tie buffers | place-trial, f861e96 |
-| SRAM macros | 21 | 21 (16 fakeram_256x64, 5 fakeregfile_128x64) | place-trial, f861e96 |
-| utilization, placed | 52 % | 51.8 %, core 290.3 x 181.4 um | place-trial, f861e96 |
-| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 at the ports, bench run workload | signoff function run, f861e96 |
-| SLVT share | <= 35 % of cells | 2.8 % (synthesis) | place-trial, f861e96 |
+| core_clk setup WNS at SS, placed, ideal clocks | >= -0.051 ns | -0.010 ns, TNS -0.010 ns (1 endpoint) | place-gating, ad9e056 |
+| fft_clk setup WNS at SS, placed | >= 0 | +0.974 ns | place-gating, ad9e056 |
+| hold at FF | >= 0 | not yet run at a committed state | |
+| arbiter loop slack at SS, placed | >= 0.100 ns reserve | +0.129 ns | place-gating, ad9e056 |
+| synthesized cells | about 50,000 planned (corrected to the measured size), locked ceiling 100,000 | 64,066 (20,578 registers) | place-gating, ad9e056 |
+| placed instances | | 77,856 with taps and tie buffers | place-gating, ad9e056 |
+| SRAM macros | 21 | 21 (16 fakeram_256x64, 5 fakeregfile_128x64) | place-gating, ad9e056 |
+| utilization, placed | 52 % | 51.8 %, core 279.9 x 175.0 um | place-gating, ad9e056 |
+| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 at the ports (bench run workload) | signoff function run, f861e96 |
+| SLVT share | <= 35 % of cells | 2.4 % (synthesis) | place-gating, ad9e056 |
 | idle standard-cell power | <= 15 % of full load | not yet run | |
 | static IR drop | <= 3 % per rail | not yet run | |
 
@@ -36,9 +37,10 @@ Nothing is signed off. The design is at its trial netlist: specification,
 reference model, RTL, testbenches and constraints are in, and the layout runs
 through placement. The eleven top-level bench runs and the gather unit bench
 pass, and coverage passes; mutants and every layout check after placement are
-open (`signoff/pending`). The synthesized size is about 87,000 cells, not the
-planned 52,000 (`runs/trial_netlist.rst`), and the planned size is corrected
-there. See `runs/` for each run's record and `runs/runs.csv` for the table.
+open (`signoff/pending`). The synthesized size was about 87,000 cells at every
+bank count (`runs/trial_netlist.rst`), so the bank count stays at 16 and the
+planned size is corrected to the measured one; clock-gating synthesis brought
+it to about 64,000 (`runs/synthesis_trials.rst`). See `runs/` for each run's record and `runs/runs.csv` for the table.
 
 ## Tools
 
