@@ -1,4 +1,4 @@
-include = "signoff/redm.limits.toml"
+include = ["signoff/redm.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
