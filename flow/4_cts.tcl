@@ -37,7 +37,13 @@ foreach inst $gates {
   incr index
 }
 detailed_placement
-puts "cts: [llength $gates] root gates and enable flops placed under the core_clk pin at x [expr {$pin_x / $dbu}]"
+
+# The tree builder and the repairs would otherwise pull each gate towards its flops, and the enable flop's clock
+# wire with it.
+foreach inst $gates {
+  $inst setPlacementStatus FIRM
+}
+puts "cts: [llength $gates] root gates and enable flops fixed under the core_clk pin at x [expr {$pin_x / $dbu}]"
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a tree of their own, clocked well before the flops around them. Their clock
@@ -75,8 +81,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 report_cts -out_file $::env(BUILD_DIR)/4_cts_tree.rpt
 
 # SRAM CLOCKS ON LEAVES
-# A leaf is a net below the SRAM's own clock that drives register clock pins. The tree is of buffers only, so every
-# leaf has the polarity of its root.
+# A leaf is a net below the SRAM's own clock that drives flop clock pins. The walk stops at clock gates, because an
+# SRAM behind another register bank's gate would lose its clock whenever that gate is closed. The tree is of buffers
+# only, so every leaf has the polarity of its root.
 proc leaf_nets {net} {
   set leaves {}
   set registers 0
@@ -87,37 +94,55 @@ proc leaf_nets {net} {
     if {[string match BUF* $master]} {
       set below [[$inst findITerm Y] getNet]
       if {$below ne "NULL"} { lappend leaves {*}[leaf_nets $below] }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
       incr registers
     }
   }
   if {$registers} { lappend leaves $net }
   return $leaves
 }
-proc driver_location {net} {
+proc leaf_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getAvgXY] }
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
-  return {0 0 0}
+  return NULL
 }
 
+# Each SRAM gets a buffer of its own beside its clock pins, driven from the net that feeds the nearest leaf buffer.
+# It is then one buffer below the same net as the flops around it. A clock pin of the SRAM models loads 25 fF, and on
+# a leaf buffer beside twelve flops two of them gave 139 ps of slew at TT.
+set memories {}
 foreach entry $sram_pins {
   lassign $entry iterm root
+  dict lappend memories [[$iterm getInst] getName] $entry
+}
+dict for {name entries} $memories {
+  lassign [lindex $entries 0] iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best {}
+  set best NULL
   set best_distance {}
   foreach leaf [leaf_nets $root] {
-    lassign [driver_location $leaf] found x y
+    set driver [leaf_driver $leaf]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { continue }
+    lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq {} || $distance < $best_distance} {
-      set best $leaf
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $driver
       set best_distance $distance
     }
   }
-  if {$best eq {}} { set best $root }
-  $iterm connect $best
+  set feed [expr {$best eq "NULL" ? $root : [[$best findITerm A] getNet]}]
+  set load_pins {}
+  foreach entry $entries {
+    set iterm [lindex $entry 0]
+    $iterm connect $feed
+    lappend load_pins [get_pins "$name/[[$iterm getMTerm] getName]"]
+  }
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load_pins \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name sram_clock -net_name sram_clock
 }
-puts "cts: [llength $sram_pins] SRAM clock pins joined to leaves"
+puts "cts: [llength $sram_pins] SRAM clock pins on [dict size $memories] buffers beside the leaves"
 
 foreach entry $enable_flops {
   lassign $entry clock_pin gate

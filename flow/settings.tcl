@@ -101,6 +101,7 @@ set clock_max_sink_slew 60
 set root_gate_patterns {u_cg_*.u_icg u_cg_*.en_q*}
 set root_gate_rows 3
 set sram_clock_pins {clk wclk rclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 
 # TIMING REPAIR
 set setup_margin 10
