@@ -71,15 +71,16 @@ GDS_ALLOW_EMPTY ?= fake.*
 
 gds: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
-	timeout 900 klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ \
+# The rules name the database, since the DEF and netlist beside it have no recipe of their own.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
+	timeout 900 klayout -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/final.def -rd gds_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(PLATFORM_LEF)" \
 	    -rd cell_gds="$(PLATFORM_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(PNR_DIR)/logs/gds.log 2>&1 \
 	    || { tail -5 $(PNR_DIR)/logs/gds.log; exit 1; }
 	grep '^gds:' $(PNR_DIR)/logs/gds.log
 
-$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
-	$(call draw_layout,$<,$@)
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/picture.tcl
+	$(call draw_layout,$(PNR_DIR)/final.def,$@)
 
 # PICTURES AND FLOORPLAN CHECK
 # These read the placed DEF in OpenROAD itself.
