@@ -58,9 +58,9 @@ them stay unknown, in the RTL and in the synthesized netlist alike::
 ``pdsch_first`` from bit 135 of ``out_q`` in ``pdsch_compactor``. Both
 registers load only with a report or a beat and have no reset, so they hold X
 until the first transfer. Their valid outputs are low, so no transfer is
-wrong, but the specification's list of control outputs includes both. In a
-copy of the RTL under ``build/`` in which both registers were reset, the RTL
-run passed::
+wrong, but the check holds both to known values, as it does every first,
+last and event output. In a copy of the RTL under ``build/`` in which both
+registers were reset, the RTL run passed::
 
   rtl: RESET_X PASS 9 control outputs known in 197 core cycles
 
