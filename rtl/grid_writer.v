@@ -632,8 +632,13 @@ module grid_writer #(
       status_valid_q <= (report_due != 4'd0);
   end
 
+  // The report fields are reset so that they are never unknown at the port, even before the first report.
   always @(posedge clk) begin
-    if (report_due != 4'd0) begin
+    if (rst) begin
+      status_event_q   <= 3'd0;
+      status_carrier_q <= 2'd0;
+      status_count_q   <= 2'd0;
+    end else if (report_due != 4'd0) begin
       status_event_q   <= code_q[report_pick];
       status_carrier_q <= carrier_q[report_pick];
       status_count_q   <= count_q[report_pick];

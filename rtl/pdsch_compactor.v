@@ -91,9 +91,17 @@ module pdsch_compactor (
   wire [135:0] next_word = (fill_q != 4'd0) ? entry_q[head_q] : in_word;
   wire         has_word  = (fill_q != 4'd0) | px_valid;
 
+  // The tag bits are reset so that pdsch_first is never unknown at the port; the data needs no reset.
+  always @(posedge clk) begin
+    if (rst)
+      out_q[135:128] <= 8'd0;
+    else if (load & has_word)
+      out_q[135:128] <= next_word[135:128];
+  end
+
   always @(posedge clk) begin
     if (load & has_word)
-      out_q <= next_word;
+      out_q[127:0] <= next_word[127:0];
   end
 
   assign pdsch_valid   = out_valid_q & ~rst;
