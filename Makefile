@@ -23,6 +23,9 @@ include tb/bench.mk
 # PROTOCOL MODELS
 include formal/model.mk
 
+# OWN CHECKS
+include scripts/checks.mk
+
 # SIGN-OFF
 lock:
 	signoff lock
