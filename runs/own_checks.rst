@@ -64,8 +64,12 @@ registers were reset, the RTL run passed::
 
   rtl: RESET_X PASS 9 control outputs known in 197 core cycles
 
-The fix belongs to the RTL, and the miss stands in ``signoff/pending`` until
-then.
+Both registers now reset (commit 60ed3b8), and the check then passed on the
+RTL and on its synthesized netlist::
+
+  rtl: RESET_X PASS 9 control outputs known in 197 core cycles
+  synth: RESET_X PASS 9 control outputs known in 197 core cycles
+  check-reset-x: PASS rtl and synth
 
 Threshold mix
 -------------
