@@ -106,6 +106,7 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 5
+set final_slew_margin 10
 set port_buffer_master BUFx2_ASAP7_75t_R
 set arbiter_loop_reserve 100
 set arbiter_loop_from {g_engine\[*\].u_gather_engine.* u_grid_writer.*}
