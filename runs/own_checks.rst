@@ -104,6 +104,10 @@ full  99.0%   4.050    0.601    3.950    8.601
 idle  99.0%   0.240    0.030    0.450    0.720
 ===== ======= ======== ======== ======== ========
 
+On the placed layout of the same run, with parasitics estimated from
+placement and no clock tree yet, the check gave 0.751 mW against 10.777 mW
+(7.0%).
+
 Each check seen to fail
 -----------------------
 
