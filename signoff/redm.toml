@@ -1,10 +1,15 @@
 include = ["signoff/redm.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
+# Build folders, moved with -D synth=... -D pnr=... for a layout built elsewhere
+[vars]
+synth = "build/synth"
+pnr = "build/pnr"
+
 [files]
-synth = "build/synth/redm.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "$synth/redm.v"
+def = "$pnr/final.def"
+gds = "$pnr/final.gds"
 
 # MODES
 [[mode]]
