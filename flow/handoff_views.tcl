@@ -28,5 +28,7 @@ write_verilog -include_pwr_gnd $out/redm_pg.v
 write_abstract_lef -bloat_occupied_layers $out/redm.lef
 
 # CONSTRAINTS
-write_sdc -mode func $out/redm_func.sdc
-write_sdc -mode shift $out/redm_shift.sdc
+foreach mode {func shift} {
+  set_mode $mode
+  write_sdc $out/redm_$mode.sdc
+}
