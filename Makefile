@@ -41,4 +41,4 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/bench $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/bench $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/checks
