@@ -7,18 +7,23 @@ shortest reset, the SLVT share and the idle power. They run from
 ``scripts/checks.mk`` (``make checks``, or one target each) and stop with an
 error on a miss or on an input that they cannot read.
 
-We ran them on the final layout of run route-2 (commit 682b8b9, 76,913
-standard cells), with its scan chain list. ``check-reset-x`` reads the RTL
-and the synthesized netlist that this layout was placed from.
+We ran them on two final layouts, each with its own scan chain list: run
+route-2 (commit 682b8b9, 76,913 standard cells) and the next layout, of
+commit 2cffa9d (75,494 standard cells), the first built after the RTL fix of
+commit 60ed3b8. ``check-reset-x`` reads the RTL and the synthesized netlist
+that each layout was placed from. The sections below give the figures of the
+later layout unless they name route-2.
 
-==================== ===================================== ========================================
-check                figure                                result
-==================== ===================================== ========================================
-``check-scan-shift`` 16 chains, 20,578 flops               pass
-``check-reset-x``    2 of 9 control outputs unknown        fail, in the RTL and the netlist
-``check-vt``         SLVT 4.7% of cells                    pass (limit 35%)
-``check-idle-power`` idle 0.720 mW against 8.601 mW, 8.4%  pass (limit 15%)
-==================== ===================================== ========================================
+==================== ====================================== ======================================
+check                route-2 (682b8b9)                      2cffa9d
+==================== ====================================== ======================================
+``check-scan-shift`` pass, 16 chains of 20,578 flops        pass, 16 chains of 20,578 flops
+``check-reset-x``    fail, 2 of 9 control outputs unknown   pass
+``check-vt``         pass, SLVT 4.7% of cells               pass, SLVT 4.4% of cells
+``check-idle-power`` pass, 0.720 of 8.601 mW (8.4%)         pass, 0.673 of 8.551 mW (7.9%)
+==================== ====================================== ======================================
+
+The limits are 35% for the SLVT share and 15% for idle power.
 
 Scan shift
 ----------
@@ -37,8 +42,8 @@ scan flop of the netlist once.
   check-scan-shift: chain  8 fft_clk    720 flops  pass (776 cycles, true)
   check-scan-shift: PASS 16 chains
 
-The simulation takes about two seconds. The final netlist of the earlier run
-route-rob-edges (commit d124dae) passed in the same way.
+The simulation takes about two seconds. The final netlists of route-2 and of
+the earlier run route-rob-edges (commit d124dae) passed in the same way.
 
 Outputs after reset
 -------------------
@@ -46,7 +51,8 @@ Outputs after reset
 Both resets are held low for exactly 8 ``fft_clk`` cycles from an unknown
 start, with every valid input low and every data input unknown. The control
 outputs are then read at each falling ``core_clk`` edge for 200 ns. Two of
-them stay unknown, in the RTL and in the synthesized netlist alike::
+them stayed unknown on route-2, in the RTL and in the synthesized netlist
+alike::
 
   rtl: RESET_X status_event unknown in 197 of 197 core cycles
   rtl: RESET_X pdsch_first unknown in 197 of 197 core cycles
@@ -64,8 +70,8 @@ registers were reset, the RTL run passed::
 
   rtl: RESET_X PASS 9 control outputs known in 197 core cycles
 
-Both registers now reset (commit 60ed3b8), and the check then passed on the
-RTL and on its synthesized netlist::
+Both registers now reset (commit 60ed3b8), and the check passes on the RTL
+and on the synthesized netlist of commit 2cffa9d::
 
   rtl: RESET_X PASS 9 control outputs known in 197 core cycles
   synth: RESET_X PASS 9 control outputs known in 197 core cycles
@@ -79,9 +85,9 @@ Tap, filler and decap cells and the 21 macros are left out of the count.
 =========== ======= =======
 threshold   cells   share
 =========== ======= =======
-LVT         8,153   10.6%
-RVT         65,156  84.7%
-SLVT        3,604   4.7%
+LVT         8,265   10.9%
+RVT         63,914  84.7%
+SLVT        3,315   4.4%
 =========== ======= =======
 
 Idle power
@@ -92,21 +98,20 @@ and drain included) on the final netlist. Idle is the ``+test=idle`` run of
 ``tests/reset_idle_tb.sv``: both clocks run, every valid input is low and no
 configuration word is sent, so no occasion is armed. Its activity is taken
 from 1 us after the reset to the end at 10 us. The output nets of all six
-root clock gates show no toggle in that window. Both activity files are read into one OpenROAD session on the
-final DEF, extracted with the platform's rules (80,136 nets), with the
-functional SDC and the typical libraries. Macro power is left out of both
-figures.
+root clock gates show no toggle in that window. Both activity files are read
+into one OpenROAD session on the final DEF, extracted with the platform's
+rules (78,727 nets), with the functional SDC and the typical libraries.
+Macro power is left out of both figures.
 
 ===== ======= ======== ======== ======== ========
 run   pins    seq mW   comb mW  clock mW cells mW
 ===== ======= ======== ======== ======== ========
-full  99.0%   4.050    0.601    3.950    8.601
-idle  99.0%   0.240    0.030    0.450    0.720
+full  99.0%   4.060    0.611    3.880    8.551
+idle  99.0%   0.241    0.030    0.402    0.673
 ===== ======= ======== ======== ======== ========
 
-On the placed layout of the same run, with parasitics estimated from
-placement and no clock tree yet, the check gave 0.751 mW against 10.777 mW
-(7.0%).
+On the placed layout of route-2, with parasitics estimated from placement
+and no clock tree yet, the check gave 0.751 mW against 10.777 mW (7.0%).
 
 Each check seen to fail
 -----------------------
@@ -121,8 +126,9 @@ netlist of run route-rob-edges.
     check-scan-shift: chain  3 returns the pattern after 1366 shifts
     check-scan-shift: FAIL 1 of 16 chains
 
-- Outputs after reset: the unchanged design fails, as shown above. With the
-  synthesized netlist missing during a synthesis run, the check stopped with
+- Outputs after reset: the RTL before commit 60ed3b8 fails, as shown above,
+  and a copy with both registers reset passes. With the synthesized netlist
+  missing during a synthesis run, the check stopped with
   ``check-reset-x: FAIL build/synth/redm.v is missing or empty``.
 - Threshold mix: every RVT cell renamed to its SLVT twin, and then one cell
   renamed to a name that no library has::
