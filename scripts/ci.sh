@@ -36,7 +36,7 @@ mkdir -p build
 
 # FUNCTION
 step cases make cases-check
-step signoff_function signoff_only lock,design,bench,mutants function
+step signoff_function signoff_only lock,design,bench,coverage,mutants function
 step gather_unit make bench-gather
 
 # LAYOUT THROUGH PLACEMENT
