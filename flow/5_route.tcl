@@ -5,7 +5,6 @@ set load_corners 1
 set ::clock_tree_built 1
 source $flow_dir/load.tcl
 source $flow_dir/report.tcl
-set_extraction_rules_file $rcx_rules
 
 # GLOBAL ROUTE
 foreach {layers adjustment} $layer_adjustments {
@@ -50,5 +49,5 @@ global_connect
 write_db $::env(BUILD_DIR)/5_route.odb
 
 # ROUTED TIMING
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_extracted $::env(BUILD_DIR)/5_route.spef
 write_stage_report 5_route

@@ -20,5 +20,5 @@ write_def $::env(BUILD_DIR)/final.def
 write_verilog $::env(BUILD_DIR)/final.v
 
 # FINAL TIMING
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_extracted $::env(BUILD_DIR)/final.spef
 write_stage_report 6_final

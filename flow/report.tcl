@@ -1,5 +1,16 @@
 proc plain_name {object} { string map {\\ {}} [$object getName] }
 
+# EXTRACTED PARASITICS
+# The platform's rules describe one process corner, so the same file is read into each timing corner.
+proc read_extracted {spef} {
+  global rcx_rules timing_corners
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  foreach {corner tag} $timing_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 # SLACK OF ONE SCENE
 proc path_summary {scene delay {group {}}} {
   set options [list -scenes $scene -path_delay $delay -sort_by_slack]
