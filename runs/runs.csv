@@ -3,3 +3,15 @@ synth-nb-trial,945c362,synthesis,,,,,,,86911,"NB 12: 85895 cells, NB 16: 86911, 
 place-trial,f861e96,placement,-426.6,-2881.0,,,,14349.6,102029,"ideal clocks, SS; register to register +12.8 ps; all misses are scan_in into chain heads; arbiter loop +127.7 ps"
 synth-gating,115c143,synthesis,-98.8,-28719,,,,23147.0,63951,"RTL f861e96; ideal clocks; 971 inferred clock gates on sets of 16 bits or more, area goal at high effort; was 86783 cells, 24968.0 um2"
 place-gating,ad9e056,placement,-10.1,-10.1,,,,12266.5,77856,"ideal clocks, SS; one endpoint in u_grid_writer lookahead; fft_clk +974.1 ps; arbiter loop +129.3 ps; core 279.9 x 175.0 um at 51.8%"
+cts-sinks,a70cfb6,cts,31.8,0,5.2,,,,,"trial; SS setup and FF hold after repair; enable flops as tree sinks got 286 ps of latency against 76 ps at their gates; arbiter loop +289.7 ps"
+cts-enable-branch,a70cfb6,cts,34.5,0,5.8,,,,,"trial on the same netlist; enable flops clocked from their gate's clock net; arbiter loop +240.3 ps; adopted"
+cts-1,ba3d4d7,cts,30.8,0,6.0,,,,,"tree latency 257-275 ps, skew 17.3 ps at SS; scan_in setup waived in func mode"
+route-1,ba3d4d7,route,30.7,0,6.3,0,361,,,"354 markers at the pins of lane 0's reorder buffer, edge off the M5 tracks and 1.3 um from a core strap"
+route-rob-edges,d124dae,route,39.0,0,7.7,0,0,13167.8,76042,"reorder buffer edges on M5 tracks and 2.16 um clear of the core straps; 7 gcell edges over adjusted capacity, none over real"
+signoff-1,657511a,finish,48.1,0,7.7,0,0,13167.8,76042,"signoff slack and electrical pass; clocks fail: slew/func/TT 138.69 ps, 170 of 20578 pins over, all on leaves with SRAM clock pins"
+cts-2,682b8b9,cts,30.9,0,5.3,,,13110.8,74229,"each SRAM on its own BUFx12f beside a leaf; root gates fixed under the pin; tree latency 313-328 ps, skew 15.5 ps at SS"
+route-2,682b8b9,route,32.7,0,5.4,0,0,13267.5,76913,"0 markers, 0 antenna; 6 gcell edges over adjusted capacity, none over real; arbiter loop +238.3 ps"
+signoff-2,682b8b9,finish,48.2,0,4.6,0,0,13267.5,76913,"signoff slack and clocks pass (clock slew 27.3 ps at TT); electrical fails: hold8733/Y 322.5 ps slew at SS against 320"
+route-3,2cffa9d,route,26.7,0,6.8,0,0,13184.9,75494,"RTL 60ed3b8; slews repaired again after hold repair with 10% margin; arbiter loop +217.6 ps"
+signoff-3,2cffa9d,finish,39.4,0,6.5,0,0,13184.9,75494,"signoff slack, electrical and clocks pass; port registers within 15.5 ps of the mean at SS"
+route-4,7320c8a,route,26.0,0,4.6,0,0,13190.7,75592,"estimates by layer values alone, SPEF read into each corner; arbiter loop +202.8 ps"
