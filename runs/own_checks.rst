@@ -7,21 +7,22 @@ shortest reset, the SLVT share and the idle power. They run from
 ``scripts/checks.mk`` (``make checks``, or one target each) and stop with an
 error on a miss or on an input that they cannot read.
 
-We ran them on two final layouts, each with its own scan chain list: run
-route-2 (commit 682b8b9, 76,913 standard cells) and the next layout, of
-commit 2cffa9d (75,494 standard cells), the first built after the RTL fix of
-commit 60ed3b8. ``check-reset-x`` reads the RTL and the synthesized netlist
-that each layout was placed from. The sections below give the figures of the
-later layout unless they name route-2.
+We ran them on three final layouts, each with its own scan chain list: runs
+route-2 (commit 682b8b9, 76,913 standard cells), route-3 (commit 2cffa9d,
+75,494 cells), the first built after the RTL fix of commit 60ed3b8, and
+route-4 (commit 7320c8a, 75,592 cells). ``check-reset-x`` reads the RTL and
+the synthesized netlist that each layout was placed from. The sections below
+give the figures of route-4 unless they name another run.
 
-==================== ====================================== ======================================
-check                route-2 (682b8b9)                      2cffa9d
-==================== ====================================== ======================================
-``check-scan-shift`` pass, 16 chains of 20,578 flops        pass, 16 chains of 20,578 flops
-``check-reset-x``    fail, 2 of 9 control outputs unknown   pass
-``check-vt``         pass, SLVT 4.7% of cells               pass, SLVT 4.4% of cells
-``check-idle-power`` pass, 0.720 of 8.601 mW (8.4%)         pass, 0.673 of 8.551 mW (7.9%)
-==================== ====================================== ======================================
+==================== ============================ ============================ ============================
+check                route-2                      route-3                      route-4
+==================== ============================ ============================ ============================
+``check-scan-shift`` pass, 16 chains              pass, 16 chains              pass, 16 chains
+``check-reset-x``    fail, 2 of 9 outputs unknown pass                         pass
+``check-vt``         pass, SLVT 4.7%              pass, SLVT 4.4%              pass, SLVT 4.4%
+``check-idle-power`` pass, 0.720 of 8.601 mW,     pass, 0.673 of 8.551 mW,     pass, 0.673 of 8.539 mW,
+                     8.4%                         7.9%                         7.9%
+==================== ============================ ============================ ============================
 
 The limits are 35% for the SLVT share and 15% for idle power.
 
@@ -42,8 +43,9 @@ scan flop of the netlist once.
   check-scan-shift: chain  8 fft_clk    720 flops  pass (776 cycles, true)
   check-scan-shift: PASS 16 chains
 
-The simulation takes about two seconds. The final netlists of route-2 and of
-the earlier run route-rob-edges (commit d124dae) passed in the same way.
+The simulation takes about two seconds. The final netlists of route-2,
+route-3 and the earlier run route-rob-edges (commit d124dae) passed in the
+same way.
 
 Outputs after reset
 -------------------
@@ -71,7 +73,7 @@ registers were reset, the RTL run passed::
   rtl: RESET_X PASS 9 control outputs known in 197 core cycles
 
 Both registers now reset (commit 60ed3b8), and the check passes on the RTL
-and on the synthesized netlist of commit 2cffa9d::
+and on the synthesized netlist of route-3 and route-4::
 
   rtl: RESET_X PASS 9 control outputs known in 197 core cycles
   synth: RESET_X PASS 9 control outputs known in 197 core cycles
@@ -85,9 +87,9 @@ Tap, filler and decap cells and the 21 macros are left out of the count.
 =========== ======= =======
 threshold   cells   share
 =========== ======= =======
-LVT         8,265   10.9%
-RVT         63,914  84.7%
-SLVT        3,315   4.4%
+LVT         8,264   10.9%
+RVT         64,008  84.7%
+SLVT        3,320   4.4%
 =========== ======= =======
 
 Idle power
@@ -100,13 +102,13 @@ configuration word is sent, so no occasion is armed. Its activity is taken
 from 1 us after the reset to the end at 10 us. The output nets of all six
 root clock gates show no toggle in that window. Both activity files are read
 into one OpenROAD session on the final DEF, extracted with the platform's
-rules (78,727 nets), with the functional SDC and the typical libraries.
+rules (78,825 nets), with the functional SDC and the typical libraries.
 Macro power is left out of both figures.
 
 ===== ======= ======== ======== ======== ========
 run   pins    seq mW   comb mW  clock mW cells mW
 ===== ======= ======== ======== ======== ========
-full  99.0%   4.060    0.611    3.880    8.551
+full  99.0%   4.060    0.599    3.880    8.539
 idle  99.0%   0.241    0.030    0.402    0.673
 ===== ======= ======== ======== ======== ========
 
