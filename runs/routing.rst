@@ -104,7 +104,19 @@ all three checks passed::
   figures: period_ns=1.0172 setup_slack_ns=0.039375 hold_slack_ns=0.006481
 
 Clock slew at TT was 27.3 ps at most, and the port registers lay within
-15.5 ps of the mean arrival at SS (limit 50.9 ps).
+15.5 ps of the mean arrival at SS (limit 50.9 ps). The layout of commit 7320c8a
+passed the same three checks with ``core_clk`` setup +38.5 ps at SS, hold
++5.4 ps at FF, clock slew 27.1 ps at TT and port registers within 17.3 ps of
+the mean (``build/signoff_be``):
+
+=============  =========  ========  ========  =========  ========  ========
+mode           setup SS   setup TT  setup FF  hold SS    hold TT   hold FF
+=============  =========  ========  ========  =========  ========  ========
+func           +38.5 ps   +177.9    +238.7    +23.5 ps   +12.7     +5.4
+shift          +3,497 ps  +3,638    +3,719    +23.5 ps   +12.7     +5.4
+=============  =========  ========  ========  =========  ========  ========
+
+The figures are ``core_clk``'s, with ``fft_clk`` above them in every column.
 
 Hold repair used little of the room left for it at the grid banks: of 1,184
 fakeram input pins, 1,118 have no hold buffer and the most on one pin is 3
