@@ -113,10 +113,11 @@ the mean (``build/signoff_be``):
 mode           setup SS   setup TT  setup FF  hold SS    hold TT   hold FF
 =============  =========  ========  ========  =========  ========  ========
 func           +38.5 ps   +177.9    +238.7    +23.5 ps   +12.7     +5.4
-shift          +3,497 ps  +3,638    +3,719    +23.5 ps   +12.7     +5.4
+shift          +3,497 ps  +3,638    +3,719    +23.9 ps   +12.7     +5.4
 =============  =========  ========  ========  =========  ========  ========
 
-The figures are ``core_clk``'s, with ``fft_clk`` above them in every column.
+The figures are ``core_clk``'s. ``fft_clk`` has more slack in every column
+but shift hold at SS, where it has +23.8 ps.
 
 Hold repair used little of the room left for it at the grid banks: of 1,184
 fakeram input pins, 1,118 have no hold buffer and the most on one pin is 3
