@@ -47,7 +47,7 @@ puts "cts: [llength $gates] root gates and enable flops fixed under the core_clk
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a tree of their own, clocked well before the flops around them. Their clock
-# pins are taken off before the tree and joined to the nearest leaf of their own gated clock after it.
+# pins are taken off before the tree and driven after it from beside the nearest leaf of their own gated clock.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
