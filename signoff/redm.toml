@@ -35,3 +35,27 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched in the layout"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fft_fifo.rd_gray_q", "u_fft_fifo.wr_gray_q"]
+reason = "Gray-coded FIFO pointers, each brought into the other clock's domain by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fft_rst_n"]
+to = ["u_rst_fft.u_sync.meta_q", "u_rst_fft_core.u_sync.meta_q"]
+reason = "the FFT-side reset input, synchronized in each domain before use"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_rst_core.u_sync.meta_q", "u_rst_core_fft.u_sync.meta_q"]
+reason = "the core reset input, synchronized in each domain before use"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fft_fifo.g_entry[*].entry_q"]
+to = ["u_re_classifier.in_entry_q"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written and held until the read pointer has passed them"
