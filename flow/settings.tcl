@@ -59,8 +59,11 @@ set macro_m5_pitch 2.7
 set mesh_width 1.6
 set mesh_pitch 10.8
 set mesh_offset 2.0
-# M6 and M8 both run west to east, so the mesh lands on the M5 straps. Cut pitches keep the stacked vias within the V6 and V8 spacing rules.
-set cut_pitch_m5_m8 0.078
+# Cut pitches keep the stacked vias within the V6 and V8 spacing rules.
+set cut_pitch_m6_m7 0.078
+# M7 straps under each M9 strap carry the mesh down to M6. Landing M8 on M5 directly left via stacks whose M6 and M7
+# pads broke the deck's M6 maximum width and V7 enclosure rules.
+set m7_width 0.544
 set cut_pitch_m8_m9 0.114
 # The platform gives M8 and M9 no resistance; these are the extraction rules' values.
 set m8_resistance 8.4e-3
