@@ -545,6 +545,52 @@ The writer drives ``wr_valid``, ``wr_bank`` (its output register, cycle 0)
 and ``wr_row``, ``wr_data`` (its issue register, cycle 1). The writer pops its
 output register in every cycle in which it is valid.
 
+Floorplan and clocking
+----------------------
+
+The floorplan is built by the layout scripts from the netlist's measured area,
+so these figures are those of the layout at the time of RTL freeze (the
+placement and sign-off run records give their runs).
+
+- Core: 279.9 x 175.0 um (1.6:1, long side west to east) for 52% utilization
+  with scan flops, clock gates, taps and the macros' 12,640 um2. The die adds
+  a 2.16 um margin on each side.
+- Grid banks: two rows of eight along the north and south edges, in facing
+  pairs (MY then R0) so that each pair's pins face a shared channel. A channel
+  must take 2 x 139 pins on 32 free vertical tracks per um (8.7 um) and the
+  bank ports plus about five hold buffers per bank input at 60% density
+  (10.6 um), so it is 10.8 um. Every macro keeps a 2.16 um halo.
+- Reorder buffers: the east end of the centre band, pins facing west, each
+  west edge on an M5 track and at least 2.16 um from a core M5 strap, since
+  edges closer to a strap left the router with markers at the 48 nm pin pitch.
+  Each lane's pins take an 8.64 um slice of the east edge level with its
+  buffer.
+- Pins: FFT inputs, ``fft_clk`` and ``fft_rst_n`` on the west edge (M4, M6);
+  lanes and PDSCH on the east edge; configuration, status, scan, ``core_clk``
+  and ``core_rst_n`` on the north edge (M5, M7). The clocks and resets sit at
+  the middle of their edges.
+- Supply: M1 and M2 rails, M5 and M6 straps at 5.4 um, M5 at 2.7 um over the
+  macros to reach their M4 rails, M7 straps of 0.544 um under an M8 and M9
+  mesh of 1.6 um straps at 10.8 um, block supply pins on M9. The drop is judged
+  at 16 um bumps on a 50 um array for each rail.
+- Signal routing uses M2 to M7, the clock tree M4 to M7.
+- Clock tree: the six root clock gates and their enable flops are fixed under
+  the ``core_clk`` pin, each enable flop clocked from its own gate's net. The
+  ``core_clk`` insertion delay is about 300 ps at SS with about 20 ps of skew
+  at the registers, and ``fft_clk`` about 170 ps. Each SRAM's clock pin has its
+  own buffer beside a leaf of its own gated clock.
+- Scan: 14 ``core_clk`` chains of 1,367 flops and 2 ``fft_clk`` chains of 720,
+  stitched by location after global placement, each ending away from a
+  synchronizer's first stage.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 60ed3b8 onwards (the reset of the status report
+fields and the PDSCH port tags, found by the four-state reset check, was the
+last change). A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with that reason.
+
 Crossing budgets
 ----------------
 
