@@ -79,7 +79,8 @@ First review
      - medium
      - Each enable is the unit's reset or busy state, and busy covers every
        valid bit of the read pipeline and every buffer.
-     - four-state reset simulation, every run ends with an idle drain
+     - four-state reset check ``make check-reset-x`` (RTL and netlist), every
+       run ends with an idle drain
    * - DR-9
      - Registered ready inputs halve the lane rate.
      - medium
@@ -89,7 +90,8 @@ First review
      - Over a bank row only about 420 M6 tracks remain for 458 bits.
      - low
      - Read data and PDSCH run in the centre band on M4 and M6.
-     - global-route congestion map of the trial placement
+     - global-route usage of the routing record (no overflow, 23% of M4 and
+       M6 used)
    * - DR-11
      - The scan swap adds about 2 points of utilization after the outline
        is frozen.
