@@ -27,7 +27,7 @@ SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/redm_func.sdc
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: synth eqcheck-synth eqcheck-placed
+.PHONY: synth equiv-synth equiv-placed
 
 synth: $(SYNTH_NETLIST)
 
@@ -90,8 +90,8 @@ define run_eqcheck
 	    status=$$?; tail -1 run.log; exit $$status
 endef
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equiv-synth: $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(SYNTH_NETLIST),synth)
 
-eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(PLACED_NETLIST),placed,$(PHYSICAL_CELLS))
