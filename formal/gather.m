@@ -45,7 +45,7 @@ var
   pointer : array [bank_t] of engine_t;
   writer_run : 0..WRUN;
 
--- HELPERS
+-- FUNCTIONS
 
 function digit(value : 0..1000; position : 0..8; base : 1..8) : 0..7;
 var v : 0..1000;

@@ -75,7 +75,7 @@ var
   gathering : ctx_or_none_t;
   reads : cce_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function allocated(s : state_t) : boolean;
 begin

@@ -18,6 +18,6 @@ The gate then stopped with exit 1::
 
   FAIL sdc: [WARNING STA-0366] port 'fft_vallid' not found. Near it: fft_valid.
   FAIL sdc: [WARNING STA-0471] set_false_path does nothing: one of its lists is empty.
-  check_place: 2 failures in /tmp/lead/bad/redm_func.sdc
+  check_place: 2 failures in /tmp/bad/redm_func.sdc
 
 The other three kinds of failure were not provoked.

@@ -44,7 +44,7 @@ step synthesis make synth THREADS="$THREADS"
 step placement make place THREADS="$THREADS"
 step placement_gates make check-place THREADS="$THREADS"
 step floorplan_check make check-floorplan
-step equivalence make eqcheck-placed THREADS="$THREADS"
+step equivalence make equiv-placed THREADS="$THREADS"
 step early_signoff early
 
 echo "failed steps: ${failures[*]:-none}"

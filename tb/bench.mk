@@ -18,7 +18,7 @@ GATHER_RUNS  := $(patsubst tests/cases/%/gtrace.hex,%,$(wildcard tests/cases/*/g
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS)
 
-include tools/bench_poppy.mk
+include tools/bench_sim.mk
 
 # bench_runs(RUNS, LOG FOLDER, COMMAND THAT TAKES THE PLUSARGS)
 define bench_runs
