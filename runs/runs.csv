@@ -16,3 +16,4 @@ route-3,2cffa9d,route,26.7,0,6.8,0,0,13184.9,75494,"RTL 60ed3b8; slews repaired 
 signoff-3,2cffa9d,finish,39.4,0,6.5,0,0,13184.9,75494,"signoff slack, electrical and clocks pass; port registers within 15.5 ps of the mean at SS"
 route-4,7320c8a,route,26.0,0,4.6,0,0,13190.7,75592,"estimates by layer values alone, SPEF read into each corner; arbiter loop +202.8 ps"
 signoff-4,7320c8a,finish,38.5,0,5.4,0,0,13190.7,75592,"signoff slack, electrical and clocks pass; clock slew 27.1 ps at TT; port registers within 17.3 ps of the mean at SS; latency 292 ps"
+signoff-pass2,12eefc5,signoff,55.1,0,5.4,0,0,13202.4,75642,"whole sign-off PASS, 28 checks; built by make gds in a clean clone; IR drop 1.13 %; power 60.1 mW (50.5 mW macros)"
