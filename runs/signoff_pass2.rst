@@ -48,10 +48,10 @@ Notes the command printed, and what they leave unchecked:
 - Equivalence with the RTL rests on random cycles for 9 of 64,205 compare
   points in the candidate generator's bit counter.
 - The layout's own timer read hold in the shift mode at -23 ps at FF on this
-  layout (scan inputs to chain heads and gated registers), where the sign-off
-  reads +5.4 ps. The flow's shift scene does not pass a clock through a gate
-  whose test enable is held high, and times the scan ports against another
-  reference, so the sign-off's figure is the one that counts; the flow's
-  report is not used as a gate for the shift mode.
+  layout (227 endpoints, mostly scan inputs to chain heads and the grid
+  writer's issue registers), where the sign-off reads +5.4 ps. The cause of
+  the difference was not found in this pass. The sign-off's figure is the one
+  that counts, but the gap is open and the flow's shift-mode report should be
+  brought in line before the late change.
 
 .. image:: routed.png
