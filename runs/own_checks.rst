@@ -159,3 +159,17 @@ Not checked here
 - The block is flat, so there is no timing across a hierarchy to check.
 - Only both resets together from an unknown start are checked. Each reset
   alone and in mid-traffic is covered by the top-level bench.
+
+On the signed-off layout
+------------------------
+
+``make checks`` on the layout that passed the whole sign-off (run
+signoff-pass2, built by ``make gds`` from a clean clone of commit 12eefc5),
+8 threads, 6 minutes::
+
+  check-scan-shift: PASS 16 chains
+  check-reset-x: PASS rtl and synth
+  check-vt: PASS SLVT share 5.4% against at most 35%
+  check-idle-power: full    99.0%    4.060    0.602     3.880     8.542    21.400
+  check-idle-power: idle    99.0%    0.241    0.036     0.402     0.679     2.710
+  check-idle-power: PASS idle standard-cell power 7.9% of full load, against at most 15%

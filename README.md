@@ -35,8 +35,8 @@ names another.
 | utilization, placed design at freeze | 52 % | 51.8 % at placement, 53.3 % routed | place-gating, signoff-pass2 |
 | core and die | 1.6:1 | core 279.9 x 175.0 um, die 284.3 x 179.3 um | signoff-pass2 |
 | gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 (at the ports) | signoff-pass2 bench |
-| SLVT share | <= 35 % of cells | 4.4 % | own checks on route-4, 7320c8a |
-| idle standard-cell power | <= 15 % of full load | 7.9 % (0.673 of 8.539 mW, TT) | own checks on route-4, 7320c8a |
+| SLVT share | <= 35 % of cells | 5.4 % | own checks on the signoff-pass2 layout |
+| idle standard-cell power | <= 15 % of full load | 7.9 % (0.679 of 8.542 mW, TT) | own checks on the signoff-pass2 layout |
 | static IR drop | <= 3 % per rail | 1.13 % | signoff-pass2 |
 | DRC, LVS, routing | clean | clean (DRC on the deck's sampled windows) | signoff-pass2 |
 
@@ -49,7 +49,7 @@ The base revision signs off: `signoff run signoff/redm.toml` gave SIGNOFF PASS
 (28 checks) on the layout built by `make gds` from a clean clone of commit
 12eefc5 (`runs/signoff_pass2.rst`), and the project's own checks (scan shift
 through all 16 chains, outputs known after reset, SLVT share, idle power) pass
-(`runs/own_checks.rst`). RTL is frozen from commit 60ed3b8. Flat timing across
+on the same layout (`runs/own_checks.rst`). RTL is frozen from commit 60ed3b8. Flat timing across
 a hierarchy does not apply, because the block is one flat level.
 
 Open:
@@ -58,8 +58,8 @@ Open:
   script, patch or ECO sign-off configuration exists yet.
 - The flow's own shift-mode timing reads hold 23 ps worse than the sign-off
   on the signed-off layout; the cause is not found.
-- The own checks last ran on the layout of commit 7320c8a, not on the
-  signed-off one, and the hand-off views were written from that layout too.
+- The hand-off views were written from the layout of commit 2cffa9d, not
+  from the signed-off one; `make handoff` rebuilds them.
 - The synthesized size is about 64,000 cells, not the planned 52,000; every
   bank count from 12 to 18 gave about the same (`runs/trial_netlist.rst`), so
   the bank count stays at 16.
