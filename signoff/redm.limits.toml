@@ -92,3 +92,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_gather_re_per_cycle"
 min = 3.0
+
+# OUTLINE
+# The die of a 1.6:1 rectangle whose core holds the placed design at RTL freeze at 52% utilization:
+# core 279.936 x 174.960 um, die at most 286.848 x 179.280 um.
+[[goal]]
+figure = "die_area_um2"
+max = 51430
