@@ -47,21 +47,22 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set rows [expr {int($core_height / $row_height)}]
   set tap_cells [expr {$rows * (int(ceil($core_width / $tap_distance)) + 2)}]
 }
-set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [snap_up [expr {$die_height * $die_aspect}] [expr {2 * $site_width}]]
+set core_margin_x [expr {($die_width - $core_width) / 2}]
 puts [format "floorplan: cells %.1f um2, scan swap %+.1f um2 (%d flops), taps %.1f um2, macros %.1f um2" \
   $cell_area $scan_area $flop_count $tap_total $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $core_margin_x $core_margin [expr {$core_margin_x + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-set core_lx $core_margin
+set core_lx $core_margin_x
 set core_ly $core_margin
-set core_ux [expr {$core_margin + $core_width}]
+set core_ux [expr {$core_margin_x + $core_width}]
 set core_uy [expr {$core_margin + $core_height}]
 
 # MACRO SIZES AND CHANNELS

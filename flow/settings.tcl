@@ -10,6 +10,8 @@ set site_name asap7sc7p5t
 # Utilization counts standard cells, taps and macros over the core, measured after the scan swap.
 set core_utilization 0.52
 set core_aspect 1.6
+set die_aspect 1.6
+# North and south margins; the west and east ones widen until the die is 1.6:1 as well.
 set core_margin 2.16
 # M4 pins of the macros sit on a 0.288 um pitch, so macro origins go on 2.16 um, a common multiple of the row height and the M4 pitch.
 set macro_grid 2.16

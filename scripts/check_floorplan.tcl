@@ -3,6 +3,8 @@ set target_utilization 52.0
 set utilization_tolerance 2.0
 set target_aspect 1.6
 set aspect_tolerance 0.01
+set die_aspect_tolerance 0.001
+set height_step 2.16
 set least_halo 2.0
 set chain_count 16
 set bank_range {12 18}
@@ -59,6 +61,13 @@ if {[catch {
   result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance * $target_aspect}] \
     [format "aspect %.3f (core %.2f x %.2f um), target %.2f within %.0f%%" $aspect $core_width $core_height $target_aspect [expr {$aspect_tolerance * 100}]]
   result [expr {abs($core_aspect - $target_aspect) < 1e-6}] "settings aspect $core_aspect"
+  set die [$block getDieArea]
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  set die_ratio [expr {$die_width / $die_height}]
+  result [expr {abs($die_ratio - $target_aspect) <= $die_aspect_tolerance * $target_aspect}] \
+    [format "die aspect %.4f (die %.3f x %.3f um, %.0f um2), target %.2f within %.1f%%" $die_ratio $die_width $die_height \
+      [expr {$die_width * $die_height}] $target_aspect [expr {$die_aspect_tolerance * 100}]]
 
   # UTILIZATION
   set cell_area 0.0
@@ -75,6 +84,14 @@ if {[catch {
   result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
     [format "utilization %.1f%% of the core with cells, taps and macros, target %.0f%% within %.0f points" $utilization $target_utilization $utilization_tolerance]
   result [expr {$unplaced == 0}] "$unplaced instances unplaced"
+
+  # The core height moves in steps of the macro grid, so the core is the smallest such 1.6:1 core that keeps the
+  # placed design at or under the target. One step smaller must push the design over it.
+  set smaller_height [expr {$core_height - $height_step}]
+  set smaller_utilization [expr {$utilization * $core_width * $core_height / ($smaller_height * $smaller_height * $target_aspect)}]
+  result [expr {$smaller_utilization > $target_utilization}] \
+    [format "core one %.2f um step lower would hold the design at %.1f%%, over the %.0f%% target" \
+      $height_step $smaller_utilization $target_utilization]
 
   # MACROS
   set banks {}

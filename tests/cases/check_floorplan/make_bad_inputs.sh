@@ -20,3 +20,38 @@ if cmp -s "$settings" "$out/settings_m9.tcl"; then
     echo "no signal layer setting found in $settings" >&2
     exit 1
 fi
+
+# The die of the earlier outline, 1.586:1, with the same core.
+awk '/^DIEAREA/ && !done { $0 = "DIEAREA ( 0 0 ) ( 284256 179280 ) ;"; done = 1 } { print }' \
+    "$placed_def" > "$out/old_die.def"
+if cmp -s "$placed_def" "$out/old_die.def"; then
+    echo "no die area found in $placed_def" >&2
+    exit 1
+fi
+
+# Eight more rows along the north core edge, so the core grows one 2.16 um step and the design falls under 52%.
+python3 - "$placed_def" "$out/tall_core.def" <<'PYTHON'
+import re
+import sys
+
+lines = open(sys.argv[1]).read().splitlines(keepends=True)
+rows = [(index, line) for index, line in enumerate(lines) if line.startswith("ROW ")]
+if not rows:
+    sys.exit("no rows found")
+def row_y(line):
+    return int(line.split()[4])
+top = max(row_y(line) for _, line in rows)
+pitch = top - max(row_y(line) for _, line in rows if row_y(line) < top)
+top_rows = [line for _, line in rows if row_y(line) == top]
+extra = []
+for step in range(1, 9):
+    for line in top_rows:
+        fields = line.split()
+        fields[1] = f"{fields[1]}_extra_{step}"
+        fields[4] = str(top + step * pitch)
+        fields[5] = {"N": "FS", "FS": "N"}[fields[5]] if step % 2 else fields[5]
+        extra.append(" ".join(fields) + "\n")
+last = rows[-1][0]
+with open(sys.argv[2], "w") as handle:
+    handle.writelines(lines[:last + 1] + extra + lines[last + 1:])
+PYTHON
