@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 THREADS ?= 4
 BUILD   := build
 
-.PHONY: all rtl synth floorplan place picture check-floorplan route gds signoff \
+.PHONY: all rtl synth floorplan place picture check-floorplan route gds bumps signoff signoff-redm \
         bench bench-gather bench-sim cases cases-check model ci lock early clean
 
 all: place
@@ -26,6 +26,9 @@ include formal/model.mk
 # OWN CHECKS
 include scripts/checks.mk
 
+# LATE CHANGE
+include eco/eco.mk
+
 # SIGN-OFF
 lock:
 	signoff lock
@@ -33,8 +36,25 @@ lock:
 early: $(BUILD)/pnr/placed.def
 	signoff run signoff/redm.toml --early $(BUILD)/pnr/placed.def
 
-signoff:
-	signoff run signoff/redm.toml
+# Every level is rebuilt from the sources to GDS, then judged by the sign-off and the own checks. A level's
+# verdict must be SIGNOFF PASS.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LEVELS ?= redm
+
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+
+# The drop analysis's feed points follow the M9 mesh of the final DEF. The committed copy must be the layout's.
+$(BUILD)/bumps.toml: $(PNR_DIR)/final.odb scripts/bump_sites.py
+	python3 scripts/bump_sites.py $(PNR_DIR)/final.def $@
+
+bumps: $(BUILD)/bumps.toml
+	cp $< signoff/bumps.toml
+
+signoff-redm: gds $(BUILD)/bumps.toml
+	cmp signoff/bumps.toml $(BUILD)/bumps.toml || { echo "signoff/bumps.toml differs from the layout's feed points: make bumps"; exit 1; }
+	signoff run signoff/redm.toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff_redm.log
+	tail -n 1 $(BUILD)/signoff_redm.log | grep -q '^SIGNOFF PASS'
+	$(MAKE) check-floorplan checks
 
 # CONTINUOUS INTEGRATION
 ci:

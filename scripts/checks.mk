@@ -18,7 +18,8 @@ CHECK_SDC ?= constraints/redm_func.sdc
 SLVT_LIMIT_PCT = 35
 IDLE_POWER_LIMIT_PCT = 15
 
-CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_DESIGN ?= design.json
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
 CHECK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SRAM_MODELS = sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 
