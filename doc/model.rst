@@ -82,10 +82,9 @@ by cycle. Within one cycle the model takes the steps in this order:
 5. Reads granted four cycles earlier are written into the reorder buffers and
    can be issued from the next cycle.
 
-The grant trace is recorded in step 2, from ``gather_start`` on. The model
-can also apply the starvation guard of the late change (``--guard``), in which
-an engine refused three cycles in a row is searched before the others at
-every bank that the writer does not take. The cases are made without it. The
+The grant trace is recorded in step 2, from ``gather_start`` on. With its
+guard option the cycle model is the model of the guarded revision (see
+Guarded revision below). The base cases are made without it. The
 transaction model checks the lane beats of the cycle model against its own
 for the ``gather_full`` case.
 
@@ -118,7 +117,7 @@ config         11,260   33         2,916        0       6       04
 ============== ======== ========== ============ ======= ======= =====
 
 The longest case (``reset_core``) runs about 84,000 core cycles. The whole
-tree is about 11 MB. The workload case's full-load occasion (CORESET 0 on
+tree is about 12 MB. The workload case's full-load occasion (CORESET 0 on
 carrier 0, slot 2) has a UE-specific set 0 with 8, 8, 4, 2 and 1 candidates and a common set 1
 with 4, 4, 2, 2 and 1. The generator takes the first RNTI from 0x4601 up that
 gives 56 used CCEs with no repeated candidate.
@@ -212,6 +211,103 @@ These are figures of the cycle model, not of the RTL. Engine 4 takes at most
 one RE a cycle, has 1,728 REs and offers its first in cycle ``S + 100``, while
 engine 0 is first granted in cycle ``S + 11``. So no bank count can bring the
 occasion below 1,818 cycles (3.68 REs a cycle), which ``NB = 18`` reaches.
+
+Guarded revision
+----------------
+
+The late change ships as a second revision, and ``GatherCore(nb, memory,
+guard=True)`` is its model. We checked the guard's code against the rule in
+the late change section of the REDM specification and found no departure, so
+the model is unchanged:
+
+- An engine's count goes up, saturating at 3, in every cycle in which its
+  window holds an RE and it is not granted, whether another engine or the
+  writer takes the bank. In every other cycle it clears.
+- The banks read the counts as they stand at the start of the cycle.
+- A bank that the writer does not take searches only its starved requesters
+  when it has any, from its pointer, and the pointer moves to the engine
+  after the one granted.
+
+A window empties only through a grant, which has already cleared the count,
+and after a core reset no engine requests until its first RE is offered. So
+the clear of an engine that does not request never changes a count that a
+grant or the reset has not already cleared, and we made no case for an engine
+that stops requesting with a count of 2 or for a core reset with counts set.
+
+``make cases`` writes the guarded cases beside the base ones. The gather unit
+cases are in ``tests/cases/guard_gather/``, one folder deeper than the base
+gather bench looks, and the top-level case is ``tests/cases/guard``, which
+only the guarded revision's run list names. The guarded gather bench reads
+its cases with ``+folder=guard_gather``.
+
+======================== ============================================================ ==========
+case                     what it shows                                                first guard
+                                                                                      grant
+======================== ============================================================ ==========
+``full_load``            the ``gather_full`` inputs under the guard: 52 grants to a   S+90
+                         starved engine, 22 of them decided by the guard
+``starved_wins``         engine 0, refused in S+36 to S+38 (by the writer, then twice S+39
+                         by engine 4), wins bank 4 in S+39 over engine 4
+``writer_first``         the writer takes bank 0 from starved engine 0 in S+98, and   S+99
+                         the engine, its count held at 3, wins bank 14 in S+99
+``count_clears``         engine 2, refused twice, granted in S+23 and refused twice   S+148
+                         more, loses bank 5 to engine 3 in S+26 (a count that the
+                         grant left at 2 would win there)
+``two_starved``          engines 0 and 3 are starved at bank 5 with its pointer at 2, S+57
+                         and engine 3 wins over engine 2
+``guard`` (top level)    a 56-CCE occasion gathered alone, every beat checked for its S+125
+                         cycle
+======================== ============================================================ ==========
+
+The directed cases (``starved_wins`` to ``two_starved``) gather one 16-CCE
+occasion with one candidate at each of AL 4, 8 and 16 and two at AL 1 and 2,
+with the lanes always ready. From ``gather_start`` the writer takes, in 80
+percent of cycles and at random by seed, a bank that the most engines
+request, up to the first grant that the guard decides, and is idle after it.
+The generator takes the first seed from 0 that shows the case's event. Such
+writer traffic is far denser than the FFT input can feed, which the unit bench
+allows because it drives the writer's request directly. The writer's data go
+to row 255, which no candidate reads. Up to the first grant that the guard
+decides, the two revisions grant alike, so the base RTL must fail there.
+
+The top-level case is needed because the eleven base runs check the lane
+beats but not their timing, and the guard changes only the timing. Its
+occasion has no writer traffic after ``gather_start``, so its beats come out
+exactly when the cycle model says. ``lcycleI.hex`` holds, for each beat of
+lane I in order, the core cycles from the occasion's first beat on any lane
+(valid bit 31, the count in bits 30:0, a zero line at the end). Gathered
+alone, the full-load occasion never refuses a starved engine, so a count that
+fails to hold at 3 would go unseen. The case therefore uses the first RNTI from
+0x4601 whose gather has such a refusal (0x46a1, where engine 1 is refused in
+S+482 while starved and wins in S+483 over round robin).
+
+Runs
+~~~~
+
+The guarded runs use the patched copy that ``make eco-src`` builds. The base
+RTL runs used the patched testbenches built against ``rtl/``.
+
+=========================================== ======= ============================================
+run                                         RTL     result
+=========================================== ======= ============================================
+``make eco-bench-gather``                   guarded all 5 pass, ``full_load`` longest refusal run
+                                                    3, 2.796 REs a cycle
+``make eco-bench-gather-base``              base    ``gather_full`` passes, longest refusal
+                                                    run 4
+the 5 guarded gather cases                  base    each fails first at its first guard grant
+                                                    in the table above
+``make eco-bench``                          guarded all 12 pass, ``workload`` 3.436 REs a
+                                                    cycle at the ports (base bench: 3.477)
+``guard`` run                               base    fails, lane 0 beat 111 comes 115 cycles
+                                                    after the first beat instead of 118
+=========================================== ======= ============================================
+
+We also ran the cases once on two altered copies of the guarded arbiter. With
+a count that wraps from 3 to 0, ``writer_first`` and ``two_starved`` fail at
+their first guard grant and the ``guard`` run fails at lane 0 beat 436, while
+``full_load`` passes. With a count that a grant does not clear,
+``count_clears`` fails in S+26, as its note says, and every other case fails
+as well.
 
 Decisions
 ---------

@@ -16,3 +16,5 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) eco/e
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	sed -i -E 's#"(rtl|tb|sim|tests)/#"$(ECO_SRC)/\1/#g' $(ECO_SRC)/design.json
+
+include eco/bench.mk

@@ -217,6 +217,28 @@ def case_workload():
     return case
 
 
+def case_guard():
+    rnti = search_rnti(FULL_CORESET, [FULL_UE, FULL_COMMON], FULL_SLOT, 0,
+                       lambda o: len(o.used) == 56 and distinct(o) and held_at_three(gather_alone(o)[1]),
+                       start=0x4601)
+    case = Case("guard", "A 56-CCE occasion alone on carrier 0, with no other CORESET, so the writer is idle from "
+                "gather_start on and the gather runs as in the cycle model. It takes the full-load CORESET and "
+                "sets with the first RNTI from 0x4601 up (0x%04x) whose gather has a starved engine refused by "
+                "another starved engine and winning the next cycle over round robin, which only a count held at 3 "
+                "does. Lanes always ready. Each beat must come out in the core cycle, counted from the occasion's "
+                "first beat, that the guarded cycle model gives in lcycleI.hex. Only the guarded revision's bench "
+                "runs it." % rnti, seed=13)
+    case.send(coreset_packet(0, FULL_CORESET))
+    case.send(search_space_packet(0, FULL_UE))
+    case.send(search_space_packet(1, FULL_COMMON))
+    case.send(occasion_packet(0, FULL_SLOT, 0, 0, 0, 1, rnti))
+    case.idle(2200)
+    for symbol in range(2):
+        case.block(0, FULL_SLOT, symbol, 168)
+    case.finish(3000)
+    return case
+
+
 def pick(coreset, sets, slot, coreset_id, low, high, start=1):
     return search_rnti(coreset, sets, slot, coreset_id,
                        lambda o: low <= len(o.used) <= high and distinct(o), start)
@@ -764,31 +786,65 @@ def gather_inputs(model):
     return occasion, writes, p
 
 
-def simulate_gather(occasion, writes, p, nb, ready):
-    core = GatherCore(nb)
+class Arbitration:
+    # one cycle of the arbiter: its requests and state before the cycle, and the grants
+    def __init__(self, core, write):
+        self.requests = [engine.window[0][1] if engine.window else None for engine in core.engines]
+        self.writer_bank = write[0] % core.nb if write is not None else None
+        self.refusals = list(core.refusals)
+        self.pointers = list(core.pointer)
+        self.grants = {}
+
+    def refused(self, engine):
+        return self.requests[engine] is not None and engine not in self.grants
+
+    def round_robin(self, bank):
+        # the base revision's pick from the same requests and pointer
+        if bank == self.writer_bank:
+            return None
+        for step in range(5):
+            engine = (self.pointers[bank] + step) % 5
+            if self.requests[engine] == bank:
+                return engine
+        return None
+
+    def starved(self, bank):
+        return [e for e in range(5) if self.requests[e] == bank and self.refusals[e] == 3]
+
+    def decided(self):
+        # grants that the guard gives to another engine than round robin would
+        return [(e, bank) for e, bank in self.grants.items() if self.round_robin(bank) != e]
+
+
+def observed_step(core, write, ready, log):
+    arbitration = Arbitration(core, write)
+    granted = core.step(write, ready)
+    arbitration.grants = {engine: bank for bank, engine in granted.items()}
+    log.append(arbitration)
+    return granted
+
+
+def simulate_gather(occasion, writes, p, nb, ready, guard=False, log=None):
+    core = GatherCore(nb, guard=guard)
     for t in range(p):
         core.step(writes.get(t), record=False)
     core.start(GatherJob(occasion))
+    log = log if log is not None else []
     readies = []
     t = p
     while not (core.gather_done() and core.drained() and t >= max(writes) + 2):
         readies.append(ready(t))
-        core.step(writes.get(t), readies[-1])
+        observed_step(core, writes.get(t), readies[-1], log)
         t += 1
     for _ in range(8):
         readies.append((1, 1, 1, 1, 1))
-        core.step(writes.get(t), readies[-1])
+        observed_step(core, writes.get(t), readies[-1], log)
         t += 1
     return core, readies
 
 
-def gather_full(model, folder):
-    occasion, writes, p = gather_inputs(model)
-    rng = random.Random(5)
-    core, readies = simulate_gather(occasion, writes, p, NB,
-                                    lambda t: tuple(1 if rng.random() < 0.7 else 0 for _ in range(5)))
+def write_gather_case(folder, occasion, writes, p, core, readies):
     trace_cycles = len(readies)
-
     os.makedirs(folder, exist_ok=True)
     write_list(os.path.join(folder, "gparams.hex"), [p, trace_cycles, NB], 8, 31)
     write_list(os.path.join(folder, "gctx.hex"), occasion.engine_inputs(), 34, 135)
@@ -821,15 +877,219 @@ def gather_full(model, folder):
     for lane in range(5):
         beats = [b[:5] for b in core.beats[lane]]
         if beats != expected[lane]:
-            raise CaseError("gather_full: lane %d beats differ from the transaction model" % lane)
+            raise CaseError("%s: lane %d beats differ from the transaction model" % (folder, lane))
         write_list(os.path.join(folder, "glane%d.hex" % lane), [lane_word(b) for b in beats], 20, 76)
-    res = sum(len(b) for b in expected)
+    return sum(len(b) for b in expected)
+
+
+def gather_full(model, folder, guard=False):
+    occasion, writes, p = gather_inputs(model)
+    rng = random.Random(5)
+    log = []
+    core, readies = simulate_gather(occasion, writes, p, NB,
+                                    lambda t: tuple(1 if rng.random() < 0.7 else 0 for _ in range(5)), guard, log)
+    res = write_gather_case(folder, occasion, writes, p, core, readies)
     rate = res / (core.last_grant - core.first_grant + 1)
-    write_note(folder, "The full-load occasion's slots prefilled by writer requests, gather_start in cycle P, "
-               "then the next occasion's writes at the cycles the workload case issues them, lanes ready at "
-               "random (seed 5, 70 percent). %d REs in %d cycles from the first grant to the last (%.3f REs "
-               "a cycle)." % (res, core.last_grant - core.first_grant + 1, rate))
+    note = ("The full-load occasion's slots prefilled by writer requests, gather_start in cycle P, "
+            "then the next occasion's writes at the cycles the workload case issues them, lanes ready at "
+            "random (seed 5, 70 percent). %d REs in %d cycles from the first grant to the last (%.3f REs "
+            "a cycle)." % (res, core.last_grant - core.first_grant + 1, rate))
+    if guard:
+        starved = sum(1 for a in log for e in a.grants if a.refusals[e] == 3)
+        decided = [t for t, a in enumerate(log) if a.decided()]
+        note += (" With the starvation guard: %d grants go to a starved engine, and in %d of them round robin "
+                 "would have granted another engine, the first in cycle S+%d." %
+                 (starved, sum(len(log[t].decided()) for t in decided), decided[0]))
+    write_note(folder, note)
     return rate
+
+
+# GUARDED REVISION CASES
+
+GUARD_GATHER = "guard_gather"
+WRITER_ROW = 255                # above every slot of the guard occasion, so no lane reads a writer's data
+
+
+def guard_occasion():
+    coreset = Coreset(bitmap(0, 48), 2, True, 6, 2, 3)
+    space = SearchSpace(False, (2, 2, 1, 1, 1))
+    occasion = occasion_for(coreset, [space], 0, 3, 0, 0, pick(coreset, [space], 3, 0, 16, 16))
+    rng = random.Random(17)
+    for cand in occasion.candidates:
+        for slot in occasion.candidate_slots(cand):
+            occasion.stored.setdefault(slot, rng.getrandbits(64))
+    return occasion
+
+
+def writer_search(occasion, accept, limit=400):
+    # The writer takes the bank with the most requests in 80 percent of cycles from gather_start, at random by
+    # seed, and stops at the first grant that the guard decides. The first seed whose log accept() takes wins.
+    for seed in range(5000):
+        rng = random.Random(seed)
+        core = GatherCore(NB, guard=True)
+        core.start(GatherJob(occasion))
+        log = []
+        banks = {}
+        while core.cycle < limit and not (core.gather_done() and core.drained()):
+            requested = [engine.window[0][1] for engine in core.engines if engine.window]
+            write = None
+            if requested and rng.random() < 0.8:
+                most = max(requested.count(bank) for bank in requested)
+                banks[core.cycle] = rng.choice([bank for bank in requested if requested.count(bank) == most])
+                write = (WRITER_ROW * NB + banks[core.cycle], 0)
+            observed_step(core, write, (1, 1, 1, 1, 1), log)
+            if log[-1].decided():
+                if accept(log):
+                    return banks
+                break
+    raise CaseError("no writer traffic found for a guard case")
+
+
+# Each test takes the log up to the first grant that the guard decides and returns what happened, or None.
+
+def exactly_three(log):
+    # refused in exactly the three cycles before, by the writer and by another engine
+    t = len(log) - 1
+    if t < 3:
+        return None
+    for engine, bank in log[t].decided():
+        by_writer = [a.writer_bank == a.requests[engine] for a in log[t - 3:t]]
+        if log[t - 3].refusals[engine] == 0 and any(by_writer) and not all(by_writer):
+            return ("Engine %d is refused in cycles S+%d to S+%d (%s) and wins bank %d in S+%d over engine %d." %
+                    (engine, t - 3, t - 1, ", ".join("writer" if w else "engine" for w in by_writer), bank, t,
+                     log[t].round_robin(bank)))
+    return None
+
+
+def writer_over_starved(log):
+    # the writer takes the bank of a starved engine, which wins the next cycle
+    t = len(log) - 1
+    for engine, bank in log[t].decided():
+        if log[t - 1].refusals[engine] == 3 and log[t - 1].writer_bank == log[t - 1].requests[engine]:
+            return ("In cycle S+%d the writer takes bank %d from engine %d, which is starved. The engine wins "
+                    "bank %d in S+%d over engine %d." % (t - 1, log[t - 1].writer_bank, engine, bank, t,
+                                                        log[t].round_robin(bank)))
+    return None
+
+
+def cleared_by_grant(log):
+    # Refused twice, granted, refused twice, then beaten by round robin. The counts are replayed as if a grant
+    # left them standing, and the first grant that this changes must be that engine's win at that cycle.
+    standing = [0] * 5
+    for t, a in enumerate(log):
+        picks = {}
+        for bank in set(b for b in a.requests if b is not None and b != a.writer_bank):
+            requesting = [e for e in range(5) if a.requests[e] == bank]
+            starved = [e for e in requesting if standing[e] == 3]
+            for step in range(5):
+                engine = (a.pointers[bank] + step) % 5
+                if engine in (starved or requesting):
+                    picks[engine] = bank
+                    break
+        if picks != a.grants:
+            for engine, bank in picks.items():
+                if a.grants.get(engine) == bank or t < 5 or a.grants.get(a.round_robin(bank)) != bank:
+                    continue
+                window = log[t - 5:t]
+                if (window[0].refusals[engine] == 0 and window[0].refused(engine) and window[1].refused(engine) and
+                        engine in window[2].grants and window[3].refused(engine) and window[4].refused(engine)):
+                    return ("Engine %d is refused in cycles S+%d and S+%d, granted in S+%d, refused in S+%d and "
+                            "S+%d, and in S+%d loses bank %d to engine %d." %
+                            (engine, t - 5, t - 4, t - 3, t - 2, t - 1, t, bank, a.round_robin(bank)))
+            return None
+        for engine in range(5):
+            if a.requests[engine] is None:
+                standing[engine] = 0
+            elif a.refused(engine):
+                standing[engine] = min(3, standing[engine] + 1)
+    return None
+
+
+def two_starved(log):
+    # two starved engines on one bank, where the pointer picks the higher-numbered one
+    t = len(log) - 1
+    for engine, bank in log[t].decided():
+        starved = log[t].starved(bank)
+        if len(starved) >= 2 and min(starved) < engine:
+            return ("In cycle S+%d engines %s are starved at bank %d, whose pointer is %d. Engine %d wins over "
+                    "engine %d, which round robin would grant." %
+                    (t, " and ".join(str(e) for e in starved), bank, log[t].pointers[bank], engine,
+                     log[t].round_robin(bank)))
+    return None
+
+
+GUARD_CASES = [
+    ("starved_wins", exactly_three,
+     "An engine refused in exactly three cycles, by the writer and by another engine, wins its bank in the fourth "
+     "over an engine that round robin would grant."),
+    ("writer_first", writer_over_starved,
+     "The writer takes the bank of a starved engine, which is refused again with its count held at 3, and the "
+     "engine wins its bank in the next cycle over an engine that round robin would grant."),
+    ("count_clears", cleared_by_grant,
+     "An engine is refused twice, granted, refused twice again and then loses its bank to the engine that round "
+     "robin grants, because the grant cleared its count. A count left at 2 would reach 3 and win."),
+    ("two_starved", two_starved,
+     "Two starved engines request one bank, together with an engine that round robin would grant. The bank "
+     "grants the starved engine that comes first from its pointer, which is the higher-numbered of the two."),
+]
+
+
+def guard_gather_case(folder, occasion, accept, text):
+    banks = writer_search(occasion, accept)
+    writes = {cycle: item for cycle, item in enumerate(sorted(occasion.stored.items()))}
+    p = len(writes) + 2
+    for t, bank in banks.items():
+        writes[p + t] = (WRITER_ROW * NB + bank, 0)
+    log = []
+    core, readies = simulate_gather(occasion, writes, p, NB, lambda t: (1, 1, 1, 1, 1), True, log)
+    write_gather_case(folder, occasion, writes, p, core, readies)
+    decided = [t for t, a in enumerate(log) if a.decided()]
+    first = decided[0]
+    event = accept(log[:first + 1])
+    if event is None:
+        raise CaseError("%s: the prefilled run departs from the search" % folder)
+    engine, bank = log[first].decided()[0]
+    write_note(folder, "The guard occasion (16 CCEs, one candidate at each of AL 4, 8 and 16 and two at AL 1 and "
+               "2), lanes always ready, and writer requests to row %d in %d of the cycles from S to S+%d. %s %s "
+               "The first grant that the guard decides is in cycle S+%d, where bank %d grants engine %d instead "
+               "of engine %d, so the base revision's trace differs there. The guard decides %d grants in all." %
+               (WRITER_ROW, len(banks), max(banks), text, event, first, bank, engine,
+                log[first].round_robin(bank), sum(len(log[t].decided()) for t in decided)))
+    return first
+
+
+def gather_alone(occasion):
+    # the guarded gather of one occasion from reset, lanes always ready and the writer idle
+    core = GatherCore(NB, dict_memory(occasion, NB), guard=True)
+    core.start(GatherJob(occasion))
+    log = []
+    while not (core.gather_done() and core.drained()):
+        observed_step(core, None, (1, 1, 1, 1, 1), log)
+    return core, log
+
+
+def held_at_three(log):
+    # a starved engine refused, then granted by the guard in the next cycle
+    return [(t + 1, engine) for t in range(len(log) - 1) for engine in range(5)
+            if log[t].refusals[engine] == 3 and log[t].refused(engine) and
+            engine in (e for e, _ in log[t + 1].decided())]
+
+
+def write_beat_cycles(folder, model):
+    # every lane beat's core cycle from the occasion's first beat, by the guarded cycle model
+    _, start, _, core = model.gathers[0]
+    occasion = core.job.occasion
+    if len(model.gathers) != 1 or any(time >= start for time, _, _, _ in model.writes):
+        raise CaseError("guard: the writer must be idle once the gather starts")
+    guarded, log = gather_alone(occasion)
+    origin = min(beats[0][-1] for beats in guarded.beats if beats)
+    for lane in range(5):
+        write_list(os.path.join(folder, "lcycle%d.hex" % lane), [b[-1] - origin for b in guarded.beats[lane]], 8, 31)
+    decided = [t for t, a in enumerate(log) if a.decided()]
+    held = held_at_three(log)
+    return ("The guard decides %d grants, the first in cycle S+%d. Engine %d, starved and refused in S+%d, wins "
+            "in S+%d." % (sum(len(log[t].decided()) for t in decided), decided[0], held[0][1], held[0][0] - 1,
+                          held[0][0]))
 
 
 def check_credit(model):
@@ -891,6 +1151,24 @@ def main():
         if case.name == "workload":
             rate = gather_full(model, os.path.join(args.out, "gather_full"))
             print("%-12s %.3f REs a cycle" % ("gather_full", rate))
+            rate = gather_full(model, os.path.join(args.out, GUARD_GATHER, "full_load"), guard=True)
+            print("%-12s %.3f REs a cycle with the guard" % ("full_load", rate))
+
+    # guarded revision
+    if not args.only or "guard" in args.only:
+        case = case_guard()
+        result, model = run_case(case, args.debug)
+        folder = os.path.join(args.out, case.name)
+        write_top_case(folder, case, result)
+        figures = write_beat_cycles(folder, model)
+        write_note(folder, case.note + " " + figures)
+        print("%-12s %6d REs %4d words %5d beats. %s" %
+              (case.name, len(case.res), len(case.cfg), sum(len(l) for l in result["lanes"]), figures))
+    if not args.only or GUARD_GATHER in args.only:
+        occasion = guard_occasion()
+        for name, accept, text in GUARD_CASES:
+            first = guard_gather_case(os.path.join(args.out, GUARD_GATHER, name), occasion, accept, text)
+            print("%-12s guard decides first in cycle S+%d" % (name, first))
     return 0
 
 
