@@ -6,7 +6,7 @@ read_sdc $::env(SDC_FUNC)
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
-repair_design
+repair_design_rules
 detailed_placement
 optimize_mirroring
 check_placement -verbose

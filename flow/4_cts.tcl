@@ -161,7 +161,7 @@ foreach scene [get_scenes] {
 }
 
 # TIMING REPAIR
-repair_design
+repair_design_rules
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -18,13 +18,13 @@ foreach scene [get_scenes] {
 }
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+repair_design_rules
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold repair reaches far loads with weak delay cells. One of them, driving a bank pair's shared write data, gave
 # 322 ps of slew on the extracted wires against the 320 ps limit, so slews are repaired once more with room to spare.
-repair_design -slew_margin $final_slew_margin
+repair_design_rules -slew_margin $final_slew_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(BUILD_DIR)/5_route_congestion.rpt

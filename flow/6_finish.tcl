@@ -1,6 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
-set load_db $::env(BUILD_DIR)/5_route.odb
+set load_db $::env(BUILD_DIR)/5_repair.odb
 set load_corners 1
 set ::clock_tree_built 1
 source $flow_dir/load.tcl

@@ -65,3 +65,29 @@ if {[info exists load_corners]} {
     define_scene shift_$corner -mode shift -liberty [dict get $corner_libraries $corner]
   }
 }
+
+# DESIGN RULES ON THE MODE PORTS
+# Case analysis holds scan_en and scan_mode in every mode, so the timer gives their trees no slew, while the
+# sign-off's timer still checks those slews. Design rules are repaired and counted with the case values lifted, and
+# the constraints are read again afterwards.
+proc read_mode_constraints {} {
+  if {[info exists ::load_corners]} {
+    read_sdc -mode func $::env(SDC_FUNC)
+    read_sdc -mode shift $::env(SDC_SHIFT)
+  } else {
+    read_sdc $::env(SDC_FUNC)
+  }
+}
+
+proc repair_design_rules {args} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design {*}$args
+  read_mode_constraints
+}
+
+proc design_rule_violations {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  read_mode_constraints
+  return $counts
+}

@@ -1,13 +1,14 @@
 proc plain_name {object} { string map {\\ {}} [$object getName] }
 
 # EXTRACTED PARASITICS
-# The platform's rules describe one process corner, so the same file is read into each timing corner.
+# The platform's rules describe one process corner, so the same file is read into every scene of both modes.
+# read_spef -corner reaches only the scene that it names, and the shift scenes would be timed without wires.
 proc read_extracted {spef} {
-  global rcx_rules timing_corners
+  global rcx_rules
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef
-  foreach {corner tag} $timing_corners {
-    read_spef -corner $corner $spef
+  foreach scene [get_scenes] {
+    read_spef -corner [get_full_name $scene] $spef
   }
 }
 
@@ -71,6 +72,9 @@ proc write_stage_report {stage} {
     puts $line
     puts $report $line
   }
+  set line [format "%s: %d slew and %d capacitance violations" $stage {*}[design_rule_violations]]
+  puts $line
+  puts $report $line
   close $report
 
   report_clock_skew >> $file

@@ -112,6 +112,8 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 5
 set final_slew_margin 10
+# Hold is repaired on extracted wires with room for the late change's reroutes beside the arbiter.
+set final_hold_margin 15
 set port_buffer_master BUFx2_ASAP7_75t_R
 set arbiter_loop_reserve 100
 set arbiter_loop_from {g_engine\[*\].u_gather_engine.* u_grid_writer.*}
