@@ -56,7 +56,10 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(LATE_INPUTS) flow/4_cts.tcl
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(LATE_INPUTS) flow/5_route.tcl
 	$(call run_stage,flow/5_route.tcl,5_route)
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/5_route.odb $(LATE_INPUTS) flow/6_finish.tcl
+$(PNR_DIR)/5_repair.odb: $(PNR_DIR)/5_route.odb $(LATE_INPUTS) flow/5_repair.tcl
+	$(call run_stage,flow/5_repair.tcl,5_repair)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/5_repair.odb $(LATE_INPUTS) flow/6_finish.tcl
 	$(call run_stage,flow/6_finish.tcl,6_finish)
 
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
