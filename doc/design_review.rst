@@ -6,8 +6,10 @@ requirements and the plan. Each finding below has its failing case, its
 severity, the fix taken into the specification (or the reason for none) and
 the testbench run, model or layout run that covers it. Bench runs are named as
 in the testbench (``+test=NAME``). The second table holds the cases of a
-second reading of the plan, and the third the review of the changed plan
-(the specification and interface specification as they now stand).
+second reading of the plan, the third the review of the changed plan (the
+specification and interface specification as they then stood), and the
+fourth the review of the late change (the starvation guard), read from the
+requirements and the specification alone.
 
 First review
 ------------
@@ -310,3 +312,78 @@ fixes, were read again against the requirements alone.
      - low
      - The floorplan is derived in the layout scripts and the README.
      - floorplan check script
+
+Review of the late change
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - Two engines reach a count of 3 in the same cycle (one refused by the
+       writer) and both request one bank next. Only the first from
+       ``ptr[b]`` wins, so the other is refused a fourth time although the
+       writer does not take the bank. Five one-RE windows on one bank repeat
+       this every cycle.
+     - high
+     - The specification states that the first starved engine from
+       ``ptr[b]`` wins and the others stay starved, so a starved engine wins
+       the next cycle only when it is its bank's one starved requester. The
+       testbench reports the longest run of refusals.
+     - gather unit bench, directed case of two starved engines on one bank
+   * - ECO-2
+     - The guarded grant trace departs from the base trace within the first
+       few hundred cycles of the full-load occasion, and no model or
+       comparison covered the guarded revision.
+     - high
+     - The reference model's guard option is the guarded revision's model.
+       Each revision's RTL is compared with its own model's trace, and the
+       interface specification gives the guarded outcome.
+     - gather unit bench on each revision with its own trace
+   * - ECO-3
+     - Plain structures of the guard add one to three gate levels to the
+       arbiter loop, and the 100 ps reserve was not derived for any of them.
+     - medium
+     - The specification names the structure (a starved-request mask per
+       bank ahead of the round-robin search) and its delay.
+     - arbiter loop slack in the late change's run record
+   * - ECO-4
+     - The freeze of all but 200 moved or resized cells did not say whether
+       added cells count. A structure of about 200 cells would use it up.
+     - medium
+     - Moved and resized base cells count against the 200; added and removed
+       cells are counted and listed apart.
+     - sign-off of the guarded revision (``frozen`` and its goal)
+   * - ECO-5
+     - Count flops on a leaf of a gate that is off during a gather without an
+       overlapping occasion keep their counts at 0, so the guard never fires,
+       and RTL simulation does not show it.
+     - medium
+     - The count flops join a leaf whose gate is on whenever any engine's
+       window holds an RE. The run record names the gate.
+     - late change's run record, gate-level bench of the guarded revision
+   * - ECO-6
+     - Ten more flops no longer fit 14 chains of 1,367.
+     - medium
+     - The new flops join the chains beside them. The run record gives the
+       new chain lengths.
+     - scan shift check on the guarded layout
+   * - ECO-7
+     - The specification did not say when the count is read, its reset
+       value, what "requests" means, or that the guard bounds refusals and
+       not an RE's wait.
+     - low
+     - The specification says each of these.
+     - gather unit bench directed cases
+   * - ECO-8
+     - The specification did not set up the guarded revision's equivalence
+       proof (new registers, ``scan_en`` held low, clock gates).
+     - low
+     - The specification says how the ECO netlist is proved.
+     - equivalence proof of the ECO netlist

@@ -294,7 +294,8 @@ Where requests meet
 case                                             outcome
 ================================================ =====================================
 writer and an engine want one bank in a cycle    the writer; the engine retries later
-several engines want one bank in a cycle         round robin per bank (specification)
+several engines want one bank in a cycle         round robin per bank (specification); in
+                                                 the guarded revision starved engines first
 two ARMED occasions own one RE                   stored once for each
 an RE of an ARMED CORESET inside a PDSCH         stored and forwarded, unless a
 allocation                                       selected pattern excludes it

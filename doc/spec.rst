@@ -552,9 +552,15 @@ The floorplan is built by the layout scripts from the netlist's measured area,
 so these figures are those of the layout at the time of RTL freeze (the
 placement and sign-off run records give their runs).
 
-- Core: 279.9 x 175.0 um (1.6:1, long side west to east) for 52% utilization
-  with scan flops, clock gates, taps and the macros' 12,640 um2. The die adds
-  a 2.16 um margin on each side.
+- Core: 279.936 x 174.960 um (1.6:1, long side west to east). Its height is
+  the smallest multiple of the 2.16 um macro grid that holds the placed design
+  (scan flops, clock gates, taps and the macros' 12,640 um2) at no more than
+  52%, and its width is 1.6 times the height on the site grid. The placed
+  design fills 51.7% of it, and one grid step lower would take it to 53.0%.
+- Die: 286.848 x 179.280 um (51,426 um2), also 1.6:1, since the die is the
+  outline that chip integration places. The north and south margins are
+  2.16 um and the west and east margins 3.456 um (64 sites, 12 M4 pitches),
+  so the die is the core's 1.6:1 rectangle grown by its height margins.
 - Grid banks: two rows of eight along the north and south edges, in facing
   pairs (MY then R0) so that each pair's pins face a shared channel. A channel
   must take 2 x 139 pins on 32 free vertical tracks per um (8.7 um) and the
@@ -582,6 +588,23 @@ placement and sign-off run records give their runs).
 - Scan: 14 ``core_clk`` chains of 1,367 flops and 2 ``fft_clk`` chains of 720,
   stitched by location after global placement, each ending away from a
   synchronizer's first stage.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+The base revision keeps margins for the late change, whose new logic and
+reroutes sit beside the arbiter and can take slack from the paths around it.
+
+- Setup: repaired to +10 ps at SS on estimated wires, and closed with more
+  than +30 ps at SS in the sign-off.
+- Hold: repaired to +15 ps at FF in both modes on the extracted wires of the
+  routed block (the last repair runs after detailed routing), which leaves
+  10 to 15 ps at FF in the sign-off. New loads and rerouted wires of a
+  functional ECO shift hold by a few picoseconds on the paths they touch.
+- Arbiter loop: 100 ps at SS kept for the late change's mask.
+- Slew: repaired with 10% of each limit in hand, on the trees of ``scan_en``
+  and ``scan_mode`` too. Case analysis holds those ports in every mode, so the
+  timer sees their slews only with the case values lifted.
 
 RTL freeze
 ----------
@@ -622,11 +645,50 @@ beat to its last).
 Late change: starvation guard
 -----------------------------
 
-The late change adds a 2-bit count of consecutive refusals to each engine.
-It counts up, saturating at 3, in every cycle in which the engine requests
-and is not granted (also when the writer takes the bank), and clears in every
-cycle in which the engine is granted or does not request. An engine whose
-count is 3 is starved. A bank that the writer does not take grants a starved
-engine before any other, searching the starved engines from its pointer
-``ptr[b]`` upwards modulo 5. The pointer then moves to the engine after the
-one granted, as in every other grant. The base revision has no such count.
+The late change ships as a second revision of the block. It adds a 2-bit
+count of consecutive refusals to each engine (``refusals[e]`` in
+``u_bank_arbiter``, reset to 0 by the core reset). An engine requests in
+every cycle in which its window holds an RE, whatever bank that RE is in.
+The count is read as it stands at the start of the cycle. It counts up,
+saturating at 3, in every cycle in which the engine requests and is not
+granted (also when the writer takes the bank), and clears in every cycle in
+which the engine is granted or does not request. An engine whose count is 3
+is starved.
+
+A bank that the writer does not take grants a starved engine before any
+other, searching the starved engines from its pointer ``ptr[b]`` upwards
+modulo 5. The pointer then moves to the engine after the one granted, as in
+every other grant. A starved engine refused by the writer stays starved and
+competes again in the next cycle. The base revision has no such count.
+
+Note that when two starved engines want one bank in the same cycle, only the
+first from ``ptr[b]`` wins and the other stays starved, so the rule that a
+starved engine wins the next cycle holds for one starved engine a bank. The
+guard bounds an engine's run of consecutive refusals, not the wait of one RE,
+since a refused RE goes to the back of its window. The testbench reports the
+longest run of refusals of each revision.
+
+- Model: the reference model's gather core with its guard option is the
+  guarded revision's model. Each revision's RTL is compared with its own
+  model's grant trace, cycle by cycle. The guarded trace departs from the
+  base trace within the first few hundred cycles of the full-load occasion,
+  so the decoder's blind-decode schedule must be taken from the guarded model
+  for this revision.
+- Structure: each bank's requests are masked to the starved ones when any
+  starved engine requests that bank, ahead of the unchanged round-robin
+  search. The mask adds an AND-OR level and a 2:1 select to the loop, about
+  40 ps at SS with local wires, inside the 100 ps reserve that the base keeps
+  on the arbiter loop.
+- Counts of the change: cells moved or resized in the base layout are at most
+  200. Added cells (the new logic, the count flops and their buffers) and
+  removed cells (the base gates that the new logic replaces) are counted and
+  listed apart, and do not count against the 200.
+- Clocking: the count flops must see a clock edge in every cycle in which an
+  engine requests and in the cycle after, so they join a leaf of a clock gate
+  whose enable is on whenever any engine's window holds an RE. The ECO
+  record names the gate and the reason.
+- Scan: the ten count flops join existing chains next to them. The chain
+  lengths of the guarded revision are given in its run record.
+- Equivalence: the ECO netlist is proved equal to the patched RTL with
+  ``scan_en`` held low, the new registers matched by name and the clock gates
+  proved as enables.
