@@ -40,6 +40,8 @@ early: $(BUILD)/pnr/placed.def
 # verdict must be SIGNOFF PASS.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LEVELS ?= redm
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
@@ -52,7 +54,7 @@ bumps: $(BUILD)/bumps.toml
 
 signoff-redm: gds $(BUILD)/bumps.toml
 	cmp signoff/bumps.toml $(BUILD)/bumps.toml || { echo "signoff/bumps.toml differs from the layout's feed points: make bumps"; exit 1; }
-	signoff run signoff/redm.toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff_redm.log
+	signoff run signoff/redm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_redm.log
 	tail -n 1 $(BUILD)/signoff_redm.log | grep -q '^SIGNOFF PASS'
 	$(MAKE) check-floorplan checks
 
