@@ -77,6 +77,7 @@ if {[catch {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$inst isPlaced]} { incr unplaced }
+    if {[string match FILLER* [$master getName]]} { continue }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} { lappend macros $inst } else { lappend cells $inst }
   }
@@ -347,23 +348,29 @@ if {[catch {
   }
 
   # SCAN CHAINS
-  # Chains are traced in the layout from each scan input through SI and QN, and through any buffers that repair added.
-  proc loads_of {net} {
+  # Chains are traced in the layout from each scan input through SI and QN, and through the buffers and inverter
+  # pairs that repair added. Loads behind an odd number of inverters carry the inverse and are not counted.
+  proc loads_of {net {inverted 0}} {
     set found {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { continue }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match HB* $master]} {
+      set flip [regexp {^(INV|CKINV)} $master]
+      if {$flip || [regexp {^(BUF|HB)} $master]} {
         foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[loads_of [$out getNet]] }
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend found {*}[loads_of [$out getNet] [expr {$inverted ^ $flip}]]
+          }
         }
-      } else {
+      } elseif {!$inverted} {
         lappend found [list iterm $iterm]
       }
     }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list bterm $bterm] }
+    if {!$inverted} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list bterm $bterm] }
+      }
     }
     return $found
   }

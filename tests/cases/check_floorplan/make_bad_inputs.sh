@@ -55,3 +55,33 @@ last = rows[-1][0]
 with open(sys.argv[2], "w") as handle:
     handle.writelines(lines[:last + 1] + extra + lines[last + 1:])
 PYTHON
+
+# One chain link moved behind a single functional inverter, so the next flop shifts in the inverse.
+python3 - "$placed_def" "$out/inverted_link.def" <<'PYTHON'
+import re
+import sys
+
+lines = open(sys.argv[1]).read().splitlines(keepends=True)
+inverters = set(re.findall(r"^\s*- (\S+) INV\S+ ", "".join(lines), re.M))
+link = None
+for index, line in enumerate(lines):
+    if not line.lstrip().startswith("- ") or " QN )" not in line:
+        continue
+    pins = re.findall(r"\( (\S+) (\S+) \)", line)
+    scan_in = [pin for pin in pins if pin[1] == "SI"]
+    inverter = [pin for pin in pins if pin[0] in inverters and pin[1] == "A"]
+    if scan_in and inverter:
+        link = (index, scan_in[0], inverter[0][0])
+        break
+if link is None:
+    sys.exit("no chain link beside a functional inverter")
+index, (flop, pin), inverter = link
+lines[index] = lines[index].replace(f" ( {flop} {pin} )", "")
+for other, line in enumerate(lines):
+    if line.lstrip().startswith("- ") and f"( {inverter} Y )" in line:
+        lines[other] = line.replace(f"( {inverter} Y )", f"( {inverter} Y ) ( {flop} {pin} )")
+        break
+else:
+    sys.exit("no output net of the inverter")
+open(sys.argv[2], "w").writelines(lines)
+PYTHON
