@@ -3,7 +3,10 @@ Hand-off views
 
 ``make handoff`` writes the views that chip integration takes into
 ``build/handoff`` and reads each of them back. We ran it on the final database
-of the layout at commit 2cffa9d, with 4 threads. The whole target took 2 min 5 s.
+of the layout at commit 2f59c75 (the layout that signed off in run
+closure-signoff, with the 1.6:1 die), with 4 threads. The whole target took
+about 2 minutes. The first run of this target, on the layout of commit
+2cffa9d, gave the same checks on the earlier outline.
 The make rules are in ``tools/handoff.mk`` and the scripts in
 ``flow/handoff_*.tcl``.
 
@@ -13,25 +16,25 @@ Views
 ===================  ===========  ==================================================
 File                 Bytes        Content
 ===================  ===========  ==================================================
-``redm.gds``         160,727,154  Copy of the merged GDS, compared byte for byte
-``redm.v``            16,077,902  Logical netlist, no supply pins
-``redm_pg.v``         59,189,835  Netlist with VDD and VSS on every cell
-``redm.lef``             124,256  Abstract of the block
-``redm_func.sdc``        350,279  Functional constraints
-``redm_shift.sdc``       350,415  Scan shift constraints
-``redm_ss.lib``        1,806,029  Timing model, SS 0.63 V 100 C
-``redm_tt.lib``        1,883,257  Timing model, TT
-``redm_ff.lib``        1,837,571  Timing model, FF
-``redm_ss.spef``     109,451,649  Parasitics read with the SS model
-``redm_tt.spef``     109,451,646  Parasitics read with the TT model
-``redm_ff.spef``     109,451,689  Parasitics read with the FF model
+``redm.gds``         163,620,894  Copy of the merged GDS, compared byte for byte
+``redm.v``            16,459,109  Logical netlist, no supply pins
+``redm_pg.v``         59,235,434  Netlist with VDD and VSS on every cell
+``redm.lef``             124,368  Abstract of the block
+``redm_func.sdc``        340,395  Functional constraints
+``redm_shift.sdc``       340,531  Scan shift constraints
+``redm_ss.lib``        1,831,312  Timing model, SS 0.63 V 100 C
+``redm_tt.lib``        1,885,100  Timing model, TT
+``redm_ff.lib``        1,840,631  Timing model, FF
+``redm_ss.spef``     107,932,216  Parasitics read with the SS model
+``redm_tt.spef``     107,932,311  Parasitics read with the TT model
+``redm_ff.spef``     107,932,415  Parasitics read with the FF model
 ``SHA256SUMS``               931  Checksums of the files above
 ===================  ===========  ==================================================
 
 - ``redm.v`` is the usual form for the top's synthesis, timing and
   simulation. It leaves out the fillers, taps and decaps, which have no timing
   view. ``redm_pg.v`` keeps every cell with its supplies for LVS.
-- The abstract is 284.256 x 179.280 um. It has the 759 signal pins with the
+- The abstract is 286.848 x 179.280 um. It has the 759 signal pins with the
   shapes and layers of the layout (671 on M4 and M6 at the east and west
   edges, 88 on M5 and M7 at the north edge), VDD and VSS on the M9
   straps, and an obstruction over the whole block on M1 to M9 and on the
@@ -39,8 +42,9 @@ File                 Bytes        Content
 - Both SDCs are written by the tool from one session that holds SS, TT and FF,
   after reading the project's constraints with the clock tree built. The port
   delays therefore count from the registers that ``at_mean_arrival`` picked
-  for all three corners (``g_lane[4].u_reorder_buffer.port_data[0]`` for
-  ``core_clk``, ``u_fft_fifo.gap_pending_q`` for ``fft_clk``). Driving cells,
+  for all three corners (on the first run
+  ``g_lane[4].u_reorder_buffer.port_data[0]`` for ``core_clk`` and
+  ``u_fft_fifo.gap_pending_q`` for ``fft_clk``). Driving cells,
   loads, derates and exceptions are kept as the block was timed. The comments
   above the exceptions are lost in writing, so their reasons stay in
   ``constraints/``.
@@ -52,8 +56,9 @@ File                 Bytes        Content
 - ASAP7 has one set of extraction rules, so the three SPEFs come from the same
   rules file. They are not byte-identical. Some nets differ in the node
   numbering of their resistor networks and in the last printed digit, but every
-  net's total capacitance is the same in all three (121.984 pF in sum). A
-  second run of one corner gave the same file byte for byte.
+  net's total capacitance was the same in all three on the first run (121.984
+  pF in sum), and a second run of one corner gave the same file byte for
+  byte. Neither was repeated on this layout.
 
 The models follow the corners as expected, so no corner carries another's
 clock-to-output:
@@ -61,9 +66,9 @@ clock-to-output:
 =========================================  =======  =======  =======
 First table entry, zero slew (ps)          SS       TT       FF
 =========================================  =======  =======  =======
-``core_clk`` to ``pdsch_valid``, rise      523.1    382.5    303.2
-``pdsch_ready`` setup                      93.7     55.7     44.5
-``pdsch_ready`` hold                       111.0    85.3     72.7
+``core_clk`` to ``pdsch_valid``, rise      492.8    357.9    281.5
+``pdsch_ready`` setup                      73.5     43.0     29.7
+``pdsch_ready`` hold                       140.1    107.7    90.9
 =========================================  =======  =======  =======
 
 Checks
@@ -84,17 +89,20 @@ Each check is a session of its own, and a failure stops the target.
 
 Results::
 
-  check_lef: redm.lef is 284.256 x 179.280 um with 759 signal pins equal to the ports of redm.v and supplies VDD and VSS; both SDCs read without a warning
-  check_corner SS: redm_ss.spef annotates all 78661 nets with a load (66 nets without a load and 0 open outputs have no wire); redm_ss.lib has all 759 ports with their directions
-  check_corner TT: redm_tt.spef annotates all 78661 nets with a load (66 nets without a load and 0 open outputs have no wire); redm_tt.lib has all 759 ports with their directions
-  check_corner FF: redm_ff.spef annotates all 78661 nets with a load (66 nets without a load and 0 open outputs have no wire); redm_ff.lib has all 759 ports with their directions
+  check_lef: redm.lef is 286.848 x 179.280 um with 759 signal pins equal to the ports of redm.v and supplies VDD and VSS; both SDCs read without a warning
+  check_corner SS: redm_ss.spef annotates all 83256 nets with a load (61 nets without a load and 0 open outputs have no wire); redm_ss.lib has all 759 ports with their directions
+  check_corner TT: redm_tt.spef annotates all 83256 nets with a load (61 nets without a load and 0 open outputs have no wire); redm_tt.lib has all 759 ports with their directions
+  check_corner FF: redm_ff.spef annotates all 83256 nets with a load (61 nets without a load and 0 open outputs have no wire); redm_ff.lib has all 759 ports with their directions
 
-The 66 nets are the unused CON outputs of full adders, which carry no wire, so
+The 61 nets are the unused CON outputs of full adders, which carry no wire, so
 extraction writes nothing for them. On the layout before this one there were
 also 3 CON pins with no net at all, and the check counts those apart.
 
 Failures shown
 --------------
+
+These were provoked on the views of the first run (layout of commit 2cffa9d)
+and not repeated.
 
 A copy of the abstract without the ``pdsch_ready`` pin was given to the LEF
 check (``make build/handoff/logs/check_lef.pass

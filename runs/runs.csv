@@ -17,3 +17,8 @@ signoff-3,2cffa9d,finish,39.4,0,6.5,0,0,13184.9,75494,"signoff slack, electrical
 route-4,7320c8a,route,26.0,0,4.6,0,0,13190.7,75592,"estimates by layer values alone, SPEF read into each corner; arbiter loop +202.8 ps"
 signoff-4,7320c8a,finish,38.5,0,5.4,0,0,13190.7,75592,"signoff slack, electrical and clocks pass; clock slew 27.1 ps at TT; port registers within 17.3 ps of the mean at SS; latency 292 ps"
 signoff-pass2,12eefc5,signoff,55.1,0,5.4,0,0,13202.4,75642,"whole sign-off PASS, 28 checks; built by make gds in a clean clone; IR drop 1.13 %; power 60.1 mW (50.5 mW macros)"
+route-die16,afba9a9,finish,37.0,0,10.5,0,0,,79243,"1.6:1 die, hold margin 15 ps before routing; flow's shift hold read -23.4 ps with no wires in the shift scenes; final DEF identical at 4 and 8 threads"
+signoff-die16-quick,afba9a9,signoff,52.0,0,9.0,0,,,,"slack, clocks, electrical only; electrical fails: 34 pins over the slew limit on a rebuffered scan_en branch (695 ps at SS), unseen by the flow under case analysis"
+repair-15-15,e87dd93,finish,52.9,0,16.6,0,0,,84055,"trial on uncommitted scripts: post-route repair on extracted wires, hold margin 15 ps before and after routing; func hold shown"
+repair-5-15,e87dd93,finish,52.9,0,16.0,0,0,,83043,"trial on uncommitted scripts: hold margin 5 ps before routing and 15 ps after; same timing with 1,012 fewer cells; adopted"
+closure-signoff,2f59c75,signoff,60.5,0,15.4,0,0,13428.0,80089,"make signoff from a clean clone: SIGNOFF PASS, 28 checks, own checks pass; die 286.848 x 179.280 um; IR drop 1.13 %; power 60.4 mW (50.5 mW macros)"
