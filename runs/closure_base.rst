@@ -1,5 +1,12 @@
 Closure of the base revision
-============================
+===================== ============= ============= =============
+ps                    flow before   flow after    sign-off
+===================== ============= ============= =============
+func SS setup / hold  35.8 / 19.9   35.8 / 19.9   55.1 / 20.8
+func FF setup / hold  248.0 / 5.6   248.0 / 5.6   247.7 / 5.4
+shift SS setup / hold 3721.7 / -30  3419.4 / 19.9 3477.3 / 20.8
+shift FF setup / hold 3843.9 / -23  3682.4 / 5.6  3710.5 / 5.4
+===================== ============= ============= =============
 
 The base revision signed off once on the die of the earlier outline (run
 signoff-pass2). This pass moves it to the 1.6:1 die of the outline goal,
@@ -55,14 +62,14 @@ reached only the two functional scenes, and the shift scenes were timed with
 no wires at all. That made the scan links at the chain heads look 23 ps short.
 On the layout of run signoff-pass2:
 
-====================== ============ ============ ============
-ps                     flow before  flow after   sign-off
-====================== ============ ============ ============
-func SS setup / hold   35.8 / 19.9  35.8 / 19.9  55.1 / 20.8
-func FF setup / hold   248.0 / 5.6  248.0 / 5.6  247.7 / 5.4
-shift SS setup / hold  3721.7 / -30 3419.4 / 19.9 3477.3 / 20.8
-shift FF setup / hold  3843.9 / -23 3682.4 / 5.6  3710.5 / 5.4
-====================== ============ ============ ============
+===================== ============= ============= =============
+ps                    flow before   flow after    sign-off
+===================== ============= ============= =============
+func SS setup / hold  35.8 / 19.9   35.8 / 19.9   55.1 / 20.8
+func FF setup / hold  248.0 / 5.6   248.0 / 5.6   247.7 / 5.4
+shift SS setup / hold 3721.7 / -30  3419.4 / 19.9 3477.3 / 20.8
+shift FF setup / hold 3843.9 / -23  3682.4 / 5.6  3710.5 / 5.4
+===================== ============= ============= =============
 
 Worst shift hold path before the fix, flow: ``scan_in[5]`` to
 ``u_grid_writer.queue_q[2][2]/SI``, -23.1 ps, which the sign-off times at
@@ -96,7 +103,10 @@ placed cells                84,055       83,043       80,089
 =========================== ============ ============ ============
 
 The final column adds the second design-rule pass after hold repair and
-the parasitics in every scene. The hold margin costs cells: the layout has
+the parasitics in every scene. The trials still timed the shift scenes with
+no wires, so their post-route repair also buffered about 3,000 scan links
+that needed nothing. Trial cell counts are taken from the DEF without taps,
+the final one from the sign-off. The hold margin costs cells: the layout has
 10,095 hold buffers against about 5,600 at a 5 ps margin.
 
 Whole sign-off
@@ -123,24 +133,24 @@ Floorplan check on the placed DEF: all passed (utilization 51.8%). The
 ``fft_clk`` figures are the first path of its group in the sign-off's setup
 and hold reports of the functional mode.
 
-=============================== ================ ================
-figure                          signoff-pass2    closure-signoff
-=============================== ================ ================
-die                             284.256 x 179.280 286.848 x 179.280
-die area, um2 (goal 51,430)     50,961           51,426
-setup slack, func, SS           +55.1 ps         +60.5 ps
-hold slack, func and shift, FF  +5.4 ps          +15.4 ps
-setup slack, shift, SS          +3.477 ns        +3.490 ns
-fft_clk setup, SS / hold, FF    met              +874.2 ps / +16.0 ps
-clock slew at TT                26.5 ps          27.6 ps
-core_clk latency                291 ps           286 ps
-static IR drop, worst rail      1.13 %           1.13 %
-power at the workload           60.1 mW          60.4 mW (50.5 mW macros)
-placed cells                    75,642           80,089
-utilization, routed             53.3 %           53.8 %
-wire length                     718 mm           723 mm
-arbiter loop, flow, SS          +214 ps          +244 ps
-=============================== ================ ================
+============================== ================= ========================
+figure                         signoff-pass2     closure-signoff
+============================== ================= ========================
+die, um                        284.256 x 179.280 286.848 x 179.280
+die area, um2 (goal 51,430)    50,961            51,426
+setup slack, func, SS          +55.1 ps          +60.5 ps
+hold slack, func and shift, FF +5.4 ps           +15.4 ps
+setup slack, shift, SS         +3.477 ns         +3.490 ns
+fft_clk setup, SS / hold, FF   met               +874.2 ps / +16.0 ps
+clock slew at TT               26.5 ps           27.6 ps
+core_clk latency               291 ps            286 ps
+static IR drop, worst rail     1.13 %            1.13 %
+power at the workload          60.1 mW           60.4 mW (50.5 mW macros)
+placed cells                   75,642            80,089
+utilization, routed            53.3 %            53.8 %
+wire length                    718 mm            723 mm
+arbiter loop, flow, SS         +214 ps           +244 ps
+============================== ================= ========================
 
 The run renewed ``runs/signoff.csv``. Notes the command printed:
 
