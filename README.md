@@ -9,58 +9,63 @@ banks and 5 reorder buffers (21 SRAM macros).
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout that signed off (run signoff-pass2, commit
-12eefc5): grid banks in facing pairs along the north and south edges with
-their bank ports in the channels between them, and the reorder buffers at the
-east end beside the lane pins.
+The picture is the routed base revision that signed off (run closure-signoff,
+commit 2f59c75): grid banks in facing pairs along the north and south edges
+with their bank ports in the channels between them, and the reorder buffers at
+the east end beside the lane pins.
 
 ## Targets and results
 
-Figures are from the whole sign-off run signoff-pass2 on the layout that
-`make gds` built from a clean clone of commit 12eefc5, unless the run column
-names another.
+The base figures are from run closure-signoff: `make signoff` in a clean clone
+of commit 2f59c75, which rebuilt the block from synthesis to GDS and ran the
+whole sign-off and the own checks. The guarded revision (the late change) is
+not built yet.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core_clk setup slack, SS, func | >= 0 | +0.055 ns | signoff-pass2 |
-| hold slack, FF, func and shift | >= 0 | +0.005 ns | signoff-pass2 |
-| setup slack, SS, shift (10 ns) | >= 0 | +3.477 ns | signoff-pass2 |
-| fft_clk setup slack, SS | >= 0 | met (worst path is core_clk) | signoff-pass2 |
-| arbiter loop slack, SS | >= 0.100 ns reserve | +0.214 ns (flow's extracted report) | signoff-pass2 layout |
-| port registers from the mean clock arrival | 5 % or 30 ps | 18.0 ps at SS | signoff-pass2 |
-| clock slew at registers, TT | <= 60 ps | 26.5 ps | signoff-pass2 |
-| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | signoff-pass2 |
-| placed cells | | 75,642 | signoff-pass2 |
-| SRAM macros | 21 | 21 (16 fakeram_256x64, 5 fakeregfile_128x64) | signoff-pass2 |
-| utilization, placed design at freeze | 52 % | 51.8 % at placement, 53.3 % routed | place-gating, signoff-pass2 |
-| core and die | 1.6:1 | core 279.9 x 175.0 um, die 284.3 x 179.3 um | signoff-pass2 |
-| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 (at the ports) | signoff-pass2 bench |
-| SLVT share | <= 35 % of cells | 5.4 % | own checks on the signoff-pass2 layout |
-| idle standard-cell power | <= 15 % of full load | 7.9 % (0.679 of 8.542 mW, TT) | own checks on the signoff-pass2 layout |
-| static IR drop | <= 3 % per rail | 1.13 % | signoff-pass2 |
-| DRC, LVS, routing | clean | clean (DRC on the deck's sampled windows) | signoff-pass2 |
+| target | limit | base revision |
+|---|---|---|
+| core_clk setup slack, SS, func | >= 0 | +60.5 ps |
+| fft_clk setup slack, SS, func | >= 0 | +874.2 ps |
+| hold slack, FF, func and shift | >= 0 | +15.4 ps (fft_clk +16.0 ps) |
+| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns |
+| arbiter loop slack, SS | >= 0.100 ns reserve | +0.244 ns (flow's extracted report) |
+| port registers from the mean clock arrival | 5 % or 30 ps | within the limit (sign-off clocks check) |
+| clock slew at registers, TT | <= 60 ps | 27.6 ps |
+| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 |
+| placed cells | | 80,089 |
+| SRAM macros | 21 | 21 (16 fakeram_256x64, 5 fakeregfile_128x64) |
+| utilization, placed design at freeze | 52 % | 51.8 % placed, 53.8 % routed |
+| core | 1.6:1 | 279.936 x 174.960 um (1.600) |
+| die | 1.6:1, at most 51,430 um2 | 286.848 x 179.280 um (1.600), 51,426 um2 |
+| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 (at the ports) |
+| SLVT share | <= 35 % of cells | 4.6 % |
+| idle standard-cell power | <= 15 % of full load | 7.6 % (0.670 of 8.765 mW, TT) |
+| static IR drop | <= 3 % per rail | 1.13 % |
+| power at the workload | | 60.4 mW (50.5 mW macros) |
+| DRC, LVS, routing | clean | clean (DRC on the deck's sampled windows) |
 
 Timing and power that touch the SRAMs rest on their typical-only views and are
-estimates.
+estimates. Hold is closed with a margin of about 15 ps at FF, kept for the late
+change (`doc/spec.rst`, timing margins).
 
 ## Status
 
-The base revision signs off: `signoff run signoff/redm.toml` gave SIGNOFF PASS
-(28 checks) on the layout built by `make gds` from a clean clone of commit
-12eefc5 (`runs/signoff_pass2.rst`), and the project's own checks (scan shift
-through all 16 chains, outputs known after reset, SLVT share, idle power) pass
-on the same layout (`runs/own_checks.rst`). RTL is frozen from commit 60ed3b8. Flat timing across
-a hierarchy does not apply, because the block is one flat level.
+Closed: the base revision signs off. `make signoff` in a clean clone of commit
+2f59c75 gave SIGNOFF PASS (28 checks), and the own checks (scan shift through
+all 16 chains, outputs known after reset, SLVT share, idle power) and the
+floorplan check passed on the same layout (`runs/closure_base.rst`). The
+layout does not depend on the thread count. The hand-off views were rebuilt
+from that layout and read back (`runs/handoff.rst`). RTL is frozen from commit
+60ed3b8.
 
 Open:
 
-- The late change (starvation guard) is specified but not started: no ECO
-  script, patch or ECO sign-off configuration exists yet.
-- The flow's own shift-mode timing reads hold 23 ps worse than the sign-off
-  on the signed-off layout; the cause is not found.
-- The hand-off views were written from the layout of commit 2cffa9d, not
-  from the signed-off one; `make handoff` rebuilds them.
-- The synthesized size is about 64,000 cells, not the planned 52,000; every
+- The late change (starvation guard): specified, reviewed, modelled and tested
+  on its patched RTL (`make eco-bench`, `make eco-bench-gather`); its ECO
+  layout stage and sign-off are in progress.
+- The sign-off's RTL check rests on random cycles for 10 of 64,205 compare
+  points (the candidate generator's bit counter).
+- Mutant survivors 11 and 17 are argued, not shown.
+- The synthesized size is about 63,000 cells, not the planned 52,000; every
   bank count from 12 to 18 gave about the same (`runs/trial_netlist.rst`), so
   the bank count stays at 16.
 
@@ -87,7 +92,11 @@ rumur (protocol models, outside CI) and Python 3.
 - `make checks`: the project's own checks on the final layout.
 - `make handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in
   `build/handoff/`.
-- `make signoff`: the whole sign-off (about 50 minutes at 4 cores).
+- `make signoff`: rebuilds the block from synthesis to GDS, runs the whole
+  sign-off (about 45 minutes at 4 cores) and the own checks, and fails unless
+  all pass. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+- `make eco-src`, `make eco-bench`, `make eco-bench-gather`: the late change's
+  patched sources and its benches.
 
 Build output goes to `build/`.
 
