@@ -28,7 +28,7 @@ not built yet.
 | hold slack, FF, func and shift | >= 0 | +15.4 ps (fft_clk +16.0 ps) |
 | setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns |
 | arbiter loop slack, SS | >= 0.100 ns reserve | +0.244 ns (flow's extracted report) |
-| port registers from the mean clock arrival | 5 % or 30 ps | within the limit (sign-off clocks check) |
+| port registers from the mean clock arrival, func | 5 % of the period | 9.4 ps at SS, 11.6 ps at FF (limit 50.9 ps) |
 | clock slew at registers, TT | <= 60 ps | 27.6 ps |
 | synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 |
 | placed cells | | 80,089 |
