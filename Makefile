@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 THREADS ?= 4
 BUILD   := build
 
-.PHONY: all rtl synth floorplan place picture check-floorplan route gds bumps signoff signoff-redm \
+.PHONY: all rtl synth floorplan place picture check-floorplan route gds bumps signoff signoff-redm signoff-redm_eco \
         bench bench-gather bench-sim cases cases-check model ci lock early clean
 
 all: place
@@ -57,6 +57,17 @@ signoff-redm: gds $(BUILD)/bumps.toml
 	signoff run signoff/redm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_redm.log
 	tail -n 1 $(BUILD)/signoff_redm.log | grep -q '^SIGNOFF PASS'
 	$(MAKE) check-floorplan checks
+
+# The guarded revision: the ECO stage on the base layout, its equivalence proof, its sign-off and the own checks
+# on its layout. Floorplan and chains are checked on its final DEF, since its placement is the base's.
+ECO_CHECKS = PNR_DIR=$(BUILD)/eco/pnr CHECKS_DIR=$(BUILD)/eco/checks CHECK_SYNTH_NETLIST=$(BUILD)/eco/synth/redm.v \
+             CHECK_DESIGN=$(BUILD)/eco/src/design.json CHECK_BENCH=$(BUILD)/eco/src/tb/redm_tb.sv
+
+signoff-redm_eco: eco-gds eco-equiv
+	signoff run signoff/redm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_redm_eco.log
+	tail -n 1 $(BUILD)/signoff_redm_eco.log | grep -q '^SIGNOFF PASS'
+	$(MAKE) check-floorplan $(ECO_CHECKS) PLACED_DEF=$(BUILD)/eco/pnr/final.def
+	$(MAKE) checks $(ECO_CHECKS)
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -13,6 +13,7 @@ CHECK_DEF ?= $(CHECK_LAYOUT).def
 CHECK_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 CHECK_SYNTH_NETLIST ?= build/synth/redm.v
 CHECK_SDC ?= constraints/redm_func.sdc
+CHECK_BENCH ?= tb/redm_tb.sv
 
 # Limits from the specification's targets
 SLVT_LIMIT_PCT = 35
@@ -113,7 +114,7 @@ check-idle-power: $(CELL_MODELS)
 	mkdir -p $(POWER_DIR)
 	cp $(CHECK_NETLIST) $(POWER_DIR)/netlist.v
 	cp $(CHECK_DEF) $(POWER_DIR)/layout.def
-	$(call check_sim,$(POWER_DIR),redm_tb,tb/redm_tb.sv $(POWER_DIR)/netlist.v, \
+	$(call check_sim,$(POWER_DIR),redm_tb,$(CHECK_BENCH) $(POWER_DIR)/netlist.v, \
 	    $(CHECK_LIBRARIES) $(call check_sim_activity,$(POWER_DIR)/full.saif,redm_tb.dut,0) \
 	    +test=workload +period_ns=$(CHECK_PERIOD_NS),$(POWER_DIR)/full.log) \
 	    || { tail -20 $(POWER_DIR)/full.log; echo "check-idle-power: FAIL the workload run stopped"; exit 1; }
