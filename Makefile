@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 THREADS ?= 4
 BUILD   := build
 
-.PHONY: all rtl synth floorplan place picture check-floorplan route gds bumps signoff signoff-redm signoff-redm_eco \
+.PHONY: all rtl synth floorplan place picture check-floorplan route gds bumps signoff signoff-redm signoff-redm_eco eco-frozen \
         bench bench-gather bench-sim cases cases-check model ci lock early clean
 
 all: place
@@ -63,7 +63,17 @@ signoff-redm: gds $(BUILD)/bumps.toml
 ECO_CHECKS = PNR_DIR=$(BUILD)/eco/pnr CHECKS_DIR=$(BUILD)/eco/checks CHECK_SYNTH_NETLIST=$(BUILD)/eco/synth/redm.v \
              CHECK_DESIGN=$(BUILD)/eco/src/design.json CHECK_BENCH=$(BUILD)/eco/src/tb/redm_tb.sv
 
-signoff-redm_eco: eco-gds eco-equiv
+# The base cells that the ECO stage moved or removed are listed in the [frozen] table. The committed list must be
+# the layout's.
+$(BUILD)/eco/redm_eco.frozen.toml: $(BUILD)/eco/pnr/changes.txt eco/frozen_table.py
+	python3 eco/frozen_table.py $< $@
+
+eco-frozen: $(BUILD)/eco/redm_eco.frozen.toml
+	cp $< signoff/redm_eco.frozen.toml
+
+signoff-redm_eco: eco-gds eco-equiv $(BUILD)/eco/redm_eco.frozen.toml
+	cmp signoff/redm_eco.frozen.toml $(BUILD)/eco/redm_eco.frozen.toml \
+	    || { echo "signoff/redm_eco.frozen.toml differs from the ECO layout's changes: make eco-frozen"; exit 1; }
 	signoff run signoff/redm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_redm_eco.log
 	tail -n 1 $(BUILD)/signoff_redm_eco.log | grep -q '^SIGNOFF PASS'
 	$(MAKE) check-floorplan $(ECO_CHECKS) PLACED_DEF=$(BUILD)/eco/pnr/final.def

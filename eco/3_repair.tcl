@@ -1,0 +1,114 @@
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/settings.tcl
+set load_db $::env(BUILD_DIR)/2_route.odb
+set load_corners 1
+set ::clock_tree_built 1
+source $flow_dir/load.tcl
+source $flow_dir/report.tcl
+
+# The patch's side nets come from the new netlist's own decode and lengthen the grant paths, so the repair aims
+# 40 ps above the flow's setup margin and runs again on the new routes while that gains.
+set eco_setup_margin 50
+set eco_setup_aim 35
+set eco_repair_rounds 3
+
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+  # ROUTED PARASITICS
+  read_extracted $::env(BUILD_DIR)/3_repair_round$round.spef
+  set before [lindex [path_summary [lindex [get_scenes] 0] max] 0]
+  puts [format "eco: round %d starts at setup wns %.1f" $round $before]
+  if {$before >= $eco_setup_margin - 20 && $round > 1} { break }
+
+  # REPAIR
+  set names [dict create]
+  foreach inst [$block getInsts] { dict set names [$inst getName] [[$inst getMaster] getName] }
+  global_route -start_incremental
+  repair_design -slew_margin $final_slew_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  # LEGAL PLACES
+  # Cells that kept their width this round are locked, threshold swaps too, so only new and widened cells move.
+  set statuses {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $names $name]} { continue }
+    if {[[$db findMaster [dict get $names $name]] getWidth] != [[$inst getMaster] getWidth]} { continue }
+    lappend statuses [list $inst [$inst getPlacementStatus]]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  foreach entry $statuses {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+
+  # ROUTE
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/3_repair_congestion.rpt
+  detailed_route -output_drc $::env(BUILD_DIR)/3_repair_drc.rpt -verbose 1
+  puts "eco: round $round, [detailed_route_num_drvs] violations after detailed routing"
+  set antennas [check_antennas -report_file $::env(BUILD_DIR)/3_repair_antenna.rpt]
+  if {$antennas > 0} {
+    repair_antennas
+    detailed_route -output_drc $::env(BUILD_DIR)/3_repair_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $::env(BUILD_DIR)/3_repair_antenna.rpt]
+  }
+  puts "eco: round $round, $antennas antenna violations"
+}
+
+# THRESHOLD SWAPS GIVEN BACK
+# A base cell that only changed threshold goes back to its own where setup at SS and hold at FF keep their aims, so
+# that fewer base cells count as resized. Threshold variants share one layout, so the wires stay.
+read_extracted $::env(BUILD_DIR)/3_repair_swaps.spef
+set slow_scene [lindex [get_scenes] 0]
+set hold_scenes [lrange [get_scenes] 1 end]
+proc hold_wns {} {
+  global hold_scenes
+  set worst {}
+  foreach scene $hold_scenes {
+    set slack [lindex [path_summary $scene min] 0]
+    if {$worst eq {} || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+set setup_floor [expr {min($eco_setup_aim, [lindex [path_summary $slow_scene max] 0])}]
+set hold_floor [expr {min($hold_margin - 5, [hold_wns])}]
+set given_back 0
+set kept 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [string match *eco_* $name]} { continue }
+  set original [dict get $masters $name]
+  set current [[$inst getMaster] getName]
+  if {$original eq $current} { continue }
+  if {[regsub {_ASAP7_75t_\w+$} $original {} ] ne [regsub {_ASAP7_75t_\w+$} $current {}]} { continue }
+  $inst swapMaster [$db findMaster $original]
+  if {[lindex [path_summary $slow_scene max] 0] >= $setup_floor && [hold_wns] >= $hold_floor} {
+    incr given_back
+  } else {
+    $inst swapMaster [$db findMaster $current]
+    incr kept
+  }
+}
+puts "eco: $given_back threshold swaps of base cells given back, $kept kept"
+global_connect
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} { incr added } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} { incr resized }
+}
+puts "eco: repair added $added cells and resized $resized"
+
+write_db $::env(BUILD_DIR)/3_repair.odb
+
+read_extracted $::env(BUILD_DIR)/3_repair.spef
+write_stage_report 3_repair

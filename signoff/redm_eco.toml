@@ -1,0 +1,70 @@
+include = ["signoff/redm.limits.toml", "signoff/bumps.toml", "signoff/redm_eco.frozen.toml"]
+name = "redm_eco"
+design = "build/eco/src/design.json"
+
+# Build folders of the guarded revision and of the base layout that it starts from, moved with -D
+[vars]
+synth = "build/eco/synth"
+pnr = "build/eco/pnr"
+base_pnr = "build/pnr"
+
+[files]
+synth = "$synth/redm.v"
+def = "$pnr/final.def"
+gds = "$pnr/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/redm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/redm_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched in the layout"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fft_fifo.rd_gray_q", "u_fft_fifo.wr_gray_q"]
+reason = "Gray-coded FIFO pointers, each brought into the other clock's domain by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fft_rst_n"]
+to = ["u_rst_fft.u_sync.meta_q", "u_rst_fft_core.u_sync.meta_q"]
+reason = "the FFT-side reset input, synchronized in each domain before use"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_rst_core.u_sync.meta_q", "u_rst_core_fft.u_sync.meta_q"]
+reason = "the core reset input, synchronized in each domain before use"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fft_fifo.g_entry[*].entry_q"]
+to = ["u_re_classifier.in_entry_q"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written and held until the read pointer has passed them"
+
+# CELLS MOVED OR RESIZED
+# The specification's bound is on both together. Added and removed cells are counted apart and do not count here.
+[[goal]]
+figure = "cells_moved_or_resized"
+value = "cells_moved + cells_resized"
+max = 200
