@@ -51,14 +51,16 @@ SCAN_OUTPUTS = scan_out
 
 comma = ,
 yaml_list = [$(subst $() ,$(comma) ,$(foreach item,$(1),'$(item)'))]
+hint_folders = $(foreach index,$(shell seq $(words $(1))),in/hints$(index))
 
 # Where the reference holds an x, as its findings list, the netlist may take any value there.
-# $(1) netlist, $(2) folder, $(3) cells without function
+# Exit 0 alone is not taken as a pass: the report must also show every compare point proved.
+# $(1) netlist, $(2) folder, $(3) cells without function, $(4) hint folders
 define run_eqcheck
 	rm -rf $(EQCHECK_DIR)/$(2)
 	mkdir -p $(EQCHECK_DIR)/$(2)/in
 	python3 tools/strip_ports.py $(1) $(EQCHECK_DIR)/$(2)/in/$(TOP).v $(SCAN_OUTPUTS)
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/$(2)/in/stages
+	$(foreach index,$(shell seq $(words $(4))),cp -r $(word $(index),$(4)) $(EQCHECK_DIR)/$(2)/in/hints$(index);)
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIBERTY)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
 	    --threads $(THREADS) -o $(EQCHECK_DIR)/$(2)/in/ref.v --findings $(EQCHECK_DIR)/$(2)/in/ref.findings \
 	    $(RTL_OPTIONS) $(RTL_FILES)
@@ -80,7 +82,7 @@ define run_eqcheck
 	    "reset_cycles: 4" \
 	    "constants: {scan_en: 0}" \
 	    "control_rule: off" \
-	    "hints: ['in/stages']" \
+	    "hints: $(call yaml_list,$(call hint_folders,$(4)))" \
 	    "budget_wall_s: $(EQCHECK_WALL)" \
 	    "threads: $(THREADS)" \
 	    "report_json: 'report.json'" \
@@ -88,10 +90,45 @@ define run_eqcheck
 	    > $(EQCHECK_DIR)/$(2)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)/$(2)) && eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -1 run.log; exit $$status
+	python3 tools/eqcheck_complete.py $(EQCHECK_DIR)/$(2)/report.json
 endef
 
+.PHONY: equiv-final
+
 equiv-synth: $(SYNTH_NETLIST)
-	$(call run_eqcheck,$(SYNTH_NETLIST),synth)
+	$(call run_eqcheck,$(SYNTH_NETLIST),synth,,$(SYNTH_DIR)/stages)
 
 equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	$(call run_eqcheck,$(PLACED_NETLIST),placed,$(PHYSICAL_CELLS))
+	$(call run_eqcheck,$(PLACED_NETLIST),placed,$(PHYSICAL_CELLS),$(SYNTH_DIR)/stages)
+
+# The routed netlist is proved as it stands and is never rebuilt, so that a kept layout or the late change's
+# netlist can be named. DESIGN_JSON gives the RTL. Without hints from the netlist's own synthesis the search
+# for a relation between the registers ran out of time (26 minutes, 4 threads), so they are required.
+FINAL_NETLIST ?= $(PNR_DIR)/final.v
+FINAL_HINTS ?= $(SYNTH_DIR)/stages
+
+equiv-final:
+	test -f $(FINAL_NETLIST) || { echo "equiv-final: no netlist $(FINAL_NETLIST)"; exit 1; }
+	for folder in $(FINAL_HINTS); do test -d $$folder || { echo "equiv-final: no hint folder $$folder"; exit 1; }; done
+	$(call run_eqcheck,$(FINAL_NETLIST),final,$(PHYSICAL_CELLS),$(FINAL_HINTS))
+
+# MUTANTS
+# A mutant of the frozen RTL is a patch in formal/mutants. It is proved to change no output in both directions:
+# the mutant's own netlist against the frozen RTL, and the signed-off netlist against the mutated RTL.
+MUTANT_DIR ?= build/eqcheck/mutants
+EQUIV_MUTANTS = gather_hold block_symbol
+
+.PHONY: equiv-mutants
+
+equiv-mutants: $(addprefix equiv-mutant-,$(EQUIV_MUTANTS))
+
+equiv-mutant-%: formal/mutants/%.patch
+	rm -rf $(MUTANT_DIR)/$*
+	mkdir -p $(MUTANT_DIR)/$*/src
+	cp -r rtl design.json $(MUTANT_DIR)/$*/src/
+	patch -p1 -s -d $(MUTANT_DIR)/$*/src < $<
+	sed -i -E 's#"rtl/#"$(MUTANT_DIR)/$*/src/rtl/#' $(MUTANT_DIR)/$*/src/design.json
+	$(MAKE) -f Makefile synth DESIGN_JSON=$(MUTANT_DIR)/$*/src/design.json SYNTH_DIR=$(MUTANT_DIR)/$*/synth
+	$(MAKE) -f Makefile equiv-final FINAL_NETLIST=$(MUTANT_DIR)/$*/synth/$(TOP).v \
+	    FINAL_HINTS=$(MUTANT_DIR)/$*/synth/stages EQCHECK_DIR=$(MUTANT_DIR)/$*/forward
+	$(MAKE) -f Makefile equiv-final DESIGN_JSON=$(MUTANT_DIR)/$*/src/design.json EQCHECK_DIR=$(MUTANT_DIR)/$*/backward

@@ -3,3 +3,4 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/eco.mk
