@@ -60,8 +60,9 @@ signoff-redm: gds $(BUILD)/bumps.toml
 
 # The guarded revision: the ECO stage on the base layout, its equivalence proof, its sign-off and the own checks
 # on its layout. Floorplan and chains are checked on its final DEF, since its placement is the base's.
-ECO_CHECKS = PNR_DIR=$(BUILD)/eco/pnr CHECKS_DIR=$(BUILD)/eco/checks CHECK_SYNTH_NETLIST=$(BUILD)/eco/synth/redm.v \
-             CHECK_DESIGN=$(BUILD)/eco/src/design.json CHECK_BENCH=$(BUILD)/eco/src/tb/redm_tb.sv
+ECO_CHECKS = CHECKS_DIR=$(BUILD)/eco/checks CHECK_LAYOUT=$(BUILD)/eco/pnr/final CHECK_CHAINS=$(BUILD)/eco/pnr/scan_chains.txt \
+             CHECK_SYNTH_NETLIST=$(BUILD)/eco/synth/redm.v CHECK_DESIGN=$(BUILD)/eco/src/design.json \
+             CHECK_BENCH=$(BUILD)/eco/src/tb/redm_tb.sv
 
 # The base cells that the ECO stage moved or removed are listed in the [frozen] table. The committed list must be
 # the layout's.
@@ -76,7 +77,7 @@ signoff-redm_eco: eco-gds eco-equiv $(BUILD)/eco/redm_eco.frozen.toml
 	    || { echo "signoff/redm_eco.frozen.toml differs from the ECO layout's changes: make eco-frozen"; exit 1; }
 	signoff run signoff/redm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_redm_eco.log
 	tail -n 1 $(BUILD)/signoff_redm_eco.log | grep -q '^SIGNOFF PASS'
-	$(MAKE) check-floorplan $(ECO_CHECKS) PLACED_DEF=$(BUILD)/eco/pnr/final.def
+	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/eco/pnr/final.def SCAN_CHAINS=$(BUILD)/eco/pnr/scan_chains.txt
 	$(MAKE) checks $(ECO_CHECKS)
 
 # CONTINUOUS INTEGRATION

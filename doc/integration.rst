@@ -76,3 +76,32 @@ Supply and scan
   bumps on a 50 um array. Signal routing uses M1 to M7 only.
 - 16 scan chains, each within one clock domain. ``scan_en`` also drives the
   test enable of every clock gate.
+
+Revisions
+---------
+
+Two revisions of the block ship. The base revision has the round-robin
+arbiter. The guarded revision adds the starvation guard of the late change,
+built as an ECO on the base's routed database. They are drop-in equivalents
+at the boundary:
+
+- The ports, pin shapes and places, the outline (286.848 x 179.280 um), the
+  supply pins, the macros and the clock tree are the same. The two LEF
+  abstracts, each written from its own layout, are identical.
+- The lane beats carry the same candidates with the same contents. Only the
+  cycles in which they appear differ, since the guarded arbiter grants in
+  another order. The demodulator's blind-decode schedule must be taken from
+  the model of the revision that is placed (the reference model with or
+  without its guard option).
+- The timing models differ in the clock-to-output arcs of some
+  ``pdsch_data`` bits (32 arcs at SS by up to 4.9 ps, 25 at FF by up to
+  3.5 ps, from repair buffers near the arbiter) and in the minimum period of
+  ``core_clk`` at SS, 16 ps longer in the guarded revision, whose setup slack
+  is smaller. Every other first table entry is equal to within 0.5 ps. Each
+  revision's Liberty, SPEF and netlist must be used together and never mixed.
+- The guarded revision's scan chains 1 and 11 are 6 and 4 flops longer (1,373
+  and 1,371), which the test program's patterns must follow.
+
+The views of each revision are built by ``make handoff`` into
+``build/handoff`` (base) and, with ``HANDOFF_PNR=build/eco/pnr
+HANDOFF_DIR=build/eco/handoff``, for the guarded revision.

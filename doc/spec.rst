@@ -684,11 +684,15 @@ longest run of refusals of each revision.
   removed cells (the base gates that the new logic replaces) are counted and
   listed apart, and do not count against the 200.
 - Clocking: the count flops must see a clock edge in every cycle in which an
-  engine requests and in the cycle after, so they join a leaf of a clock gate
-  whose enable is on whenever any engine's window holds an RE. The ECO
-  record names the gate and the reason.
-- Scan: the ten count flops join existing chains next to them. The chain
-  lengths of the guarded revision are given in its run record.
+  engine requests and in the cycle after, so they sit on leaves of the gather
+  clock gate ``u_cg_gather``, as the arbiter's pointers do. Its enable holds
+  ``engine_busy``, which is set in every cycle in which an engine's window
+  holds an RE, and stays on for three cycles after the last activity, so a
+  count that must clear the cycle after the last request still sees an edge.
+  The core reset opens it too.
+- Scan: the ten count flops join the existing chains that pass nearest them.
+  Chain 1 grows to 1,373 flops and chain 11 to 1,371, and the other chains
+  keep their lengths.
 - Equivalence: the ECO netlist is proved equal to the patched RTL with
   ``scan_en`` held low, the new registers matched by name and the clock gates
   proved as enables.
