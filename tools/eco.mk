@@ -89,9 +89,14 @@ $(ECO_PNR_DIR)/changes.txt: $(ECO_PNR_DIR)/final.odb eco/compare_layouts.py
 # LATE CHANGE: EQUIVALENCE
 # The final netlist is the base layout's netlist with the patch in it, so the hints of both syntheses are given.
 # The proof must be complete, or the rule fails.
-eco-equiv: $(ECO_PNR_DIR)/final.odb $(ECO_NETLIST)
+# The proof runs again only when the netlist or the patched sources change.
+eco-equiv: $(ECO_BUILD_DIR)/eqcheck/final.pass
+
+$(ECO_BUILD_DIR)/eqcheck/final.pass: $(ECO_PNR_DIR)/final.odb $(ECO_NETLIST) $(ECO_DESIGN_JSON)
+	rm -f $@
 	$(MAKE) -f Makefile ECO_INNER=1 equiv-final DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	    FINAL_NETLIST=$(ECO_PNR_DIR)/final.v FINAL_HINTS="$(BASE_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/stages" \
 	    EQCHECK_DIR=$(ECO_BUILD_DIR)/eqcheck THREADS=$(ECO_THREADS)
+	touch $@
 
 endif

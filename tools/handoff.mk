@@ -2,6 +2,8 @@
 # laypnr writes the views from the final database. openroad and OpenSTA read each one back, and any failure
 # stops the target.
 HANDOFF_DIR ?= build/handoff
+# The layout to hand off: the base's by default, build/eco/pnr for the guarded revision
+HANDOFF_PNR ?= $(PNR_DIR)
 HANDOFF_CORNERS ?= ss tt ff
 HANDOFF_TIMEOUT ?= 900
 HANDOFF_LEF ?= $(HANDOFF_DIR)/redm.lef
@@ -10,7 +12,7 @@ HANDOFF_VIEWS = redm.gds redm.v redm_pg.v redm.lef redm_func.sdc redm_shift.sdc 
                 $(foreach corner,$(HANDOFF_CORNERS),redm_$(corner).lib redm_$(corner).spef)
 HANDOFF_CHECKS = $(HANDOFF_DIR)/logs/check_lef.pass $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/logs/check_corner_$(corner).pass)
 
-HANDOFF_ENV = THREADS=$(THREADS) HANDOFF_DIR=$(HANDOFF_DIR) FINAL_DB=$(PNR_DIR)/final.odb FINAL_DEF=$(PNR_DIR)/final.def
+HANDOFF_ENV = THREADS=$(THREADS) HANDOFF_DIR=$(HANDOFF_DIR) FINAL_DB=$(HANDOFF_PNR)/final.odb FINAL_DEF=$(HANDOFF_PNR)/final.def
 
 # $(1) tool and options, $(2) script, $(3) log name, $(4) more environment
 define handoff_run
@@ -29,7 +31,7 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHECKS)
 	cat $(HANDOFF_CHECKS)
 
 # GDS
-$(HANDOFF_DIR)/redm.gds: $(PNR_DIR)/final.gds
+$(HANDOFF_DIR)/redm.gds: $(HANDOFF_PNR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@.part && mv $@.part $@
 	cmp $< $@
@@ -37,7 +39,7 @@ $(HANDOFF_DIR)/redm.gds: $(PNR_DIR)/final.gds
 # NETLISTS, ABSTRACT AND CONSTRAINTS
 # One session with all three corners, so that the written port budgets suit each of them.
 $(HANDOFF_DIR)/redm.v $(HANDOFF_DIR)/redm_pg.v $(HANDOFF_DIR)/redm.lef $(HANDOFF_DIR)/redm_func.sdc $(HANDOFF_DIR)/redm_shift.sdc &: \
-    $(PNR_DIR)/final.odb $(SDC_INPUTS) $(SDC_SHIFT) $(FLOW_COMMON) flow/handoff_views.tcl
+    $(HANDOFF_PNR)/final.odb $(SDC_INPUTS) $(SDC_SHIFT) $(FLOW_COMMON) flow/handoff_views.tcl
 	$(call handoff_run,laypnr -threads $(THREADS),flow/handoff_views.tcl,views,SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT))
 
 # TIMING MODEL CONSTRAINTS
@@ -50,12 +52,12 @@ $(HANDOFF_MODEL_SDC): $(SDC_FUNC) constraints/redm_common.tcl
 	! grep -n set_driving_cell $@ $(@D)/redm_common.tcl
 
 # CORNER VIEWS
-$(HANDOFF_DIR)/redm_%.lib $(HANDOFF_DIR)/redm_%.spef: $(PNR_DIR)/final.odb $(HANDOFF_MODEL_SDC) $(FLOW_COMMON) flow/handoff_corner.tcl
+$(HANDOFF_DIR)/redm_%.lib $(HANDOFF_DIR)/redm_%.spef: $(HANDOFF_PNR)/final.odb $(HANDOFF_MODEL_SDC) $(FLOW_COMMON) flow/handoff_corner.tcl
 	$(call handoff_run,laypnr -threads $(THREADS),flow/handoff_corner.tcl,corner_$*,HANDOFF_CORNER=$* MODEL_SDC=$(HANDOFF_MODEL_SDC))
 
 # READ-BACK CHECKS
 $(HANDOFF_DIR)/logs/check_lef.pass: $(HANDOFF_LEF) $(HANDOFF_DIR)/redm.v $(HANDOFF_DIR)/redm_func.sdc $(HANDOFF_DIR)/redm_shift.sdc \
-    $(PNR_DIR)/final.def $(FLOW_COMMON) flow/handoff_check_lef.tcl
+    $(HANDOFF_PNR)/final.def $(FLOW_COMMON) flow/handoff_check_lef.tcl
 	rm -f $@
 	$(call handoff_run,openroad -no_splash -no_init -threads $(THREADS),flow/handoff_check_lef.tcl,check_lef,HANDOFF_LEF=$(HANDOFF_LEF))
 	grep '^check_lef' $(HANDOFF_DIR)/logs/check_lef.log > $@
