@@ -160,4 +160,24 @@ The run renewed ``runs/signoff.csv``. Notes the command printed:
 - Macro timing and power rest on typical-only views and are estimates.
 - ASAP7 has no antenna rules.
 
+Equivalence proof
+-----------------
+
+The sign-off's rtl check leaves 10 compare points of ``u_cand_gen.bits_q``
+to random cycles. The project's own proof covers them: ``make equiv-final``
+proves the signed-off routed netlist equal to the RTL with the registers
+free, at the outputs and macro pins, and fails unless every point is proved
+and the certificate is checked::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free ...
+  equivalence complete: 2511 of 2511 compare points proved (539 outputs, 1930 macro pins, 42 sequential inputs), wall 34 s at 4 threads
+
+Without the synthesis hints the same proof ran out of its 1,800 s budget,
+and on a copy of the netlist with one gate's function changed it ended
+without a proof and the rule failed, as it must.
+
+A release run followed: ``signoff run signoff/redm.toml --release`` on the
+same layout in the clean clone (commit 1f37918) gave ``SIGNOFF PASS redm: 29
+passed``, with the record check passing against this run's figures.
+
 .. image:: routed.png

@@ -22,3 +22,7 @@ signoff-die16-quick,afba9a9,signoff,52.0,0,9.0,0,,,,"slack, clocks, electrical o
 repair-15-15,e87dd93,finish,52.9,0,16.6,0,0,,84055,"trial on uncommitted scripts: post-route repair on extracted wires, hold margin 15 ps before and after routing; func hold shown"
 repair-5-15,e87dd93,finish,52.9,0,16.0,0,0,,83043,"trial on uncommitted scripts: hold margin 5 ps before routing and 15 ps after; same timing with 1,012 fewer cells; adopted"
 closure-signoff,2f59c75,signoff,60.5,0,15.4,0,0,13428.0,80089,"make signoff from a clean clone: SIGNOFF PASS, 28 checks, own checks pass; die 286.848 x 179.280 um; IR drop 1.13 %; power 60.4 mW (50.5 mW macros)"
+eco-dev,88235d1,eco,47.8,0,12.1,0,0,,,"development base route-die16; 1,063 cells added, 240 moved or resized (over the 200 limit), which led to locking and threshold give-back"
+eco-1,88235d1,eco,36.7,0,16.3,0,0,13477,,"base closure-signoff; after routing -158.1 ps (TNS -13,179 ps), after repair +36.7 ps; 594 added, 6 removed, 111 moved or resized; arbiter loop +59.3 ps"
+release-base,1f37918,signoff,60.5,0,15.4,0,0,13428.0,80089,"signoff run --release on the closure-signoff layout in the clean clone: SIGNOFF PASS, 29 checks, record within 2 %"
+signoff-eco-1,d174d86,signoff,50.3,0,15.4,0,0,13477,,"whole sign-off of the guarded revision: SIGNOFF FAIL, 26 passed; equiv (642 registers differ from the guarded netlist), rtl (640) and gatesim (guard run) fail; frozen, goals (111 moved or resized), slack, electrical, drc, lvs, ir pass"

@@ -18,52 +18,60 @@ the east end beside the lane pins.
 
 The base figures are from run closure-signoff: `make signoff` in a clean clone
 of commit 2f59c75, which rebuilt the block from synthesis to GDS and ran the
-whole sign-off and the own checks. The guarded revision (the late change) is
-not built yet.
+whole sign-off and the own checks; `signoff run --release` on the same layout
+at commit 1f37918 also passed (run release-base). The guarded revision's
+figures are from run signoff-eco-1 (commit d174d86), which did **not** sign
+off.
 
-| target | limit | base revision |
-|---|---|---|
-| core_clk setup slack, SS, func | >= 0 | +60.5 ps |
-| fft_clk setup slack, SS, func | >= 0 | +874.2 ps |
-| hold slack, FF, func and shift | >= 0 | +15.4 ps (fft_clk +16.0 ps) |
-| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns |
-| arbiter loop slack, SS | >= 0.100 ns reserve | +0.244 ns (flow's extracted report) |
-| port registers from the mean clock arrival, func | 5 % of the period | 9.4 ps at SS, 11.6 ps at FF (limit 50.9 ps) |
-| clock slew at registers, TT | <= 60 ps | 27.6 ps |
-| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 |
-| placed cells | | 80,089 |
-| SRAM macros | 21 | 21 (16 fakeram_256x64, 5 fakeregfile_128x64) |
-| utilization, placed design at freeze | 52 % | 51.8 % placed, 53.8 % routed |
-| core | 1.6:1 | 279.936 x 174.960 um (1.600) |
-| die | 1.6:1, at most 51,430 um2 | 286.848 x 179.280 um (1.600), 51,426 um2 |
-| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 (at the ports) |
-| SLVT share | <= 35 % of cells | 4.6 % |
-| idle standard-cell power | <= 15 % of full load | 7.6 % (0.670 of 8.765 mW, TT) |
-| static IR drop | <= 3 % per rail | 1.13 % |
-| power at the workload | | 60.4 mW (50.5 mW macros) |
-| DRC, LVS, routing | clean | clean (DRC on the deck's sampled windows) |
+| target | limit | base revision | guarded revision (not signed off) |
+|---|---|---|---|
+| core_clk setup slack, SS, func | >= 0 | +60.5 ps | +50.3 ps |
+| fft_clk setup slack, SS, func | >= 0 | +874.2 ps | not read out |
+| hold slack, FF, func and shift | >= 0 | +15.4 ps (fft_clk +16.0 ps) | +15.4 ps |
+| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns | pass |
+| arbiter loop slack, SS | >= 0.100 ns reserve in the base | +0.244 ns (flow) | +0.059 ns (flow) |
+| port registers from the mean clock arrival, func | 5 % of the period | 9.4 ps at SS, 11.6 ps at FF (limit 50.9 ps) | pass |
+| clock slew at registers, TT | <= 60 ps | 27.6 ps | pass |
+| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 |
+| placed cells | | 80,089 | 80,677 (594 added, 6 removed) |
+| cells moved or resized by the ECO | <= 200 | | 111 |
+| SRAM macros | 21 | 21 | 21, unchanged |
+| utilization, placed design at freeze | 52 % | 51.8 % placed, 53.8 % routed | frozen |
+| core | 1.6:1 | 279.936 x 174.960 um (1.600) | same |
+| die | 1.6:1, at most 51,430 um2 | 286.848 x 179.280 um (1.600), 51,426 um2 | same |
+| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 (at the ports) | 3.436 (patched RTL) |
+| SLVT share | <= 35 % of cells | 4.6 % | not run |
+| idle standard-cell power | <= 15 % of full load | 7.6 % (0.670 of 8.765 mW, TT) | not run |
+| static IR drop | <= 3 % per rail | 1.13 % | pass |
+| power at the workload | | 60.4 mW (50.5 mW macros) | 60.4 mW |
+| DRC, LVS, routing | clean | clean (DRC on the deck's sampled windows) | clean |
+| equivalence with the RTL | complete | complete (own proof, 2,511 points) | **fails** (640 registers differ) |
 
 Timing and power that touch the SRAMs rest on their typical-only views and are
 estimates. Hold is closed with a margin of about 15 ps at FF, kept for the late
-change (`doc/spec.rst`, timing margins).
+change (`doc/spec.rst`, timing margins). The guarded revision's placed-cell
+count is the base's plus added less removed cells.
 
 ## Status
 
 Closed: the base revision signs off. `make signoff` in a clean clone of commit
 2f59c75 gave SIGNOFF PASS (28 checks), and the own checks (scan shift through
 all 16 chains, outputs known after reset, SLVT share, idle power) and the
-floorplan check passed on the same layout (`runs/closure_base.rst`). The
-layout does not depend on the thread count. The hand-off views were rebuilt
-from that layout and read back (`runs/handoff.rst`). RTL is frozen from commit
-60ed3b8.
+floorplan check passed on the same layout (`runs/closure_base.rst`); the
+release run passed too. The layout does not depend on the thread count. The
+routed netlist is proved equal to the RTL in full by the project's own
+equivalence proof. The hand-off views were rebuilt from that layout and read
+back (`runs/handoff.rst`). RTL is frozen from commit 60ed3b8.
 
 Open:
 
-- The late change (starvation guard): specified, reviewed, modelled and tested
-  on its patched RTL (`make eco-bench`, `make eco-bench-gather`); its ECO
-  layout stage and sign-off are in progress.
-- The sign-off's RTL check rests on random cycles for 10 of 64,205 compare
-  points (the candidate generator's bit counter).
+- The guarded revision (the late change) is **not signed off**, and release
+  1.0 has not been made. Its RTL patch, model, cases and benches pass (twelve
+  runs, throughput 3.436, mutants and coverage), and its ECO layout meets
+  timing, frozen and the moved-cell goal, but its final netlist does not carry
+  the guard: the sign-off's equiv, rtl and gatesim checks fail
+  (`runs/eco_guard.rst`, `signoff/pending`). The cause is not found.
+- The direct equivalence proof of the ECO netlist ends inconclusive.
 - Mutant survivors 11 and 17 are argued, not shown.
 - The synthesized size is about 63,000 cells, not the planned 52,000; every
   bank count from 12 to 18 gave about the same (`runs/trial_netlist.rst`), so
