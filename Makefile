@@ -39,7 +39,7 @@ early: $(BUILD)/pnr/placed.def
 # Every level is rebuilt from the sources to GDS, then judged by the sign-off and the own checks. A level's
 # verdict must be SIGNOFF PASS.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LEVELS ?= redm
+SIGNOFF_LEVELS ?= redm redm_eco
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 

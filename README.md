@@ -100,9 +100,11 @@ rumur (protocol models, outside CI) and Python 3.
 - `make checks`: the project's own checks on the final layout.
 - `make handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in
   `build/handoff/`.
-- `make signoff`: rebuilds the block from synthesis to GDS, runs the whole
-  sign-off (about 45 minutes at 4 cores) and the own checks, and fails unless
-  all pass. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+- `make signoff`: rebuilds both revisions from synthesis to GDS (the guarded
+  one by the ECO stage), runs each level's whole sign-off (about 45 minutes
+  each at 4 cores), the ECO proof and the own checks, and fails unless all
+  pass. The guarded level fails today (see Status); `SIGNOFF_LEVELS=redm`
+  judges the base alone. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 - `make eco-src`, `make eco-bench`, `make eco-bench-gather`: the late change's
   patched sources and its benches.
 
