@@ -27,79 +27,69 @@ proc find_net {name} {
 }
 
 # PATCH
+# Every line names a final state, so the kinds are applied one after another and the order within a kind is free.
 set channel [open $::env(PATCH_FILE)]
 set lines [split [read $channel] \n]
 close $channel
 
-set added {}
-set new_flops {}
-set touched [dict create]
-set removed 0
+set kinds {cell register net pin remove}
+set by_kind [dict create]
+foreach kind $kinds { dict set by_kind $kind {} }
 foreach line $lines {
   if {$line eq {}} { continue }
   set words [split $line " "]
-  switch [lindex $words 0] {
-    cell {
-      lassign $words - name master_name
-      set master [$db findMaster $master_name]
-      if {$master eq "NULL"} { error "no master $master_name" }
-      set inst [odb::dbInst_create $block $master [db_name $name]]
-      dict set insts $name $inst
-      lappend added $inst
-    }
-    register {
-      lassign $words - name master_name data output
-      if {![regsub "^$scan_swap_from\$" $master_name $scan_swap_to scan_name]} { error "no scan flop for $master_name" }
-      set inst [odb::dbInst_create $block [$db findMaster $scan_name] [db_name $name]]
-      dict set insts $name $inst
-      lappend added $inst
-      lappend new_flops [list $inst $data $output]
-    }
-    net {
-      set name [lindex $words 1]
-      dict set nets $name [odb::dbNet_create $block [db_name $name]]
-    }
-    connect {
-      lassign $words - name pin net_name
-      set net [find_net $net_name]
-      [[find_inst $name] findITerm $pin] connect $net
-      dict set touched [$net getId] $net
-    }
-    move {
-      lassign $words - old_name new_name
-      set old [find_net $old_name]
-      set new [find_net $new_name]
-      if {[llength [$old getBTerms]]} { error "re-driven net $old_name reaches a port" }
-      foreach iterm [$old getITerms] {
-        if {[$iterm isOutputSignal]} { continue }
-        $iterm disconnect
-        $iterm connect $new
-      }
-      dict set touched [$old getId] $old
-      dict set touched [$new getId] $new
-    }
-    reconnect {
-      lassign $words - name pin net_name
-      set iterm [[find_inst $name] findITerm $pin]
-      set old [$iterm getNet]
-      set new [find_net $net_name]
-      $iterm disconnect
-      $iterm connect $new
-      dict set touched [$old getId] $old
-      dict set touched [$new getId] $new
-    }
-    remove {
-      set inst [find_inst [lindex $words 1]]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getId] $net }
-      }
-      odb::dbInst_destroy $inst
-      dict unset insts [lindex $words 1]
-      incr removed
-    }
-    default { error "unreadable patch line: $line" }
+  if {[lindex $words 0] ni $kinds} { error "unreadable patch line: $line" }
+  dict lappend by_kind [lindex $words 0] $words
+}
+
+set added {}
+set new_flops {}
+set touched [dict create]
+foreach words [dict get $by_kind cell] {
+  lassign $words - name master_name
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { error "no master $master_name" }
+  set inst [odb::dbInst_create $block $master [db_name $name]]
+  dict set insts $name $inst
+  lappend added $inst
+}
+foreach words [dict get $by_kind register] {
+  lassign $words - name master_name
+  if {![regsub "^$scan_swap_from\$" $master_name $scan_swap_to scan_name]} { error "no scan flop for $master_name" }
+  set inst [odb::dbInst_create $block [$db findMaster $scan_name] [db_name $name]]
+  dict set insts $name $inst
+  lappend added $inst
+  lappend new_flops $inst
+}
+foreach words [dict get $by_kind net] {
+  set name [lindex $words 1]
+  if {[dict exists $nets $name]} { error "patch creates net $name, which the database has" }
+  dict set nets $name [odb::dbNet_create $block [db_name $name]]
+}
+foreach words [dict get $by_kind pin] {
+  lassign $words - name pin net_name
+  set iterm [[find_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} { error "patch names pin $pin of $name, which its master lacks" }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    if {[llength [$old getBTerms]] && [$iterm isOutputSignal]} { error "patch re-drives port net [$old getName]" }
+    $iterm disconnect
+    dict set touched [$old getId] $old
   }
+  set net [find_net $net_name]
+  $iterm connect $net
+  dict set touched [$net getId] $net
+}
+set removed 0
+foreach words [dict get $by_kind remove] {
+  set inst [find_inst [lindex $words 1]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getId] $net }
+  }
+  odb::dbInst_destroy $inst
+  dict unset insts [lindex $words 1]
+  incr removed
 }
 
 # Nets left without a pin go with their wires.
@@ -112,13 +102,6 @@ dict for {id net} $touched {
   }
 }
 puts "eco: [llength $added] cells added ([llength $new_flops] registers), $removed removed, $empty nets emptied"
-
-# NEW REGISTERS: DATA AND OUTPUT
-foreach entry $new_flops {
-  lassign $entry inst data output
-  [$inst findITerm D] connect [find_net $data]
-  [$inst findITerm QN] connect [find_net $output]
-}
 
 # FIRST PLACES
 # Each new cell starts at the mean of the placed cells that it is wired to, and cells wired only to other new
@@ -213,8 +196,7 @@ puts "eco: [llength $candidates] scan registers hang on leaves of u_cg_gather.u_
 
 set insertions {}
 set scan_report [open $::env(BUILD_DIR)/1_patch_registers.rpt w]
-foreach entry $new_flops {
-  set inst [lindex $entry 0]
+foreach inst $new_flops {
   lassign [$inst getLocation] x y
   set best NULL
   set best_distance 0
@@ -286,3 +268,4 @@ close $channel
 puts "eco: [dict size $touched] nets touched"
 
 write_db $::env(BUILD_DIR)/1_patch.odb
+write_verilog $::env(BUILD_DIR)/1_patch.v

@@ -4,9 +4,7 @@ import sys
 
 import netlist as nl
 
-WIDTH = 4096
-SEED = 1
-CONSTANTS = {"scan_en": 0, "scan_mode": 0}
+CONSTANTS = {"scan_en": 0}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--base", required=True)
@@ -14,7 +12,13 @@ parser.add_argument("--eco", required=True)
 parser.add_argument("--liberty", required=True, nargs="+")
 parser.add_argument("--patch", required=True)
 parser.add_argument("--report", required=True)
+parser.add_argument("--width", type=int, default=65536)
+parser.add_argument("--seed", type=int, default=1)
 arguments = parser.parse_args()
+WIDTH = arguments.width
+SEED = arguments.seed
+CHECK_WIDTH = 4096
+CHECK_SEEDS = [SEED + 1000 + offset for offset in range(4)]
 sys.setrecursionlimit(200000)
 
 cells = nl.read_liberty(arguments.liberty)
@@ -47,79 +51,12 @@ old_sim = nl.Simulation(eco, cells, WIDTH, SEED, CONSTANTS, zero_leaves=new_regi
 MASK = base_sim.mask
 
 
-# NEXT STATE OF EVERY ENDPOINT
-# A register's next state folds in the enables of the clock gates on its clock path and its scan mux.
-def clock_enables(netlist, net):
-    enables = []
-    while net in netlist.driver:
-        instance, pin = netlist.driver[net]
-        master, pins = netlist.instances[instance]
-        cell = cells[master]
-        if cell.clock_gate:
-            enables.append(pins["ENA"])
-            if "SE" in pins:
-                enables.append(("SE", pins["SE"]))
-            net = pins["CLK"]
-        elif len(cell.inputs) == 1 and not cell.sequential:
-            net = pins[cell.inputs[0]]
-        else:
-            break
-    return enables
-
-
 def next_state(netlist, sim, register):
-    master, pins = netlist.instances[register]
-    data = sim.value(pins.get("D"))
-    if "SE" in pins:
-        scan = sim.value(pins["SE"])
-        data = (scan & sim.value(pins.get("SI"))) | ((MASK ^ scan) & data)
-    enable = MASK
-    gate = 0
-    for entry in clock_enables(netlist, pins["CLK"]):
-        if isinstance(entry, tuple):
-            gate |= sim.value(entry[1])
-        else:
-            enable &= sim.value(entry) | gate
-            gate = 0
-    state = sim.leaf(register)
-    return (enable & data) | ((MASK ^ enable) & state)
+    return nl.next_state(netlist, cells, sim, register)
 
 
 def endpoint_nets(netlist, register):
-    master, pins = netlist.instances[register]
-    nets = [pins[pin] for pin in ("D", "SE", "SI") if pin in pins]
-    nets += [entry for entry in clock_enables(netlist, pins["CLK"]) if not isinstance(entry, tuple)]
-    return nets
-
-
-def macro_inputs(netlist):
-    result = {}
-    for name, (master, pins) in netlist.instances.items():
-        if cells[master].macro:
-            for pin, net in pins.items():
-                if pin.split("[")[0] in cells[master].inputs and pin not in ("clk",):
-                    result[f"{name}/{pin}"] = net
-    return result
-
-
-def compare(patched, patched_sim):
-    """Endpoints of the patched netlist that differ from the new netlist."""
-    failures = []
-    for register in sorted(eco_registers):
-        if register not in patched.instances:
-            failures.append(f"register {register} is missing")
-        elif next_state(patched, patched_sim, register) != next_state(eco, eco_sim, register):
-            failures.append(f"register {register}")
-    patched_macros = macro_inputs(patched)
-    for key, net in macro_inputs(eco).items():
-        if patched_sim.value(patched_macros.get(key)) != eco_sim.value(net):
-            failures.append(f"macro input {key}")
-    for port in eco.outputs:
-        if port.startswith("scan_out"):
-            continue
-        if patched_sim.value(port) != eco_sim.value(port):
-            failures.append(f"output {port}")
-    return failures
+    return nl.endpoint_nets(netlist, cells, register)
 
 
 changed = [register for register in sorted(base_registers)
@@ -522,7 +459,9 @@ say(f"replaced inputs gated by one cell: {gated} of {len(replacements)}")
 
 # PATCHED NETLIST AND SWEEP
 class Patched:
-    pass
+    def registers(self, library):
+        return [name for name, (master, pins) in self.instances.items()
+                if library[master].sequential and not library[master].macro and not library[master].clock_gate]
 
 
 patched = Patched()
@@ -614,32 +553,39 @@ masters = collections.Counter(master for master, connections in patch_cells.valu
 say("  added cells: " + ", ".join(f"{count} {master}" for master, count in sorted(masters.items())))
 
 # CHECK
-patched_sim = nl.Simulation(patched, cells, WIDTH, SEED, CONSTANTS)
-failures = compare(patched, patched_sim)
+# The patch was found on the patterns above, so it is checked on patterns drawn afresh.
+failures = []
+for seed in CHECK_SEEDS:
+    check_eco = nl.Simulation(eco, cells, CHECK_WIDTH, seed, CONSTANTS)
+    check_patched = nl.Simulation(patched, cells, CHECK_WIDTH, seed, CONSTANTS)
+    failures += [f"{failure} (seed {seed})" for failure in nl.compare(eco, check_eco, patched, check_patched, cells)]
 say(f"check: {len(failures)} endpoints of the patched netlist differ from the new netlist "
-    f"over {WIDTH} random patterns")
+    f"over {len(CHECK_SEEDS)} sets of {CHECK_WIDTH} fresh random patterns")
 for failure in failures[:40]:
     say(f"  differs: {failure}")
 
 # PATCH FILE
+# Each changed pin is given its final net, so the lines can be applied in any order. The new registers' clock and
+# scan pins are chosen in the layout.
+lines = []
+new_nets = set()
+for name, (master, pins) in sorted(patched.instances.items()):
+    if name in base.instances:
+        old_pins = base.instances[name][1]
+        changed_pins = {pin: net for pin, net in pins.items() if old_pins.get(pin) != net}
+    elif name in patch_registers:
+        lines.append(f"register {name} {master}")
+        changed_pins = {pin: pins[pin] for pin in ("D", "QN")}
+    else:
+        lines.append(f"cell {name} {master}")
+        changed_pins = pins
+    for pin, net in sorted(changed_pins.items()):
+        if net not in base.driver and net not in base.inputs and net not in base.loads:
+            new_nets.add(net)
+        lines.append(f"pin {name} {pin} {net}")
+lines[0:0] = [f"net {net}" for net in sorted(new_nets)]
+lines += [f"remove {instance}" for instance in sorted(removed)]
 with open(arguments.patch, "w") as handle:
-    for name, (master, connections) in sorted(patch_cells.items()):
-        handle.write(f"cell {name} {master}\n")
-    for name, (master, data, output) in sorted(patch_registers.items()):
-        handle.write(f"register {name} {master} {data} {output}\n")
-    nets = sorted({net for master, connections in patch_cells.values() for net in connections.values()
-                   if net.startswith("eco_") or ".eco_" in net}
-                  | {output for master, data, output in patch_registers.values()})
-    for net in nets:
-        handle.write(f"net {net}\n")
-    for name, (master, connections) in sorted(patch_cells.items()):
-        for pin, net in sorted(connections.items()):
-            handle.write(f"connect {name} {pin} {net}\n")
-    for net, source in moves:
-        handle.write(f"move {net} {source}\n")
-    for instance, pin, source in pin_moves:
-        handle.write(f"reconnect {instance} {pin} {source}\n")
-    for instance in sorted(removed):
-        handle.write(f"remove {instance}\n")
+    handle.write("\n".join(lines) + "\n")
 report.close()
 sys.exit(1 if failures else 0)

@@ -313,3 +313,80 @@ class Simulation:
 
     def value(self, net):
         return self.values.get(net, 0)
+
+
+# NEXT STATE OF EVERY ENDPOINT
+# A register's next state folds in the enables of the clock gates on its clock path and its scan mux.
+def clock_enables(netlist, cells, net):
+    enables = []
+    while net in netlist.driver:
+        instance, pin = netlist.driver[net]
+        master, pins = netlist.instances[instance]
+        cell = cells[master]
+        if cell.clock_gate:
+            enables.append(pins["ENA"])
+            if "SE" in pins:
+                enables.append(("SE", pins["SE"]))
+            net = pins["CLK"]
+        elif len(cell.inputs) == 1 and not cell.sequential:
+            net = pins[cell.inputs[0]]
+        else:
+            break
+    return enables
+
+
+def next_state(netlist, cells, sim, register):
+    mask = sim.mask
+    master, pins = netlist.instances[register]
+    data = sim.value(pins.get("D"))
+    if "SE" in pins:
+        scan = sim.value(pins["SE"])
+        data = (scan & sim.value(pins.get("SI"))) | ((mask ^ scan) & data)
+    enable = mask
+    gate = 0
+    for entry in clock_enables(netlist, cells, pins["CLK"]):
+        if isinstance(entry, tuple):
+            gate |= sim.value(entry[1])
+        else:
+            enable &= sim.value(entry) | gate
+            gate = 0
+    state = sim.leaf(register)
+    return (enable & data) | ((mask ^ enable) & state)
+
+
+def endpoint_nets(netlist, cells, register):
+    master, pins = netlist.instances[register]
+    nets = [pins[pin] for pin in ("D", "SE", "SI") if pin in pins]
+    nets += [entry for entry in clock_enables(netlist, cells, pins["CLK"]) if not isinstance(entry, tuple)]
+    return nets
+
+
+def macro_inputs(netlist, cells):
+    result = {}
+    for name, (master, pins) in netlist.instances.items():
+        if cells[master].macro:
+            for pin, net in pins.items():
+                if pin.split("[")[0] in cells[master].inputs and pin not in ("clk",):
+                    result[f"{name}/{pin}"] = net
+    return result
+
+
+def compare(reference, reference_sim, other, other_sim, cells):
+    """Endpoints of another netlist whose functions differ from the reference's: registers' next states, macro
+    inputs and outputs other than the scan outputs."""
+    failures = []
+    for register in sorted(reference.registers(cells)):
+        if register not in other.instances:
+            failures.append(f"register {register} is missing")
+        elif next_state(other, cells, other_sim, register) != next_state(reference, cells, reference_sim, register):
+            failures.append(f"register {register}")
+    other_macros = macro_inputs(other, cells)
+    for key, net in macro_inputs(reference, cells).items():
+        if other_sim.value(other_macros.get(key)) != reference_sim.value(net):
+            failures.append(f"macro input {key}")
+    for port in reference.outputs:
+        if port.startswith("scan_out"):
+            continue
+        if other_sim.value(port) != reference_sim.value(port):
+            failures.append(f"output {port}")
+    return failures

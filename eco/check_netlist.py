@@ -1,0 +1,34 @@
+import argparse
+import sys
+
+import netlist as nl
+
+WIDTH = 65536
+SEED = 7
+CONSTANTS = {"scan_en": 0}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--reference", required=True)
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--liberty", required=True, nargs="+")
+parser.add_argument("--report", required=True)
+arguments = parser.parse_args()
+sys.setrecursionlimit(200000)
+
+cells = nl.read_liberty(arguments.liberty)
+reference = nl.Netlist(arguments.reference, cells)
+layout = nl.Netlist(arguments.netlist, cells)
+reference_sim = nl.Simulation(reference, cells, WIDTH, SEED, CONSTANTS)
+layout_sim = nl.Simulation(layout, cells, WIDTH, SEED, CONSTANTS)
+
+failures = nl.compare(reference, reference_sim, layout, layout_sim, cells)
+extra = sorted(set(layout.registers(cells)) - set(reference.registers(cells)))
+failures += [f"register {name} is not in the reference" for name in extra]
+
+with open(arguments.report, "w") as report:
+    lines = [f"check: {len(failures)} endpoints of {arguments.netlist} differ from {arguments.reference} "
+             f"over {WIDTH} random patterns ({len(reference.registers(cells))} registers compared)"]
+    lines += [f"  differs: {failure}" for failure in failures]
+    report.write("\n".join(lines) + "\n")
+print("\n".join(lines[:41]))
+sys.exit(1 if failures else 0)
