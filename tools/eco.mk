@@ -10,6 +10,9 @@ BASE_SYNTH_DIR ?= build/synth
 # Every session of the stage runs on four threads, so that a rerun gives the same layout.
 ECO_THREADS = 4
 
+# Random patterns for the patch. Fewer missed rare differences between the netlists.
+ECO_PATCH_WIDTH = 262144
+
 # The recursive calls below build the guarded netlist with the base's own rules, which must not see these.
 ifeq ($(ECO_INNER),)
 
@@ -30,12 +33,23 @@ eco-patch: $(ECO_PNR_DIR)/patch.txt
 $(ECO_PNR_DIR)/patch.txt: $(PNR_DIR)/final.odb $(ECO_NETLIST) eco/functional_patch.py eco/netlist.py
 	mkdir -p $(ECO_PNR_DIR)/logs
 	python3 eco/functional_patch.py --base $(PNR_DIR)/final.v --eco $(ECO_NETLIST) --liberty $(LIBERTY) \
+	    --width $(ECO_PATCH_WIDTH) \
 	    --patch $@.new --report $(ECO_PNR_DIR)/patch_report.txt > $(ECO_PNR_DIR)/logs/0_patch.log 2>&1 \
 	    || { tail -20 $(ECO_PNR_DIR)/logs/0_patch.log; exit 1; }
 	grep -E '^(registers|changed|replaced|cut|patch|check):' $(ECO_PNR_DIR)/patch_report.txt
 	mv $@.new $@
 
 # LATE CHANGE: LAYOUT STAGES
+# The netlist that a stage's database holds must give every register the guarded netlist's next state. The
+# patterns are drawn from another seed than the patch's, and a difference removes the database.
+# $(1) stage name
+define eco_netlist_check
+	python3 eco/check_netlist.py --reference $(ECO_NETLIST) --netlist $(ECO_PNR_DIR)/$(1).v --liberty $(LIBERTY) \
+	    --report $(ECO_PNR_DIR)/$(1)_netlist_check.txt > $(ECO_PNR_DIR)/logs/$(1)_netlist_check.log 2>&1 \
+	    || { head -12 $(ECO_PNR_DIR)/$(1)_netlist_check.txt; rm -f $(ECO_PNR_DIR)/$(1).odb; exit 1; }
+	head -1 $(ECO_PNR_DIR)/$(1)_netlist_check.txt
+endef
+
 ECO_ENV = THREADS=$(ECO_THREADS) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) BASE_DIR=$(PNR_DIR) \
           BUILD_DIR=$(ECO_PNR_DIR) PATCH_FILE=$(ECO_PNR_DIR)/patch.txt
 
@@ -49,8 +63,10 @@ define eco_stage
 	cat $(ECO_PNR_DIR)/logs/$(2).time
 endef
 
-$(ECO_PNR_DIR)/1_patch.odb: $(ECO_PNR_DIR)/patch.txt $(PNR_DIR)/scan_chains.txt $(LATE_INPUTS) eco/1_patch.tcl
+$(ECO_PNR_DIR)/1_patch.odb: $(ECO_PNR_DIR)/patch.txt $(PNR_DIR)/scan_chains.txt $(LATE_INPUTS) eco/1_patch.tcl \
+                           eco/check_netlist.py eco/netlist.py
 	$(call eco_stage,eco/1_patch.tcl,1_patch)
+	$(call eco_netlist_check,1_patch)
 
 $(ECO_PNR_DIR)/scan_chains.txt: $(ECO_PNR_DIR)/1_patch.odb
 
@@ -60,8 +76,9 @@ $(ECO_PNR_DIR)/2_route.odb: $(ECO_PNR_DIR)/1_patch.odb $(LATE_INPUTS) eco/2_rout
 $(ECO_PNR_DIR)/3_repair.odb: $(ECO_PNR_DIR)/2_route.odb $(LATE_INPUTS) eco/3_repair.tcl
 	$(call eco_stage,eco/3_repair.tcl,3_repair)
 
-$(ECO_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/3_repair.odb $(LATE_INPUTS) eco/4_finish.tcl
+$(ECO_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/3_repair.odb $(LATE_INPUTS) eco/4_finish.tcl eco/check_netlist.py eco/netlist.py
 	$(call eco_stage,eco/4_finish.tcl,4_finish)
+	$(call eco_netlist_check,final)
 
 $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/final.spef: $(ECO_PNR_DIR)/final.odb
 
@@ -87,16 +104,42 @@ $(ECO_PNR_DIR)/changes.txt: $(ECO_PNR_DIR)/final.odb eco/compare_layouts.py
 	head -6 $@
 
 # LATE CHANGE: EQUIVALENCE
-# The final netlist is the base layout's netlist with the patch in it, so the hints of both syntheses are given.
-# The proof must be complete, or the rule fails.
-# The proof runs again only when the netlist or the patched sources change.
+# Two complete proofs: the guarded synthesized netlist against the patched RTL, and the final netlist against the
+# guarded synthesized netlist with every register paired by name. The direct proof of the final netlist against
+# the RTL found no relation between the registers within its budget, because the layout's registers follow the
+# base's synthesis and the RTL's the guarded one's. Scan outputs are left out and scan_en is held at 0, since the
+# chains exist only in the layout. Each proof must be complete, or the rule fails.
+# The proofs run again only when a netlist or the patched sources change.
 eco-equiv: $(ECO_BUILD_DIR)/eqcheck/final.pass
 
-$(ECO_BUILD_DIR)/eqcheck/final.pass: $(ECO_PNR_DIR)/final.odb $(ECO_NETLIST) $(ECO_DESIGN_JSON)
+ECO_PAIRED_DIR = $(ECO_BUILD_DIR)/eqcheck/paired
+
+$(ECO_BUILD_DIR)/eqcheck/final.pass: $(ECO_PNR_DIR)/final.odb $(ECO_NETLIST) $(ECO_DESIGN_JSON) tools/eqcheck_complete.py
 	rm -f $@
-	$(MAKE) -f Makefile ECO_INNER=1 equiv-final DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	    FINAL_NETLIST=$(ECO_PNR_DIR)/final.v FINAL_HINTS="$(BASE_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/stages" \
+	$(MAKE) -f Makefile ECO_INNER=1 equiv-synth DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	    EQCHECK_DIR=$(ECO_BUILD_DIR)/eqcheck THREADS=$(ECO_THREADS)
+	rm -rf $(ECO_PAIRED_DIR)
+	mkdir -p $(ECO_PAIRED_DIR)/in
+	python3 tools/strip_ports.py $(ECO_NETLIST) $(ECO_PAIRED_DIR)/in/synth.v $(SCAN_OUTPUTS)
+	python3 tools/strip_ports.py $(ECO_PNR_DIR)/final.v $(ECO_PAIRED_DIR)/in/final.v $(SCAN_OUTPUTS)
+	printf '%s\n' \
+	    "input_paths: ['in/synth.v', 'in/final.v']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: $(call yaml_list,$(abspath $(LIBERTY)))" \
+	    "ignored_cells: $(call yaml_list,$(PHYSICAL_CELLS))" \
+	    "registers: paired" \
+	    "clock: ['core_clk', 'fft_clk']" \
+	    "constants: {scan_en: 0}" \
+	    "control_rule: off" \
+	    "budget_wall_s: $(EQCHECK_WALL)" \
+	    "threads: $(ECO_THREADS)" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'eqcheck.log'" \
+	    > $(ECO_PAIRED_DIR)/job.yaml
+	cd $$(realpath $(ECO_PAIRED_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -1 run.log; exit $$status
+	python3 tools/eqcheck_complete.py $(ECO_PAIRED_DIR)/report.json
 	touch $@
 
 endif
