@@ -23,9 +23,18 @@ define handoff_run
 	cat $(HANDOFF_DIR)/logs/$(3).time
 endef
 
-.PHONY: handoff
+.PHONY: handoff handoff-redm handoff-redm_eco handoff-views
 
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHECKS)
+# Both revisions: the base's views in build/handoff, the guarded revision's in build/eco/handoff
+handoff: handoff-redm handoff-redm_eco
+
+handoff-redm: gds
+	$(MAKE) -f Makefile handoff-views
+
+handoff-redm_eco: eco-gds
+	$(MAKE) -f Makefile handoff-views HANDOFF_PNR=$(BUILD)/eco/pnr HANDOFF_DIR=$(BUILD)/eco/handoff
+
+handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHECKS)
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS
 	cd $(HANDOFF_DIR) && ls -l $(HANDOFF_VIEWS) | awk '{printf "%-16s %12d bytes\n", $$9, $$5}'
 	cat $(HANDOFF_CHECKS)
