@@ -691,8 +691,10 @@ longest run of refusals of each revision.
   count that must clear the cycle after the last request still sees an edge.
   The core reset opens it too.
 - Scan: the ten count flops join the existing chains that pass nearest them.
-  Chain 1 grows to 1,373 flops and chain 11 to 1,371, and the other chains
-  keep their lengths.
+  Chain 0 grows to 1,370 flops, chain 1 to 1,372 and chain 11 to 1,369, and
+  the other chains keep their lengths.
 - Equivalence: the ECO netlist is proved equal to the patched RTL with
-  ``scan_en`` held low, the new registers matched by name and the clock gates
-  proved as enables.
+  ``scan_en`` held low, in two steps. The guarded synthesized netlist is proved
+  against the patched RTL, and the ECO netlist against the guarded netlist with
+  every register paired by name. ``scan_mode`` stays free in both, since the
+  count flops take the reset after its test-mode bypass.

@@ -12,15 +12,17 @@ Functional patch
 
 No tool computes the patch, so ``eco/functional_patch.py`` works it out from
 the base's final netlist and the netlist synthesized from the patched RTL.
-It simulates both on 4,096 random patterns with registers, macro outputs and
-inputs drawn by name, and finds the 502 registers whose next state changed
+It simulates both on 262,144 random patterns with registers, macro outputs and
+inputs drawn by name, and finds the 647 registers whose next state changed
 (the arbiter's pointers and bank registers, and the engines' window and
 request registers through the grants) and the ten new ones. The kept patch
-puts one gate after each of the 72 request nets that the guard masks, with
+puts one gate after each of the 74 request nets that the guard masks, with
 its side inputs copied from the guarded netlist, and copies the count flops'
-own logic. Six base gates became dead and were removed. A re-simulation of the
-patched netlist against the guarded netlist must find no difference on any
-register, macro input or output, or the stage stops; it found none.
+own logic. Six base gates became dead and are removed. The patch file gives
+each changed pin its final net, so ``eco/1_patch.tcl`` applies it in any
+order. The patched netlist is then simulated again on four fresh sets of
+4,096 patterns, and the script fails on any register, macro input or output
+that differs from the guarded netlist.
 
 Six ways of cutting the patch were tried on a development copy of the base
 (layout of run route-die16):
@@ -47,9 +49,10 @@ a window holds an RE, and a three-cycle hold after the last activity, so the
 gate is open in every cycle in which a count must count or clear
 (specification, late change). Each count flop takes the leaf of the nearest
 scan flop on that gate's tree (``clknet_leaf_141__09850_``,
-``clknet_leaf_151__09850_`` and ``clknet_leaf_154__09850_``) and is placed in
-front of that flop in its chain: chain 1 grows from 1,367 to 1,373 flops and
-chain 11 to 1,371. The equivalence of the clocking is part of the sign-off's
+``clknet_leaf_143__09850_``, ``clknet_leaf_151__09850_`` and
+``clknet_leaf_154__09850_``) and is placed in front of that flop in its chain.
+On the layout of run eco-2, chain 0 grows from 1,367 to 1,370 flops, chain 1
+to 1,372 and chain 11 to 1,369. The equivalence of the clocking is part of the sign-off's
 equiv check, which proves clock gates as enables.
 
 Layout
@@ -59,36 +62,46 @@ The stage removes the fill, inserts the patch, places the new cells beside
 the arbiter and routes the touched nets again (``2_route``). Repair on
 extracted wires then runs in rounds (``3_repair``), with every cell whose
 width does not change locked during legalization, and gives back threshold
-swaps of base cells wherever the slack allows (27 given back, 32 kept).
+swaps of base cells wherever the slack allows (50 given back, 34 kept).
 Fill and the final views follow (``4_finish``). Each stage saves its
-database. The whole stage takes about 3 minutes at 4 threads, and a second
-build gave a byte-identical netlist.
+database, and the netlists written after ``1_patch`` and after finishing are
+compared with the guarded synthesized netlist (``eco/check_netlist.py``, 65,536
+patterns of another seed); on a difference the database is removed and the
+stage stops. The whole stage takes about 5 minutes at 4 threads.
+
+The figures below are from run eco-2 (commit 3573890), the layout that the
+release runs judge.
 
 =========================== ============= ============== =============
 figure (flow's report)      base          after routing  ECO final
 =========================== ============= ============== =============
-setup WNS, SS, func         +52.9 ps      -158.1 ps      +36.7 ps
-setup TNS, SS, func         0             -13,179 ps     0
-hold WNS, FF, both modes    +16.6 ps      +16.3 ps       +16.3 ps
-arbiter loop slack, SS      +244.4 ps     +24.6 ps       +59.3 ps
-slew violations             0             0              0
+setup WNS, SS, func         +52.9 ps      -181.5 ps      +35.2 ps
+setup TNS, SS, func         0             -21,495 ps     0
+                                          (514 paths)
+hold WNS, FF, both modes    +16.6 ps      +15.2 ps       +15.2 ps
+arbiter loop slack, SS      +244.4 ps     -63.1 ps       +49.3 ps
+slew violations             0             17             0
 DRC markers, antennas       0, 0          0, 0           0, 0
 =========================== ============= ============== =============
 
 The worst setup path after repair runs from
-``u_grid_writer.out_bank_q[3]`` through the mask and the round-robin search
-to ``g_engine[2].u_gather_engine.done`` (+36.7 ps in the flow). The arbiter
-loop keeps +59.3 ps of the 100 ps that the base reserved for the change.
+``g_engine[1].u_gather_engine.req_valid`` through the copied side logic and
+the mask gate ``eco_cell_gate_39`` into the round-robin search of engine 2 and
+on to ``g_engine[2].u_gather_engine.tag_index[0]`` (+35.2 ps in the flow). The
+arbiter loop keeps +49.3 ps of the 100 ps that the base reserved for the
+change. Repair needed three rounds (-181.5, +18.4 and +50.3 ps at their
+starts), one more than on the layout of run eco-1, because the mask is now
+really in the request path.
 
 ============================ ===================
 change against the base      count
 ============================ ===================
-cells added                  594 (358 patch, 236 repair)
+cells added                  647 (375 patch, 272 repair)
 cells removed                6
-cells moved                  23
-cells resized                88
-moved or resized (sign-off)  111 (limit 200)
-nets rerouted                793 (1,389 by the sign-off's count)
+cells moved                  43
+cells resized                118
+moved or resized             131 (limit 200)
+nets rerouted                943
 ============================ ===================
 
 A development run before the locking and the give-back moved or resized 240
@@ -111,50 +124,85 @@ failed, since any moved cell fails it::
 
 With the table: ``PASS frozen 5 of 5 items passed``.
 
-Whole sign-off: FAIL
+First sign-off: FAIL
 --------------------
 
-``signoff run signoff/redm_eco.toml -j 4`` on this layout (run
+``signoff run signoff/redm_eco.toml -j 4`` on the layout of run eco-1 (run
 signoff-eco-1, commit d174d86, 64 minutes) failed three checks::
 
-  PASS  frozen       5 of 5 items passed
-  PASS  slack        36 of 36 items passed
-  PASS  electrical   13 of 13 items passed
-  PASS  goals        3 of 3 items passed
   FAIL  equiv        5 of 6 items passed
         fail registers: 642 of 20590 registers' next states differ from the synthesised netlist: g_engine[0].u_gather_engine.active, ...
   FAIL  rtl          5 of 6 items passed
-        fail registers: 640 of 20588 registers' next states differ from the RTL: g_engine[0].u_gather_engine.active, ...
   FAIL  gatesim      23 of 24 items passed
         fail final/test=guard: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: lane 0 beat 111: 115 cycles after the first beat, expected 118
   SIGNOFF FAIL redm_eco (not signed off): 26 passed; failed: gatesim, equiv, rtl
 
-Setup +50.3 ps at SS, hold +15.4 ps at FF in both modes, 111 cells moved
-or resized, gather throughput 3.436 REs a cycle on the patched RTL, DRC,
-LVS, IR drop and power passed. The guarded synthesized netlist passed the
-guard run in gate-level simulation; the final netlist fails it exactly as
-the base RTL does. So the layout does not carry the guard, although the
-patch tool's re-simulation of its own patched netlist against the guarded
-netlist found no difference. The fault therefore lies between the patch
-file and the database (the way ``eco/1_patch.tcl`` applies it) or in a later
-stage, and has not been found. The misses stand in ``signoff/pending``.
+Cause
+-----
+
+We wrote the netlist of each ECO stage's database and compared it with the
+guarded synthesized netlist on patterns of a new seed. The database of the
+first stage already differed (221 registers on 4,096 patterns). Its netlist
+matched the patch file pin for pin, applied as the patch script models it, so
+neither the order of the lines nor the names were at fault. With the patch
+script's own seed the comparison found no difference.
+
+The patch was wrong where the random patterns could not show it. The script
+pairs nets of the two netlists by their values on the patterns, and on 4,096
+patterns two different functions that differ only on rare inputs look alike.
+The count of changed registers grew with the pattern count (502 at 4,096, 630
+at 32,768, 638 at 65,536 and 647 at 262,144), and the patch itself stopped
+changing from 65,536 patterns on. The script's final check used the same
+patterns as the search, so it could not catch this.
+
+A second fault showed in the register-by-register proof of the next layout.
+Both the patch and its check held ``scan_mode`` at 0 as well as ``scan_en``,
+so the count flops' reset was taken from the reset synchronizer's output
+instead of the reset after the test-mode bypass. The proof found the ten count
+flops different in frame 1 with ``scan_mode`` high. Only ``scan_en`` is now
+held.
+
+Fixes (commits a0993de and 3573890):
+
+- 262,144 patterns for the search, and four fresh pattern sets for the check.
+- Only ``scan_en`` held, because ``scan_mode`` is a real input of both netlists.
+- A patch file that gives every changed pin its final net.
+- The database's own netlist checked after ``1_patch`` and after finishing.
+
+The stage check was seen to stop on a bad patch. With one ``pin`` line
+dropped (``pin _15762_ A eco_net_gate_1``), ``1_patch`` wrote its database,
+the check failed and removed it::
+
+  check: 171 endpoints of build/eco_bad/pnr/1_patch.v differ from build/eco/synth/redm.v over 65536 random patterns (20588 registers compared)
+    differs: register g_engine[1].u_gather_engine.fifo_count[0]$_DFF_P_
+  make: *** [tools/eco.mk:69: build/eco_bad/pnr/1_patch.odb] Error 1
+
+On the layout of run eco-2 the sign-off's failing checks pass (run
+eco-2-checks, ``--only equiv,rtl,gatesim,frozen,bench``)::
+
+  PASS  bench        16 of 16 items passed, 55 s
+  PASS  equiv        6 of 6 items passed, 248 s
+  PASS  frozen       5 of 5 items passed, 258 s
+  PASS  rtl          7 of 7 items passed, 752 s
+  PASS  gatesim      24 of 24 items passed, 882 s
 
 Equivalence
 -----------
 
-- The guarded synthesized netlist is proved equal to the patched RTL in full
-  (``make equiv-synth`` on it: 2,511 of 2,511 compare points, 39 s at 4
-  threads).
-- The direct proof of the ECO netlist against the patched RTL (``make
-  eco-equiv``) ended INCONCLUSIVE three times: with the base's synthesis
-  hints, with the guarded synthesis's, and with both, each time with the
-  search for a register relation out of budget at about 1,500 s and 12,585
-  registers without a partner. Every clock gate of the ECO netlist clocks
-  the same registers as its namesake in the guarded netlist, so the gates'
-  names are not the cause. Given the sign-off's result above, the proof
-  could not have succeeded on this layout.
+``make eco-equiv`` proves the ECO netlist equal to the patched RTL in two
+complete steps on the layout of run eco-2:
 
-Not done: the own checks and the hand-off views were not judged as the
-guarded revision's, since its layout does not sign off. The views were built
-and read back (``build/eco/handoff``) and compared with the base's in the
-integration notes.
+- The guarded synthesized netlist against the patched RTL, with the guarded
+  synthesis's hints: 2,511 of 2,511 compare points, 26 s at 4 threads.
+- The ECO final netlist against the guarded synthesized netlist, every
+  register paired by name, scan outputs left out and ``scan_en`` held at 0:
+  46,597 of 46,597 compare points (539 outputs, 1,930 macro pins and 44,128
+  register inputs), 7 s at 4 threads.
+
+Each report must show every point proved with a checked certificate, or the
+rule fails. The direct proof of the ECO netlist against the patched RTL ended
+INCONCLUSIVE four times (three on the layout of run eco-1, once on an
+intermediate layout), with the search for a register relation out of budget at
+about 1,500 s and 12,585 registers without a partner. The layout's registers
+follow the base's synthesis and the RTL's relation follows the guarded one's,
+so the proof goes through the guarded netlist, where the names pair.

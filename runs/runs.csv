@@ -26,3 +26,5 @@ eco-dev,88235d1,eco,47.8,0,12.1,0,0,,,"development base route-die16; 1,063 cells
 eco-1,88235d1,eco,36.7,0,16.3,0,0,13477,,"base closure-signoff; after routing -158.1 ps (TNS -13,179 ps), after repair +36.7 ps; 594 added, 6 removed, 111 moved or resized; arbiter loop +59.3 ps"
 release-base,1f37918,signoff,60.5,0,15.4,0,0,13428.0,80089,"signoff run --release on the closure-signoff layout in the clean clone: SIGNOFF PASS, 29 checks, record within 2 %"
 signoff-eco-1,d174d86,signoff,50.3,0,15.4,0,0,13477,,"whole sign-off of the guarded revision: SIGNOFF FAIL, 26 passed; equiv (642 registers differ from the guarded netlist), rtl (640) and gatesim (guard run) fail; frozen, goals (111 moved or resized), slack, electrical, drc, lvs, ir pass"
+eco-2,3573890,eco,35.2,0,15.2,0,0,,,"base closure-signoff; patch from 262,144 patterns with only scan_en held; after routing -181.5 ps (TNS -21,495 ps, 514 paths), after three repair rounds +35.2 ps; 647 added, 6 removed, 131 moved or resized; arbiter loop +49.3 ps; stage netlist checks 0 differences; eco-equiv complete in two steps (2,511 and 46,597 points)"
+eco-2-checks,3573890,signoff,,,,,,,,"signoff --only equiv,rtl,gatesim,frozen,bench on the eco-2 layout: all five pass (guard run passes in gate-level simulation)"
