@@ -94,14 +94,16 @@ at the boundary:
   the model of the revision that is placed (the reference model with or
   without its guard option).
 - The timing models differ in the clock-to-output arcs of some
-  ``pdsch_data`` bits (32 arcs at SS by up to 4.9 ps, 25 at FF by up to
-  3.5 ps, from repair buffers near the arbiter) and in the minimum period of
-  ``core_clk`` at SS, 16 ps longer in the guarded revision, whose setup slack
-  is smaller. Every other first table entry is equal to within 0.5 ps. Each
-  revision's Liberty, SPEF and netlist must be used together and never mixed.
-- The guarded revision's scan chains 1 and 11 are 6 and 4 flops longer (1,373
-  and 1,371), which the test program's patterns must follow.
+  ``pdsch_data`` bits (88 arcs of 45 bits at SS, from 1.6 ps faster to
+  8.6 ps slower, and 76 arcs at FF, up to 5.3 ps slower, from repair buffers
+  near the arbiter) and in the minimum period of ``core_clk``, 17.5 ps longer
+  at SS (982.7 against 965.2 ps) and 1.1 ps at FF in the guarded revision,
+  whose setup slack is smaller. Every other first table entry is equal to
+  within 0.5 ps. Each revision's Liberty, SPEF and netlist must be used
+  together and never mixed.
+- The guarded revision's scan chains 0, 1 and 11 are 3, 5 and 2 flops longer
+  (1,370, 1,372 and 1,369), which the test program's patterns must follow.
 
-The views of each revision are built by ``make handoff`` into
-``build/handoff`` (base) and, with ``HANDOFF_PNR=build/eco/pnr
-HANDOFF_DIR=build/eco/handoff``, for the guarded revision.
+``make handoff`` builds the views of both revisions from their final layouts
+and reads each back: the base's into ``build/handoff`` and the guarded
+revision's into ``build/eco/handoff``.
