@@ -174,8 +174,14 @@ set chain_file [open $::env(BASE_DIR)/scan_chains.txt]
 set chain_lines [split [string trimright [read $chain_file] \n] \n]
 close $chain_file
 set chain_of [dict create]
+set chain_length [dict create]
+set chain_clock [dict create]
 foreach line $chain_lines {
-  if {[regexp {^chain (\S+)} $line -> chain]} { continue }
+  if {[regexp {^chain (\S+) \S+ (\S+) (\d+)$} $line -> chain clock length]} {
+    dict set chain_length $chain $length
+    dict set chain_clock $chain $clock
+    continue
+  }
   regexp {^\s+(\S+)} $line -> name
   dict set chain_of $name $chain
 }
@@ -194,18 +200,45 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $candidates] scan registers hang on leaves of u_cg_gather.u_icg"
 
+# CHAIN BALANCE
+# Shift time follows the longest chain, so no chain of the gate's clock may grow past an even split of that
+# clock's flops, the new ones included.
+set gate_clock [dict get $chain_clock [dict get $chain_of [[lindex $candidates 0] getName]]]
+set clock_flops [llength $new_flops]
+set clock_chains 0
+dict for {chain length} $chain_length {
+  if {[dict get $chain_clock $chain] ne $gate_clock} { continue }
+  incr clock_flops $length
+  incr clock_chains
+}
+set chain_room [expr {($clock_flops + $clock_chains - 1) / $clock_chains}]
+puts "eco: $gate_clock chains may grow to $chain_room flops"
+
 set insertions {}
 set scan_report [open $::env(BUILD_DIR)/1_patch_registers.rpt w]
-foreach inst $new_flops {
+proc nearest {inst others room} {
+  global chain_length chain_of chain_room
   lassign [$inst getLocation] x y
   set best NULL
   set best_distance 0
-  foreach other $candidates {
+  foreach other $others {
+    if {$room && [dict get $chain_length [dict get $chain_of [$other getName]]] >= $chain_room} { continue }
     lassign [$other getLocation] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if {$best eq "NULL" || $distance < $best_distance} { set best $other; set best_distance $distance }
   }
-  set leaf [[$best findITerm CLK] getNet]
+  return [list $best $best_distance]
+}
+
+# The clock comes from the nearest flop on the gate's leaves and the scan place from the nearest flop in a chain
+# with room, so that a full chain costs scan wire and not clock wire.
+foreach inst $new_flops {
+  lassign [$inst getLocation] x y
+  set clock_flop [lindex [nearest $inst $candidates 0] 0]
+  lassign [nearest $inst $candidates 1] best best_distance
+  if {$best eq "NULL"} { error "no chain of $gate_clock has room for [plain_name $inst]" }
+  dict incr chain_length [dict get $chain_of [$best getName]]
+  set leaf [[$clock_flop findITerm CLK] getNet]
   [$inst findITerm CLK] connect $leaf
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
   set scan_in [[$best findITerm SI] getNet]
