@@ -94,15 +94,16 @@ at the boundary:
   the model of the revision that is placed (the reference model with or
   without its guard option).
 - The timing models differ in the clock-to-output arcs of some
-  ``pdsch_data`` bits (88 arcs of 45 bits at SS, from 1.6 ps faster to
-  8.6 ps slower, and 76 arcs at FF, up to 5.3 ps slower, from repair buffers
-  near the arbiter) and in the minimum period of ``core_clk``, 17.5 ps longer
-  at SS (982.7 against 965.2 ps) and 1.1 ps at FF in the guarded revision,
-  whose setup slack is smaller. Every other first table entry is equal to
-  within 0.5 ps. Each revision's Liberty, SPEF and netlist must be used
-  together and never mixed.
-- The guarded revision's scan chains 0, 1 and 11 are 3, 5 and 2 flops longer
-  (1,370, 1,372 and 1,369), which the test program's patterns must follow.
+  ``pdsch_data`` bits (102 arcs of 52 bits at SS, up to 9.5 ps slower, and 79
+  arcs at FF, up to 5.8 ps slower, from repair buffers near the arbiter), in
+  ``scan_out[9]`` (1.5 ps at SS), and in the minimum period of ``core_clk``,
+  17.9 ps longer at SS (983.1 against 965.2 ps) and 9.4 ps at FF in the
+  guarded revision, whose setup slack is smaller. Every other first table
+  entry is equal to within 0.5 ps. Each revision's Liberty, SPEF and netlist
+  must be used together and never mixed.
+- In the guarded revision, ten of the fourteen ``core_clk`` scan chains are
+  one flop longer (1,368 flops), which the test program's patterns must
+  follow. The chain of each count flop is listed in the ECO's scan chain file.
 
 ``make handoff`` builds the views of both revisions from their final layouts
 and reads each back: the base's into ``build/handoff`` and the guarded

@@ -690,9 +690,10 @@ longest run of refusals of each revision.
   holds an RE, and stays on for three cycles after the last activity, so a
   count that must clear the cycle after the last request still sees an edge.
   The core reset opens it too.
-- Scan: the ten count flops join the existing chains that pass nearest them.
-  Chain 0 grows to 1,370 flops, chain 1 to 1,372 and chain 11 to 1,369, and
-  the other chains keep their lengths.
+- Scan: the ten count flops join existing chains, at most one in each
+  ``core_clk`` chain, so that no chain grows past an even split of the clock's
+  flops (1,368). Each takes the place nearest it in a chain with room, and its
+  clock from the nearest flop on the gather gate's leaves.
 - Equivalence: the ECO netlist is proved equal to the patched RTL with
   ``scan_en`` held low, in two steps. The guarded synthesized netlist is proved
   against the patched RTL, and the ECO netlist against the guarded netlist with

@@ -47,13 +47,25 @@ The RTL clocks the arbiter from ``gather_clk``, the output of
 ``u_cg_gather``. Its enable holds every engine's ``busy``, which is set while
 a window holds an RE, and a three-cycle hold after the last activity, so the
 gate is open in every cycle in which a count must count or clear
-(specification, late change). Each count flop takes the leaf of the nearest
-scan flop on that gate's tree (``clknet_leaf_141__09850_``,
+(specification, late change). Each count flop takes its clock from the nearest
+flop on that gate's leaves (``clknet_leaf_141__09850_``,
 ``clknet_leaf_143__09850_``, ``clknet_leaf_151__09850_`` and
-``clknet_leaf_154__09850_``) and is placed in front of that flop in its chain.
-On the layout of run eco-2, chain 0 grows from 1,367 to 1,370 flops, chain 1
-to 1,372 and chain 11 to 1,369. The equivalence of the clocking is part of the sign-off's
-equiv check, which proves clock gates as enables.
+``clknet_leaf_154__09850_``) and its scan place in front of the nearest flop
+whose chain still has room. No ``core_clk`` chain may grow past an even split
+of the clock's flops (19,148 over 14 chains, 1,368), so ten chains take one
+count flop each. The scan links run up to 80 um, which the shift mode's
+10 ns period absorbs. The equivalence of the clocking is part of the
+sign-off's equiv check, which proves clock gates as enables.
+
+Run eco-2 took the nearest scan flop for both, which put the ten flops into
+chains 0, 1 and 11 (1,370, 1,372 and 1,369 flops). The floorplan check, which
+holds the longest chain to the even split, failed on its final DEF::
+
+  FAIL chains of 720 to 1372 flops, best split by clock gives 1368
+
+With the balance rule (commit c0c4599) it passes on the layout of run eco-3::
+
+  PASS chains of 720 to 1368 flops, best split by clock gives 1368
 
 Layout
 ------
@@ -62,46 +74,51 @@ The stage removes the fill, inserts the patch, places the new cells beside
 the arbiter and routes the touched nets again (``2_route``). Repair on
 extracted wires then runs in rounds (``3_repair``), with every cell whose
 width does not change locked during legalization, and gives back threshold
-swaps of base cells wherever the slack allows (50 given back, 34 kept).
+swaps of base cells wherever the slack allows (57 given back, 33 kept).
 Fill and the final views follow (``4_finish``). Each stage saves its
 database, and the netlists written after ``1_patch`` and after finishing are
 compared with the guarded synthesized netlist (``eco/check_netlist.py``, 65,536
 patterns of another seed); on a difference the database is removed and the
 stage stops. The whole stage takes about 5 minutes at 4 threads.
 
-The figures below are from run eco-2 (commit 3573890), the layout that the
-release runs judge.
+The figures below are from run eco-3 (commit c0c4599), the layout that the
+release runs judge. Run eco-2 (commit 3573890) differed in the scan
+stitching and three clock leaves, and gave +35.2 ps setup, +15.2 ps hold,
++49.3 ps on the arbiter loop and 131 cells moved or resized. The repair's
+choices follow from the changed nets, so small changes upstream move these
+figures by tens of picoseconds on single paths.
 
 =========================== ============= ============== =============
 figure (flow's report)      base          after routing  ECO final
 =========================== ============= ============== =============
-setup WNS, SS, func         +52.9 ps      -181.5 ps      +35.2 ps
-setup TNS, SS, func         0             -21,495 ps     0
-                                          (514 paths)
-hold WNS, FF, both modes    +16.6 ps      +15.2 ps       +15.2 ps
-arbiter loop slack, SS      +244.4 ps     -63.1 ps       +49.3 ps
+setup WNS, SS, func         +52.9 ps      -206.7 ps      +35.0 ps
+setup TNS, SS, func         0             -32,862 ps     0
+                                          (529 paths)
+hold WNS, FF, both modes    +16.6 ps      +16.5 ps       +14.2 ps
+arbiter loop slack, SS      +244.4 ps     -61.7 ps       +67.5 ps
 slew violations             0             17             0
 DRC markers, antennas       0, 0          0, 0           0, 0
 =========================== ============= ============== =============
 
-The worst setup path after repair runs from
-``g_engine[1].u_gather_engine.req_valid`` through the copied side logic and
-the mask gate ``eco_cell_gate_39`` into the round-robin search of engine 2 and
-on to ``g_engine[2].u_gather_engine.tag_index[0]`` (+35.2 ps in the flow). The
-arbiter loop keeps +49.3 ps of the 100 ps that the base reserved for the
-change. Repair needed three rounds (-181.5, +18.4 and +50.3 ps at their
-starts), one more than on the layout of run eco-1, because the mask is now
-really in the request path.
+The worst setup path after repair runs from ``u_grid_writer.out_valid_q``
+through the copied side logic of the mask (``eco_cell_17551`` to
+``eco_cell_17561``) and the mask gate ``eco_cell_gate_48`` into the round-robin
+search and on to ``g_engine[1].u_gather_engine.fifo_count[1]`` (+35.0 ps in the
+flow). The arbiter loop keeps +67.5 ps of the 100 ps that the base reserved
+for the change. Repair needed three rounds (-206.7, +12.9 and +44.9 ps at
+their starts), one more than on the layout of run eco-1, because the mask is
+now really in the request path. Hold at FF ends at +14.2 ps in the flow,
+0.8 ps under the repair margin of 15 ps and above zero.
 
 ============================ ===================
 change against the base      count
 ============================ ===================
-cells added                  647 (375 patch, 272 repair)
+cells added                  649 (375 patch, 274 repair)
 cells removed                6
-cells moved                  43
-cells resized                118
-moved or resized             131 (limit 200)
-nets rerouted                943
+cells moved                  54
+cells resized                125
+moved or resized             140 (limit 200)
+nets rerouted                1,072
 ============================ ===================
 
 A development run before the locking and the give-back moved or resized 240
@@ -190,14 +207,14 @@ Equivalence
 -----------
 
 ``make eco-equiv`` proves the ECO netlist equal to the patched RTL in two
-complete steps on the layout of run eco-2:
+complete steps on the layout of run eco-3 (the same on that of run eco-2):
 
 - The guarded synthesized netlist against the patched RTL, with the guarded
   synthesis's hints: 2,511 of 2,511 compare points, 26 s at 4 threads.
 - The ECO final netlist against the guarded synthesized netlist, every
   register paired by name, scan outputs left out and ``scan_en`` held at 0:
   46,597 of 46,597 compare points (539 outputs, 1,930 macro pins and 44,128
-  register inputs), 7 s at 4 threads.
+  register inputs), 6 s at 4 threads.
 
 Each report must show every point proved with a checked certificate, or the
 rule fails. The direct proof of the ECO netlist against the patched RTL ended

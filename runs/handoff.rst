@@ -101,16 +101,16 @@ also 3 CON pins with no net at all, and the check counts those apart.
 Guarded revision
 ----------------
 
-``make handoff`` at commit 1913e51 builds the guarded revision's views into
-``build/eco/handoff`` from the final database of the ECO layout of run eco-2,
+``make handoff`` at commit c0c4599 builds the guarded revision's views into
+``build/eco/handoff`` from the final database of the ECO layout of run eco-3,
 with the same rules and checks (``make handoff-redm_eco`` alone took about
 2 minutes at 4 threads). The abstract is byte-identical to the base's.
 Results::
 
   check_lef: redm.lef is 286.848 x 179.280 um with 759 signal pins equal to the ports of redm.v and supplies VDD and VSS; both SDCs read without a warning
-  check_corner SS: redm_ss.spef annotates all 83897 nets with a load (62 nets without a load and 0 open outputs have no wire); redm_ss.lib has all 759 ports with their directions
-  check_corner TT: redm_tt.spef annotates all 83897 nets with a load (62 nets without a load and 0 open outputs have no wire); redm_tt.lib has all 759 ports with their directions
-  check_corner FF: redm_ff.spef annotates all 83897 nets with a load (62 nets without a load and 0 open outputs have no wire); redm_ff.lib has all 759 ports with their directions
+  check_corner SS: redm_ss.spef annotates all 83899 nets with a load (62 nets without a load and 0 open outputs have no wire); redm_ss.lib has all 759 ports with their directions
+  check_corner TT: redm_tt.spef annotates all 83899 nets with a load (62 nets without a load and 0 open outputs have no wire); redm_tt.lib has all 759 ports with their directions
+  check_corner FF: redm_ff.spef annotates all 83899 nets with a load (62 nets without a load and 0 open outputs have no wire); redm_ff.lib has all 759 ports with their directions
 
 The differences between the two revisions' models are listed in the
 integration notes (section Revisions).
