@@ -110,6 +110,11 @@ their starts), one more than on the layout of run eco-1, because the mask is
 now really in the request path. Hold at FF ends at +14.2 ps in the flow,
 0.8 ps under the repair margin of 15 ps and above zero.
 
+``runs/routed_eco.png`` is the final layout of run eco-3, drawn by
+``flow/picture.tcl`` (``build/eco/pnr/final.png``) and scaled to 700 pixels
+with ImageMagick's ``convert``. The patch cells sit in the arbiter's region
+between the bank rows, so the picture looks like the base's.
+
 ============================ ===================
 change against the base      count
 ============================ ===================
