@@ -24,7 +24,7 @@ CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CH
 CHECK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SRAM_MODELS = sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 
-.PHONY: checks check-scan-shift check-reset-x check-vt check-idle-power
+.PHONY: checks check-scan-shift check-reset-x check-vt check-idle-power hold-buffers
 
 checks: check-scan-shift check-reset-x check-vt check-idle-power
 
@@ -137,3 +137,31 @@ check-idle-power: $(CELL_MODELS)
 	    || { tail -20 $(POWER_DIR)/openroad.log; echo "check-idle-power: FAIL the power session stopped"; exit 1; }
 	grep '^idle_power:' $(POWER_DIR)/openroad.log
 	python3 scripts/idle_power.py --dir $(POWER_DIR) --limit-pct $(IDLE_POWER_LIMIT_PCT)
+
+# HOLD BUFFERS
+# A record of the routed layout's hold buffers by the paths they serve. Hold is read at FF in the functional mode,
+# because case analysis on scan_en stops the rising edge at every clock gate in the shift mode, so the shift mode
+# times only the ungated registers.
+HOLD_DIR ?= $(BUILD)/hold_buffers
+HOLD_PLATFORM = $(FLOW_HOME)/platforms/asap7
+HOLD_LEF = $(HOLD_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,L R SL,$(HOLD_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(HOLD_PLATFORM)/lef/fakeram_256x64.lef $(HOLD_PLATFORM)/lef/fakeregfile_128x64.lef
+HOLD_INPUTS = $(PNR_DIR)/final.v $(PNR_DIR)/final.def $(PNR_DIR)/final.spef $(PNR_DIR)/scan_chains.txt \
+              $(PNR_DIR)/5_route.spef
+
+hold-buffers:
+	@$(call need_files,$(HOLD_INPUTS))
+	mkdir -p $(HOLD_DIR)
+	python3 scripts/hold_buffers.py structure --lef $(HOLD_LEF) --netlist $(PNR_DIR)/final.v \
+	    --def $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.txt --pins $(HOLD_DIR)/pins.txt
+	rm -f $(HOLD_DIR)/paths_func.tsv
+	FLOW_HOME=$(FLOW_HOME) HOLD_CORNER=FF HOLD_NETLIST=$(PNR_DIR)/final.v HOLD_SPEF=$(PNR_DIR)/final.spef \
+	    HOLD_SDC=$(SDC_FUNC) HOLD_PINS=$(HOLD_DIR)/pins.txt HOLD_OUT=$(HOLD_DIR)/paths_func.tsv \
+	    timeout 3600 sta -no_splash -threads $(THREADS) -exit scripts/hold_buffers.tcl > $(HOLD_DIR)/sta_func.log 2>&1 \
+	    || { grep -v '^Warning' $(HOLD_DIR)/sta_func.log | tail -20; echo "hold-buffers: FAIL the timing session stopped"; exit 1; }
+	grep '^hold-buffers:' $(HOLD_DIR)/sta_func.log
+	grep -q '^hold-buffers: FF' $(HOLD_DIR)/sta_func.log || { echo "hold-buffers: FAIL the timing session did not finish"; exit 1; }
+	python3 scripts/hold_buffers.py report --lef $(HOLD_LEF) --netlist $(PNR_DIR)/final.v \
+	    --def $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.txt --routed-spef $(PNR_DIR)/5_route.spef \
+	    --paths $(HOLD_DIR)/paths_func.tsv --csv $(HOLD_DIR)/hold_buffers.csv | tee $(HOLD_DIR)/summary.txt
