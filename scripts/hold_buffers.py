@@ -123,6 +123,8 @@ def net_name(tokens, index, where):
 
 def read_netlist(path, masters):
     text = read_text(path)
+    if not text.rstrip().endswith("endmodule"):
+        fail(f"{path} does not end in endmodule (truncated?)")
     body = re.search(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*)\bendmodule\s*$", text, re.S)
     if not body or re.search(r"\bmodule\b", body.group(3)):
         fail(f"{path} is not one flat module ending in endmodule")
@@ -429,18 +431,16 @@ def read_paths(path, expected):
         if len(fields) == 2 and fields[1] == "none":
             seen.add(fields[0])
             continue
-        if len(fields) != 11 or fields[1] != "path":
+        if len(fields) != 9 or fields[1] != "path":
             fail(f"{path}:{number}: unreadable line '{line[:100]}'")
         try:
             slack, delay, count = float(fields[6]), float(fields[7]), int(fields[8])
-            launch = None if fields[9] == "-" else float(fields[9])
-            capture = None if fields[10] == "-" else float(fields[10])
         except ValueError:
             fail(f"{path}:{number}: unreadable figures in '{line[:100]}'")
         seen.add(fields[0])
         paths[fields[0].split("/")[0]].append({
             "start": fields[2], "start_clock": fields[3], "end": fields[4], "end_clock": fields[5],
-            "slack": slack, "delay": delay, "count": count, "launch": launch, "capture": capture})
+            "slack": slack, "delay": delay, "count": count})
     missing = expected - seen
     if missing:
         fail(f"{path} has no line for {len(missing)} buffer outputs, such as {sorted(missing)[0]}")
@@ -630,12 +630,10 @@ def report(arguments):
               f"slack {distribution([row['slack'] for row in timed])} ps")
 
     # SCAN LINKS
-    # Launch and capture flops on one clock net share a leaf buffer. Skew is the capture clock's late arrival less
-    # the launch clock's early one.
+    # Launch and capture flops on one clock net share a leaf buffer.
     links = [path for found in paths.values() for path in found if path["class"] == "scan_link"]
     same_leaf = 0
     distances = []
-    skews = []
     for path in links:
         start, _ = split_pin(path["start"])
         end, _ = split_pin(path["end"])
@@ -644,14 +642,10 @@ def report(arguments):
         same_leaf += clock_net(start) == clock_net(end)
         (x1, y1), (x2, y2) = placed[start][2], placed[end][2]
         distances.append((abs(x1 - x2) + abs(y1 - y2)) / units)
-        if path["launch"] is not None and path["capture"] is not None:
-            skews.append(path["capture"] - path["launch"])
     print()
     print(f"scan links: {len(links)} buffered links, {same_leaf} with both flops on one leaf net; "
-          f"distance min / median / max {distribution(distances)} um; skew {distribution(skews)} ps")
-    wide = sum(skew > 20 for skew in skews)
-    print(f"scan links: {wide} with more than 20 ps of skew, {sum(distance > 20 for distance in distances)} "
-          f"over 20 um apart")
+          f"distance min / median / max {distribution(distances)} um")
+    print(f"scan links: {sum(distance > 20 for distance in distances)} over 20 um apart")
     other_ends = collections.Counter(split_pin(path["end"])[1] for found in paths.values() for path in found
                                      if path["class"] == "other")
     print(f"other: endpoint pins {dict(other_ends)}")

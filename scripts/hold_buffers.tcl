@@ -35,16 +35,6 @@ set annotated [report_parasitic_annotation]
 # For every hold buffer that drives loads of its own, the worst hold path to each endpoint below it. The chain's
 # delay runs from the first hold buffer's input on the path to the last one's output.
 set pins [split [string trim [read [open $::env(HOLD_PINS)]]] "\n"]
-# Clock arrival at the register of a path's start or end: early at launch and late at capture, as the hold check
-# takes them. Ports have none.
-proc clock_arrival {pin delay} {
-  if {[get_property $pin is_port]} { return - }
-  set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
-  if {$clock_pins eq ""} { return - }
-  set arrival [get_property [lindex $clock_pins 0] arrival_${delay}_rise]
-  expr {$arrival eq "" ? "-" : $arrival}
-}
-
 set out [open $::env(HOLD_OUT) w]
 set unmatched 0
 foreach name $pins {
@@ -78,8 +68,7 @@ foreach name $pins {
       [expr {$start_clock eq "" ? "-" : [get_name $start_clock]}] \
       [get_full_name [get_property $path endpoint]] \
       [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}] \
-      [get_property $path slack] [expr {$last - $first}] $buffers \
-      [clock_arrival $start min] [clock_arrival [get_property $path endpoint_clock_pin] max]] "\t"]
+      [get_property $path slack] [expr {$last - $first}] $buffers] "\t"]
   }
 }
 close $out
