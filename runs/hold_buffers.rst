@@ -44,8 +44,8 @@ shift mode holds ``scan_en`` at 1 by case analysis, and both OpenSTA and
 OpenROAD then disable the rising CLK to GCLK arc of every ICG (``report_edges``
 prints "Disabled by constant"). Registers behind a clock gate are not
 clocked in that mode, and a shift-mode session found a hold path through only
-287 of the 7,536 buffer outputs. The SI hold arc of the scan flop is not
-conditioned on SE, so the functional mode times every scan link with the
+287 of the 7,536 buffer outputs. The scan flop has an SI hold arc that is
+not conditioned on SE, so the functional mode times every scan link with the
 same clock tree.
 
 Breakdown
