@@ -146,7 +146,8 @@ The classifier pops at most one entry a cycle. It keeps the subcarrier index
 - An entry with ``fft_first`` starts a block (one carrier-symbol). The
   classifier passes a block-start event (carrier, slot, symbol) to the grid
   writer and waits until the writer has applied it (arming, missing and
-  closing) before it tags the first RE.
+  closing) before it tags the first RE. No second block start enters the
+  writer's queue before the writer acknowledges the first (``block_ack``).
 - An entry with ``gap`` set and ``fft_first`` clear is treated as lost data:
   the classifier discards it and the rest of the block, as after a reset. An
   entry with both set starts its block normally (only the previous block lost
@@ -304,7 +305,8 @@ each multiple of 8) and the writer's start values for ``b'``, ``r`` and ``c``.
 
 A command is REJECTED when its occasion has no candidate, more than 36
 candidates, more than 56 used CCEs, a level with candidates whose ``AL``
-exceeds ``NCCE``, an empty bitmap, CORESET symbols beyond 13, a bundle size
+exceeds ``NCCE``, an empty bitmap, a duration of 0 (a CORESET entry never
+written), CORESET symbols beyond 13, a bundle size
 not allowed for its duration (``L`` in 2 and 6 for 1 or 2 symbols, 3 and 6
 for 3 symbols, ``L = 6`` when not interleaved), or, when interleaved,
 ``NBUN`` not a multiple of ``R``.
@@ -442,9 +444,21 @@ one cycle ahead, so a gate never closes on data in flight and synchronous
 resets reach every gated flop. Busy counts every valid bit through the grant
 pipeline and every buffer that holds data.
 
+The gather gate (``u_cg_gather``) and the reorder-buffer gate (``u_cg_rob``)
+follow a hold count instead of the bare activity. The crossbar's first level
+holds a read for one cycle with no valid bit of its own, so the gather enable
+stays high for three cycles after the last sign of gather activity (a start or
+running gather, a bank write in the pipeline, a busy engine, or a valid bit at
+a bank port, a bank read or the crossbar). The reorder-buffer enable is the
+gather enable OR a busy lane.
+
 Idle is both clocks running, no FFT input, no configuration traffic and no
 occasion armed. Idle standard-cell power must be at most 15% of the
-full-load workload's.
+full-load workload's. Every clock gate, the FIFO entry gates included, must
+be closed once the block has been at rest for 16 core cycles, at rest meaning
+every input sent and every output taken, counted from the last port
+transfer. The last RE of a case takes about 10 cycles through the FIFO, the
+classifier and the writer, and the 16 cycles cover it.
 
 Sizes and margins
 -----------------

@@ -14,7 +14,7 @@ ECO_GATHER_RUNS   := $(patsubst tests/cases/$(ECO_GATHER_FOLDER)/%/gtrace.hex,%/
 $(ECO_BENCH_BUILD)/verilator/Vredm_tb: $(ECO_SRC)/design.json
 	@mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module redm_tb -o Vredm_tb \
-	  -v $(BENCH_CELLS) $(ECO_SRC)/tb/redm_tb.sv $(ECO_BENCH_SOURCES) > $(@D)/build.log 2>&1 || (tail -n 20 $(@D)/build.log; exit 1)
+	  -v $(BENCH_CELLS) $(ECO_SRC)/tb/redm_tb.sv $(ECO_SRC)/$(BENCH_CHECKS) $(ECO_BENCH_SOURCES) > $(@D)/build.log 2>&1 || (tail -n 20 $(@D)/build.log; exit 1)
 
 $(ECO_BENCH_BUILD)/gather/Vgather_tb: $(ECO_SRC)/design.json
 	@mkdir -p $(@D)

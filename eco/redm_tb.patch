@@ -1,6 +1,6 @@
 --- a/tb/redm_tb.sv
 +++ b/tb/redm_tb.sv
-@@ -25,6 +25,7 @@
+@@ -26,6 +26,7 @@
    realtime fft_offset;
    bit settings_ready = 1'b0;
    bit loaded = 1'b0;
@@ -8,7 +8,7 @@
  
    logic core_clk = 1'b0;
    logic fft_clk = 1'b0;
-@@ -45,6 +46,7 @@
+@@ -46,6 +47,7 @@
        $finish;
      end
      random_lanes = $value$plusargs("seed=%d", seed);
@@ -16,7 +16,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 1.01725;
      core_half_ps = $rtoi(period_ns * 500.0 + 0.5);
-@@ -390,11 +392,15 @@
+@@ -391,11 +393,15 @@
    end
  
    // PDCCH LANES
@@ -32,7 +32,7 @@
      int count = 0;
      int next = 0;
      logic ready = 1'b1;
-@@ -411,6 +417,8 @@
+@@ -412,6 +418,8 @@
        wait (settings_ready);
        for (int n = 0; n < LANE_MAX; n++) expected[n] = '0;
        $readmemh(case_file($sformatf("lane%0d.hex", i)), expected);
@@ -41,7 +41,7 @@
        count = 0;
        while (count < LANE_MAX && expected[count][76] === 1'b1) count++;
        random_state = 32'h6c8e9cf5 ^ (seed * 32'h9e3779b9) ^ (i * 32'h85ebca6b);
-@@ -431,6 +439,16 @@
+@@ -432,6 +440,16 @@
                       expected[next][63:0], beat[73:68], beat[67:64], beat[75], beat[74], beat[63:0]);
            lane_errors[i]++;
          end

@@ -59,3 +59,13 @@ scheme = "qualified"
 from = ["u_fft_fifo.g_entry[*].entry_q"]
 to = ["u_re_classifier.in_entry_q"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written and held until the read pointer has passed them"
+
+# BOUND CHECKS
+# The same bench with checks bound below the design: the clock gates at rest and the grid writer's input rules
+[[extra_bench]]
+top = "redm_tb"
+files = ["tb/redm_tb.sv", "tb/redm_checks.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=lanes +seed=1", "+test=overlap", "+test=credit", "+test=big_coreset",
+            "+test=pdsch_stall", "+test=reset_fft", "+test=reset_core", "+test=reset_both", "+test=slots",
+            "+test=config"]

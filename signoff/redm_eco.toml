@@ -68,3 +68,13 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 figure = "cells_moved_or_resized"
 value = "cells_moved + cells_resized"
 max = 200
+
+# BOUND CHECKS
+# The guarded bench with checks bound below the design: the clock gates at rest and the grid writer's input rules
+[[extra_bench]]
+top = "redm_tb"
+files = ["build/eco/src/tb/redm_tb.sv", "build/eco/src/tb/redm_checks.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=lanes +seed=1", "+test=overlap", "+test=credit", "+test=big_coreset",
+            "+test=pdsch_stall", "+test=reset_fft", "+test=reset_core", "+test=reset_both", "+test=slots",
+            "+test=config", "+test=guard"]

@@ -8,7 +8,10 @@ BENCH_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(ope
 BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 BENCH_MODELS    := sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 BENCH_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_SOURCES   := tb/redm_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
+# The bound checks stay out of design.json's bench, which must keep to the ports. The sign-off runs them as an
+# extra bench, and the runs here always take them.
+BENCH_CHECKS    := tb/redm_checks.sv
+BENCH_SOURCES   := tb/redm_tb.sv $(BENCH_CHECKS) $(BENCH_MODELS) $(BENCH_RTL)
 GATHER_SOURCES  := tb/gather_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
 
 # A run is a case name, with its extra plusargs after a slash

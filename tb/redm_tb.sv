@@ -13,6 +13,7 @@ module redm_tb;
   localparam int IDLE_LIMIT = 50000;      // core cycles without a transfer once the inputs are sent
   localparam int DRAIN_CYCLES = 2000;
   localparam int ERROR_LIMIT = 20;        // mismatches printed, and the count that ends a run early
+  localparam int REST_LIMIT = 16;         // core cycles at rest before every clock gate must be closed
 
   // SETTINGS
   string test;
@@ -613,9 +614,21 @@ module redm_tb;
     end
   end
 
+  // CLOCK GATES AT REST
+  // The block is at rest once every input has been sent and every expected
+  // output taken, and counts from the last port transfer. The checks on the
+  // clock gates and on the writer's inputs sit in bound modules below the
+  // design and add their failures here.
+  int rest_cycles = 0;
+  int gate_errors = 0;
+  int writer_errors = 0;
+
+  always @(posedge core_clk)
+    rest_cycles = reset_acted && fft_done && cfg_done && all_consumed() && idle_cycles > 0 ? rest_cycles + 1 : 0;
+
   // END OF RUN
   function automatic int errors_total();
-    int total = pdsch_errors + status_errors + reset_errors + flag_errors;
+    int total = pdsch_errors + status_errors + reset_errors + flag_errors + gate_errors + writer_errors;
     for (int i = 0; i < 5; i++) total += lane_errors[i];
     return total;
   endfunction
@@ -633,6 +646,7 @@ module redm_tb;
     $display("pdsch: %0d of %0d REs, %0d errors", pdsch_next, pdsch_count, pdsch_errors);
     $display("status: %0d of %0d reports, %0d errors", status_seen, status_total, status_errors);
     $display("reset and handshake errors: %0d", reset_errors);
+    $display("clock gates open at rest: %0d, writer input errors: %0d", gate_errors, writer_errors);
     if (status_flags !== flags_list[0]) begin
       $display("status_flags %h, expected %h", status_flags, flags_list[0]);
       flag_errors++;
