@@ -23,6 +23,9 @@ include tb/bench.mk
 # PROTOCOL MODELS
 include formal/model.mk
 
+# GRID WRITER PROOF
+include formal/grid_writer.mk
+
 # OWN CHECKS
 include scripts/checks.mk
 
