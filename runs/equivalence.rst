@@ -80,7 +80,7 @@ Each is a patch in ``formal/mutants``. ``make equiv-mutant-NAME`` applies it
 to a copy of the RTL, synthesizes the copy, proves that netlist against the
 frozen RTL and then proves the routed netlist against the mutated RTL, both
 with ``equiv-final``. ``make equiv-mutants`` runs both survivors. Neither
-proof passes, so both mutants stay open.
+top-level proof passed:
 
 ========== ======================================= ========================================= ==========
 Mutant     Check                                   Result                                    Time
@@ -97,42 +97,142 @@ Mutant     Check                                   Result                       
                                                    at 3,496 s
 ========== ======================================= ========================================= ==========
 
-All runs used 4 threads. The backward proofs were not reached, because the
-forward ones failed first. The two runs with SRAM models were made by hand
+All runs used 4 threads. The two runs with SRAM models were made by hand
 with their own synthesis and reference, and those models are not kept in the
 repository.
 
-For survivor 11 the checker's difference is one of its SRAM abstraction. A
-macro compared at its pins gives new read data in every cycle, so the
-mutant's reorder buffer, whose clock keeps running, loads new data into its
-idle port register while the original's clock is stopped. The simulation
-model holds its read data between reads, so this difference cannot occur in
-the block. With the memories modelled, the checker found no relation within
-its budget. The mutant changes no port if every register of the gather and
-reorder-buffer domains, and every enable of their SRAMs, is at rest in each
-cycle in which the original's gate is closed. That is an invariant of the
-whole block, since the gate's enable is gathered from the grid writer, the
-engines, the banks and the crossbar. No port-level test can see the difference, because only the gated
-clock differs.
+Survivor 11: clock gates at rest
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For survivor 17 the two comparisons differ only for a context that is still
-armed when a block start of its own carrier and slot arrives past its last
-symbol. Such a block start closes the context when it reaches the head of the
-writer's queue (``close_now``, since the block time is past ``time_last_q``),
-and ``on_block`` is read only at ``ev_setup``, at least one cycle later. A
-proof needs two facts from the surrounding RTL as well: the candidate
-generator rejects a duration of 0 (without that, a context with ``first = 9``
-and ``duration = 0`` differs at its own block start), and the classifier
-pushes no second block start before ``block_ack``, so ``ev_symbol`` holds from
-the start to the set-up. A module-level proof of the grid writer under those
-two assumptions, with the invariants on ``time_last_q`` and on armed
-contexts, was not written.
+The mutant changes no port, because only the gated clock differs. It breaks
+the specification's rule that every clock gate is closed once the block has
+been at rest for 16 core cycles (Clock gating section), which the idle-power
+limit relies on. We now test that rule in simulation.
+
+The testbench counts the core cycles at rest (every input sent, every
+expected output taken, counted from the last port transfer). A check module
+is bound into every ``ICGx2_ASAP7_75t_R`` cell and fails the run when the
+cell's enable is still high while the count is above 16. The root gates and
+the FIFO entry gates are covered. On the frozen RTL the gather,
+reorder-buffer, candidate and configuration gates never open at rest in any
+run, and the input and writer gates close within 10 cycles. The bind follows
+the cells into the sign-off's flattened mutant copy of the RTL, which keeps
+them as instances. Its gate-level netlists map the cells to other models, so
+the gatesim runs have no instance of the check and are unchanged.
+
+The sign-off's design check does not let the design's own bench reach below
+the ports, and counts a bind as doing so::
+
+  fail bench/inside: 2 places where the bench reaches inside the design:
+  tb/redm_tb.sv:784 bind ICGx2_ASAP7_75t_R, tb/redm_tb.sv:785 bind grid_writer
+
+The bound checks therefore sit in ``tb/redm_checks.sv``, which the sign-off
+runs as an extra bench of the same eleven runs (``[[extra_bench]]`` of both
+revisions). ``make bench``, ``make bench-sim`` and ``make eco-bench`` always
+compile it.
+
+The mutant, applied by hand to a copy of the RTL, failed every run that was
+tried with the new check, in Verilator and in the simulator::
+
+  %Error: redm_tb.sv:735: Assertion failed in redm_tb.dut.u_cg_gather.u_icg.u_rest_check:
+  clock gate open 17 core cycles into rest
+
+Survivor 17: writer input rules and the module proof
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two comparisons differ only for a context that is still armed when a
+block start of its own carrier and slot arrives past its last symbol. Such a
+block start closes the context when it reaches the head of the writer's queue
+(``close_now``), and ``on_block`` is read only at ``ev_setup``, at least one
+cycle later. This needs two rules from the surrounding RTL, both now stated in
+the specification:
+
+- The candidate generator rejects a duration of 0 (Candidate generation).
+- The classifier pushes no second block start before ``block_ack`` (Input
+  FIFO and classifier), so ``ev_symbol`` holds from the start to the set-up.
+
+A second check module in ``tb/redm_checks.sv`` is bound into the grid writer
+and fails the run when either rule is broken at the writer's ports. Two
+scratch copies of the RTL showed it failing:
+
+=========================================== ===================================================================
+Copy of the RTL                             First failure (workload run)
+=========================================== ===================================================================
+classifier takes a block start while        "block start pushed before the previous one was acknowledged",
+waiting for ``block_ack``                   at 81 ns
+``res_duration`` of the candidate           "occasion accepted with a duration of 0", at 841 ns
+generator tied to 0
+=========================================== ===================================================================
+
+``make proof-grid-writer`` proves the grid writer under the two rules as
+assumptions. The rules and the invariants below are included into a copy of
+``rtl/grid_writer.v``, and the mutant is made from another copy by
+``formal/mutants/block_symbol.patch``. Both jobs use SymbiYosys with yices,
+k-induction to depth 4, and every register starting at zero.
+
+- ``rules``: the invariants on the original alone. The queue holds at most
+  one block start, and only while the rule's wait flag is set. While a block
+  start is processed, ``ev_time`` matches its slot and symbol, and no armed
+  context of its carrier and slot lies behind it. Pending and armed contexts
+  have a duration of 1 to 3 and a consistent ``time_last_q``. ``older_q`` is
+  a strict order on the contexts in use. A running gather holds a CLOSED
+  context. At every ``ev_setup`` the original's ``on_block`` equals the
+  mutant's expression.
+- ``miter``: the original copy with its rules and the mutant, joined by the
+  synthesizer's equivalence pass into one module in which every register,
+  wire and output of the same name is asserted equal (``on_block`` aside),
+  together with the original's invariants.
+
+=========== ============================================== ============== ==========
+Job         Input                                          Result         Time
+=========== ============================================== ============== ==========
+rules       original with rules                            PASS           5 s
+miter       original with rules against the mutant         PASS           219 s
+rules       the duration rule removed                      FAIL, base     2 s
+                                                           case, step 1
+miter       the duration rule removed                      FAIL, base     6 s
+                                                           case, step 1
+rules       the block start rule removed                   FAIL,          3 s
+                                                           induction
+=========== ============================================== ============== ==========
+
+So the mutant changes no output of the grid writer when both rules hold. The
+sign-off still lists survivor 17, because its own proof is made at the top
+and stays undecided within its minute, and no bench run can catch a mutant
+that changes no output.
+
+Sign-off after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/redm.toml --only bench,mutants`` on this change::
+
+  PASS  mutants      2 of 2 items passed, 501 s
+  all: 96.667 % (at least 85), 29 of 30 caught (5 others proved equivalent, 1 set aside)
+  control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+  note: all: 93.3% by the design's own bench alone, which is what binds at a release
+  note: survivor 17 (all): rtl/grid_writer.v:507: u_grid_writer.ev_symbol[3] stuck at 0 ...
+
+======== ======================= ========================================
+Mutant   Before                  After
+======== ======================= ========================================
+11       survived                caught, extra bench, ``test=pdsch_stall``
+17       survived                survived, proved equal at module level
+======== ======================= ========================================
 
 Not done
 --------
 
-- Neither survivor is killed or proved. Both stay open in the mutants check.
-- The bad-input run of the mutant rule was not made, because the rule fails on
-  both survivors already.
+- Survivor 17 stays a survivor of the sign-off's mutants check. The module
+  proof is not read by the sign-off.
+- At a release only the design's own bench counts, so survivor 11 survives
+  there too (28 of 30 in the ``all`` draw, still above the bar).
+- The two writer rules are checked in the bench runs only. No proof covers
+  the classifier or the candidate generator.
+- The gatesim runs and the idle-power check were not rerun. Neither compiles
+  the bound checks.
+- The control draw's survivors 97, 102 and 108 were already present and were
+  not looked at.
+- The bad-input run of the top-level mutant rule was not made, because the
+  rule fails on both survivors already.
 - The late change's routed netlist was not proved here. The rule takes it
   with ``DESIGN_JSON``, ``FINAL_NETLIST`` and ``FINAL_HINTS``.
