@@ -94,6 +94,9 @@ rumur (protocol models, outside CI) and Python 3.
 - `make cases`: regenerates `tests/cases/` from the reference model.
 - `make model`: the Murphi models of the occasion protocol and the gather
   pipeline (needs rumur).
+- `make proof-grid-writer`: the induction proof that the grid writer's
+  block-symbol mutant changes no output under the writer's input rules
+  (SymbiYosys, about 4 minutes).
 - `make synth`, `make place`, `make picture`: the layout through placement.
 - `make gds`: synthesis, floorplan, placement, clock tree, routing, finishing
   and the merged GDS (about 6 minutes at 8 threads).
