@@ -219,6 +219,16 @@ Mutant   Before                  After
 17       survived                survived, proved equal at module level
 ======== ======================= ========================================
 
+The guarded revision carries the same checks. Its bench patch applies
+without offsets, ``make eco-bench`` passed all twelve runs, and
+``signoff run signoff/redm_eco.toml --only bench,mutants`` gave::
+
+  PASS  mutants      2 of 2 items passed, 521 s
+  note: all: 93.3% by the design's own bench alone, which is what binds at a release
+  note: survivor 17 (all): .../eco/src/rtl/grid_writer.v:507: u_grid_writer.ev_symbol[3] stuck at 0 ...
+
+There mutant 11 is caught by the extra bench's ``test=guard`` run.
+
 Not done
 --------
 
