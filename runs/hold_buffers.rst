@@ -105,14 +105,17 @@ Checks and what was not settled
   build/bad/short_netlist/final.v does not end in endmodule (truncated?)``.
   It also fails on an unparsed netlist statement or DEF section, on a buffer
   that is not placed, and when the timing file lacks a buffer output.
-- The closure record gives 10,095 hold buffers. The netlist and DEF hold
-  10,055 ``hold<N>`` instances and 11,063 HB cells, and neither figure is
-  10,095. The stage logs report 3,219 hold buffers inserted before routing,
-  while ``5_route.spef`` names 5,967 ``hold<N>`` instances. We could not
-  reconcile these counts.
+- The closure record's 10,095 is the sum of the repair messages in the stage
+  logs (``RSZ-0032``): 87 and 3,113 after the clock tree, 2,807 in five
+  rounds at routing and 4,088 in the post-route repair. The DEF keeps 10,055
+  ``hold<N>`` instances, so 40 were removed again by later repair. The 5,967
+  in ``5_route.spef`` match the 6,007 inserted before the post-route repair
+  less the same kind of removals. The other 1,038 HB cells of the netlist
+  are buffers of other repairs sized to an HB master and are not counted.
 - The shift mode does not time registers behind clock gates in our OpenSTA
-  and OpenROAD sessions. We did not check whether the sign-off's shift scenes
-  behave the same way. The sign-off reports identical worst hold slack in the
+  and OpenROAD sessions, because a clock gate whose test enable is held at 1
+  passes no rising edge there. The sign-off's timer is documented to time
+  such registers, but its shift paths were not read for this record. The sign-off reports identical worst hold slack in the
   two modes (+15.4 ps at FF), which fits, but proves nothing.
 - Only FF was timed. The SS and TT corners have more hold slack in the
   sign-off, so they are not expected to bind.
