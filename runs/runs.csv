@@ -29,3 +29,5 @@ signoff-eco-1,d174d86,signoff,50.3,0,15.4,0,0,13477,,"whole sign-off of the guar
 eco-2,3573890,eco,35.2,0,15.2,0,0,,,"base closure-signoff; patch from 262,144 patterns with only scan_en held; after routing -181.5 ps (TNS -21,495 ps, 514 paths), after three repair rounds +35.2 ps; 647 added, 6 removed, 131 moved or resized; arbiter loop +49.3 ps; stage netlist checks 0 differences; eco-equiv complete in two steps (2,511 and 46,597 points)"
 eco-2-checks,3573890,signoff,,,,,,,,"signoff --only equiv,rtl,gatesim,frozen,bench on the eco-2 layout: all five pass (guard run passes in gate-level simulation)"
 eco-3,c0c4599,eco,35.0,0,14.2,0,0,,,"as eco-2 with balanced chains (ten chains at 1,368) and clock leaves from the nearest gate flop; after routing -206.7 ps (TNS -32,862 ps, 529 paths), three repair rounds; 649 added, 6 removed, 140 moved or resized; arbiter loop +67.5 ps; floorplan check passes; eco-equiv complete (2,511 and 46,597 points)"
+record-eco-3,c0c4599,signoff,47.9,0,14.0,0,0,13481.4,80732,"signoff --only (figure checks) --record on the eco-3 layout in a clean clone: 10 passed; renewed the redm_eco rows of runs/signoff.csv; 179 moved or resized by the sign-off's count"
+head-bench-checks,4f03f41,signoff,,,,,,,,"signoff --only lock,design,bench,coverage,mutants,gatesim on both levels after merging the bound checks: all pass; mutants 93.3 % all and 85 % control by the design's own bench; survivor 11 caught by the bound checks, survivor 17 remains"
