@@ -122,7 +122,9 @@ cells added                  649 (375 patch, 274 repair)
 cells removed                6
 cells moved                  54
 cells resized                125
-moved or resized             140 (limit 200)
+moved or resized             140 distinct cells; 179 by the
+                             sign-off's goal, which sums the
+                             two rows above (limit 200)
 nets rerouted                1,072
 ============================ ===================
 

@@ -9,70 +9,71 @@ banks and 5 reorder buffers (21 SRAM macros).
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed base revision that signed off (run closure-signoff,
-commit 2f59c75): grid banks in facing pairs along the north and south edges
-with their bank ports in the channels between them, and the reorder buffers at
-the east end beside the lane pins.
+The picture is the routed base revision (commit c17e9a1): grid banks in
+facing pairs along the north and south edges with their bank ports in the
+channels between them, and the reorder buffers at the east end beside the lane
+pins. The guarded revision's layout (`runs/routed_eco.png`) looks the same,
+since its ECO changes cells only in the arbiter's region.
+
+## Release 1.0
+
+Release 1.0 is commit c17e9a1. `make signoff SIGNOFF_ARGS=--release` in a
+clean clone of it (run release-1.0) rebuilt the base revision from synthesis
+to GDS and the guarded revision by the ECO stage on the base's routed
+database, proved the ECO netlist, and gave SIGNOFF PASS at both levels with
+the release bars, followed by the floorplan check and the own checks on each
+layout (`runs/release_1_0.rst`).
 
 ## Targets and results
 
-The base figures are from run closure-signoff: `make signoff` in a clean clone
-of commit 2f59c75, which rebuilt the block from synthesis to GDS and ran the
-whole sign-off and the own checks; `signoff run --release` on the same layout
-at commit 1f37918 also passed (run release-base). The guarded revision's
-figures are from run signoff-eco-1 (commit d174d86), which did **not** sign
-off.
+Both columns are from run release-1.0 (commit c17e9a1). The base figures
+equal those of run closure-signoff, since the base layout is rebuilt
+byte for byte.
 
-| target | limit | base revision | guarded revision (not signed off) |
-|---|---|---|---|
-| core_clk setup slack, SS, func | >= 0 | +60.5 ps | +50.3 ps |
-| fft_clk setup slack, SS, func | >= 0 | +874.2 ps | not read out |
-| hold slack, FF, func and shift | >= 0 | +15.4 ps (fft_clk +16.0 ps) | +15.4 ps |
-| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns | pass |
-| arbiter loop slack, SS | >= 0.100 ns reserve in the base | +0.244 ns (flow) | +0.059 ns (flow) |
-| port registers from the mean clock arrival, func | 5 % of the period | 9.4 ps at SS, 11.6 ps at FF (limit 50.9 ps) | pass |
-| clock slew at registers, TT | <= 60 ps | 27.6 ps | pass |
-| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 |
-| placed cells | | 80,089 | 80,677 (594 added, 6 removed) |
-| cells moved or resized by the ECO | <= 200 | | 111 |
-| SRAM macros | 21 | 21 | 21, unchanged |
-| utilization, placed design at freeze | 52 % | 51.8 % placed, 53.8 % routed | frozen |
-| core | 1.6:1 | 279.936 x 174.960 um (1.600) | same |
-| die | 1.6:1, at most 51,430 um2 | 286.848 x 179.280 um (1.600), 51,426 um2 | same |
-| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 (at the ports) | 3.436 (patched RTL) |
-| SLVT share | <= 35 % of cells | 4.6 % | not run |
-| idle standard-cell power | <= 15 % of full load | 7.6 % (0.670 of 8.765 mW, TT) | not run |
-| static IR drop | <= 3 % per rail | 1.13 % | pass |
-| power at the workload | | 60.4 mW (50.5 mW macros) | 60.4 mW |
-| DRC, LVS, routing | clean | clean (DRC on the deck's sampled windows) | clean |
-| equivalence with the RTL | complete | complete (own proof, 2,511 points) | **fails** (640 registers differ) |
+RELEASE_TABLE
 
 Timing and power that touch the SRAMs rest on their typical-only views and are
-estimates. Hold is closed with a margin of about 15 ps at FF, kept for the late
-change (`doc/spec.rst`, timing margins). The guarded revision's placed-cell
-count is the base's plus added less removed cells.
+estimates. Hold is closed with a margin of about 15 ps at FF. The guarded
+revision's moved-or-resized figure is the sign-off's goal, the sum of 54 moved
+and 125 resized cells, so a cell that is both counts twice. 140 distinct base
+cells changed.
 
 ## Status
 
-Closed: the base revision signs off. `make signoff` in a clean clone of commit
-2f59c75 gave SIGNOFF PASS (28 checks), and the own checks (scan shift through
-all 16 chains, outputs known after reset, SLVT share, idle power) and the
-floorplan check passed on the same layout (`runs/closure_base.rst`); the
-release run passed too. The layout does not depend on the thread count. The
-routed netlist is proved equal to the RTL in full by the project's own
-equivalence proof. The hand-off views were rebuilt from that layout and read
-back (`runs/handoff.rst`). RTL is frozen from commit 60ed3b8.
+Closed:
+
+- Both revisions sign off from one clean checkout through `make signoff`
+  with the release bars (run release-1.0).
+- The guarded revision's netlist is proved equal to the patched RTL in two
+  complete steps (`make eco-equiv`: 2,511 and 46,597 compare points). The ECO
+  stage compares each database's own netlist with the guarded synthesized
+  netlist after patching and after finishing, and stops on a difference
+  (`runs/eco_guard.rst` gives the cause of the earlier failure and the fix).
+- The base's routed netlist is proved equal to the RTL in full
+  (`make equiv-final`, 2,511 points).
+- `make handoff` builds and reads back the views of both revisions
+  (`runs/handoff.rst`); the integration notes say how they differ.
+- The layout does not depend on the thread count, and the clean clone rebuilt
+  both final DEFs byte for byte.
 
 Open:
 
-- The guarded revision (the late change) is **not signed off**, and release
-  1.0 has not been made. Its RTL patch, model, cases and benches pass (twelve
-  runs, throughput 3.436, mutants and coverage), and its ECO layout meets
-  timing, frozen and the moved-cell goal, but its final netlist does not carry
-  the guard: the sign-off's equiv, rtl and gatesim checks fail
-  (`runs/eco_guard.rst`, `signoff/pending`). The cause is not found.
-- The direct equivalence proof of the ECO netlist ends inconclusive.
-- Mutant survivors 11 and 17 are argued, not shown.
+- Mutant survivor 17 (`rtl/grid_writer.v`, `ev_symbol[3]` read as 0) stays a
+  survivor of the sign-off's mutants check. `make proof-grid-writer` proves
+  that it changes no output of the grid writer under two input rules, which
+  the bound checks assert in every bench run, but nothing proves those rules
+  for the classifier and the candidate generator, and the sign-off does not
+  read a module proof (`runs/equivalence.rst`).
+- Survivor 11 is caught by the bound clock-gate check, which runs as an extra
+  bench and so does not count at a release. The release bars pass on the
+  design's own bench (93.3 % and 85 %).
+- Commits after c17e9a1 add the bound checks, the grid writer proof, the
+  hold-buffer record and documents. They did not go through a whole sign-off.
+  `signoff run --only lock,design,bench,coverage,mutants,gatesim` passed on
+  both levels at commit 4f03f41 (run head-bench-checks).
+- The 15 ps hold margin costs 10,055 hold buffers, three quarters of them on
+  scan links (`runs/hold_buffers.rst`). Recovering them is left for a later
+  revision.
 - The synthesized size is about 63,000 cells, not the planned 52,000; every
   bank count from 12 to 18 gave about the same (`runs/trial_netlist.rst`), so
   the bank count stays at 16.
@@ -101,15 +102,20 @@ rumur (protocol models, outside CI) and Python 3.
 - `make gds`: synthesis, floorplan, placement, clock tree, routing, finishing
   and the merged GDS (about 6 minutes at 8 threads).
 - `make checks`: the project's own checks on the final layout.
-- `make handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in
-  `build/handoff/`.
+- `make handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of
+  both revisions, in `build/handoff/` and `build/eco/handoff/`.
 - `make signoff`: rebuilds both revisions from synthesis to GDS (the guarded
   one by the ECO stage), runs each level's whole sign-off (about 45 minutes
   each at 4 cores), the ECO proof and the own checks, and fails unless all
-  pass. The guarded level fails today (see Status); `SIGNOFF_LEVELS=redm`
-  judges the base alone. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+  pass. `SIGNOFF_LEVELS=redm` judges the base alone.
+  `SIGNOFF_ARGS=--release` applies the release bars, and
+  `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (the two do not combine).
+- `make hold-buffers`: the breakdown of the base layout's hold buffers by
+  path class.
 - `make eco-src`, `make eco-bench`, `make eco-bench-gather`: the late change's
   patched sources and its benches.
+- `make eco-gds`, `make eco-equiv`: the ECO stage on the base's routed
+  database and the proof of its netlist.
 
 Build output goes to `build/`.
 
