@@ -31,3 +31,4 @@ eco-2-checks,3573890,signoff,,,,,,,,"signoff --only equiv,rtl,gatesim,frozen,ben
 eco-3,c0c4599,eco,35.0,0,14.2,0,0,,,"as eco-2 with balanced chains (ten chains at 1,368) and clock leaves from the nearest gate flop; after routing -206.7 ps (TNS -32,862 ps, 529 paths), three repair rounds; 649 added, 6 removed, 140 moved or resized; arbiter loop +67.5 ps; floorplan check passes; eco-equiv complete (2,511 and 46,597 points)"
 record-eco-3,c0c4599,signoff,47.9,0,14.0,0,0,13481.4,80732,"signoff --only (figure checks) --record on the eco-3 layout in a clean clone: 10 passed; renewed the redm_eco rows of runs/signoff.csv; 179 moved or resized by the sign-off's count"
 head-bench-checks,4f03f41,signoff,,,,,,,,"signoff --only lock,design,bench,coverage,mutants,gatesim on both levels after merging the bound checks: all pass; mutants 93.3 % all and 85 % control by the design's own bench; survivor 11 caught by the bound checks, survivor 17 remains"
+release-1.0,c17e9a1,signoff,47.9,0,14.0,0,0,13481.4,80732,"make signoff SIGNOFF_ARGS=--release in a clean clone: SIGNOFF PASS redm (29 checks, 54 min) and redm_eco (30 checks, 52 min); floorplan check and own checks pass on both layouts (scan shift 16 chains, reset-x, SLVT 4.6 / 4.8 %, idle 7.6 / 7.7 %); base figures equal closure-signoff"

@@ -30,7 +30,31 @@ Both columns are from run release-1.0 (commit c17e9a1). The base figures
 equal those of run closure-signoff, since the base layout is rebuilt
 byte for byte.
 
-RELEASE_TABLE
+| target | limit | base revision | guarded revision |
+|---|---|---|---|
+| core_clk setup slack, SS, func | >= 0 | +60.5 ps | +47.9 ps |
+| fft_clk setup slack, SS, func | >= 0 | +874.2 ps | +874.2 ps |
+| hold slack, FF, func and shift | >= 0 | +15.4 ps | +14.0 ps |
+| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns | +3.490 ns |
+| arbiter loop slack, SS (flow) | one cycle; the base keeps 100 ps for the change | +244 ps | +67.5 ps |
+| port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.4 ps at SS, 11.6 ps at FF | 9.3 ps at SS, 11.6 ps at FF |
+| clock slew at registers, TT | <= 60 ps | 27.6 ps | 27.6 ps |
+| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 |
+| placed cells | | 80,089 | 80,732 (649 added, 6 removed) |
+| cells moved or resized by the ECO | <= 200 | | 179 (54 moved, 125 resized) |
+| macros and clock tree | frozen in the ECO | | unchanged (sign-off's frozen check) |
+| SRAM macros | 21 | 21 | 21 |
+| utilization, placed design at freeze | 52 % | 51.8 % placed, 53.8 % routed | 53.9 % routed |
+| core | 1.6:1 | 279.936 x 174.960 um (1.600) | same |
+| die | 1.6:1, at most 51,430 um2 | 286.848 x 179.280 um (1.600), 51,426 um2 | same |
+| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 | 3.436 |
+| SLVT share | <= 35 % of cells | 4.6 % | 4.8 % |
+| idle standard-cell power | <= 15 % of full load | 7.6 % (0.670 of 8.765 mW, TT) | 7.7 % (0.672 of 8.780 mW, TT) |
+| static IR drop | <= 3 % per rail | 1.13 % | 1.13 % |
+| power at the workload | | 60.4 mW (50.5 mW macros) | 60.4 mW (50.5 mW macros) |
+| DRC, LVS, routing | clean | clean (DRC on the deck's sampled windows) | clean |
+| scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass (ten at 1,368 flops) |
+| equivalence with the RTL | complete proof | 2,511 of 2,511 points | 2,511 and 46,597 points (two steps) |
 
 Timing and power that touch the SRAMs rest on their typical-only views and are
 estimates. Hold is closed with a margin of about 15 ps at FF. The guarded
