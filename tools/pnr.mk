@@ -34,7 +34,8 @@ $(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_INPUTS) $(FLOW_COMMON) flow/1_floor
 $(PNR_DIR)/2_globalplace.odb: $(PNR_DIR)/1_floorplan.odb $(SDC_INPUTS) $(FLOW_COMMON) flow/2_globalplace.tcl
 	$(call run_stage,flow/2_globalplace.tcl,2_globalplace)
 
-$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/2_globalplace.odb
+# Global placement stitches the chains by location; the clock tree stage stitches them again on the tree.
+$(PNR_DIR)/scan_chains_placed.txt: $(PNR_DIR)/2_globalplace.odb
 
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_globalplace.odb $(SDC_INPUTS) $(FLOW_COMMON) flow/3_place.tcl
 	$(call run_stage,flow/3_place.tcl,3_place)
@@ -50,8 +51,10 @@ finish: $(PNR_DIR)/final.odb
 
 LATE_INPUTS = $(SDC_INPUTS) $(SDC_SHIFT) $(FLOW_COMMON) flow/report.tcl
 
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(LATE_INPUTS) flow/4_cts.tcl
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(LATE_INPUTS) flow/4_cts.tcl flow/scan_order.tcl
 	$(call run_stage,flow/4_cts.tcl,4_cts)
+
+$(PNR_DIR)/scan_chains.txt $(PNR_DIR)/4_cts_scan.rpt: $(PNR_DIR)/4_cts.odb
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(LATE_INPUTS) flow/5_route.tcl
 	$(call run_stage,flow/5_route.tcl,5_route)
@@ -99,8 +102,10 @@ endef
 $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 	$(call draw_layout,$<,$@)
 
+# By default the placed layout with the chains of global placement. The sign-off target checks the routed layout
+# with the chains of the clock tree stage.
 PLACED_DEF ?= $(PNR_DIR)/placed.def
-SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains_placed.txt
 
 check-floorplan: $(PLACED_DEF) $(SCAN_CHAINS)
 	mkdir -p $(PNR_DIR)/logs
