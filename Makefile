@@ -59,7 +59,8 @@ signoff-redm: gds $(BUILD)/bumps.toml
 	cmp signoff/bumps.toml $(BUILD)/bumps.toml || { echo "signoff/bumps.toml differs from the layout's feed points: make bumps"; exit 1; }
 	signoff run signoff/redm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_redm.log
 	tail -n 1 $(BUILD)/signoff_redm.log | grep -q '^SIGNOFF PASS'
-	$(MAKE) check-floorplan checks
+	$(MAKE) check-floorplan PLACED_DEF=$(PNR_DIR)/final.def SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt
+	$(MAKE) checks
 
 # The guarded revision: the ECO stage on the base layout, its equivalence proof, its sign-off and the own checks
 # on its layout. Floorplan and chains are checked on its final DEF, since its placement is the base's.

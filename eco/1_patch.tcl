@@ -284,7 +284,10 @@ foreach line $chain_lines {
 set chain_file [open $::env(BUILD_DIR)/scan_chains.txt w]
 foreach entry $chains {
   lassign $entry header members
-  puts $chain_file [regsub {\d+$} $header [llength $members]]
+  # Lockup latch lines stand in the chain but are not counted as its flops.
+  set flops 0
+  foreach member $members { if {![string match "* lockup" $member]} { incr flops } }
+  puts $chain_file [regsub {\d+$} $header $flops]
   puts $chain_file [join $members \n]
 }
 close $chain_file

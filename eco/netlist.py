@@ -8,6 +8,7 @@ PIN_RE = re.compile(r"^\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)")
 BUS_RE = re.compile(r"^\s*bus\s*\(\s*\"?(\w+)\"?\s*\)")
 DIRECTION_RE = re.compile(r"^\s*direction\s*:\s*(\w+)")
 FUNCTION_RE = re.compile(r"^\s*function\s*:\s*\"([^\"]*)\"")
+LOCKUP_RE = re.compile(r"scan_lockup_\d+")
 SEQUENTIAL_RE = re.compile(r"^\s*(ff|latch|clock_gating_integrated_cell|statetable)\b")
 
 
@@ -182,7 +183,10 @@ class Netlist:
                     self.loads.setdefault(net, []).append((name, pin))
 
     def registers(self, cells):
-        return [name for name, (master, pins) in self.instances.items() if cells[master].sequential and not cells[master].macro and not cells[master].clock_gate]
+        # The scan chains' lockup latches exist only in the layout and feed only scan inputs, so they are no
+        # registers of the design; their outputs stay leaves of the simulation.
+        return [name for name, (master, pins) in self.instances.items() if cells[master].sequential and not cells[master].macro and not cells[master].clock_gate
+                and not LOCKUP_RE.fullmatch(name)]
 
 
 # SIMULATION

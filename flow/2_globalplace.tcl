@@ -199,7 +199,8 @@ foreach inst $scan_flops {
   [$inst findITerm SE] connect $scan_enable
 }
 
-set chain_file [open $::env(BUILD_DIR)/scan_chains.txt w]
+# The chains are stitched again on the clock tree; this first order by location serves placement.
+set chain_file [open $::env(BUILD_DIR)/scan_chains_placed.txt w]
 foreach chain $chains port $port_indices {
   lassign $chain x clock order
   set index [lindex $port 1]

@@ -155,6 +155,12 @@ set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 estimate_parasitics -placement
+
+# SCAN CHAINS ON THE TREE
+source $flow_dir/scan_order.tcl
+scan_restitch
+estimate_parasitics -placement
+
 foreach scene [get_scenes] {
   puts [format "cts: before repair, scene %s setup wns %.1f, hold wns %.1f" [get_full_name $scene] \
     [lindex [path_summary $scene max] 0] [lindex [path_summary $scene min] 0]]

@@ -91,6 +91,18 @@ set scan_swap_to {SDFHx\1_ASAP7_75t_\2}
 set scan_clock_ports {core_clk fft_clk}
 set sync_first_stage {*.meta_q*}
 set scan_bin_height 10.8
+# The chains are stitched again on the built clock tree (flow/scan_order.tcl). A link between leaves gets a lockup
+# latch below this hold slack in ps, read at the tree stage before repair: the tree stage repairs to 5 ps and
+# routing to 15 ps, so such a link would need a chain of buffers. A latch has the area of four HB1xp67 buffers.
+set scan_lockup_slack 0
+# A link between root gates' trees gets one below the final hold margin.
+set scan_lockup_cross_slack 15
+set scan_lockup_master DLLx1_ASAP7_75t_R
+# Repair may size a lockup latch; the checks know them by this pattern, and the design has no other latch.
+set scan_lockup_pattern DLL*
+# The guarded revision adds ten count flops on u_cg_gather's leaves, each ahead of a flop of that tree in a chain
+# with room. Every core_clk chain is full at the even split but for one place, so that tree is cut over all chains.
+set scan_spread_gates {u_cg_gather.u_icg}
 
 # TIMING CORNERS
 # Stages from the clock tree on repair and report at both corners.

@@ -398,7 +398,7 @@ if {[catch {
     if {[regexp {^chain (\S+) (\S+) (\S+) (\d+)$} $line -> in_port out_port clock length]} {
       set current $in_port
       dict set file_chains $current [list $out_port $clock $length {}]
-    } elseif {[regexp {^\s+(\S+) \S+ \S+$} $line -> name]} {
+    } elseif {[regexp {^\s+(\S+) \S+ \S+( lockup)?$} $line -> name]} {
       set entry [dict get $file_chains $current]
       lset entry 3 [concat [lindex $entry 3] [list $name]]
       dict set file_chains $current $entry
@@ -416,6 +416,8 @@ if {[catch {
 
   set domain_flops {}
   set chain_lengths {}
+  set lockups [dict create]
+  set latch_list {}
   set traced_ok 1
   for {set i 0} {$i < $chain_count} {incr i} {
     set in_port "scan_in\[$i\]"
@@ -431,11 +433,26 @@ if {[catch {
           if {[$object getName] eq $out_port} { set ended 1 } else { set next wrong }
         } elseif {[[$object getMTerm] getName] eq "SI"} {
           lappend next $object
+        } elseif {[[$object getMTerm] getName] eq "D" && [string match $scan_lockup_pattern [[[$object getInst] getMaster] getName]]} {
+          lappend next $object
         }
       }
       if {$ended} { break }
       if {[llength $next] != 1 || $next eq "wrong"} { break }
       set inst [[lindex $next 0] getInst]
+      # A lockup latch passes the chain on from D to Q. It must be clocked from the flop before it.
+      if {[[lindex $next 0] getMTerm] ne "NULL" && [[[lindex $next 0] getMTerm] getName] eq "D"} {
+        if {[dict exists $lockups [$inst getName]] || [llength $order] == 0 || [lindex $order end] in $latch_list
+            || [[$inst findITerm CLK] getNet] ne [[[lindex $order end] findITerm CLK] getNet]} {
+          result 0 "lockup latch [plain_name $inst] in chain $in_port is used twice, leads the chain or is not clocked from the flop before it"
+          break
+        }
+        dict set lockups [$inst getName] 1
+        lappend order $inst
+        lappend latch_list $inst
+        set net [[$inst findITerm Q] getNet]
+        continue
+      }
       if {[dict get $scan_flops [$inst getName]]} { break }
       dict set scan_flops [$inst getName] 1
       lappend order $inst
@@ -448,9 +465,11 @@ if {[catch {
     }
     set names {}
     set clocks {}
+    set flops {}
     foreach inst $order {
       lappend names [$inst getName]
       dict set clocks [clock_source [[$inst findITerm CLK] getNet]] 1
+      if {$inst ni $latch_list} { lappend flops $inst }
     }
     if {![dict exists $file_chains $in_port] || [lindex [dict get $file_chains $in_port] 3] ne $names} {
       result 0 "chain $in_port differs from its entry in $chains_file"
@@ -461,15 +480,20 @@ if {[catch {
       result 0 "chain $in_port mixes or lacks clocks: $clock_list"
       set traced_ok 0
     }
-    if {[string match *.meta_q* [plain_name [lindex $order end]]]} {
-      result 0 "chain $in_port ends on a synchronizer's first stage [plain_name [lindex $order end]]"
+    if {[string match *.meta_q* [plain_name [lindex $flops end]]]} {
+      result 0 "chain $in_port ends on a synchronizer's first stage [plain_name [lindex $flops end]]"
       set traced_ok 0
     }
-    dict lappend domain_flops [lindex $clock_list 0] [llength $order]
-    lappend chain_lengths [llength $order]
+    dict lappend domain_flops [lindex $clock_list 0] [llength $flops]
+    lappend chain_lengths [llength $flops]
   }
   set missing 0
   dict for {name seen} $scan_flops { if {!$seen} { incr missing } }
+  set latches 0
+  foreach inst $cells {
+    if {[string match $scan_lockup_pattern [[$inst getMaster] getName]]} { incr latches }
+  }
+  result [expr {$latches == [dict size $lockups]}] "$latches latches in the layout, [dict size $lockups] of them lockup latches on the chains"
   result [expr {$traced_ok && $missing == 0}] \
     "chains traced from scan_in to scan_out with one clock each and no synchronizer first stage at the end; $missing scan flops on no chain"
 

@@ -147,8 +147,11 @@ HOLD_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HOLD_LEF = $(HOLD_PLATFORM)/lef/asap7_tech_1x_201209.lef \
            $(foreach vt,L R SL,$(HOLD_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
            $(HOLD_PLATFORM)/lef/fakeram_256x64.lef $(HOLD_PLATFORM)/lef/fakeregfile_128x64.lef
+# The routed SPEF tells the buffers placed before the post-route repair. The guarded layout has none of its own and
+# is read against the base's: HOLD_ROUTED_SPEF=build/pnr/5_route.spef PNR_DIR=build/eco/pnr.
+HOLD_ROUTED_SPEF ?= $(PNR_DIR)/5_route.spef
 HOLD_INPUTS = $(PNR_DIR)/final.v $(PNR_DIR)/final.def $(PNR_DIR)/final.spef $(PNR_DIR)/scan_chains.txt \
-              $(PNR_DIR)/5_route.spef
+              $(HOLD_ROUTED_SPEF)
 
 hold-buffers:
 	@$(call need_files,$(HOLD_INPUTS))
@@ -163,5 +166,5 @@ hold-buffers:
 	grep '^hold-buffers:' $(HOLD_DIR)/sta_func.log
 	grep -q '^hold-buffers: FF' $(HOLD_DIR)/sta_func.log || { echo "hold-buffers: FAIL the timing session did not finish"; exit 1; }
 	python3 scripts/hold_buffers.py report --lef $(HOLD_LEF) --netlist $(PNR_DIR)/final.v \
-	    --def $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.txt --routed-spef $(PNR_DIR)/5_route.spef \
+	    --def $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.txt --routed-spef $(HOLD_ROUTED_SPEF) \
 	    --paths $(HOLD_DIR)/paths_func.tsv --csv $(HOLD_DIR)/hold_buffers.csv | tee $(HOLD_DIR)/summary.txt

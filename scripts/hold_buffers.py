@@ -250,17 +250,22 @@ def routed_names(path):
 
 
 def read_chains(path):
+    # A chain lists its flops in shift order. A lockup latch between two flops stands on a line of its own, marked
+    # 'lockup', and counts in the elements but not in the flops.
     chains = []
     for number, line in enumerate(read_text(path).splitlines(), 1):
         if not line.strip():
             continue
         header = re.fullmatch(r"chain (scan_in\[\d+\]) (scan_out\[\d+\]) (\w+) (\d+)", line)
-        member = re.fullmatch(r"  (\S+) (-?[\d.]+) (-?[\d.]+)", line)
+        member = re.fullmatch(r"  (\S+) (-?[\d.]+) (-?[\d.]+)( lockup)?", line)
         if header:
             chains.append({"in": header.group(1), "out": header.group(2), "clock": header.group(3),
-                           "length": int(header.group(4)), "flops": []})
+                           "length": int(header.group(4)), "flops": [], "elements": []})
         elif member and chains:
-            chains[-1]["flops"].append(member.group(1).replace("\\", ""))
+            name = member.group(1).replace("\\", "")
+            chains[-1]["elements"].append((name, "lockup" if member.group(4) else "flop"))
+            if not member.group(4):
+                chains[-1]["flops"].append(name)
         else:
             fail(f"{path}:{number}: unreadable line '{line}'")
     if not chains:
@@ -390,16 +395,59 @@ def hold_trees(design):
 
 
 def scan_predecessors(design, chains):
-    # For each chain flop, the flop (or scan_in port) before it, and the cells that carry its QN to the next SI.
+    # For each chain flop, the element (flop, lockup latch or scan_in port) before it.
     before = {}
     for chain in chains:
         previous = ("port", chain["in"])
-        for flop in chain["flops"]:
-            if flop not in design.instances:
-                fail(f"chain flop {flop} is not in the netlist")
-            before[flop] = previous
-            previous = (flop, "QN")
+        for name, kind in chain["elements"]:
+            if name not in design.instances:
+                fail(f"chain {kind} {name} is not in the netlist")
+            if kind == "flop":
+                before[name] = previous
+            previous = (name, "QN" if kind == "flop" else "Q")
     return before
+
+
+def scan_census(design, chains):
+    # Every link of every chain: from the port or element before to a flop's SI, or from the last element to the
+    # scan output. A flop-to-flop link is on one leaf when both clock pins are on one net. A link carries hold
+    # buffers when the net at its end is driven by a hold buffer.
+    def clock_net(cell):
+        pins = [net for pin, net in design.instances[cell]["pins"].items() if design.clock_pin(cell, pin)]
+        if len(pins) != 1:
+            fail(f"chain element {cell} has {len(pins)} clock pins")
+        return pins[0]
+
+    def buffered(net):
+        driver = design.driver.get(net)
+        if driver is None:
+            fail(f"scan net {net} has no driver")
+        return driver[0] != "port" and bool(HOLD_NAME.match(driver[0]))
+
+    census = collections.Counter()
+    for chain in chains:
+        previous = ("port", chain["in"])
+        for name, kind in chain["elements"] + [(chain["out"], "out")]:
+            if kind == "out":
+                net = chain["out"]
+            else:
+                net = design.instances[name]["pins"].get("SI" if kind == "flop" else "D")
+                if net is None:
+                    fail(f"chain {kind} {name} has no scan input net")
+            is_buffered = buffered(net)
+            if previous[0] == "port" or kind == "out":
+                kind_of_link = "port"
+            elif kind == "lockup" or previous[1] == "Q":
+                kind_of_link = "lockup"
+            elif clock_net(previous[0]) == clock_net(name):
+                kind_of_link = "same_leaf"
+            else:
+                kind_of_link = "other_leaf"
+            census[kind_of_link] += 1
+            census[kind_of_link + "_buffered"] += is_buffered
+            if kind != "out":
+                previous = (name, "QN" if kind == "flop" else "Q")
+    return census
 
 
 def endpoint_class(design, end, end_clock, start, start_clock, through_chain_link):
@@ -642,7 +690,14 @@ def report(arguments):
         same_leaf += clock_net(start) == clock_net(end)
         (x1, y1), (x2, y2) = placed[start][2], placed[end][2]
         distances.append((abs(x1 - x2) + abs(y1 - y2)) / units)
+    census = scan_census(design, chains)
+    total_links = sum(census[kind] for kind in ("port", "lockup", "same_leaf", "other_leaf"))
     print()
+    print(f"scan census: {total_links} links in all: {census['same_leaf']} join two flops on one leaf net "
+          f"({census['same_leaf_buffered']} of them buffered), {census['other_leaf']} join flops on two leaf nets "
+          f"({census['other_leaf_buffered']} buffered), {census['lockup']} enter or leave a lockup latch "
+          f"({census['lockup_buffered']} buffered), {census['port']} start or end at a port "
+          f"({census['port_buffered']} buffered)")
     print(f"scan links: {len(links)} buffered links, {same_leaf} with both flops on one leaf net; "
           f"distance min / median / max {distribution(distances)} um")
     print(f"scan links: {sum(distance > 20 for distance in distances)} over 20 um apart")

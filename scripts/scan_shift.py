@@ -26,16 +26,20 @@ def read_chains(path):
             continue
         header = re.fullmatch(r"chain scan_in\[(\d+)\] scan_out\[(\d+)\] (\w+) (\d+)", line)
         member = re.fullmatch(r"  (\S+) (-?[\d.]+) (-?[\d.]+)", line)
+        lockup = re.fullmatch(r"  (\S+) (-?[\d.]+) (-?[\d.]+) lockup", line)
         if header:
             index = int(header.group(1))
             if int(header.group(2)) != index:
                 fail(f"{path}:{number}: chain runs from scan_in[{index}] to scan_out[{header.group(2)}]")
             if index in chains:
                 fail(f"{path}:{number}: scan_in[{index}] starts two chains")
-            current = {"clock": header.group(3), "length": int(header.group(4)), "flops": []}
+            current = {"clock": header.group(3), "length": int(header.group(4)), "flops": [], "lockups": []}
             chains[index] = current
         elif member and current is not None:
             current["flops"].append(member.group(1))
+        elif lockup and current is not None:
+            # A lockup latch passes the bit on within the same shift, so it adds no shift to the chain.
+            current["lockups"].append(lockup.group(1))
         else:
             fail(f"{path}:{number}: unreadable line '{line}'")
     if sorted(chains) != list(range(CHAIN_COUNT)):
@@ -46,25 +50,32 @@ def read_chains(path):
     return chains
 
 
-def netlist_flops(path):
-    # Instance names of scan flops, with Verilog escapes removed so they compare with the chain file.
-    flops = set()
-    instance = re.compile(r"^\s*(SDF\w+)\s+(\\\S+|\S+)\s*\(")
+def netlist_cells(path, master):
+    # Instance names of one kind of cell, with Verilog escapes removed so they compare with the chain file.
+    cells = set()
+    instance = re.compile(r"^\s*(" + master + r"\w+)\s+(\\\S+|\S+)\s*\(")
     try:
         with open(path) as netlist:
             for line in netlist:
                 found = instance.match(line)
                 if found:
-                    flops.add(found.group(2).lstrip("\\"))
+                    cells.add(found.group(2).lstrip("\\"))
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    return flops
+    return cells
 
 
 def write_pattern(arguments):
     chains = read_chains(arguments.chains)
-    flops = netlist_flops(arguments.netlist)
+    flops = netlist_cells(arguments.netlist, "SDF")
+    latches = netlist_cells(arguments.netlist, "DLL")
     listed = [name.replace("\\", "") for chain in chains.values() for name in chain["flops"]]
+    lockups = [name.replace("\\", "") for chain in chains.values() for name in chain["lockups"]]
+    stray = [name for name in lockups if name not in latches]
+    if stray:
+        fail(f"{len(stray)} lockup latches of the chains are not DLL latches of {arguments.netlist}, such as {stray[0]}")
+    if len(set(lockups)) != len(lockups) or len(latches) != len(lockups):
+        fail(f"{arguments.netlist} has {len(latches)} DLL latches, and the chains list {len(lockups)} lockup places")
     missing = [name for name in listed if name not in flops]
     if missing:
         fail(f"{len(missing)} chain flops are not scan flops of {arguments.netlist}, such as {missing[0]}")
@@ -80,7 +91,8 @@ def write_pattern(arguments):
             out.write(format(generator.getrandbits(CHAIN_COUNT), f"0{CHAIN_COUNT}b") + "\n")
     with open(arguments.plusargs, "w") as out:
         out.write(f"+pattern={arguments.pattern}\n+cycles={cycles}\n")
-    print(f"check-scan-shift: {len(listed)} flops in {len(chains)} chains, {cycles} shift cycles")
+    print(f"check-scan-shift: {len(listed)} flops and {len(lockups)} lockup latches in {len(chains)} chains, "
+          f"{cycles} shift cycles")
 
 
 def check_run(arguments):
