@@ -75,7 +75,10 @@ Supply and scan
 - The supply pins ``VDD`` and ``VSS`` are on M9. The drop analysis assumes
   bumps on a 50 um array. Signal routing uses M1 to M7 only.
 - 16 scan chains, each within one clock domain. ``scan_en`` also drives the
-  test enable of every clock gate.
+  test enable of every clock gate. A chain may hold lockup latches, which
+  pass a bit on within the same shift cycle, so a chain's length in shifts is
+  its count of flops. The scan chain file of each revision lists the order,
+  latches included.
 
 Revisions
 ---------

@@ -600,8 +600,16 @@ placement and sign-off run records give their runs).
   at the registers, and ``fft_clk`` about 170 ps. Each SRAM's clock pin has its
   own buffer beside a leaf of its own gated clock.
 - Scan: 14 ``core_clk`` chains of 1,367 flops and 2 ``fft_clk`` chains of 720,
-  stitched by location after global placement, each ending away from a
-  synchronizer's first stage.
+  stitched by location after global placement for the placer, and stitched
+  again once the clock tree is built, in the order of a walk down the tree:
+  consecutive flops share a leaf wherever they can, and a chain leaves a leaf
+  for the nearest leaf below the same branch. The ``u_cg_gather`` tree is cut
+  over all ``core_clk`` chains, which each end on their share of it, so that
+  the late change can add a flop to any chain. A lockup latch (DHLx1,
+  transparent while the clock is high, on the capture flop's leaf) follows
+  each root gate's enable flop and stands in any link between leaves that
+  would need a chain of hold buffers. No chain ends on a synchronizer's first
+  stage.
 
 Timing margins
 ~~~~~~~~~~~~~~

@@ -2,12 +2,17 @@
 # Sourced by the clock tree stage once the tree is built, the SRAM and enable flop clocks are on it and both modes'
 # constraints are read. The chains that global placement stitched by location are stitched again in the order of a
 # walk down the built tree, so that consecutive flops share a leaf wherever they can, and a link that leaves one leaf
-# goes to the nearest leaf below the same branch. The root gates' enable flops, clocked ahead of their gates, end
-# chains. A lockup latch, transparent while the clock is low and clocked from the launching flop's leaf, goes into
-# each link between leaves whose hold slack at this stage, before any repair,
-#   - is below scan_lockup_slack, so that the link would need a chain of hold buffers, or
-#   - is below scan_lockup_cross_slack where the link passes from one root gate's tree to another's or to the
+# goes to the nearest leaf below the same branch. A lockup latch goes into each link between leaves that
+#   - starts at a root gate's enable flop, which is clocked from the gate's input about 145 ps ahead of the leaves,
+#   - has hold slack below scan_lockup_slack at this stage, before any repair, so that it would need a chain of
+#     hold buffers, or
+#   - has hold slack below scan_lockup_cross_slack and passes from one root gate's tree to another's or to the
 #     ungated tree, since such a link diverges near the root and its skew moves most once the wires are extracted.
+# The latch is transparent while the clock is high and hangs on the capture flop's leaf. It opens on the capture
+# edge, after the capture flop has taken the bit that it held through the low phase, so the launch flop may be
+# clocked any time before that edge. Its clock runs only when the capture flop's does, so a latch behind a closed
+# gate costs no idle power. A latch on the launch flop's clock would have run at every root gate's enable flop.
+# An enable flop does not end a chain instead: it would then drive a scan output and count as a port register.
 # Chain counts, the ports and the port buffers stay as global placement left them.
 #
 # Uses from the settings: scan_lockup_slack, scan_lockup_cross_slack, scan_lockup_master, sync_first_stage,
@@ -220,21 +225,9 @@ proc scan_restitch {} {
     }
     if {!$found} { error "no gate matches $pattern of scan_spread_gates" }
   }
-  # The root gates' enable flops are clocked ahead of their gates, about 145 ps before the leaves. Each ends a chain
-  # of its clock, where it launches only into the scan output.
-  set enables [dict create]
-  dict for {inst xy} $scan_flop_xy {
-    if {[scan_root_gate $inst]} {
-      dict set scan_walk_skip $inst 1
-      set net [[$inst findITerm CLK] getNet]
-      while {[scan_tree_parent $net] ne "NULL"} { set net [scan_tree_parent $net] }
-      dict lappend enables [$net getId] $inst
-    }
-  }
   dict for {clock id} $roots {
     set position [list [$core xMin] [$core yMax]]
     set order [scan_walk $id position]
-    set tails [expr {[dict exists $enables $id] ? [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $enables $id]] : {}}]
     set spread {}
     foreach spread_id $spread_roots {
       # A spread tree belongs to this clock if its net lies below this root.
@@ -250,18 +243,16 @@ proc scan_restitch {} {
     }
     set count [llength $indices]
     if {$count == 0} { error "no chain of global placement carries $clock" }
-    if {[llength $tails] > $count} { error "$clock has [llength $tails] enable flops for $count chains" }
-    set total [expr {[llength $order] + [llength $spread] + [llength $tails]}]
+    set total [expr {[llength $order] + [llength $spread]}]
     set spread_total [llength $spread]
     set start 0
     set spread_start 0
     for {set chain 0} {$chain < $count} {incr chain} {
       set end [expr {($chain + 1) * $total / $count}]
       set spread_end [expr {($chain + 1) * $spread_total / $count}]
-      set tail [lrange $tails $chain $chain]
-      set own_end [expr {$start + ($end - $chain * $total / $count) - ($spread_end - $spread_start) - [llength $tail]}]
+      set own_end [expr {$start + ($end - $chain * $total / $count) - ($spread_end - $spread_start)}]
       set members [concat [lrange $order $start [expr {$own_end - 1}]] \
-        [lrange $spread $spread_start [expr {$spread_end - 1}]] $tail]
+        [lrange $spread $spread_start [expr {$spread_end - 1}]]]
       set start $own_end
       set spread_start $spread_end
       # A synchronizer's first stage must not end a chain, so it trades places with the flop before it.
@@ -364,7 +355,7 @@ proc scan_restitch {} {
   set master [[ord::get_db] findMaster $scan_lockup_master]
   if {$master eq "NULL"} { error "no master $scan_lockup_master" }
   set same_leaf 0
-  set reason_count [dict create slack 0 gate 0]
+  set reason_count [dict create slack 0 gate 0 enable 0]
   set latches {}
   set slacks {}
   foreach link $links {
@@ -389,8 +380,8 @@ proc scan_restitch {} {
         if {[string match ICG* [[$driver getMaster] getName]] && [scan_root_gate $driver]} { set gated 1 }
       }
     }
-    if {[scan_root_gate $launch]} { error "enable flop [scan_plain $launch] does not end its chain" }
     set reasons {}
+    if {[scan_root_gate $launch]} { lappend reasons enable }
     if {$slack < $scan_lockup_slack} { lappend reasons slack }
     if {$gated && $slack < $scan_lockup_cross_slack} { lappend reasons gate }
     lappend slacks $slack
@@ -413,18 +404,18 @@ proc scan_restitch {} {
     set d_net [[$capture findITerm SI] getNet]
     [$capture findITerm SI] disconnect
     [$latch findITerm D] connect $d_net
-    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    [$latch findITerm CLK] connect [[$capture findITerm CLK] getNet]
     set q_net [odb::dbNet_create $block "${name}_q"]
     [$latch findITerm Q] connect $q_net
     [$capture findITerm SI] connect $q_net
-    lassign [dict get $scan_flop_xy $launch] x y
+    lassign [dict get $scan_flop_xy $capture] x y
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
     dict set lockup_of $capture $latch
   }
   puts "cts: $same_leaf links within one leaf, [llength $slacks] between leaves, [llength $latches] lockup latches:\
     [dict get $reason_count slack] for hold slack below $scan_lockup_slack ps, [dict get $reason_count gate] between root\
-    gates' trees with hold slack below $scan_lockup_cross_slack ps"
+    gates' trees with hold slack below $scan_lockup_cross_slack ps, [dict get $reason_count enable] after root gates' enable flops"
   if {[llength $slacks]} {
     set sorted [lsort -real $slacks]
     puts [format "cts: links between leaves, hold slack min %.1f, median %.1f ps" [lindex $sorted 0] \

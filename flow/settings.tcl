@@ -97,9 +97,9 @@ set scan_bin_height 10.8
 set scan_lockup_slack 0
 # A link between root gates' trees gets one below the final hold margin.
 set scan_lockup_cross_slack 15
-set scan_lockup_master DLLx1_ASAP7_75t_R
+set scan_lockup_master DHLx1_ASAP7_75t_R
 # Repair may size a lockup latch; the checks know them by this pattern, and the design has no other latch.
-set scan_lockup_pattern DLL*
+set scan_lockup_pattern DHL*
 # The guarded revision adds ten count flops on u_cg_gather's leaves, each ahead of a flop of that tree in a chain
 # with room. Every core_clk chain is full at the even split but for one place, so that tree is cut over all chains.
 set scan_spread_gates {u_cg_gather.u_icg}

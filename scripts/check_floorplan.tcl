@@ -440,11 +440,11 @@ if {[catch {
       if {$ended} { break }
       if {[llength $next] != 1 || $next eq "wrong"} { break }
       set inst [[lindex $next 0] getInst]
-      # A lockup latch passes the chain on from D to Q. It must be clocked from the flop before it.
-      if {[[lindex $next 0] getMTerm] ne "NULL" && [[[lindex $next 0] getMTerm] getName] eq "D"} {
-        if {[dict exists $lockups [$inst getName]] || [llength $order] == 0 || [lindex $order end] in $latch_list
-            || [[$inst findITerm CLK] getNet] ne [[[lindex $order end] findITerm CLK] getNet]} {
-          result 0 "lockup latch [plain_name $inst] in chain $in_port is used twice, leads the chain or is not clocked from the flop before it"
+      # A lockup latch passes the chain on from D to Q. It must stand between two flops and be clocked from the
+      # flop after it.
+      if {[[[lindex $next 0] getMTerm] getName] eq "D"} {
+        if {[dict exists $lockups [$inst getName]] || [llength $order] == 0 || [lindex $order end] in $latch_list} {
+          result 0 "lockup latch [plain_name $inst] in chain $in_port is used twice, leads the chain or follows a latch"
           break
         }
         dict set lockups [$inst getName] 1
@@ -452,6 +452,11 @@ if {[catch {
         lappend latch_list $inst
         set net [[$inst findITerm Q] getNet]
         continue
+      }
+      if {[llength $order] && [lindex $order end] in $latch_list
+          && [[[lindex $order end] findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+        result 0 "lockup latch [plain_name [lindex $order end]] in chain $in_port is not clocked from the flop after it"
+        break
       }
       if {[dict get $scan_flops [$inst getName]]} { break }
       dict set scan_flops [$inst getName] 1

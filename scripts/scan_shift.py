@@ -68,14 +68,14 @@ def netlist_cells(path, master):
 def write_pattern(arguments):
     chains = read_chains(arguments.chains)
     flops = netlist_cells(arguments.netlist, "SDF")
-    latches = netlist_cells(arguments.netlist, "DLL")
+    latches = netlist_cells(arguments.netlist, "DHL")
     listed = [name.replace("\\", "") for chain in chains.values() for name in chain["flops"]]
     lockups = [name.replace("\\", "") for chain in chains.values() for name in chain["lockups"]]
     stray = [name for name in lockups if name not in latches]
     if stray:
-        fail(f"{len(stray)} lockup latches of the chains are not DLL latches of {arguments.netlist}, such as {stray[0]}")
+        fail(f"{len(stray)} lockup latches of the chains are not DHL latches of {arguments.netlist}, such as {stray[0]}")
     if len(set(lockups)) != len(lockups) or len(latches) != len(lockups):
-        fail(f"{arguments.netlist} has {len(latches)} DLL latches, and the chains list {len(lockups)} lockup places")
+        fail(f"{arguments.netlist} has {len(latches)} DHL latches, and the chains list {len(lockups)} lockup places")
     missing = [name for name in listed if name not in flops]
     if missing:
         fail(f"{len(missing)} chain flops are not scan flops of {arguments.netlist}, such as {missing[0]}")
