@@ -605,11 +605,10 @@ placement and sign-off run records give their runs).
   consecutive flops share a leaf wherever they can, and a chain leaves a leaf
   for the nearest leaf below the same branch. The ``u_cg_gather`` tree is cut
   over all ``core_clk`` chains, which each end on their share of it, so that
-  the late change can add a flop to any chain. A lockup latch (DHLx1,
-  transparent while the clock is high, on the capture flop's leaf) follows
-  each root gate's enable flop and stands in any link between leaves that
-  would need a chain of hold buffers. No chain ends on a synchronizer's first
-  stage.
+  the late change can add a flop to any chain. The links that the root
+  gates' enable flops launch are held by hold buffers; the flow can put a
+  lockup latch there, but no kind tried served (``runs/scan_order.rst``).
+  No chain ends on a synchronizer's first stage.
 
 Timing margins
 ~~~~~~~~~~~~~~

@@ -2,21 +2,15 @@
 # Sourced by the clock tree stage once the tree is built, the SRAM and enable flop clocks are on it and both modes'
 # constraints are read. The chains that global placement stitched by location are stitched again in the order of a
 # walk down the built tree, so that consecutive flops share a leaf wherever they can, and a link that leaves one leaf
-# goes to the nearest leaf below the same branch. A lockup latch goes into each link between leaves that
-#   - starts at a root gate's enable flop, which is clocked from the gate's input about 145 ps ahead of the leaves,
-#   - has hold slack below scan_lockup_slack at this stage, before any repair, so that it would need a chain of
-#     hold buffers, or
-#   - has hold slack below scan_lockup_cross_slack and passes from one root gate's tree to another's or to the
-#     ungated tree, since such a link diverges near the root and its skew moves most once the wires are extracted.
-# The latch is transparent while the clock is high and hangs on the capture flop's leaf. It opens on the capture
-# edge, after the capture flop has taken the bit that it held through the low phase, so the launch flop may be
-# clocked any time before that edge. Its clock runs only when the capture flop's does, so a latch behind a closed
-# gate costs no idle power. A latch on the launch flop's clock would have run at every root gate's enable flop.
-# An enable flop does not end a chain instead: it would then drive a scan output and count as a port register.
+# goes to the nearest leaf below the same branch. Each link between leaves is reported with its hold slack before
+# repair, the levels up to the common clock net and whether it passes between root gates' trees.
+# With scan_lockup_after_enable set, each link that a root gate's enable flop launches gets a lockup latch: the
+# scan_lockup_master (a latch transparent while the clock is high) on the capture flop's leaf, so that it opens on
+# the capture edge. The flow leaves it unset, and the hold repair buffers those links (see the settings).
 # Chain counts, the ports and the port buffers stay as global placement left them.
 #
-# Uses from the settings: scan_lockup_slack, scan_lockup_cross_slack, scan_lockup_master, sync_first_stage,
-# root_gate_patterns, scan_spread_gates.
+# Uses from the settings: scan_lockup_master, scan_lockup_after_enable, sync_first_stage, root_gate_patterns,
+# scan_spread_gates.
 # Reads BUILD_DIR/scan_chains_placed.txt and writes BUILD_DIR/scan_chains.txt and BUILD_DIR/4_cts_scan.rpt.
 
 proc scan_plain {object} { string map {\\ {}} [$object getName] }
@@ -111,7 +105,7 @@ proc scan_walk {net_id position_name} {
 }
 
 proc scan_restitch {} {
-  global block dbu scan_lockup_slack scan_lockup_cross_slack scan_lockup_master sync_first_stage root_gate_patterns
+  global block dbu scan_lockup_master scan_lockup_after_enable sync_first_stage root_gate_patterns
   global scan_tree_flops scan_tree_children scan_tree_centre scan_flop_xy scan_walk_skip scan_spread_gates
 
   # CHAINS OF GLOBAL PLACEMENT
@@ -355,9 +349,10 @@ proc scan_restitch {} {
   set master [[ord::get_db] findMaster $scan_lockup_master]
   if {$master eq "NULL"} { error "no master $scan_lockup_master" }
   set same_leaf 0
-  set reason_count [dict create slack 0 gate 0 enable 0]
+  set reason_count [dict create enable 0]
   set latches {}
   set slacks {}
+  set crossing {}
   foreach link $links {
     lassign $link launch capture
     set launch_net [[$launch findITerm CLK] getNet]
@@ -381,12 +376,11 @@ proc scan_restitch {} {
       }
     }
     set reasons {}
-    if {[scan_root_gate $launch]} { lappend reasons enable }
-    if {$slack < $scan_lockup_slack} { lappend reasons slack }
-    if {$gated && $slack < $scan_lockup_cross_slack} { lappend reasons gate }
+    if {$scan_lockup_after_enable && [scan_root_gate $launch]} { lappend reasons enable }
     lappend slacks $slack
+    lappend crossing $gated
     puts $report [format "%s\t%s\t%d\t%.1f\t%s" [scan_plain $launch] [scan_plain $capture] $up $slack \
-      [expr {[llength $reasons] ? [join $reasons ,] : "no"}]]
+      [expr {[llength $reasons] ? [join $reasons ,] : ($gated ? "no (between root gates' trees)" : "no")}]]
     if {[llength $reasons]} {
       lappend latches [list $launch $capture]
       foreach reason $reasons { dict incr reason_count $reason }
@@ -413,9 +407,8 @@ proc scan_restitch {} {
     $latch setPlacementStatus PLACED
     dict set lockup_of $capture $latch
   }
-  puts "cts: $same_leaf links within one leaf, [llength $slacks] between leaves, [llength $latches] lockup latches:\
-    [dict get $reason_count slack] for hold slack below $scan_lockup_slack ps, [dict get $reason_count gate] between root\
-    gates' trees with hold slack below $scan_lockup_cross_slack ps, [dict get $reason_count enable] after root gates' enable flops"
+  puts "cts: $same_leaf links within one leaf, [llength $slacks] between leaves, [llength $latches] lockup latches\
+    after root gates' enable flops; [llength [lsearch -all -exact $crossing 1]] links between root gates' trees"
   if {[llength $slacks]} {
     set sorted [lsort -real $slacks]
     puts [format "cts: links between leaves, hold slack min %.1f, median %.1f ps" [lindex $sorted 0] \

@@ -91,12 +91,12 @@ set scan_swap_to {SDFHx\1_ASAP7_75t_\2}
 set scan_clock_ports {core_clk fft_clk}
 set sync_first_stage {*.meta_q*}
 set scan_bin_height 10.8
-# The chains are stitched again on the built clock tree (flow/scan_order.tcl). A link between leaves gets a lockup
-# latch below this hold slack in ps, read at the tree stage before repair: the tree stage repairs to 5 ps and
-# routing to 15 ps, so such a link would need a chain of buffers. A latch has the area of four HB1xp67 buffers.
-set scan_lockup_slack 0
-# A link between root gates' trees gets one below the final hold margin.
-set scan_lockup_cross_slack 15
+# The chains are stitched again on the built clock tree (flow/scan_order.tcl). The links that a root gate's enable
+# flop launches get hold buffers, not lockup latches. Trial runs (runs/scan_order.rst) found no latch that served:
+# one on the enable flop's ungated clock runs in idle, and one on the capture flop's leaf is already open at SS when
+# the enable flop's bit arrives, so it borrows time, the timer reads a setup slack of zero at it and the repair
+# works on that. An enable flop at a chain's end drives a scan output and fails the sign-off's port skew.
+set scan_lockup_after_enable 0
 set scan_lockup_master DHLx1_ASAP7_75t_R
 # Repair may size a lockup latch; the checks know them by this pattern, and the design has no other latch.
 set scan_lockup_pattern DHL*

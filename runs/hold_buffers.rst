@@ -1,6 +1,10 @@
 Hold buffers of the base layout
 ===============================
 
+This record reads the layouts of release 1.0. The chains of release 1.1 are
+stitched on the clock tree; runs/scan_order.rst has their figures beside
+these.
+
 The base layout of run closure-signoff (built from commit 2f59c75) repairs
 hold to +15 ps at FF on extracted wires. We read where its hold buffers sit,
 so that a later recovery knows which paths they serve. The margin and the
@@ -51,7 +55,32 @@ same clock tree.
 Breakdown
 ---------
 
-===================.. csv-table::
+``make hold-buffers`` on the release 1.0 layouts (commit c17e9a1, rebuilt
+from commit c3d1245, whose layouts are the same), read on 2026-12-24. The
+guarded layout is read with ``PNR_DIR=build/eco/pnr
+HOLD_ROUTED_SPEF=build/pnr/5_route.spef``, since it has no routed SPEF of its
+own. Each buffer is counted once, in the class of the worst hold path through
+it; "mixed" counts those whose paths also end in another class. Area is the
+LEF footprint.
+
+.. csv-table:: Hold buffers by class, release 1.0
+   :header: class, base buffers, base um2, base mixed, guarded buffers, guarded um2, guarded mixed
+
+   scan links, 7710, 458.66, 83, 7919, 470.85, 83
+   core_clk registers, 1214, 71.15, 81, 1269, 74.36, 82
+   fft_clk registers, 11, 0.64, 0, 11, 0.64, 0
+   FIFO entries into core_clk, 0, 0.00, 0, 0, 0.00, 0
+   SRAM inputs, 767, 61.48, 5, 777, 62.07, 5
+   SRAM outputs into registers, 0, 0.00, 0, 0, 0.00, 0
+   input ports to registers, 353, 23.62, 0, 353, 23.62, 0
+   registers to output ports, 0, 0.00, 0, 0, 0.00, 0
+   all, 10055, 615.55, 169, 10329, 631.53, 170
+
+The input-port class holds the 16 ``scan_in`` links and the functional
+inputs (``fft_data`` and the ready inputs). The guarded layout adds 274
+buffers, 209 of them in the scan class.
+
+.. csv-table:: Worst and median tree of each class, base layout, at FF
    :header: class, startpoint, endpoint, depth, chain ps, slack ps, without ps
 
    scan, "``u_cg_writer.en_q``", "``u_grid_writer.older_q[1][0]/SI``", 2, 190.0, 68.2, -121.7
@@ -65,36 +94,49 @@ Breakdown
    port, "``fft_data[31]``", "``u_fft_fifo.port_data_q[31]/D``", 1, 33.3, 20.3, -13.0
 
 In each class the first row is the worst tree (least slack without the chain)
-and the second the median one (for fft_clk they are alike). Figures are at FF. Medians of slack without the chain: scan links +10.5 ps, core_clk
-+16.0, fft_clk +13.6, SRAM inputs -16.5 and ports -13.0.
+and the second the median one (for fft_clk they are alike). Medians of slack
+without the chain: scan links +10.5 ps, core_clk +16.0, fft_clk +13.6, SRAM
+inputs -16.5 and ports -13.0.
 
 Scan links
 ----------
 
-The 5,944 buffered links are short (median 3.4 um between the flops, 20 over
-20 um), and only 144 of them join two flops on one leaf clock net. What the
-buffers make up for is skew between leaves, not wire. The worst links start
-at clock-gate enable flops such as ``u_cg_writer.en_q``, which are clocked
-from their gate's clock net near the root and launch well before the leaves.
+The chains of release 1.0 were stitched by location at global placement. Of
+their 20,594 links (20,562 from flop to flop and 32 at the ports), the
+census of ``make hold-buffers`` finds:
 
-For a recovery
---------------
+.. csv-table:: Scan links of the release 1.0 base layout
+   :header: link, links, with a hold buffer at the scan input, share
 
-- Scan links are three quarters of the buffers and took 3,983 of the 4,088
-  buffers that the 15 ps margin added after routing. A chain order that keeps
-  consecutive flops on one clock leaf, or a lockup latch where a chain moves
-  between leaves, would remove most of them. Functional paths would not move.
-- Scan shift runs at 100 MHz, where a hold margin serves no purpose beyond
-  the uncertainty, so a separate, lower margin for SI endpoints would be
-  enough. The repair takes one margin for all endpoints.
-- Enable flops at the root gates should end chains or follow a lockup
-  element, since their early clock costs the deepest chains.
-- SRAM write data and the ``fft_data`` inputs needed buffers even at 5 ps and
-  would keep them at a lower margin.
-- The same estimate (each buffer giving its path's mean delay, wires fixed)
-  keeps 2,665 buffers at a 5 ps margin but only 7,684 at 15 ps against the
-  10,055 present. It undercounts by about a quarter, so it ranks the classes
-  but gives no count for a lower margin.
+   two flops on one leaf net, 5613, 144, 2.6 %
+   two flops on two leaf nets, 14949, 5676, 38.0 %
+   at a port, 32, 9, 28 %
+
+The guarded layout has 5,611 links within one leaf (143 buffered) and 14,961
+between leaves (5,696 buffered). The census counts a link as buffered when a
+hold buffer drives its scan input; the class table above counts buffers, and
+a tree of two or three buffers serves one link.
+
+The buffered links are short (median 3.4 um between the flops), so what the
+buffers make up for is skew between leaves, not wire. A one-off session on
+the tree-stage database of release 1.0, before any repair (its script is not
+kept in the repository), read each scan input's hold slack at placement
+parasitics and each clock pin's arrival. Less the difference of the two
+arrivals, a link within one leaf had +25.8 ps at the median, one between
+sibling leaves +22.9 ps, and one between leaves that meet eight levels up the
+tree +5.0 ps: the timer's pessimism on the clock paths below the common net
+costs a link between leaves about 6 ps at the median and up to 20 ps where
+the leaves meet near the root. The worst links start
+at the root gates' enable flops, such as ``u_cg_writer.en_q``, which are
+clocked from their gate's input near the root, about 145 ps before the
+leaves.
+
+An estimate before any layout run: were the links between leaves buffered as
+rarely as those within one leaf (2.6 %), the 14,949 would need about 390
+buffered links instead of 5,676. The scan class holds 1.3 buffers per
+buffered link, so about 7,000 of the 7,710 scan buffers would go, and the base
+would keep about 3,000. The record of the change (runs/scan_order.rst) has
+what the layout then gave.
 
 Checks and what was not settled
 -------------------------------
@@ -114,9 +156,15 @@ Checks and what was not settled
   are buffers of other repairs sized to an HB master and are not counted.
 - The shift mode does not time registers behind clock gates in our OpenSTA
   and OpenROAD sessions, because a clock gate whose test enable is held at 1
-  passes no rising edge there. The sign-off's timer is documented to time
-  such registers, but its shift paths were not read for this record. The sign-off reports identical worst hold slack in the
-  two modes (+15.4 ps at FF), which fits, but proves nothing.
+  passes no rising edge there. The sign-off's timer times them: its
+  shift-mode run at FF on the release 1.0 base (``signoff run --only
+  placement,routing,slack,power``, read on 2026-12-24 with
+  ``scripts/si_hold.py``) reports a hold slack for all 20,578 scan inputs.
+  Links within one leaf had +16.4 ps at the least and +25.5 ps at the median,
+  links between leaves +15.4 and +25.1 ps, and the 16 links from the scan_in
+  ports +21.7 and +32.5 ps. The worst, +15.4 ps, is
+  ``u_pdsch_compactor.entry_q[11][109]`` to ``entry_q[6][109]/SI``, between
+  two leaves; it is also the worst hold path of the functional mode.
 - Only FF was timed. The SS and TT corners have more hold slack in the
   sign-off, so they are not expected to bind.
 - The session found 61 drivers without parasitics in the SPEF. They were not

@@ -32,3 +32,7 @@ eco-3,c0c4599,eco,35.0,0,14.2,0,0,,,"as eco-2 with balanced chains (ten chains a
 record-eco-3,c0c4599,signoff,47.9,0,14.0,0,0,13481.4,80732,"signoff --only (figure checks) --record on the eco-3 layout in a clean clone: 10 passed; renewed the redm_eco rows of runs/signoff.csv; 179 moved or resized by the sign-off's count"
 head-bench-checks,4f03f41,signoff,,,,,,,,"signoff --only lock,design,bench,coverage,mutants,gatesim on both levels after merging the bound checks: all pass; mutants 93.3 % all and 85 % control by the design's own bench; survivor 11 caught by the bound checks, survivor 17 remains"
 release-1.0,c17e9a1,signoff,47.9,0,14.0,0,0,13481.4,80732,"make signoff SIGNOFF_ARGS=--release in a clean clone: SIGNOFF PASS redm (29 checks, 54 min) and redm_eco (30 checks, 52 min); floorplan check and own checks pass on both layouts (scan shift 16 chains, reset-x, SLVT 4.6 / 4.8 %, idle 7.6 / 7.7 %); base figures equal closure-signoff"
+tree-order-1,uncommitted,layout,,,,,,,,"chains stitched on the clock tree by a walk down it, DLLx1 lockup latches on the launch leaf (10); 19,027 of 20,562 links within one leaf; 4,345 hold buffers by make hold-buffers (10,055 in release 1.0); own idle power 0.676 mW (0.670 in release 1.0); ECO stage stopped: no core_clk chain with room for the count flops"
+tree-order-3,d5b79f5,signoff,48.2,0,12.5,0,0,13099.8,74435,"walk with the gather tree cut over all chains, enable flops at chain ends, one latch; 4,390 hold buffers; signoff --only placement,routing,slack,power in the working build; guarded revision 37 moved and 163 resized; own checks pass"
+release-1.1-try,d5b79f5,signoff,48.2,0,12.5,0,0,13099.8,74435,"make signoff SIGNOFF_ARGS=--release in a clean clone: base level 27 checks passed, failed clocks (port skew: six enable flops at chain ends drive scan outputs, 247.7 ps at SS against 50.9) and record (cell area and wire length moved); stopped in the guarded level"
+tree-order-4,d3a1363,layout,,,,,,,,"enable flops inside chains behind DHLx1 latches on the capture leaf (6 latches); 4,431 hold buffers at the stages; the latches borrow at SS and read zero setup slack; guarded revision 38 moved and 193 resized (231, over the goal of 200)"

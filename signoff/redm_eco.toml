@@ -38,11 +38,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched in the layout"
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, placed at the clock tree stage between flops on differently clocked leaves; each is transparent while its capture flop's clock is high and feeds only the next flop's scan input, which the scan mux ignores in the functional mode"
-
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

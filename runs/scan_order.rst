@@ -1,0 +1,180 @@
+Scan chains stitched on the clock tree
+======================================
+
+Release 1.0 stitched the chains by location after global placement, before
+the clock tree existed. Three quarters of its 10,055 hold buffers served scan
+links, and they made up for skew between clock leaves, not for wire
+(runs/hold_buffers.rst). Release 1.1 stitches the chains again once the tree
+is built, from the tree's own leaves, and gives most of those buffers back.
+The function, RTL, constraints, repair margins, die, floorplan, macros and
+the clock tree are those of release 1.0; the tree is built on the same
+placement and is the same tree.
+
+The chain order
+---------------
+
+``flow/scan_order.tcl``, sourced by the clock tree stage after the tree is
+built and both modes' constraints are read, and before any repair:
+
+- Each clock's scan flops are ordered by a walk down its tree. At every clock
+  net the walk goes to the nearest of the net's own flops and subtrees (a
+  subtree by its centroid), from where it stands; it leaves a subtree at the
+  subtree's last flop. Consecutive flops therefore share a leaf wherever they
+  can, a chain that leaves a leaf goes to the nearest leaf below the same
+  buffer, and leaves that meet only near the root follow each other only
+  where a branch is used up. The walk starts at the north-west corner of the
+  core, beside the scan ports.
+- The walk is cut into the clock's chains at the even split, as before
+  (14 ``core_clk`` chains of 1,367 flops, 2 ``fft_clk`` chains of 720). The
+  chains take their clock's ports west to east by the mean x of their flops.
+  No chain ends on a synchronizer's first stage.
+- The ``u_cg_gather`` tree is walked on its own and cut over all 14
+  ``core_clk`` chains, each of which ends on its share (about 177 flops). The
+  guarded revision adds ten count flops on that gate's leaves, each ahead of a
+  flop of that tree in a chain with room, and each chain can take only one
+  more flop within the even split (1,368). A walk that kept the tree whole put
+  it in two chains, and the ECO stage stopped: "no chain of core_clk has room
+  for u_bank_arbiter.refusals[2][0]" (trial run tree-order-1).
+- The chains of global placement stay in ``scan_chains_placed.txt`` and serve
+  the placer only. ``scan_chains.txt`` is written by the clock tree stage and
+  lists the lockup latches on lines of their own.
+
+Lockup latches
+--------------
+
+Links within one leaf and between sibling leaves need none: at the tree stage,
+before repair, the 1,548 links between leaves of the final order had a median
+hold slack of +23.7 ps, and only the links launched by the root gates'
+enable flops were far short (-71.8, -18.3 and -18.4 ps). An enable flop is
+clocked from its gate's input, about 145 ps before the leaves. The runs tried
+three ways to give those links a lockup element, and none served:
+
+- A DLLx1 on the launch flop's leaf, the usual lockup latch (tree-order-1):
+  on an enable flop its clock is ungated and runs in idle. With ten such
+  latches, four of them after enable flops, the own idle power check read
+  0.676 mW against 0.670 mW for release 1.0, the rise being in the
+  registers' share (0.247 against 0.241 mW).
+- The enable flop at a chain's end (tree-order-3): it then drives a scan
+  output and counts as a port register. The release run of that commit
+  (d5b79f5, run release-1.1-try) failed the sign-off's port skew: the six
+  enable flops stood 247.7 ps at SS from the mean arrival of the port
+  registers, against 50.9 ps.
+- A DHLx1, transparent while the clock is high, on the capture flop's leaf
+  (tree-order-4): at SS the enable flop is clocked at about 111 ps and its
+  loaded output reaches the latch at 300.9 ps, after the capture leaf has
+  opened it at 279.1 ps (``u_cg_cand.en_q``). The latch borrows 34 ps, and
+  the timer reads a setup slack of zero at it in every scene. The repair then
+  works on those endpoints, and the ECO stage's rounds never reach their aim:
+  that run's guarded revision moved 38 and resized 193 base cells, 231
+  against the goal of 200.
+
+The flow therefore inserts no latch (``scan_lockup_after_enable`` is 0) and
+the hold repair buffers those few links, as before. The latch code, the chain
+file's ``lockup`` lines and the checks that trace latches stay, and were seen
+to work in tree-order-1 and tree-order-4 (floorplan check, scan shift with
+latches, and scan shift failing on a cut latch input).
+
+The runs that decided it
+------------------------
+
+All runs are from the same synthesized netlist and placement as release 1.0,
+at four threads, in the working build. Hold buffers are the repair's
+``RSZ-0032`` counts per stage and ``make hold-buffers`` on the final layout.
+
+.. csv-table:: Trial runs
+   :header: run, order and latches, latches, links within one leaf, hold buffers at the tree stage, at global route, after routing, final (make hold-buffers)
+
+   release 1.0, "by location, none", 0, "5,613", "3,200", "2,807", "4,088", "10,055"
+   tree-order-1, "walk; DLLx1 on the launch leaf below 0 ps, between root gates' trees and after enable flops", 10, "19,027", "1,324", "2,041", "1,018", "4,345"
+   tree-order-2, "as 1 with the gather tree cut over all chains", 23, "19,014", "-", "-", "-", "stopped at routing"
+   tree-order-3, "as 2; enable flops end chains; latch below 0 ps, or below 15 ps between root gates' trees", 1, "19,012", "1,057", "2,328", "1,045", "4,390"
+   tree-order-4, "as 3 with enable flops inside chains; DHLx1 on the capture leaf", 6, "19,014", "1,037", "2,384", "1,008", "4,431"
+   tree-order-5, "as 4 with no latch", 0, "19,014", "building at the stop", "", "", ""
+
+- tree-order-1 showed the gain: 19,027 of 20,562 links within one leaf, and
+  the scan class of hold buffers fell from 7,710 to 738. Its ECO stage
+  stopped on the chain balance: the gather tree lay in two chains, and
+  "no chain of core_clk has room" for the ten count flops.
+- tree-order-2 cut the gather tree over all chains. Its rule put a latch in
+  every link between root gates' trees, 22 of them, most with ample slack
+  (up to +344 ps), and was stopped at routing.
+- tree-order-3 is the layout of commit d5b79f5. Its ECO stage passed with 37
+  moved and 163 resized base cells (200 by the sign-off's goal, at its
+  limit), and its own checks passed (scan shift on 16 chains, reset-x,
+  SLVT 4.7 %, idle power 0.669 mW). Run release-1.1-try, ``make signoff
+  SIGNOFF_ARGS=--release`` in a clean clone of d5b79f5, passed 27 checks of
+  the base level and failed two: clocks (port skew, above) and record, since
+  the cell area and wire length moved beyond the recorded figures. The run
+  was stopped in the guarded level.
+- tree-order-4 and tree-order-5: above. Tree-order-5 is the flow at the
+  stop, and had not finished building.
+
+Release 1.0 against tree-order-3
+--------------------------------
+
+Sign-off figures of ``signoff run signoff/redm.toml --only
+placement,routing,slack,power`` on each base layout, in the working build;
+the tree-order-3 figures equal those of run release-1.1-try. Hold buffers
+from ``make hold-buffers``, idle power from ``make check-idle-power`` (TT, the
+own check).
+
+.. csv-table:: Base revision
+   :header: figure, release 1.0 (c17e9a1), tree-order-3 (d5b79f5)
+
+   hold buffers, "10,055 (615.6 um2)", "4,390 (278.2 um2)"
+   on scan links, "7,710 (458.7 um2)", "720 (42.0 um2)"
+   on core_clk registers, "1,214 (71.2 um2)", "2,221 (130.0 um2)"
+   on fft_clk registers, "11 (0.6 um2)", "63 (3.7 um2)"
+   on SRAM inputs, "767 (61.5 um2)", "873 (69.4 um2)"
+   on input ports, "353 (23.6 um2)", "495 (31.5 um2)"
+   on output ports, "0", "18 (1.6 um2)"
+   placed cells, "80,089", "74,435"
+   cell area, "13,428.0 um2", "13,099.8 um2"
+   wire length, "723,457 um", "705,698 um"
+   setup slack, func, SS, "+60.5 ps", "+48.2 ps"
+   hold slack, func, FF, "+15.4 ps", "+12.5 ps"
+   setup slack, shift, SS, "+3.490 ns", "+3.410 ns"
+   hold slack, shift, FF, "+15.4 ps", "+12.5 ps"
+   power at the workload, "60.387 mW", "60.373 mW"
+   idle standard-cell power (own check, TT), "0.670 mW", "0.669 mW"
+
+The functional classes gained buffers: core_clk registers from 1,214 to
+2,221, most of them placed at the tree stage and at global route, in deeper
+trees (604 of depth two against 263). Their median slack on extracted wires
+is +47.1 ps against +37.4 ps, so the repair on estimated wires overshot on
+them; why the new order moves them was not found. The worst hold path at FF
+is now an SRAM input (``u_grid_writer.issue_data_q[29]`` to
+``g_bank[1]...wd_in[29]``, +12.5 ps).
+
+Worst SI hold paths
+-------------------
+
+The sign-off's shift mode at FF, read with ``scripts/si_hold.py`` from each
+run's timing output:
+
+.. csv-table:: Hold slack at the scan inputs, shift mode, FF
+   :header: link, release 1.0 links, min, median, tree-order-3 links, min, median
+
+   within one leaf, "5,613", +16.4 ps, +25.5 ps, "19,012", +15.2 ps, +25.0 ps
+   between leaves, "14,949", +15.4 ps, +25.1 ps, "1,549", +17.5 ps, +26.7 ps
+   from a scan_in port, 16, +21.7 ps, +32.5 ps, 16, +25.5 ps, +33.5 ps
+
+Worst before: ``u_pdsch_compactor.entry_q[11][109]`` to ``entry_q[6][109]/SI``,
++15.4 ps, between leaves. Worst after:
+``g_bank[0].u_bank_port.read_engine[2]`` to ``read_engine[0]/SI``, +15.2 ps,
+within one leaf. Both are held by the repair's 15 ps margin; the links within
+one leaf now carry about 400 of the scan buffers.
+
+Guarded revision
+----------------
+
+On release 1.0 the ECO stage's layout holds 10,329 hold buffers; on
+tree-order-3 it holds 4,394, with 37 moved and 163 resized base cells. The
+guarded revision of tree-order-4 broke the goal (231), as above. No guarded
+revision of the new order was signed off.
+
+Pictures
+--------
+
+``runs/routed_tree_order_3.png`` is the routed base of tree-order-3. The
+floorplan, macros and clock tree are those of release 1.0.

@@ -91,13 +91,27 @@ Open:
 - Survivor 11 is caught by the bound clock-gate check, which runs as an extra
   bench and so does not count at a release. The release bars pass on the
   design's own bench (93.3 % and 85 %).
-- Commits after c17e9a1 add the bound checks, the grid writer proof, the
-  hold-buffer record and documents. They did not go through a whole sign-off.
-  `signoff run --only lock,design,bench,coverage,mutants,gatesim` passed on
-  both levels at commit 4f03f41 (run head-bench-checks).
-- The 15 ps hold margin costs 10,055 hold buffers, three quarters of them on
-  scan links (`runs/hold_buffers.rst`). Recovering them is left for a later
-  revision.
+- Commits after c3d1245 change the flow (the chains) and did not go through a
+  whole sign-off; c3d1245 itself (release 1.0 with the bound checks, the grid
+  writer proof and records) gave SIGNOFF PASS at both levels with the release
+  bars in a clean clone.
+- Release 1.1 (chains stitched on the clock tree, to give back the scan-link
+  hold buffers) is not signed off. The flow at the head of main stitches the
+  chains again once the tree is built, by a walk down the tree, and the
+  trial layouts hold about 4,400 hold buffers against 10,055
+  (`runs/scan_order.rst`). The layout of commit d5b79f5 (run tree-order-3:
+  4,390 hold buffers, setup +48.2 ps, hold +12.5 ps, 60.373 mW, idle
+  0.669 mW) passed 27 checks of the base level's release run and failed the
+  port skew, because its chains ended on root gate enable flops, and the
+  record. Keeping those flops inside the chains with a lockup latch failed
+  otherwise (idle power, or borrowing that the repair reads as zero setup
+  slack and an ECO over its goal), so the flow at the head now gives their
+  links hold buffers. That layout was still building at the stop: it has no
+  figures, no guarded revision, no renewed `runs/signoff.csv` and no release
+  run. Until then, release 1.0 (commit c17e9a1) is the signed-off release,
+  and it stays buildable as it is.
+- On the new order the functional hold buffers rose (core_clk registers
+  1,214 to 2,221), over-repaired on estimated wires; the cause was not found.
 - The synthesized size is about 63,000 cells, not the planned 52,000; every
   bank count from 12 to 18 gave about the same (`runs/trial_netlist.rst`), so
   the bank count stays at 16.
@@ -129,13 +143,17 @@ rumur (protocol models, outside CI) and Python 3.
 - `make handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of
   both revisions, in `build/handoff/` and `build/eco/handoff/`.
 - `make signoff`: rebuilds both revisions from synthesis to GDS (the guarded
-  one by the ECO stage), runs each level's whole sign-off (about 45 minutes
-  each at 4 cores), the ECO proof and the own checks, and fails unless all
-  pass. `SIGNOFF_LEVELS=redm` judges the base alone.
+  one by the ECO stage), runs each level's whole sign-off, the ECO proof and
+  the own checks, and fails unless all pass. One level's sign-off took 54
+  minutes at four jobs on a quiet machine (release 1.0) and 96 minutes with
+  other runs beside it (release-1.1-try); the whole target with the release
+  bars took 277 minutes in a clean clone. Start a release run early in a
+  session. `SIGNOFF_LEVELS=redm` judges the base alone.
   `SIGNOFF_ARGS=--release` applies the release bars, and
   `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (the two do not combine).
 - `make hold-buffers`: the breakdown of the base layout's hold buffers by
-  path class.
+  path class, with a census of the scan links (`runs/hold_buffers.rst`).
+  `scripts/si_hold.py` reads the sign-off's hold slack at every scan input.
 - `make eco-src`, `make eco-bench`, `make eco-bench-gather`: the late change's
   patched sources and its benches.
 - `make eco-gds`, `make eco-equiv`: the ECO stage on the base's routed
