@@ -89,7 +89,7 @@ at four threads, in the working build. Hold buffers are the repair's
    tree-order-2, "as 1 with the gather tree cut over all chains", 23, "19,014", "-", "-", "-", "stopped at routing"
    tree-order-3, "as 2; enable flops end chains; latch below 0 ps, or below 15 ps between root gates' trees", 1, "19,012", "1,057", "2,328", "1,045", "4,390"
    tree-order-4, "as 3 with enable flops inside chains; DHLx1 on the capture leaf", 6, "19,014", "1,037", "2,384", "1,008", "4,431"
-   tree-order-5, "as 4 with no latch", 0, "19,014", "building at the stop", "", "", ""
+   tree-order-5, "as 4 with no latch (the flow at commit 2091693)", 0, "19,014", "1,055", "2,035", "1,164", "4,255"
 
 - tree-order-1 showed the gain: 19,027 of 20,562 links within one leaf, and
   the scan class of hold buffers fell from 7,710 to 738. Its ECO stage
@@ -106,8 +106,19 @@ at four threads, in the working build. Hold buffers are the repair's
   the base level and failed two: clocks (port skew, above) and record, since
   the cell area and wire length moved beyond the recorded figures. The run
   was stopped in the guarded level.
-- tree-order-4 and tree-order-5: above. Tree-order-5 is the flow at the
-  stop, and had not finished building.
+- tree-order-4: above.
+- tree-order-5 is the flow at commit 2091693, built in the working build at
+  the end of the session. ``make hold-buffers`` counts 4,255 hold buffers
+  (269.9 um2): 743 on scan links, 2,023 on core_clk registers, 63 on
+  fft_clk registers, 892 on SRAM inputs and 534 on input ports. Of its 20,594
+  scan links, 19,014 join flops on one leaf (402 with a hold buffer) and
+  1,548 join two leaves (317). The enable flops' links carry buffer chains
+  (``u_cg_writer.en_q``: four buffers, 139.3 ps). The flow's timing after the
+  post-route repair: setup +36.5 ps at SS, hold +10.8 ps at FF, short of the
+  15 ps repair margin on some path that the repair did not reach; the
+  arbiter loop keeps +214.8 ps. It had no sign-off run, and its ECO stage was
+  still running at the stop (its repair reported 314 base cells resized
+  before the final count).
 
 Release 1.0 against tree-order-3
 --------------------------------
