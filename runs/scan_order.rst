@@ -116,9 +116,14 @@ at four threads, in the working build. Hold buffers are the repair's
   (``u_cg_writer.en_q``: four buffers, 139.3 ps). The flow's timing after the
   post-route repair: setup +36.5 ps at SS, hold +10.8 ps at FF, short of the
   15 ps repair margin on some path that the repair did not reach; the
-  arbiter loop keeps +214.8 ps. It had no sign-off run, and its ECO stage was
-  still running at the stop (its repair reported 314 base cells resized
-  before the final count).
+  arbiter loop keeps +214.8 ps. It had no sign-off run. Its ECO stage
+  finished: the patch started from -262.8 ps at SS, the repair ended at
+  +35.1 ps with the arbiter loop at +37.3 ps, and both equivalence proofs
+  passed, but the stage moved 64 and resized 222 base cells, 286 against the
+  goal of 200. So the head flow's guarded revision fails that goal; the
+  resize count follows how far the patch starts from closure, which moved
+  from -206.7 ps (release 1.0) to -238.8 ps (tree-order-3) and -262.8 ps
+  here.
 
 Release 1.0 against tree-order-3
 --------------------------------

@@ -108,8 +108,9 @@ Open:
   slack and an ECO over its goal), so the flow at the head now gives their
   links hold buffers. Its layout (run tree-order-5, working build) holds 4,255
   hold buffers, with hold at +10.8 ps at FF in the flow, short of the 15 ps
-  repair margin; it has no sign-off run, no finished guarded revision, no
-  renewed `runs/signoff.csv` or frozen table, and no release run. Until then, release 1.0 (commit c17e9a1) is the signed-off release,
+  repair margin. Its guarded revision moved 64 and resized 222 base cells,
+  286 against the goal of 200, though both proofs passed. It has no sign-off
+  run, no renewed `runs/signoff.csv` or frozen table, and no release run. Until then, release 1.0 (commit c17e9a1) is the signed-off release,
   and it stays buildable as it is.
 - On the new order the functional hold buffers rose (core_clk registers
   1,214 to 2,221), over-repaired on estimated wires; the cause was not found.
