@@ -17,6 +17,55 @@ foreach {layers adjustment} $layer_adjustments {
 }
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+# The patch's cells and registers, by the names that its lines give them
+set patch_cells [dict create]
+set channel [open $::env(PATCH_FILE)]
+foreach line [split [read $channel] \n] {
+  if {[lindex $line 0] in {cell register}} { dict set patch_cells [lindex $line 1] 1 }
+}
+close $channel
+if {[dict size $patch_cells] == 0} { error "the patch file names no cell" }
+
+# GIVING BACK
+# Repair changes more base cells than its aim needs. Each base cell whose master differs from the base's is given
+# its own master again where setup at SS and hold at FF stay at their floors; otherwise the change is kept. Within
+# a round this runs before legalization and routing, so any master may be given back; after the last routing only
+# threshold swaps, which share one layout, so that the wires stay.
+set slow_scene [lindex [get_scenes] 0]
+set hold_scenes [lrange [get_scenes] 1 end]
+proc hold_wns {} {
+  global hold_scenes
+  set worst {}
+  foreach scene $hold_scenes {
+    set slack [lindex [path_summary $scene min] 0]
+    if {$worst eq {} || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc give_back {setup_floor hold_floor thresholds_only} {
+  global block db masters patch_cells slow_scene
+  set given_back 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict exists $patch_cells [plain_name $inst]]} { continue }
+    set original [dict get $masters $name]
+    set current [[$inst getMaster] getName]
+    if {$original eq $current} { continue }
+    if {$thresholds_only &&
+        [regsub {_ASAP7_75t_\w+$} $original {}] ne [regsub {_ASAP7_75t_\w+$} $current {}]} { continue }
+    # A master wider than the cell's place holds now could overlap a neighbour that took the room.
+    if {[[$db findMaster $original] getWidth] > [[$inst getMaster] getWidth]} { continue }
+    $inst swapMaster [$db findMaster $original]
+    if {[lindex [path_summary $slow_scene max] 0] >= $setup_floor && [hold_wns] >= $hold_floor} {
+      incr given_back
+    } else {
+      $inst swapMaster [$db findMaster $current]
+      incr kept
+    }
+  }
+  list $given_back $kept
+}
 
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   # ROUTED PARASITICS
@@ -30,8 +79,26 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   foreach inst [$block getInsts] { dict set names [$inst getName] [[$inst getMaster] getName] }
   global_route -start_incremental
   repair_design -slew_margin $final_slew_margin
+  # The patch's own cells and new buffers first, with every base cell marked untouchable. What that leaves short
+  # then changes base cells, which the goal of at most 200 cells moved or resized counts.
+  set untouchable {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict exists $patch_cells [plain_name $inst]] || [$inst isDoNotTouch]} { continue }
+    $inst setDoNotTouch 1
+    lappend untouchable $inst
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin
+  puts [format "eco: round %d, patch cells alone reach setup wns %.1f" $round \
+    [lindex [path_summary [lindex [get_scenes] 0] max] 0]]
+  foreach inst $untouchable { $inst setDoNotTouch 0 }
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  set setup_floor [expr {min($eco_setup_margin, [lindex [path_summary $slow_scene max] 0])}]
+  set hold_floor [expr {min($hold_margin, [hold_wns])}]
+  lassign [give_back $setup_floor $hold_floor 0] given_back kept
+  puts [format "eco: round %d, %d base cells given back their masters, %d changes kept, setup floor %.1f, hold floor %.1f" \
+    $round $given_back $kept $setup_floor $hold_floor]
 
   # LEGAL PLACES
   # Cells that kept their width this round are locked, threshold swaps too, so only new and widened cells move.
@@ -64,39 +131,11 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
 }
 
 # THRESHOLD SWAPS GIVEN BACK
-# A base cell that only changed threshold goes back to its own where setup at SS and hold at FF keep their aims, so
-# that fewer base cells count as resized. Threshold variants share one layout, so the wires stay.
+# After the last routing only threshold swaps go back, so that fewer base cells count as resized.
 read_extracted $::env(BUILD_DIR)/3_repair_swaps.spef
-set slow_scene [lindex [get_scenes] 0]
-set hold_scenes [lrange [get_scenes] 1 end]
-proc hold_wns {} {
-  global hold_scenes
-  set worst {}
-  foreach scene $hold_scenes {
-    set slack [lindex [path_summary $scene min] 0]
-    if {$worst eq {} || $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
 set setup_floor [expr {min($eco_setup_aim, [lindex [path_summary $slow_scene max] 0])}]
 set hold_floor [expr {min($hold_margin - 5, [hold_wns])}]
-set given_back 0
-set kept 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [string match *eco_* $name]} { continue }
-  set original [dict get $masters $name]
-  set current [[$inst getMaster] getName]
-  if {$original eq $current} { continue }
-  if {[regsub {_ASAP7_75t_\w+$} $original {} ] ne [regsub {_ASAP7_75t_\w+$} $current {}]} { continue }
-  $inst swapMaster [$db findMaster $original]
-  if {[lindex [path_summary $slow_scene max] 0] >= $setup_floor && [hold_wns] >= $hold_floor} {
-    incr given_back
-  } else {
-    $inst swapMaster [$db findMaster $current]
-    incr kept
-  }
-}
+lassign [give_back $setup_floor $hold_floor 1] given_back kept
 puts "eco: $given_back threshold swaps of base cells given back, $kept kept"
 global_connect
 
