@@ -16,7 +16,11 @@ foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
 # The patch's cells and registers, by the names that its lines give them
 set patch_cells [dict create]
 set channel [open $::env(PATCH_FILE)]
@@ -28,9 +32,10 @@ if {[dict size $patch_cells] == 0} { error "the patch file names no cell" }
 
 # GIVING BACK
 # Repair changes more base cells than its aim needs. Each base cell whose master differs from the base's is given
-# its own master again where setup at SS and hold at FF stay at their floors; otherwise the change is kept. Within
-# a round this runs before legalization and routing, so any master may be given back; after the last routing only
-# threshold swaps, which share one layout, so that the wires stay.
+# its own master again where setup at SS and hold at FF stay at their floors and no slew or capacitance limit is
+# newly broken; otherwise the change is kept. Within a round this runs before legalization and routing, so any
+# master no wider than the cell's present one may go back; after the last routing only threshold swaps, which
+# share one layout, so that the wires stay.
 set slow_scene [lindex [get_scenes] 0]
 set hold_scenes [lrange [get_scenes] 1 end]
 proc hold_wns {} {
@@ -42,10 +47,14 @@ proc hold_wns {} {
   }
   return $worst
 }
+proc rule_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
 proc give_back {setup_floor hold_floor thresholds_only} {
   global block db masters patch_cells slow_scene
   set given_back 0
   set kept 0
+  set rule_floor [rule_violations]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict exists $patch_cells [plain_name $inst]]} { continue }
@@ -57,7 +66,8 @@ proc give_back {setup_floor hold_floor thresholds_only} {
     # A master wider than the cell's place holds now could overlap a neighbour that took the room.
     if {[[$db findMaster $original] getWidth] > [[$inst getMaster] getWidth]} { continue }
     $inst swapMaster [$db findMaster $original]
-    if {[lindex [path_summary $slow_scene max] 0] >= $setup_floor && [hold_wns] >= $hold_floor} {
+    if {[lindex [path_summary $slow_scene max] 0] >= $setup_floor && [hold_wns] >= $hold_floor &&
+        [rule_violations] <= $rule_floor} {
       incr given_back
     } else {
       $inst swapMaster [$db findMaster $current]
@@ -65,6 +75,43 @@ proc give_back {setup_floor hold_floor thresholds_only} {
     }
   }
   list $given_back $kept
+}
+
+# A base cell with its own master again that stands away from its base place goes back there where nothing else
+# stands, so that it no longer counts as moved. The goal counts moved and resized cells apart, so a widened cell
+# that legalization moved counts twice.
+proc place_back {} {
+  global block masters places patch_cells put_back
+  set put_back [dict create]
+  set restored 0
+  set away 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict exists $patch_cells [plain_name $inst]]} { continue }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} { continue }
+    lassign [dict get $places $name] base_x base_y orient
+    lassign [$inst getLocation] x y
+    if {$x == $base_x && $y == $base_y} { continue }
+    incr away
+    set right [expr {$base_x + [[$inst getMaster] getWidth]}]
+    set top [expr {$base_y + [[$inst getMaster] getHeight]}]
+    set free 1
+    foreach other [$block getInsts] {
+      if {$other eq $inst} { continue }
+      set box [$other getBBox]
+      if {[$box xMin] < $right && [$box xMax] > $base_x && [$box yMin] < $top && [$box yMax] > $base_y} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      $inst setLocation $base_x $base_y
+      $inst setOrient $orient
+      dict set put_back $name 1
+      incr restored
+    }
+  }
+  list $restored $away
 }
 
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
@@ -99,13 +146,18 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   lassign [give_back $setup_floor $hold_floor 0] given_back kept
   puts [format "eco: round %d, %d base cells given back their masters, %d changes kept, setup floor %.1f, hold floor %.1f" \
     $round $given_back $kept $setup_floor $hold_floor]
+  lassign [place_back] restored away
+  puts "eco: round $round, $restored of $away base cells with their own masters put back in their base places"
+  # Cells given back or put back may leave a net short of the slew margin.
+  repair_design -slew_margin $final_slew_margin
 
   # LEGAL PLACES
-  # Cells that kept their width this round are locked, threshold swaps too, so only new and widened cells move.
+  # Cells that kept their width this round are locked, threshold swaps too, so only new and widened cells move,
+  # and those put back in their base places, which the legalizer may still shift if padding wants it.
   set statuses {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $names $name]} { continue }
+    if {![dict exists $names $name] || [dict exists $put_back $name]} { continue }
     if {[[$db findMaster [dict get $names $name]] getWidth] != [[$inst getMaster] getWidth]} { continue }
     lappend statuses [list $inst [$inst getPlacementStatus]]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }

@@ -36,3 +36,13 @@ tree-order-1,uncommitted,layout,,,,,,,,"chains stitched on the clock tree by a w
 tree-order-3,d5b79f5,signoff,48.2,0,12.5,0,0,13099.8,74435,"walk with the gather tree cut over all chains, enable flops at chain ends, one latch; 4,390 hold buffers; signoff --only placement,routing,slack,power in the working build; guarded revision 37 moved and 163 resized; own checks pass"
 release-1.1-try,d5b79f5,signoff,48.2,0,12.5,0,0,13099.8,74435,"make signoff SIGNOFF_ARGS=--release in a clean clone: base level 27 checks passed, failed clocks (port skew: six enable flops at chain ends drive scan outputs, 247.7 ps at SS against 50.9) and record (cell area and wire length moved); stopped in the guarded level"
 tree-order-4,d3a1363,layout,,,,,,,,"enable flops inside chains behind DHLx1 latches on the capture leaf (6 latches); 4,431 hold buffers at the stages; the latches borrow at SS and read zero setup slack; guarded revision 38 moved and 193 resized (231, over the goal of 200)"
+eco-5-0,db48d87,eco,35.1,0,14.8,0,0,,,"guarded revision on tree-order-5; after routing -262.8 ps; repair to the 50 ps aim and threshold give-back after routing; 64 moved and 222 resized (286 by the goal, over 200); arbiter loop +37.3 ps; both proofs complete"
+eco-5-a,uncommitted,eco,35.2,0,17.5,0,0,,,"as eco-5-0 with the patch's own cells repaired first, base cells untouchable; 60 moved and 175 resized (235)"
+eco-5-b,uncommitted,eco,,,,,,,,"patch taken from the inputs of 23 base inverters with inverters of its own, patch cells first, give-back in each round: after routing -322.8 ps, worse than -262.8; stopped in round 2 when a cell given back a wider master overlapped its neighbour"
+eco-5-c,9e60b6a,eco,35.0,0,16.9,0,0,,,"patch cells first and give-back of base masters in each round before legalization, no wider master; 56 moved and 152 resized (208)"
+eco-5-e,uncommitted,eco,35.0,0,16.9,0,0,,,"as eco-5-c, base cells with their own masters put back in their base places where four sites either side are clear: none qualified; 208"
+eco-5-f,uncommitted,eco,,,,,,,,"put back with no clearance and the cells put back locked: legalization stopped on overlaps in round 2 (DPL-0033); the same with -skip_cell_moves: the repair had moved no cell"
+eco-5-g,uncommitted,eco,36.0,0,14.0,0,0,,,"put back with no clearance, cells put back left to the legalizer: 58 moved and 135 resized (193), but 4 slew violations: rebuffer710 given back INVxp33 drove 352 ps against 320"
+eco-5-h,uncommitted,eco,35.0,0,16.9,0,0,,,"put back where two sites either side are clear: none qualified; 208"
+eco-5-i,uncommitted,eco,,,,,,,,"threshold swaps alone before sizing of base cells: 48 moved and 167 resized (215)"
+eco-5-j,uncommitted,eco,35.1,0,14.0,0,0,,,"as eco-5-g with no master given back that breaks a slew or capacitance limit, and repair_design after putting back: 58 moved and 134 resized (192), 0 slew and capacitance violations; the flow at the next commit"
