@@ -125,42 +125,54 @@ at four threads, in the working build. Hold buffers are the repair's
   from -206.7 ps (release 1.0) to -238.8 ps (tree-order-3) and -262.8 ps
   here.
 
-Release 1.0 against tree-order-3
---------------------------------
+Before and after
+----------------
 
-Sign-off figures of ``signoff run signoff/redm.toml --only
-placement,routing,slack,power`` on each base layout, in the working build;
-the tree-order-3 figures equal those of run release-1.1-try. Hold buffers
-from ``make hold-buffers``, idle power from ``make check-idle-power`` (TT, the
-own check).
+Sign-off figures. Release 1.0 and tree-order-3: ``signoff run
+signoff/redm.toml --only placement,routing,slack,power`` on each base layout
+in the working build (the tree-order-3 figures equal those of run
+release-1.1-try). Release 1.1: run record-1.1-base, the whole sign-off of the
+base level with ``--record`` in the working build at commit 858cd0d (SIGNOFF
+PASS, 28 checks). Hold buffers from ``make hold-buffers``, idle power from
+``make check-idle-power`` (TT, the own check). Shift-mode setup is the worst
+of register and output setup.
 
 .. csv-table:: Base revision
-   :header: figure, release 1.0 (c17e9a1), tree-order-3 (d5b79f5)
+   :header: figure, release 1.0 (c17e9a1), tree-order-3 (d5b79f5), release 1.1 (858cd0d)
 
-   hold buffers, "10,055 (615.6 um2)", "4,390 (278.2 um2)"
-   on scan links, "7,710 (458.7 um2)", "720 (42.0 um2)"
-   on core_clk registers, "1,214 (71.2 um2)", "2,221 (130.0 um2)"
-   on fft_clk registers, "11 (0.6 um2)", "63 (3.7 um2)"
-   on SRAM inputs, "767 (61.5 um2)", "873 (69.4 um2)"
-   on input ports, "353 (23.6 um2)", "495 (31.5 um2)"
-   on output ports, "0", "18 (1.6 um2)"
-   placed cells, "80,089", "74,435"
-   cell area, "13,428.0 um2", "13,099.8 um2"
-   wire length, "723,457 um", "705,698 um"
-   setup slack, func, SS, "+60.5 ps", "+48.2 ps"
-   hold slack, func, FF, "+15.4 ps", "+12.5 ps"
-   setup slack, shift, SS, "+3.490 ns", "+3.410 ns"
-   hold slack, shift, FF, "+15.4 ps", "+12.5 ps"
-   power at the workload, "60.387 mW", "60.373 mW"
-   idle standard-cell power (own check, TT), "0.670 mW", "0.669 mW"
+   hold buffers, "10,055 (615.6 um2)", "4,390 (278.2 um2)", "4,255 (269.9 um2)"
+   on scan links, "7,710 (458.7 um2)", "720 (42.0 um2)", "743 (43.7 um2)"
+   on core_clk registers, "1,214 (71.2 um2)", "2,221 (130.0 um2)", "2,023 (118.5 um2)"
+   on fft_clk registers, "11 (0.6 um2)", "63 (3.7 um2)", "63 (3.7 um2)"
+   on SRAM inputs, "767 (61.5 um2)", "873 (69.4 um2)", "892 (70.3 um2)"
+   on input ports, "353 (23.6 um2)", "495 (31.5 um2)", "534 (33.8 um2)"
+   on output ports, "0", "18 (1.6 um2)", "0"
+   placed cells, "80,089", "74,435", "74,254"
+   cell area, "13,428.0 um2", "13,099.8 um2", "13,087.1 um2"
+   wire length, "723,457 um", "705,698 um", "704,296 um"
+   setup slack, func, SS, "+60.5 ps", "+48.2 ps", "+43.5 ps"
+   hold slack, func, FF, "+15.4 ps", "+12.5 ps", "+3.1 ps"
+   setup slack, shift, SS, "+3.490 ns", "+3.410 ns", "+3.436 ns"
+   hold slack, shift, FF, "+15.4 ps", "+12.5 ps", "+3.1 ps"
+   power at the workload, "60.387 mW", "60.373 mW", "60.373 mW"
+   idle standard-cell power (own check, TT), "0.670 mW", "0.669 mW", "0.668 mW"
 
 The functional classes gained buffers: core_clk registers from 1,214 to
-2,221, most of them placed at the tree stage and at global route, in deeper
-trees (604 of depth two against 263). Their median slack on extracted wires
-is +47.1 ps against +37.4 ps, so the repair on estimated wires overshot on
-them; why the new order moves them was not found. The worst hold path at FF
-is now an SRAM input (``u_grid_writer.issue_data_q[29]`` to
-``g_bank[1]...wd_in[29]``, +12.5 ps).
+2,023 in release 1.1, most of them placed at the tree stage and at global
+route, in deeper trees (576 of depth two against 263). Their median slack
+without the chain on extracted wires is +15.9 ps, so half of them would meet
+the 15 ps margin without their buffers: the repair on estimated wires
+overshot on them. The clock tree is the same tree as release 1.0's (same
+buffer count and sinks in the tree report); why the new order moves these
+functional paths was not found.
+
+The worst hold path at FF is an SRAM data input:
+``u_grid_writer.issue_data_q[56]`` to ``g_bank[8].u_grid_bank.u_ram/wd_in[56]``,
++3.1 ps at sign-off, and the same net into ``g_bank[9]``, +6.0 ps. The flow's
+post-route repair left it at +10.8 ps, short of its 15 ps margin, with three
+hold buffers on it and 447 ps of setup slack to spare; the sign-off reads it
+7.7 ps worse than the flow. Release 1.0 held +15.4 ps. Hold passes in every
+mode and corner, but this margin is thin and is listed as open.
 
 Worst SI hold paths
 -------------------

@@ -1,30 +1,30 @@
 name,figure,value
 redm,bench_gather_re_per_cycle,3.477
-redm,cell_area_um2,13428
+redm,cell_area_um2,13087.1
 redm,core_area_um2,48977.6
 redm,die_area_um2,51426.1
 redm,excepted_endpoints,770
 redm,exceptions,8
-redm,hold_slack_ns,0.015443
+redm,hold_slack_ns,0.003121
 redm,max_delays_ns,25.9345
 redm,period_ns,1.01725
-redm,power_mw,60.3867
-redm,setup_slack_ns,0.060546
+redm,power_mw,60.3732
+redm,setup_slack_ns,0.043457
 redm,synth_cells,63208
 redm,timed_endpoints,88078
-redm,wire_length_um,723457
+redm,wire_length_um,704296
 redm_eco,bench_gather_re_per_cycle,3.436
-redm_eco,cell_area_um2,13481.4
-redm_eco,cells_moved_or_resized,179
+redm_eco,cell_area_um2,13126.3
+redm_eco,cells_moved_or_resized,192
 redm_eco,core_area_um2,48977.6
 redm_eco,die_area_um2,51426.1
 redm_eco,excepted_endpoints,770
 redm_eco,exceptions,8
-redm_eco,hold_slack_ns,0.014004
+redm_eco,hold_slack_ns,0.013178
 redm_eco,max_delays_ns,25.9345
 redm_eco,period_ns,1.01725
-redm_eco,power_mw,60.4446
-redm_eco,setup_slack_ns,0.047866
+redm_eco,power_mw,60.4314
+redm_eco,setup_slack_ns,0.043457
 redm_eco,synth_cells,65752
 redm_eco,timed_endpoints,88118
-redm_eco,wire_length_um,728730
+redm_eco,wire_length_um,709749
