@@ -107,23 +107,18 @@ at four threads, in the working build. Hold buffers are the repair's
   the cell area and wire length moved beyond the recorded figures. The run
   was stopped in the guarded level.
 - tree-order-4: above.
-- tree-order-5 is the flow at commit 2091693, built in the working build at
-  the end of the session. ``make hold-buffers`` counts 4,255 hold buffers
-  (269.9 um2): 743 on scan links, 2,023 on core_clk registers, 63 on
-  fft_clk registers, 892 on SRAM inputs and 534 on input ports. Of its 20,594
-  scan links, 19,014 join flops on one leaf (402 with a hold buffer) and
-  1,548 join two leaves (317). The enable flops' links carry buffer chains
-  (``u_cg_writer.en_q``: four buffers, 139.3 ps). The flow's timing after the
-  post-route repair: setup +36.5 ps at SS, hold +10.8 ps at FF, short of the
-  15 ps repair margin on some path that the repair did not reach; the
-  arbiter loop keeps +214.8 ps. It had no sign-off run. Its ECO stage
-  finished: the patch started from -262.8 ps at SS, the repair ended at
-  +35.1 ps with the arbiter loop at +37.3 ps, and both equivalence proofs
-  passed, but the stage moved 64 and resized 222 base cells, 286 against the
-  goal of 200. So the head flow's guarded revision fails that goal; the
-  resize count follows how far the patch starts from closure, which moved
-  from -206.7 ps (release 1.0) to -238.8 ps (tree-order-3) and -262.8 ps
-  here.
+- tree-order-5 is the flow at commit 2091693, and the base of release 1.1:
+  the base layout of commits 858cd0d and e07303b is the same. ``make
+  hold-buffers`` counts 4,255 hold buffers (269.9 um2): 743 on scan links,
+  2,023 on core_clk registers, 63 on fft_clk registers, 892 on SRAM inputs
+  and 534 on input ports. Of its 20,594 scan links, 19,014 join flops on one
+  leaf (402 with a hold buffer) and 1,548 join two leaves (317). The enable
+  flops' links carry buffer chains (``u_cg_writer.en_q``: four buffers,
+  139.3 ps). The flow's timing after the post-route repair: setup +36.5 ps at
+  SS, hold +10.8 ps at FF, short of the 15 ps repair margin on an SRAM data
+  input (below); the arbiter loop keeps +214.8 ps. Its whole sign-off with
+  ``--record`` in the working build (run record-1.1-base) gave SIGNOFF PASS,
+  port skew included, since no chain now ends on an enable flop.
 
 Before and after
 ----------------
@@ -181,28 +176,111 @@ The sign-off's shift mode at FF, read with ``scripts/si_hold.py`` from each
 run's timing output:
 
 .. csv-table:: Hold slack at the scan inputs, shift mode, FF
-   :header: link, release 1.0 links, min, median, tree-order-3 links, min, median
+   :header: link, release 1.0 links, min, median, tree-order-3 links, min, median, release 1.1 links, min, median
 
-   within one leaf, "5,613", +16.4 ps, +25.5 ps, "19,012", +15.2 ps, +25.0 ps
-   between leaves, "14,949", +15.4 ps, +25.1 ps, "1,549", +17.5 ps, +26.7 ps
-   from a scan_in port, 16, +21.7 ps, +32.5 ps, 16, +25.5 ps, +33.5 ps
+   within one leaf, "5,613", +16.4 ps, +25.5 ps, "19,012", +15.2 ps, +25.0 ps, "19,014", +16.7 ps, +25.0 ps
+   between leaves, "14,949", +15.4 ps, +25.1 ps, "1,549", +17.5 ps, +26.7 ps, "1,548", +17.4 ps, +26.9 ps
+   from a scan_in port, 16, +21.7 ps, +32.5 ps, 16, +25.5 ps, +33.5 ps, 16, +24.8 ps, +40.3 ps
 
 Worst before: ``u_pdsch_compactor.entry_q[11][109]`` to ``entry_q[6][109]/SI``,
 +15.4 ps, between leaves. Worst after:
 ``g_bank[0].u_bank_port.read_engine[2]`` to ``read_engine[0]/SI``, +15.2 ps,
-within one leaf. Both are held by the repair's 15 ps margin; the links within
-one leaf now carry about 400 of the scan buffers.
+within one leaf. Both are held by the repair's 15 ps margin. The links within
+one leaf now carry about 400 of the scan buffers. In release 1.1 (run
+record-1.1-base) the worst is ``u_grid_writer.shift_q[0][1]`` to
+``shift_q[0][2]/SI``, +16.7 ps, within one leaf. On its guarded layout
+(record-1.1-eco) the worst is ``u_grid_writer.bundle_q[2][2]`` to
+``num_cand_q[2][3]/SI``, +13.2 ps, between leaves.
 
 Guarded revision
 ----------------
 
-On release 1.0 the ECO stage's layout holds 10,329 hold buffers; on
-tree-order-3 it holds 4,394, with 37 moved and 163 resized base cells. The
-guarded revision of tree-order-4 broke the goal (231), as above. No guarded
-revision of the new order was signed off.
+The ECO stage on the tree-order-5 base first broke the goal of at most 200
+base cells moved or resized: the patch starts from -262.8 ps at SS after
+routing (release 1.0: -206.7 ps; tree-order-3: -238.8 ps), and the repair,
+aiming at 50 ps as before, moved 64 and resized 222 base cells (286 by the
+goal, which adds the two counts). The worst path at the start ran from
+``g_engine[4].u_gather_engine.win[0][3]`` through ``rebuffer1763``, an
+INVxp33 that the base repair had sized for its own loads, which gave 115 ps
+to the path once the patch's eight cells hung on it. A reading of the cones
+showed that 271 of the 286 changes lay on paths through the patch, so the
+repair was not spending its changes on base paths: the base had only 17
+endpoints under 50 ps.
+
+The stage at commit 858cd0d makes three changes to ``eco/3_repair.tcl``, and
+keeps every aim and margin:
+
+- The patch's own cells are repaired first, with every base cell marked
+  untouchable; only what that leaves short may change base cells. The patch
+  cells alone took the start from -262.8 to -188.1 ps.
+- In each round, before legalization and routing, each changed base cell is
+  given its own master again where setup at SS stays at the round's floor
+  (the 50 ps aim or the slack reached), hold at FF at its floor, and no slew
+  or capacitance limit is newly broken; a master wider than the cell's
+  present one is not given back. After the last routing only threshold
+  swaps go back, as before.
+- A base cell with its own master again that stands away from its base
+  place goes back there where no cell stands, and the legalizer may shift
+  it again. A cell that one round widened (so legalization moved it) and the
+  next gave back counted as moved.
+
+.. csv-table:: ECO trials on the tree-order-5 base (working build, four threads)
+   :header: run, change, moved, resized, goal sum, setup SS, hold FF (flow)
+
+   eco-5-0, "repair to the 50 ps aim, threshold give-back after routing (db48d87)", 64, 222, 286, +35.1 ps, +14.8 ps
+   eco-5-a, "patch cells first", 60, 175, 235, +35.2 ps, +17.5 ps
+   eco-5-b, "patch inverters in place of 23 base inverters", -, -, -, -, -
+   eco-5-c, "patch cells first, give-back each round (9e60b6a)", 56, 152, 208, +35.0 ps, +16.9 ps
+   eco-5-e/h, "as c, put back where four or two sites either side are clear", 56, 152, 208, +35.0 ps, +16.9 ps
+   eco-5-f, "put back, cells put back locked", -, -, -, -, -
+   eco-5-g, "put back, cells put back left to the legalizer", 58, 135, 193, +36.0 ps, +14.0 ps
+   eco-5-i, "threshold swaps alone before sizing base cells", 48, 167, 215, -, -
+   eco-5-j, "as g, no give-back that breaks a slew limit (858cd0d)", 58, 134, 192, +35.1 ps, +14.0 ps
+
+- eco-5-b took the patch's loads off base inverters by inverters of its own
+  from the inverters' inputs. The start fell to -322.8 ps, 60 ps worse, and
+  the run stopped when a cell given back a wider master overlapped its
+  neighbor; the patch change was dropped and wider masters are no longer
+  given back.
+- eco-5-f stopped in legalization (DPL-0033, overlaps among locked cells),
+  so cells put back are left unlocked. The same run with
+  ``-skip_cell_moves`` matched it step for step: the repair moves no cells.
+- eco-5-g passed every timing figure but left four slew violations:
+  ``rebuffer710``, given back its INVxp33, drove 352 ps against the 320 ps
+  limit on routed wires. eco-5-j refuses such give-backs and runs
+  ``repair_design`` after putting cells back; it has no slew or capacitance
+  violation.
+
+The stage at 858cd0d, built by ``make eco-gds eco-equiv``: 388 cells added,
+6 removed, 58 moved and 134 resized (192 by the goal); both stage netlist
+checks found 0 differing endpoints, and both equivalence proofs are complete
+(46,597 of 46,597 points in the second step). Run record-1.1-eco, the figure
+checks of the guarded level with ``--record`` (17 passed, frozen and goals
+among them; SIGNOFF PARTIAL, since it left out the rest):
+
+.. csv-table:: Guarded revision
+   :header: figure, release 1.0 (c17e9a1), release 1.1 (858cd0d)
+
+   hold buffers, "10,329 (631.5 um2)", "4,268 (270.6 um2)"
+   on scan links, "-", "745 (43.8 um2)"
+   base cells moved and resized (goal sum), "54 and 125 (179)", "58 and 134 (192)"
+   cell area, "13,481.4 um2", "13,126.3 um2"
+   wire length, "728,730 um", "709,749 um"
+   setup slack, func, SS, "+47.9 ps", "+43.5 ps"
+   hold slack, func and shift, FF, "+14.0 ps", "+13.2 ps"
+   setup slack, shift, SS, "+3.490 ns", "+3.436 ns"
+   power at the workload, "60.445 mW", "60.431 mW"
+
+The guarded layout's worst hold is a scan link between leaves in the grid
+writer (``bundle_q[2][2]`` to ``num_cand_q[2][3]/SI``, +13.2 ps); its SRAM
+input ``wd_in[56]`` holds +20.0 ps there, against +3.1 ps on the base, though
+the ECO did not touch that net's cells.
 
 Pictures
 --------
 
+``runs/routed_release_1_1.png`` and ``runs/routed_eco_release_1_1.png`` are
+the routed base and guarded layouts of release 1.1 (``make gds`` and ``make
+eco-gds`` in the working build at 858cd0d), reduced to 64 colors.
 ``runs/routed_tree_order_3.png`` is the routed base of tree-order-3. The
 floorplan, macros and clock tree are those of release 1.0.

@@ -7,81 +7,127 @@ candidates of up to four 100 MHz carriers into five aggregation-level lanes
 for the demodulator. It is one flat block in ASAP7 at 983.04 MHz with 16 grid
 banks and 5 reorder buffers (21 SRAM macros).
 
-![Routed layout](runs/routed.png)
+![Routed layout](runs/routed_release_1_1.png)
 
-The picture is the routed base revision (commit c17e9a1): grid banks in
-facing pairs along the north and south edges with their bank ports in the
-channels between them, and the reorder buffers at the east end beside the lane
-pins. The guarded revision's layout (`runs/routed_eco.png`) looks the same,
-since its ECO changes cells only in the arbiter's region.
+The picture is the routed base revision of release 1.1 (working build at
+commit 858cd0d, the same layout as e07303b): grid banks in facing pairs along
+the north and south edges with their bank ports in the channels between
+them, and the reorder buffers at the east end beside the lane pins. The
+guarded revision's layout (`runs/routed_eco_release_1_1.png`) looks the same,
+since its ECO changes cells only in the arbiter's region. Release 1.0's
+pictures are `runs/routed.png` and `runs/routed_eco.png`.
 
-## Release 1.0
+## Releases
 
 Release 1.0 is commit c17e9a1. `make signoff SIGNOFF_ARGS=--release` in a
 clean clone of it (run release-1.0) rebuilt the base revision from synthesis
 to GDS and the guarded revision by the ECO stage on the base's routed
 database, proved the ECO netlist, and gave SIGNOFF PASS at both levels with
 the release bars, followed by the floorplan check and the own checks on each
-layout (`runs/release_1_0.rst`).
+layout (`runs/release_1_0.rst`). It stays buildable as it is.
+
+Release 1.1 stitches the scan chains again once the clock tree is built, by
+a walk down the tree, so that 19,014 of 20,562 links join two flops on one
+leaf. The base layout's hold buffers fall from 10,055 to 4,255, and those on
+scan links from 7,710 to 743 (`runs/scan_order.rst`,
+`runs/hold_buffers.rst`). The ECO stage now repairs the patch's own cells
+first and gives base cells back their masters and places where timing and
+design rules allow, which keeps the guarded revision within its goal on the
+new base (192 of 200). The release candidate is commit e07303b. Its figures
+below come from runs record-1.1-base and record-1.1-eco with `--record` in
+the working build at 858cd0d, whose layouts e07303b rebuilds unchanged. The
+release run in a clean clone of e07303b is described under Status.
 
 ## Targets and results
 
-Both columns are from run release-1.0 (commit c17e9a1). The base figures
-equal those of run closure-signoff, since the base layout is rebuilt
-byte for byte.
+Release 1.0 columns are from run release-1.0 (commit c17e9a1). Release 1.1
+columns are from runs record-1.1-base (whole sign-off, SIGNOFF PASS) and
+record-1.1-eco (figure checks of the guarded level, SIGNOFF PARTIAL), both in
+the working build at commit 858cd0d, with the own checks on each layout.
 
-| target | limit | base revision | guarded revision |
-|---|---|---|---|
-| core_clk setup slack, SS, func | >= 0 | +60.5 ps | +47.9 ps |
-| fft_clk setup slack, SS, func | >= 0 | +874.2 ps | +874.2 ps |
-| hold slack, FF, func and shift | >= 0 | +15.4 ps | +14.0 ps |
-| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns | +3.490 ns |
-| arbiter loop slack, SS (flow) | one cycle; the base keeps 100 ps for the change | +244 ps | +67.5 ps |
-| port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.4 ps at SS, 11.6 ps at FF | 9.3 ps at SS, 11.6 ps at FF |
-| clock slew at registers, TT | <= 60 ps | 27.6 ps | 27.6 ps |
-| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 |
-| placed cells | | 80,089 | 80,732 (649 added, 6 removed) |
-| cells moved or resized by the ECO | <= 200 | | 179 (54 moved, 125 resized) |
-| macros and clock tree | frozen in the ECO | | unchanged (sign-off's frozen check) |
-| SRAM macros | 21 | 21 | 21 |
-| utilization, placed design at freeze | 52 % | 51.8 % placed, 53.8 % routed | 53.9 % routed |
-| core | 1.6:1 | 279.936 x 174.960 um (1.600) | same |
-| die | 1.6:1, at most 51,430 um2 | 286.848 x 179.280 um (1.600), 51,426 um2 | same |
-| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 | 3.436 |
-| SLVT share | <= 35 % of cells | 4.6 % | 4.8 % |
-| idle standard-cell power | <= 15 % of full load | 7.6 % (0.670 of 8.765 mW, TT) | 7.7 % (0.672 of 8.780 mW, TT) |
-| static IR drop | <= 3 % per rail | 1.13 % | 1.13 % |
-| power at the workload | | 60.4 mW (50.5 mW macros) | 60.4 mW (50.5 mW macros) |
-| DRC, LVS, routing | clean | clean (DRC on the deck's sampled windows) | clean |
-| scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass (ten at 1,368 flops) |
-| equivalence with the RTL | complete proof | 2,511 of 2,511 points | 2,511 and 46,597 points (two steps) |
+| target | limit | 1.0 base | 1.0 guarded | 1.1 base | 1.1 guarded |
+|---|---|---|---|---|---|
+| core_clk setup slack, SS, func | >= 0 | +60.5 ps | +47.9 ps | +43.5 ps | +43.5 ps |
+| hold slack, FF, func and shift | >= 0 | +15.4 ps | +14.0 ps | +3.1 ps | +13.2 ps |
+| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns | +3.490 ns | +3.436 ns | +3.436 ns |
+| arbiter loop slack, SS (flow) | one cycle; the base keeps 100 ps for the change | +244 ps | +67.5 ps | +214.8 ps | +40.7 ps |
+| port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.4 ps at SS | 9.3 ps at SS | passes (clocks check) | passes (clocks check) |
+| hold buffers (`make hold-buffers`) | at most 5,000 in the base | 10,055 (615.6 um2) | 10,329 (631.5 um2) | 4,255 (269.9 um2) | 4,268 (270.6 um2) |
+| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 | 63,208 | 65,752 |
+| placed cells | | 80,089 | 80,732 | 74,254 | |
+| cell area | | 13,428.0 um2 | 13,481.4 um2 | 13,087.1 um2 | 13,126.3 um2 |
+| wire length | | 723,457 um | 728,730 um | 704,296 um | 709,749 um |
+| cells moved or resized by the ECO | <= 200 | | 179 (54 moved, 125 resized) | | 192 (58 moved, 134 resized) |
+| macros and clock tree | frozen in the ECO | | unchanged | | unchanged (frozen check) |
+| SRAM macros | 21 | 21 | 21 | 21 | 21 |
+| core | 1.6:1 | 279.936 x 174.960 um (1.600) | same | same | same |
+| die | 1.6:1, at most 51,430 um2 | 286.848 x 179.280 um (1.600), 51,426 um2 | same | same | same |
+| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 | 3.436 | 3.477 | 3.436 |
+| SLVT share | <= 35 % of cells | 4.6 % | 4.8 % | 4.5 % | 4.8 % |
+| idle standard-cell power | <= 15 % of full load; must not rise | 0.670 of 8.765 mW (7.6 %) | 0.672 of 8.780 mW (7.7 %) | 0.668 of 8.756 mW (7.6 %) | 0.672 of 8.781 mW (7.7 %) |
+| static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | passes (ir check) | not run in record-1.1-eco |
+| power at the workload | must not rise in release 1.1 | 60.387 mW | 60.445 mW | 60.373 mW | 60.431 mW |
+| DRC, LVS, routing | clean | clean | clean | clean | routing clean; DRC and LVS not run in record-1.1-eco |
+| scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass |
+| equivalence with the RTL | complete proof | 2,511 points | two steps, 2,511 and 46,597 points | sign-off equiv check passes | two steps, both complete (46,597 points in the second) |
 
 Timing and power that touch the SRAMs rest on their typical-only views and are
-estimates. Hold is closed with a margin of about 15 ps at FF. The guarded
-revision's moved-or-resized figure is the sign-off's goal, the sum of 54 moved
-and 125 resized cells, so a cell that is both counts twice. 140 distinct base
-cells changed.
+estimates. The moved-or-resized figure is the sign-off's goal, the sum of the
+moved and resized counts, so a cell that is both counts twice. The release
+1.1 base's worst hold, +3.1 ps, is an SRAM data input that the flow's repair
+left short of its 15 ps margin (Status).
 
 ## Status
 
 Closed:
 
-- Both revisions sign off from one clean checkout through `make signoff`
-  with the release bars (run release-1.0).
-- The guarded revision's netlist is proved equal to the patched RTL in two
-  complete steps (`make eco-equiv`: 2,511 and 46,597 compare points). The ECO
-  stage compares each database's own netlist with the guarded synthesized
-  netlist after patching and after finishing, and stops on a difference
-  (`runs/eco_guard.rst` gives the cause of the earlier failure and the fix).
-- The base's routed netlist is proved equal to the RTL in full
-  (`make equiv-final`, 2,511 points).
-- `make handoff` builds and reads back the views of both revisions
-  (`runs/handoff.rst`); the integration notes say how they differ.
-- The layout does not depend on the thread count, and the clean clone rebuilt
-  both final DEFs byte for byte.
+- Release 1.0 signs off from one clean checkout through `make signoff` with
+  the release bars (run release-1.0), and so did c3d1245 (release 1.0 with
+  the bound checks, the grid writer proof and records).
+- Release 1.1's base level gave SIGNOFF PASS in a whole sign-off in the
+  working build (run record-1.1-base, commit 858cd0d), port skew included.
+  Its hold buffers are 4,255 against the limit of 5,000, and power and idle
+  power fell (60.373 against 60.387 mW, 0.668 against 0.670 mW). The
+  floorplan check and the own checks pass on the base and guarded layouts of
+  858cd0d.
+- The guarded revision of release 1.1 keeps the ECO's rules: 58 moved and
+  134 resized base cells (192 of 200), macros and clock tree unchanged (the
+  sign-off's frozen check), both stage netlist checks at 0 differences, and
+  both steps of `make eco-equiv` complete.
+- Release 1.0's routed netlist is proved equal to the RTL in full (`make
+  equiv-final`), and `make handoff` builds and reads back both revisions'
+  views (`runs/handoff.rst`).
+- The ECO stage compares each database's own netlist with the guarded
+  synthesized netlist after patching and after finishing, and stops on a
+  difference (`runs/eco_guard.rst`).
+- The layout does not depend on the thread count. The clean clone of
+  e07303b rebuilt the base layout with the working build's flow figures
+  (setup +36.5 ps, hold +10.8 ps, arbiter loop +214.8 ps).
 
 Open:
 
+- Release 1.1 is not yet signed off. `make signoff SIGNOFF_ARGS=--release
+  SIGNOFF_JOBS=8` followed by `make handoff` was started in a clean clone of
+  e07303b and had not finished when this README was written. Until it
+  passes, release 1.0 (commit c17e9a1) is the signed-off release. The guarded
+  level of release 1.1 has had only its figure checks in the working build
+  (run record-1.1-eco, 17 checks passed). DRC, LVS, IR drop, the function
+  checks and the proofs of the sign-off at that level wait for the release
+  run.
+- The base's worst hold is thin: +3.1 ps at FF on the SRAM data input
+  `g_bank[8].u_grid_bank.u_ram/wd_in[56]` from
+  `u_grid_writer.issue_data_q[56]`, and +6.0 ps on the same net into
+  `g_bank[9]`. The flow's post-route repair left it at +10.8 ps, short of its
+  15 ps margin, with 447 ps of setup slack to spare, and the sign-off reads
+  it 7.7 ps worse than the flow. Release 1.0 held +15.4 ps. A scripted
+  hold fix on the routed base is the next step, but it changes the base
+  under the ECO and so was not tried this late.
+- The functional hold buffers rose on the new order (core_clk registers
+  1,214 to 2,023), over-repaired on estimated wires, on the same clock tree.
+  The cause was not found.
+- No lockup latch serves the links from root gate enable flops
+  (`runs/scan_order.rst`), so the flow inserts none and buffers those links
+  (`u_cg_writer.en_q`: four hold buffers, 139.3 ps).
 - Mutant survivor 17 (`rtl/grid_writer.v`, `ev_symbol[3]` read as 0) stays a
   survivor of the sign-off's mutants check. `make proof-grid-writer` proves
   that it changes no output of the grid writer under two input rules, which
@@ -91,29 +137,6 @@ Open:
 - Survivor 11 is caught by the bound clock-gate check, which runs as an extra
   bench and so does not count at a release. The release bars pass on the
   design's own bench (93.3 % and 85 %).
-- Commits after c3d1245 change the flow (the chains) and did not go through a
-  whole sign-off; c3d1245 itself (release 1.0 with the bound checks, the grid
-  writer proof and records) gave SIGNOFF PASS at both levels with the release
-  bars in a clean clone.
-- Release 1.1 (chains stitched on the clock tree, to give back the scan-link
-  hold buffers) is not signed off. The flow at the head of main stitches the
-  chains again once the tree is built, by a walk down the tree, and the
-  trial layouts hold about 4,400 hold buffers against 10,055
-  (`runs/scan_order.rst`). The layout of commit d5b79f5 (run tree-order-3:
-  4,390 hold buffers, setup +48.2 ps, hold +12.5 ps, 60.373 mW, idle
-  0.669 mW) passed 27 checks of the base level's release run and failed the
-  port skew, because its chains ended on root gate enable flops, and the
-  record. Keeping those flops inside the chains with a lockup latch failed
-  otherwise (idle power, or borrowing that the repair reads as zero setup
-  slack and an ECO over its goal), so the flow at the head now gives their
-  links hold buffers. Its layout (run tree-order-5, working build) holds 4,255
-  hold buffers, with hold at +10.8 ps at FF in the flow, short of the 15 ps
-  repair margin. Its guarded revision moved 64 and resized 222 base cells,
-  286 against the goal of 200, though both proofs passed. It has no sign-off
-  run, no renewed `runs/signoff.csv` or frozen table, and no release run. Until then, release 1.0 (commit c17e9a1) is the signed-off release,
-  and it stays buildable as it is.
-- On the new order the functional hold buffers rose (core_clk registers
-  1,214 to 2,221), over-repaired on estimated wires; the cause was not found.
 - The synthesized size is about 63,000 cells, not the planned 52,000; every
   bank count from 12 to 18 gave about the same (`runs/trial_netlist.rst`), so
   the bank count stays at 16.
@@ -150,7 +173,7 @@ rumur (protocol models, outside CI) and Python 3.
   minutes at four jobs on a quiet machine (release 1.0) and 96 minutes with
   other runs beside it (release-1.1-try); the whole target with the release
   bars took 277 minutes in a clean clone. Start a release run early in a
-  session. `SIGNOFF_LEVELS=redm` judges the base alone.
+  session. `SIGNOFF_JOBS` sets the sign-off's jobs (four by default). `SIGNOFF_LEVELS=redm` judges the base alone.
   `SIGNOFF_ARGS=--release` applies the release bars, and
   `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (the two do not combine).
 - `make hold-buffers`: the breakdown of the base layout's hold buffers by
