@@ -163,11 +163,14 @@ functional paths was not found.
 
 The worst hold path at FF is an SRAM data input:
 ``u_grid_writer.issue_data_q[56]`` to ``g_bank[8].u_grid_bank.u_ram/wd_in[56]``,
-+3.1 ps at sign-off, and the same net into ``g_bank[9]``, +6.0 ps. The flow's
-post-route repair left it at +10.8 ps, short of its 15 ps margin, with three
-hold buffers on it and 447 ps of setup slack to spare; the sign-off reads it
-7.7 ps worse than the flow. Release 1.0 held +15.4 ps. Hold passes in every
-mode and corner, but this margin is thin and is listed as open.
++3.1 ps at sign-off, and the same net into ``g_bank[9]``, +6.0 ps. The
+post-route repair met its 15 ps margin on the wires it estimated for the
+three hold buffers it put there. Once those nets were routed the path stood
+at +10.8 ps in the flow, and the sign-off reads it 7.7 ps worse: the data
+path is 3.9 ps faster and the SRAM's clock, through ``sram_clock6669``,
+3.8 ps later. The path has 447 ps of setup slack. Release 1.0 held +15.4 ps.
+Hold passes in every mode and corner, but this margin is thin and is listed
+as open.
 
 Worst SI hold paths
 -------------------

@@ -117,11 +117,13 @@ Open:
 - The base's worst hold is thin: +3.1 ps at FF on the SRAM data input
   `g_bank[8].u_grid_bank.u_ram/wd_in[56]` from
   `u_grid_writer.issue_data_q[56]`, and +6.0 ps on the same net into
-  `g_bank[9]`. The flow's post-route repair left it at +10.8 ps, short of its
-  15 ps margin, with 447 ps of setup slack to spare, and the sign-off reads
-  it 7.7 ps worse than the flow. Release 1.0 held +15.4 ps. A scripted
-  hold fix on the routed base is the next step, but it changes the base
-  under the ECO and so was not tried this late.
+  `g_bank[9]`. The post-route repair met its 15 ps margin with the wires it
+  estimated for its new hold buffers, but once those nets were routed the
+  path stood at +10.8 ps, and the sign-off's extraction reads it 7.7 ps
+  worse (the data path 3.9 ps faster, the SRAM's clock 3.8 ps later). The
+  path has 447 ps of setup slack. Release 1.0 held +15.4 ps. A second repair
+  round on the routed wires, as the ECO stage has, is the fix; it changes
+  the base under the ECO, so it was not tried this late.
 - The functional hold buffers rose on the new order (core_clk registers
   1,214 to 2,023), over-repaired on estimated wires, on the same clock tree.
   The cause was not found.
