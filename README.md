@@ -106,10 +106,13 @@ Closed:
 
 Open:
 
-- Release 1.1 is not yet signed off. `make signoff SIGNOFF_ARGS=--release
-  SIGNOFF_JOBS=8` followed by `make handoff` was started in a clean clone of
-  e07303b and had not finished when this README was written. Until it
-  passes, release 1.0 (commit c17e9a1) is the signed-off release. The guarded
+- Release 1.1 is not yet signed off at both levels. `make signoff
+  SIGNOFF_ARGS=--release SIGNOFF_JOBS=8` followed by `make handoff` runs in a
+  clean clone of e07303b (`runs/release_1_1.rst`). Its base level gave
+  SIGNOFF PASS with the release bars (29 checks, record included), and the
+  floorplan check and the own checks passed. The guarded level and the
+  hand-off had not finished when this README was written. Until they pass,
+  release 1.0 (commit c17e9a1) is the signed-off release. The guarded
   level of release 1.1 has had only its figure checks in the working build
   (run record-1.1-eco, 17 checks passed). DRC, LVS, IR drop, the function
   checks and the proofs of the sign-off at that level wait for the release
