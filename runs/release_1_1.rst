@@ -32,4 +32,26 @@ sign-off jobs.
 Guarded level
 -------------
 
-Running when this record was written.
+The ECO stage rebuilt the guarded layout byte-identical to the working
+build's (58 cells moved, 134 resized, 160 distinct), and ``make eco-equiv``
+completed both proofs. Then::
+
+  SIGNOFF PASS redm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  frozen       5 of 5 items passed
+  PASS  goals        3 of 3 items passed
+  PASS  record       17 of 17 items passed
+  check_floorplan: all passed
+  check-scan-shift: PASS 16 chains
+  check-reset-x: PASS rtl and synth
+  check-vt: PASS SLVT share 4.8% against at most 35%
+  check-idle-power: PASS idle standard-cell power 7.7% of full load, against at most 15%
+
+The figures equal those of run record-1.1-eco: setup +43.5 ps at SS, hold
++13.2 ps at FF in both modes, power 60.431 mW, 192 moved or resized against
+the goal of 200. Every check that record-1.1-eco left out (function,
+proofs, crossings, grid, IR drop, DRC, LVS) passed here.
+
+``make signoff`` ended with status 0 after 196 minutes (18:17 to 21:33 on
+one machine, eight sign-off jobs, nothing else running after the first half
+hour). ``make handoff`` followed in the same clone and had not finished when
+this record was written.

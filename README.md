@@ -33,17 +33,20 @@ scan links from 7,710 to 743 (`runs/scan_order.rst`,
 `runs/hold_buffers.rst`). The ECO stage now repairs the patch's own cells
 first and gives base cells back their masters and places where timing and
 design rules allow, which keeps the guarded revision within its goal on the
-new base (192 of 200). The release candidate is commit e07303b. Its figures
-below come from runs record-1.1-base and record-1.1-eco with `--record` in
-the working build at 858cd0d, whose layouts e07303b rebuilds unchanged. The
-release run in a clean clone of e07303b is described under Status.
+new base (192 of 200). Release 1.1 is commit e07303b. `make signoff
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=8` in a clean clone of it (run
+release-1.1) gave SIGNOFF PASS at both levels with the release bars, with
+the floorplan check and the own checks on each layout
+(`runs/release_1_1.rst`). Both final DEFs equal those of the working build at
+858cd0d, where runs record-1.1-base and record-1.1-eco wrote
+`runs/signoff.csv`, and the release's record check compared both levels with
+it.
 
 ## Targets and results
 
 Release 1.0 columns are from run release-1.0 (commit c17e9a1). Release 1.1
-columns are from runs record-1.1-base (whole sign-off, SIGNOFF PASS) and
-record-1.1-eco (figure checks of the guarded level, SIGNOFF PARTIAL), both in
-the working build at commit 858cd0d, with the own checks on each layout.
+columns are from run release-1.1 (commit e07303b), whose figures equal those
+of runs record-1.1-base and record-1.1-eco in the working build at 858cd0d.
 
 | target | limit | 1.0 base | 1.0 guarded | 1.1 base | 1.1 guarded |
 |---|---|---|---|---|---|
@@ -54,7 +57,7 @@ the working build at commit 858cd0d, with the own checks on each layout.
 | port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.4 ps at SS | 9.3 ps at SS | passes (clocks check) | passes (clocks check) |
 | hold buffers (`make hold-buffers`) | at most 5,000 in the base | 10,055 (615.6 um2) | 10,329 (631.5 um2) | 4,255 (269.9 um2) | 4,268 (270.6 um2) |
 | synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 | 63,208 | 65,752 |
-| placed cells | | 80,089 | 80,732 | 74,254 | |
+| placed cells | | 80,089 | 80,732 | 74,254 | 74,636 |
 | cell area | | 13,428.0 um2 | 13,481.4 um2 | 13,087.1 um2 | 13,126.3 um2 |
 | wire length | | 723,457 um | 728,730 um | 704,296 um | 709,749 um |
 | cells moved or resized by the ECO | <= 200 | | 179 (54 moved, 125 resized) | | 192 (58 moved, 134 resized) |
@@ -65,9 +68,9 @@ the working build at commit 858cd0d, with the own checks on each layout.
 | gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 | 3.436 | 3.477 | 3.436 |
 | SLVT share | <= 35 % of cells | 4.6 % | 4.8 % | 4.5 % | 4.8 % |
 | idle standard-cell power | <= 15 % of full load; must not rise | 0.670 of 8.765 mW (7.6 %) | 0.672 of 8.780 mW (7.7 %) | 0.668 of 8.756 mW (7.6 %) | 0.672 of 8.781 mW (7.7 %) |
-| static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | passes (ir check) | not run in record-1.1-eco |
+| static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | passes (ir check) | passes (ir check) |
 | power at the workload | must not rise in release 1.1 | 60.387 mW | 60.445 mW | 60.373 mW | 60.431 mW |
-| DRC, LVS, routing | clean | clean | clean | clean | routing clean; DRC and LVS not run in record-1.1-eco |
+| DRC, LVS, routing | clean | clean | clean | clean | clean |
 | scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass |
 | equivalence with the RTL | complete proof | 2,511 points | two steps, 2,511 and 46,597 points | sign-off equiv check passes | two steps, both complete (46,597 points in the second) |
 
@@ -81,42 +84,30 @@ left short of its 15 ps margin (Status).
 
 Closed:
 
-- Release 1.0 signs off from one clean checkout through `make signoff` with
-  the release bars (run release-1.0), and so did c3d1245 (release 1.0 with
-  the bound checks, the grid writer proof and records).
-- Release 1.1's base level gave SIGNOFF PASS in a whole sign-off in the
-  working build (run record-1.1-base, commit 858cd0d), port skew included.
-  Its hold buffers are 4,255 against the limit of 5,000, and power and idle
-  power fell (60.373 against 60.387 mW, 0.668 against 0.670 mW). The
-  floorplan check and the own checks pass on the base and guarded layouts of
-  858cd0d.
+- Release 1.1 (commit e07303b) signs off from one clean checkout through
+  `make signoff` with the release bars at both levels (run release-1.1), with
+  the floorplan check and the own checks on both layouts. Its base holds
+  4,255 hold buffers against the limit of 5,000 (10,055 in release 1.0), and
+  power and idle power fell (60.373 against 60.387 mW, 0.668 against
+  0.670 mW).
 - The guarded revision of release 1.1 keeps the ECO's rules: 58 moved and
   134 resized base cells (192 of 200), macros and clock tree unchanged (the
   sign-off's frozen check), both stage netlist checks at 0 differences, and
   both steps of `make eco-equiv` complete.
-- Release 1.0's routed netlist is proved equal to the RTL in full (`make
-  equiv-final`), and `make handoff` builds and reads back both revisions'
+- Release 1.0 (commit c17e9a1, run release-1.0) stays buildable as it is.
+  Its routed netlist is proved equal to the RTL in full (`make
+  equiv-final`), and `make handoff` built and read back both revisions'
   views (`runs/handoff.rst`).
 - The ECO stage compares each database's own netlist with the guarded
   synthesized netlist after patching and after finishing, and stops on a
   difference (`runs/eco_guard.rst`).
-- The layout does not depend on the thread count. The clean clone of
-  e07303b rebuilt the base layout with the working build's flow figures
-  (setup +36.5 ps, hold +10.8 ps, arbiter loop +214.8 ps).
+- The layout does not depend on the thread count, and the clean clone
+  rebuilt both final DEFs of release 1.1 byte for byte.
 
 Open:
 
-- Release 1.1 is not yet signed off at both levels. `make signoff
-  SIGNOFF_ARGS=--release SIGNOFF_JOBS=8` followed by `make handoff` runs in a
-  clean clone of e07303b (`runs/release_1_1.rst`). Its base level gave
-  SIGNOFF PASS with the release bars (29 checks, record included), and the
-  floorplan check and the own checks passed. The guarded level and the
-  hand-off had not finished when this README was written. Until they pass,
-  release 1.0 (commit c17e9a1) is the signed-off release. The guarded
-  level of release 1.1 has had only its figure checks in the working build
-  (run record-1.1-eco, 17 checks passed). DRC, LVS, IR drop, the function
-  checks and the proofs of the sign-off at that level wait for the release
-  run.
+- `make handoff` for release 1.1 runs in the clean clone after the sign-off
+  and had not finished when this README was written.
 - The base's worst hold is thin: +3.1 ps at FF on the SRAM data input
   `g_bank[8].u_grid_bank.u_ram/wd_in[56]` from
   `u_grid_writer.issue_data_q[56]`, and +6.0 ps on the same net into
