@@ -53,5 +53,12 @@ proofs, crossings, grid, IR drop, DRC, LVS) passed here.
 
 ``make signoff`` ended with status 0 after 196 minutes (18:17 to 21:33 on
 one machine, eight sign-off jobs, nothing else running after the first half
-hour). ``make handoff`` followed in the same clone and had not finished when
-this record was written.
+hour). ``make handoff`` followed in the same clone and ended with status 0 after
+11 minutes. It wrote GDS, LEF, Liberty and SPEF for SS, TT and FF, the
+netlists and both SDCs of each revision, and read them back::
+
+  check_lef: redm.lef is 286.848 x 179.280 um with 759 signal pins equal to the ports of redm.v and supplies VDD and VSS; both SDCs read without a warning
+  check_corner SS: redm_ss.spef annotates all 77412 nets with a load (60 nets without a load ...)   base
+  check_corner SS: redm_ss.spef annotates all 77794 nets with a load (61 nets without a load ...)   guarded
+
+The TT and FF lines of both revisions read the same.

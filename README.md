@@ -90,6 +90,8 @@ Closed:
   4,255 hold buffers against the limit of 5,000 (10,055 in release 1.0), and
   power and idle power fell (60.373 against 60.387 mW, 0.668 against
   0.670 mW).
+- `make handoff` in the same clean clone built and read back both
+  revisions' views of release 1.1 (`runs/release_1_1.rst`).
 - The guarded revision of release 1.1 keeps the ECO's rules: 58 moved and
   134 resized base cells (192 of 200), macros and clock tree unchanged (the
   sign-off's frozen check), both stage netlist checks at 0 differences, and
@@ -106,8 +108,6 @@ Closed:
 
 Open:
 
-- `make handoff` for release 1.1 runs in the clean clone after the sign-off
-  and had not finished when this README was written.
 - The base's worst hold is thin: +3.1 ps at FF on the SRAM data input
   `g_bank[8].u_grid_bank.u_ram/wd_in[56]` from
   `u_grid_writer.issue_data_q[56]`, and +6.0 ps on the same net into
