@@ -32,6 +32,9 @@ include scripts/checks.mk
 # LATE CHANGE
 include eco/eco.mk
 
+# METAL-ONLY CHANGE
+include meco/meco.mk
+
 # SIGN-OFF
 lock:
 	signoff lock

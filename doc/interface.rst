@@ -153,6 +153,7 @@ type packet             words fields
                               w1: 8:0 first RB, 17:9 RB count.
                               w2: 13:0 DMRS symbol bitmap
 6    clear flags        1     w0: 7:0 flags to clear
+7    flag mask          1     w0: 7:0 flags to mask (metal-only revision only)
 ==== ================== ===== =====================================================
 
 - Tables and the clear take effect when the last word is accepted.
@@ -254,6 +255,13 @@ flag  name                   set by
 
 Flags are cleared by a clear packet or a core reset. A flag set in the same
 cycle as its clear stays set.
+
+In the metal-only revision, a flag mask packet (type 7) loads an 8-bit mask
+when its word is accepted, at the edge at which a clear would act. A flag whose
+mask bit is set is not raised by its event from the next cycle on. A flag that
+is already set stays set until cleared, and a masked event in the cycle of its
+flag's clear leaves the flag clear. The core reset clears the mask. In the base
+and guarded revisions, type 7 is an unknown type and sets ``cfg_error``.
 
 Resets
 ------

@@ -309,6 +309,80 @@ their first guard grant and the ``guard`` run fails at lane 0 beat 436, while
 ``count_clears`` fails in S+26, as its note says, and every other case fails
 as well.
 
+Metal-only revision
+-------------------
+
+``Redm(..., flag_mask=True)`` is the model of the flag mask. Without the
+option, type 7 stays an unknown type and every existing case is made as
+before. With it, a type 7 packet of one word whose bits 27:8 are zero loads
+the mask; any other length or a set bit in 27:8 discards it with
+``cfg_error``. Every flag event, clear, mask load and core reset is kept with
+its core cycle and the flags are replayed in cycle order at the end: in one
+cycle a clear acts, events raise their flags unless the mask as it stood
+before the cycle masks them, and a mask packet then loads. So an event in the
+cycle of a mask load is judged by the old mask, a masked event in the cycle of
+its clear leaves the flag clear, a set flag stays set under a new mask until a
+clear or a core reset, and the core reset clears flags and mask.
+
+What the model resolves to the cycle is the configuration stream itself: a
+packet discarded in the cycle after a mask packet is judged by the new mask,
+and the ``cfg_error`` of an unfinished packet that the mask packet's own
+``cfg_first`` word discards is judged by the old mask. Every other event (the
+reports, ``pdsch_missed``, ``pdsch_drop`` and ``fifo_overflow``) has only the
+model's approximate cycle, so the model refuses a flag-mask case in which such
+an event comes within 200 core cycles of a mask change or clear of its flag,
+or in which any flag changes within 200 core cycles before a core reset. The
+model does not simulate the input FIFO: a case marks each run of short blocks
+that overflows it (the interface specification says a run of blocks of 1 to 4
+REs at the full rate does), and the model takes the run as one
+``fifo_overflow`` event from its first RE to its last. Not resolved: an
+unmasked event in the cycle of its clear (the specification says it stays
+set, but the model cannot put a unit's event in a given cycle), and whether a
+clear packet that discards an unfinished packet leaves ``cfg_error`` set
+(without the option the model clears it, with the option it stays set; no case
+sends one).
+
+The case ``flag_mask`` is made with the option. It runs seven parts on
+carrier 0 separated by core resets (event kind 2). Six raise every flag, or
+every flag but ``cfg_error``, under a mask: the third of three occasions of
+one slot is SKIPPED and the two ARMED ones DROPPED, a command for an unwritten
+CORESET is REJECTED, one for a past symbol MISSED, a PDSCH command of carrier
+3, which never streams, is removed with ``pdsch_missed``, a stall of 64 cycles
+drops PDSCH REs and 44 blocks of two REs overflow the FIFO. Its extra file
+``rflags.hex`` (3 digits: valid 8, flags 7:0, a zero line at the end) holds
+the flags just before each core reset of ``event.hex``, in event order, which
+the bench checks as the reset input falls.
+
+==== ======================================================================== =====
+part what it shows                                                            flags
+==== ======================================================================== =====
+1    mask 55, and a bad packet in the next cycle, which the new mask hides    aa
+2    no valid mask: the reset cleared mask 55; mask packets with bit 27 and   ff
+     with bit 8 set are discarded with ``cfg_error``
+3    ``pdsch_missed`` set, then mask cc, which leaves it set, and a mask      3b
+     packet of two words, discarded
+4    mask 33, then a two-word mask packet, whose ``cfg_error`` alone sets     cc
+     flag 2
+5    mask 0f as the ``cfg_first`` word that cuts an unfinished packet; the    f4
+     old mask judges the discard
+6    ``cfg_error`` set, mask f4, and a clear of the masked flag clears it     0b
+7    mask 24 hides a bad packet two cycles later and a REJECTED report;       24
+     mask 00 lifts it, and a bad packet in the next cycle and a later
+     REJECTED report set both flags (``flags.hex``)
+==== ======================================================================== =====
+
+This revision's testbench keeps the guarded revision's twelve runs. Its
+config run takes the ``config`` case, checks it in full, resets the block and
+then takes ``flag_mask``; no other run and no other revision reads that
+folder. ``make meco-bench`` passes all twelve runs on the flag-mask RTL, and
+the other eleven give the same logs as the guarded bench on the guarded RTL.
+On the guarded RTL the config run fails at the first core reset of
+``flag_mask`` (flags ff, expected aa). Thirteen hand-made mutants of the mask
+logic (type 6 decoded, bits 27:9 checked, no length check, mask kept through
+reset, two swapped or rotated mask bits, mask blocking the clear, mask loaded
+a cycle late or in its own cycle, set flags hidden, a valid mask packet
+flagged as an error or clearing flags) each fail it.
+
 Decisions
 ---------
 

@@ -720,3 +720,40 @@ longest run of refusals of each revision.
   against the patched RTL, and the ECO netlist against the guarded netlist with
   every register paired by name. ``scan_mode`` stays free in both, since the
   count flops take the reset after its test-mode bypass.
+
+Metal-only change: flag mask
+----------------------------
+
+The flag mask ships as a third revision of the block, made on the guarded
+revision's routed layout in metal alone. The ``fifo_overflow`` flag rises on
+every FFT restart and hides real overflows, so the layer-1 controller masks
+flags with a new configuration packet, type 7 (format in the interface
+specification).
+
+- Decode: the packet is one word whose bits 27:8 are zero, and bits 7:0 are
+  the mask. Any other length or a set bit in 27:8 discards it and sets
+  ``cfg_error``, as for every other packet. A valid mask packet is not an
+  error.
+- Timing: the mask register ``flag_mask[7:0]`` in ``u_cfg_decoder`` loads
+  when the packet's word is accepted, at the same clock edge at which a clear
+  packet would clear its flags. Events in that cycle are judged by the old
+  mask, and events from the next cycle on by the new one.
+- Effect: a flag whose mask bit is set is not raised by its event. A flag that
+  is already set stays set until a clear packet or a core reset clears it. A
+  masked event in the same cycle as the clear of its flag leaves the flag
+  clear. Reports, queues and tables do not change.
+- Reset: the core reset clears the mask, so every flag is raised by its event
+  after reset, as in the other revisions.
+- Clocking: the mask register sits on the leaves of the configuration clock
+  gate ``u_cg_cfg``. Its enable is held by the core reset and by every last
+  word of a packet one cycle ahead of the packet's decode, so the register
+  sees an edge at every mask write and during reset. At idle the gate is
+  closed.
+- Layout: the revision starts from the guarded revision's final routed
+  database. Only connections change. The mask register and its logic use
+  spare cells of the base layout, and cells, masters and places stay as they
+  are.
+- Model and tests: the reference model's flag-mask option is this revision's
+  model. The mask cases are generated from it in their own case folder and
+  run within the configuration run of this revision's testbench, so the
+  revision keeps twelve runs.

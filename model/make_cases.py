@@ -8,8 +8,8 @@ import textwrap
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from redm_model import (CaseError, Coreset, OccasionCommand, Occasion, RateMatch, Redm, SearchSpace,
-                        clear_packet, coreset_packet, occasion_packet, pdsch_packet, rate_match_packet,
-                        search_space_packet)
+                        clear_packet, coreset_packet, flag_mask_packet, occasion_packet, pdsch_packet,
+                        rate_match_packet, search_space_packet)
 from gather_core import LANE_QUEUE, ROB_ENTRIES, GatherCore, GatherJob, dict_memory, run_occasion
 
 NB = 16
@@ -62,6 +62,8 @@ class Case:
         self.blocks = 0
         self.lead_idle = 0
         self.last_block = None
+        self.flag_mask = False          # made with the model's flag-mask option (metal-only revision)
+        self.overflows = []             # runs of short blocks that overflow the input FIFO (first, last RE)
 
     def send(self, words, first=True, last=True):
         # one packet, sent once the blocks added so far have started
@@ -688,6 +690,146 @@ def case_config():
     return case
 
 
+# METAL-ONLY REVISION CASE
+
+FM_CORESET = Coreset(bitmap(0, 48), 1, False, 6, 2, 0)     # 8 CCEs on RBs 0 to 47, one symbol
+FM_SPACE = SearchSpace(False, (0, 0, 0, 1, 0))            # one candidate at AL 8, which uses every CCE
+EMPTY_CORESET = 15                                        # never written, so a command naming it is REJECTED
+
+
+def bad_packet(kind):
+    # one word of an unknown type, discarded with cfg_error
+    return [kind << 28]
+
+
+def flag_events(case, slot, bad=True):
+    # Raises every flag once, with the words due at the block just added (symbol 12 of slot - 1).
+    # Each event's cycle depends on the block starts, the candidate generation or the FIFO's fill, so
+    # the mask must stand through the whole sequence.
+    #   pdsch_missed        carrier 3's PDSCH command for slot - 1, removed at (slot, 0); carrier 3 never streams
+    #   occasion_missed     carrier 1's command for symbol 0 of slot - 1, pending after generation, MISSED at
+    #                       (slot, 0)
+    #   occasion_skipped    the third of three carrier 0 commands for (slot, 0), SKIPPED as two are ARMED
+    #   occasion_lost       both ARMED ones, DROPPED at (slot, 1), as block (slot, 0) holds 12 of their 48 RBs
+    #   occasion_rejected   carrier 2's command for CORESET 15, generated once (slot, 0) frees a context
+    #   pdsch_drop          pdsch_ready low for 64 cycles in block (slot, 1), whose RBs 12 to 119 are PDSCH
+    #   fifo_overflow       44 blocks of two REs at the full rate, as in reset_fft
+    #   cfg_error           a one-word packet of type 0, when bad
+    case.send(coreset_packet(0, FM_CORESET))
+    case.send(search_space_packet(0, FM_SPACE))
+    case.send(pdsch_packet(3, slot - 1, 0, 14, 0, 0, 12, 0))
+    case.send(pdsch_packet(0, slot, 1, 1, 0, 12, 108, 0))
+    case.send(occasion_packet(1, slot - 1, 0, 0, 0, None, 1))
+    for rnti in (1, 2, 3):
+        case.send(occasion_packet(0, slot, 0, 0, 0, None, rnti))
+    case.send(occasion_packet(2, slot, 0, EMPTY_CORESET, 0, None, 4))
+    if bad:
+        case.send(bad_packet(0))
+    case.idle(4300)
+    case.block(0, slot, 0, 12)
+    start = case.block(0, slot, 1, 120)
+    case.event(4, start + 60 * 12, 64)
+    first = len(case.res)
+    for symbol in range(2, 13):
+        for carrier in range(4):
+            case.block(carrier, slot, symbol, 0, res=2)
+    case.overflows.append((first, len(case.res) - 1))
+
+
+def flag_checkpoint(case, slot):
+    # A core reset 150 REs into a block. The flags just before it are checked (rflags.hex), and it
+    # must clear flags and mask.
+    case.idle(100)
+    start = case.block(0, slot, 13, 24)
+    case.event(2, start + 150, 8)
+
+
+def case_flag_mask():
+    case = Case("flag_mask", "The metal-only revision's flag mask (packet type 7), in seven parts. The first six "
+                "each raise all eight flags, or all but cfg_error, under a mask, and end in a core reset (event "
+                "kind 2) before which status_flags is checked (rflags.hex, in event order). 1: mask 55 followed in "
+                "the next cycle by a packet of unknown type, which the new mask hides, so only flags 1, 3, 5 and 7 "
+                "rise (aa). 2: no valid mask after the reset, which must have cleared mask 55; a mask packet with "
+                "bit 27 set and one with bit 8 set are discarded with cfg_error, and every flag rises (ff). 3: "
+                "pdsch_missed rises, then mask cc loads and a two-word mask packet is discarded; pdsch_missed "
+                "stays set, and flags 0, 1, 4 and 5 rise (3b). 4: mask 33, then a two-word mask packet, "
+                "discarded with cfg_error, then the events without a bad packet (cc). 5: mask 0f is the "
+                "cfg_first word that cuts an unfinished packet, whose cfg_error the old mask judges, so it rises "
+                "(f4). 6: cfg_error rises, mask f4 loads and a clear of cfg_error clears it though it is masked "
+                "(0b). 7: mask 24 hides a bad packet two cycles later and a REJECTED report, then mask 00 unmasks "
+                "them, a bad packet in the next cycle and a later REJECTED report raise cfg_error and "
+                "occasion_rejected (24 at the end). The runs of short blocks overflow the input FIFO, which the model takes as one "
+                "fifo_overflow event each. Only this revision's config run reads the case.", seed=14)
+    case.flag_mask = True
+
+    # 1: a valid mask, and a bad packet in the cycle after it
+    case.block(0, 1, 12, 2)
+    case.send(flag_mask_packet(0x55))
+    case.send(bad_packet(0))
+    flag_events(case, 2)
+    flag_checkpoint(case, 2)
+
+    # 2: the reset has cleared the mask; bits 27 and 8 outside the mask field
+    case.block(0, 3, 12, 2)
+    case.send([7 << 28 | 1 << 27 | 0xFF])
+    case.send([7 << 28 | 1 << 8 | 0xFF])
+    flag_events(case, 4)
+    flag_checkpoint(case, 4)
+
+    # 3: a mask over a flag already set, and a mask packet of two words
+    case.block(0, 6, 10, 1)
+    case.send(pdsch_packet(3, 5, 0, 14, 0, 0, 12, 0))
+    case.block(0, 6, 11, 1)
+    case.idle(200)
+    case.block(0, 6, 12, 2)
+    case.send(flag_mask_packet(0xCC))
+    case.send([7 << 28 | 0x33, 0x33])
+    flag_events(case, 7)
+    flag_checkpoint(case, 7)
+
+    # 4: the two-word packet's cfg_error alone
+    case.block(0, 8, 12, 2)
+    case.send(flag_mask_packet(0x33))
+    case.send([7 << 28 | 0xCC, 0xCC])
+    flag_events(case, 9, bad=False)
+    flag_checkpoint(case, 9)
+
+    # 5: the mask packet discards an unfinished packet
+    case.block(0, 10, 12, 2)
+    case.send(search_space_packet(1, FM_SPACE)[:1], last=False)
+    case.send(flag_mask_packet(0x0F))
+    flag_events(case, 11, bad=False)
+    flag_checkpoint(case, 11)
+
+    # 6: a clear of a masked flag
+    case.block(0, 12, 12, 2)
+    case.send(bad_packet(8))
+    case.send(flag_mask_packet(0xF4))
+    case.send(clear_packet(0x04))
+    flag_events(case, 13)
+    flag_checkpoint(case, 13)
+
+    # 7: a mask that a later one lifts
+    case.block(0, 15, 0, 2)
+    case.send(flag_mask_packet(0x24))
+    case.send(clear_packet(0x00))
+    case.send(bad_packet(15))
+    case.idle(200)
+    case.block(0, 15, 1, 2)
+    case.send(occasion_packet(2, 16, 0, EMPTY_CORESET, 0, None, 5))
+    case.idle(1600)
+    case.block(0, 15, 2, 2)
+    case.send(flag_mask_packet(0x00))
+    case.send(bad_packet(15))
+    case.idle(200)
+    case.block(0, 15, 3, 2)
+    case.send(occasion_packet(2, 16, 0, EMPTY_CORESET, 0, None, 6))
+    case.idle(1600)
+    case.block(0, 15, 4, 2)
+    case.finish(200)
+    return case
+
+
 CASES = [case_workload, case_lanes, case_overlap, case_credit, case_big_coreset, case_pdsch_stall,
          case_reset_fft, case_reset_core, case_reset_both, case_slots, case_config]
 
@@ -731,6 +873,8 @@ def write_top_case(folder, case, result):
                [event << 4 | carrier << 2 | count for event, carrier, count in result["status"]], 2, 7)
     with open(os.path.join(folder, "flags.hex"), "w") as out:
         out.write(hex_line(result["flags"], 2))
+    if "reset_flags" in result:
+        write_list(os.path.join(folder, "rflags.hex"), result["reset_flags"], 3, 8)
 
 
 def write_note(folder, text):
@@ -753,7 +897,7 @@ VARIANTS = [dict(latency=6, generation_cycles=2000, gather_scale=1.0, reset_edge
 def run_case(case, debug=False):
     results = []
     for variant in VARIANTS:
-        model = Redm(NB, **variant)
+        model = Redm(NB, flag_mask=case.flag_mask, **variant)
         try:
             results.append((model.run(case), model))
         finally:
@@ -1164,6 +1308,16 @@ def main():
         write_note(folder, case.note + " " + figures)
         print("%-12s %6d REs %4d words %5d beats. %s" %
               (case.name, len(case.res), len(case.cfg), sum(len(l) for l in result["lanes"]), figures))
+    # metal-only revision
+    if not args.only or "flag_mask" in args.only:
+        case = case_flag_mask()
+        result, model = run_case(case, args.debug)
+        folder = os.path.join(args.out, case.name)
+        write_top_case(folder, case, result)
+        write_note(folder, case.note)
+        print("%-12s %6d REs %4d words %2d reports flags %02x, before each core reset %s" %
+              (case.name, len(case.res), len(case.cfg), len(result["status"]), result["flags"],
+               " ".join("%02x" % f for f in result["reset_flags"])))
     if not args.only or GUARD_GATHER in args.only:
         occasion = guard_occasion()
         for name, accept, text in GUARD_CASES:

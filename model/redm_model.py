@@ -39,6 +39,13 @@ REPORT_FLAG = {DROPPED: OCCASION_LOST, ABORTED: OCCASION_LOST, SKIPPED: OCCASION
 CORESET_ENTRY, SEARCH_SPACE_ENTRY, RATE_MATCH_ENTRY, OCCASION_COMMAND, PDSCH_COMMAND, CLEAR_FLAGS = range(1, 7)
 PACKET_WORDS = {1: 3, 2: 2, 3: 2, 4: 2, 5: 3, 6: 1}
 
+# METAL-ONLY REVISION: the flag mask packet (type 7, one word), known only with the flag-mask option
+FLAG_MASK = 7
+# With the option, a flag event that the model cannot place to the cycle (every source but the
+# configuration stream) must lie this many core cycles away from a mask change or a clear of its
+# flag, and no flag may change this many core cycles before a core reset, whose flags are checked.
+MASK_MARGIN = 200
+
 
 class CaseError(Exception):
     pass
@@ -176,6 +183,10 @@ def pdsch_packet(carrier, slot, first, length, mask, first_rb, count, dmrs):
 
 def clear_packet(flags):
     return [CLEAR_FLAGS << 28 | flags]
+
+
+def flag_mask_packet(mask):
+    return [FLAG_MASK << 28 | mask]
 
 
 # OCCASION GEOMETRY AND CANDIDATES
@@ -362,8 +373,13 @@ class Context:
 
 
 class Redm:
-    def __init__(self, nb=16, latency=6, generation_cycles=2000, gather_scale=1.0, reset_edge=3):
+    def __init__(self, nb=16, latency=6, generation_cycles=2000, gather_scale=1.0, reset_edge=3, flag_mask=False):
         self.nb = nb
+        # The flag-mask option is the model of the metal-only revision. With it, every flag event,
+        # clear, mask load and core reset is kept with its core cycle, and the flags are replayed
+        # in time order at the end (see flag_replay).
+        self.flag_mask = flag_mask
+        self.flag_ops = []
         self.ns = nb * 256
         self.latency = latency
         self.generation_cycles = generation_cycles
@@ -404,8 +420,13 @@ class Redm:
         self.discard = True
         self.block = None
 
-    def set_flag(self, mask):
-        self.flags |= mask
+    def set_flag(self, mask, time=None, source="unit", until=None):
+        # source "cfg": the configuration stream, whose cycles the model knows exactly relative to a
+        # mask packet. until: the end of an event window (the FIFO overflow of a short-block run).
+        if self.flag_mask:
+            self.flag_ops.append((time, len(self.flag_ops), "raise", mask, source, until))
+        else:
+            self.flags |= mask
 
     def report(self, time, ctx, event):
         occasion = ctx.occasion
@@ -413,7 +434,7 @@ class Redm:
         self.note(time, "ctx %d %s carrier %d count %d" % (ctx.index, EVENT_NAMES[event],
                                                            occasion.carrier, occasion.command.count))
         if event in REPORT_FLAG:
-            self.set_flag(REPORT_FLAG[event])
+            self.set_flag(REPORT_FLAG[event], time)
 
     def end(self, time, ctx, event):
         self.report(time, ctx, event)
@@ -442,21 +463,22 @@ class Redm:
         self.wait_first = False
         if first:
             if self.packet is not None:
-                self.set_flag(CFG_ERROR)
+                self.set_flag(CFG_ERROR, time, "cfg")
             self.packet = [data]
         elif self.packet is None:
-            self.set_flag(CFG_ERROR)
+            self.set_flag(CFG_ERROR, time, "cfg")
             return
         else:
             self.packet.append(data)
         if last:
             packet, self.packet = self.packet, None
             if not self.apply_packet(time, packet):
-                self.set_flag(CFG_ERROR)
+                self.set_flag(CFG_ERROR, time, "cfg")
 
     def apply_packet(self, time, words):
         kind = words[0] >> 28
-        if PACKET_WORDS.get(kind) != len(words):
+        length = 1 if kind == FLAG_MASK and self.flag_mask else PACKET_WORDS.get(kind)
+        if length != len(words):
             return False
         w = words + [0, 0]
         if kind == CORESET_ENTRY:
@@ -520,7 +542,15 @@ class Redm:
         elif kind == CLEAR_FLAGS:
             if field(w[0], 27, 8):
                 return False
-            self.flags &= ~field(w[0], 7, 0)
+            if self.flag_mask:
+                self.flag_ops.append((time, len(self.flag_ops), "clear", field(w[0], 7, 0), "cfg", None))
+            else:
+                self.flags &= ~field(w[0], 7, 0)
+        elif kind == FLAG_MASK and self.flag_mask:
+            if field(w[0], 27, 8):
+                return False
+            self.flag_ops.append((time, len(self.flag_ops), "mask", field(w[0], 7, 0), "cfg", None))
+            self.note(time, "flag mask %02x" % field(w[0], 7, 0))
         else:
             return False
         return True
@@ -622,7 +652,7 @@ class Redm:
         for command in self.pdsch_table:
             if is_past(now, command.end_time):
                 if not command.started:
-                    self.set_flag(PDSCH_MISSED)
+                    self.set_flag(PDSCH_MISSED, time)
                 continue
             if command.carrier == carrier and command.slot == slot:
                 command.started = True
@@ -682,6 +712,11 @@ class Redm:
     def run(self, case):
         events, self.word_due, self.reset_windows = self.schedule(case)
         self.case = case
+        # The model does not simulate the FIFO's fill. A case marks each run of short blocks that
+        # overflows it (first and last RE), and with the flag-mask option the run is one
+        # fifo_overflow event that lasts from its first RE to its last.
+        self.overflow_runs = {first for first, _ in getattr(case, "overflows", [])}
+        self.overflow_ends = {last for _, last in getattr(case, "overflows", [])}
         self.next_word = 0
         self.word_time = 0
         self.blocked_until = 0
@@ -693,6 +728,10 @@ class Redm:
                 if epoch != self.epoch:
                     continue
                 re = case.res[index]
+                if self.flag_mask and index in self.overflow_runs:
+                    self.overflow_start = time
+                if self.flag_mask and index in self.overflow_ends:
+                    self.set_flag(FIFO_OVERFLOW, self.overflow_start, "fifo", time)
                 if re.first:
                     self.discard = False
                     self.block_start(time, re.carrier, re.slot, re.symbol)
@@ -708,6 +747,8 @@ class Redm:
                         raise CaseError("core reset while the lanes still carry an occasion")
                     if any(c.state != FREE for c in self.contexts) or self.queue:
                         raise CaseError("core reset with an occasion in flight")
+                    if self.flag_mask:
+                        self.flag_ops.append((time, len(self.flag_ops), "reset", 0, start, None))
                     self.core_reset(time)
                 if reset_kind & 1:
                     self.fft_reset(time)
@@ -834,7 +875,7 @@ class Redm:
                 if start_occupancy >= 16:
                     block["dropping"] = True
                     block["truncate"] = True
-                    self.set_flag(PDSCH_DROP)
+                    self.set_flag(PDSCH_DROP, cycle)
                 else:
                     occupancy += 1
             if start_occupancy > 0 and cycle not in low:
@@ -846,7 +887,68 @@ class Redm:
         for block in self.pdsch_blocks:
             for position, (dmrs, data) in enumerate(block["res"]):
                 pdsch.append((block["truncate"], position == 0, dmrs, block["carrier"], block["symbol"], data))
-        return dict(lanes=self.lanes, pdsch=pdsch, status=sorted(self.reports), flags=self.flags)
+        if not self.flag_mask:
+            return dict(lanes=self.lanes, pdsch=pdsch, status=sorted(self.reports), flags=self.flags)
+        flags, reset_flags = self.flag_replay()
+        return dict(lanes=self.lanes, pdsch=pdsch, status=sorted(self.reports), flags=flags,
+                    reset_flags=reset_flags)
+
+    def flag_replay(self):
+        # The flag-mask option's flags, replayed cycle by cycle. In one cycle, a clear acts, events
+        # raise their flags unless the mask as it stood before the cycle masks them, and a mask
+        # packet then loads, so a flag set and cleared in one cycle stays set and an event in the
+        # cycle of a mask load is judged by the old mask. A core reset clears flags and mask, and
+        # the flags just before it are returned for the testbench's check. Returns the final flags
+        # and the flags before each core reset.
+        ops = sorted(self.flag_ops, key=lambda op: (op[0], op[1]))
+        flags = mask = 0
+        reset_flags = []
+        changes = []
+        index = 0
+        while index < len(ops):
+            time = ops[index][0]
+            cycle = []
+            while index < len(ops) and ops[index][0] == time:
+                cycle.append(ops[index])
+                index += 1
+            raised = cleared = 0
+            for op in cycle:
+                if op[2] == "raise":
+                    raised |= op[3]
+                elif op[2] == "clear":
+                    cleared |= op[3]
+            flags = (flags & ~cleared) | (raised & ~mask)
+            if cleared:
+                changes.append((time, cleared))
+            for op in cycle:
+                if op[2] == "mask":
+                    if op[3] != mask:
+                        changes.append((time, op[3] ^ mask))
+                    mask = op[3]
+                elif op[2] == "reset":
+                    reset_flags.append(flags)
+                    if mask:
+                        changes.append((time, mask))
+                    flags = mask = 0
+        # Events that the model places only roughly must keep clear of every change to their flag.
+        for time, _, kind, bits, source, until in ops:
+            if kind != "raise" or source == "cfg":
+                continue
+            end = until if until is not None else time
+            for when, changed in changes:
+                if changed & bits and time - MASK_MARGIN <= when <= end + MASK_MARGIN:
+                    raise CaseError("flag event %02x at %d lies within %d cycles of a mask change or clear at %d" %
+                                    (bits, time, MASK_MARGIN, when))
+        # The flags before a core reset are sampled as its input falls, so they must be still by then.
+        for time, _, kind, _, start, _ in ops:
+            if kind != "reset":
+                continue
+            for other in ops:
+                other_end = other[5] if other[5] is not None else other[0]
+                if other[2] != "reset" and start - MASK_MARGIN <= other_end and other[0] <= time:
+                    raise CaseError("flag change at %d within %d cycles before the core reset at %d" %
+                                    (other[0], MASK_MARGIN, start))
+        return flags, reset_flags
 
 
 def main():
