@@ -37,7 +37,9 @@ $(PNR_DIR)/2_globalplace.odb: $(PNR_DIR)/1_floorplan.odb $(SDC_INPUTS) $(FLOW_CO
 # Global placement stitches the chains by location; the clock tree stage stitches them again on the tree.
 $(PNR_DIR)/scan_chains_placed.txt: $(PNR_DIR)/2_globalplace.odb
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_globalplace.odb $(SDC_INPUTS) $(FLOW_COMMON) flow/3_place.tcl
+$(PNR_DIR)/globalplaced.def: $(PNR_DIR)/2_globalplace.odb
+
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_globalplace.odb $(PNR_DIR)/spare_plan.tcl $(SDC_INPUTS) $(FLOW_COMMON) flow/3_place.tcl
 	$(call run_stage,flow/3_place.tcl,3_place)
 	head -2 $(PNR_DIR)/3_place_timing.rpt
 
@@ -49,7 +51,7 @@ cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 finish: $(PNR_DIR)/final.odb
 
-LATE_INPUTS = $(SDC_INPUTS) $(SDC_SHIFT) $(FLOW_COMMON) flow/report.tcl
+LATE_INPUTS = $(SDC_INPUTS) $(SDC_SHIFT) $(FLOW_COMMON) flow/report.tcl flow/extract.tcl
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(LATE_INPUTS) flow/4_cts.tcl flow/scan_order.tcl
 	$(call run_stage,flow/4_cts.tcl,4_cts)
