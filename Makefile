@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 THREADS ?= 4
 BUILD   := build
 
-.PHONY: all rtl synth floorplan place picture check-floorplan route gds bumps signoff signoff-redm signoff-redm_eco eco-frozen \
+.PHONY: all rtl synth floorplan place picture check-floorplan route gds bumps signoff signoff-redm signoff-redm_eco signoff-redm_meco eco-frozen \
         bench bench-gather bench-sim cases cases-check model ci lock early clean
 
 all: place
@@ -35,6 +35,19 @@ include eco/eco.mk
 # METAL-ONLY CHANGE
 include meco/meco.mk
 
+# SPARE CELLS
+# The spare-cell plan is made from the globally placed layout and read by the place stage.
+$(PNR_DIR)/spare_plan.tcl: $(PNR_DIR)/globalplaced.def flow/spare_plan.py $(FLOW_SETTINGS)
+	python3 flow/spare_plan.py --def $< --settings $(FLOW_SETTINGS) --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --out $@ --report $(PNR_DIR)/spare_plan.rpt
+
+# Spare cells in red over the final layout
+OVERLAY_LEF = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+$(PNR_DIR)/spares.png: $(PNR_DIR)/final.odb scripts/layout_overlay.py
+	python3 scripts/layout_overlay.py --def $(PNR_DIR)/final.def --lef $(OVERLAY_LEF) --prefix spare_ --out $@
+
 # SIGN-OFF
 lock:
 	signoff lock
@@ -45,7 +58,7 @@ early: $(BUILD)/pnr/placed.def
 # Every level is rebuilt from the sources to GDS, then judged by the sign-off and the own checks. A level's
 # verdict must be SIGNOFF PASS.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LEVELS ?= redm redm_eco
+SIGNOFF_LEVELS ?= redm redm_eco redm_meco
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 
@@ -86,6 +99,18 @@ signoff-redm_eco: eco-gds eco-equiv $(BUILD)/eco/redm_eco.frozen.toml
 	tail -n 1 $(BUILD)/signoff_redm_eco.log | grep -q '^SIGNOFF PASS'
 	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/eco/pnr/final.def SCAN_CHAINS=$(BUILD)/eco/pnr/scan_chains.txt
 	$(MAKE) checks $(ECO_CHECKS)
+
+# The metal-only revision: the flag mask on spare cells of the guarded layout, its sign-off and the own checks on its
+# layout. Its chains are the guarded layout's, since every spare flop was on a chain from the start.
+MECO_CHECKS = CHECKS_DIR=$(BUILD)/meco/checks CHECK_LAYOUT=$(BUILD)/meco/pnr/final CHECK_CHAINS=$(BUILD)/eco/pnr/scan_chains.txt \
+              CHECK_SYNTH_NETLIST=$(BUILD)/meco/synth/redm.v CHECK_DESIGN=$(BUILD)/meco/src/design.json \
+              CHECK_BENCH=$(BUILD)/meco/src/tb/redm_tb.sv
+
+signoff-redm_meco: meco-gds
+	signoff run signoff/redm_meco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_redm_meco.log
+	tail -n 1 $(BUILD)/signoff_redm_meco.log | grep -q '^SIGNOFF PASS'
+	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/meco/pnr/final.def SCAN_CHAINS=$(BUILD)/eco/pnr/scan_chains.txt
+	$(MAKE) checks $(MECO_CHECKS)
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -610,6 +610,61 @@ placement and sign-off run records give their runs).
   lockup latch there, but no kind tried served (``runs/scan_order.rst``).
   No chain ends on a synchronizer's first stage.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layout carries 862 spare cells (about 1.1% of the placed cells) in
+54 clusters, so that a fix after tapeout can be made in metal alone. Their
+number and mix come from the largest fix that we plan for: the flag mask of
+the metal-only revision maps onto 8 flops, 24 AOI21, 14 NAND2, 13 inverters,
+9 OAI21 and 8 NOR2, and the four dense clusters beside the configuration
+decoder hold all of that between them. A fix of twice that size elsewhere
+finds about 20 grid clusters, with 20 flops and 260 gates, within 60 um.
+
+============ ===== ==================================================================
+cluster      count cells
+============ ===== ==================================================================
+grid         48    2 INVx1, BUFx2, HB1xp67, 2 NAND2x1, 2 NOR2x1, 2 AOI21x1, OAI21x1,
+                   AO22x1, XOR2x1, SDFHx1, TIELOx1
+arbiter edge 2     as a grid cluster
+dense        4     4 INVx1, BUFx2, HB1xp67, 4 NAND2x1, 3 NOR2x1, 6 AOI21x1, 3 OAI21x1,
+                   AO22x1, XOR2x1, 3 SDFHx1, TIELOx1
+============ ===== ==================================================================
+
+- Places: the plan (``flow/spare_plan.py``) runs on the globally placed
+  layout. Grid clusters stand on a 24 um grid over the core, each moved to
+  the nearest 5.4 um bin within 12 um that is free of macros and their halos,
+  outside the arbiter's region, below the top 15% of a wire-density estimate
+  of global placement (the crossbar's busiest bins) and among at least half
+  the median count of cells. Points with no such bin are dropped. The dense
+  clusters stand at the configuration decoder's centre, and two more just
+  outside the region that the arbiter's cells span (their 10th to 90th
+  percentiles), which global placement keeps sparse and the guarded revision
+  fills, so they stay off ``u_cg_gather``'s leaves.
+- Connections: each cluster's inputs are tied low by its own tie cell and its
+  outputs are open. Spare cells are inserted before detailed placement,
+  legalized with the rest and then fixed, and every repair and the ECO stage
+  leave them untouched (the tree builder stops on an untouchable sink, so the
+  flops are made untouchable once the tree and the chains are built).
+- Clocks: a spare flop is clocked from the leaves of the nearest root clock
+  gate that is off at idle (``u_cg_input``, ``u_cg_writer``, ``u_cg_cand``,
+  ``u_cg_rob`` or ``u_cg_cfg``, never ``u_cg_gather``), so a metal change
+  never touches the tree. The dense clusters' flops sit on ``u_cg_cfg``. Its
+  enable holds the core reset and ``table_write_soon``, the last word of every
+  packet one cycle ahead of its decode, and the gate registers it, so the
+  gated clock passes exactly the edge at which a decoded packet is acted on.
+  A mask packet is decoded there like a clear, so the mask register sees its
+  load edge, and it sees the reset.
+- Scan: spare flops are scan flops on the chains from the start, so a used
+  one needs no restitch and the chains stay balanced. Their data input is
+  tied low, so in shift mode they shift like any other flop.
+- Sign-off: spare flops are registers that the synthesized netlist lacks.
+  Their outputs reach only the next scan input, which ``scan_en`` held low
+  cuts off, so the equivalence checks see no output depend on them. Spare
+  gates drive nothing. Mutants are drawn in the RTL and do not meet them, and
+  the gate-level simulation starts them at random values that reach nothing.
+  The cell counts, area, leakage and placed-cell figures include them.
+
 Timing margins
 ~~~~~~~~~~~~~~
 

@@ -118,8 +118,11 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   # ROUTED PARASITICS
   read_extracted $::env(BUILD_DIR)/3_repair_round$round.spef
   set before [lindex [path_summary [lindex [get_scenes] 0] max] 0]
-  puts [format "eco: round %d starts at setup wns %.1f" $round $before]
-  if {$before >= $eco_setup_margin - 20 && $round > 1} { break }
+  set hold_before [hold_wns]
+  puts [format "eco: round %d starts at setup wns %.1f, hold wns %.1f" $round $before $hold_before]
+  if {$round > 1 && $before >= $eco_setup_margin - 20 && $hold_before >= $final_hold_margin - $final_hold_tolerance} {
+    break
+  }
 
   # REPAIR
   set names [dict create]
@@ -140,9 +143,9 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     [lindex [path_summary [lindex [get_scenes] 0] max] 0]]
   foreach inst $untouchable { $inst setDoNotTouch 0 }
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $final_hold_margin
   set setup_floor [expr {min($eco_setup_margin, [lindex [path_summary $slow_scene max] 0])}]
-  set hold_floor [expr {min($hold_margin, [hold_wns])}]
+  set hold_floor [expr {min($final_hold_margin, [hold_wns])}]
   lassign [give_back $setup_floor $hold_floor 0] given_back kept
   puts [format "eco: round %d, %d base cells given back their masters, %d changes kept, setup floor %.1f, hold floor %.1f" \
     $round $given_back $kept $setup_floor $hold_floor]
@@ -186,7 +189,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
 # After the last routing only threshold swaps go back, so that fewer base cells count as resized.
 read_extracted $::env(BUILD_DIR)/3_repair_swaps.spef
 set setup_floor [expr {min($eco_setup_aim, [lindex [path_summary $slow_scene max] 0])}]
-set hold_floor [expr {min($hold_margin - 5, [hold_wns])}]
+set hold_floor [expr {min($final_hold_margin, [hold_wns])}]
 lassign [give_back $setup_floor $hold_floor 1] given_back kept
 puts "eco: $given_back threshold swaps of base cells given back, $kept kept"
 global_connect

@@ -1,4 +1,5 @@
 import gzip
+import os
 import random
 import re
 
@@ -9,6 +10,19 @@ BUS_RE = re.compile(r"^\s*bus\s*\(\s*\"?(\w+)\"?\s*\)")
 DIRECTION_RE = re.compile(r"^\s*direction\s*:\s*(\w+)")
 FUNCTION_RE = re.compile(r"^\s*function\s*:\s*\"([^\"]*)\"")
 LOCKUP_RE = re.compile(r"scan_lockup_\d+")
+
+
+# Spare cells are named by the prefix that the flow's settings give them.
+def spare_prefix():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
+    for line in open(path):
+        match = re.match(r"^set spare_prefix (\S+)\s*$", line)
+        if match:
+            return match.group(1)
+    raise SystemExit(f"{path} sets no spare_prefix")
+
+
+SPARE_PREFIX = spare_prefix()
 SEQUENTIAL_RE = re.compile(r"^\s*(ff|latch|clock_gating_integrated_cell|statetable)\b")
 
 
@@ -183,10 +197,10 @@ class Netlist:
                     self.loads.setdefault(net, []).append((name, pin))
 
     def registers(self, cells):
-        # The scan chains' lockup latches exist only in the layout and feed only scan inputs, so they are no
-        # registers of the design; their outputs stay leaves of the simulation.
+        # The scan chains' lockup latches and the spare flops exist only in the layout and feed only scan inputs,
+        # so they are no registers of the design; their outputs stay leaves of the simulation.
         return [name for name, (master, pins) in self.instances.items() if cells[master].sequential and not cells[master].macro and not cells[master].clock_gate
-                and not LOCKUP_RE.fullmatch(name)]
+                and not LOCKUP_RE.fullmatch(name) and not name.startswith(SPARE_PREFIX)]
 
 
 # SIMULATION

@@ -223,3 +223,4 @@ foreach chain $chains port $port_indices {
 close $chain_file
 
 write_db $::env(BUILD_DIR)/2_globalplace.odb
+write_def $::env(BUILD_DIR)/globalplaced.def

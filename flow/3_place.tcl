@@ -4,11 +4,57 @@ set load_db $::env(BUILD_DIR)/2_globalplace.odb
 source $flow_dir/load.tcl
 read_sdc $::env(SDC_FUNC)
 
+# SPARE CELLS
+# Each cluster is laid out in a row at its planned site and legalized with the rest. Spare cells and their tie nets
+# are untouchable from here on, but for the flops, whose clock tree is still to be built.
+source $::env(BUILD_DIR)/spare_plan.tcl
+set scan_enable [[$block findBTerm scan_en] getNet]
+set spare_cells {}
+set spare_count 0
+foreach cluster $spare_clusters {
+  lassign $cluster name kind x y gate
+  set clock [[[$block findInst $gate] findITerm GCLK] getNet]
+  set tie [odb::dbInst_create $block [$db findMaster $spare_tie_master] ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_tie]
+  [$tie findITerm L] connect $tie_net
+  set mix [expr {$kind eq "dense" ? $spare_dense_mix : $spare_mix}]
+  set site_x [expr {round($x * $dbu)}]
+  set site_y [expr {round($y * $dbu)}]
+  set cells [list $tie]
+  foreach {master_name count} $mix {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { error "spare master $master_name is not in the libraries" }
+    set short [string tolower [lindex [split $master_name _] 0]]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend cells [odb::dbInst_create $block $master ${name}_${short}_$index]
+    }
+  }
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      switch [[$iterm getMTerm] getName] {
+        CLK { $iterm connect $clock }
+        SE { $iterm connect $scan_enable }
+        SI { }
+        default { $iterm connect $tie_net }
+      }
+    }
+    $inst setLocation $site_x $site_y
+    $inst setPlacementStatus PLACED
+    incr site_x [[$inst getMaster] getWidth]
+    if {[$inst findITerm SI] eq "NULL"} { $inst setDoNotTouch 1 }
+    lappend spare_cells $inst
+  }
+  $tie_net setDoNotTouch 1
+}
+puts "place: [llength $spare_cells] spare cells in [llength $spare_clusters] clusters"
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design_rules
 detailed_placement
 optimize_mirroring
+foreach inst $spare_cells { $inst setPlacementStatus FIRM }
 check_placement -verbose
 global_connect
 

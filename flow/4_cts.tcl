@@ -159,6 +159,17 @@ estimate_parasitics -placement
 # SCAN CHAINS ON THE TREE
 source $flow_dir/scan_order.tcl
 scan_restitch
+
+# Spare flops join the untouchable spare cells once the tree and the chains are built, since the tree builder stops
+# on an untouchable sink.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flops made untouchable"
 estimate_parasitics -placement
 
 foreach scene [get_scenes] {

@@ -1,15 +1,20 @@
 proc plain_name {object} { string map {\\ {}} [$object getName] }
 
 # EXTRACTED PARASITICS
-# The platform's rules describe one process corner, so the same file is read into every scene of both modes.
-# read_spef -corner reaches only the scene that it names, and the shift scenes would be timed without wires.
+# The router's own extraction reads about 9% more capacitance than the sign-off's extractor, which left hold at
+# SRAM inputs up to 10 ps short at sign-off. The layout is written as DEF and extracted in OpenROAD with the same
+# rules (flow/extract.tcl). The platform's rules describe one process corner, so the same file is read into every
+# scene of both modes; read_spef -corner reaches only the scene that it names. The constraints are read again
+# afterwards, because the port budgets follow the clock latency that the wires give.
 proc read_extracted {spef} {
-  global rcx_rules
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef
+  write_def $spef.def
+  exec env FLOW_SETTINGS=$::flow_dir/settings.tcl EXTRACT_DEF=$spef.def EXTRACT_SPEF=$spef \
+    openroad -no_splash -no_init -threads $::env(THREADS) -exit $::flow_dir/extract.tcl > $spef.log 2>@1
+  file delete $spef.def
   foreach scene [get_scenes] {
     read_spef -corner [get_full_name $scene] $spef
   }
+  read_mode_constraints
 }
 
 # SLACK OF ONE SCENE

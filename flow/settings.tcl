@@ -83,6 +83,35 @@ set place_density 0.60
 set sparse_patterns {u_bank_arbiter.* g_engine\[*\].u_gather_engine.*}
 set sparse_padding 2
 
+# SPARE CELLS
+# Clusters on a regular grid, with denser ones beside the configuration decoder and just outside the arbiter's
+# region, which the guarded revision fills. The plan (flow/spare_plan.py) moves a cluster off macros, off that region
+# and out of the most congested bins of a wire estimate of global placement. Inputs are tied low by a tie cell of the
+# cluster and outputs stay open. Spare flops are scan flops on the leaves of the nearest root clock gate that is off
+# at idle, and join the chains, so that a used one needs no restitch.
+set spare_prefix spare_
+set spare_pitch 24.0
+set spare_bin 5.4
+set spare_congested_share 0.15
+# A cluster's bin and its eight neighbours must hold at least this share of the median count of cells.
+set spare_least_share 0.5
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_mix {
+  INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+  AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1
+}
+# The dense clusters hold the flag mask of the metal-only revision between them: 24 AOI21, 14 NAND2, 13 inverters,
+# 9 OAI21, 8 NOR2 and 8 flops as the patch maps onto the spare types.
+set spare_dense_mix {
+  INVx1_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 3
+  AOI21x1_ASAP7_75t_R 6 OAI21x1_ASAP7_75t_R 3 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 3
+}
+# Unit, cluster count and the root gate that clocks their flops
+set spare_dense {u_cfg_decoder.* 4 u_cg_cfg.u_icg}
+# Region and cluster count
+set spare_edge {u_bank_arbiter.* 2}
+set spare_gate_exclude {u_cg_gather.u_icg}
+
 # SCAN
 # Instance patterns here and in the flow match names with their escapes removed.
 set scan_chain_count 16
@@ -124,8 +153,14 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 5
 set final_slew_margin 10
-# Hold is repaired on extracted wires with room for the late change's reroutes beside the arbiter.
-set final_hold_margin 15
+# Hold is repaired on extracted wires with room for the late change's reroutes beside the arbiter. With the
+# sign-off's extractor in the flow, single endpoints still read up to 6.2 ps less hold at sign-off than in the flow
+# (runs/flow_vs_signoff.rst), so the margin is the 10 ps target plus that, rounded up.
+set final_hold_margin 17
+# The last repair runs again on the routed wires while hold at the fast corner stays more than the tolerance short
+# of its margin.
+set final_repair_rounds 4
+set final_hold_tolerance 1
 set port_buffer_master BUFx2_ASAP7_75t_R
 set arbiter_loop_reserve 100
 set arbiter_loop_from {g_engine\[*\].u_gather_engine.* u_grid_writer.*}

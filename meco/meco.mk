@@ -14,4 +14,12 @@ $(MECO_SRC)/design.json: $(ECO_SRC)/design.json $(MECO_PATCHES) meco/meco.mk
 	cp -r $(ECO_SRC)/. $(MECO_SRC)/
 	for patch in $(MECO_PATCHES); do patch -p1 -s -d $(MECO_SRC) < $$patch || exit 1; done
 	sed -i -E 's#$(ECO_SRC)/#$(MECO_SRC)/#g' $(MECO_SRC)/design.json
+
+include tools/meco.mk
 include meco/bench.mk
+
+# The nets that the change routed again in yellow, and the spare cells in red, over the final layout
+$(MECO_BUILD)/pnr/changes.png: $(MECO_BUILD)/pnr/final.odb scripts/layout_overlay.py
+	python3 scripts/layout_overlay.py --def $(MECO_BUILD)/pnr/final.def --lef $(OVERLAY_LEF) --prefix spare_ \
+	    --nets $(MECO_BUILD)/pnr/rerouted_nets.txt --out $@
+
