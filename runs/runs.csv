@@ -49,3 +49,6 @@ eco-5-j,uncommitted,eco,35.1,0,14.0,0,0,,,"as eco-5-g with no master given back 
 record-1.1-base,858cd0d,signoff,43.5,0,3.1,0,0,13087.1,74254,"whole sign-off of the base level with --record in the working build: SIGNOFF PASS (28 checks); 4,255 hold buffers; worst hold an SRAM data input (u_grid_writer.issue_data_q[56] to g_bank[8] wd_in[56]) at FF; power 60.373 mW, own idle power 0.668 mW; floorplan check and own checks pass"
 record-1.1-eco,858cd0d,signoff,43.5,0,13.2,0,0,13126.3,,"figure checks of the guarded level with --record in the working build: 17 passed (frozen, goals, slack, clocks, electrical among them), SIGNOFF PARTIAL; 58 moved and 134 resized (192); 4,268 hold buffers; power 60.431 mW; floorplan check passes"
 release-1.1,e07303b,signoff,43.5,0,3.1,0,0,13087.1,74254,"make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8 in a clean clone: SIGNOFF PASS redm (29 checks) and redm_eco (30 checks, setup +43.5 ps, hold +13.2 ps, 192 moved or resized), record passes at both; floorplan check and own checks pass on both layouts (idle 7.6 / 7.7 %); both final DEFs equal the working build's; 196 minutes"
+hold-order-location,71b2908,finish,52.9,0,16.6,0,0,,,"clock tree stage and on from build/pnr10/3_place.odb with the chains of global placement kept (release 1.0's order): final.def equals release 1.0's; 10,055 hold buffers, core_clk 1,214 (runs/hold_by_order.rst)"
+hold-order-tree,71b2908,finish,36.5,0,10.8,0,0,,,"the same start with the chains stitched on the tree: final.def equals release 1.1's; 4,255 hold buffers, core_clk 2,023 (runs/hold_by_order.rst)"
+hold-order-fix,71b2908,finish,83.2,0,15.6,0,0,,,"tree order with the clock tree and global-route hold repairs buffering only ends that miss 5 ps: 3,599 hold buffers, core_clk 1,417; flow figures, not signed off (runs/hold_by_order.rst)"
