@@ -35,6 +35,7 @@ set nets [dict create]
 foreach net [$block getNets] { dict set nets [plain_name $net] $net }
 
 set touched [dict create]
+set untouchable {}
 set new_pins {}
 set created 0
 set moved 0
@@ -56,6 +57,14 @@ foreach line $lines {
       set net [dict get $nets $net_name]
       lappend new_pins "[$inst getName]/$pin_name"
       set old [$iterm getNet]
+      # Spare cells and their tie nets are untouchable for the repairs, so the change lifts that for its own
+      # connections and sets it again afterwards.
+      foreach object [list $inst $old $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+          $object setDoNotTouch 0
+          lappend untouchable $object
+        }
+      }
       if {$old ne "NULL"} {
         dict set touched [$old getId] $old
         $iterm disconnect
@@ -76,14 +85,19 @@ dict for {id net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   set iterm [lindex [$net getITerms] 0]
   if {$iterm ne {}} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $held
   }
   lappend rerouted [plain_name $net]
 }
 set channel [open $::env(BUILD_DIR)/rerouted_nets.txt w]
 puts $channel [join [lsort $rerouted] \n]
 close $channel
+foreach object [lsort -unique $untouchable] { $object setDoNotTouch 1 }
 puts "meco: [llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/1_metal_congestion.rpt
 
@@ -132,3 +146,8 @@ foreach scene [get_scenes] {
 }
 close $file
 puts [exec cat $report]
+
+# DESIGN RULES
+unset_case_analysis [get_ports {scan_en scan_mode}]
+report_check_types -max_slew -max_capacitance -violators > $::env(BUILD_DIR)/meco_design_rules.rpt
+read_mode_constraints

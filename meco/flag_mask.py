@@ -95,9 +95,9 @@ def find(value):
     if value in (0, M):
         fail("a function that the patch reads is constant over the patterns")
     for candidate, inverted in ((value, False), (M ^ value, True)):
-        nets = sorted(by_value.get(candidate, []), key=lambda net: (len(netlist.loads.get(net, [])), net))
+        nets = sorted(by_value.get(candidate, []))
         if nets:
-            return nets[0], inverted
+            return nets, inverted
     return None
 
 
@@ -108,9 +108,10 @@ def anchor(port, value, description):
     found = find(value)
     if found is None:
         return None
-    net, inverted = found
-    inputs[port] = net
-    say(f"anchor: {description} is {'the complement of ' if inverted else ''}{net}")
+    nets, inverted = found
+    inputs[port] = nets
+    more = f" and {len(nets) - 1} equal nets" if len(nets) > 1 else ""
+    say(f"anchor: {description} is {'the complement of ' if inverted else ''}{nets[0]}{more}")
     return f"~{port}" if inverted else port
 
 
@@ -130,7 +131,7 @@ clear_term = need("write_clear", write_clear, "the clear packet's write")
 # The mask packet's decode differs from the clear's in bit 28 alone. Where the clear's write is an AND whose inputs
 # include packet_q with bit 28 low, the other inputs are shared and only that one is built anew.
 decode_terms = None
-clear_net = inputs["write_clear"]
+clear_net = inputs["write_clear"][0]
 driver = netlist.driver.get(clear_net)
 if driver is not None and not clear_term.startswith("~"):
     master, pins = netlist.instances[driver[0]]
@@ -142,7 +143,7 @@ if driver is not None and not clear_term.startswith("~"):
     if product == write_clear and len(own) == 1:
         decode_terms = []
         for index, source in enumerate(source for source in sources if source not in own):
-            inputs[f"decode_{index}"] = source
+            inputs[f"decode_{index}"] = [source]
             decode_terms.append(f"decode_{index}")
             say(f"anchor: the clear's decode input {source} is shared")
 if decode_terms is None:
@@ -162,7 +163,7 @@ for bit in range(8):
     data = netlist.instances[name][1].get("D")
     if data is None:
         fail(f"{name} has no D net")
-    inputs[f"flag_next_{bit}"] = data
+    inputs[f"flag_next_{bit}"] = [data]
     flag_data.append(name)
     say(f"anchor: flags_q[{bit}] takes its next state from {data}")
 
@@ -195,7 +196,8 @@ with open(arguments.module, "w") as handle:
 # Inputs name their nets, registers their data and output ports, and base pins the port that now drives them.
 with open(arguments.anchors, "w") as handle:
     for port in sorted(inputs):
-        handle.write(f"input {port} {inputs[port]}\n")
+        # Every net that carries the function, so that the nearest can be taken
+        handle.write(f"input {port} {' '.join(inputs[port])}\n")
     for bit in range(8):
         handle.write(f"register {UNIT}flag_mask_q[{bit}]$_DFFE_PP_ mask_next_{bit} mask_qn_{bit}\n")
     for bit in range(8):

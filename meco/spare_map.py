@@ -57,8 +57,8 @@ for number, line in enumerate(open(arguments.anchors), 1):
     words = line.split()
     if not words:
         continue
-    if words[0] == "input" and len(words) == 3:
-        anchored[words[1]] = words[2]
+    if words[0] == "input" and len(words) >= 3:
+        anchored[words[1]] = words[2:]
     elif words[0] == "register" and len(words) == 4:
         patch_registers[words[1]] = ("register", {"D": words[2], "QN": words[3]})
     elif words[0] == "pin" and len(words) == 4:
@@ -81,6 +81,7 @@ if result.returncode != 0:
 module = json.load(open(mapped_file))["modules"]["patch"]
 register_outputs = {pins["QN"] for kind, pins in patch_registers.values()}
 net_of_bit = {}
+port_of_bit = {}
 outputs = {}
 for port, entry in module["ports"].items():
     bit = entry["bits"][0]
@@ -88,7 +89,8 @@ for port, entry in module["ports"].items():
         fail(f"port {port} is tied to the constant {bit}")
     if entry["direction"] == "input":
         if port in anchored:
-            net_of_bit[bit] = anchored[port]
+            net_of_bit[bit] = anchored[port][0]
+            port_of_bit[bit] = port
         elif port in register_outputs:
             net_of_bit[bit] = port
         else:
@@ -105,6 +107,35 @@ for name, entry in sorted(module["cells"].items()):
         fail(f"the mapped logic holds a {kind}")
     connections = {pin: bits[0] for pin, bits in entry["connections"].items()}
     gates.append((kind, [connections[pin] for pin in GATE_PINS[kind]], connections["Y"]))
+# FANOUT
+# A spare x1 gate driving some sixteen loads across the clusters broke the 320 ps slew limit, so a gate with more
+# than MAX_FANOUT readers is cloned, each copy reading the same inputs and driving its own group of readers.
+MAX_FANOUT = 4
+next_bit = 1 + max([bit for kind, ins, out in gates for bit in ins + [out] if isinstance(bit, int)] +
+                   list(net_of_bit) + list(outputs.values()))
+clones = 0
+index = 0
+while index < len(gates):
+    kind, ins, out = gates[index]
+    index += 1
+    readers = [(reader, position) for reader, (other_kind, other_ins, other_out) in enumerate(gates)
+               for position, bit in enumerate(other_ins) if bit == out]
+    external = sum(1 for bit in outputs.values() if bit == out)
+    if len(readers) + external <= MAX_FANOUT:
+        continue
+    # A clone adds readers to its inputs' drivers, which are looked at again.
+    index = 0
+    groups = [readers[start:start + MAX_FANOUT] for start in range(0, len(readers), MAX_FANOUT)]
+    if external and len(groups[0]) + external > MAX_FANOUT:
+        groups.insert(0, [])
+    for group in groups[1:]:
+        copy = next_bit
+        next_bit += 1
+        gates.append((kind, list(ins), copy))
+        clones += 1
+        for reader, position in group:
+            gates[reader][1][position] = copy
+say(f"fanout: {clones} gates cloned so that no mapped gate drives more than {MAX_FANOUT} loads")
 counts = {}
 for kind, ins, out in gates:
     counts[SPARE_GATES[kind][0]] = counts.get(SPARE_GATES[kind][0], 0) + 1
@@ -173,6 +204,23 @@ def driver_location(net):
         if master in cells and pin in cells[master].outputs:
             return location(inst)
     return None
+
+
+def nearest_net(candidates, point):
+    def distance(net):
+        place = driver_location(net)
+        return (abs(place[0] - point[0]) + abs(place[1] - point[1]), net) if place else (float("inf"), net)
+    return min(candidates, key=distance)
+
+
+# Of several nets that carry one input, the one driven nearest the base cells that the patch changes is taken first,
+# and after the assignment the one nearest the spare cells that read it.
+changed_points = [location(instance) for instance, pin, net in base_pins]
+if changed_points:
+    middle = (sum(p[0] for p in changed_points) / len(changed_points),
+              sum(p[1] for p in changed_points) / len(changed_points))
+    for bit, port in port_of_bit.items():
+        net_of_bit[bit] = nearest_net(anchored[port], middle)
 
 
 # REGISTERS
@@ -315,6 +363,15 @@ gate_keys = [key for key in neighbours if key[0] == "gate"]
 chosen_gates = assign(gate_keys, lambda key: [
     name for name, (master, x, y, gate) in spares.items()
     if name not in taken and master == SPARE_GATES[gates[key[1]][0]][0]])
+
+readers = {}
+for key, (spare, distance) in chosen_gates.items():
+    for bit in gates[key[1]][1]:
+        if bit in port_of_bit:
+            readers.setdefault(bit, []).append(spares[spare][1:3])
+for bit, points in readers.items():
+    middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    net_of_bit[bit] = nearest_net(anchored[port_of_bit[bit]], middle)
 
 # CONNECTIONS
 lines = []
