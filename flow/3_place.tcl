@@ -15,7 +15,7 @@ foreach cluster $spare_clusters {
   lassign $cluster name kind x y gate
   set clock [[[$block findInst $gate] findITerm GCLK] getNet]
   set tie [odb::dbInst_create $block [$db findMaster $spare_tie_master] ${name}_tie]
-  set tie_net [odb::dbNet_create $block ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_low]
   [$tie findITerm L] connect $tie_net
   set mix [expr {$kind eq "dense" ? $spare_dense_mix : $spare_mix}]
   set site_x [expr {round($x * $dbu)}]
