@@ -387,3 +387,119 @@ Review of the late change
      - low
      - The specification says how the ECO netlist is proved.
      - equivalence proof of the ECO netlist
+
+Review of the spare cells and the metal-only change
+---------------------------------------------------
+
+A reader with the requirements and the changed plan alone (the spare cells,
+the timing margins, the flag mask and the packet tables) looked for
+failing cases. Where a finding stays open, the fix column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MECO-1
+     - The change request says ``fifo_overflow`` rises on every FFT restart,
+       while the interface sets it only for an RE that meets a full FIFO and
+       says REs until the next ``fft_first`` are discarded. A bench written
+       from the interface would expect the flag clear after an FFT reset.
+     - high
+     - Open. The base bench's ``reset_fft`` case checks the flags that the
+       model gives; whether the restart itself raises flag 0 in the RTL was
+       not traced.
+     - base bench ``reset_fft`` and ``reset_both`` runs with flag 0 checked
+   * - MECO-2
+     - A restart that includes a core reset clears the mask, and the first
+       mask word is taken only once ``cfg_ready`` rises, which a full PDSCH
+       table can hold off until after the restart. The mask can miss the
+       overflow that it exists to hide.
+     - high
+     - Open, a limit of the requested behaviour. The interface should say
+       that the mask must be sent before an FFT-only restart and that a core
+       reset clears it.
+     - a metal-only case with both resets and the mask as the first word
+   * - MECO-3
+     - The load edge of the mask is given as the clear's edge, one cycle after
+       the word reaches the port register; for flags set through the FIFO
+       crossing or the report queue the event's cycle cannot be seen at the
+       ports.
+     - medium
+     - The specification ties the load to the clear's edge, and the model
+       refuses cases with non-configuration events near a mask change
+       (``doc/model.rst``). A window in port terms is still to be written.
+     - configuration run of the metal-only bench (flag_mask case)
+   * - MECO-4
+     - With bit 2 masked, a discarded command raises nothing, and a malformed
+       unmask packet leaves the old mask in place without a sign.
+     - medium
+     - Open, as the change request asks for all eight bits to be maskable.
+       Listed for the controller's team.
+     - metal-only bench, malformed mask packets in the flag_mask case
+   * - MECO-5
+     - The guarded proof pairs every register by name, and the base layout
+       now holds 62 spare flops that the guarded synthesized netlist lacks;
+       the metal-only revision's mask register is a spare instance.
+     - high
+     - The ECO stage's netlist checks leave spare flops out of the register
+       list and the metal-only check renames each used spare flop after its
+       register. The sign-off's equivalence check passed on the base with
+       spares. The guarded two-step proof and the metal-only sign-off are
+       listed in the run records.
+     - sign-off ``equiv`` of each level, ``make eco-equiv``
+   * - MECO-6
+     - At one grid cluster for about 1,000 um2 a fix of twice the flag mask
+       finds 20 clusters only within about 80 um, and 20 grid clusters hold
+       40 AOI21 against 48 needed.
+     - medium
+     - The specification gives the real radius and states that the mapping
+       step does not fall back to NAND2 and NOR2 by itself yet.
+     - a trial mapping of a doubled fix (not run)
+   * - MECO-7
+     - A spare flop beside the arbiter takes the nearest root gate's leaves,
+       which may be ``u_cg_writer`` or ``u_cg_cand``, closed during a gather
+       without writes, so it could not hold arbiter state.
+     - medium
+     - Open. The plan's report names each cluster's gate; a fix on gather
+       state must pick spare flops of ``u_cg_rob`` or add a gate condition.
+     - spare plan report
+   * - MECO-8
+     - If ``table_write_soon`` fired for table packets only, a lone mask packet
+       after idle would never open ``u_cg_cfg``.
+     - low
+     - It is the last word of any packet (``word_valid_q & word_last_q``),
+       unknown types included, so the gate opens for type 7.
+     - metal-only bench, gate-level simulation of the metal-only revision
+   * - MECO-9
+     - Flag events may be raised far from the decoder, and an unbuffered spare
+       route back could miss setup.
+     - medium
+     - The flags sit in the decoder and the patch reads their next-state nets
+       there. Through the changed pins the metal-only layout reads +19.6 ps of
+       setup at SS and +19.2 ps of hold at FF (run meco-1).
+     - sign-off ``slack`` of the metal-only revision
+   * - MECO-10
+     - A hold repair that stops 1 ps short of 17 ps and a 6.2 ps sign-off
+       shortfall leave 9.8 ps, not the 10 ps claimed.
+     - low
+     - The specification states that case; the sign-off read +17.5 ps on the
+       base with spare cells.
+     - sign-off ``slack`` of the base
+   * - MECO-11
+     - The guard's chain rule quoted an even split of 1,368, which the
+       spare flops already exceed.
+     - low
+     - The specification gives 1,373 with the spare flops.
+     - floorplan check and scan shift check of the guarded layout
+   * - MECO-12
+     - "Inputs tied low" contradicted the spare flops' clock and scan
+       connections, and type 7 in the base and guarded revisions has no case.
+     - low
+     - The specification says which inputs are tied. A type-7 case in the
+       base and guarded configuration runs was not added.
+     - none yet

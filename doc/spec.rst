@@ -599,7 +599,8 @@ placement and sign-off run records give their runs).
   ``core_clk`` insertion delay is about 300 ps at SS with about 20 ps of skew
   at the registers, and ``fft_clk`` about 170 ps. Each SRAM's clock pin has its
   own buffer beside a leaf of its own gated clock.
-- Scan: 14 ``core_clk`` chains of 1,367 flops and 2 ``fft_clk`` chains of 720,
+- Scan: 14 ``core_clk`` chains of 1,371 or 1,372 flops (the spare flops
+  included) and 2 ``fft_clk`` chains of 720,
   stitched by location after global placement for the placer, and stitched
   again once the clock tree is built, in the order of a walk down the tree:
   consecutive flops share a leaf wherever they can, and a chain leaves a leaf
@@ -616,10 +617,14 @@ Spare cells
 The base layout carries 862 spare cells (about 1.1% of the placed cells) in
 54 clusters, so that a fix after tapeout can be made in metal alone. Their
 number and mix come from the largest fix that we plan for: the flag mask of
-the metal-only revision maps onto 8 flops, 24 AOI21, 14 NAND2, 13 inverters,
-9 OAI21 and 8 NOR2, and the four dense clusters beside the configuration
-decoder hold all of that between them. A fix of twice that size elsewhere
-finds about 20 grid clusters, with 20 flops and 260 gates, within 60 um.
+the metal-only revision maps onto 8 flops and 77 gates (24 AOI21, 18 NAND2,
+17 inverters, 9 OAI21 and 9 NOR2, with every gate that drives more than four
+loads cloned), and the four dense clusters beside the configuration decoder
+hold the flops and most of the gates between them (60 of the 85 cells that
+the change used). The grid keeps one cluster for about 1,000 um2 of the
+core, so a fix of twice that size elsewhere finds 16 flops within about
+70 um. Its AOI21 beyond the 2 of each grid cluster would have to be mapped
+onto NAND2 and NOR2, which the mapping step does not do by itself yet.
 
 ============ ===== ==================================================================
 cluster      count cells
@@ -641,8 +646,9 @@ dense        4     4 INVx1, BUFx2, HB1xp67, 4 NAND2x1, 3 NOR2x1, 6 AOI21x1, 3 OA
   outside the region that the arbiter's cells span (their 10th to 90th
   percentiles), which global placement keeps sparse and the guarded revision
   fills, so they stay off ``u_cg_gather``'s leaves.
-- Connections: each cluster's inputs are tied low by its own tie cell and its
-  outputs are open. Spare cells are inserted before detailed placement,
+- Connections: each cluster's logic inputs and its flops' data inputs are
+  tied low by its own tie cell, and its outputs are open. The flops' clock,
+  scan enable and scan input are those of any scan flop. Spare cells are inserted before detailed placement,
   legalized with the rest and then fixed, and every repair and the ECO stage
   leave them untouched (the tree builder stops on an untouchable sink, so the
   flops are made untouchable once the tree and the chains are built).
@@ -673,10 +679,17 @@ reroutes sit beside the arbiter and can take slack from the paths around it.
 
 - Setup: repaired to +10 ps at SS on estimated wires, and closed with more
   than +30 ps at SS in the sign-off.
-- Hold: repaired to +15 ps at FF in both modes on the extracted wires of the
-  routed block (the last repair runs after detailed routing), which leaves
-  10 to 15 ps at FF in the sign-off. New loads and rerouted wires of a
-  functional ECO shift hold by a few picoseconds on the paths they touch.
+- Hold: repaired to +17 ps at FF in both modes on the extracted wires of the
+  routed block. The last repair runs after detailed routing and again on the
+  new routes until it meets the margin to within 1 ps. The flow extracts the
+  routed block with the sign-off's extractor and rules, and single endpoints
+  still read up to 6.2 ps less at sign-off (4.9 ps on the base with spare
+  cells, ``runs/flow_vs_signoff.rst``, ``runs/spare_cells.rst``). A repair that
+  stops 1 ps short of the margin could leave 9.8 ps in the worst case, so the
+  sign-off's figure is the one that counts (+17.5 ps on that base). The ECO
+  stage repairs to the same
+  margin. New loads and rerouted wires of a functional ECO shift hold by a
+  few picoseconds on the paths they touch.
 - Arbiter loop: 100 ps at SS kept for the late change's mask.
 - Slew: repaired with 10% of each limit in hand, on the trees of ``scan_en``
   and ``scan_mode`` too. Case analysis holds those ports in every mode, so the
@@ -768,7 +781,7 @@ longest run of refusals of each revision.
   The core reset opens it too.
 - Scan: the ten count flops join existing chains, at most one in each
   ``core_clk`` chain, so that no chain grows past an even split of the clock's
-  flops (1,368). Each takes the place nearest it in a chain with room, and its
+  flops, the spare flops included (1,373). Each takes the place nearest it in a chain with room, and its
   clock from the nearest flop on the gather gate's leaves.
 - Equivalence: the ECO netlist is proved equal to the patched RTL with
   ``scan_en`` held low, in two steps. The guarded synthesized netlist is proved
@@ -789,7 +802,7 @@ specification).
   the mask. Any other length or a set bit in 27:8 discards it and sets
   ``cfg_error``, as for every other packet. A valid mask packet is not an
   error.
-- Timing: the mask register ``flag_mask[7:0]`` in ``u_cfg_decoder`` loads
+- Timing: the mask register ``flag_mask_q[7:0]`` in ``u_cfg_decoder`` loads
   when the packet's word is accepted, at the same clock edge at which a clear
   packet would clear its flags. Events in that cycle are judged by the old
   mask, and events from the next cycle on by the new one.
