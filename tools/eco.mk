@@ -108,20 +108,25 @@ $(ECO_PNR_DIR)/changes.txt: $(ECO_PNR_DIR)/final.odb eco/compare_layouts.py
 # guarded synthesized netlist with every register paired by name. The direct proof of the final netlist against
 # the RTL found no relation between the registers within its budget, because the layout's registers follow the
 # base's synthesis and the RTL's the guarded one's. Scan outputs are left out and scan_en is held at 0, since the
-# chains exist only in the layout. Each proof must be complete, or the rule fails.
+# chains exist only in the layout. The base's spare cells have no partner, so they are left out of the final
+# netlist's copy once it is shown that they drive nothing but scan inputs. Each proof must be complete, or the
+# rule fails.
 # The proofs run again only when a netlist or the patched sources change.
 eco-equiv: $(ECO_BUILD_DIR)/eqcheck/final.pass
 
 ECO_PAIRED_DIR = $(ECO_BUILD_DIR)/eqcheck/paired
 
-$(ECO_BUILD_DIR)/eqcheck/final.pass: $(ECO_PNR_DIR)/final.odb $(ECO_NETLIST) $(ECO_DESIGN_JSON) tools/eqcheck_complete.py
+$(ECO_BUILD_DIR)/eqcheck/final.pass: $(ECO_PNR_DIR)/final.odb $(ECO_NETLIST) $(ECO_DESIGN_JSON) tools/eqcheck_complete.py \
+                                   eco/drop_spares.py
 	rm -f $@
 	$(MAKE) -f Makefile ECO_INNER=1 equiv-synth DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	    EQCHECK_DIR=$(ECO_BUILD_DIR)/eqcheck THREADS=$(ECO_THREADS)
 	rm -rf $(ECO_PAIRED_DIR)
 	mkdir -p $(ECO_PAIRED_DIR)/in
 	python3 tools/strip_ports.py $(ECO_NETLIST) $(ECO_PAIRED_DIR)/in/synth.v $(SCAN_OUTPUTS)
-	python3 tools/strip_ports.py $(ECO_PNR_DIR)/final.v $(ECO_PAIRED_DIR)/in/final.v $(SCAN_OUTPUTS)
+	python3 tools/strip_ports.py $(ECO_PNR_DIR)/final.v $(ECO_PAIRED_DIR)/final_ports.v $(SCAN_OUTPUTS)
+	python3 eco/drop_spares.py --netlist $(ECO_PAIRED_DIR)/final_ports.v --liberty $(LIBERTY) \
+	    --out $(ECO_PAIRED_DIR)/in/final.v
 	printf '%s\n' \
 	    "input_paths: ['in/synth.v', 'in/final.v']" \
 	    "verilog_design1_top: '$(TOP)'" \
