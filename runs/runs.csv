@@ -52,3 +52,7 @@ release-1.1,e07303b,signoff,43.5,0,3.1,0,0,13087.1,74254,"make signoff SIGNOFF_A
 hold-order-location,71b2908,finish,52.9,0,16.6,0,0,,,"clock tree stage and on from build/pnr10/3_place.odb with the chains of global placement kept (release 1.0's order): final.def equals release 1.0's; 10,055 hold buffers, core_clk 1,214 (runs/hold_by_order.rst)"
 hold-order-tree,71b2908,finish,36.5,0,10.8,0,0,,,"the same start with the chains stitched on the tree: final.def equals release 1.1's; 4,255 hold buffers, core_clk 2,023 (runs/hold_by_order.rst)"
 hold-order-fix,71b2908,finish,83.2,0,15.6,0,0,,,"tree order with the clock tree and global-route hold repairs buffering only ends that miss 5 ps: 3,599 hold buffers, core_clk 1,417; flow figures, not signed off (runs/hold_by_order.rst)"
+spares-flow-1,8a080fd,finish,43.7,0,17.5,0,0,,,"base with 862 spare cells, the sign-off's extractor in the flow and the hold repair repeated on routed wires (build/pnr16); 4,902 hold buffers; sign-off stopped on a tie net named like its tie cell (runs/spare_cells.rst)"
+spares-base,8c6ec42,signoff,47.4,0,17.5,0,0,13272.2,75159,"the same base with the tie nets renamed (build/pnr17): 28 sign-off checks passed, record failed on the wire length (718,658 against 704,300 um); power 60.530 mW; port-register skew 19.2 ps; floorplan check and scan shift pass; flow-vs-signoff hold mean +0.66 ps, worst -4.91 ps"
+spares-eco,8c6ec42,finish,35.4,0,19.1,0,0,,,"ECO stage on spares-base (build/eco17): 29 moved and 149 resized (178 of 200); arbiter loop +58.2 ps against the 100 ps reserve; netlist checks 0 differences"
+meco-1,c37e475,finish,19.6,0,19.2,0,0,,,"flag mask on spare cells of spares-eco (build/meco/pnr): 8 spare flops and 77 spare gates, 263 pins connected, 126 nets rerouted, 0 DRC, 0 slew violations; changed pins +19.6 ps setup SS, +19.2 ps hold FF; every cell kept its master and place; netlist check 0 differences (runs/metal_eco.rst)"
