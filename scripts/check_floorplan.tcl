@@ -492,15 +492,23 @@ if {[catch {
     dict lappend domain_flops [lindex $clock_list 0] [llength $flops]
     lappend chain_lengths [llength $flops]
   }
+  # Spare flops are stitched with the rest once the clock tree is built, so the chains of global placement lack
+  # them. With SPARE_FLOPS_CHAINED set to 0 they may be on no chain, and are counted apart.
+  set spares_chained [expr {![info exists ::env(SPARE_FLOPS_CHAINED)] || $::env(SPARE_FLOPS_CHAINED)}]
   set missing 0
-  dict for {name seen} $scan_flops { if {!$seen} { incr missing } }
+  set spares_apart 0
+  dict for {name seen} $scan_flops {
+    if {$seen} { continue }
+    if {!$spares_chained && [string match ${spare_prefix}* $name]} { incr spares_apart; continue }
+    incr missing
+  }
   set latches 0
   foreach inst $cells {
     if {[string match $scan_lockup_pattern [[$inst getMaster] getName]]} { incr latches }
   }
   result [expr {$latches == [dict size $lockups]}] "$latches latches in the layout, [dict size $lockups] of them lockup latches on the chains"
   result [expr {$traced_ok && $missing == 0}] \
-    "chains traced from scan_in to scan_out with one clock each and no synchronizer first stage at the end; $missing scan flops on no chain"
+    "chains traced from scan_in to scan_out with one clock each and no synchronizer first stage at the end; $missing scan flops on no chain, $spares_apart spare flops left to the tree stage"
 
   # The longest chain may be no longer than the best split of each clock's flops over the sixteen chains allows.
   if {[llength $chain_lengths] == $chain_count} {
