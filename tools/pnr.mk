@@ -112,6 +112,7 @@ SCAN_CHAINS ?= $(PNR_DIR)/scan_chains_placed.txt
 check-floorplan: $(PLACED_DEF) $(SCAN_CHAINS)
 	mkdir -p $(PNR_DIR)/logs
 	FLOW_SETTINGS=$(FLOW_SETTINGS) PLACED_DEF=$(PLACED_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
+	    SPARE_FLOPS_CHAINED=$(if $(findstring scan_chains_placed,$(SCAN_CHAINS)),0,1) \
 	    timeout 600 openroad -no_splash -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl \
 	    > $(PNR_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|check_floorplan)' $(PNR_DIR)/logs/check_floorplan.log; exit $$status
