@@ -6,7 +6,8 @@ read_sdc $::env(SDC_FUNC)
 
 # SPARE CELLS
 # Each cluster is laid out in a row at its planned site and legalized with the rest. Spare cells and their tie nets
-# are untouchable from here on, but for the flops, whose clock tree is still to be built.
+# are untouchable from here on, but for the flops, whose clock tree is still to be built. A spare flop's scan input
+# is tied low until the chains are stitched on the tree.
 source $::env(BUILD_DIR)/spare_plan.tcl
 set scan_enable [[$block findBTerm scan_en] getNet]
 set spare_cells {}
@@ -35,7 +36,7 @@ foreach cluster $spare_clusters {
       switch [[$iterm getMTerm] getName] {
         CLK { $iterm connect $clock }
         SE { $iterm connect $scan_enable }
-        SI { }
+        SI { $iterm connect $tie_net }
         default { $iterm connect $tie_net }
       }
     }

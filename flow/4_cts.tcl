@@ -157,8 +157,17 @@ read_sdc -mode shift $::env(SDC_SHIFT)
 estimate_parasitics -placement
 
 # SCAN CHAINS ON THE TREE
+# The spare tie nets give up the spare flops' scan inputs to the chains.
+set spare_ties {}
+foreach net [$block getNets] {
+  if {[string match ${spare_prefix}*_low [$net getName]] && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend spare_ties $net
+  }
+}
 source $flow_dir/scan_order.tcl
 scan_restitch
+foreach net $spare_ties { $net setDoNotTouch 1 }
 
 # Spare flops join the untouchable spare cells once the tree and the chains are built, since the tree builder stops
 # on an untouchable sink.
