@@ -42,37 +42,56 @@ the floorplan check and the own checks on each layout
 `runs/signoff.csv`, and the release's record check compared both levels with
 it.
 
+Release 1.2 is in progress and not yet released. It puts 862 spare cells
+into the base, takes the flow's routed timing from the sign-off's extractor
+and repeats the last hold repair on the routed wires, and adds a third
+revision, `redm_meco`, which masks flags with a new configuration packet
+(type 7) in metal alone on spare cells of the guarded layout
+(`runs/spare_cells.rst`, `runs/metal_eco.rst`, `runs/flow_vs_signoff.rst`).
+The working build of this session signed off the new base apart from the
+record (wire length moved by 2%), proved the guarded revision in both steps
+and built the metal-only revision; the release run in a clean clone has not
+been made.
+
 ## Targets and results
 
 Release 1.0 columns are from run release-1.0 (commit c17e9a1). Release 1.1
 columns are from run release-1.1 (commit e07303b), whose figures equal those
 of runs record-1.1-base and record-1.1-eco in the working build at 858cd0d.
+The 1.2 work columns are from this session's working build, not from a
+release: the base from run spares-base (flow of commit 8c6ec42), the guarded
+revision from run spares-eco-signoff on that base, and the metal-only
+revision from run meco-signoff on that guarded layout (scripts of commit
+c37e475). A later commit (b84c52a) ties the spare flops' scan inputs low
+until the tree stage for the placement gate, so the next base build will
+differ slightly. Hold buffers, SLVT share and idle power of the metal-only
+revision were not measured; it has the guarded layout's cells.
 
-| target | limit | 1.0 base | 1.0 guarded | 1.1 base | 1.1 guarded |
-|---|---|---|---|---|---|
-| core_clk setup slack, SS, func | >= 0 | +60.5 ps | +47.9 ps | +43.5 ps | +43.5 ps |
-| hold slack, FF, func and shift | >= 0 | +15.4 ps | +14.0 ps | +3.1 ps | +13.2 ps |
-| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns | +3.490 ns | +3.436 ns | +3.436 ns |
-| arbiter loop slack, SS (flow) | one cycle; the base keeps 100 ps for the change | +244 ps | +67.5 ps | +214.8 ps | +40.7 ps |
-| port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.4 ps at SS | 9.3 ps at SS | passes (clocks check) | passes (clocks check) |
-| hold buffers (`make hold-buffers`) | at most 5,000 in the base | 10,055 (615.6 um2) | 10,329 (631.5 um2) | 4,255 (269.9 um2) | 4,268 (270.6 um2) |
-| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 | 63,208 | 65,752 |
-| placed cells | | 80,089 | 80,732 | 74,254 | 74,636 |
-| cell area | | 13,428.0 um2 | 13,481.4 um2 | 13,087.1 um2 | 13,126.3 um2 |
-| wire length | | 723,457 um | 728,730 um | 704,296 um | 709,749 um |
-| cells moved or resized by the ECO | <= 200 | | 179 (54 moved, 125 resized) | | 192 (58 moved, 134 resized) |
-| macros and clock tree | frozen in the ECO | | unchanged | | unchanged (frozen check) |
-| SRAM macros | 21 | 21 | 21 | 21 | 21 |
-| core | 1.6:1 | 279.936 x 174.960 um (1.600) | same | same | same |
-| die | 1.6:1, at most 51,430 um2 | 286.848 x 179.280 um (1.600), 51,426 um2 | same | same | same |
-| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 | 3.436 | 3.477 | 3.436 |
-| SLVT share | <= 35 % of cells | 4.6 % | 4.8 % | 4.5 % | 4.8 % |
-| idle standard-cell power | <= 15 % of full load; must not rise | 0.670 of 8.765 mW (7.6 %) | 0.672 of 8.780 mW (7.7 %) | 0.668 of 8.756 mW (7.6 %) | 0.672 of 8.781 mW (7.7 %) |
-| static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | passes (ir check) | passes (ir check) |
-| power at the workload | must not rise in release 1.1 | 60.387 mW | 60.445 mW | 60.373 mW | 60.431 mW |
-| DRC, LVS, routing | clean | clean | clean | clean | clean |
-| scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass |
-| equivalence with the RTL | complete proof | 2,511 points | two steps, 2,511 and 46,597 points | sign-off equiv check passes | two steps, both complete (46,597 points in the second) |
+| target | limit | 1.0 base | 1.0 guarded | 1.1 base | 1.1 guarded | 1.2 work base | 1.2 work guarded | 1.2 work metal-only |
+|---|---|---|---|---|---|---|---|---|
+| core_clk setup slack, SS, func | >= 0 | +60.5 ps | +47.9 ps | +43.5 ps | +43.5 ps | +47.4 ps | +35.7 ps | pending |
+| hold slack, FF, func and shift | >= 0 | +15.4 ps | +14.0 ps | +3.1 ps | +13.2 ps | +17.5 ps | +19.0 ps | pending |
+| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns | +3.490 ns | +3.436 ns | +3.436 ns | +3.549 ns | +3.549 ns | pending |
+| arbiter loop slack, SS (flow) | one cycle; the base keeps 100 ps for the change | +244 ps | +67.5 ps | +214.8 ps | +40.7 ps | +202.9 ps | +58.2 ps | +58.2 ps |
+| port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.4 ps at SS | 9.3 ps at SS | passes (clocks check) | passes (clocks check) | 19.2 ps at SS | 19.1 ps at SS | pending |
+| hold buffers (`make hold-buffers`) | at most 5,000 in the base | 10,055 (615.6 um2) | 10,329 (631.5 um2) | 4,255 (269.9 um2) | 4,268 (270.6 um2) | 4,902 (309.1 um2) | not counted | not counted |
+| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 | 63,208 | 65,752 | 63,208 | 65,752 | pending |
+| placed cells | | 80,089 | 80,732 | 74,254 | 74,636 | 75,159 | 75,777 | pending |
+| cell area | | 13,428.0 um2 | 13,481.4 um2 | 13,087.1 um2 | 13,126.3 um2 | 13,272.2 um2 | 13,323.4 um2 | pending |
+| wire length | | 723,457 um | 728,730 um | 704,296 um | 709,749 um | 718,658 um | 722,377 um | pending |
+| cells moved or resized by the ECO | <= 200 | | 179 (54 moved, 125 resized) | | 192 (58 moved, 134 resized) |  | 178 (29 moved, 149 resized) | pending |
+| macros and clock tree | frozen in the ECO | | unchanged | | unchanged (frozen check) |  | unchanged (frozen check) | pending |
+| SRAM macros | 21 | 21 | 21 | 21 | 21 | 21 | 21 | 21 |
+| core | 1.6:1 | 279.936 x 174.960 um (1.600) | same | same | same | same | same | same |
+| die | 1.6:1, at most 51,430 um2 | 286.848 x 179.280 um (1.600), 51,426 um2 | same | same | same | same | same | same |
+| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 | 3.436 | 3.477 | 3.436 | 3.477 | 3.436 | pending |
+| SLVT share | <= 35 % of cells | 4.6 % | 4.8 % | 4.5 % | 4.8 % | 6.2 % | 6.4 % | pending |
+| idle standard-cell power | <= 15 % of full load; must not rise | 0.670 of 8.765 mW (7.6 %) | 0.672 of 8.780 mW (7.7 %) | 0.668 of 8.756 mW (7.6 %) | 0.672 of 8.781 mW (7.7 %) | 0.703 of 8.860 mW (7.9 %) | 0.705 of 8.889 mW (7.9 %) | pending |
+| static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | passes (ir check) | passes (ir check) | 1.19 % | 1.20 % | pending |
+| power at the workload | must not rise in release 1.1 | 60.387 mW | 60.445 mW | 60.373 mW | 60.431 mW | 60.530 mW | 60.591 mW | pending |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | pending |
+| scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | pending |
+| equivalence with the RTL | complete proof | 2,511 points | two steps, 2,511 and 46,597 points | sign-off equiv check passes | two steps, both complete (46,597 points in the second) | sign-off equiv check passes | two steps, both complete (46,597 points in the second); sign-off equiv passes | pending |
 
 Timing and power that touch the SRAMs rest on their typical-only views and are
 estimates. The moved-or-resized figure is the sign-off's goal, the sum of the
@@ -86,44 +105,55 @@ Closed:
 
 - Release 1.1 (commit e07303b) signs off from one clean checkout through
   `make signoff` with the release bars at both levels (run release-1.1), with
-  the floorplan check and the own checks on both layouts. Its base holds
-  4,255 hold buffers against the limit of 5,000 (10,055 in release 1.0), and
-  power and idle power fell (60.373 against 60.387 mW, 0.668 against
-  0.670 mW).
-- `make handoff` in the same clean clone built and read back both
-  revisions' views of release 1.1 (`runs/release_1_1.rst`).
-- The guarded revision of release 1.1 keeps the ECO's rules: 58 moved and
-  134 resized base cells (192 of 200), macros and clock tree unchanged (the
-  sign-off's frozen check), both stage netlist checks at 0 differences, and
-  both steps of `make eco-equiv` complete.
-- Release 1.0 (commit c17e9a1, run release-1.0) stays buildable as it is.
-  Its routed netlist is proved equal to the RTL in full (`make
-  equiv-final`), and `make handoff` built and read back both revisions'
-  views (`runs/handoff.rst`).
-- The ECO stage compares each database's own netlist with the guarded
-  synthesized netlist after patching and after finishing, and stops on a
-  difference (`runs/eco_guard.rst`).
-- The layout does not depend on the thread count, and the clean clone
-  rebuilt both final DEFs of release 1.1 byte for byte.
+  the floorplan check and the own checks on both layouts, and `make handoff`
+  built and read back both revisions' views (`runs/release_1_1.rst`).
+  Release 1.0 (commit c17e9a1) stays buildable as it is.
+- The base hold margin is restored at its cause. The router's extraction
+  read 9% more capacitance than the sign-off's extractor, which left SRAM
+  inputs up to 10 ps short at sign-off. The flow now extracts with the
+  sign-off's extractor, and the flow and the sign-off agree to 0.3 ps on
+  average at FF (run spares-base: +17.5 ps in both, worst endpoint 4.9 ps
+  apart). The last repair repeats on routed wires until it meets 17 ps
+  (`runs/flow_vs_signoff.rst`).
+- Spare cells: 862 in 54 clusters, placed, tied and untouchable, spare
+  flops on root-gate leaves and on the chains (specification, Spare cells).
+  The base with them passed 28 sign-off checks in run spares-base
+  (structure, equivalence, RTL, gate simulation, mutants and DRC among
+  them), the floorplan check, the scan shift check on 16 chains, the SLVT
+  share (6.2 %) and idle power (7.9 %), with 4,902 hold buffers of 5,000.
+- The guarded revision rebuilt on that base moves or resizes 178 base cells
+  of 200 (29 and 149), and both steps of `make eco-equiv` are complete.
+- The metal-only revision (run meco-1) connects 8 spare flops and 77 spare
+  gates in metal alone: every cell keeps its master and place, 126 nets are
+  routed again without a violation, its netlist check finds 0 differences
+  from the synthesized patched RTL, and the changed paths read +19.6 ps of
+  setup at SS and +19.2 ps of hold at FF in the flow. Its bench keeps twelve
+  runs and catches the 13 hand-made mutants of the mask logic that were
+  tried.
+- The functional hold buffers' rise is explained (`runs/hold_by_order.rst`):
+  the clock-tree and global-route hold repairs pad endpoints that already
+  meet their margin.
 
 Open:
 
-- The base's worst hold is thin: +3.1 ps at FF on the SRAM data input
-  `g_bank[8].u_grid_bank.u_ram/wd_in[56]` from
-  `u_grid_writer.issue_data_q[56]`, and +6.0 ps on the same net into
-  `g_bank[9]`. The post-route repair met its 15 ps margin with the wires it
-  estimated for its new hold buffers, but once those nets were routed the
-  path stood at +10.8 ps, and the sign-off's extraction reads it 7.7 ps
-  worse (the data path 3.9 ps faster, the SRAM's clock 3.8 ps later). The
-  path has 447 ps of setup slack. Release 1.0 held +15.4 ps. A second repair
-  round on the routed wires, as the ECO stage has, is the fix; it changes
-  the base under the ECO, so it was not tried this late.
-- The functional hold buffers rose on the new order (core_clk registers
-  1,214 to 2,023), over-repaired on estimated wires, on the same clock tree.
-  The cause was not found.
+- The base's sign-off fails only its record: the figures moved with the
+  spare cells (wire length 718,658 against 704,300 um), and
+  `runs/signoff.csv` must be renewed with `--record` at the release.
+- The sign-offs of the guarded and metal-only revisions on the new base are
+  listed in the table below with the runs that made them; a level without a
+  figure there has not been signed off.
+- Release 1.2 has not been run in a clean clone, and `make handoff` does not
+  yet build the metal-only revision's views.
+- The fix for the hold repair's padding (buffer only endpoints that miss the
+  margin at the tree and global-route stages) was measured in a study run on
+  the release 1.1 flow (core_clk buffers 2,023 to 1,417) but is not in the
+  flow, so the base keeps 2,062 core_clk hold buffers.
+- Review findings MECO-1, MECO-2, MECO-4, MECO-6 and MECO-7 stay open
+  (`doc/design_review.rst`): the mask's use against FFT restarts, the masking
+  of `cfg_error`, the mapping of a doubled fix and the clocks of spare flops
+  for gather state.
 - No lockup latch serves the links from root gate enable flops
-  (`runs/scan_order.rst`), so the flow inserts none and buffers those links
-  (`u_cg_writer.en_q`: four hold buffers, 139.3 ps).
+  (`runs/scan_order.rst`), so the flow buffers those links.
 - Mutant survivor 17 (`rtl/grid_writer.v`, `ev_symbol[3]` read as 0) stays a
   survivor of the sign-off's mutants check. `make proof-grid-writer` proves
   that it changes no output of the grid writer under two input rules, which
@@ -163,8 +193,9 @@ rumur (protocol models, outside CI) and Python 3.
 - `make checks`: the project's own checks on the final layout.
 - `make handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of
   both revisions, in `build/handoff/` and `build/eco/handoff/`.
-- `make signoff`: rebuilds both revisions from synthesis to GDS (the guarded
-  one by the ECO stage), runs each level's whole sign-off, the ECO proof and
+- `make signoff`: rebuilds the three revisions from synthesis to GDS (the
+  guarded one by the ECO stage, the metal-only one by its metal stage), runs
+  each level's whole sign-off, the ECO proof and
   the own checks, and fails unless all pass. One level's sign-off took 54
   minutes at four jobs on a quiet machine (release 1.0) and 96 minutes with
   other runs beside it (release-1.1-try); the whole target with the release
@@ -179,6 +210,11 @@ rumur (protocol models, outside CI) and Python 3.
   patched sources and its benches.
 - `make eco-gds`, `make eco-equiv`: the ECO stage on the base's routed
   database and the proof of its netlist.
+- `make meco-src`, `make meco-bench`: the metal-only revision's patched
+  sources and its bench. `make meco-gds`: its patch on spare cells of the
+  guarded layout, the metal stage, the netlist check, GDS and pictures.
+- `make flow-vs-signoff`: the flow's last timing against a sign-off's,
+  endpoint by endpoint and by path class.
 
 Build output goes to `build/`.
 
