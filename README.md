@@ -62,36 +62,38 @@ The 1.2 work columns are from this session's working build, not from a
 release: the base from run spares-base (flow of commit 8c6ec42), the guarded
 revision from run spares-eco-signoff on that base, and the metal-only
 revision from run meco-signoff on that guarded layout (scripts of commit
-c37e475). A later commit (b84c52a) ties the spare flops' scan inputs low
+c37e475). A "pending" figure was not yet reported when this table was
+written; run meco-signoff's timing, frozen, LVS and power checks had
+passed. A later commit (b84c52a) ties the spare flops' scan inputs low
 until the tree stage for the placement gate, so the next base build will
-differ slightly. Hold buffers, SLVT share and idle power of the metal-only
-revision were not measured; it has the guarded layout's cells.
+differ slightly. Hold buffers of the guarded and metal-only revisions were
+not counted, and the metal-only revision's idle power was not measured.
 
 | target | limit | 1.0 base | 1.0 guarded | 1.1 base | 1.1 guarded | 1.2 work base | 1.2 work guarded | 1.2 work metal-only |
 |---|---|---|---|---|---|---|---|---|
-| core_clk setup slack, SS, func | >= 0 | +60.5 ps | +47.9 ps | +43.5 ps | +43.5 ps | +47.4 ps | +35.7 ps | pending |
-| hold slack, FF, func and shift | >= 0 | +15.4 ps | +14.0 ps | +3.1 ps | +13.2 ps | +17.5 ps | +19.0 ps | pending |
-| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns | +3.490 ns | +3.436 ns | +3.436 ns | +3.549 ns | +3.549 ns | pending |
+| core_clk setup slack, SS, func | >= 0 | +60.5 ps | +47.9 ps | +43.5 ps | +43.5 ps | +47.4 ps | +35.7 ps | +21.3 ps |
+| hold slack, FF, func and shift | >= 0 | +15.4 ps | +14.0 ps | +3.1 ps | +13.2 ps | +17.5 ps | +19.0 ps | +19.1 ps |
+| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns | +3.490 ns | +3.436 ns | +3.436 ns | +3.549 ns | +3.549 ns | +3.549 ns |
 | arbiter loop slack, SS (flow) | one cycle; the base keeps 100 ps for the change | +244 ps | +67.5 ps | +214.8 ps | +40.7 ps | +202.9 ps | +58.2 ps | +58.2 ps |
 | port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.4 ps at SS | 9.3 ps at SS | passes (clocks check) | passes (clocks check) | 19.2 ps at SS | 19.1 ps at SS | pending |
 | hold buffers (`make hold-buffers`) | at most 5,000 in the base | 10,055 (615.6 um2) | 10,329 (631.5 um2) | 4,255 (269.9 um2) | 4,268 (270.6 um2) | 4,902 (309.1 um2) | not counted | not counted |
 | synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 | 63,208 | 65,752 | 63,208 | 65,752 | pending |
-| placed cells | | 80,089 | 80,732 | 74,254 | 74,636 | 75,159 | 75,777 | pending |
-| cell area | | 13,428.0 um2 | 13,481.4 um2 | 13,087.1 um2 | 13,126.3 um2 | 13,272.2 um2 | 13,323.4 um2 | pending |
+| placed cells | | 80,089 | 80,732 | 74,254 | 74,636 | 75,159 | 75,777 | 75,777 (the guarded layout's) |
+| cell area | | 13,428.0 um2 | 13,481.4 um2 | 13,087.1 um2 | 13,126.3 um2 | 13,272.2 um2 | 13,323.4 um2 | 13,323.4 um2 (the guarded layout's) |
 | wire length | | 723,457 um | 728,730 um | 704,296 um | 709,749 um | 718,658 um | 722,377 um | pending |
-| cells moved or resized by the ECO | <= 200 | | 179 (54 moved, 125 resized) | | 192 (58 moved, 134 resized) |  | 178 (29 moved, 149 resized) | pending |
-| macros and clock tree | frozen in the ECO | | unchanged | | unchanged (frozen check) |  | unchanged (frozen check) | pending |
+| cells moved or resized by the ECO | <= 200 | | 179 (54 moved, 125 resized) | | 192 (58 moved, 134 resized) |  | 178 (29 moved, 149 resized) | 0 (no cell added, removed, moved or resized) |
+| macros and clock tree | frozen in the ECO | | unchanged | | unchanged (frozen check) |  | unchanged (frozen check) | unchanged, with base layers, ports, pins and outline (frozen check) |
 | SRAM macros | 21 | 21 | 21 | 21 | 21 | 21 | 21 | 21 |
 | core | 1.6:1 | 279.936 x 174.960 um (1.600) | same | same | same | same | same | same |
 | die | 1.6:1, at most 51,430 um2 | 286.848 x 179.280 um (1.600), 51,426 um2 | same | same | same | same | same | same |
-| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 | 3.436 | 3.477 | 3.436 | 3.477 | 3.436 | pending |
-| SLVT share | <= 35 % of cells | 4.6 % | 4.8 % | 4.5 % | 4.8 % | 6.2 % | 6.4 % | pending |
-| idle standard-cell power | <= 15 % of full load; must not rise | 0.670 of 8.765 mW (7.6 %) | 0.672 of 8.780 mW (7.7 %) | 0.668 of 8.756 mW (7.6 %) | 0.672 of 8.781 mW (7.7 %) | 0.703 of 8.860 mW (7.9 %) | 0.705 of 8.889 mW (7.9 %) | pending |
+| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 | 3.436 | 3.477 | 3.436 | 3.477 | 3.436 | 3.436 |
+| SLVT share | <= 35 % of cells | 4.6 % | 4.8 % | 4.5 % | 4.8 % | 6.2 % | 6.4 % | 6.4 % |
+| idle standard-cell power | <= 15 % of full load; must not rise | 0.670 of 8.765 mW (7.6 %) | 0.672 of 8.780 mW (7.7 %) | 0.668 of 8.756 mW (7.6 %) | 0.672 of 8.781 mW (7.7 %) | 0.703 of 8.860 mW (7.9 %) | 0.705 of 8.889 mW (7.9 %) | not measured (own check's workload run fails, Status) |
 | static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | passes (ir check) | passes (ir check) | 1.19 % | 1.20 % | pending |
 | power at the workload | must not rise in release 1.1 | 60.387 mW | 60.445 mW | 60.373 mW | 60.431 mW | 60.530 mW | 60.591 mW | pending |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | pending |
-| scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | pending |
-| equivalence with the RTL | complete proof | 2,511 points | two steps, 2,511 and 46,597 points | sign-off equiv check passes | two steps, both complete (46,597 points in the second) | sign-off equiv check passes | two steps, both complete (46,597 points in the second); sign-off equiv passes | pending |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | LVS clean, DRC and routing pending |
+| scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass |
+| equivalence with the RTL | complete proof | 2,511 points | two steps, 2,511 and 46,597 points | sign-off equiv check passes | two steps, both complete (46,597 points in the second) | sign-off equiv check passes | two steps, both complete (46,597 points in the second); sign-off equiv passes | netlist check 0 differences; sign-off equiv pending |
 
 Timing and power that touch the SRAMs rest on their typical-only views and are
 estimates. The moved-or-resized figure is the sign-off's goal, the sum of the
@@ -139,9 +141,18 @@ Open:
 - The base's sign-off fails only its record: the figures moved with the
   spare cells (wire length 718,658 against 704,300 um), and
   `runs/signoff.csv` must be renewed with `--record` at the release.
-- The sign-offs of the guarded and metal-only revisions on the new base are
-  listed in the table below with the runs that made them; a level without a
-  figure there has not been signed off.
+- The guarded revision on the new base gave SIGNOFF PASS (run
+  spares-eco-signoff, 29 checks). The metal-only revision's sign-off (run
+  meco-signoff) was still running when this was written: its frozen,
+  timing, LVS and power checks had passed, and equivalence, mutants, gate
+  simulation and DRC had not reported. It is not signed off.
+- In the project's own idle-power check, the workload run of the
+  metal-only netlist fails: four-valued simulation from unknown values reads
+  the flags as unknown in the first cycle of the core reset. The mask
+  register powers up unknown and is cleared on the first edge of the gated
+  configuration clock, one cycle after the flags are, and the mapped mask
+  logic does not resolve an unknown select when both of its inputs are low.
+  The RTL and the synthesized netlist resolve it. Not fixed.
 - Release 1.2 has not been run in a clean clone, and `make handoff` does not
   yet build the metal-only revision's views.
 - The fix for the hold repair's padding (buffer only endpoints that miss the
