@@ -148,11 +148,12 @@ Open:
   simulation and DRC had not reported. It is not signed off.
 - In the project's own idle-power check, the workload run of the
   metal-only netlist fails: four-valued simulation from unknown values reads
-  the flags as unknown in the first cycle of the core reset. The mask
-  register powers up unknown and is cleared on the first edge of the gated
-  configuration clock, one cycle after the flags are, and the mapped mask
-  logic does not resolve an unknown select when both of its inputs are low.
-  The RTL and the synthesized netlist resolve it. Not fixed.
+  the flags as unknown in the first cycle of the core reset (two assertion
+  errors, all else passes). The likely cause, not traced: the mask register
+  powers up unknown and is cleared on the first edge of the gated
+  configuration clock, a cycle after the flags, and the mapped mask logic
+  lets that unknown through. The guarded netlist passes the same run. Not
+  fixed.
 - Release 1.2 has not been run in a clean clone, and `make handoff` does not
   yet build the metal-only revision's views.
 - The fix for the hold repair's padding (buffer only endpoints that miss the
