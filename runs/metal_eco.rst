@@ -175,3 +175,26 @@ Spares used (``build/meco/pnr/spare_map.txt``)
       $_NOR_ 76 -> spare_0_nor2x1_2 (NOR2x1_ASAP7_75t_R), 5.0 um from its pull
     used: 8 spare flops and 77 spare gates, mean distance 8.9 um, largest 27.5 um
 
+
+Checks
+------
+
+- Floorplan check on the final DEF with the guarded layout's chains: all
+  passed. Own checks (``make checks`` on the metal-only layout): scan shift
+  passes on 16 chains, reset-to-known passes on RTL and synthesis, SLVT
+  share 6.4 %.
+- The idle-power check's workload run fails on this netlist: in four-valued
+  simulation from unknown values the flags read unknown in the first cycle
+  of the core reset (``build/meco/checks/idle_power/full.log``: "cycle 4:
+  core reset has acted but ... flags xX", then "unknown control output"),
+  and the rest of the run passes. The guarded netlist passes the same run.
+  Likely, but not traced: the mask register powers up unknown and is
+  cleared only on the first edge of the gated configuration clock, a cycle
+  after the flags, and the mapped mask logic passes that unknown on. Not
+  fixed.
+- Sign-off (``signoff run signoff/redm_meco.toml -D start_pnr=build/eco17/pnr
+  -j 8 --record``, run meco-signoff): lock, size, structure, bench, design,
+  crossings, coverage, grid, placement, macros, frozen (5 of 5: base layers,
+  clock tree, ports, pins, outline), electrical, parasitics, slack (setup
+  +21.3 ps at SS, hold +19.1 ps at FF), corners, LVS and power passed. The
+  rest had not reported when this record was written.
