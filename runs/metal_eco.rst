@@ -196,5 +196,22 @@ Checks
   -j 8 --record``, run meco-signoff): lock, size, structure, bench, design,
   crossings, coverage, grid, placement, macros, frozen (5 of 5: base layers,
   clock tree, ports, pins, outline), electrical, parasitics, slack (setup
-  +21.3 ps at SS, hold +19.1 ps at FF), corners, LVS and power passed. The
-  rest had not reported when this record was written.
+  +21.3 ps at SS, hold +19.1 ps at FF), corners, LVS, power, drop, clocks,
+  constraints, routing, DRC and mutants passed. The equivalence check
+  failed: "8 of 20633 registers' next states differ from the synthesised
+  netlist: u_cfg_decoder.flags_q[0] ...", with "8 registers of the
+  synthesised netlist have no partner: u_cfg_decoder.flag_mask_q[0] ..." and
+  "8 registers of the final netlist have no partner: spare_0_sdfhx1_1 ...".
+  The check pairs registers by name, and the used spare flops keep theirs.
+- Trial: the 8 used spare flops renamed after their registers in a copy of
+  the final DEF (``build/meco_rename``), checked with ``--only
+  frozen,equiv``. The registers were then paired, but the check reported
+  the 8 mask registers and the 8 flags as differing, with no
+  counterexample in ``points.txt``, and the frozen check's clock tree item
+  counted the renamed sinks as removed and added. A simulation of both
+  netlists in our own netlist model, 16,384 patterns with ``scan_en`` and
+  ``scan_mode`` low and bits 27:8 of ``w0_q`` mostly low so that mask and
+  clear packets occur, gave the same next state for all 16 registers. The
+  cause of the difference is not found, so the revision is not signed off.
+- RTL comparison and gate simulation had not reported when this record was
+  written.

@@ -91,9 +91,9 @@ not counted, and the metal-only revision's idle power was not measured.
 | idle standard-cell power | <= 15 % of full load; must not rise | 0.670 of 8.765 mW (7.6 %) | 0.672 of 8.780 mW (7.7 %) | 0.668 of 8.756 mW (7.6 %) | 0.672 of 8.781 mW (7.7 %) | 0.703 of 8.860 mW (7.9 %) | 0.705 of 8.889 mW (7.9 %) | not measured (own check's workload run fails, Status) |
 | static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | passes (ir check) | passes (ir check) | 1.19 % | 1.20 % | pending |
 | power at the workload | must not rise in release 1.1 | 60.387 mW | 60.445 mW | 60.373 mW | 60.431 mW | 60.530 mW | 60.591 mW | pending |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | LVS clean, DRC and routing pending |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | clean |
 | scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass |
-| equivalence with the RTL | complete proof | 2,511 points | two steps, 2,511 and 46,597 points | sign-off equiv check passes | two steps, both complete (46,597 points in the second) | sign-off equiv check passes | two steps, both complete (46,597 points in the second); sign-off equiv passes | netlist check 0 differences; sign-off equiv pending |
+| equivalence with the RTL | complete proof | 2,511 points | two steps, 2,511 and 46,597 points | sign-off equiv check passes | two steps, both complete (46,597 points in the second) | sign-off equiv check passes | two steps, both complete (46,597 points in the second); sign-off equiv passes | netlist check 0 differences; sign-off equiv fails (Status) |
 
 Timing and power that touch the SRAMs rest on their typical-only views and are
 estimates. The moved-or-resized figure is the sign-off's goal, the sum of the
@@ -142,10 +142,16 @@ Open:
   spare cells (wire length 718,658 against 704,300 um), and
   `runs/signoff.csv` must be renewed with `--record` at the release.
 - The guarded revision on the new base gave SIGNOFF PASS (run
-  spares-eco-signoff, 29 checks). The metal-only revision's sign-off (run
-  meco-signoff) was still running when this was written: its frozen,
-  timing, LVS and power checks had passed, and equivalence, mutants, gate
-  simulation and DRC had not reported. It is not signed off.
+  spares-eco-signoff, 29 checks). The metal-only revision is not signed off:
+  in run meco-signoff its equivalence check failed, since it pairs registers
+  by name and the used spare flops keep their spare names, so the 8 mask
+  registers and the 8 flags that read them were left unproved. A trial with
+  the spare flops renamed after their registers in a copy of the DEF paired
+  them but still reported those 16 next states as different, while our own
+  simulation of both netlists, with the packet decodes made likely, finds
+  none; the cause is not found. Frozen, timing, LVS, DRC, routing, power,
+  drop and mutants passed; RTL comparison and gate simulation had not
+  reported when this was written.
 - In the project's own idle-power check, the workload run of the
   metal-only netlist fails: four-valued simulation from unknown values reads
   the flags as unknown in the first cycle of the core reset (two assertion
