@@ -138,6 +138,12 @@ Closed:
 
 Open:
 
+- The committed flow (b84c52a, which ties the spare flops' scan inputs low
+  until the tree stage so that the placement gate passes) gave 5,559 hold
+  buffers in a flow run (spares-flow-2), over the base's limit of 5,000; the
+  signed-off base of run spares-base (4,902) was built before that change.
+  The cause of the rise is not traced; the padding fix of
+  `runs/hold_by_order.rst` is the likely remedy.
 - The base's sign-off fails only its record: the figures moved with the
   spare cells (wire length 718,658 against 704,300 um), and
   `runs/signoff.csv` must be renewed with `--record` at the release.
