@@ -91,13 +91,30 @@ for net, value in sim.values.items():
     by_value.setdefault(value, []).append(net)
 
 
+def tree_head(net):
+    while True:
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return net
+        master, pins = netlist.instances[driver[0]]
+        cell = cells[master]
+        if len(cell.inputs) != 1 or not (master.startswith("BUF") or master.startswith("HB")):
+            return net
+        net = pins[cell.inputs[0]]
+
+
+# Random patterns cannot tell a net from one that differs only in rare states (a reset OR-ed with a decode of many
+# bits), so only the nets of one buffer tree are taken, the largest tree that carries the function.
 def find(value):
     if value in (0, M):
         fail("a function that the patch reads is constant over the patterns")
     for candidate, inverted in ((value, False), (M ^ value, True)):
-        nets = sorted(by_value.get(candidate, []))
-        if nets:
-            return nets, inverted
+        trees = {}
+        for net in by_value.get(candidate, []):
+            trees.setdefault(tree_head(net), []).append(net)
+        if trees:
+            head, nets = max(trees.items(), key=lambda item: (len(item[1]), item[0]))
+            return sorted(nets), inverted
     return None
 
 
