@@ -92,19 +92,21 @@ for net, value in sim.values.items():
 
 
 def tree_head(net):
+    inverted = False
     while True:
         driver = netlist.driver.get(net)
         if driver is None:
-            return net
+            return net, inverted
         master, pins = netlist.instances[driver[0]]
         cell = cells[master]
-        if len(cell.inputs) != 1 or not (master.startswith("BUF") or master.startswith("HB")):
-            return net
+        if len(cell.inputs) != 1 or not master.startswith(("BUF", "HB", "INV")):
+            return net, inverted
+        inverted ^= master.startswith("INV")
         net = pins[cell.inputs[0]]
 
 
 # Random patterns cannot tell a net from one that differs only in rare states (a reset OR-ed with a decode of many
-# bits), so only the nets of one buffer tree are taken, the largest tree that carries the function.
+# bits), so only the nets of one tree of buffers and inverters are taken, the largest that carries the function.
 def find(value):
     if value in (0, M):
         fail("a function that the patch reads is constant over the patterns")
