@@ -47,7 +47,8 @@ $(MECO_PNR_DIR)/metal_patch.txt: $(MECO_PNR_DIR)/patch.v $(MECO_PNR_DIR)/anchors
 meco-layout: $(MECO_PNR_DIR)/final.odb
 
 MECO_ENV = THREADS=$(ECO_THREADS) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) START_DIR=$(ECO_PNR_DIR) \
-           BUILD_DIR=$(MECO_PNR_DIR) METAL_PATCH=$(MECO_PNR_DIR)/metal_patch.txt
+           BUILD_DIR=$(MECO_PNR_DIR) METAL_PATCH=$(MECO_PNR_DIR)/metal_patch.txt \
+           SPARE_REGISTERS=$(MECO_PNR_DIR)/spare_registers.txt
 
 $(MECO_PNR_DIR)/final.odb: $(MECO_PNR_DIR)/metal_patch.txt $(LATE_INPUTS) meco/1_metal.tcl eco/check_netlist.py eco/netlist.py
 	mkdir -p $(MECO_PNR_DIR)/logs
@@ -57,7 +58,7 @@ $(MECO_PNR_DIR)/final.odb: $(MECO_PNR_DIR)/metal_patch.txt $(LATE_INPUTS) meco/1
 	grep -E '^(meco|meco_final):|^\[ERROR' $(MECO_PNR_DIR)/logs/1_metal.log || true
 	cat $(MECO_PNR_DIR)/logs/1_metal.time
 	python3 eco/check_netlist.py --reference $(MECO_NETLIST) --netlist $(MECO_PNR_DIR)/final.v --liberty $(LIBERTY) \
-	    --rename $(MECO_PNR_DIR)/spare_registers.txt --report $(MECO_PNR_DIR)/final_netlist_check.txt \
+	    --report $(MECO_PNR_DIR)/final_netlist_check.txt \
 	    > $(MECO_PNR_DIR)/logs/final_netlist_check.log 2>&1 \
 	    || { head -12 $(MECO_PNR_DIR)/final_netlist_check.txt; rm -f $@; exit 1; }
 	head -1 $(MECO_PNR_DIR)/final_netlist_check.txt
@@ -80,5 +81,10 @@ $(MECO_PNR_DIR)/final.png: $(MECO_PNR_DIR)/final.odb flow/picture.tcl
 	    PICTURE_NETS=$(MECO_PNR_DIR)/rerouted_nets.txt \
 	    timeout 300 openroad -no_splash -no_init -threads $(ECO_THREADS) -exit flow/picture.tcl \
 	    > $(MECO_PNR_DIR)/logs/final.png.log 2>&1 || { tail -5 $(MECO_PNR_DIR)/logs/final.png.log; exit 1; }
+
+
+# The [frozen] table of the metal-only sign-off names the used spare flops. The committed table must be the layout's.
+$(MECO_BUILD)/redm_meco.frozen.toml: $(MECO_PNR_DIR)/final.odb meco/frozen_table.py
+	python3 meco/frozen_table.py $(MECO_PNR_DIR)/spare_registers.txt $@
 
 endif
