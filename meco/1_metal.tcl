@@ -120,6 +120,20 @@ dict for {name state} $start_state {
 }
 puts "meco: all [dict size $end_state] cells keep their masters, places and orientations"
 
+# REGISTER NAMES
+# Each used spare flop takes the name of the register that it stands for, so that the equivalence checks pair it.
+# A name is no layout, and the places and masters stay.
+set channel [open $::env(SPARE_REGISTERS)]
+set renamed 0
+foreach line [split [string trim [read $channel]] \n] {
+  lassign $line spare register
+  if {![dict exists $insts $spare]} { error "spare flop $spare is not in the layout" }
+  if {![[dict get $insts $spare] rename [string map {[ \\[ ] \\]} $register]]} { error "$spare could not take the name $register" }
+  incr renamed
+}
+close $channel
+puts "meco: $renamed used spare flops named after their registers"
+
 write_db $::env(BUILD_DIR)/final.odb
 write_def $::env(BUILD_DIR)/final.def
 write_verilog $::env(BUILD_DIR)/final.v

@@ -1,4 +1,4 @@
-include = ["signoff/redm.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/redm.limits.toml", "signoff/bumps.toml", "signoff/redm_meco.frozen.toml"]
 name = "redm_meco"
 design = "build/meco/src/design.json"
 
@@ -15,11 +15,8 @@ gds = "$pnr/final.gds"
 
 # METAL ONLY
 # Against the guarded revision's final layout: every cell, fill included, keeps its master and place, and the
-# tree, ports, pins and outline are unchanged. Only spare cells change their connections.
-[frozen]
-start = "$start_pnr/final.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "outline"]
-
+# tree, ports, pins and outline are unchanged (signoff/redm_meco.frozen.toml). Only spare cells change their
+# connections.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_removed + cells_moved + cells_resized"
