@@ -55,7 +55,7 @@ foreach line $lines {
       if {$iterm eq "NULL"} { error "$inst_name has no pin $pin_name" }
       if {![dict exists $nets $net_name]} { error "the patch names net $net_name, which the layout lacks" }
       set net [dict get $nets $net_name]
-      lappend new_pins "[$inst getName]/$pin_name"
+      lappend new_pins [list $inst $pin_name]
       set old [$iterm getNet]
       # Spare cells and their tie nets are untouchable for the repairs, so the change lifts that for its own
       # connections and sets it again afterwards.
@@ -149,7 +149,8 @@ set file [open $report w]
 foreach scene [get_scenes] {
   foreach delay {max min} {
     set worst {}
-    foreach pin $new_pins {
+    foreach entry $new_pins {
+      set pin "[[lindex $entry 0] getName]/[lindex $entry 1]"
       set paths [find_timing_paths -scenes $scene -path_delay $delay -through [get_pins $pin] -group_path_count 1]
       if {![llength $paths]} { continue }
       set slack [get_property [lindex $paths 0] slack]
