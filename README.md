@@ -81,7 +81,7 @@ not counted, and the metal-only revision's idle power was not measured.
 | placed cells | | 80,089 | 80,732 | 74,254 | 74,636 | 75,159 | 75,777 | 75,777 (the guarded layout's) |
 | cell area | | 13,428.0 um2 | 13,481.4 um2 | 13,087.1 um2 | 13,126.3 um2 | 13,272.2 um2 | 13,323.4 um2 | 13,323.4 um2 (the guarded layout's) |
 | wire length | | 723,457 um | 728,730 um | 704,296 um | 709,749 um | 718,658 um | 722,377 um | pending |
-| cells moved or resized by the ECO | <= 200 | | 179 (54 moved, 125 resized) | | 192 (58 moved, 134 resized) |  | 178 (29 moved, 149 resized) | 0 (no cell added, removed, moved or resized) |
+| cells moved or resized by the ECO | <= 200 | | 179 (54 moved, 125 resized) | | 192 (58 moved, 134 resized) |  | 178 (29 moved, 149 resized) | 0 (no cell added, removed, moved or resized; 8 used spare flops renamed) |
 | macros and clock tree | frozen in the ECO | | unchanged | | unchanged (frozen check) |  | unchanged (frozen check) | unchanged, with base layers, ports, pins and outline (frozen check) |
 | SRAM macros | 21 | 21 | 21 | 21 | 21 | 21 | 21 | 21 |
 | core | 1.6:1 | 279.936 x 174.960 um (1.600) | same | same | same | same | same | same |
@@ -93,7 +93,7 @@ not counted, and the metal-only revision's idle power was not measured.
 | power at the workload | must not rise in release 1.1 | 60.387 mW | 60.445 mW | 60.373 mW | 60.431 mW | 60.530 mW | 60.591 mW | pending |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | clean |
 | scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass |
-| equivalence with the RTL | complete proof | 2,511 points | two steps, 2,511 and 46,597 points | sign-off equiv check passes | two steps, both complete (46,597 points in the second) | sign-off equiv check passes | two steps, both complete (46,597 points in the second); sign-off equiv passes | netlist check 0 differences; sign-off equiv fails (Status) |
+| equivalence with the RTL | complete proof | 2,511 points | two steps, 2,511 and 46,597 points | sign-off equiv check passes | two steps, both complete (46,597 points in the second) | sign-off equiv check passes | two steps, both complete (46,597 points in the second); sign-off equiv passes | strict proof complete (meco-2); sign-off pending |
 
 Timing and power that touch the SRAMs rest on their typical-only views and are
 estimates. The moved-or-resized figure is the sign-off's goal, the sum of the
@@ -138,6 +138,27 @@ Closed:
 
 Open:
 
+- The committed flow (b84c52a, which ties the spare flops' scan inputs low
+  until the tree stage so that the placement gate passes) gave 5,559 hold
+  buffers in a flow run (spares-flow-2), over the base's limit of 5,000; the
+  signed-off base of run spares-base (4,902) was built before that change.
+  The cause of the rise is not traced; the padding fix of
+  `runs/hold_by_order.rst` is the likely remedy.
+- The base's sign-off fails only its record: the figures moved with the
+  spare cells (wire length 718,658 against 704,300 um), and
+  `runs/signoff.csv` must be renewed with `--record` at the release.
+- The guarded revision on the new base gave SIGNOFF PASS (run
+  spares-eco-signoff, 29 checks). The metal-only revision is not signed off
+  yet. Run meco-1's sign-off failed its equivalence check alone. The reset
+  anchor of its patch was a net equal to the core reset on random patterns
+  but not in rare decoded states, and the used spare flops kept spare names
+  that the check could not pair. Run meco-2 fixes both
+  (`runs/metal_eco.rst`), and a strict register-by-register proof of its
+  netlist against the synthesized patched RTL is complete. Its sign-off (run
+  meco-signoff-2) was running when this was written.
+- The project's idle-power workload run read the flags as unknown in the
+  first reset cycle on meco-1's netlist. That fits the false anchor, but it
+  was not run again on meco-2.
 - The committed flow (b84c52a, which ties the spare flops' scan inputs low
   until the tree stage so that the placement gate passes) gave 5,559 hold
   buffers in a flow run (spares-flow-2), over the base's limit of 5,000; the
