@@ -71,16 +71,16 @@ not counted, and the metal-only revision's idle power was not measured.
 
 | target | limit | 1.0 base | 1.0 guarded | 1.1 base | 1.1 guarded | 1.2 work base | 1.2 work guarded | 1.2 work metal-only |
 |---|---|---|---|---|---|---|---|---|
-| core_clk setup slack, SS, func | >= 0 | +60.5 ps | +47.9 ps | +43.5 ps | +43.5 ps | +47.4 ps | +35.7 ps | +21.3 ps |
-| hold slack, FF, func and shift | >= 0 | +15.4 ps | +14.0 ps | +3.1 ps | +13.2 ps | +17.5 ps | +19.0 ps | +19.1 ps |
-| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns | +3.490 ns | +3.436 ns | +3.436 ns | +3.549 ns | +3.549 ns | +3.549 ns |
+| core_clk setup slack, SS, func | >= 0 | +60.5 ps | +47.9 ps | +43.5 ps | +43.5 ps | +47.4 ps | +35.7 ps | meco-2 sign-off pending |
+| hold slack, FF, func and shift | >= 0 | +15.4 ps | +14.0 ps | +3.1 ps | +13.2 ps | +17.5 ps | +19.0 ps | meco-2 sign-off pending |
+| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns | +3.490 ns | +3.436 ns | +3.436 ns | +3.549 ns | +3.549 ns | meco-2 sign-off pending |
 | arbiter loop slack, SS (flow) | one cycle; the base keeps 100 ps for the change | +244 ps | +67.5 ps | +214.8 ps | +40.7 ps | +202.9 ps | +58.2 ps | +58.2 ps |
-| port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.4 ps at SS | 9.3 ps at SS | passes (clocks check) | passes (clocks check) | 19.2 ps at SS | 19.1 ps at SS | pending |
+| port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.4 ps at SS | 9.3 ps at SS | passes (clocks check) | passes (clocks check) | 19.2 ps at SS | 19.1 ps at SS | meco-2 sign-off pending |
 | hold buffers (`make hold-buffers`) | at most 5,000 in the base | 10,055 (615.6 um2) | 10,329 (631.5 um2) | 4,255 (269.9 um2) | 4,268 (270.6 um2) | 4,902 (309.1 um2) | not counted | not counted |
-| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 | 63,208 | 65,752 | 63,208 | 65,752 | pending |
+| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 | 63,208 | 65,752 | 63,208 | 65,752 | meco-2 sign-off pending |
 | placed cells | | 80,089 | 80,732 | 74,254 | 74,636 | 75,159 | 75,777 | 75,777 (the guarded layout's) |
 | cell area | | 13,428.0 um2 | 13,481.4 um2 | 13,087.1 um2 | 13,126.3 um2 | 13,272.2 um2 | 13,323.4 um2 | 13,323.4 um2 (the guarded layout's) |
-| wire length | | 723,457 um | 728,730 um | 704,296 um | 709,749 um | 718,658 um | 722,377 um | pending |
+| wire length | | 723,457 um | 728,730 um | 704,296 um | 709,749 um | 718,658 um | 722,377 um | meco-2 sign-off pending |
 | cells moved or resized by the ECO | <= 200 | | 179 (54 moved, 125 resized) | | 192 (58 moved, 134 resized) |  | 178 (29 moved, 149 resized) | 0 (no cell added, removed, moved or resized; 8 used spare flops renamed) |
 | macros and clock tree | frozen in the ECO | | unchanged | | unchanged (frozen check) |  | unchanged (frozen check) | unchanged, with base layers, ports, pins and outline (frozen check) |
 | SRAM macros | 21 | 21 | 21 | 21 | 21 | 21 | 21 | 21 |
@@ -89,9 +89,9 @@ not counted, and the metal-only revision's idle power was not measured.
 | gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 | 3.436 | 3.477 | 3.436 | 3.477 | 3.436 | 3.436 |
 | SLVT share | <= 35 % of cells | 4.6 % | 4.8 % | 4.5 % | 4.8 % | 6.2 % | 6.4 % | 6.4 % |
 | idle standard-cell power | <= 15 % of full load; must not rise | 0.670 of 8.765 mW (7.6 %) | 0.672 of 8.780 mW (7.7 %) | 0.668 of 8.756 mW (7.6 %) | 0.672 of 8.781 mW (7.7 %) | 0.703 of 8.860 mW (7.9 %) | 0.705 of 8.889 mW (7.9 %) | not measured (own check's workload run fails, Status) |
-| static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | passes (ir check) | passes (ir check) | 1.19 % | 1.20 % | pending |
-| power at the workload | must not rise in release 1.1 | 60.387 mW | 60.445 mW | 60.373 mW | 60.431 mW | 60.530 mW | 60.591 mW | pending |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | clean |
+| static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | passes (ir check) | passes (ir check) | 1.19 % | 1.20 % | meco-2 sign-off pending |
+| power at the workload | must not rise in release 1.1 | 60.387 mW | 60.445 mW | 60.373 mW | 60.431 mW | 60.530 mW | 60.591 mW | meco-2 sign-off pending |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | meco-2 sign-off pending |
 | scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass |
 | equivalence with the RTL | complete proof | 2,511 points | two steps, 2,511 and 46,597 points | sign-off equiv check passes | two steps, both complete (46,597 points in the second) | sign-off equiv check passes | two steps, both complete (46,597 points in the second); sign-off equiv passes | strict proof complete (meco-2); sign-off pending |
 
@@ -125,11 +125,11 @@ Closed:
   share (6.2 %) and idle power (7.9 %), with 4,902 hold buffers of 5,000.
 - The guarded revision rebuilt on that base moves or resizes 178 base cells
   of 200 (29 and 149), and both steps of `make eco-equiv` are complete.
-- The metal-only revision (run meco-1) connects 8 spare flops and 77 spare
+- The metal-only revision (run meco-2) connects 8 spare flops and 77 spare
   gates in metal alone: every cell keeps its master and place, 126 nets are
-  routed again without a violation, its netlist check finds 0 differences
-  from the synthesized patched RTL, and the changed paths read +19.6 ps of
-  setup at SS and +19.2 ps of hold at FF in the flow. Its bench keeps twelve
+  routed again without a violation, its netlist is proved equal to the
+  synthesized patched RTL register by register, and the changed paths read
+  +29.2 ps of setup at SS and +18.6 ps of hold at FF in the flow. Its bench keeps twelve
   runs and catches the 13 hand-made mutants of the mask logic that were
   tried.
 - The functional hold buffers' rise is explained (`runs/hold_by_order.rst`):
