@@ -101,8 +101,9 @@ signoff-redm_eco: eco-gds eco-equiv $(BUILD)/eco/redm_eco.frozen.toml
 	$(MAKE) checks $(ECO_CHECKS)
 
 # The metal-only revision: the flag mask on spare cells of the guarded layout, its sign-off and the own checks on its
-# layout. Its chains are the guarded layout's, since every spare flop was on a chain from the start.
-MECO_CHECKS = CHECKS_DIR=$(BUILD)/meco/checks CHECK_LAYOUT=$(BUILD)/meco/pnr/final CHECK_CHAINS=$(BUILD)/eco/pnr/scan_chains.txt \
+# layout. Its chains are the guarded layout's, since every spare flop was on a chain from the start, with the used
+# spare flops under their registers' names.
+MECO_CHECKS = CHECKS_DIR=$(BUILD)/meco/checks CHECK_LAYOUT=$(BUILD)/meco/pnr/final CHECK_CHAINS=$(BUILD)/meco/pnr/scan_chains.txt \
               CHECK_SYNTH_NETLIST=$(BUILD)/meco/synth/redm.v CHECK_DESIGN=$(BUILD)/meco/src/design.json \
               CHECK_BENCH=$(BUILD)/meco/src/tb/redm_tb.sv
 
@@ -111,7 +112,7 @@ signoff-redm_meco: meco-gds $(BUILD)/meco/redm_meco.frozen.toml
 	    || { echo "signoff/redm_meco.frozen.toml differs from the metal stage's spare flops: copy it"; exit 1; }
 	signoff run signoff/redm_meco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_redm_meco.log
 	tail -n 1 $(BUILD)/signoff_redm_meco.log | grep -q '^SIGNOFF PASS'
-	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/meco/pnr/final.def SCAN_CHAINS=$(BUILD)/eco/pnr/scan_chains.txt
+	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/meco/pnr/final.def SCAN_CHAINS=$(BUILD)/meco/pnr/scan_chains.txt
 	$(MAKE) checks $(MECO_CHECKS)
 
 # CONTINUOUS INTEGRATION

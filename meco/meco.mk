@@ -23,3 +23,7 @@ $(MECO_BUILD)/pnr/changes.png: $(MECO_BUILD)/pnr/final.odb scripts/layout_overla
 	python3 scripts/layout_overlay.py --def $(MECO_BUILD)/pnr/final.def --lef $(OVERLAY_LEF) --prefix spare_ \
 	    --nets $(MECO_BUILD)/pnr/rerouted_nets.txt --out $@
 
+
+# The chains are the guarded layout's, with the used spare flops under their registers' names.
+$(MECO_BUILD)/pnr/scan_chains.txt: $(MECO_BUILD)/pnr/final.odb meco/rename_chains.py
+	python3 meco/rename_chains.py $(ECO_PNR_DIR)/scan_chains.txt $(MECO_BUILD)/pnr/spare_registers.txt $@
