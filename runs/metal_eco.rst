@@ -109,8 +109,14 @@ Run meco-1 ran the same stage with two faults.
   first try with buffer trees alone picked a far tree of five nets, and left
   setup at -128 ps and 17 slew violations.
 - The project's idle-power workload run on meco-1 read the flags as unknown
-  in the first cycle of the core reset, in four-valued simulation. This fits
-  the false reset anchor. It was not run again on meco-2.
+  in the first cycle of the core reset, in four-valued simulation. It does
+  the same on meco-2 ("cycle 4: core reset has acted but ... flags xX"), so
+  the false anchor was not its cause. The mask register is cleared only on
+  the first edge of the gated configuration clock, a cycle after the flags,
+  and the mapped logic likely lets that unknown through. Not traced or
+  fixed. On meco-2 the floorplan check (with the guarded chains renamed),
+  the scan shift check on 16 chains, the reset check and the SLVT share
+  (6.4 %) pass.
 
 On meco-2 the strict proof is complete: "Verdict: EQUIVALENT (exit 0) ...
 mode strict, register by register, assuming inputs held at constants:

@@ -156,9 +156,14 @@ Open:
   (`runs/metal_eco.rst`), and a strict register-by-register proof of its
   netlist against the synthesized patched RTL is complete. Its sign-off (run
   meco-signoff-2) was running when this was written.
-- The project's idle-power workload run read the flags as unknown in the
-  first reset cycle on meco-1's netlist. That fits the false anchor, but it
-  was not run again on meco-2.
+- The project's idle-power workload run reads the flags as unknown in the
+  first cycle of the core reset on the metal-only netlist (meco-1 and
+  meco-2 alike) in four-valued simulation, and fails with two assertion
+  errors. The rest of the run passes, as do the scan shift check (16
+  chains), the reset check and the SLVT share (6.4 %). The mask register is
+  cleared only on the first edge of the gated configuration clock, a cycle
+  after the flags, and the mapped logic likely lets its unknown through
+  where the RTL does not. Not traced or fixed.
 - The committed flow (b84c52a, which ties the spare flops' scan inputs low
   until the tree stage so that the placement gate passes) gave 5,559 hold
   buffers in a flow run (spares-flow-2), over the base's limit of 5,000; the
