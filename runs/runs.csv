@@ -59,3 +59,4 @@ meco-1,c37e475,finish,19.6,0,19.2,0,0,,,"flag mask on spare cells of spares-eco 
 spares-eco-signoff,8c6ec42,signoff,35.7,0,19.0,0,0,13323.4,75777,"whole sign-off of the guarded revision on spares-base with --record (build/eco17): SIGNOFF PASS redm_eco (29 checks); 29 moved and 149 resized (178); frozen clock tree and placement; power 60.591 mW; both steps of make eco-equiv complete (2,511 and 46,597 points); floorplan check and own checks pass (SLVT 6.4 %, idle 0.705 of 8.889 mW, 7.9 %)"
 spares-flow-2,b84c52a,finish,40.6,0,19.1,0,0,,,"the committed flow with the spare flops' scan inputs tied low until the tree stage (build/pnr18): flow figures only, 5,559 hold buffers (over the 5,000 limit); placement gate, floorplan check on the placed layout, equivalence of the placed netlist and the early sign-off pass; not signed off"
 meco-2,34f044b,finish,29.2,0,18.6,0,0,,,"flag mask with anchors from one tree of buffers and inverters and the used spare flops named after their registers (build/meco/pnr): 77 spare gates and 8 spare flops, 126 nets rerouted, 0 DRC, 0 slew violations, every cell kept; netlist check 0 differences; strict register-by-register proof against the synthesized patched RTL complete"
+meco-signoff-2,34f044b,signoff,29.8,0,18.6,0,0,13323.4,75777,"whole sign-off of meco-2: 28 checks passed (equiv, rtl, gatesim, frozen, slack, drc, lvs, mutants among them), failed only the own goal of no changed cell (8 renamed spare flops counted as 8 added and 8 removed); goals restated and passed in --only frozen,goals; not signed off in one run"
