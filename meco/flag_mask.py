@@ -189,27 +189,50 @@ for bit in range(8):
 # PATCH LOGIC
 # The mask loads at the clear's edge. A masked flag keeps its value but for a clear, and a valid mask packet is no
 # longer an error, so flag 2 is then set by a cut packet alone.
+# The core reset is the last gate of every output, in a module of its own, so that the mapping cannot fold it into
+# the multiplexers: a mask flop is unknown until the first edge of the table clock, and with the reset inside the
+# mapped logic four-valued simulation read the flags as unknown in the first reset cycle, though both of each
+# multiplexer's inputs were low (runs/metal_eco.rst).
 lines = [f"assign write_mask = {write_mask_term};"]
 for bit in range(8):
     mask = f"~mask_qn_{bit}"
-    lines.append(f"assign mask_next_{bit} = ~{reset_term} & (write_mask ? {w0_term[bit]} : {mask});")
-    held = f"(~{reset_term} & {flag_terms[bit]} & ~({clear_term} & {w0_term[bit]}))"
+    lines.append(f"assign mask_free_n_{bit} = ~(write_mask ? {w0_term[bit]} : {mask});")
+    held = f"({flag_terms[bit]} & ~({clear_term} & {w0_term[bit]}))"
     if bit == 2:
-        masked_error = f"(~{reset_term} & ({flag_terms[bit]} | ({cut_term} & ~{mask})))"
-        lines.append(f"assign flag_new_{bit} = write_mask ? {masked_error} : ({mask} ? {held} : flag_next_{bit});")
+        masked_error = f"({flag_terms[bit]} | ({cut_term} & ~{mask}))"
+        lines.append(f"assign flag_free_n_{bit} = ~(write_mask ? {masked_error} : ({mask} ? {held} : flag_next_{bit}));")
     else:
-        lines.append(f"assign flag_new_{bit} = {mask} ? {held} : flag_next_{bit};")
+        lines.append(f"assign flag_free_n_{bit} = ~({mask} ? {held} : flag_next_{bit});")
 ports = sorted(inputs) + [f"mask_qn_{bit}" for bit in range(8)]
+free = [f"mask_free_n_{bit}" for bit in range(8)] + [f"flag_free_n_{bit}" for bit in range(8)]
 outputs = [f"mask_next_{bit}" for bit in range(8)] + [f"flag_new_{bit}" for bit in range(8)]
+inner_ports = [port for port in ports if port != "reset"]
+if "reset" not in inputs or reset_term not in ("reset", "~reset"):
+    fail("the core reset has no anchor")
 with open(arguments.module, "w") as handle:
+    handle.write("(* keep_hierarchy *)\n")
+    handle.write(f"module patch_free ({', '.join(inner_ports + free)});\n")
+    for port in inner_ports:
+        handle.write(f"  input {port};\n")
+    for port in free:
+        handle.write(f"  output {port};\n")
+    handle.write("  wire write_mask;\n")
+    for line in lines:
+        handle.write(f"  {line}\n")
+    handle.write("endmodule\n\n")
     handle.write(f"module patch ({', '.join(ports + outputs)});\n")
     for port in ports:
         handle.write(f"  input {port};\n")
     for port in outputs:
         handle.write(f"  output {port};\n")
-    handle.write("  wire write_mask;\n")
-    for line in lines:
-        handle.write(f"  {line}\n")
+    for port in free:
+        handle.write(f"  wire {port};\n")
+    connections = ", ".join(f".{port}({port})" for port in inner_ports + free)
+    handle.write(f"  patch_free free ({connections});\n")
+    # reset_term is the reset's polarity at its anchor: each output is a NOR of the reset and the inverted free value
+    active = "reset" if reset_term == "reset" else "~reset"
+    for free_port, port in zip(free, outputs):
+        handle.write(f"  assign {port} = ~(({active}) | {free_port});\n")
     handle.write("endmodule\n")
 
 # Inputs name their nets, registers their data and output ports, and base pins the port that now drives them.
