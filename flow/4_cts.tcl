@@ -189,7 +189,7 @@ foreach scene [get_scenes] {
 # TIMING REPAIR
 repair_design_rules
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options_estimated
 detailed_placement
 check_placement -verbose
 global_connect

@@ -40,7 +40,7 @@ for {set round 1} {$round <= $final_repair_rounds} {incr round} {
   global_route -start_incremental
   repair_design_rules -slew_margin $final_slew_margin
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $final_hold_margin
+  repair_timing -hold -hold_margin $final_hold_margin {*}$hold_options_extracted
   repair_design_rules -slew_margin $final_slew_margin
   detailed_placement
   check_placement -verbose

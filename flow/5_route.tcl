@@ -20,7 +20,7 @@ foreach scene [get_scenes] {
 # REPAIR ON GLOBAL ROUTES
 repair_design_rules
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options_estimated
 
 # Hold repair reaches far loads with weak delay cells. One of them, driving a bank pair's shared write data, gave
 # 322 ps of slew on the extracted wires against the 320 ps limit, so slews are repaired once more with room to spare.

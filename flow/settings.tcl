@@ -161,6 +161,15 @@ set final_hold_margin 17
 # of its margin.
 set final_repair_rounds 4
 set final_hold_tolerance 1
+# Extra options of the hold repairs on estimated wires (clock tree stage, global routes) and on extracted wires. They
+# are empty here; the tool notes in tools/ may set them (FLOW_TOOL_OPTIONS). The repairs on estimated wires are
+# meant to buffer only the ends that miss their margin and to leave the padding to the repair on extracted wires
+# (runs/hold_by_order.rst).
+set hold_options_estimated {}
+set hold_options_extracted {}
+if {[info exists ::env(FLOW_TOOL_OPTIONS)] && $::env(FLOW_TOOL_OPTIONS) ne ""} {
+  source $::env(FLOW_TOOL_OPTIONS)
+}
 set port_buffer_master BUFx2_ASAP7_75t_R
 set arbiter_loop_reserve 100
 set arbiter_loop_from {g_engine\[*\].u_gather_engine.* u_grid_writer.*}
