@@ -10,7 +10,9 @@ FLOW_SETTINGS ?= flow/settings.tcl
 FLOW_COMMON = flow/settings.tcl flow/load.tcl
 SDC_INPUTS = $(SDC_FUNC) $(wildcard constraints/redm_common.tcl)
 
-PNR_ENV = THREADS=$(THREADS) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) BUILD_DIR=$(PNR_DIR)
+FLOW_TOOL_OPTIONS ?= tools/flow_options.tcl
+PNR_ENV = THREADS=$(THREADS) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) BUILD_DIR=$(PNR_DIR) \
+          FLOW_TOOL_OPTIONS=$(FLOW_TOOL_OPTIONS)
 
 # $(1) stage script, $(2) log name
 define run_stage
@@ -51,7 +53,7 @@ cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 finish: $(PNR_DIR)/final.odb
 
-LATE_INPUTS = $(SDC_INPUTS) $(SDC_SHIFT) $(FLOW_COMMON) flow/report.tcl flow/extract.tcl
+LATE_INPUTS = $(SDC_INPUTS) $(SDC_SHIFT) $(FLOW_COMMON) $(FLOW_TOOL_OPTIONS) flow/report.tcl flow/extract.tcl
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(LATE_INPUTS) flow/4_cts.tcl flow/scan_order.tcl
 	$(call run_stage,flow/4_cts.tcl,4_cts)
