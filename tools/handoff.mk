@@ -2,7 +2,8 @@
 # laypnr writes the views from the final database. openroad and OpenSTA read each one back, and any failure
 # stops the target.
 HANDOFF_DIR ?= build/handoff
-# The layout to hand off: the base's by default, build/eco/pnr for the guarded revision
+# The layout to hand off: the base's by default, build/eco/pnr for the guarded revision, build/meco/pnr for the
+# metal-only one
 HANDOFF_PNR ?= $(PNR_DIR)
 HANDOFF_CORNERS ?= ss tt ff
 HANDOFF_TIMEOUT ?= 900
@@ -23,16 +24,20 @@ define handoff_run
 	cat $(HANDOFF_DIR)/logs/$(3).time
 endef
 
-.PHONY: handoff handoff-redm handoff-redm_eco handoff-views
+.PHONY: handoff handoff-redm handoff-redm_eco handoff-redm_meco handoff-views
 
-# Both revisions: the base's views in build/handoff, the guarded revision's in build/eco/handoff
-handoff: handoff-redm handoff-redm_eco
+# All three revisions: the base's views in build/handoff, the guarded revision's in build/eco/handoff and the
+# metal-only revision's in build/meco/handoff
+handoff: handoff-redm handoff-redm_eco handoff-redm_meco
 
 handoff-redm: gds
 	$(MAKE) -f Makefile handoff-views
 
 handoff-redm_eco: eco-gds
 	$(MAKE) -f Makefile handoff-views HANDOFF_PNR=$(BUILD)/eco/pnr HANDOFF_DIR=$(BUILD)/eco/handoff
+
+handoff-redm_meco: meco-gds
+	$(MAKE) -f Makefile handoff-views HANDOFF_PNR=$(BUILD)/meco/pnr HANDOFF_DIR=$(BUILD)/meco/handoff
 
 handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHECKS)
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS
