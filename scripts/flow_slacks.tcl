@@ -40,6 +40,8 @@ if {[info exists ::env(SLACKS_EXTRACT)]} {
   foreach scene [get_scenes] {
     read_spef -corner [get_full_name $scene] $spef_file
   }
+  # The port budgets follow the clock tree's latency on the read wires, as in the flow's own reports (read_extracted).
+  read_mode_constraints
 }
 report_parasitic_annotation
 
