@@ -143,7 +143,9 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     [lindex [path_summary [lindex [get_scenes] 0] max] 0]]
   foreach inst $untouchable { $inst setDoNotTouch 0 }
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $final_hold_margin
+  # Only the ends that miss the margin are buffered (flow/settings.tcl, hold options on extracted wires): the base's
+  # ends stand at its margin, and a repair that also padded ends meeting it added 2,070 buffers to the change.
+  repair_timing -hold -hold_margin $final_hold_margin {*}$hold_options_extracted
   set setup_floor [expr {min($eco_setup_margin, [lindex [path_summary $slow_scene max] 0])}]
   set hold_floor [expr {min($final_hold_margin, [hold_wns])}]
   lassign [give_back $setup_floor $hold_floor 0] given_back kept
