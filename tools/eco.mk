@@ -51,7 +51,7 @@ define eco_netlist_check
 endef
 
 ECO_ENV = THREADS=$(ECO_THREADS) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) BASE_DIR=$(PNR_DIR) \
-          BUILD_DIR=$(ECO_PNR_DIR) PATCH_FILE=$(ECO_PNR_DIR)/patch.txt
+          BUILD_DIR=$(ECO_PNR_DIR) PATCH_FILE=$(ECO_PNR_DIR)/patch.txt FLOW_TOOL_OPTIONS=$(FLOW_TOOL_OPTIONS)
 
 # $(1) stage script, $(2) log name
 define eco_stage

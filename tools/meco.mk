@@ -48,7 +48,7 @@ meco-layout: $(MECO_PNR_DIR)/final.odb
 
 MECO_ENV = THREADS=$(ECO_THREADS) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) START_DIR=$(ECO_PNR_DIR) \
            BUILD_DIR=$(MECO_PNR_DIR) METAL_PATCH=$(MECO_PNR_DIR)/metal_patch.txt \
-           SPARE_REGISTERS=$(MECO_PNR_DIR)/spare_registers.txt
+           SPARE_REGISTERS=$(MECO_PNR_DIR)/spare_registers.txt FLOW_TOOL_OPTIONS=$(FLOW_TOOL_OPTIONS)
 
 $(MECO_PNR_DIR)/final.odb: $(MECO_PNR_DIR)/metal_patch.txt $(LATE_INPUTS) meco/1_metal.tcl eco/check_netlist.py eco/netlist.py
 	mkdir -p $(MECO_PNR_DIR)/logs
