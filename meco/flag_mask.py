@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
@@ -107,16 +108,25 @@ def tree_head(net):
 
 # Random patterns cannot tell a net from one that differs only in rare states (a reset OR-ed with a decode of many
 # bits), so only the nets of one tree of buffers and inverters are taken, the largest that carries the function.
+# Nets driven by the smallest sizes (xp33 to xp67) are passed by where the function has others: a flag's net from
+# an INVxp33 to its output port broke the slew limit with two spare gates on it.
+def weak(net):
+    driver = netlist.driver.get(net)
+    return driver is not None and re.search(r"xp\d", netlist.instances[driver[0]][0]) is not None
+
+
 def find(value):
     if value in (0, M):
         fail("a function that the patch reads is constant over the patterns")
-    for candidate, inverted in ((value, False), (M ^ value, True)):
-        trees = {}
-        for net in by_value.get(candidate, []):
-            trees.setdefault(tree_head(net), []).append(net)
-        if trees:
-            head, nets = max(trees.items(), key=lambda item: (len(item[1]), item[0]))
-            return sorted(nets), inverted
+    for strong_only in (True, False):
+        for candidate, inverted in ((value, False), (M ^ value, True)):
+            trees = {}
+            for net in by_value.get(candidate, []):
+                if not (strong_only and weak(net)):
+                    trees.setdefault(tree_head(net), []).append(net)
+            if trees:
+                head, nets = max(trees.items(), key=lambda item: (len(item[1]), item[0]))
+                return sorted(nets), inverted
     return None
 
 
@@ -142,6 +152,14 @@ def need(port, value, description):
 
 
 reset_term = need("reset", reset, "the core reset")
+# The reset's gates hang on its tree, and a tree net driven by a weak cell took 368 ps to reach them. Only nets
+# whose driver has a drive of x2 or more (no 'xp' size) are offered.
+strong = [net for net in inputs["reset"]
+          if re.match(r"^(BUF|INV)x([2-9]|[1-9][0-9])", netlist.instances[netlist.driver[net][0]][0])]
+if not strong:
+    fail("no net of the core reset's tree has a driver of x2 or more")
+say(f"anchor: {len(strong)} of the reset's {len(inputs['reset'])} nets have drivers of x2 or more")
+inputs["reset"] = strong
 w0_terms = [need(f"w0_{bit}", w0[bit], f"w0_q[{bit}]") for bit in list(range(8)) + [28, 29, 30, 31]]
 w0_term = dict(zip(list(range(8)) + [28, 29, 30, 31], w0_terms))
 packet_term = need("packet", packet, "packet_q")
@@ -175,50 +193,122 @@ write_mask_term = " & ".join(decode_terms + [packet_term, w0_term[28]])
 cut_term = need("cut", cut, "cut_q")
 flag_terms = [need(f"flag_{bit}", flags[bit], f"flags_q[{bit}]") for bit in range(8)]
 
-# Each flag's present next-state net, which the patch replaces at the flop
+# Each flag's present next-state net, which the patch replaces at the flop. Where that net's driver is an OA21 or an
+# AND2, the patch reads the driver's inputs and builds the complement itself with the enable folded into the last
+# input: the flag's next state then passes one spare gate fewer, and the base gate is left without a load. On the
+# hold-missed base the flag of a missed PDSCH command reached its flop 36 ps before the setup edge, and an inverter
+# and a multiplexer of spare gates took 52 ps.
+COMPLEMENTS = {  # master prefix: (spare gate in Yosys's internal cells, the driver's pins, the last one enabled)
+    "OA21x": ("$_OAI3_", ["A1", "A2", "B"]),
+    "AND2x": ("$_NAND_", ["A", "B"]),
+}
 flag_data = []
+next_gates = []
 for bit in range(8):
     name = register(f"{UNIT}flags_q[{bit}]")
     data = netlist.instances[name][1].get("D")
     if data is None:
         fail(f"{name} has no D net")
-    inputs[f"flag_next_{bit}"] = [data]
     flag_data.append(name)
-    say(f"anchor: flags_q[{bit}] takes its next state from {data}")
+    driver = netlist.driver.get(data)
+    master, pins = netlist.instances[driver[0]] if driver is not None else (None, {})
+    kind = next((entry for prefix, entry in COMPLEMENTS.items() if master and master.startswith(prefix)), None)
+    if kind is not None and all(pins.get(pin) for pin in kind[1]):
+        ports = []
+        for pin in kind[1]:
+            port = f"next_{bit}_{pin}"
+            inputs[port] = [pins[pin]]
+            ports.append(port)
+        next_gates.append((kind[0], ports))
+        say(f"anchor: flags_q[{bit}] takes its next state from {data}, a {master}; the patch reads its inputs "
+            + ", ".join(f"{pin} {pins[pin]}" for pin in kind[1]))
+    else:
+        inputs[f"flag_next_{bit}"] = [data]
+        next_gates.append(("$_NAND_", [f"flag_next_{bit}"]))
+        say(f"anchor: flags_q[{bit}] takes its next state from {data}")
 
 # PATCH LOGIC
 # The mask loads at the clear's edge. A masked flag keeps its value but for a clear, and a valid mask packet is no
 # longer an error, so flag 2 is then set by a cut packet alone.
-# The core reset is the last gate of every output, in a module of its own, so that the mapping cannot fold it into
-# the multiplexers: a mask flop is unknown until the first edge of the table clock, and with the reset inside the
-# mapped logic four-valued simulation read the flags as unknown in the first reset cycle, though both of each
-# multiplexer's inputs were low (runs/metal_eco.rst).
-lines = [f"assign write_mask = {write_mask_term};"]
+# The present next state already holds the flag, the clear and the reset, so a masked flag's next state is the
+# present one where the flag is set and not cleared: new = next & (~mask | (flag & ~clear)). Flag 2 takes the
+# masked error instead in a mask packet's cycle. A mask flop is unknown until the first edge of the table clock,
+# and with the reset folded into mapped multiplexers four-valued simulation read the flags as unknown in the first
+# reset cycle (runs/metal_eco.rst). So the logic that the mask reaches is mapped in a module of its own
+# (patch_free), and the gates after it are written out here (patch_gates) so that a low next state, or the reset,
+# decides each output:
+#   g    = ~(next & en)                         with en folded into the driver's last input where it is rebuilt
+#   flag = ~g                                   flags other than 2
+#   flag = ~(g & ~(rn & (write_mask & error)))  flag 2, error = flag | (cut & ~mask)
+#   mask = ~(r | ~mask_value)
+free_lines = [f"assign write_mask = {write_mask_term};"]
 for bit in range(8):
     mask = f"~mask_qn_{bit}"
-    lines.append(f"assign mask_free_n_{bit} = ~(write_mask ? {w0_term[bit]} : {mask});")
-    held = f"({flag_terms[bit]} & ~({clear_term} & {w0_term[bit]}))"
+    free_lines.append(f"assign mask_free_n_{bit} = ~(write_mask ? {w0_term[bit]} : {mask});")
+    enable = f"(~{mask} | ({flag_terms[bit]} & ~({clear_term} & {w0_term[bit]})))"
     if bit == 2:
-        masked_error = f"({flag_terms[bit]} | ({cut_term} & ~{mask}))"
-        lines.append(f"assign flag_free_n_{bit} = ~(write_mask ? {masked_error} : ({mask} ? {held} : flag_next_{bit}));")
+        enable = f"(~write_mask & {enable})"
+        free_lines.append(f"assign error_{bit} = write_mask & ({flag_terms[bit]} | ({cut_term} & ~{mask}));")
+    kind, pins = next_gates[bit]
+    if pins[0].startswith("flag_next_"):
+        free_lines.append(f"assign enable_{bit} = {enable};")
     else:
-        lines.append(f"assign flag_free_n_{bit} = ~({mask} ? {held} : flag_next_{bit});")
-ports = sorted(inputs) + [f"mask_qn_{bit}" for bit in range(8)]
-free = [f"mask_free_n_{bit}" for bit in range(8)] + [f"flag_free_n_{bit}" for bit in range(8)]
-outputs = [f"mask_next_{bit}" for bit in range(8)] + [f"flag_new_{bit}" for bit in range(8)]
-inner_ports = [port for port in ports if port != "reset"]
+        free_lines.append(f"assign enable_{bit} = {pins[-1]} & {enable};")
 if "reset" not in inputs or reset_term not in ("reset", "~reset"):
     fail("the core reset has no anchor")
+# The driver's last input enters patch_free, where the enable is folded into it.
+next_ports = [port for kind, pins in next_gates for port in (pins if pins[0].startswith("flag_next_") else pins[:-1])]
+ports = sorted(inputs) + [f"mask_qn_{bit}" for bit in range(8)]
+free = [f"mask_free_n_{bit}" for bit in range(8)] + [f"enable_{bit}" for bit in range(8)] + ["error_2"]
+outputs = [f"mask_next_{bit}" for bit in range(8)] + [f"flag_new_{bit}" for bit in range(8)]
+free_ports = [port for port in ports if port != "reset" and port not in next_ports]
+gate_inputs = ["reset"] + next_ports + free
+
+
+def gate(handle, kind, name, pins, output):
+    names = {"$_NOT_": ["A"], "$_NAND_": ["A", "B"], "$_NOR_": ["A", "B"], "$_AOI3_": ["A", "B", "C"],
+             "$_OAI3_": ["A", "B", "C"]}[kind]
+    connections = ", ".join(f".{pin}({net})" for pin, net in zip(names, pins))
+    handle.write(f"  \\{kind} {name} ({connections}, .Y({output}));\n")
+
+
 with open(arguments.module, "w") as handle:
     handle.write("(* keep_hierarchy *)\n")
-    handle.write(f"module patch_free ({', '.join(inner_ports + free)});\n")
-    for port in inner_ports:
+    handle.write(f"module patch_free ({', '.join(free_ports + free)});\n")
+    for port in free_ports:
         handle.write(f"  input {port};\n")
     for port in free:
         handle.write(f"  output {port};\n")
     handle.write("  wire write_mask;\n")
-    for line in lines:
+    for line in free_lines:
         handle.write(f"  {line}\n")
+    handle.write("endmodule\n\n")
+    handle.write("(* keep_hierarchy *)\n")
+    handle.write(f"module patch_gates ({', '.join(gate_inputs + outputs)});\n")
+    for port in gate_inputs:
+        handle.write(f"  input {port};\n")
+    for port in outputs:
+        handle.write(f"  output {port};\n")
+    handle.write("  wire r, rn, error_n;\n")
+    if reset_term == "reset":
+        gate(handle, "$_NOT_", "g_reset_n", ["reset"], "rn")
+        gate(handle, "$_NOT_", "g_reset", ["rn"], "r")
+    else:
+        gate(handle, "$_NOT_", "g_reset", ["reset"], "r")
+        gate(handle, "$_NOT_", "g_reset_n", ["r"], "rn")
+    gate(handle, "$_NAND_", "g_error", ["rn", "error_2"], "error_n")
+    for bit in range(8):
+        handle.write(f"  wire g_{bit};\n")
+        gate(handle, "$_NOR_", f"g_mask_{bit}", ["r", f"mask_free_n_{bit}"], f"mask_next_{bit}")
+        kind, pins = next_gates[bit]
+        if pins[0].startswith("flag_next_"):
+            gate(handle, kind, f"g_next_{bit}", pins + [f"enable_{bit}"], f"g_{bit}")
+        else:
+            gate(handle, kind, f"g_next_{bit}", pins[:-1] + [f"enable_{bit}"], f"g_{bit}")
+        if bit == 2:
+            gate(handle, "$_NAND_", f"g_flag_{bit}", [f"g_{bit}", "error_n"], f"flag_new_{bit}")
+        else:
+            gate(handle, "$_NOT_", f"g_flag_{bit}", [f"g_{bit}"], f"flag_new_{bit}")
     handle.write("endmodule\n\n")
     handle.write(f"module patch ({', '.join(ports + outputs)});\n")
     for port in ports:
@@ -227,12 +317,10 @@ with open(arguments.module, "w") as handle:
         handle.write(f"  output {port};\n")
     for port in free:
         handle.write(f"  wire {port};\n")
-    connections = ", ".join(f".{port}({port})" for port in inner_ports + free)
+    connections = ", ".join(f".{port}({port})" for port in free_ports + free)
     handle.write(f"  patch_free free ({connections});\n")
-    # reset_term is the reset's polarity at its anchor: each output is a NOR of the reset and the inverted free value
-    active = "reset" if reset_term == "reset" else "~reset"
-    for free_port, port in zip(free, outputs):
-        handle.write(f"  assign {port} = ~(({active}) | {free_port});\n")
+    connections = ", ".join(f".{port}({port})" for port in gate_inputs + outputs)
+    handle.write(f"  patch_gates gates ({connections});\n")
     handle.write("endmodule\n")
 
 # Inputs name their nets, registers their data and output ports, and base pins the port that now drives them.

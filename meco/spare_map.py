@@ -71,9 +71,10 @@ say(f"patch: {len(anchored)} anchored inputs, {len(patch_registers)} registers, 
 # MAPPING ONTO SPARE TYPES
 os.makedirs(arguments.work, exist_ok=True)
 mapped_file = os.path.join(arguments.work, "mapped.json")
-# Submodules that the module keeps (the logic ahead of the reset gates) are mapped on their own and flattened after.
-script = (f"read_verilog {arguments.module}; synth -flatten -top patch; "
-          f"abc -g {','.join(gate[2:-1] for gate in SPARE_GATES if gate != '$_NOT_')}; "
+# The module's logic (patch_free) is mapped onto the spare types. Its last gates (patch_gates) are written out as
+# Yosys's internal gates and kept as they are, so that the reset stays ahead of the unknown mask.
+script = (f"read_verilog -icells {arguments.module}; synth -flatten -top patch -noabc; "
+          f"abc -g {','.join(gate[2:-1] for gate in SPARE_GATES if gate != '$_NOT_')} patch_free; "
           f"setattr -mod -unset keep_hierarchy; flatten; opt_clean -purge; "
           f"stat; write_json {mapped_file}")
 result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
