@@ -1,18 +1,18 @@
 name,figure,value
 redm,bench_gather_re_per_cycle,3.477
-redm,cell_area_um2,13087.1
+redm,cell_area_um2,13083.3
 redm,core_area_um2,48977.6
 redm,die_area_um2,51426.1
 redm,excepted_endpoints,770
 redm,exceptions,8
-redm,hold_slack_ns,0.003121
+redm,hold_slack_ns,0.016747
 redm,max_delays_ns,25.9345
 redm,period_ns,1.01725
-redm,power_mw,60.3732
-redm,setup_slack_ns,0.043457
+redm,power_mw,60.326
+redm,setup_slack_ns,0.040831
 redm,synth_cells,63208
-redm,timed_endpoints,88078
-redm,wire_length_um,704296
+redm,timed_endpoints,88202
+redm,wire_length_um,704030
 redm_eco,bench_gather_re_per_cycle,3.436
 redm_eco,cell_area_um2,13323.4
 redm_eco,cells_moved_or_resized,178
