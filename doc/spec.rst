@@ -683,13 +683,16 @@ reroutes sit beside the arbiter and can take slack from the paths around it.
   routed block. The last repair runs after detailed routing and again on the
   new routes until it meets the margin to within 1 ps. The flow extracts the
   routed block with the sign-off's extractor and rules, and single endpoints
-  still read up to 6.2 ps less at sign-off (4.9 ps on the base with spare
-  cells, ``runs/flow_vs_signoff.rst``, ``runs/spare_cells.rst``). A repair that
-  stops 1 ps short of the margin could leave 9.8 ps in the worst case, so the
-  sign-off's figure is the one that counts (+17.5 ps on that base). The ECO
-  stage repairs to the same
-  margin. New loads and rerouted wires of a functional ECO shift hold by a
-  few picoseconds on the paths they touch.
+  still read up to 6.6 ps less at sign-off (``runs/flow_vs_signoff.rst``,
+  ``runs/hold_missed.rst``). A repair that stops 1 ps short of the margin
+  could leave 9.4 ps in the worst case, so the sign-off's figure is the one
+  that counts (+16.7 ps on the hold-missed base). Every
+  hold repair, on estimated wires (5 ps) and on extracted wires alike,
+  buffers only the ends that miss its margin. Padding ends that already met
+  it cost up to 3,000 buffers, and the chain order decided which ends got
+  them. The ECO stage repairs to the same margin in the same way. New loads
+  and rerouted wires of a functional ECO shift hold by a few picoseconds on
+  the paths they touch.
 - Arbiter loop: 100 ps at SS kept for the late change's mask.
 - Slew: repaired with 10% of each limit in hand, on the trees of ``scan_en``
   and ``scan_mode`` too. Case analysis holds those ports in every mode, so the
