@@ -15,8 +15,9 @@ spares = {name for name in design.instances if name.startswith(nl.SPARE_PREFIX)}
 if not spares:
     sys.exit(f"drop_spares: FAIL {arguments.netlist} holds no spare cell")
 
+
 # A spare cell may drive only other spare cells and scan inputs, which scan_en held low cuts off, directly or
-# through the hold buffers of a chain link.
+# through the buffers and inverters of a chain link.
 def reaches_scan_only(net, seen):
     if net in seen:
         return True
@@ -26,7 +27,7 @@ def reaches_scan_only(net, seen):
             continue
         master, pins = design.instances[load]
         cell = cells[master]
-        if len(cell.inputs) != 1 or not (master.startswith("BUF") or master.startswith("HB")):
+        if len(cell.inputs) != 1 or not master.startswith(("BUF", "HB", "INV")):
             return False
         if not all(reaches_scan_only(pins[pin], seen) for pin in cell.outputs if pin in pins):
             return False
