@@ -7,6 +7,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--liberty", required=True, nargs="+")
 parser.add_argument("--out", required=True)
+parser.add_argument("--keep-used", action="store_true",
+                    help="keep the spare cells that drive logic, as the metal-only revision connects them")
 arguments = parser.parse_args()
 
 cells = nl.read_liberty(arguments.liberty)
@@ -34,15 +36,28 @@ def reaches_scan_only(net, seen):
     return True
 
 
-for name in sorted(spares):
-    master, pins = design.instances[name]
-    for pin, net in pins.items():
-        if pin not in cells[master].outputs:
-            continue
-        if net in design.outputs:
-            sys.exit(f"drop_spares: FAIL spare {name} drives the port {net}")
-        if not reaches_scan_only(net, set()):
-            sys.exit(f"drop_spares: FAIL spare {name} drives {net}, which reaches more than scan inputs")
+# USED SPARES
+# A used spare can feed another, so the used ones are taken out until none is left to find.
+used = set()
+while True:
+    found = set()
+    for name in sorted(spares):
+        master, pins = design.instances[name]
+        for pin, net in pins.items():
+            if pin not in cells[master].outputs:
+                continue
+            if net in design.outputs and not arguments.keep_used:
+                sys.exit(f"drop_spares: FAIL spare {name} drives the port {net}")
+            if net in design.outputs or not reaches_scan_only(net, set()):
+                if not arguments.keep_used:
+                    sys.exit(f"drop_spares: FAIL spare {name} drives {net}, which reaches more than scan inputs")
+                found.add(name)
+    if not found:
+        break
+    used |= found
+    spares -= found
+if arguments.keep_used:
+    print(f"drop_spares: {len(used)} used spare cells kept")
 
 text = open(arguments.netlist).read()
 kept = []
