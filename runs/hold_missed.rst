@@ -168,6 +168,39 @@ b84c52a builds 1,102 clock buffers where spares-base had 1,031, and the
 flow run spares-flow-2 has the same 1,102. The idle figure of
 spares-flow-2 was not measured, and the tree's growth was not traced.
 
+Guarded revision on the new base
+--------------------------------
+
+The ECO stage ran on the hold-missed base (``build/eco19/pnr``). With the
+extracted-wire option in its hold repair it added 11 hold buffers, and the
+layout comparison reads 386 cells added, 6 removed, 8 moved and 27 resized
+(35 against the goal of 200; spares-eco-signoff had 178). Both steps of
+``make eco-equiv`` completed (2,511 and 46,597 compare points), once the
+proof copy's spare filter let a scan link pass an inverter (34bf12f).
+
+``signoff run signoff/redm_eco.toml -D pnr=build/eco19/pnr -D
+base_pnr=build/pnr19b -j 10 --record --out build/signoff_eco19`` (run
+eco-hold-missed-signoff, 54 minutes)::
+
+    PASS  equiv        6 of 6 items passed, 804 s
+    PASS  frozen       5 of 5 items passed, 999 s
+    PASS  slack        36 of 36 items passed, 1288 s
+    PASS  gatesim      24 of 24 items passed, 2273 s
+    PASS  drc          3 of 3 items passed, 2988 s
+    PASS  mutants      2 of 2 items passed, 3054 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS redm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +38.1 ps at SS, hold +16.7 ps at FF in both modes, shift setup
++3.446 ns, port-register skew 9.7 ps, power 60.379 mW, 73,528 placed cells,
+707,608 um of wire. The floorplan check passed on its final DEF and chains,
+and the own checks passed (16 chains, reset check, SLVT 5.7 %, idle 0.819
+of 8.715 mW, 9.4 %).
+
+A clean clone of 6e7efff rebuilt the base, the guarded and the metal-only
+layouts with ``make``, and each final DEF was byte-identical to the working
+build's (75 minutes at four threads, run clone-build).
+
 What was not checked here
 -------------------------
 

@@ -14,20 +14,20 @@ redm,synth_cells,63208
 redm,timed_endpoints,88202
 redm,wire_length_um,704030
 redm_eco,bench_gather_re_per_cycle,3.436
-redm_eco,cell_area_um2,13323.4
-redm_eco,cells_moved_or_resized,178
+redm_eco,cell_area_um2,13120.1
+redm_eco,cells_moved_or_resized,35
 redm_eco,core_area_um2,48977.6
 redm_eco,die_area_um2,51426.1
 redm_eco,excepted_endpoints,770
 redm_eco,exceptions,8
-redm_eco,hold_slack_ns,0.019027
+redm_eco,hold_slack_ns,0.016747
 redm_eco,max_delays_ns,25.9345
 redm_eco,period_ns,1.01725
-redm_eco,power_mw,60.5909
-redm_eco,setup_slack_ns,0.035748
+redm_eco,power_mw,60.3793
+redm_eco,setup_slack_ns,0.038072
 redm_eco,synth_cells,65752
 redm_eco,timed_endpoints,88242
-redm_eco,wire_length_um,722377
+redm_eco,wire_length_um,707608
 redm_meco,bench_gather_re_per_cycle,3.436
 redm_meco,cell_area_um2,13323.4
 redm_meco,core_area_um2,48977.6
