@@ -60,3 +60,9 @@ spares-eco-signoff,8c6ec42,signoff,35.7,0,19.0,0,0,13323.4,75777,"whole sign-off
 spares-flow-2,b84c52a,finish,40.6,0,19.1,0,0,,,"the committed flow with the spare flops' scan inputs tied low until the tree stage (build/pnr18): flow figures only, 5,559 hold buffers (over the 5,000 limit); placement gate, floorplan check on the placed layout, equivalence of the placed netlist and the early sign-off pass; not signed off"
 meco-2,34f044b,finish,29.2,0,18.6,0,0,,,"flag mask with anchors from one tree of buffers and inverters and the used spare flops named after their registers (build/meco/pnr): 77 spare gates and 8 spare flops, 126 nets rerouted, 0 DRC, 0 slew violations, every cell kept; netlist check 0 differences; strict register-by-register proof against the synthesized patched RTL complete"
 meco-signoff-2,34f044b,signoff,29.8,0,18.6,0,0,13323.4,75777,"whole sign-off of meco-2: 28 checks passed (equiv, rtl, gatesim, frozen, slack, drc, lvs, mutants among them), failed only the own goal of no changed cell (8 renamed spare flops counted as 8 added and 8 removed); goals restated and passed in --only frozen,goals; not signed off in one run"
+hold-missed-est,b4cbc4c,finish,39.8,0,17.6,0,0,,,"the hold option on estimated wires only, from the placed database of spares-flow-2 (build/pnr19a): 4,590 hold buffers, extracted repair 3,531; sign-off timing alone +40.6 ps setup SS, +17.7 ps hold FF (runs/hold_missed.rst)"
+hold-missed,b4cbc4c,finish,40.0,0,17.0,0,0,,,"every hold repair buffers only missed ends (build/pnr19b): 2,307 hold buffers (core_clk 537), against 5,559 for spares-flow-2"
+hold-missed-signoff,6e7efff,signoff,40.8,0,16.7,0,0,13083.3,73148,"whole sign-off of hold-missed with --record: SIGNOFF PASS redm (28 checks); port-register skew 9.7 ps; power 60.326 mW; floorplan check and own checks pass (SLVT 5.6 %, idle 9.4 %)"
+eco-hold-missed-signoff,6e7efff,signoff,38.1,0,16.7,0,0,13120.1,73528,"guarded revision on hold-missed (build/eco19) with --record: SIGNOFF PASS redm_eco (29 checks); 8 moved, 27 resized (35); eco-equiv both steps complete; own checks pass (SLVT 5.7 %, idle 9.4 %)"
+clone-build,6e7efff,finish,,,,,,,,"clean clone, make of the three layouts (75 minutes at four threads): base, guarded and metal-only final DEFs byte-identical to build/pnr19b, build/eco19/pnr and build/meco19/pnr"
+meco-3,6e7efff,finish,5.9,0,17.0,0,0,,,"flag mask as next state ANDed with an enable, last gates written out (build/meco19): 8 spare flops, 83 spare gates, 139 nets rerouted, 0 DRC, 0 slew; netlist check 0 differences; strict proof complete (46,613 points); own checks pass (idle 9.4 %)"
