@@ -480,15 +480,19 @@ failing cases. Where a finding stays open, the fix column says so.
        route back could miss setup.
      - medium
      - The flags sit in the decoder and the patch reads their next-state nets
-       there. Through the changed pins the metal-only layout reads +19.6 ps of
-       setup at SS and +19.2 ps of hold at FF (run meco-1).
+       there. The missed-PDSCH flag's next state arrives late, so the patch
+       rebuilds its last base gate from that gate's inputs. Through the
+       changed pins the metal-only layout reads +5.9 ps of setup at SS and
+       +41.0 ps of hold at FF in the flow (run meco-3), a thin margin; the
+       sign-off reads +13.6 ps of setup.
      - sign-off ``slack`` of the metal-only revision
    * - MECO-10
      - A hold repair that stops 1 ps short of 17 ps and a 6.2 ps sign-off
        shortfall leave 9.8 ps, not the 10 ps claimed.
      - low
-     - The specification states that case; the sign-off read +17.5 ps on the
-       base with spare cells.
+     - The specification states that case; with the worst difference now
+       6.6 ps it is 9.4 ps. The sign-off read +16.7 ps on the hold-missed
+       base and on its guarded revision.
      - sign-off ``slack`` of the base
    * - MECO-11
      - The guard's chain rule quoted an even split of 1,368, which the

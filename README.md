@@ -7,15 +7,15 @@ candidates of up to four 100 MHz carriers into five aggregation-level lanes
 for the demodulator. It is one flat block in ASAP7 at 983.04 MHz with 16 grid
 banks and 5 reorder buffers (21 SRAM macros).
 
-![Routed layout](runs/routed_release_1_1.png)
+![Routed layout](runs/routed_hold_missed.png)
 
-The picture is the routed base revision of release 1.1 (working build at
-commit 858cd0d, the same layout as e07303b): grid banks in facing pairs along
-the north and south edges with their bank ports in the channels between
-them, and the reorder buffers at the east end beside the lane pins. The
-guarded revision's layout (`runs/routed_eco_release_1_1.png`) looks the same,
-since its ECO changes cells only in the arbiter's region. Release 1.0's
-pictures are `runs/routed.png` and `runs/routed_eco.png`.
+The picture is the routed base revision of the release 1.2 work (run
+hold-missed, working build at commit 6e7efff): grid banks in facing pairs
+along the north and south edges with their bank ports in the channels
+between them, and the reorder buffers at the east end beside the lane pins.
+The metal-only revision's rerouted nets are in `runs/metal_eco_changes.png`
+and the spare cells in `runs/spare_cells.png`. Release 1.1's pictures are
+`runs/routed_release_1_1.png` and `runs/routed_eco_release_1_1.png`.
 
 ## Releases
 
@@ -44,60 +44,62 @@ it.
 
 Release 1.2 is in progress and not yet released. It puts 862 spare cells
 into the base, takes the flow's routed timing from the sign-off's extractor
-and repeats the last hold repair on the routed wires, and adds a third
+and repeats the last hold repair on the routed wires, makes every hold
+repair buffer only the ends that miss its margin, and adds a third
 revision, `redm_meco`, which masks flags with a new configuration packet
 (type 7) in metal alone on spare cells of the guarded layout
-(`runs/spare_cells.rst`, `runs/metal_eco.rst`, `runs/flow_vs_signoff.rst`).
-The working build of this session signed off the new base apart from the
-record (wire length moved by 2%), proved the guarded revision in both steps
-and built the metal-only revision; the release run in a clean clone has not
-been made.
+(`runs/spare_cells.rst`, `runs/flow_vs_signoff.rst`,
+`runs/hold_missed.rst`, `runs/metal_eco.rst`). The working build of commit
+6e7efff signed off each level in a whole run of its own with `--record`
+(runs hold-missed-signoff, eco-hold-missed-signoff and meco-3-signoff), and
+`runs/signoff.csv` holds their figures. The release run in a clean clone has
+not been made.
 
 ## Targets and results
 
 Release 1.0 columns are from run release-1.0 (commit c17e9a1). Release 1.1
 columns are from run release-1.1 (commit e07303b), whose figures equal those
 of runs record-1.1-base and record-1.1-eco in the working build at 858cd0d.
-The 1.2 work columns are from this session's working build, not from a
-release: the base from run spares-base (flow of commit 8c6ec42), the guarded
-revision from run spares-eco-signoff on that base, and the metal-only
-revision from run meco-2 on that guarded layout (scripts of commit
-34f044b, run meco-signoff-2). A later commit (b84c52a) ties the spare flops' scan inputs low
-until the tree stage for the placement gate, so the next base build will
-differ slightly. Hold buffers of the guarded and metal-only revisions were
-not counted, and the metal-only revision's idle power was not measured.
+The 1.2 work columns are from the working build at commit 6e7efff, not from
+a release: the base from run hold-missed-signoff, the guarded revision from
+run eco-hold-missed-signoff on that base, and the metal-only revision from
+run meco-3-signoff on that guarded layout, each a whole sign-off with
+`--record` (`runs/hold_missed.rst`, `runs/metal_eco.rst`). Flow figures
+(arbiter loop) come from the same builds. Hold buffers of the metal-only
+revision were not counted; it adds none to the guarded layout.
 
 | target | limit | 1.0 base | 1.0 guarded | 1.1 base | 1.1 guarded | 1.2 work base | 1.2 work guarded | 1.2 work metal-only |
 |---|---|---|---|---|---|---|---|---|
-| core_clk setup slack, SS, func | >= 0 | +60.5 ps | +47.9 ps | +43.5 ps | +43.5 ps | +47.4 ps | +35.7 ps | +29.8 ps |
-| hold slack, FF, func and shift | >= 0 | +15.4 ps | +14.0 ps | +3.1 ps | +13.2 ps | +17.5 ps | +19.0 ps | +18.6 ps |
-| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns | +3.490 ns | +3.436 ns | +3.436 ns | +3.549 ns | +3.549 ns | +3.549 ns |
-| arbiter loop slack, SS (flow) | one cycle; the base keeps 100 ps for the change | +244 ps | +67.5 ps | +214.8 ps | +40.7 ps | +202.9 ps | +58.2 ps | +58.2 ps |
-| port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.4 ps at SS | 9.3 ps at SS | passes (clocks check) | passes (clocks check) | 19.2 ps at SS | 19.1 ps at SS | 19.2 ps at SS |
-| hold buffers (`make hold-buffers`) | at most 5,000 in the base | 10,055 (615.6 um2) | 10,329 (631.5 um2) | 4,255 (269.9 um2) | 4,268 (270.6 um2) | 4,902 (309.1 um2) | not counted | not counted |
+| core_clk setup slack, SS, func | >= 0 | +60.5 ps | +47.9 ps | +43.5 ps | +43.5 ps | +40.8 ps | +38.1 ps | +13.6 ps |
+| hold slack, FF, func and shift | >= 0 | +15.4 ps | +14.0 ps | +3.1 ps | +13.2 ps | +16.7 ps | +16.7 ps | +16.7 ps |
+| setup slack, SS, shift (10 ns) | >= 0 | +3.490 ns | +3.490 ns | +3.436 ns | +3.436 ns | +3.446 ns | +3.446 ns | +3.446 ns |
+| arbiter loop slack, SS (flow) | one cycle; the base keeps 100 ps for the change | +244 ps | +67.5 ps | +214.8 ps | +40.7 ps | +266.7 ps | +77.7 ps | +77.7 ps |
+| port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.4 ps at SS | 9.3 ps at SS | passes (clocks check) | passes (clocks check) | 9.7 ps at SS | 9.7 ps at SS | 9.7 ps at SS |
+| hold buffers (`make hold-buffers`) | at most 5,000 in the base | 10,055 (615.6 um2) | 10,329 (631.5 um2) | 4,255 (269.9 um2) | 4,268 (270.6 um2) | 2,307 (160.5 um2) | 2,318 (161.1 um2) | not counted |
 | synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 | 63,208 | 65,752 | 63,208 | 65,752 | 63,963 |
-| placed cells | | 80,089 | 80,732 | 74,254 | 74,636 | 75,159 | 75,777 | 75,777 (the guarded layout's) |
-| cell area | | 13,428.0 um2 | 13,481.4 um2 | 13,087.1 um2 | 13,126.3 um2 | 13,272.2 um2 | 13,323.4 um2 | 13,323.4 um2 (the guarded layout's) |
-| wire length | | 723,457 um | 728,730 um | 704,296 um | 709,749 um | 718,658 um | 722,377 um | 724,217 um |
-| cells moved or resized by the ECO | <= 200 | | 179 (54 moved, 125 resized) | | 192 (58 moved, 134 resized) |  | 178 (29 moved, 149 resized) | 0 (no cell added, removed, moved or resized; 8 used spare flops renamed) |
+| placed cells | | 80,089 | 80,732 | 74,254 | 74,636 | 73,148 | 73,528 | 73,528 (the guarded layout's) |
+| cell area | | 13,428.0 um2 | 13,481.4 um2 | 13,087.1 um2 | 13,126.3 um2 | 13,083.3 um2 | 13,120.1 um2 | 13,120.1 um2 (the guarded layout's) |
+| wire length | | 723,457 um | 728,730 um | 704,296 um | 709,749 um | 704,030 um | 707,608 um | 709,826 um |
+| cells moved or resized by the ECO | <= 200 | | 179 (54 moved, 125 resized) | | 192 (58 moved, 134 resized) |  | 35 (8 moved, 27 resized) | 0 (no cell moved or resized; 8 used spare flops renamed, counted as 8 added and 8 removed) |
 | macros and clock tree | frozen in the ECO | | unchanged | | unchanged (frozen check) |  | unchanged (frozen check) | unchanged, with base layers, ports, pins and outline (frozen check) |
 | SRAM macros | 21 | 21 | 21 | 21 | 21 | 21 | 21 | 21 |
 | core | 1.6:1 | 279.936 x 174.960 um (1.600) | same | same | same | same | same | same |
 | die | 1.6:1, at most 51,430 um2 | 286.848 x 179.280 um (1.600), 51,426 um2 | same | same | same | same | same | same |
 | gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 | 3.436 | 3.477 | 3.436 | 3.477 | 3.436 | 3.436 |
-| SLVT share | <= 35 % of cells | 4.6 % | 4.8 % | 4.5 % | 4.8 % | 6.2 % | 6.4 % | 6.4 % |
-| idle standard-cell power | <= 15 % of full load; must not rise | 0.670 of 8.765 mW (7.6 %) | 0.672 of 8.780 mW (7.7 %) | 0.668 of 8.756 mW (7.6 %) | 0.672 of 8.781 mW (7.7 %) | 0.703 of 8.860 mW (7.9 %) | 0.705 of 8.889 mW (7.9 %) | not measured (own check's workload run fails, Status) |
-| static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | passes (ir check) | passes (ir check) | 1.19 % | 1.20 % | 1.20 % |
-| power at the workload | must not rise in release 1.1 | 60.387 mW | 60.445 mW | 60.373 mW | 60.431 mW | 60.530 mW | 60.591 mW | 60.591 mW |
+| SLVT share | <= 35 % of cells | 4.6 % | 4.8 % | 4.5 % | 4.8 % | 5.6 % | 5.7 % | 5.7 % |
+| idle standard-cell power | <= 15 % of full load; must not rise | 0.670 of 8.765 mW (7.6 %) | 0.672 of 8.780 mW (7.7 %) | 0.668 of 8.756 mW (7.6 %) | 0.672 of 8.781 mW (7.7 %) | 0.818 of 8.701 mW (9.4 %) | 0.819 of 8.715 mW (9.4 %) | 0.819 of 8.715 mW (9.4 %) |
+| static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | passes (ir check) | passes (ir check) | 1.13 % | 1.13 % | 1.13 % |
+| power at the workload | must not rise in release 1.1 | 60.387 mW | 60.445 mW | 60.373 mW | 60.431 mW | 60.326 mW | 60.379 mW | 60.380 mW |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | clean |
 | scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass |
-| equivalence with the RTL | complete proof | 2,511 points | two steps, 2,511 and 46,597 points | sign-off equiv check passes | two steps, both complete (46,597 points in the second) | sign-off equiv check passes | two steps, both complete (46,597 points in the second); sign-off equiv passes | sign-off equiv passes; strict proof complete (meco-2) |
+| equivalence with the RTL | complete proof | 2,511 points | two steps, 2,511 and 46,597 points | sign-off equiv check passes | two steps, both complete (46,597 points in the second) | sign-off equiv check passes | two steps, both complete (46,597 points in the second); sign-off equiv passes | sign-off equiv passes; strict proof complete (46,613 points, meco-3) |
 
 Timing and power that touch the SRAMs rest on their typical-only views and are
 estimates. The moved-or-resized figure is the sign-off's goal, the sum of the
 moved and resized counts, so a cell that is both counts twice. The release
-1.1 base's worst hold, +3.1 ps, is an SRAM data input that the flow's repair
-left short of its 15 ps margin (Status).
+1.1 base's worst hold, +3.1 ps, was an SRAM data input that the flow's repair
+left short of its 15 ps margin; the flow now repairs on the sign-off's
+extraction (Status).
 
 ## Status
 
@@ -111,95 +113,55 @@ Closed:
 - The base hold margin is restored at its cause. The router's extraction
   read 9% more capacitance than the sign-off's extractor, which left SRAM
   inputs up to 10 ps short at sign-off. The flow now extracts with the
-  sign-off's extractor, and the flow and the sign-off agree to 0.3 ps on
-  average at FF (run spares-base: +17.5 ps in both, worst endpoint 4.9 ps
-  apart). The last repair repeats on routed wires until it meets 17 ps
-  (`runs/flow_vs_signoff.rst`).
+  sign-off's extractor and repeats the last repair on routed wires until it
+  meets 17 ps. On the hold-missed base the flow and the sign-off agree at FF
+  to +0.7 ps on average on register paths, 6.6 ps at worst, and the sign-off
+  reads +16.7 ps in both modes (`runs/flow_vs_signoff.rst`,
+  `runs/hold_missed.rst`).
+- The functional hold buffers' rise is found and fixed. The clock-tree,
+  global-route and extracted-wire repairs padded ends that already met their
+  margin, and the chain order decided which ends got the padding
+  (`runs/hold_by_order.rst`). Every hold repair now buffers only missed ends:
+  2,307 hold buffers against 5,559 for the flow before the fix, and 537 on
+  core_clk register paths against 2,023 in release 1.1 and 1,214 in release
+  1.0 (`runs/hold_missed.rst`). The ECO stage's hold repair does the same.
 - Spare cells: 862 in 54 clusters, placed, tied and untouchable, spare
-  flops on root-gate leaves and on the chains (specification, Spare cells).
-  The base with them passed 28 sign-off checks in run spares-base
-  (structure, equivalence, RTL, gate simulation, mutants and DRC among
-  them), the floorplan check, the scan shift check on 16 chains, the SLVT
-  share (6.2 %) and idle power (7.9 %), with 4,902 hold buffers of 5,000.
-- The guarded revision rebuilt on that base moves or resizes 178 base cells
-  of 200 (29 and 149), and both steps of `make eco-equiv` are complete.
-- The metal-only revision (run meco-2) connects 8 spare flops and 77 spare
-  gates in metal alone: every cell keeps its master and place, 126 nets are
-  routed again without a violation, its netlist is proved equal to the
-  synthesized patched RTL register by register, and the changed paths read
-  +29.2 ps of setup at SS and +18.6 ps of hold at FF in the flow. Its bench keeps twelve
-  runs and catches the 13 hand-made mutants of the mask logic that were
-  tried.
-- The functional hold buffers' rise is explained (`runs/hold_by_order.rst`):
-  the clock-tree and global-route hold repairs pad endpoints that already
-  meet their margin.
+  flops on root-gate leaves and on the chains (specification, Spare cells;
+  `runs/spare_cells.rst`).
+- The base of the committed flow signs off: SIGNOFF PASS with 28 checks in
+  run hold-missed-signoff (working build at 6e7efff, `--record`), with the
+  floorplan check and the own checks on its layout.
+- The guarded revision rebuilt on that base signs off: SIGNOFF PASS with 29
+  checks in run eco-hold-missed-signoff, 35 cells moved or resized of 200
+  (8 and 27), both steps of `make eco-equiv` complete, floorplan check and
+  own checks passed.
+- The metal-only revision signs off: SIGNOFF PASS with 29 checks in run
+  meco-3-signoff (`--record`), with setup +13.6 ps at SS and hold +16.7 ps
+  at FF. No cell moved or changed master, and the 8 used spare flops take
+  their registers' names. Its netlist is proved equal to the synthesized
+  patched RTL register by register, and the floorplan check and the own
+  checks pass, the idle-power workload run included (`runs/metal_eco.rst`).
+  Its hand-off views were written and read back (`make handoff-views` on
+  its layout).
+- `runs/signoff.csv` holds the figures of those three runs, each written
+  with `--record` in a run of its own.
 
 Open:
 
-- The committed flow (b84c52a, which ties the spare flops' scan inputs low
-  until the tree stage so that the placement gate passes) gave 5,559 hold
-  buffers in a flow run (spares-flow-2), over the base's limit of 5,000; the
-  signed-off base of run spares-base (4,902) was built before that change.
-  The cause of the rise is not traced; the padding fix of
-  `runs/hold_by_order.rst` is the likely remedy.
-- The base's sign-off fails only its record: the figures moved with the
-  spare cells (wire length 718,658 against 704,300 um), and
-  `runs/signoff.csv` must be renewed with `--record` at the release.
-- The guarded revision on the new base gave SIGNOFF PASS (run
-  spares-eco-signoff, 29 checks). The metal-only revision is not signed off
-  in one run. Run meco-signoff-2 (layout of run meco-2) passed 28 checks,
-  equivalence, RTL comparison, gate simulation, frozen, slack, DRC, LVS and
-  mutants among them, and failed only the configuration's own goal of no
-  changed cell, since the 8 spare flops renamed after their registers count
-  once removed and once added. The goal now bounds moves and resizes at 0
-  and additions and removals at those 16. A re-run of the frozen check and
-  the goals (`--only frozen,goals`) passed both new goals, and the other two
-  goals it could not judge without their figures. A whole sign-off run is
-  still to be made. Run meco-1 failed its equivalence check on a false reset
-  anchor and unpaired spare flops, both fixed in meco-2
+- Release 1.2 has not been run in a clean clone. The sign-off refuses
+  `--release` and `--record` in one run, so the records came first, and the
+  three levels' release run (about four hours) did not fit in the session
+  after them. A clean clone of 6e7efff rebuilt all three final DEFs
+  byte-identical to the working builds' (run clone-build). `make handoff`
+  has not been run for the three revisions in one target.
+- Idle standard-cell power is 9.4 % of full load at each level, within the
+  15 % limit but above spares-base's 7.9 %. The rise is in the clock tree
+  (1,102 clock buffers against 1,031), which came with the spare scan-input
+  tie of b84c52a, not with the hold fix. It was not traced further.
+- The metal-only revision's setup margin is thin: +5.9 ps at SS in the flow
+  and +13.6 ps at sign-off, on the missed-PDSCH flag, whose next state
+  already arrives 36 ps before the edge in the guarded layout
   (`runs/metal_eco.rst`).
-- The project's idle-power workload run reads the flags as unknown in the
-  first cycle of the core reset on the metal-only netlist (meco-1 and
-  meco-2 alike) in four-valued simulation, and fails with two assertion
-  errors. The rest of the run passes, as do the scan shift check (16
-  chains), the reset check and the SLVT share (6.4 %). The mask register is
-  cleared only on the first edge of the gated configuration clock, a cycle
-  after the flags, and the mapped logic likely lets its unknown through
-  where the RTL does not. Not traced or fixed.
-- The committed flow (b84c52a, which ties the spare flops' scan inputs low
-  until the tree stage so that the placement gate passes) gave 5,559 hold
-  buffers in a flow run (spares-flow-2), over the base's limit of 5,000; the
-  signed-off base of run spares-base (4,902) was built before that change.
-  The cause of the rise is not traced; the padding fix of
-  `runs/hold_by_order.rst` is the likely remedy.
-- The base's sign-off fails only its record: the figures moved with the
-  spare cells (wire length 718,658 against 704,300 um), and
-  `runs/signoff.csv` must be renewed with `--record` at the release.
-- The guarded revision on the new base gave SIGNOFF PASS (run
-  spares-eco-signoff, 29 checks). The metal-only revision is not signed off:
-  in run meco-signoff its equivalence check failed, since it pairs registers
-  by name and the used spare flops keep their spare names, so the 8 mask
-  registers and the 8 flags that read them were left unproved. A trial with
-  the spare flops renamed after their registers in a copy of the DEF paired
-  them but still reported those 16 next states as different, while our own
-  simulation of both netlists, with the packet decodes made likely, finds
-  none; the cause is not found. Frozen, timing, LVS, DRC, routing, power,
-  drop and mutants passed; RTL comparison and gate simulation had not
-  reported when this was written.
-- In the project's own idle-power check, the workload run of the
-  metal-only netlist fails: four-valued simulation from unknown values reads
-  the flags as unknown in the first cycle of the core reset (two assertion
-  errors, all else passes). The likely cause, not traced: the mask register
-  powers up unknown and is cleared on the first edge of the gated
-  configuration clock, a cycle after the flags, and the mapped mask logic
-  lets that unknown through. The guarded netlist passes the same run. Not
-  fixed.
-- Release 1.2 has not been run in a clean clone, and `make handoff` does not
-  yet build the metal-only revision's views.
-- The fix for the hold repair's padding (buffer only endpoints that miss the
-  margin at the tree and global-route stages) was measured in a study run on
-  the release 1.1 flow (core_clk buffers 2,023 to 1,417) but is not in the
-  flow, so the base keeps 2,062 core_clk hold buffers.
 - Review findings MECO-1, MECO-2, MECO-4, MECO-6 and MECO-7 stay open
   (`doc/design_review.rst`): the mask's use against FFT restarts, the masking
   of `cfg_error`, the mapping of a doubled fix and the clocks of spare flops
@@ -244,15 +206,18 @@ rumur (protocol models, outside CI) and Python 3.
   and the merged GDS (about 6 minutes at 8 threads).
 - `make checks`: the project's own checks on the final layout.
 - `make handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of
-  both revisions, in `build/handoff/` and `build/eco/handoff/`.
+  the three revisions, in `build/handoff/`, `build/eco/handoff/` and
+  `build/meco/handoff/`.
 - `make signoff`: rebuilds the three revisions from synthesis to GDS (the
   guarded one by the ECO stage, the metal-only one by its metal stage), runs
   each level's whole sign-off, the ECO proof and
   the own checks, and fails unless all pass. One level's sign-off took 54
   minutes at four jobs on a quiet machine (release 1.0) and 96 minutes with
   other runs beside it (release-1.1-try); the whole target with the release
-  bars took 277 minutes in a clean clone. Start a release run early in a
-  session. `SIGNOFF_JOBS` sets the sign-off's jobs (four by default). `SIGNOFF_LEVELS=redm` judges the base alone.
+  bars took 277 minutes in a clean clone for two levels. A whole level took
+  about 55 minutes at ten jobs in release 1.2's working build, and `make` of
+  the three layouts 75 minutes, so a three-level release run takes about four
+  hours. Start it early in a session. `SIGNOFF_JOBS` sets the sign-off's jobs (four by default). `SIGNOFF_LEVELS=redm` judges the base alone.
   `SIGNOFF_ARGS=--release` applies the release bars, and
   `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (the two do not combine).
 - `make hold-buffers`: the breakdown of the base layout's hold buffers by
