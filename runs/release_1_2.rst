@@ -1,0 +1,62 @@
+Release 1.2 trial in a clean clone
+==================================
+
+Release 1.2 is not yet released. This record holds the runs of its bars in
+a clean clone that were made so far, level by level.
+
+Clone
+-----
+
+We cloned commit 1eb2cc6 into an empty folder under ``/var/cache`` with an
+empty build folder and an empty ``HOME`` (run release-1.2-trial). Its
+differences from the release candidate are records and documents alone.
+The clone lies outside the project's workspace, so the sign-off's lock check
+found no locked files to compare and reported N/A. ``signoff lock`` in the
+working tree passed ("0 of 223 locked files are missing or changed"). A
+release run proper must be made from a clone whose parent folder holds the
+locked files, as release 1.1's was.
+
+Base level
+----------
+
+``make signoff SIGNOFF_LEVELS=redm SIGNOFF_ARGS=--release SIGNOFF_JOBS=12``
+built the base from synthesis to GDS, ran the whole sign-off with the
+release bars, the floorplan check and the own checks. It ended with status
+0 after 83 minutes. The base's final DEF is byte-identical to the working
+build's (``build/pnr19b``)::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  coverage     3 of 3 items passed, 377 s
+    PASS  equiv        6 of 6 items passed, 460 s
+    PASS  slack        36 of 36 items passed, 1157 s
+    PASS  drc          3 of 3 items passed, 2128 s
+    PASS  mutants      2 of 2 items passed, 2236 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS redm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    check_floorplan: all passed
+    check-scan-shift: PASS 16 chains
+    check-reset-x: PASS rtl and synth
+    check-vt: PASS SLVT share 5.6% against at most 35%
+    check-idle-power: PASS idle standard-cell power 9.4% of full load, against at most 15%
+
+The record check compared the base with the figures of run
+hold-missed-signoff and found all 16 within their bounds.
+
+Guarded level
+-------------
+
+In the same clone, ``make eco-gds eco-equiv`` rebuilt the guarded layout
+byte-identical to the working build's (``build/eco19/pnr``) and completed
+both proofs (2,511 and 46,597 compare points). ``make signoff
+SIGNOFF_LEVELS=redm_eco SIGNOFF_ARGS=--release SIGNOFF_JOBS=14`` was
+running when this was written.
+
+Not run
+-------
+
+- The metal-only level with the release bars.
+- ``make handoff`` for the three revisions in one target. The metal-only
+  revision's views were written and read back in the working build
+  (``runs/metal_eco.rst``).
+- One ``make signoff SIGNOFF_ARGS=--release`` of all three levels, about
+  four hours.

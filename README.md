@@ -52,8 +52,9 @@ revision, `redm_meco`, which masks flags with a new configuration packet
 `runs/hold_missed.rst`, `runs/metal_eco.rst`). The working build of commit
 6e7efff signed off each level in a whole run of its own with `--record`
 (runs hold-missed-signoff, eco-hold-missed-signoff and meco-3-signoff), and
-`runs/signoff.csv` holds their figures. The release run in a clean clone has
-not been made.
+`runs/signoff.csv` holds their figures. In a clean clone of 1eb2cc6 the
+base level passed with the release bars (`runs/release_1_2.rst`); the other
+two levels' release runs are still to be made.
 
 ## Targets and results
 
@@ -148,12 +149,15 @@ Closed:
 
 Open:
 
-- Release 1.2 has not been run in a clean clone. The sign-off refuses
-  `--release` and `--record` in one run, so the records came first, and the
-  three levels' release run (about four hours) did not fit in the session
-  after them. A clean clone of 6e7efff rebuilt all three final DEFs
-  byte-identical to the working builds' (run clone-build). `make handoff`
-  has not been run for the three revisions in one target.
+- Release 1.2 has not been released. The sign-off refuses `--release` and
+  `--record` in one run, so the records came first, and the three levels'
+  release run (about four hours) did not fit in the session after them. In
+  a clean clone of 1eb2cc6, `make signoff SIGNOFF_LEVELS=redm
+  SIGNOFF_ARGS=--release` passed (83 minutes), and the guarded layout was
+  rebuilt byte-identical to the working build's with both proofs complete.
+  That clone lay outside the workspace, so its lock check was N/A
+  (`runs/release_1_2.rst`). The guarded and metal-only levels' release runs
+  and `make handoff` for the three revisions are still to be made.
 - Idle standard-cell power is 9.4 % of full load at each level, within the
   15 % limit but above spares-base's 7.9 %. The rise is in the clock tree
   (1,102 clock buffers against 1,031), which came with the spare scan-input
