@@ -48,13 +48,37 @@ Guarded level
 In the same clone, ``make eco-gds eco-equiv`` rebuilt the guarded layout
 byte-identical to the working build's (``build/eco19/pnr``) and completed
 both proofs (2,511 and 46,597 compare points). ``make signoff
-SIGNOFF_LEVELS=redm_eco SIGNOFF_ARGS=--release SIGNOFF_JOBS=14`` was
-running when this was written.
+SIGNOFF_LEVELS=redm_eco SIGNOFF_ARGS=--release SIGNOFF_JOBS=14`` then ended
+with status 0 after 52 minutes::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  equiv        6 of 6 items passed, 531 s
+    PASS  frozen       5 of 5 items passed, 722 s
+    PASS  slack        36 of 36 items passed, 843 s
+    PASS  mutants      2 of 2 items passed, 1198 s
+    PASS  drc          3 of 3 items passed, 1676 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS redm_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    check_floorplan: all passed
+    check-scan-shift: PASS 16 chains
+    check-reset-x: PASS rtl and synth
+    check-vt: PASS SLVT share 5.7% against at most 35%
+    check-idle-power: PASS idle standard-cell power 9.4% of full load, against at most 15%
+
+Metal-only level
+----------------
+
+The clone was then moved forward to 66d64f9, whose differences from 1eb2cc6
+lie in ``runs/``, ``doc/`` and the README alone, so that the record check
+reads the metal-only revision's record. ``make meco-gds`` rebuilt the
+metal-only layout byte-identical to the working build's
+(``build/meco19/pnr``), with the committed frozen table. Its release-bar
+sign-off was running when this was written.
 
 Not run
 -------
 
-- The metal-only level with the release bars.
 - ``make handoff`` for the three revisions in one target. The metal-only
   revision's views were written and read back in the working build
   (``runs/metal_eco.rst``).

@@ -53,8 +53,9 @@ revision, `redm_meco`, which masks flags with a new configuration packet
 6e7efff signed off each level in a whole run of its own with `--record`
 (runs hold-missed-signoff, eco-hold-missed-signoff and meco-3-signoff), and
 `runs/signoff.csv` holds their figures. In a clean clone of 1eb2cc6 the
-base level passed with the release bars (`runs/release_1_2.rst`); the other
-two levels' release runs are still to be made.
+base and guarded levels passed with the release bars
+(`runs/release_1_2.rst`); the metal-only level's release run and the
+three-level run are still to be made.
 
 ## Targets and results
 
@@ -153,11 +154,13 @@ Open:
   `--record` in one run, so the records came first, and the three levels'
   release run (about four hours) did not fit in the session after them. In
   a clean clone of 1eb2cc6, `make signoff SIGNOFF_LEVELS=redm
-  SIGNOFF_ARGS=--release` passed (83 minutes), and the guarded layout was
-  rebuilt byte-identical to the working build's with both proofs complete.
-  That clone lay outside the workspace, so its lock check was N/A
-  (`runs/release_1_2.rst`). The guarded and metal-only levels' release runs
-  and `make handoff` for the three revisions are still to be made.
+  SIGNOFF_ARGS=--release` passed (83 minutes), and so did the guarded level
+  (`SIGNOFF_LEVELS=redm_eco`, 52 minutes), with layouts byte-identical to
+  the working builds' and both ECO proofs complete. That clone lay outside
+  the workspace, so its lock check was N/A (`runs/release_1_2.rst`). The
+  metal-only level's release run, one three-level run from a clone next to
+  the locked files, and `make handoff` for the three revisions are still to
+  be made.
 - Idle standard-cell power is 9.4 % of full load at each level, within the
   15 % limit but above spares-base's 7.9 %. The rise is in the clock tree
   (1,102 clock buffers against 1,031), which came with the spare scan-input
