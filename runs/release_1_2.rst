@@ -73,8 +73,27 @@ The clone was then moved forward to 66d64f9, whose differences from 1eb2cc6
 lie in ``runs/``, ``doc/`` and the README alone, so that the record check
 reads the metal-only revision's record. ``make meco-gds`` rebuilt the
 metal-only layout byte-identical to the working build's
-(``build/meco19/pnr``), with the committed frozen table. Its release-bar
-sign-off was running when this was written.
+(``build/meco19/pnr``), with the committed frozen table.
+
+``make signoff SIGNOFF_LEVELS=redm_meco SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=15`` passed its sign-off, the floorplan check and the first own
+checks. The idle-power check had not reported when this was written::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  equiv        6 of 6 items passed, 639 s
+    PASS  mutants      2 of 2 items passed, 738 s
+    PASS  frozen       6 of 6 items passed, 840 s
+    PASS  slack        36 of 36 items passed, 982 s
+    PASS  drc          3 of 3 items passed, 1919 s
+    PASS  clocks       16 of 16 items passed, 2079 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS redm_meco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    check_floorplan: all passed
+    check-scan-shift: PASS 16 chains
+    check-reset-x: PASS rtl and synth
+    check-vt: PASS SLVT share 5.7% against at most 35%
 
 Not run
 -------

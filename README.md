@@ -52,10 +52,11 @@ revision, `redm_meco`, which masks flags with a new configuration packet
 `runs/hold_missed.rst`, `runs/metal_eco.rst`). The working build of commit
 6e7efff signed off each level in a whole run of its own with `--record`
 (runs hold-missed-signoff, eco-hold-missed-signoff and meco-3-signoff), and
-`runs/signoff.csv` holds their figures. In a clean clone of 1eb2cc6 the
-base and guarded levels passed with the release bars
-(`runs/release_1_2.rst`); the metal-only level's release run and the
-three-level run are still to be made.
+`runs/signoff.csv` holds their figures. In a clean clone (1eb2cc6, moved
+forward to 66d64f9 by records alone) each of the three levels gave SIGNOFF
+PASS with the release bars in a run of its own (`runs/release_1_2.rst`);
+one three-level run from a clone next to the locked files is still to be
+made.
 
 ## Targets and results
 
@@ -155,12 +156,13 @@ Open:
   release run (about four hours) did not fit in the session after them. In
   a clean clone of 1eb2cc6, `make signoff SIGNOFF_LEVELS=redm
   SIGNOFF_ARGS=--release` passed (83 minutes), and so did the guarded level
-  (`SIGNOFF_LEVELS=redm_eco`, 52 minutes), with layouts byte-identical to
-  the working builds' and both ECO proofs complete. That clone lay outside
-  the workspace, so its lock check was N/A (`runs/release_1_2.rst`). The
-  metal-only level's release run, one three-level run from a clone next to
-  the locked files, and `make handoff` for the three revisions are still to
-  be made.
+  (52 minutes) and the metal-only level's sign-off, with layouts
+  byte-identical to the working builds' and both ECO proofs complete. The
+  metal-only level's idle-power check had not reported at the end of the
+  session. That clone lay outside the workspace, so its lock check was N/A
+  (`runs/release_1_2.rst`). One three-level run from a clone next to the
+  locked files, and `make handoff` for the three revisions, are still to be
+  made.
 - Idle standard-cell power is 9.4 % of full load at each level, within the
   15 % limit but above spares-base's 7.9 %. The rise is in the clock tree
   (1,102 clock buffers against 1,031), which came with the spare scan-input
