@@ -76,8 +76,7 @@ metal-only layout byte-identical to the working build's
 (``build/meco19/pnr``), with the committed frozen table.
 
 ``make signoff SIGNOFF_LEVELS=redm_meco SIGNOFF_ARGS=--release
-SIGNOFF_JOBS=15`` passed its sign-off, the floorplan check and the first own
-checks. The idle-power check had not reported when this was written::
+SIGNOFF_JOBS=15`` ended with status 0 after 50 minutes::
 
     N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  equiv        6 of 6 items passed, 639 s
@@ -94,6 +93,7 @@ checks. The idle-power check had not reported when this was written::
     check-scan-shift: PASS 16 chains
     check-reset-x: PASS rtl and synth
     check-vt: PASS SLVT share 5.7% against at most 35%
+    check-idle-power: PASS idle standard-cell power 9.4% of full load, against at most 15%
 
 Not run
 -------
