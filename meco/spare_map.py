@@ -170,6 +170,10 @@ for block in section.group(1).split(";"):
     net_pins[net] = pins
     for inst, pin in pins:
         pin_net[(inst, pin)] = net
+for port, names in sorted(anchored.items()):
+    for net in names:
+        if net not in net_pins:
+            fail(f"input {port} is anchored to {net}, which is no net of {arguments.def_file}")
 
 clusters = {}
 for name, kind, x, y, gate in re.findall(r"\{(\S+) (\S+) (\S+) (\S+) (\S+)\}", open(arguments.plan).read()):
