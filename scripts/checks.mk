@@ -24,7 +24,7 @@ CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CH
 CHECK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SRAM_MODELS = sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 
-.PHONY: checks check-scan-shift check-reset-x check-vt check-idle-power hold-buffers
+.PHONY: checks check-scan-shift check-reset-x check-vt check-idle-power hold-buffers idle-tree
 
 checks: check-scan-shift check-reset-x check-vt check-idle-power
 
@@ -137,6 +137,23 @@ check-idle-power: $(CELL_MODELS)
 	    || { tail -20 $(POWER_DIR)/openroad.log; echo "check-idle-power: FAIL the power session stopped"; exit 1; }
 	grep '^idle_power:' $(POWER_DIR)/openroad.log
 	python3 scripts/idle_power.py --dir $(POWER_DIR) --limit-pct $(IDLE_POWER_LIMIT_PCT)
+
+# IDLE CLOCK TREE
+# A trace, not a check: the idle run's power by instance, and the core_clk buffers above the root gates, which
+# toggle at idle, by what they feed. It reads the idle power check's folder.
+TREE_DIR = $(CHECKS_DIR)/idle_tree
+
+idle-tree:
+	@$(call need_files,$(POWER_DIR)/layout.def $(POWER_DIR)/idle_pins.saif)
+	mkdir -p $(TREE_DIR)
+	THREADS=$(THREADS) POWER_DIR=$(POWER_DIR) POWER_SDC=$(CHECK_SDC) POWER_SCOPE_IDLE=reset_idle_tb/dut TREE_DIR=$(TREE_DIR) \
+	    timeout 1800 openroad -no_splash -no_init -threads $(THREADS) -exit scripts/idle_tree.tcl \
+	    > $(TREE_DIR)/openroad.log 2>&1 \
+	    || { tail -20 $(TREE_DIR)/openroad.log; echo "idle-tree: FAIL the power session stopped"; exit 1; }
+	grep -q '^idle_tree: instance report written' $(TREE_DIR)/openroad.log
+	python3 scripts/idle_tree.py --def $(POWER_DIR)/layout.def --instances $(TREE_DIR)/idle_instances.rpt \
+	    --root-gates 'u_cg_*.u_icg' > $(TREE_DIR)/idle_tree.txt || { cat $(TREE_DIR)/idle_tree.txt; exit 1; }
+	cat $(TREE_DIR)/idle_tree.txt
 
 # HOLD BUFFERS
 # A record of the routed layout's hold buffers by the paths they serve. Hold is read at FF in the functional mode,
