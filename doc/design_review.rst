@@ -410,20 +410,25 @@ failing cases. Where a finding stays open, the fix column says so.
        says REs until the next ``fft_first`` are discarded. A bench written
        from the interface would expect the flag clear after an FFT reset.
      - high
-     - Open. The base bench's ``reset_fft`` case checks the flags that the
-       model gives; whether the restart itself raises flag 0 in the RTL was
-       not traced.
-     - base bench ``reset_fft`` and ``reset_both`` runs with flag 0 checked
+     - Traced: a restart of at least the minimum pulse does not raise flag
+       0 in the RTL, and one of two ``fft_clk`` cycles can. The specification
+       and the interface say so (``runs/restart_flags.rst``).
+     - ``make restart-trace`` on the restart cases, ``make restart-bench``
+       (1,200 random resets at every clock phase, two-cycle pulses as the
+       bad input)
    * - MECO-2
      - A restart that includes a core reset clears the mask, and the first
        mask word is taken only once ``cfg_ready`` rises, which a full PDSCH
        table can hold off until after the restart. The mask can miss the
        overflow that it exists to hide.
      - high
-     - Open, a limit of the requested behaviour. The interface should say
-       that the mask must be sent before an FFT-only restart and that a core
-       reset clears it.
-     - a metal-only case with both resets and the mask as the first word
+     - The interface now says that a core reset clears the mask, that the
+       mask must be the first packet after it (accepted at the fifth edge,
+       acting from the eighth) and that an FFT-only restart keeps it. The
+       case is an extra bench, not a model case in a counted run.
+     - ``make restart-bench``: the mask as the first word hides every
+       overflow in 200 resets of each kind, and one sent 52 cycles late
+       leaves flag 0 set after 100 of 200
    * - MECO-3
      - The load edge of the mask is given as the clear's edge, one cycle after
        the word reaches the port register; for flags set through the FIFO
@@ -457,17 +462,22 @@ failing cases. Where a finding stays open, the fix column says so.
        finds 20 clusters only within about 80 um, and 20 grid clusters hold
        40 AOI21 against 48 needed.
      - medium
-     - The specification gives the real radius and states that the mapping
-       step does not fall back to NAND2 and NOR2 by itself yet.
-     - a trial mapping of a doubled fix (not run)
+     - Run: the doubled fix maps at the decoder (18 AOI21, not 48) with all
+       16 spare flops of ``u_cg_cfg``. Elsewhere it maps only with its
+       registers on that gate, 190 to 250 um away; on ``u_cg_rob`` it stops
+       with 13 spare flops for 16. Open for the next base: spare flops per
+       gate (``runs/spare_trial.rst``).
+     - ``make meco-trial``
    * - MECO-7
      - A spare flop beside the arbiter takes the nearest root gate's leaves,
        which may be ``u_cg_writer`` or ``u_cg_cand``, closed during a gather
        without writes, so it could not hold arbiter state.
      - medium
-     - Open. The plan's report names each cluster's gate; a fix on gather
-       state must pick spare flops of ``u_cg_rob`` or add a gate condition.
-     - spare plan report
+     - Open. The plan's report names each cluster's gate, and the mapper
+       puts a register only on a spare flop of its own gate, so a fix on
+       gather state must take ``u_cg_rob``'s flops. The trial shows that a
+       doubled fix there finds 13 of the 16 it needs.
+     - spare plan report, ``make meco-trial`` (the ``u_cg_rob`` runs)
    * - MECO-8
      - If ``table_write_soon`` fired for table packets only, a lone mask packet
        after idle would never open ``u_cg_cfg``.

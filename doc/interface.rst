@@ -260,8 +260,18 @@ In the metal-only revision, a flag mask packet (type 7) loads an 8-bit mask
 when its word is accepted, at the edge at which a clear would act. A flag whose
 mask bit is set is not raised by its event from the next cycle on. A flag that
 is already set stays set until cleared, and a masked event in the cycle of its
-flag's clear leaves the flag clear. The core reset clears the mask. In the base
-and guarded revisions, type 7 is an unknown type and sets ``cfg_error``.
+flag's clear leaves the flag clear. In the base and guarded revisions, type 7
+is an unknown type and sets ``cfg_error``.
+
+A core reset clears the mask, so the controller must send the mask packet
+again as its first packet after every core reset. Events before the mask is
+loaded raise their flags as usual. The first word after a core reset can be
+accepted on the fifth rising edge of ``core_clk`` after ``core_rst_n`` rises
+(the sixth if a reset synchronizer resolves late), and a mask accepted then
+acts on events from the eighth edge on. An FFT reset alone leaves the mask in
+place, so a mask meant to cover an FFT-only restart must be accepted before
+``fft_rst_n`` falls. An FFT restart of at least the minimum pulse does not
+raise ``fifo_overflow`` by itself.
 
 Resets
 ------

@@ -617,14 +617,18 @@ Spare cells
 The base layout carries 862 spare cells (about 1.1% of the placed cells) in
 54 clusters, so that a fix after tapeout can be made in metal alone. Their
 number and mix come from the largest fix that we plan for: the flag mask of
-the metal-only revision maps onto 8 flops and 77 gates (24 AOI21, 18 NAND2,
-17 inverters, 9 OAI21 and 9 NOR2, with every gate that drives more than four
-loads cloned), and the four dense clusters beside the configuration decoder
-hold the flops and most of the gates between them (60 of the 85 cells that
-the change used). The grid keeps one cluster for about 1,000 um2 of the
-core, so a fix of twice that size elsewhere finds 16 flops within about
-70 um. Its AOI21 beyond the 2 of each grid cluster would have to be mapped
-onto NAND2 and NOR2, which the mapping step does not do by itself yet.
+the metal-only revision maps onto 8 flops and 83 gates (32 NAND2, 20
+inverters, 12 NOR2, 10 OAI21 and 9 AOI21, with every gate that drives more
+than four loads cloned), and the four dense clusters beside the
+configuration decoder hold 58 of the 91 cells that the change used. The
+grid keeps one cluster for about 1,000 um2 of the core. A trial mapping of
+twice the flag mask maps at the decoder with all 16 spare flops of
+``u_cg_cfg``, and maps elsewhere only with its registers on that gate.
+Within 80 um of the arbiter there are 17 spare flops over three gates, 9 of
+them on ``u_cg_rob``, and 13 on that gate in the whole core, so a doubled
+fix of gather state does not map (``runs/spare_trial.rst``). Gates are not
+the limit: the doubled fix needs 64 NAND2, and 52 lie within 80 um of the
+decoder.
 
 ============ ===== ==================================================================
 cluster      count cells
@@ -796,10 +800,12 @@ Metal-only change: flag mask
 ----------------------------
 
 The flag mask ships as a third revision of the block, made on the guarded
-revision's routed layout in metal alone. The ``fifo_overflow`` flag rises on
-every FFT restart and hides real overflows, so the layer-1 controller masks
-flags with a new configuration packet, type 7 (format in the interface
-specification).
+revision's routed layout in metal alone. The change request has the
+``fifo_overflow`` flag rising on every FFT restart and hiding real overflows,
+so the layer-1 controller masks flags with a new configuration packet, type 7
+(format in the interface specification). In the RTL a restart of at least the
+minimum pulse does not raise the flag (``runs/restart_flags.rst``), and the
+mask serves any flag.
 
 - Decode: the packet is one word whose bits 27:8 are zero, and bits 7:0 are
   the mask. Any other length or a set bit in 27:8 discards it and sets
