@@ -38,6 +38,7 @@ mkdir -p build
 step cases make cases-check
 step signoff_function signoff_only lock,design,bench,coverage,mutants function
 step gather_unit make bench-gather
+step restart_benches make restart-bench THREADS="$THREADS"
 
 # LAYOUT THROUGH PLACEMENT
 step synthesis make synth THREADS="$THREADS"
