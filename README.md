@@ -148,6 +148,12 @@ Closed:
   its layout).
 - `runs/signoff.csv` holds the figures of those three runs, each written
   with `--record` in a run of its own.
+- FFT restarts and the flag mask (review findings MECO-1 and MECO-2): a
+  restart of at least the minimum pulse does not raise `fifo_overflow` in
+  1,200 random resets at every clock phase, two-cycle pulses do, and the
+  mask sent as the first word after a core reset hides every overflow. The
+  interface now says when the mask must be sent (`runs/restart_flags.rst`).
+  These benches are extra benches, outside the sign-off's twelve runs.
 
 Open:
 
@@ -163,17 +169,24 @@ Open:
   locked files, and `make handoff` for the three revisions, are still to be
   made.
 - Idle standard-cell power is 9.4 % of full load at each level, within the
-  15 % limit but above spares-base's 7.9 %. The rise is in the clock tree
-  (1,102 clock buffers against 1,031), which came with the spare scan-input
-  tie of b84c52a, not with the hold fix. It was not traced further.
+  15 % limit but above release 1.1's 7.6 %. `make idle-tree` puts the rise on
+  the `core_clk` tree above the root gates: 82 buffers toggle at idle
+  against 37 (332 against 181 uW), on delay chains that balance the 115
+  free registers against gated registers one level deeper, built as three
+  chains where release 1.1 had one trunk. A shared delay trunk near the root
+  would win back about 150 uW, but changes the base layout, so it waits for
+  the next base (`runs/idle_tree.rst`).
 - The metal-only revision's setup margin is thin: +5.9 ps at SS in the flow
   and +13.6 ps at sign-off, on the missed-PDSCH flag, whose next state
   already arrives 36 ps before the edge in the guarded layout
   (`runs/metal_eco.rst`).
-- Review findings MECO-1, MECO-2, MECO-4, MECO-6 and MECO-7 stay open
-  (`doc/design_review.rst`): the mask's use against FFT restarts, the masking
-  of `cfg_error`, the mapping of a doubled fix and the clocks of spare flops
-  for gather state.
+- Review findings MECO-4 and MECO-7 stay open (`doc/design_review.rst`):
+  the masking of `cfg_error`, which the change request asks for, and the
+  clocks of spare flops for gather state. The doubled-fix trial (MECO-6)
+  maps at the decoder and maps elsewhere only on the decoder's 16 spare
+  flops; `u_cg_rob` has 13 spare flops, so a doubled fix of gather state
+  does not map. The next base needs more spare flops per gate
+  (`runs/spare_trial.rst`).
 - No lockup latch serves the links from root gate enable flops
   (`runs/scan_order.rst`), so the flow buffers those links.
 - Mutant survivor 17 (`rtl/grid_writer.v`, `ev_symbol[3]` read as 0) stays a
@@ -200,8 +213,9 @@ rumur (protocol models, outside CI) and Python 3.
 ## Building and testing
 
 - `make ci` is the test command that CI runs: the function sign-off groups
-  (lock, design, bench), the gather unit bench, synthesis, placement, the
-  floorplan check, equivalence of the placed netlist and the early sign-off.
+  (lock, design, bench), the gather unit bench, the restart benches,
+  synthesis, placement, the floorplan check, equivalence of the placed
+  netlist and the early sign-off.
 - `make bench`, `make bench-gather`: the top-level and gather unit benches.
 - `make cases`: regenerates `tests/cases/` from the reference model.
 - `make model`: the Murphi models of the occasion protocol and the gather
@@ -240,6 +254,14 @@ rumur (protocol models, outside CI) and Python 3.
   guarded layout, the metal stage, the netlist check, GDS and pictures.
 - `make flow-vs-signoff`: the flow's last timing against a sign-off's,
   endpoint by endpoint and by path class.
+- `make restart-bench`: random resets at every clock phase while the FFT
+  streams, and the flag mask sent first after each reset; `make
+  restart-trace`: the locked bench's restart cases with flag and mask
+  monitors bound in (`runs/restart_flags.rst`).
+- `make meco-trial`: the trial mapping of a doubled flag mask onto the guarded
+  layout's spares (`runs/spare_trial.rst`).
+- `make idle-tree`: after `make checks`, the idle run's power by instance and
+  the free `core_clk` buffers that toggle at idle (`runs/idle_tree.rst`).
 
 Build output goes to `build/`.
 
