@@ -26,6 +26,9 @@ include formal/model.mk
 # GRID WRITER PROOF
 include formal/grid_writer.mk
 
+# WRITER INPUT RULES
+include formal/writer_rules.mk
+
 # OWN CHECKS
 include scripts/checks.mk
 
