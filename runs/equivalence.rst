@@ -201,6 +201,41 @@ sign-off still lists survivor 17, because its own proof is made at the top
 and stays undecided within its minute, and no bench run can catch a mutant
 that changes no output.
 
+The writer's input rules on their drivers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make proof-writer-rules`` proves both rules where they are made. Each job
+copies ``rtl/redm.v`` with the rule included, keeps the reset synchronizers,
+the root clock gates ``u_cg_input``, ``u_cg_writer`` and ``u_cg_cand`` with
+their enables, and the units that drive the rule, and reads every other unit
+as a black box whose outputs are free. The duration job keeps
+``cand_gen``. The block-start job keeps ``re_classifier`` and
+``grid_writer``, because ``wq_ready`` and ``block_ack`` come from the writer
+and the writer's gate enable holds ``classifier_busy``. Each rule is asserted
+on the nets wired to the writer's ports, in the same form as the writer
+proof assumes it, with helper invariants asserted alongside: after the size
+check a command has a duration of 1 to 3 or is rejected, and at most one
+block start is in flight between the classifier's stages and the writer's
+queue. The clock gate cell is a latch-and-AND model (``formal/icg_cell.v``),
+since the kit's model cannot be read by the synthesizer. Checking starts
+after the first core reset that lasts two cycles; later resets of either
+input may have any length, and the scan pins are free.
+
+================== ====== ========================================= =======
+Job                Task   Input                                     Result
+================== ====== ========================================= =======
+duration_rule      prove  RTL                                       PASS, 7 s
+duration_rule      cover  RTL, zero duration reaches the writer     PASS, step 11
+block_start_rule   prove  RTL                                       PASS, 13 s
+block_start_rule   cover  RTL, push, ``block_ack``, next push       PASS, step 21
+duration_rule      prove  size check without ``duration_q == 0``   FAIL, base case step 9
+block_start_rule   prove  classifier takes a start in ST_WAIT       FAIL, base case step 9
+================== ====== ========================================= =======
+
+The two broken copies were kept in the build folder and run with
+``RULES_RTL``. On each, the other job passed. The whole target took 41 s
+at commit 1a0aa46's RTL.
+
 Sign-off after the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -236,8 +271,12 @@ Not done
   proof is not read by the sign-off.
 - At a release only the design's own bench counts, so survivor 11 survives
   there too (28 of 30 in the ``all`` draw, still above the bar).
-- The two writer rules are checked in the bench runs only. No proof covers
-  the classifier or the candidate generator.
+- The two writer rules are proved on the classifier and the candidate
+  generator in the top's glue, but the writer proof starts from zeroed
+  registers and the rule proofs start after a reset, so the two are not
+  joined into one proof at the top. The ``fft_clk`` side is cut, and only
+  the RTL is covered. The guarded and metal-only revisions were not run;
+  their patches touch only the arbiter and the decoder, which the jobs cut.
 - The gatesim runs and the idle-power check were not rerun. Neither compiles
   the bound checks.
 - The control draw's survivors 97, 102 and 108 were already present and were

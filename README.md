@@ -191,10 +191,11 @@ Open:
   (`runs/scan_order.rst`), so the flow buffers those links.
 - Mutant survivor 17 (`rtl/grid_writer.v`, `ev_symbol[3]` read as 0) stays a
   survivor of the sign-off's mutants check. `make proof-grid-writer` proves
-  that it changes no output of the grid writer under two input rules, which
-  the bound checks assert in every bench run, but nothing proves those rules
-  for the classifier and the candidate generator, and the sign-off does not
-  read a module proof (`runs/equivalence.rst`).
+  that it changes no output of the grid writer under two input rules, and
+  `make proof-writer-rules` proves those rules on the classifier and the
+  candidate generator in the top's glue. The two proofs are not joined into
+  one at the top, and the sign-off does not read a module proof
+  (`runs/equivalence.rst`).
 - Survivor 11 is caught by the bound clock-gate check, which runs as an extra
   bench and so does not count at a release. The release bars pass on the
   design's own bench (93.3 % and 85 %).
@@ -222,7 +223,8 @@ rumur (protocol models, outside CI) and Python 3.
   pipeline (needs rumur).
 - `make proof-grid-writer`: the induction proof that the grid writer's
   block-symbol mutant changes no output under the writer's input rules
-  (SymbiYosys, about 4 minutes).
+  (SymbiYosys, about 4 minutes). `make proof-writer-rules` proves those
+  rules on the units that drive them (under a minute).
 - `make synth`, `make place`, `make picture`: the layout through placement.
 - `make gds`: synthesis, floorplan, placement, clock tree, routing, finishing
   and the merged GDS (about 6 minutes at 8 threads).
