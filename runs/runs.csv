@@ -70,3 +70,6 @@ meco-3-signoff,6e7efff,signoff,13.6,0,16.7,0,0,13120.1,73528,"whole sign-off of 
 release-1.2-trial,1eb2cc6,signoff,40.8,0,16.7,0,0,13083.3,73148,"clean clone under /var/cache, make signoff SIGNOFF_LEVELS=redm SIGNOFF_ARGS=--release: SIGNOFF PASS redm (28 checks, record 16 of 16, lock N/A outside the workspace), floorplan check and own checks pass, 83 minutes; final DEF identical to build/pnr19b (runs/release_1_2.rst)"
 release-1.2-trial-eco,1eb2cc6,signoff,38.1,0,16.7,0,0,13120.1,73528,"same clone, make signoff SIGNOFF_LEVELS=redm_eco SIGNOFF_ARGS=--release: SIGNOFF PASS redm_eco (29 checks, record 17 of 17, lock N/A), eco-equiv complete, floorplan check and own checks pass, 52 minutes; final DEF identical to build/eco19/pnr"
 release-1.2-trial-meco,66d64f9,signoff,13.6,0,16.7,0,0,13120.1,73528,"same clone moved forward by records alone, make signoff SIGNOFF_LEVELS=redm_meco SIGNOFF_ARGS=--release: SIGNOFF PASS redm_meco (29 checks, record 18 of 18, lock N/A); floorplan check and own checks pass (idle 9.4 %), 50 minutes; final DEF identical to build/meco19/pnr"
+release-1.2,37fc391,signoff,40.8,0,16.7,0,0,13083.3,73148,"clone next to the locked files, make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=14: SIGNOFF PASS redm (29 checks, lock 3 of 3, record 16 of 16), floorplan check and own checks pass; final DEF identical to build/pnr19b (runs/release_1_2.rst)"
+release-1.2-eco,37fc391,signoff,38.1,0,16.7,0,0,13120.1,73528,"same run: SIGNOFF PASS redm_eco (30 checks, record 17 of 17), both ECO proofs complete, 8 moved and 27 resized, floorplan check and own checks pass; final DEF identical to build/eco19/pnr"
+release-1.2-meco,37fc391,signoff,13.6,0,16.7,0,0,13120.1,73528,"same run: SIGNOFF PASS redm_meco (30 checks, record 18 of 18), 0 moved or resized, floorplan check and own checks pass; final DEF identical to build/meco19/pnr"

@@ -9,8 +9,9 @@ banks and 5 reorder buffers (21 SRAM macros).
 
 ![Routed layout](runs/routed_hold_missed.png)
 
-The picture is the routed base revision of the release 1.2 work (run
-hold-missed, working build at commit 6e7efff): grid banks in facing pairs
+The picture is the routed base revision of release 1.2 (run
+hold-missed, working build at commit 6e7efff, whose final DEF release-1.2
+rebuilt byte for byte): grid banks in facing pairs
 along the north and south edges with their bank ports in the channels
 between them, and the reorder buffers at the east end beside the lane pins.
 The metal-only revision's rerouted nets are in `runs/metal_eco_changes.png`
@@ -42,36 +43,41 @@ the floorplan check and the own checks on each layout
 `runs/signoff.csv`, and the release's record check compared both levels with
 it.
 
-Release 1.2 is in progress and not yet released. It puts 862 spare cells
-into the base, takes the flow's routed timing from the sign-off's extractor
-and repeats the last hold repair on the routed wires, makes every hold
-repair buffer only the ends that miss its margin, and adds a third
-revision, `redm_meco`, which masks flags with a new configuration packet
-(type 7) in metal alone on spare cells of the guarded layout
-(`runs/spare_cells.rst`, `runs/flow_vs_signoff.rst`,
-`runs/hold_missed.rst`, `runs/metal_eco.rst`). The working build of commit
-6e7efff signed off each level in a whole run of its own with `--record`
-(runs hold-missed-signoff, eco-hold-missed-signoff and meco-3-signoff), and
-`runs/signoff.csv` holds their figures. In a clean clone (1eb2cc6, moved
-forward to 66d64f9 by records alone) each of the three levels gave SIGNOFF
-PASS with the release bars in a run of its own (`runs/release_1_2.rst`);
-one three-level run from a clone next to the locked files is still to be
-made.
+Release 1.2 puts 862 spare cells into the base, takes the flow's routed
+timing from the sign-off's extractor and repeats the last hold repair on the
+routed wires, makes every hold repair buffer only the ends that miss its
+margin, and adds a third revision, `redm_meco`, which masks flags with a new
+configuration packet (type 7) in metal alone on spare cells of the guarded
+layout (`runs/spare_cells.rst`, `runs/flow_vs_signoff.rst`,
+`runs/hold_missed.rst`, `runs/metal_eco.rst`). Release 1.2 is commit
+37fc391. `make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=14` in a clean
+clone of it next to the locked files (run release-1.2) gave SIGNOFF PASS at
+`redm` (29 checks), `redm_eco` (30) and `redm_meco` (30) with the release
+bars, with the floorplan check and the own checks on each layout, in 3 hours
+18 minutes, and `make handoff` built and read back the three revisions'
+views in the same clone (`runs/release_1_2.rst`). Its three final DEFs equal
+those of the working build at 6e7efff, where runs hold-missed-signoff,
+eco-hold-missed-signoff and meco-3-signoff wrote `runs/signoff.csv`, and each
+level's record check compared the level with it.
+
+Later commits add benches, proofs, traces and records and the spare mapper's
+anchor check (91c0ab6), which leaves the metal patch of run meco-3 byte for
+byte as it was. None of them changes a layout or a sign-off input of the
+release.
 
 ## Targets and results
 
 Release 1.0 columns are from run release-1.0 (commit c17e9a1). Release 1.1
 columns are from run release-1.1 (commit e07303b), whose figures equal those
 of runs record-1.1-base and record-1.1-eco in the working build at 858cd0d.
-The 1.2 work columns are from the working build at commit 6e7efff, not from
-a release: the base from run hold-missed-signoff, the guarded revision from
-run eco-hold-missed-signoff on that base, and the metal-only revision from
-run meco-3-signoff on that guarded layout, each a whole sign-off with
-`--record` (`runs/hold_missed.rst`, `runs/metal_eco.rst`). Flow figures
-(arbiter loop) come from the same builds. Hold buffers of the metal-only
-revision were not counted; it adds none to the guarded layout.
+The 1.2 columns are from run release-1.2 (commit 37fc391), whose figures
+equal those of runs hold-missed-signoff, eco-hold-missed-signoff and
+meco-3-signoff in the working build at 6e7efff (`runs/hold_missed.rst`,
+`runs/metal_eco.rst`). Flow figures (arbiter loop) and hold-buffer counts
+come from that working build. Hold buffers of the metal-only revision were
+not counted; it adds none to the guarded layout.
 
-| target | limit | 1.0 base | 1.0 guarded | 1.1 base | 1.1 guarded | 1.2 work base | 1.2 work guarded | 1.2 work metal-only |
+| target | limit | 1.0 base | 1.0 guarded | 1.1 base | 1.1 guarded | 1.2 base | 1.2 guarded | 1.2 metal-only |
 |---|---|---|---|---|---|---|---|---|
 | core_clk setup slack, SS, func | >= 0 | +60.5 ps | +47.9 ps | +43.5 ps | +43.5 ps | +40.8 ps | +38.1 ps | +13.6 ps |
 | hold slack, FF, func and shift | >= 0 | +15.4 ps | +14.0 ps | +3.1 ps | +13.2 ps | +16.7 ps | +16.7 ps | +16.7 ps |
@@ -108,6 +114,13 @@ extraction (Status).
 
 Closed:
 
+- Release 1.2 (commit 37fc391) signs off from one clean checkout next to the
+  locked files through `make signoff SIGNOFF_ARGS=--release` at all three
+  levels, with the floorplan check and the own checks on each layout, and
+  `make handoff` built and read back the three revisions' views (run
+  release-1.2, `runs/release_1_2.rst`). Port registers sit within 9.7 ps of
+  the mean clock arrival at SS in the functional mode in each revision
+  (clocks check, limit 50.9 ps).
 - Release 1.1 (commit e07303b) signs off from one clean checkout through
   `make signoff` with the release bars at both levels (run release-1.1), with
   the floorplan check and the own checks on both layouts, and `make handoff`
@@ -157,17 +170,6 @@ Closed:
 
 Open:
 
-- Release 1.2 has not been released. The sign-off refuses `--release` and
-  `--record` in one run, so the records came first, and the three levels'
-  release run (about four hours) did not fit in the session after them. In
-  a clean clone of 1eb2cc6, `make signoff SIGNOFF_LEVELS=redm
-  SIGNOFF_ARGS=--release` passed (83 minutes), and so did the guarded level
-  (52 minutes) and the metal-only level (50 minutes), own checks included,
-  with layouts byte-identical to the working builds' and both ECO proofs
-  complete. That clone lay outside the workspace, so its lock check was N/A
-  (`runs/release_1_2.rst`). One three-level run from a clone next to the
-  locked files, and `make handoff` for the three revisions, are still to be
-  made.
 - Idle standard-cell power is 9.4 % of full load at each level, within the
   15 % limit but above release 1.1's 7.6 %. `make idle-tree` puts the rise on
   the `core_clk` tree above the root gates: 82 buffers toggle at idle
