@@ -115,8 +115,8 @@ corner's view in a session of its own, and read them back::
 
 The three SS lines are the base, guarded and metal-only revisions. TT and FF
 read the same counts, and the LEF check gave the same line for each
-revision. The open outputs are the spare cells' outputs, fewer in the
-metal-only revision, which uses 91 of them.
+revision. The metal-only revision has 83 fewer open outputs, one for each
+spare gate that it uses; its spare flops already drove the scan chains.
 
 Trial in a clone under ``/var/cache``
 =====================================
