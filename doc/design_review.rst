@@ -517,3 +517,98 @@ failing cases. Where a finding stays open, the fix column says so.
      - The specification says which inputs are tied. A type-7 case in the
        base and guarded configuration runs was not added.
      - none yet
+
+Findings of the release 1.2 plan
+--------------------------------
+
+The release 1.1 review found the base's hold margin short and the
+functional hold buffers up, and the release 1.2 plan review looked for
+failing cases in the spare cells and the metal-only flow. Each row names the
+run or test that closes it. Run release-1.2 is the three-level release run
+of commit 37fc391 (``runs/release_1_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - HOLD-1
+     - The base's worst hold at sign-off was +3.1 ps at FF on
+       ``g_bank[8]...wd_in[56]``. The post-route repair met 15 ps on wires it
+       estimated, and the sign-off read the routed path 7.7 ps lower.
+     - high
+     - The flow extracts the routed block with the sign-off's extractor and
+       repeats the last repair on the routed wires until it meets 17 ps. The
+       ECO stage repairs in the same way.
+     - sign-off ``slack``: +16.7 ps at FF in both modes in the base and the
+       guarded revision (runs hold-missed-signoff and release-1.2)
+   * - HOLD-2
+     - The flow's last report and the sign-off were not compared by path
+       class, and the SRAM clock arrived 3.8 ps later at sign-off.
+     - medium
+     - Measured by class, setup at SS and hold at FF. The later SRAM clock
+       is the leaf net before the SRAM's clock buffer, whose capacitance the
+       sign-off lumps differently (Elmore delay 28.3 against 25.1 ps). Hold
+       on register paths agrees to +0.7 ps on average and 6.6 ps at worst,
+       which the 17 ps margin covers.
+     - ``make flow-vs-signoff`` (``runs/flow_vs_signoff.rst``,
+       ``runs/hold_missed.rst``)
+   * - HOLD-3
+     - Functional hold buffers on ``core_clk`` register paths rose from
+       1,214 to 2,023 with release 1.1's chain order, on the same tree.
+     - medium
+     - The tree and global-route repairs padded ends that already met their
+       margin, and the chain order decided which. Every hold repair now
+       buffers only the missed ends: 537 such buffers and 2,307 in all.
+     - ``make hold-buffers`` (``runs/hold_by_order.rst``,
+       ``runs/hold_missed.rst``)
+   * - DR-13
+     - Spare flops stop the ECO stage (base registers missing from the
+       guarded netlist) and fail the scan shift check (scan flops off the
+       chains), unless the scripts know them by their pattern.
+     - high
+     - One name pattern, set in the flow's settings, is read by the ECO
+       stage's register lists and netlist checks. Spare flops sit on the
+       chains from the tree stage on.
+     - run release-1.2: the guarded revision built by the ECO stage with
+       both proofs complete, and the scan shift check passing 16 chains on
+       each layout
+   * - DR-14
+     - Untouchable spare flops stop the tree builder (ODB-0370).
+     - high
+     - Spare flops are made untouchable after the tree and the chains are
+       built (``cts: 62 spare flops made untouchable``).
+     - run release-1.2, base build from an empty folder
+   * - DR-15
+     - A 15 ps flow margin leaves about 7 ps at sign-off on SRAM inputs, and
+       the ECO stage's 5 ps hold margin and 0 ps give-back floor can leave
+       less on what it touches.
+     - high
+     - As HOLD-1. The ECO stage repairs to the base's margin on extracted
+       wires.
+     - sign-off ``slack`` of the guarded revision: +16.7 ps at FF (run
+       release-1.2)
+   * - DR-16
+     - Dense spare clusters in the arbiter's region take the room that the
+       guarded ECO lands in, and push it past 200 moved or resized cells.
+     - medium
+     - The plan keeps clusters outside the region that the arbiter's cells
+       span and off ``u_cg_gather``'s leaves.
+     - sign-off ``goals`` of the guarded revision: 8 moved and 27 resized
+       of 200 (run release-1.2)
+   * - DR-17
+     - A thirteenth bench run fails the design check, and an extra bench
+       does not count at a release, so the mask cases must sit in a counted
+       run.
+     - medium
+     - The mask cases (``tests/cases/flag_mask``) run within the metal-only
+       revision's ``config`` run, which keeps twelve runs. The release
+       draw of 30 mutants held one in the decoder and none in the mask
+       logic, so the counted runs' grip on the mask's mutants is not
+       measured.
+     - sign-off ``bench`` and ``mutants`` of the metal-only revision (run
+       release-1.2)
