@@ -41,8 +41,7 @@ its 8 renamed spare flops as 8 cells added and 8 removed.
 Base level
 ----------
 
-The base built in 25 minutes at four threads (placement to finishing), and
-its sign-off took 35 minutes::
+The base's sign-off took 35 minutes::
 
     PASS  lock         3 of 3 items passed, 1 s
     PASS  equiv        6 of 6 items passed, 501 s

@@ -241,8 +241,8 @@ rumur (protocol models, outside CI) and Python 3.
   minutes at four jobs on a quiet machine (release 1.0) and 96 minutes with
   other runs beside it (release-1.1-try); the whole target with the release
   bars took 277 minutes in a clean clone for two levels. The three-level
-  release run of release 1.2 took 3 hours 18 minutes at 14 jobs, about 35
-  minutes of it building the layouts. Start it early in a session. `SIGNOFF_JOBS` sets the sign-off's jobs (four by default). `SIGNOFF_LEVELS=redm` judges the base alone.
+  release run of release 1.2 took 3 hours 18 minutes at 14 jobs: 35, 32 and
+  35 minutes in the three sign-offs, and the rest in builds and own checks. Start it early in a session. `SIGNOFF_JOBS` sets the sign-off's jobs (four by default). `SIGNOFF_LEVELS=redm` judges the base alone.
   `SIGNOFF_ARGS=--release` applies the release bars, and
   `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (the two do not combine).
 - `make hold-buffers`: the breakdown of the base layout's hold buffers by
