@@ -189,6 +189,9 @@ Open:
   flops; `u_cg_rob` has 13 spare flops, so a doubled fix of gather state
   does not map. The next base needs more spare flops per gate
   (`runs/spare_trial.rst`).
+- The release draw of 30 mutants held none in the flag mask's logic, so how
+  well the counted runs catch the mask's mutants is not measured (DR-17).
+  Type 7 has no case in the base and guarded configuration runs (MECO-12).
 - No lockup latch serves the links from root gate enable flops
   (`runs/scan_order.rst`), so the flow buffers those links.
 - Mutant survivor 17 (`rtl/grid_writer.v`, `ev_symbol[3]` read as 0) stays a
