@@ -6,7 +6,7 @@
   reg  rule_start_waiting = 1'b0;
 
   always @(posedge writer_clk) begin
-    if (core_reset | fft_reset_core | block_ack)
+    if (core_reset | block_ack)
       rule_start_waiting <= 1'b0;
     else if (rule_start_push)
       rule_start_waiting <= 1'b1;

@@ -5,7 +5,7 @@
   reg rule_start_waiting;
 
   always @(posedge clk) begin
-    if (rst | fft_reset_core | block_ack)
+    if (rst | block_ack)
       rule_start_waiting <= 1'b0;
     else if (q_push & wq_event)
       rule_start_waiting <= 1'b1;

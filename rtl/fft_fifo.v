@@ -1,11 +1,10 @@
-// Eight-entry flop FIFO that carries FFT resource elements from fft_clk into core_clk.
+// Sixteen-entry flop FIFO that carries FFT resource elements from fft_clk into core_clk.
 module fft_fifo (
   input  wire         fft_clk,
   input  wire         core_clk,
   input  wire         fft_reset,       // fft domain, from fft_rst_n
   input  wire         core_reset_fft,  // fft domain, from core_rst_n
   input  wire         core_reset,      // core domain, from core_rst_n
-  input  wire         fft_reset_core,  // core domain, from fft_rst_n
   input  wire         scan_en,
 
   input  wire         fft_valid,
@@ -17,7 +16,7 @@ module fft_fifo (
 
   output wire         rd_valid,
   input  wire         rd_pop,
-  output wire [140:0] rd_entry        // {gap, first, carrier, slot, symbol, data}
+  output wire [141:0] rd_entry        // {cut, gap, first, carrier, slot, symbol, data}
 );
 
   // WRITE SIDE (fft_clk)
@@ -39,27 +38,47 @@ module fft_fifo (
     port_data_q    <= fft_data;
   end
 
+  // An FFT reset alone keeps both pointers, so the core still reads every RE written before it.
+  // The reset writes one cut entry behind them, and the core discards from there to the next block.
+  reg fft_reset_q;
+  reg cut_pending_q;
+
   reg         write_q;        // stage register below is written into the FIFO this cycle
-  reg [140:0] write_entry_q;
+  reg [141:0] write_entry_q;
   reg         gap_pending_q;
-  reg [3:0]   wr_ptr_q;
-  reg [3:0]   wr_gray_q;
-  wire [3:0]  rd_gray_sync;
+  reg [4:0]   wr_ptr_q;
+  reg [4:0]   wr_gray_q;
+  wire [4:0]  rd_gray_sync;
 
   // The pointer and fullness of the cycle after this one are known now, which lets each
   // entry's clock gate open for exactly the cycle in which that entry is written.
-  wire [3:0] wr_ptr_next  = wr_ptr_q + {3'd0, write_q};
-  wire [3:0] wr_gray_next = wr_ptr_next ^ {1'b0, wr_ptr_next[3:1]};
-  wire       full_next    = (wr_gray_next == {~rd_gray_sync[3:2], rd_gray_sync[1:0]});
-  wire       write_next   = port_valid_q & ~full_next;
+  wire [4:0] wr_ptr_next  = wr_ptr_q + {4'd0, write_q};
+  wire [4:0] wr_gray_next = wr_ptr_next ^ {1'b0, wr_ptr_next[4:1]};
+  wire       full_next    = (wr_gray_next == {~rd_gray_sync[4:3], rd_gray_sync[2:0]});
+  wire       write_re     = port_valid_q & ~full_next;
+  wire       write_cut    = cut_pending_q & ~port_valid_q & ~full_next;
+  wire       write_next   = write_re | write_cut;
   wire       lost_next    = port_valid_q & full_next;
 
   always @(posedge fft_clk) begin
-    if (wr_reset) begin
+    if (core_reset_fft) begin
+      fft_reset_q   <= 1'b0;
+      cut_pending_q <= 1'b0;
+    end else begin
+      fft_reset_q <= fft_reset;
+      if (fft_reset & ~fft_reset_q)
+        cut_pending_q <= 1'b1;
+      else if (write_cut)
+        cut_pending_q <= 1'b0;
+    end
+  end
+
+  always @(posedge fft_clk) begin
+    if (core_reset_fft) begin
       write_q       <= 1'b0;
       gap_pending_q <= 1'b0;
-      wr_ptr_q      <= 4'd0;
-      wr_gray_q     <= 4'd0;
+      wr_ptr_q      <= 5'd0;
+      wr_gray_q     <= 5'd0;
     end else begin
       write_q   <= write_next;
       wr_ptr_q  <= wr_ptr_next;
@@ -73,21 +92,21 @@ module fft_fifo (
 
   always @(posedge fft_clk) begin
     if (write_next)
-      write_entry_q <= {gap_pending_q, port_first_q, port_carrier_q, port_slot_q, port_symbol_q, port_data_q};
+      write_entry_q <= {write_cut, gap_pending_q, port_first_q & ~write_cut, port_carrier_q, port_slot_q, port_symbol_q, port_data_q};
   end
 
   // STORAGE
-  wire [140:0] entry [0:7];
+  wire [141:0] entry [0:15];
 
   genvar i;
   generate
-    for (i = 0; i < 8; i = i + 1) begin : g_entry
+    for (i = 0; i < 16; i = i + 1) begin : g_entry
       wire entry_clk;
-      reg [140:0] entry_q;
+      reg [141:0] entry_q;
 
       clock_gate u_cg_entry (
         .clk     (fft_clk),
-        .enable  (write_next & (wr_ptr_next[2:0] == i)),
+        .enable  (write_next & (wr_ptr_next[3:0] == i)),
         .scan_en (scan_en),
         .gclk    (entry_clk),
         .active  ()
@@ -102,29 +121,27 @@ module fft_fifo (
   endgenerate
 
   // READ SIDE (core_clk)
-  wire rd_reset = core_reset | fft_reset_core;
-
-  reg  [3:0] rd_ptr_q;
-  reg  [3:0] rd_gray_q;
-  wire [3:0] wr_gray_sync;
-  wire [3:0] rd_ptr_next  = rd_ptr_q + 4'd1;
+  reg  [4:0] rd_ptr_q;
+  reg  [4:0] rd_gray_q;
+  wire [4:0] wr_gray_sync;
+  wire [4:0] rd_ptr_next  = rd_ptr_q + 5'd1;
 
   always @(posedge core_clk) begin
-    if (rd_reset) begin
-      rd_ptr_q  <= 4'd0;
-      rd_gray_q <= 4'd0;
+    if (core_reset) begin
+      rd_ptr_q  <= 5'd0;
+      rd_gray_q <= 5'd0;
     end else if (rd_pop) begin
       rd_ptr_q  <= rd_ptr_next;
-      rd_gray_q <= rd_ptr_next ^ {1'b0, rd_ptr_next[3:1]};
+      rd_gray_q <= rd_ptr_next ^ {1'b0, rd_ptr_next[4:1]};
     end
   end
 
   assign rd_valid = (rd_gray_q != wr_gray_sync);
-  assign rd_entry = entry[rd_ptr_q[2:0]];
+  assign rd_entry = entry[rd_ptr_q[3:0]];
 
   // POINTER CROSSINGS
   generate
-    for (i = 0; i < 4; i = i + 1) begin : g_ptr_sync
+    for (i = 0; i < 5; i = i + 1) begin : g_ptr_sync
       sync_cell u_wr_sync (
         .clk (core_clk),
         .d   (wr_gray_q[i]),

@@ -4,7 +4,6 @@ module grid_writer #(
 ) (
   input  wire            clk,
   input  wire            rst,
-  input  wire            fft_reset_core,
   input  wire            active,
   output wire            busy,
   output wire            write_busy,      // a bank write is in the pipeline
@@ -187,7 +186,7 @@ module grid_writer #(
   assign wq_ready = active & (q_count_q != 3'd4);
 
   always @(posedge clk) begin
-    if (rst | fft_reset_core) begin
+    if (rst) begin
       q_head_q  <= 2'd0;
       q_tail_q  <= 2'd0;
       q_count_q <= 3'd0;
@@ -294,7 +293,11 @@ module grid_writer #(
           ready_q    <= 1'b0;
           prepared_q <= 1'b0;
         end else begin
-          pipe_q <= {pipe_q[3:0], pre_fill[g] | pre_step[g]};
+          // A block start loads the first bundle, and a result still in flight belongs to the old symbol.
+          if (pre_load[g] | pre_fill[g])
+            pipe_q <= {4'd0, pre_fill[g]};
+          else
+            pipe_q <= {pipe_q[3:0], pre_step[g]};
           if (pre_fill[g])
             prepared_q <= 1'b0;
           else if (pipe_q[4] & relative_q)
@@ -448,7 +451,7 @@ module grid_writer #(
 
   // BLOCK START SEQUENCE
   reg  ev_arm_q;
-  // Only one block start can wait in the queue, because the classifier holds the next block
+  // Only one block start or cut can wait in the queue, because the classifier holds the next block
   // until it is acknowledged, so its fields are kept in registers from the push on.
   reg [1:0] ev_carrier;
   reg [4:0] ev_slot;
@@ -475,6 +478,7 @@ module grid_writer #(
   reg [1:0]    order_head_q;
   reg [2:0]    order_count_q;
   wire [1:0]   oldest = order_q[order_head_q];
+  wire         ring_release = (order_count_q != 3'd0) & is_ended[oldest];
 
   // Block times are 14 * slot + symbol modulo 280, and a time is past when it lies 1 to 139 behind.
 
@@ -538,17 +542,20 @@ module grid_writer #(
   wire          arm_room   = (free_q >= {{(SW-11){1'b0}}, need_q[arm_pick]}) & (carrier_armed < 3'd2);
   wire [SW:0]   alloc_sum  = {1'b0, alloc_q} + {{(SW-11){1'b0}}, need_q[arm_pick]};
   wire [SW-1:0] alloc_next = (alloc_sum >= NS) ? alloc_sum[SW-1:0] - NS[SW-1:0] : alloc_sum[SW-1:0];
-  wire          arm_now    = ev_arm_q & (arm_cand != 4'd0);
+  wire          arm_now    = ev_arm_q & ~ring_release & (arm_cand != 4'd0);
 
-  // Closing and missing are applied when the event reaches the head with no write in flight,
-  // then one arming a cycle, and the cycle that finds nothing left to arm sets up the block and
-  // acknowledges it.
-  wire drained  = ~w1_valid_q & ~w2_valid_q & ~out_valid_q;
-  wire ev_begin = ~ev_arm_q & q_valid & q_event & drained;
-  wire ev_setup = ev_arm_q & (arm_cand == 4'd0);
+  // Closing and missing are applied when the event reaches the head with no write in flight. Arming
+  // waits while the ring releases slots, so that the occasions closed here free theirs first. Then one
+  // arming a cycle, and the cycle that finds nothing left to arm sets up the block and acknowledges it.
+  // A cut is acknowledged in the cycle it aborts the ARMED occasions.
+  wire drained        = ~w1_valid_q & ~w2_valid_q & ~out_valid_q;
+  wire q_cut          = q_event & q_data[11];
+  wire ev_begin       = ~ev_arm_q & q_valid & q_event & ~q_cut & drained;
+  wire fft_reset_core = ~ev_arm_q & q_valid & q_cut & drained;
+  wire ev_setup       = ev_arm_q & ~ring_release & (arm_cand == 4'd0);
 
   always @(posedge clk) begin
-    if (rst | fft_reset_core)
+    if (rst)
       ev_arm_q <= 1'b0;
     else if (ev_begin)
       ev_arm_q <= 1'b1;
@@ -559,16 +566,16 @@ module grid_writer #(
   reg ack_q;
 
   always @(posedge clk) begin
-    if (rst | fft_reset_core)
+    if (rst)
       ack_q <= 1'b0;
     else
-      ack_q <= ev_setup;
+      ack_q <= ev_setup | fft_reset_core;
   end
 
   assign block_ack = ack_q;
 
   always @(*) begin
-    q_pop = ev_setup | re_drop | (re_serve & re_last);
+    q_pop = ev_setup | fft_reset_core | re_drop | (re_serve & re_last);
   end
 
   always @(*) begin
@@ -653,7 +660,6 @@ module grid_writer #(
   // CONTEXT UPDATE
   wire [1:0] fill_pick = is_free[0] ? 2'd0 : is_free[1] ? 2'd1 : is_free[2] ? 2'd2 : 2'd3;
   wire       fill      = active & res_valid & (is_free != 4'd0);
-  wire       ring_release   = (order_count_q != 3'd0) & is_ended[oldest];
 
   always @(posedge clk) begin
     if (rst)
@@ -759,8 +765,11 @@ module grid_writer #(
 
       // RE mapping
       step_q <= (re_serve & new_bundle) ? pick_bit : 4'd0;
+      if (q_pop)
+        served_q <= 4'd0;
+      else if (re_serve)
+        served_q <= served_q | pick_bit;
       if (re_serve) begin
-        served_q <= re_last ? 4'd0 : (served_q | pick_bit);
         if (new_reg)
           rb_slot_q[pick] <= slot_now;
         if (new_bundle) begin
@@ -780,11 +789,10 @@ module grid_writer #(
       if (ring_release)
         holds_q[oldest] <= 1'b0;
 
-      // FFT reset aborts every armed context
+      // FFT reset aborts every armed context that still lacks REs
       if (fft_reset_core) begin
-        served_q <= 4'd0;
         for (n = 0; n < 4; n = n + 1) begin
-          if (is_armed[n]) begin
+          if (is_armed[n] & (stored_q[n] != need_q[n])) begin
             st_q[n]   <= ST_ENDED;
             code_q[n] <= EV_ABORTED;
           end

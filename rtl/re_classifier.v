@@ -1,13 +1,13 @@
 // Resource-element classifier: counts subcarriers and tags each RE as CORESET data, PDSCH or unused.
 module re_classifier (
   input  wire          clk,
-  input  wire          rst,             // core_reset or fft_reset_core
+  input  wire          rst,             // core_reset
   input  wire          active,
   output wire          busy,
 
   // input FIFO
   input  wire          rd_valid,
-  input  wire [140:0]  rd_entry,
+  input  wire [141:0]  rd_entry,
   output wire          rd_pop,
   output wire          set_fifo_overflow,
 
@@ -38,7 +38,7 @@ module re_classifier (
   // grid writer queue
   output wire          wq_valid,
   input  wire          wq_ready,
-  output wire          wq_event,        // block start, carrier, slot and symbol in wq_data[10:0]
+  output wire          wq_event,        // block start (carrier, slot and symbol in wq_data[10:0]) or cut (wq_data[11])
   output wire [3:0]    wq_mask,
   output wire [3:0]    wq_index,        // data RE index d within the REG
   output wire [63:0]   wq_data,
@@ -65,8 +65,9 @@ module re_classifier (
 
   // INPUT STAGE
   reg         in_valid_q;
-  reg [140:0] in_entry_q;
+  reg [141:0] in_entry_q;
 
+  wire         in_cut     = in_entry_q[141];
   wire         in_gap     = in_entry_q[140];
   wire         in_first   = in_entry_q[139];
   wire [1:0]   in_carrier = in_entry_q[138:137];
@@ -79,17 +80,22 @@ module re_classifier (
   reg  [3:0] s3_mask_q;
   wire stall = s3_valid_q & (s3_event_q | (s3_mask_q != 4'd0)) & ~wq_ready;
 
-  // A gap entry that starts a block only says that the previous block lost REs.
-  wire block_go   = (state_q == ST_WAIT) & block_ack;
+  // A gap entry that starts a block only says that the previous block lost REs. A cut entry marks
+  // an FFT reset and goes to the writer like a block start, so that the writer aborts its occasions
+  // after every earlier RE has been written.
+  reg  cut_wait_q;
+  wire block_go   = (state_q == ST_WAIT) & block_ack & ~cut_wait_q;
+  wire cut_done   = (state_q == ST_WAIT) & block_ack & cut_wait_q;
   wire latching   = block_go | (state_q == ST_LATCH);
-  wire take_gap   = in_valid_q & in_gap & ~in_first & (state_q != ST_WAIT) & (state_q != ST_LATCH);
+  wire take_gap   = in_valid_q & in_gap & ~in_first & ~in_cut & (state_q != ST_WAIT) & (state_q != ST_LATCH);
   wire take_start = in_valid_q & in_first & ((state_q == ST_RUN) | (state_q == ST_DISCARD));
-  wire take_drop  = in_valid_q & ~in_gap & ~in_first & (state_q == ST_DISCARD);
-  wire take_data  = in_valid_q & (((state_q == ST_RUN) & ~in_first & ~in_gap) | latching);
-  wire consume    = ~stall & (take_gap | take_drop | take_data);
+  wire take_cut   = in_valid_q & in_cut & ((state_q == ST_RUN) | (state_q == ST_DISCARD));
+  wire take_drop  = in_valid_q & ~in_gap & ~in_first & ~in_cut & (state_q == ST_DISCARD);
+  wire take_data  = in_valid_q & (((state_q == ST_RUN) & ~in_first & ~in_gap & ~in_cut) | latching);
+  wire consume    = (~stall & (take_gap | take_drop | take_data)) | cut_done;
 
   assign rd_pop = active & rd_valid & (~in_valid_q | consume);
-  assign set_fifo_overflow = ~stall & (take_gap | (take_start & in_gap));
+  assign set_fifo_overflow = ~stall & (take_gap | ((take_start | take_cut) & in_gap));
 
   always @(posedge clk) begin
     if (rst)
@@ -109,11 +115,13 @@ module re_classifier (
   always @(posedge clk) begin
     if (rst)
       state_q <= ST_DISCARD;
+    else if (cut_done)
+      state_q <= ST_DISCARD;
     else if (~stall) begin
       case (state_q)
-        ST_DISCARD: if (take_start) state_q <= ST_WAIT;
+        ST_DISCARD: if (take_start | take_cut) state_q <= ST_WAIT;
         ST_RUN: begin
-          if (take_start)
+          if (take_start | take_cut)
             state_q <= ST_WAIT;
           else if (take_gap)
             state_q <= ST_DISCARD;
@@ -121,8 +129,15 @@ module re_classifier (
         ST_WAIT:  if (block_ack) state_q <= ST_RUN;
         default:  state_q <= ST_RUN;
       endcase
-    end else if ((state_q == ST_WAIT) & block_ack)
+    end else if (block_go)
       state_q <= ST_LATCH;
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      cut_wait_q <= 1'b0;
+    else if (~stall & (take_start | take_cut))
+      cut_wait_q <= take_cut;
   end
 
   // BLOCK LATCH
@@ -236,13 +251,13 @@ module re_classifier (
     if (rst)
       s2_valid_q <= 1'b0;
     else if (~stall)
-      s2_valid_q <= take_data | take_start;
+      s2_valid_q <= take_data | take_start | take_cut;
   end
 
   always @(posedge clk) begin
     if (~stall) begin
-      s2_event_q    <= take_start;
-      s2_data_q     <= take_start ? {117'd0, in_carrier, in_slot, in_symbol} : in_data;
+      s2_event_q    <= take_start | take_cut;
+      s2_data_q     <= (take_start | take_cut) ? {116'd0, take_cut, in_carrier, in_slot, in_symbol} : in_data;
       s2_rb_q       <= rb_now;
       s2_sc_q       <= sc_now;
       s2_ctx_rb_q   <= ctx_rb_hit & (latching ? ctx_on_next : ctx_on_q);

@@ -55,7 +55,6 @@ module redm #(
 
   // RESETS
   wire core_reset;
-  wire fft_reset_core;
   wire fft_reset;
   wire core_reset_fft;
 
@@ -64,13 +63,6 @@ module redm #(
     .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
     .rst       (core_reset)
-  );
-
-  reset_sync u_rst_fft_core (
-    .clk       (core_clk),
-    .rst_n     (fft_rst_n),
-    .scan_mode (scan_mode),
-    .rst       (fft_reset_core)
   );
 
   reset_sync u_rst_fft (
@@ -116,8 +108,8 @@ module redm #(
   wire [NB-1:0] read_valid;
   wire [4:0] xbar_valid;
 
-  wire input_enable  = core_reset | fft_reset_core | fifo_valid | classifier_busy | compactor_busy;
-  wire writer_enable = core_reset | fft_reset_core | writer_busy | classifier_busy | res_valid;
+  wire input_enable  = core_reset | fifo_valid | classifier_busy | compactor_busy;
+  wire writer_enable = core_reset | writer_busy | classifier_busy | res_valid;
   wire cand_enable   = core_reset | cand_busy | (occ_valid & ctx_available);
   wire cfg_enable    = core_reset | table_write_soon;
 
@@ -187,7 +179,7 @@ module redm #(
   );
 
   // INPUT FIFO
-  wire [140:0] fifo_entry;
+  wire [141:0] fifo_entry;
   wire         fifo_pop;
 
   fft_fifo u_fft_fifo (
@@ -196,7 +188,6 @@ module redm #(
     .fft_reset      (fft_reset),
     .core_reset_fft (core_reset_fft),
     .core_reset     (core_reset),
-    .fft_reset_core (fft_reset_core),
     .scan_en        (scan_en),
     .fft_valid      (fft_valid),
     .fft_first      (fft_first),
@@ -317,7 +308,7 @@ module redm #(
 
   re_classifier u_re_classifier (
     .clk               (input_clk),
-    .rst               (core_reset | fft_reset_core),
+    .rst               (core_reset),
     .active            (input_active),
     .busy              (classifier_busy),
     .rd_valid          (fifo_valid),
@@ -480,7 +471,6 @@ module redm #(
   ) u_grid_writer (
     .clk                (writer_clk),
     .rst                (core_reset),
-    .fft_reset_core     (fft_reset_core),
     .active             (writer_active),
     .busy               (writer_busy),
     .write_busy         (write_busy),

@@ -45,7 +45,7 @@ reason = "Gray-coded FIFO pointers, each brought into the other clock's domain b
 [[crossing]]
 scheme = "reset"
 from = ["fft_rst_n"]
-to = ["u_rst_fft.u_sync.meta_q", "u_rst_fft_core.u_sync.meta_q"]
+to = ["u_rst_fft.u_sync.meta_q"]
 reason = "the FFT-side reset input, synchronized in each domain before use"
 
 [[crossing]]

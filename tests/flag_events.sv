@@ -4,7 +4,8 @@ module flag_events (
   input wire       core_rst_n,
   input wire       fft_rst_n,
   input wire       core_reset,
-  input wire       fft_reset_core,
+  input wire       cut_written,       // the FFT reset's cut entry enters the FIFO
+  input wire       cut_applied,       // the writer aborts at the cut
   input wire       fft_reset,
   input wire       core_reset_fft,
   input wire [7:0] status_flags,
@@ -16,8 +17,8 @@ module flag_events (
   input wire       fifo_lost,         // an RE meets a full FIFO in this fft_clk cycle
   input wire       fifo_write,
   input wire       gap_pending,
-  input wire [3:0] wr_ptr,
-  input wire [3:0] rd_gray_seen       // read pointer as the write side sees it
+  input wire [4:0] wr_ptr,
+  input wire [4:0] rd_gray_seen       // read pointer as the write side sees it
 );
 
   localparam [1:0] ST_WAIT    = 2'd2;
@@ -43,12 +44,9 @@ module flag_events (
     $display("EVENT %s port fft_rst_n %b", stamp(), fft_rst_n);
 
   // SYNCHRONIZED RESETS
-  // The FIFO read side follows core_reset | fft_reset_core, the write side fft_reset | core_reset_fft.
+  // The FIFO read side follows core_reset, the write side fft_reset | core_reset_fft.
   always @(core_reset)
     $display("EVENT %s core_reset %b (read side)", stamp(), core_reset);
-
-  always @(fft_reset_core)
-    $display("EVENT %s fft_reset_core %b (read side)", stamp(), fft_reset_core);
 
   always @(fft_reset)
     $display("EVENT %s fft_reset %b (write side)", stamp(), fft_reset);
@@ -74,11 +72,17 @@ module flag_events (
                write_reset, wr_ptr, rd_gray_seen);
     if (fifo_write === 1'b1 && gap_pending === 1'b1)
       $display("EVENT %s gap entry written, wr_ptr %0d", stamp(), wr_ptr);
+    if (cut_written === 1'b1)
+      $display("EVENT %s cut entry written, wr_ptr %0d", stamp(), wr_ptr);
   end
+
+  always @(posedge core_clk)
+    if (cut_applied === 1'b1)
+      $display("EVENT %s cut applied by the writer", stamp());
 
   // DISCARD AFTER A FIFO RESET
   // Counts the entries popped from the end of the read reset to the first block start, that start included.
-  wire read_reset = core_reset | fft_reset_core;
+  wire read_reset = core_reset;
   bit  after_reset = 1'b0;
   int  popped = 0;
   int  release_cycle = 0;
@@ -107,7 +111,8 @@ bind redm flag_events u_flag_events (
   .core_rst_n        (core_rst_n),
   .fft_rst_n         (fft_rst_n),
   .core_reset        (core_reset),
-  .fft_reset_core    (fft_reset_core),
+  .cut_written       (u_fft_fifo.write_cut),
+  .cut_applied       (u_grid_writer.fft_reset_core),
   .fft_reset         (fft_reset),
   .core_reset_fft    (core_reset_fft),
   .status_flags      (status_flags),
