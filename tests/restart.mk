@@ -7,6 +7,8 @@ RESTART_SEEDS := 1 2 3
 # Resets shorter than about three fft_clk cycles let one FIFO side leave reset before it sees the other side's
 # pointer. Two-cycle pulses are the bench's bad input, on which it must report a loss.
 RESTART_SHORT := +seed=7 +resets=300 +min_length=2 +max_length=2 +kinds=2
+# Two-RE blocks at the full rate first overflow the FIFO about 100 core cycles after a release, so a mask sent
+# 200 cycles late is the mask bench's bad input.
 MECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_SRC)/design.json"))["files"]))')
 
 .PHONY: restart-bench restart-trace restart-trace-base restart-trace-meco
@@ -40,10 +42,10 @@ restart-bench: $(RESTART_BUILD)/stress/Vstress $(RESTART_BUILD)/mask/Vmask
 	  grep -E '^(after|MASK)' $(RESTART_BUILD)/runs/mask_first_$$kind.log; \
 	  grep -q '^MASK FIRST PASS' $(RESTART_BUILD)/runs/mask_first_$$kind.log || exit 1; \
 	done
-	$(RESTART_BUILD)/mask/Vmask +seed=8 +resets=200 +delay=52 +kind=2 > $(RESTART_BUILD)/runs/mask_late.log 2>&1
+	$(RESTART_BUILD)/mask/Vmask +seed=8 +resets=200 +delay=200 +kind=2 > $(RESTART_BUILD)/runs/mask_late.log 2>&1
 	grep -E '^(after|MASK)' $(RESTART_BUILD)/runs/mask_late.log
 	grep -q '^MASK FIRST FAIL' $(RESTART_BUILD)/runs/mask_late.log \
-	    || { echo "restart-bench: FAIL a mask sent 52 cycles late hid every overflow"; exit 1; }
+	    || { echo "restart-bench: FAIL a mask sent 200 cycles late hid every overflow"; exit 1; }
 
 # The locked bench's restart cases with the flag monitors bound in
 $(RESTART_BUILD)/trace/Vredm_tb: tests/flag_events.sv $(BENCH_SOURCES)
