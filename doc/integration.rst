@@ -44,8 +44,9 @@ Layer-1 controller
   acceptance order. Four contexts hold occasions from candidate generation to
   their report, and a command waits in the queue of four until a context is
   free. Candidate generation then takes at most 2,000 core cycles.
-- Keep at most four commands of one carrier between acceptance and report,
-  so that the 2-bit occasion count names one occasion.
+- Do not send a command for a carrier until the command of that carrier
+  accepted four commands earlier has been reported, so that the 2-bit
+  occasion count names one occasion.
 - Cover every CORESET that a PDSCH allocation overlaps with a rate-matching
   pattern of that PDSCH command. The block does not exclude CORESETs from
   PDSCH by itself.

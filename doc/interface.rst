@@ -56,7 +56,7 @@ port                         dir   clock     function
 ``scan_en``                  in              scan shift enable, also ICG test enable
 ``scan_mode``                in              test mode, bypasses the reset synchronizers
 ``scan_in[15:0]``            in              scan chain inputs
-``scan_out[15:0]``           out             scan chain outputs (0 in functional mode)
+``scan_out[15:0]``           out             scan chain outputs, free in functional mode
 ============================ ===== ========= ============================================
 
 Streams
@@ -144,6 +144,7 @@ type packet             words fields
                               19:16 AL 8, 23:20 AL 16 (each 0 to 8)
 3    rate-matching      2     w0: 1:0 pattern index.
      pattern                  w1: 8:0 first RB, 17:9 RB count, 31:18 symbol bitmap
+                              (bit 18 + l: symbol l of the slot)
 4    occasion command   2     w0: 27:26 carrier, 25:21 slot (0 to 19), 20:17 first
                               CORESET symbol (0 to 13), 16:13 CORESET id, 12:9 set 0
                               id, 8:5 set 1 id, 4 set 1 present.
@@ -151,7 +152,8 @@ type packet             words fields
 5    PDSCH command      3     w0: 27:26 carrier, 25:21 slot, 20:17 first symbol,
                               16:13 length (1 to 14), 3:0 rate-matching pattern mask.
                               w1: 8:0 first RB, 17:9 RB count.
-                              w2: 13:0 DMRS symbol bitmap
+                              w2: 13:0 DMRS symbol bitmap (bit l: symbol l of
+                              the slot)
 6    clear flags        1     w0: 7:0 flags to clear
 7    flag mask          1     w0: 7:0 flags to mask (metal-only revision only)
 ==== ================== ===== =====================================================
@@ -170,8 +172,9 @@ Occasions
 
 Each accepted occasion command gets the next occasion count of its carrier
 (2 bits, from 0 after reset). It ends in exactly one report. The controller
-must keep at most four commands of one carrier between acceptance and report,
-so that the count names one occasion. Commands are taken in acceptance order.
+must not send a command for a carrier until the command of that carrier
+accepted four commands earlier has been reported, so that the count names one
+occasion. Commands are taken in acceptance order.
 Four occasion contexts hold occasions from candidate generation to their
 report; a command's candidate generation starts when it is at the head of the
 queue and a context is free, and takes at most 2,000 core cycles. A command
@@ -191,7 +194,7 @@ block of carrier ``c``, slot ``s``, symbol ``l``:
   is MISSED.
 
 Because times wrap every frame, a command must name a first CORESET symbol
-less than 140 symbol times (10 slots) ahead of the stream, or it is taken as
+at most 140 symbol times (10 slots) ahead of the stream, or it is taken as
 past and MISSED. For the same reason, if the FFT stream stops for more than
 half a frame (after an FFT reset, say) while a command is pending, the command
 can be armed one frame late; the controller must then reset the core or let
@@ -221,7 +224,8 @@ symbols ``first`` to ``first + length - 1`` and RBs ``first RB`` to
 mask (pattern RBs in the pattern's symbols). A command leaves the table at the
 first block start, of any carrier, whose time is past symbol 13 of its slot.
 If no block of its carrier and slot started before that, it sets
-``pdsch_missed``.
+``pdsch_missed``. A command accepted during a block of its carrier and slot
+applies from the next block.
 
 Status
 ------
@@ -234,7 +238,7 @@ code  event      meaning
 ===== ========== ===========================================================
 0     DONE       every candidate read from the grid
 1     DROPPED    an RE of a used CCE was lost (FIFO overflow or gap)
-2     ABORTED    an FFT reset came while the occasion was ARMED
+2     ABORTED    an FFT reset cut the REs of the ARMED occasion
 3     SKIPPED    no ring room, or two occasions of its carrier already ARMED
 4     MISSED     its start passed before candidate generation finished
 5     REJECTED   the command failed a check of candidate generation
@@ -254,7 +258,11 @@ flag  name                   set by
 ===== ====================== ==============================================
 
 Flags are cleared by a clear packet or a core reset. A flag set in the same
-cycle as its clear stays set.
+cycle as its clear stays set. ``status_flags`` is a register. A clear and the
+``cfg_error`` of a discarded packet show from the second ``core_clk`` edge
+after the accepting edge of the packet's last word, and a report's flag rises
+on the edge that ends its ``status_valid`` cycle. The cycle in which
+``fifo_overflow``, ``pdsch_drop`` and ``pdsch_missed`` rise is free.
 
 In the metal-only revision, a flag mask packet (type 7) loads an 8-bit mask
 when its word is accepted, at the edge at which a clear would act. A flag whose
@@ -268,7 +276,8 @@ again as its first packet after every core reset. Events before the mask is
 loaded raise their flags as usual. The first word after a core reset can be
 accepted on the fifth rising edge of ``core_clk`` after ``core_rst_n`` rises
 (the sixth if a reset synchronizer resolves late), and a mask accepted then
-acts on events from the eighth edge on. An FFT reset alone leaves the mask in
+masks events whose flags would rise from the eighth edge on (the ninth if it
+is accepted on the sixth). An FFT reset alone leaves the mask in
 place, so a mask meant to cover an FFT-only restart must be accepted before
 ``fft_rst_n`` falls. An FFT restart of at least the minimum pulse does not
 raise ``fifo_overflow`` by itself.
@@ -276,9 +285,10 @@ raise ``fifo_overflow`` by itself.
 Resets
 ------
 
-Each reset input is synchronized in each domain by two flops, so its effect
-begins on the second or third rising edge of that domain's clock after the
-input falls, and ends likewise after it rises. The minimum pulse on either
+Each reset input is synchronized by two flops in every domain that it resets
+(``core_rst_n`` in both, ``fft_rst_n`` in the ``fft_clk`` domain alone), so its
+effect begins on the second or third rising edge of that domain's clock after
+the input falls, and ends likewise after it rises. The minimum pulse on either
 input is 8 ``fft_clk`` cycles. In ``scan_mode`` the inputs act directly.
 
 ================= =============================================================
@@ -290,8 +300,10 @@ reset             effect at the ports
                   REs at the FFT port are discarded during the reset and until
                   the next ``fft_first``. Configuration words are discarded
                   until the next ``cfg_first``. Occasion counts restart at 0.
-``fft_rst_n``     REs at the FFT port are discarded during the reset and until
-                  the next ``fft_first`` after it. Every ARMED occasion is
+``fft_rst_n``     REs sent before the reset are processed as usual, and their
+                  block ends after them. REs at the FFT port are discarded
+                  during the reset and until the next ``fft_first`` after it.
+                  Every ARMED occasion that those REs do not complete is
                   reported ABORTED and its slots released in arming order.
                   Occasions already closed are gathered and reported DONE.
                   Tables, queued commands, the PDSCH buffer and the lanes are
@@ -302,8 +314,9 @@ No port accepts a transfer while the logic behind it is in reset:
 ``cfg_ready`` and the ``valid`` outputs are forced low by the synchronized
 reset in the cycle it asserts. The first configuration word can be accepted
 in the first cycle after ``cfg_ready`` rises. REs sent in the 4 ``fft_clk``
-cycles before ``fft_rst_n`` or ``core_rst_n`` falls may be lost with the
-FIFO's contents, so the block they belong to may be cut short.
+cycles before ``core_rst_n`` falls may be lost with the FIFO's contents, so
+the block they belong to may be cut short. The first reset after power-up must
+include ``core_rst_n``.
 
 Where requests meet
 -------------------

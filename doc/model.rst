@@ -454,8 +454,5 @@ Input path:
 Open points
 -----------
 
-- A PDSCH command accepted while a block of its own carrier and slot is in
-  progress may apply to the rest of that block or only from the next one.
-  The cases never send one there.
 - The cycle model gives about 3.5 REs a cycle at every bank count from 12 to
   18, far above the 2.5 that the requirements scale to at ``NB = 12``.

@@ -36,7 +36,7 @@ unit                module                   function
 =================== ======================== ==================================================
 config decoder      ``cfg_decoder``          parses packets, holds the CORESET, search-space and
                                              rate-matching tables and the command queues
-input FIFO          ``fft_fifo``             8 entries in flops, Gray pointers, one RE per
+input FIFO          ``fft_fifo``             16 entries in flops, Gray pointers, one RE per
                                              ``fft_clk`` cycle into ``core_clk``
 classifier          ``re_classifier``        subcarrier counting, block starts, CORESET and
                                              PDSCH tagging
@@ -72,30 +72,35 @@ Clocks and resets
 of the input FIFO, which runs on ``fft_clk`` (491.52 MHz, 2.0345 ns). The two
 clocks are asynchronous.
 
-Each reset input enters each domain through ``reset_sync``, a plain two-flop
+Each reset input enters a domain through ``reset_sync``, a plain two-flop
 synchronizer without asynchronous clear, so every flop of a domain sees a
 reset assert and release on the same edge. No flop in the design has an
-asynchronous reset. Four synchronized resets exist:
+asynchronous reset. Three synchronized resets exist:
 
 =================== ========== ==============================================
 signal              domain     use
 =================== ========== ==============================================
-``core_reset``      core       every core unit
-``fft_reset_core``  core       FIFO read side, occasion abort, discard
-``fft_reset``       fft        FIFO write side
-``core_reset_fft``  fft        FIFO write side
+``core_reset``      core       every core unit, FIFO read side
+``core_reset_fft``  fft        FIFO write side and pointers
+``fft_reset``       fft        FFT port register, cut entry
 =================== ========== ==============================================
 
-- The FIFO read side is reset by ``core_reset`` or ``fft_reset_core``, the
-  write side by ``fft_reset`` or ``core_reset_fft``. A reset of either domain
-  therefore empties the FIFO on both sides and no pointer restarts alone.
-- After any FIFO reset the classifier discards REs until the next
-  ``fft_first``.
-- ``fft_reset_core`` aborts every ARMED occasion (see Occasions). CLOSED
-  occasions are not affected and finish their gather.
-- ``core_reset`` returns every core register to its reset value, which frees
-  all contexts, empties the ring and every queue, and clears the tables and
-  flags.
+- ``core_reset`` and ``core_reset_fft`` restart both FIFO pointers, so a core
+  reset empties the FIFO and no pointer restarts alone. ``core_reset`` returns
+  every core register to its reset value, which frees all contexts, empties
+  the ring and every queue, and clears the tables and flags. The classifier
+  then discards REs until the next ``fft_first``.
+- ``fft_reset`` stops the port register and restarts neither pointer. The
+  REs already written stay in the FIFO and the core takes them as usual.
+  When the reset asserts, the write side writes one cut entry behind them
+  (before any later RE). The classifier discards from the cut entry to the
+  next ``fft_first``, and the grid writer aborts every ARMED occasion that
+  still lacks REs when the cut reaches the head of its queue, after every
+  earlier RE has been written (see Occasions). CLOSED occasions are not
+  affected and finish their gather. The core has no synchronized copy of
+  ``fft_rst_n``.
+- The FIFO's pointers have no other reset, so the first reset after power-up
+  must include ``core_rst_n``.
 - In ``scan_mode`` each ``reset_sync`` passes its port reset straight through,
   so the resets come from the ports during test.
 
@@ -104,10 +109,11 @@ reset of their domain in the same cycle, so no transfer completes while the
 logic behind a port is in reset.
 
 The minimum reset pulse on either reset input is 8 ``fft_clk`` cycles
-(16.3 ns). It covers the two-flop synchronizer in the far domain (at most 3
-cycles of that domain), the FIFO's Gray pointer synchronizers (2 cycles of
-each domain after both sides hold their reset value) and a margin of two
-``fft_clk`` cycles.
+(16.3 ns). For ``core_rst_n`` it covers the two-flop synchronizer in the far
+domain (at most 3 cycles of that domain), the FIFO's Gray pointer
+synchronizers (2 cycles of each domain after both sides hold their reset
+value) and a margin of two ``fft_clk`` cycles. ``fft_rst_n`` needs only its
+own synchronizer, so the same pulse serves it.
 
 Configuration
 -------------
@@ -122,8 +128,7 @@ running command.
 - Search-space table: 16 entries.
 - Rate-matching table: 4 patterns.
 - Occasion command queue: 4 entries.
-- PDSCH command table: 8 entries (a current and a next command for each
-  carrier).
+- PDSCH command table: 8 entries, shared by all carriers.
 
 ``cfg_ready`` is low while the occasion queue or the PDSCH command table is
 full, and during core reset. A packet with an unknown type, a wrong length or
@@ -135,10 +140,12 @@ Input FIFO and classifier
 
 The FIFO write side registers the FFT inputs at the port and writes one entry
 for every cycle with ``fft_valid``. An entry holds ``fft_data`` (128),
-``fft_first``, ``fft_carrier`` (2), ``fft_slot`` (5), ``fft_symbol`` (4) and a
-``gap`` bit, 141 bits in all. An RE that arrives when the FIFO is full is lost
-and the next written entry carries ``gap`` set. The storage flops of each entry
-are clock-gated by that entry's write enable.
+``fft_first``, ``fft_carrier`` (2), ``fft_slot`` (5), ``fft_symbol`` (4), a
+``gap`` bit and a ``cut`` bit, 142 bits in all. An RE that arrives when the
+FIFO is full is lost and the next written entry carries ``gap`` set. The cut
+entry of an FFT reset has ``cut`` set and ``fft_first`` clear, and carries
+``gap`` like any entry. The storage flops of each entry are clock-gated by
+that entry's write enable.
 
 The classifier pops at most one entry a cycle. It keeps the subcarrier index
 ``k`` (0 at ``fft_first``), ``rb = k / 12`` and ``sc = k mod 12``.
@@ -152,10 +159,18 @@ The classifier pops at most one entry a cycle. It keeps the subcarrier index
   the classifier discards it and the rest of the block, as after a reset. An
   entry with both set starts its block normally (only the previous block lost
   REs).
-- The classifier applies a block start only when the writer's input queue
-  and output register are empty, so every RE of earlier blocks has been
-  written before closing is decided. The wait is at most 9 cycles and the
-  FIFO absorbs it.
+- A cut entry goes to the writer's queue as an event, like a block start, and
+  the classifier waits for its ``block_ack`` too. It then discards entries
+  until the next ``fft_first``. A cut raises ``fifo_overflow`` only when it
+  carries ``gap``.
+- The writer applies a block start only when its input queue ahead of the
+  event and its write pipeline are empty, so every RE of earlier blocks has
+  been written before closing is decided. The classifier holds the block's
+  first RE for at most 19 core cycles: 8 for four queued REs with two owners
+  each, 3 for the write pipeline, 1 for closing and missing, 4 for the ring's
+  releases and the armings together (each context is released or armed at
+  most once), 1 for the setup and 2 for the acknowledgement and the latch.
+  The FIFO absorbs it (see Sizes and margins).
 - An RE is CORESET data for context ``x`` when ``x`` is ARMED, its carrier is
   the RE's carrier, the symbol lies in its CORESET symbols, bit ``rb / 6`` of
   its frequency bitmap is set and ``sc`` is not 1, 5 or 9. REs at ``sc`` 1, 5
@@ -180,10 +195,10 @@ The compactor holds a 16-entry buffer whose head is the output register.
 finds the buffer full is dropped, every later PDSCH RE of the same block is
 dropped too, and ``pdsch_drop`` is set. The next block starts normally with
 ``pdsch_first``. REs reach the buffer at one per two core cycles on average,
-but up to one a cycle while the FIFO drains a backlog of up to 8 REs. With
+but up to one a cycle while the FIFO drains a backlog. With
 the buffer empty, a ``pdsch_ready`` stall of 16 core cycles therefore never
-drops (16 entries less a backlog of 8, at two cycles an RE), and a longer one
-may.
+drops, because the classifier forwards at most one RE a cycle whatever the
+FIFO's backlog, and a longer one may.
 
 Occasions and the grid
 ----------------------
@@ -226,8 +241,14 @@ Block starts are ordered by their time ``T = 14 * slot + symbol`` modulo 280
 
 Arming allocates ``n * 54`` consecutive slots from the allocation pointer
 ``base``, in arming order. An ARMED context becomes CLOSED in the cycle when
-its count of issued writes reaches ``n * 54``. ``fft_reset_core`` ends every
-ARMED context as ABORTED.
+its count of issued writes reaches ``n * 54``. The cut entry of an FFT reset
+ends every ARMED context that has fewer writes as ABORTED, when it reaches
+the head of the writer's queue.
+
+Closing can end the oldest armed contexts, and their slots are released one a
+cycle from the cycle after closing. Arming waits while a release is under
+way, so the slots of every context closed at the block start are free before
+the first arming is judged.
 
 CLOSED contexts are gathered one at a time in arming order. The gather of an
 occasion starts (``gather_start``, a one-cycle pulse) when it is the oldest
@@ -474,9 +495,13 @@ Sizes and margins
 - Reorder buffer: 128 entries cover the four-cycle grant-to-write latency, the
   window and the lane queue many times over. A lane stall only stops that
   lane's engine once its 128 credits are taken.
-- FIFO: 8 entries. The core side drains at one RE a cycle against one RE
-  every two cycles written, so the FIFO only fills during a writer stall,
-  which lasts at most a few cycles.
+- FIFO: 16 entries. The core side drains at one RE a cycle against one RE
+  every two cycles written, so the FIFO fills only while the classifier is
+  held, for at most 19 core cycles at a block start. The held cycles add
+  10 entries at the full rate. About 5 more are in flight between the two
+  pointer views (the write pointer's synchronizer and the pop, then the read
+  pointer's synchronizer into ``fft_clk``), so 15 of the 16 are taken in the
+  worst case. With 8 entries a block start with two armings lost REs.
 
 Gather core ports
 -----------------
@@ -707,20 +732,36 @@ RTL freeze
 
 The RTL is frozen from commit 60ed3b8 onwards (the reset of the status report
 fields and the PDSCH port tags, found by the four-state reset check, was the
-last change). A later RTL change needs a reason from a report, a review or a
+first freeze). A later RTL change needs a reason from a report, a review or a
 failing test, and is recorded with that reason.
+
+========= ==================================================================
+commit    change and reason
+========= ==================================================================
+5efe081   16-entry input FIFO, the FFT reset as a cut entry, and three grid
+          writer repairs (shared REs, bundle lookahead, ring release before
+          arming). Five failing cases at the ports (``runs/port_faults.rst``).
+========= ==================================================================
 
 Crossing budgets
 ----------------
 
-The FIFO's Gray pointers cross with ``set_max_delay -ignore_clock_latency`` of
-one period of the receiving clock (1.017 ns for the write pointer into the
-core, 2.035 ns for the read pointer into the FFT side), so that the bits of one
-pointer change arrive within one sampling period of each other. The storage
-flops to the core-side read register are bounded at 2.0 ns, because an entry is
-read no earlier than two core edges after its write pointer is sampled. The
-reset inputs into their first synchronizer stages are bounded at one period of
-the receiving clock.
+Every path into a synchronizer's first stage, and every path from the FIFO's
+storage flops into the core, is bounded with ``set_max_delay
+-ignore_clock_latency`` at one ``core_clk`` period (1.017 ns), in both
+directions.
+
+- Gray pointers: the bits of one pointer change must arrive within one period
+  of the pointer's launching clock, or the far side can sample two changes as
+  one. The read pointer is launched by ``core_clk`` and can change every core
+  cycle, so it takes the core period too. With the ``fft_clk`` period
+  (2.035 ns) the FFT side could see 0101, 0100, 1100 as 1101, a pointer ahead
+  of the reader, and overwrite an unread entry.
+- Storage: an entry is read through the core-side mux no earlier than two core
+  edges after its write pointer is sampled, and the bound keeps a full period
+  of that in hand.
+- Resets: the reset inputs take the 0.9 ns input budget plus one core period
+  into their first synchronizer stages.
 
 Full-load occasion
 ------------------
