@@ -55,10 +55,11 @@ module fft_fifo (
   wire [4:0] wr_ptr_next  = wr_ptr_q + {4'd0, write_q};
   wire [4:0] wr_gray_next = wr_ptr_next ^ {1'b0, wr_ptr_next[4:1]};
   wire       full_next    = (wr_gray_next == {~rd_gray_sync[4:3], rd_gray_sync[2:0]});
-  wire       write_re     = port_valid_q & ~full_next;
-  wire       write_cut    = cut_pending_q & ~port_valid_q & ~full_next;
+  // The RE in the port register when the reset acts goes ahead of the cut, and every later RE after it.
+  wire       write_cut    = cut_pending_q & ~full_next;
+  wire       write_re     = port_valid_q & ~full_next & ~cut_pending_q;
   wire       write_next   = write_re | write_cut;
-  wire       lost_next    = port_valid_q & full_next;
+  wire       lost_next    = port_valid_q & (full_next | cut_pending_q);
 
   always @(posedge fft_clk) begin
     if (core_reset_fft) begin

@@ -78,7 +78,13 @@ module re_classifier (
   reg  s3_valid_q;
   reg  s3_event_q;
   reg  [3:0] s3_mask_q;
-  wire stall = s3_valid_q & (s3_event_q | (s3_mask_q != 4'd0)) & ~wq_ready;
+  reg  s3_pdsch_q;
+  reg  [4:0] pdsch_run_q;
+
+  // After a block-start hold the FIFO drains at one RE a cycle. Every 17th PDSCH RE in a row is held
+  // for a cycle, so that the 16-entry PDSCH buffer rides out a 16-cycle pdsch_ready stall.
+  wire pace  = s3_valid_q & s3_pdsch_q & (pdsch_run_q == 5'd16);
+  wire stall = (s3_valid_q & (s3_event_q | (s3_mask_q != 4'd0)) & ~wq_ready) | pace;
 
   // A gap entry that starts a block only says that the previous block lost REs. A cut entry marks
   // an FFT reset and goes to the writer like a block start, so that the writer aborts its occasions
@@ -265,7 +271,6 @@ module re_classifier (
   end
 
   // STAGE 3: TAGS
-  reg        s3_pdsch_q;
   reg        s3_first_q;
   reg        s3_dmrs_q;
   reg [3:0]  s3_index_q;
@@ -337,14 +342,25 @@ module re_classifier (
     end
   end
 
+  // PDSCH PACE
+  always @(posedge clk) begin
+    if (rst)
+      pdsch_run_q <= 5'd0;
+    else if (px_valid)
+      pdsch_run_q <= pdsch_run_q + 5'd1;
+    else
+      pdsch_run_q <= 5'd0;
+  end
+
   // OUTPUTS
-  assign wq_valid   = s3_valid_q & (s3_event_q | (s3_mask_q != 4'd0));
+  // Both outputs leave only in the cycle in which stage 3 moves on, so a held RE is taken once.
+  assign wq_valid   = s3_valid_q & (s3_event_q | (s3_mask_q != 4'd0)) & ~pace;
   assign wq_event   = s3_event_q;
   assign wq_mask    = s3_mask_q;
   assign wq_index   = s3_index_q;
   assign wq_data    = s3_round_q;
 
-  assign px_valid   = s3_valid_q & s3_pdsch_q;
+  assign px_valid   = s3_valid_q & s3_pdsch_q & ~stall;
   assign px_first   = s3_first_q;
   assign px_dmrs    = s3_dmrs_q;
   assign px_carrier = blk_carrier_q;
