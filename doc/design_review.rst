@@ -612,3 +612,110 @@ of commit 37fc391 (``runs/release_1_2.rst``).
        measured.
      - sign-off ``bench`` and ``mutants`` of the metal-only revision (run
        release-1.2)
+
+Review of the FIFO and FFT reset change
+---------------------------------------
+
+Five faults at the ports led to commit 5efe081 (16 FIFO entries, the FFT
+reset as a cut entry, three grid writer repairs). A reader with the
+requirements and the changed specification and interface specification
+alone worked cases through the change. Commit abb6c2c and the documents
+that follow it answer the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PF-1
+     - An occasion DROPPED behind an older one that is being gathered
+       cannot be released at the block start, so "arming waits for the
+       releases" either holds the classifier for the whole gather or is
+       false, and a third occasion is SKIPPED within the 75-CCE rule.
+     - high
+     - Arming waits only for a release under way, which needs the dropped
+       context to be the oldest. The specification says so, and the
+       integration notes count a DROPPED or ABORTED occasion's CCEs until
+       every older occasion has been gathered.
+     - the ring-release case of ``make fault-bench``
+   * - PF-2
+     - After a 19-cycle hold the FIFO drains at one RE a cycle, so 17 PDSCH
+       REs can reach an empty buffer during and just after a 16-cycle
+       ``pdsch_ready`` stall, and the 17th is dropped.
+     - high
+     - The classifier holds every 17th PDSCH RE in a row for one cycle
+       (abb6c2c).
+     - ``make fault-bench``; the locked ``pdsch_stall`` run
+   * - PF-3
+     - One-RB blocks whose data REs two occasions share cost the writer 25
+       core cycles against 24 of input, so the FIFO is not always empty when
+       a hold starts, and a chain of such pairs armed back to back could
+       overflow the 16 entries in its twelfth block.
+     - medium
+     - None in the RTL. With four contexts a chain needs a pair's candidate
+       generation to end within about 75 cycles of the previous pair's
+       release, which was not shown. The specification states the drift and
+       that it was not measured.
+     - open (not measured)
+   * - PF-4
+     - An RE sent on the first or second ``fft_clk`` edge after
+       ``fft_rst_n`` falls is still taken, and can complete an occasion that
+       the text called ABORTED.
+     - medium
+     - The interface names the REs taken before the reset acts, and
+       ABORTED means an ARMED occasion whose REs the reset cut.
+     - documents
+   * - PF-5
+     - A cut entry that finds the FIFO full is not described, and treated
+       as an RE it would be lost, leaving the occasion armed and the
+       restarted symbol stored twice.
+     - medium
+     - A pending cut waits for room and goes ahead of every later RE, and
+       an RE that meets a pending cut is lost with ``gap`` (abb6c2c).
+     - ``make restart-bench`` (two-RE blocks through every reset)
+   * - PF-6
+     - The crossing budgets gave one bound for every synchronizer input and
+       another for the reset inputs.
+     - medium
+     - One bound a class of path, with its reason.
+     - documents, constraints unchanged
+   * - PF-7
+     - 1,144 more storage flops take utilization past 52% in the old
+       outline, and the ``fft_clk`` chain lengths and the data-flow figure
+       are stale.
+     - high
+     - The outline follows from the utilization target after the scan swap,
+       so it grows with the netlist. The chain lengths follow the new
+       layout.
+     - floorplan check of the new layout
+   * - PF-8
+     - The two sections gave different instants for the cut's abort, and a
+       shared RE's second write could fall after one of them.
+     - medium
+     - Both say that the cut acts at the head of the writer's queue with no
+       write in flight, after the last owner of every earlier RE was served.
+     - documents
+   * - PF-9
+     - ``fft_rst_n`` alone from an unknown state leaves the FIFO undefined,
+       which the requirements' reset tests reach.
+     - medium
+     - The specification states it, and the reset tests from an unknown
+       state reset the core first, as the four-state reset check does.
+     - ``make check-reset-x``
+   * - PF-10
+     - A backlog at the end of a case keeps the writer busy 15 to 18 cycles
+       after the last RE is sent, beyond the 16 cycles of rest.
+     - low
+     - The specification states the delay. The locked cases end without a
+       backlog.
+     - the gate check bound in the locked bench
+   * - PF-11
+     - Wording: the freeze sentence, the pointer reset table, "one a cycle"
+       for releases, a four-bit Gray example, the port register's resets.
+     - low
+     - Edited.
+     - documents

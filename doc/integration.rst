@@ -52,7 +52,9 @@ Layer-1 controller
   PDSCH by itself.
 - Keep the used CCEs of all occasions that are armed or waiting for their
   gather within the ring, 75 CCEs at 16 banks. A full-load occasion of 56
-  CCEs leaves 19 for the occasions that overlap it in time.
+  CCEs leaves 19 for the occasions that overlap it in time. A DROPPED or
+  ABORTED occasion keeps its CCEs until every occasion armed before it has
+  been gathered, so count it until then.
 - At most two occasions of one carrier may overlap in time. A third is
   skipped.
 - Every command ends in one report on the status port. A missed, skipped,

@@ -21,7 +21,7 @@ Data flow
 .. code-block:: text
 
    fft_* --> fft_fifo --> re_classifier --+--> pdsch_compactor --> pdsch_*
-   (fft_clk)  (8 x 141)   (core_clk)      |
+   (fft_clk)  (16 x 142)  (core_clk)      |
                                           +--> grid_writer --+
    cfg_* --> cfg_decoder --> cand_gen --> occasion contexts  |  writes
                                                              v
@@ -80,8 +80,8 @@ asynchronous reset. Three synchronized resets exist:
 =================== ========== ==============================================
 signal              domain     use
 =================== ========== ==============================================
-``core_reset``      core       every core unit, FIFO read side
-``core_reset_fft``  fft        FIFO write side and pointers
+``core_reset``      core       every core unit, FIFO read side and pointer
+``core_reset_fft``  fft        FIFO write side and pointer, FFT port register
 ``fft_reset``       fft        FFT port register, cut entry
 =================== ========== ==============================================
 
@@ -92,15 +92,19 @@ signal              domain     use
   then discards REs until the next ``fft_first``.
 - ``fft_reset`` stops the port register and restarts neither pointer. The
   REs already written stay in the FIFO and the core takes them as usual.
-  When the reset asserts, the write side writes one cut entry behind them
-  (before any later RE). The classifier discards from the cut entry to the
-  next ``fft_first``, and the grid writer aborts every ARMED occasion that
-  still lacks REs when the cut reaches the head of its queue, after every
-  earlier RE has been written (see Occasions). CLOSED occasions are not
-  affected and finish their gather. The core has no synchronized copy of
-  ``fft_rst_n``.
+  When the reset acts, the RE in the port register is written, and then one
+  cut entry. A cut that finds the FIFO full waits for room and goes ahead of
+  every later RE; an RE that arrives while it waits is lost with ``gap``, as
+  at a full FIFO. The classifier discards from the cut entry to the next
+  ``fft_first``, and the grid writer aborts every ARMED occasion that still
+  lacks REs when the cut reaches the head of its queue with no write in
+  flight, so after every earlier RE has been written (see Occasions). CLOSED
+  occasions are not affected and finish their gather. The core has no
+  synchronized copy of ``fft_rst_n``.
 - The FIFO's pointers have no other reset, so the first reset after power-up
-  must include ``core_rst_n``.
+  must include ``core_rst_n``, and an FFT reset alone from an unknown state
+  leaves the FIFO's contents undefined. The reset tests that start from an
+  unknown state reset the core first.
 - In ``scan_mode`` each ``reset_sync`` passes its port reset straight through,
   so the resets come from the ports during test.
 
@@ -196,9 +200,10 @@ finds the buffer full is dropped, every later PDSCH RE of the same block is
 dropped too, and ``pdsch_drop`` is set. The next block starts normally with
 ``pdsch_first``. REs reach the buffer at one per two core cycles on average,
 but up to one a cycle while the FIFO drains a backlog. With
-the buffer empty, a ``pdsch_ready`` stall of 16 core cycles therefore never
-drops, because the classifier forwards at most one RE a cycle whatever the
-FIFO's backlog, and a longer one may.
+the buffer empty, a ``pdsch_ready`` stall of 16 core cycles must never drop, and
+at one RE a cycle the 17th would. The classifier therefore holds every 17th
+PDSCH RE in a row for one cycle, so at most 16 REs reach the buffer in any
+17 cycles. A longer stall may drop.
 
 Occasions and the grid
 ----------------------
@@ -243,12 +248,14 @@ Arming allocates ``n * 54`` consecutive slots from the allocation pointer
 ``base``, in arming order. An ARMED context becomes CLOSED in the cycle when
 its count of issued writes reaches ``n * 54``. The cut entry of an FFT reset
 ends every ARMED context that has fewer writes as ABORTED, when it reaches
-the head of the writer's queue.
+the head of the writer's queue with no write in flight.
 
-Closing can end the oldest armed contexts, and their slots are released one a
-cycle from the cycle after closing. Arming waits while a release is under
-way, so the slots of every context closed at the block start are free before
-the first arming is judged.
+Closing can end the oldest armed contexts, and their slots are released one
+context a cycle from the cycle after closing. Arming waits while a release is
+under way, so the slots of every context closed at the block start that is
+the oldest, or behind only contexts that closing also ended, are free before
+the first arming is judged. A context closed behind an older one that is still
+held (being gathered, say) keeps its slots until that one is released.
 
 CLOSED contexts are gathered one at a time in arming order. The gather of an
 occasion starts (``gather_start``, a one-cycle pulse) when it is the oldest
@@ -479,7 +486,10 @@ full-load workload's. Every clock gate, the FIFO entry gates included, must
 be closed once the block has been at rest for 16 core cycles, at rest meaning
 every input sent and every output taken, counted from the last port
 transfer. The last RE of a case takes about 10 cycles through the FIFO, the
-classifier and the writer, and the 16 cycles cover it.
+classifier and the writer when the FIFO holds no backlog, and the 16 cycles
+cover it. A backlog left by a block-start hold delays it by about a cycle an
+entry, so a case that ends within about 20 core cycles of a block start with
+armings can keep the gates open past 16 cycles.
 
 Sizes and margins
 -----------------
@@ -496,12 +506,19 @@ Sizes and margins
   window and the lane queue many times over. A lane stall only stops that
   lane's engine once its 128 credits are taken.
 - FIFO: 16 entries. The core side drains at one RE a cycle against one RE
-  every two cycles written, so the FIFO fills only while the classifier is
-  held, for at most 19 core cycles at a block start. The held cycles add
-  10 entries at the full rate. About 5 more are in flight between the two
-  pointer views (the write pointer's synchronizer and the pop, then the read
-  pointer's synchronizer into ``fft_clk``), so 15 of the 16 are taken in the
-  worst case. With 8 entries a block start with two armings lost REs.
+  every two cycles written, so the FIFO fills while the classifier is held,
+  for at most 19 core cycles at a block start. The held cycles add 10 entries
+  at the full rate. About 5 more are in flight between the two pointer views
+  (the write pointer's synchronizer and the pop, then the read pointer's
+  synchronizer into ``fft_clk``), so 15 of the 16 are taken in the worst case
+  from an empty FIFO, and 16 if both synchronizers resolve late. With 8
+  entries a block start with two armings lost REs. The bound assumes that the
+  FIFO has drained since the last block start. A block of one RB whose data
+  REs two occasions share costs the writer 25 core cycles (18 writes and 7
+  for the block start) against 24 of input, so a run of such blocks adds
+  about half an entry a block. Such runs last at most the 3 symbols of a pair
+  of occasions unless a new pair is armed at once behind it, which we have
+  not measured.
 
 Gather core ports
 -----------------
@@ -732,8 +749,8 @@ RTL freeze
 
 The RTL is frozen from commit 60ed3b8 onwards (the reset of the status report
 fields and the PDSCH port tags, found by the four-state reset check, was the
-first freeze). A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded with that reason.
+last change before the freeze). A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded with that reason.
 
 ========= ==================================================================
 commit    change and reason
@@ -741,27 +758,29 @@ commit    change and reason
 5efe081   16-entry input FIFO, the FFT reset as a cut entry, and three grid
           writer repairs (shared REs, bundle lookahead, ring release before
           arming). Five failing cases at the ports (``runs/port_faults.rst``).
+abb6c2c   PDSCH pace after a block-start hold, stage-3 REs offered once, the
+          cut ahead of later REs. Faults of 5efe081's plan found by its
+          review (design review, port faults).
 ========= ==================================================================
 
 Crossing budgets
 ----------------
 
-Every path into a synchronizer's first stage, and every path from the FIFO's
-storage flops into the core, is bounded with ``set_max_delay
--ignore_clock_latency`` at one ``core_clk`` period (1.017 ns), in both
-directions.
+Crossing paths are bounded with ``set_max_delay -ignore_clock_latency``, and
+hold is not checked on them.
 
-- Gray pointers: the bits of one pointer change must arrive within one period
-  of the pointer's launching clock, or the far side can sample two changes as
-  one. The read pointer is launched by ``core_clk`` and can change every core
-  cycle, so it takes the core period too. With the ``fft_clk`` period
-  (2.035 ns) the FFT side could see 0101, 0100, 1100 as 1101, a pointer ahead
-  of the reader, and overwrite an unread entry.
-- Storage: an entry is read through the core-side mux no earlier than two core
-  edges after its write pointer is sampled, and the bound keeps a full period
-  of that in hand.
-- Resets: the reset inputs take the 0.9 ns input budget plus one core period
-  into their first synchronizer stages.
+- Gray pointers, both of them, at one ``core_clk`` period (1.017 ns). The bits
+  of one pointer change must arrive within one period of the pointer's
+  launching clock, or the far side can sample two changes as one. The read
+  pointer is launched by ``core_clk`` and can change every core cycle, so it
+  takes the core period. With the ``fft_clk`` period (2.035 ns) the FFT side
+  could see 00101, 00100, 01100 as 01101, a pointer ahead of the reader, and
+  overwrite an unread entry.
+- FIFO storage into the core-side read register, at one ``core_clk`` period.
+  An entry is read through the mux no earlier than two core edges after its
+  write pointer is sampled, so the bound keeps a period in hand.
+- Reset inputs into their first synchronizer stages, at the ports' input
+  budget (0.9 ns) plus one ``core_clk`` period (1.917 ns).
 
 Full-load occasion
 ------------------
