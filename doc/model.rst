@@ -114,7 +114,17 @@ reset_core     26,511   105        3,888        14,324  5       00
 reset_both     10,379   40         3,888        7,078   4       00
 slots          29,382   52         1,944        11,760  6       48
 config         11,260   33         2,916        0       6       04
+fifo_hold      540      14         1,296        504     3       00
+fifo_pair      23,057   122        31,104       23,048  32      00
+fifo_rb        85       12         0            76      2       80
+shared_close   17,308   42         15,552       0       16      00
+bundle_tail    118      7          54           0       1       00
+ring_release   9,657    27         6,048        0       5       80
 ============== ======== ========== ============ ======= ======= =====
+
+The last six cases cover the block-start wait, the shared writes and the
+ring at a block start. They are not among the sign-off's runs and run with
+``make fault-bench`` (below).
 
 The longest case (``reset_core``) runs about 84,000 core cycles. The whole
 tree is about 12 MB. The workload case's full-load occasion (CORESET 0 on
@@ -173,6 +183,17 @@ Some of the stimulus targets logic that the plain traffic leaves alone:
   (RBs 0 to 47) and CORESET 0 (RBs 0 to 167), both in symbols 0 and 1. The
   first uses all 16 CCEs and the second 40, so the writer stores 630 of the
   864 data REs of RBs 0 to 47 twice, and both are gathered.
+- ``fifo_pair`` puts 0 to 15 idle ``fft_clk`` cycles (the slot number)
+  before the first RE of each arming block, the one place where a case sets
+  ``gap`` on an RE with ``fft_first``. Each block comes after the previous
+  pair has been reported, with the input and writer clocks gated off.
+- ``shared_close`` takes, after its first round, the first RNTI whose last
+  stored RB in symbol 1 lies more than two RBs above the last one of Y, so
+  that X still has REs to store after Y closes.
+- ``ring_release`` fits only if every occasion that closing drops at the
+  block start has given back its slots before the arming is judged. Its
+  second round drops a 19-CCE and a 56-CCE occasion at one block start, in
+  that arming order, so one release is not enough for the 20-CCE arming.
 - ``lanes`` gathers a non-interleaved CORESET of five 6-RB groups on
   carrier 2 in slot 1, whose bundle count is odd.
 - ``config`` has three REJECTED commands: one that names an unwritten

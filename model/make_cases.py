@@ -830,8 +830,181 @@ def case_flag_mask():
     return case
 
 
+# BLOCK-START AND WRITER CASES
+
+def case_fifo_hold():
+    case = Case("fifo_hold", "Blocks of 72 REs (RBs 0 to 5) back to back at the full FFT rate on carrier 0, slot 1, "
+                "symbols 0 to 6, then 12 REs of slot 2. A 3-symbol CORESET on RBs 0 to 5 whose 3 CCEs are all used "
+                "is armed twice at symbol 0 (two writes an RE in symbols 0 to 2) and once more at symbol 3, so the "
+                "symbol-3 block start waits for the write pipeline to drain and for an arming while REs keep "
+                "arriving. PDSCH covers every RE. Every PDSCH RE must be forwarded, the three occasions are DONE "
+                "and no flag is raised.", seed=20)
+    coreset = Coreset(bitmap(0, 6), 3, False, 6, 2, 0)
+    space = SearchSpace(True, (8, 0, 0, 0, 0))
+    case.send(coreset_packet(0, coreset))
+    case.send(search_space_packet(0, space))
+    case.send(pdsch_packet(0, 1, 0, 14, 0, 0, 6, 0x924))
+    case.send(occasion_packet(0, 1, 0, 0, 0, None, 0x11))
+    case.send(occasion_packet(0, 1, 0, 0, 0, None, 0x12))
+    case.send(occasion_packet(0, 1, 3, 0, 0, None, 0x13))
+    case.idle(3500)
+    for symbol in range(7):
+        case.block(0, 1, symbol, 6)
+    case.block(0, 2, 0, 1)
+    case.finish(2500)
+    return case
+
+
+PAIR_LOW = Coreset(bitmap(0, 60), 2, True, 2, 2, 7)
+PAIR_HIGH = Coreset(bitmap(0, 60), 2, True, 6, 2, 101)
+PAIR_UE = SearchSpace(False, (2, 2, 1, 1, 0))
+PAIR_COMMON = SearchSpace(True, (2, 2, 1, 1, 0))
+
+
+def case_fifo_pair():
+    case = Case("fifo_pair", "Carrier 3 arms two occasions (CORESET 0 with the common set and CORESET 1 with the "
+                "UE-specific set, both on RBs 0 to 59 in symbols 2 and 3) with one 720-RE block, once in each of "
+                "slots 0 to 15. Each arming block comes after the previous pair has been gathered and reported, and "
+                "its first RE 0 to 15 idle fft_clk cycles (the slot number) after the last RE before it. PDSCH "
+                "covers every RB of each slot. Every PDSCH RE must be forwarded, every occasion is DONE and no "
+                "flag is raised.", seed=21)
+    case.send(coreset_packet(0, PAIR_LOW))
+    case.send(coreset_packet(1, PAIR_HIGH))
+    case.send(search_space_packet(0, PAIR_UE))
+    case.send(search_space_packet(1, PAIR_COMMON))
+    case.send(pdsch_packet(3, 0, 0, 14, 0, 0, 60, 0b1000))
+    for slot in range(16):
+        case.send(occasion_packet(3, slot, 2, 0, 1, None, 0x300 + slot))
+        case.send(occasion_packet(3, slot, 2, 1, 0, None, pick(PAIR_HIGH, [PAIR_UE], slot, 1, 1, 20, 0x300 + slot)))
+        case.idle(2200 if slot == 0 else 4400)
+        start = case.block(3, slot, 2, 60)
+        case.res[start].gap = slot
+        case.block(3, slot, 3, 60)
+        if slot < 15:
+            case.send(pdsch_packet(3, slot + 1, 0, 14, 0, 0, 60, 0b1000))
+    case.finish(2000)
+    return case
+
+
+def case_fifo_rb():
+    case = Case("fifo_rb", "Blocks of exactly 12 REs (RB 0) back to back at the full FFT rate on carrier 0, slot 1, "
+                "symbols 0 to 5. Two occasions on a 2-symbol CORESET of RBs 0 to 5 are ARMED in symbols 0 and 1, "
+                "so the writer takes 18 writes for the 12 REs of each of those blocks. PDSCH covers RB 0 in every "
+                "symbol. Every PDSCH RE must be forwarded and fifo_overflow stays clear. Both occasions are "
+                "DROPPED at symbol 2, since their CCEs reach beyond RB 0.", seed=22)
+    coreset = Coreset(bitmap(0, 6), 2, False, 6, 2, 0)
+    space = SearchSpace(True, (2, 0, 0, 0, 0))
+    case.send(coreset_packet(0, coreset))
+    case.send(search_space_packet(0, space))
+    case.send(pdsch_packet(0, 1, 0, 14, 0, 0, 1, 0x4))
+    case.send(occasion_packet(0, 1, 0, 0, 0, None, 0x21))
+    case.send(occasion_packet(0, 1, 0, 0, 0, None, 0x22))
+    case.idle(2200)
+    for symbol in range(6):
+        case.block(0, 1, symbol, 1)
+    case.finish(1000)
+    return case
+
+
+def last_rb(occasion):
+    # highest RB with a stored RE in the occasion's last CORESET symbol
+    return max(rb for rb in occasion.rbs if occasion.slot_of(rb, occasion.n - 1, 0) is not None)
+
+
+def case_shared_close():
+    case = Case("shared_close", "Occasions X (CORESET 0, UE-specific set) and Y (CORESET 1 on the same RBs 0 to 59, "
+                "common set, 10 CCEs) of carrier 1 share every RE of symbols 0 and 1, in eight rounds in slots 7 to "
+                "14. The first round is X with RNTI 0x47 (13 CCEs, 702 REs) and Y with RNTI 0x57 (540 REs). In "
+                "each round Y stores its last RE during symbol 1, before X does, and closes while the writer may "
+                "be between the two writes of a shared RE. X must still store the rest of the block and be DONE. "
+                "A block of carrier 3 follows each round.", seed=23)
+    case.send(coreset_packet(0, PAIR_LOW))
+    case.send(coreset_packet(1, PAIR_HIGH))
+    case.send(search_space_packet(0, PAIR_UE))
+    case.send(search_space_packet(1, PAIR_COMMON))
+    closing = last_rb(occasion_for(PAIR_HIGH, [PAIR_COMMON], 1, 7, 0, 1, 0x57))
+    rnti = 0x47
+    for slot in range(7, 15):
+        if slot > 7:
+            rnti = search_rnti(PAIR_LOW, [PAIR_UE], slot, 0, lambda o: last_rb(o) > closing + 2, start=rnti + 1)
+        case.send(occasion_packet(1, slot, 0, 0, 0, None, rnti))
+        case.send(occasion_packet(1, slot, 0, 1, 1, None, 0x57))
+        case.idle(4400)
+        case.block(1, slot, 0, 60)
+        case.block(1, slot, 1, 60)
+        case.block(3, slot, 2, 60)
+    case.finish(2500)
+    return case
+
+
+def case_bundle_tail():
+    case = Case("bundle_tail", "A 2-symbol CORESET on RBs 0 to 11, not interleaved, with one candidate at AL 1 (CCE "
+                "0, RBs 0 to 2), on carrier 0, slot 1. The symbol-0 block holds 37 REs (RBs 0 to 2 and subcarrier "
+                "0 of RB 3, which starts the next bundle) and the symbol-1 block of 36 REs follows at once, then "
+                "a block of carrier 1. The occasion must be DONE.", seed=24)
+    coreset = Coreset(bitmap(0, 12), 2, False, 6, 2, 0)
+    space = SearchSpace(True, (1, 0, 0, 0, 0))
+    case.send(coreset_packet(0, coreset))
+    case.send(search_space_packet(0, space))
+    case.send(occasion_packet(0, 1, 0, 0, 0, None, 0x31))
+    case.idle(1200)
+    case.block(0, 1, 0, 0, res=37)
+    case.block(0, 1, 1, 3)
+    case.block(1, 1, 2, 3)
+    case.finish(1000)
+    return case
+
+
+def case_ring_release():
+    case = Case("ring_release", "Occasion A (carrier 0, slot 2, symbols 0 and 1, the 168-RB CORESET with L = 2, "
+                "R = 3 and shift 5, 56 CCEs) gets only 1,200 of the 2,016 REs of symbol 1. Occasion B (carrier 1, "
+                "slot 2, symbol 2, a 60-RB CORESET, 20 CCEs) starts with the next block. At that block start A is "
+                "DROPPED and, as the oldest, releases its 56 CCEs before B is armed, so the ring has 75 free CCEs "
+                "and B is armed and DONE. In slot 4 two occasions, A1 (carrier 2, 19 CCEs, the oldest) and A2 "
+                "(carrier 0, 56 CCEs), both get short blocks and are DROPPED at the block start that arms B "
+                "(carrier 1, 20 CCEs), which fits only once both have been released.", seed=25)
+    wide = Coreset((1 << 28) - 1, 2, True, 2, 3, 5)
+    narrow = Coreset(bitmap(0, 60), 2, True, 2, 2, 7)
+    ue = SearchSpace(False, (8, 8, 4, 2, 1))
+    common = SearchSpace(True, (4, 4, 2, 2, 1))
+    spread = SearchSpace(False, (8, 6, 3, 1, 1))
+    case.send(coreset_packet(1, wide))
+    case.send(coreset_packet(2, narrow))
+    case.send(search_space_packet(1, ue))
+    case.send(search_space_packet(2, common))
+    case.send(search_space_packet(3, spread))
+    case.send(occasion_packet(0, 2, 0, 1, 1, 2, 0x4601))
+    case.send(occasion_packet(1, 2, 2, 2, 3, None, 0x0001))
+    case.idle(2200)
+    case.block(0, 2, 0, 168)
+    case.block(0, 2, 1, 0, res=1200)
+    case.block(1, 2, 2, 60)
+    case.block(1, 2, 3, 60)
+
+    # Two drops at one block start: A1 (19 CCEs) is the oldest and A2 (56 CCEs) the next, so B's 20
+    # CCEs fit only once both have been released.
+    nineteen = SearchSpace(False, (2, 2, 1, 0, 1))
+    case.send(coreset_packet(4, NEXT_CORESET))
+    case.send(search_space_packet(4, nineteen))
+    case.send(occasion_packet(2, 4, 0, 4, 4, None, pick(NEXT_CORESET, [nineteen], 4, 4, 19, 19)))
+    case.send(occasion_packet(0, 4, 0, 1, 1, 2, search_rnti(wide, [ue, common], 4, 1, lambda o: len(o.used) == 56,
+                                                            start=0x4601)))
+    case.send(occasion_packet(1, 4, 2, 2, 3, None, search_rnti(narrow, [spread], 4, 2,
+                                                               lambda o: len(o.used) == 20)))
+    case.block(1, 2, 4, 2)
+    case.idle(4400)
+    case.block(2, 4, 0, 0, res=300)
+    case.block(0, 4, 0, 168)
+    case.block(0, 4, 1, 0, res=1200)
+    case.block(1, 4, 2, 60)
+    case.block(1, 4, 3, 60)
+    case.finish(3000)
+    return case
+
+
 CASES = [case_workload, case_lanes, case_overlap, case_credit, case_big_coreset, case_pdsch_stall,
-         case_reset_fft, case_reset_core, case_reset_both, case_slots, case_config]
+         case_reset_fft, case_reset_core, case_reset_both, case_slots, case_config, case_fifo_hold, case_fifo_pair,
+         case_fifo_rb, case_shared_close, case_bundle_tail, case_ring_release]
 
 
 
