@@ -41,6 +41,9 @@ include meco/meco.mk
 # RESTART BENCHES
 include tests/restart.mk
 
+# FAULT BENCHES
+include tests/faults.mk
+
 # SPARE CELLS
 # The spare-cell plan is made from the globally placed layout and read by the place stage.
 $(PNR_DIR)/spare_plan.tcl: $(PNR_DIR)/globalplaced.def flow/spare_plan.py $(FLOW_SETTINGS)

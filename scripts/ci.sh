@@ -39,6 +39,7 @@ step cases make cases-check
 step signoff_function signoff_only lock,design,bench,coverage,mutants function
 step gather_unit make bench-gather
 step restart_benches make restart-bench THREADS="$THREADS"
+step fault_benches make fault-bench THREADS="$THREADS"
 
 # LAYOUT THROUGH PLACEMENT
 step synthesis make synth THREADS="$THREADS"

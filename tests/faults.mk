@@ -1,0 +1,70 @@
+# FAULT BENCHES
+# Block-start, writer and FFT reset rules at the ports. The model's cases run in the locked bench, two of them
+# again in a case player whose FFT clock drifts through every phase, and the FFT reset's fall is swept over two
+# blocks in a bench of its own. Every test prints one PASS or FAIL line, and the target fails on any FAIL.
+FAULT_BUILD := $(BUILD)/faults
+FAULT_RUNS  := $(FAULT_BUILD)/runs
+FAULT_CASES := fifo_hold fifo_pair fifo_rb shared_close/seed=1 bundle_tail ring_release
+
+# Only an FFT clock faster than twice the core clock brings two REs closer than two core cycles, which the shared
+# occasions' close needs, so its runs drift fast only.
+FAULT_PAIR_SEEDS   := 16
+FAULT_PAIR_ARGS    := +slow_ppm=2000 +fast_ppm=10000
+FAULT_SHARED_SEEDS := 24
+FAULT_SHARED_ARGS  := +slow_ppm=0 +fast_ppm=10000 +ready_lanes=0a
+FAULT_RESET_SEEDS  := 1 2 3
+FAULT_RESET_ARGS   := +trials=480 +slow_ppm=2000 +fast_ppm=2000
+
+.PHONY: fault-bench
+
+$(FAULT_BUILD)/phase/Vphase: tests/phase_case_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
+	@mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module phase_case_tb -o Vphase \
+	  -v $(BENCH_CELLS) $^ > $(@D)/build.log 2>&1 || (tail -n 20 $(@D)/build.log; exit 1)
+
+$(FAULT_BUILD)/reset/Vreset: tests/reset_cut_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
+	@mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module reset_cut_tb -o Vreset \
+	  -v $(BENCH_CELLS) $^ > $(@D)/build.log 2>&1 || (tail -n 20 $(@D)/build.log; exit 1)
+
+# fault_line(TEST, FAILED SEEDS OR RUNS, WHAT RAN, LOG)
+define fault_line
+	if [ -z "$(2)" ]; then printf 'PASS  %-20s %s\n' $(1) "$(3)"; \
+	else printf 'FAIL  %-20s %s, failed:%s  %s\n' $(1) "$(3)" "$(2)" $(4); echo $(1) >> $(FAULT_RUNS)/failed; fi
+endef
+
+# fault_phase(CASE, SEEDS, PLUSARGS)
+define fault_phase
+	@seq 1 $(2) | xargs -P $(THREADS) -I{} sh -c \
+	  '$(FAULT_BUILD)/phase/Vphase +test=$(1) +seed={} $(3) > $(FAULT_RUNS)/$(1)_phase_{}.log 2>&1'; \
+	failed=""; \
+	for seed in $$(seq 1 $(2)); do \
+	  grep -v '^- ' $(FAULT_RUNS)/$(1)_phase_$$seed.log | tail -n 1 | grep -q '^PHASE PASS' || failed="$$failed $$seed"; \
+	done; \
+	$(call fault_line,$(1)_phase,$$failed,$(2) seeds,$(FAULT_RUNS)/$(1)_phase_SEED.log)
+endef
+
+fault-bench: $(BENCH_BUILD)/verilator/Vredm_tb $(FAULT_BUILD)/phase/Vphase $(FAULT_BUILD)/reset/Vreset
+	@mkdir -p $(FAULT_RUNS)
+	@rm -f $(FAULT_RUNS)/failed
+
+	@for run in $(FAULT_CASES); do \
+	  name=$${run%%/*}; extra=$${run#$$name}; extra=$${extra//\// +}; log=$(FAULT_RUNS)/$$name.log; \
+	  $(BENCH_BUILD)/verilator/Vredm_tb +test=$$name$$extra +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  failed=""; last=$$(grep -v '^- ' $$log | tail -n 1); [ "$$last" = "BENCH PASS" ] || failed=" $${last:-no result}"; \
+	  $(call fault_line,$$name,$$failed,locked bench,$$log); \
+	done
+
+	$(call fault_phase,fifo_pair,$(FAULT_PAIR_SEEDS),$(FAULT_PAIR_ARGS))
+	$(call fault_phase,shared_close,$(FAULT_SHARED_SEEDS),$(FAULT_SHARED_ARGS))
+
+	@echo $(FAULT_RESET_SEEDS) | tr ' ' '\n' | xargs -P $(THREADS) -I{} sh -c \
+	  '$(FAULT_BUILD)/reset/Vreset +seed={} $(FAULT_RESET_ARGS) > $(FAULT_RUNS)/reset_cut_{}.log 2>&1'; \
+	failed=""; \
+	for seed in $(FAULT_RESET_SEEDS); do \
+	  grep -v '^- ' $(FAULT_RUNS)/reset_cut_$$seed.log | tail -n 1 | grep -q '^RESET CUT PASS' || failed="$$failed $$seed"; \
+	done; \
+	$(call fault_line,reset_cut,$$failed,seeds $(FAULT_RESET_SEEDS),$(FAULT_RUNS)/reset_cut_SEED.log)
+
+	@if [ -s $(FAULT_RUNS)/failed ]; then echo "fault-bench: failed" $$(cat $(FAULT_RUNS)/failed); exit 1; fi
+	@echo "fault-bench: every test passed"

@@ -219,8 +219,8 @@ rumur (protocol models, outside CI) and Python 3.
 ## Building and testing
 
 - `make ci` is the test command that CI runs: the function sign-off groups
-  (lock, design, bench), the gather unit bench, the restart benches,
-  synthesis, placement, the floorplan check, equivalence of the placed
+  (lock, design, bench), the gather unit bench, the restart benches, the
+  fault benches, synthesis, placement, the floorplan check, equivalence of the placed
   netlist and the early sign-off.
 - `make bench`, `make bench-gather`: the top-level and gather unit benches.
 - `make cases`: regenerates `tests/cases/` from the reference model.
@@ -264,6 +264,9 @@ rumur (protocol models, outside CI) and Python 3.
   streams, and the flag mask sent first after each reset; `make
   restart-trace`: the locked bench's restart cases with flag and mask
   monitors bound in (`runs/restart_flags.rst`).
+- `make fault-bench`: the block-start, shared-write, ring and FFT reset
+  cases in the locked bench, in a case player at drifting clock phases and in
+  a sweep of the FFT reset over two blocks (`runs/fault_tests.rst`).
 - `make meco-trial`: the trial mapping of a doubled flag mask onto the guarded
   layout's spares (`runs/spare_trial.rst`).
 - `make idle-tree`: after `make checks`, the idle run's power by instance and
