@@ -1,0 +1,183 @@
+Block-start, shared-write, ring and FFT reset tests
+===================================================
+
+The classifier holds a block's first RE until the grid writer has applied
+the block start, and the input FIFO must absorb the REs that arrive
+meanwhile. Five rules of the interface specification at that boundary were
+seen broken in simulation at the ports: REs lost to a FIFO overflow while a
+block start waits, the writes of one occasion lost when another one that
+shares its REs closes, a stale bundle lookahead after a block that ends just
+into an RB, ring room that a drop frees not counted for an arming at the same
+block start, and REs lost to an FFT reset although they were sent more than
+4 ``fft_clk`` cycles before it. We wrote one test or more for each rule from
+the specification, with the expected outputs from the reference model, and
+ran them on the RTL as it stands (commit 2dc6f39). Every test fails there.
+
+Benches
+-------
+
+``make fault-bench`` builds and runs three benches and prints one PASS or
+FAIL line per test. It fails if any test fails, and a run that ends without
+its result line counts as failed. At 4 threads it takes about 65 s from a
+clean build folder, of which about 20 s are runs.
+
+- The locked bench runs six new cases made by the model (``make cases``).
+  The bench drives the FFT clock at exactly twice the core period with a
+  fixed phase.
+- ``tests/phase_case_tb.sv`` plays the same case files and checks the same
+  outputs. Its ``fft_clk`` is off twice the core period by an amount drawn
+  from the seed, between ``slow_ppm`` slow and ``fast_ppm`` fast, and starts
+  at a random offset, so the FIFO's pointer crossings slip through every
+  phase. It refuses a case with events or ``truncate`` marks.
+- ``tests/reset_cut_tb.sv`` forwards PDSCH on every RB of carrier 0 with no
+  occasion. Each trial sends two back-to-back blocks of 240 REs, and
+  ``fft_rst_n`` falls for 8 ``fft_clk`` cycles at a random point of the cycle
+  after RE ``d - 1``, with ``d`` swept from 1 to 479. The FFT goes on with the
+  cut block through the reset and for 16 cycles after it, then sends a
+  24-RE block with ``fft_first``.
+
+The reset bench takes an RE as sent ``k`` cycles before the fall when ``k -
+1`` rising ``fft_clk`` edges lie between the edge that samples it and the
+fall. Every RE with ``k`` of 5 or more must come out in order, the first of
+its block with ``pdsch_first``. REs with ``k`` of 1 to 4 may be lost, but
+only as the tail of their block. No RE sampled after the fall may come out,
+the next block must come out whole and ``status_flags`` must be 0 at the
+end.
+
+Tests
+-----
+
+============================ ==== ============================================ ====================================
+test                         rule sends                                        checks
+============================ ==== ============================================ ====================================
+``fifo_hold``                1    72-RE blocks at the full rate, two           every PDSCH RE, three DONE, flags 0
+                                  occasions writing, a third armed at
+                                  symbol 3
+``fifo_pair``                1    a two-occasion arming block after idle,      every PDSCH RE, 32 DONE, flags 0
+                                  16 times with 0 to 15 idle cycles
+``fifo_pair_phase``          1    ``fifo_pair``, 16 seeds, 0.2 % slow to       as ``fifo_pair``
+                                  1 % fast
+``fifo_rb``                  1    12-RE blocks with 18 writes for each         every PDSCH RE, two DROPPED, flags 80
+``shared_close``             2    eight rounds of X and Y sharing every RE,    every lane beat, 16 DONE, flags 0
+                                  Y closing first, random lane readies
+``shared_close_phase``       2    ``shared_close``, 24 seeds, up to 1 % fast,  as ``shared_close``
+                                  lanes 1 and 3 ready 70 %
+``bundle_tail``              3    a 37-RE block, then a 36-RE block            DONE with every beat, flags 0
+``ring_release``             4    A dropped at B's block start, then two       B armed and DONE both times, flags 80
+                                  drops before one arming
+``reset_cut``                5    the fall swept over two blocks, 3 seeds      REs sent 5 or more cycles before
+                                                                               the fall, the cut, the next block
+============================ ==== ============================================ ====================================
+
+``fifo_rb`` expects both occasions to be DROPPED, since a CCE spans more than
+the one RB that its blocks carry. The test is on the PDSCH stream and flag 0.
+``ring_release``'s flag 80 is A's drop, which the case intends.
+
+Results on the RTL at 2dc6f39
+-----------------------------
+
+::
+
+    FAIL  fifo_hold            locked bench, failed: BENCH FAIL
+    PASS  fifo_pair            locked bench
+    FAIL  fifo_rb              locked bench, failed: BENCH FAIL
+    PASS  shared_close         locked bench
+    FAIL  bundle_tail          locked bench, failed: BENCH FAIL
+    FAIL  ring_release         locked bench, failed: BENCH FAIL
+    FAIL  fifo_pair_phase      16 seeds, failed: 3 5 6 7 8 9 10 11 12 13 15
+    FAIL  shared_close_phase   24 seeds, failed: 1 6 7 9 11 15 17 19
+    FAIL  reset_cut            seeds 1 2 3, failed: 1 2 3
+    fault-bench: failed fifo_hold fifo_rb bundle_tail ring_release fifo_pair_phase shared_close_phase reset_cut
+
+At the locked bench's fixed phase the report's two-occasion arming
+(``fifo_pair``) and shared close (``shared_close``) pass. Their faults need
+the phase to move, so the phase runs are their tests. The two cases stay in
+the locked list as checks of the full outputs at that phase.
+
+Rule 1. In ``fifo_hold`` the symbol-3 block start waits 9 core cycles (the
+writer drains two occasions' writes and arms the third), and REs 9 to 71 of
+the block are lost::
+
+    pdsch cycle 7828 RE 225: expected first 0 dmrs 0 carrier 0 symbol 3 data 8f3d989c..., got first 1 dmrs 0 carrier 0 symbol 4 data e32fe5da...
+    status cycle 8114: report not expected (event 1 carrier 0 count 2)
+
+In ``fifo_rb`` the second 12-RE block loses its last 3 REs::
+
+    pdsch cycle 4742 RE 21: expected first 0 dmrs 0 carrier 0 symbol 1 data 4067da30..., got first 1 dmrs 1 carrier 0 symbol 2 data 903295ed...
+
+``fifo_pair_phase`` fails in 11 of 16 seeds, 10 of them with
+``fifo_overflow`` (seed 3)::
+
+    phase run fifo_pair seed 3: core_clk 1018 ps, fft_clk 2029.336 ps (-3273 ppm), offset 198 ps, lanes 00000000 at 70%
+    cycle 39611: report not expected (event 1 carrier 3 count 0)
+    cycle 39612: report not expected (event 1 carrier 3 count 1)
+    status_flags 81, expected 00
+
+Rule 2. ``shared_close_phase`` fails in 8 of 24 seeds. In six of them the
+first block start of a round also overflows the FIFO (flag 0, rule 1). In
+seeds 7 and 17 X is DROPPED with no overflow, which is the shared-write
+fault alone (seed 6 of ``fifo_pair_phase`` is the same)::
+
+    phase run shared_close seed 7: core_clk 1018 ps, fft_clk 2029.870 ps (-3010 ppm), offset 103 ps, lanes 0000000a at 70%
+    cycle 77542: report not expected (event 1 carrier 1 count 2)
+    status_flags 80, expected 00
+
+Rule 3. The occasion of ``bundle_tail`` is DROPPED at the next block start
+and no lane beat comes out::
+
+    status cycle 2786: report not expected (event 1 carrier 0 count 0)
+    stopped: no transfer for 50000 core cycles
+    status_flags 80, expected 00
+
+Rule 4. B is SKIPPED in both rounds of ``ring_release``::
+
+    status cycle 11123: report not expected (event 3 carrier 1 count 0)
+    status cycle 29884: report not expected (event 3 carrier 1 count 1)
+    status_flags 90, expected 80
+
+Rule 5. Every seed of ``reset_cut`` loses REs sent 5 to 7 cycles before a
+fall that comes 5 to 7 cycles into either block (seed 1)::
+
+    trial 4 (fall 5 fft_clk cycles after the first RE): RE 0 of block 0, sent 5 fft_clk cycles before the fall, is lost (1 such REs of the block lost)
+    trial 6 (fall 7 fft_clk cycles after the first RE): RE 0 of block 0, sent 7 fft_clk cycles before the fall, is lost (3 such REs of the block lost)
+    trial 244 (fall 245 fft_clk cycles after the first RE): RE 0 of block 1, sent 5 fft_clk cycles before the fall, is lost (1 such REs of the block lost)
+    reset cut: 480 trials, 6 failed, 10 REs sent 5 or more cycles before a fall lost (leads up to 7 cycles), 0 REs out of place
+
+The other 472 trials of each seed pass, including every fall later in a
+block, and no RE sampled after a fall came out.
+
+Cross-check
+-----------
+
+To check that the tests can pass, we ran them on a scratch copy of the RTL,
+outside the tree, with four trial mends: a 16-entry FIFO, ``served_q``
+cleared on every pop, the lookahead in flight dropped at a block start, and
+armings held while a release is pending. Every test of rules 1 to 4 passed,
+and so did the eleven existing cases of the locked bench. The copy had no
+mend for rule 5, and ``reset_cut`` still failed on it.
+
+Reference model
+---------------
+
+At a block start the model ends every DROPPED occasion and releases the
+oldest ended ones before it judges any arming. That is the order of the
+specification (Occasions and the grid), so the model was not changed. It
+gives B DONE in both rounds of ``ring_release``.
+
+Not run or open
+---------------
+
+- The shared-write fault needs two REs to reach the classifier closer than
+  two core cycles. At a fixed phase and the nominal ratio that happens only
+  where a block start's backlog ends. A search over 172 such inputs in the
+  locked bench (Y closing in the first RBs of a block, with extra block-start
+  cycles and gaps) found none that failed without a FIFO overflow, and the
+  search was not kept. The phase runs therefore
+  let ``fft_clk`` run up to 1 % fast. The specification gives no tolerance
+  on the clock frequencies, so such a rate is outside what it promises.
+- The reset bench's count of cycles before the fall is our reading of the
+  interface's "REs sent in the 4 fft_clk cycles before fft_rst_n falls". The
+  interface does not say how a fall between two edges is counted.
+- Gate-level and four-state runs of the new benches, and the core reset's
+  version of rule 5.
+- None of the new runs is among the sign-off's bench runs.
