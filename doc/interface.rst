@@ -300,11 +300,11 @@ reset             effect at the ports
                   REs at the FFT port are discarded during the reset and until
                   the next ``fft_first``. Configuration words are discarded
                   until the next ``cfg_first``. Occasion counts restart at 0.
-``fft_rst_n``     REs taken before the reset acts (sent before the second or
-                  third ``fft_clk`` edge after the fall) are processed as
-                  usual, and their block ends after them. Later REs are
-                  discarded during the reset and until the next
-                  ``fft_first`` after it.
+``fft_rst_n``     REs sampled before the reset acts (up to the second or third
+                  ``fft_clk`` edge after the fall) are processed as usual,
+                  and their block ends after them. Later REs are discarded
+                  during the reset and until the next ``fft_first`` after
+                  it.
                   Every ARMED occasion that those REs do not complete is
                   reported ABORTED and its slots released in arming order.
                   Occasions already closed are gathered and reported DONE.

@@ -15,6 +15,7 @@ module reset_cut_tb;
 
   localparam int ERROR_LIMIT = 20;
   localparam int KEEP_CYCLES = 4;         // REs sampled at the last 4 fft_clk edges before the fall may be lost
+  localparam int TAKEN_AFTER = 3;         // the reset acts on the second or third edge, so REs of the first 3 may come out
   localparam int CHECK_TIMEOUT = 4000;    // core cycles for a trial's REs to come out
 
   function automatic logic [31:0] next_random(logic [31:0] state);
@@ -144,8 +145,8 @@ module reset_cut_tb;
   endtask
 
   // EXPECTED REs
-  // Each RE sent in a trial is listed with its block and the fft_clk edge that samples it. REs
-  // sampled after the fall are not listed, since none of them may come out.
+  // Each RE sent in a trial is listed with its block and the fft_clk edge that samples it. Of the REs
+  // sampled after the fall only those of the first TAKEN_AFTER edges are listed, as REs that may come out.
   localparam int LIST_MAX = 1024;
   logic [127:0] re_data [LIST_MAX];
   int re_block [LIST_MAX];
@@ -272,7 +273,7 @@ module reset_cut_tb;
     for (trial = 0; trial < trials; trial++) begin
       slot = trial % 20;
       fall_at = 1 + trial % (2 * block_res - 1);
-      cut_symbol = fall_at < block_res ? 0 : 1;
+      cut_symbol = fall_at <= block_res ? 0 : 1;   // a fall at the end of block 0 continues it
       listed = 0;
       next_re = 0;
       trial_errors = 0;
@@ -295,9 +296,10 @@ module reset_cut_tb;
         end
       join_none
 
-      // The FFT goes on with the cut block through the reset and after it, and none of it may come out.
+      // The FFT goes on with the cut block through the reset and after it. Only REs sampled before the
+      // reset acts may come out, as the tail of the cut block.
       for (int n = 0; n < pulse_cycles + 16; n++)
-        send_re(1'b0, slot, cut_symbol, 9, 1'b0, 0);
+        send_re(1'b0, slot, cut_symbol, cut_symbol, n < TAKEN_AFTER, 0);
       idle(16);
       for (int n = 0; n < recovery_res; n++)
         send_re(n == 0, slot, 2, 2, 1'b1, 1 << 30);
