@@ -642,7 +642,7 @@ placement and sign-off run records give their runs).
   at the registers, and ``fft_clk`` about 170 ps. Each SRAM's clock pin has its
   own buffer beside a leaf of its own gated clock.
 - Scan: 14 ``core_clk`` chains of 1,371 or 1,372 flops (the spare flops
-  included) and 2 ``fft_clk`` chains of 720,
+  included) and 2 ``fft_clk`` chains of 1,299 and 1,300,
   stitched by location after global placement for the placer, and stitched
   again once the clock tree is built, in the order of a walk down the tree:
   consecutive flops share a leaf wherever they can, and a chain leaves a leaf

@@ -186,8 +186,9 @@ set channels {}
 set half [expr {($bank_count + 1) / 2}]
 set south_banks [lrange $banks 0 [expr {$half - 1}]]
 set north_banks [lrange $banks $half end]
-set south_y $core_ly
-set north_y [expr {$core_ly + [snap_down [expr {$core_height - $bank_height}] $macro_grid]}]
+# Macro origins stand on the die's grid, which the core's edges need not follow.
+set south_y [snap_up $core_ly $macro_grid]
+set north_y [snap_down [expr {$core_uy - $bank_height}] $macro_grid]
 set south_gap [place_bank_row $south_banks $south_y]
 set north_gap [place_bank_row $north_banks $north_y]
 puts [format "floorplan: bank rows at y %.2f and %.2f, gaps %.2f and %.2f um" $south_y $north_y $south_gap $north_gap]
@@ -202,7 +203,7 @@ set rob_count [llength $robs]
 set rob_step [expr {min($rob_step_limit, ($band_hi - $band_lo - $rob_height) / max(1, $rob_count - 1))}]
 if {$rob_step < 0} { error "centre band of [format %.1f [expr {$band_hi - $band_lo}]] um is lower than a reorder buffer" }
 set rob_step [snap_down $rob_step $macro_grid]
-set rob_top [snap_down [expr {$band_hi - $core_ly}] $macro_grid]
+set rob_top [snap_down $band_hi $macro_grid]
 # The pins are reached from M5, so each west edge lies on an M5 track, on the site grid and clear of the core M5
 # straps. Edges 1.0 and 1.3 um east of a strap left the router markers at every pin row there that it could not clear.
 set m5_grid [$block findTrackGrid [[$db getTech] findLayer M5]]
@@ -230,8 +231,7 @@ set lane_spans {}
 foreach entry $robs {
   lassign $entry index inst
   set x [strap_clear_edge [snap_down [expr {$x - $rob_width}] $site_width]]
-  set y [expr {$core_ly + $rob_top - $rob_height - $index * $rob_step}]
-  set y [expr {$core_ly + [snap_down [expr {$y - $core_ly}] $macro_grid]}]
+  set y [snap_down [expr {$rob_top - $rob_height - $index * $rob_step}] $macro_grid]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   dict set lane_spans $index [list $y [expr {$y + $rob_height}]]
   set x [expr {$x - $rob_channel}]

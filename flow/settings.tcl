@@ -11,9 +11,11 @@ set site_name asap7sc7p5t
 set core_utilization 0.52
 set core_aspect 1.6
 set die_aspect 1.6
-# North and south margins; the west and east ones widen until the die is 1.6:1 as well.
-set core_margin 2.16
-# M4 pins of the macros sit on a 0.288 um pitch, so macro origins go on 2.16 um, a common multiple of the row height and the M4 pitch.
+# North and south margins; the west and east ones widen until the die is 1.6:1 as well. The margins of
+# 1.08 um keep the die of the RTL freeze (286.848 x 179.280 um) around the core that the later RTL needs.
+set core_margin 1.08
+# M4 pins of the macros sit on a 0.288 um pitch, so macro origins go on the die's 2.16 um grid, a common multiple of the row
+# height and the M4 pitch.
 set macro_grid 2.16
 set tap_master TAPCELL_ASAP7_75t_R
 # Taps 25 um apart keep every cell inside the kit's 30 um rule.
