@@ -207,6 +207,14 @@ next occasion's later writes come at the cycles that the workload case gives
 them relative to ``gather_start``. Lane readies are random with seed 5 and
 probability 0.7.
 
+``gather_pointer`` has the same inputs with the readies of another seed. In
+the ``gather_full`` trace, the pointer move after a grant to engine 2 decides
+no later grant at banks 2, 12 and 15, so a pointer that stayed in place there
+would pass. The generator replays each bank's pointer from the model's log as
+if it stayed in place after such a grant, and takes the first seed from 1 at
+which every bank then grants otherwise somewhere in the trace (seed 1, by
+cycle S+1260). It runs with ``make bench-gather`` and ``make fault-bench``.
+
 Throughput
 ----------
 

@@ -1221,6 +1221,48 @@ def gather_full(model, folder, guard=False):
     return rate
 
 
+def pointer_decides(log, bank, engine):
+    # The first cycle in which the bank's grant would differ had its pointer stayed in place after a grant
+    # to the engine, or None. Up to that cycle the requests are those of the log.
+    held = 0
+    for t, a in enumerate(log):
+        pick = None
+        if bank != a.writer_bank:
+            pick = next((e for e in ((held + k) % 5 for k in range(5)) if a.requests[e] == bank), None)
+        if pick != next((e for e, b in a.grants.items() if b == bank), None):
+            return t
+        if pick is not None and pick != engine:
+            held = (pick + 1) % 5
+    return None
+
+
+POINTER_ENGINE = 2
+
+
+def gather_pointer(model, folder):
+    # The full-load trace of gather_full leaves banks whose pointer move after a grant to engine 2 never
+    # decides a later grant. The first ready seed from 1 at which it decides one at every bank is taken.
+    occasion, writes, p = gather_inputs(model)
+    for seed in range(1, 100):
+        rng = random.Random(seed)
+        log = []
+        core, readies = simulate_gather(occasion, writes, p, NB,
+                                        lambda t: tuple(1 if rng.random() < 0.7 else 0 for _ in range(5)),
+                                        False, log)
+        decided = [pointer_decides(log, bank, POINTER_ENGINE) for bank in range(NB)]
+        if None not in decided:
+            break
+    else:
+        raise CaseError("gather_pointer: no ready seed decides the pointer at every bank")
+    write_gather_case(folder, occasion, writes, p, core, readies)
+    latest = max(range(NB), key=lambda bank: decided[bank])
+    write_note(folder, "The inputs of gather_full with the lanes ready at random by seed %d (70 percent), the "
+               "first seed from 1 at which every bank's pointer move after a grant to engine %d decides a later "
+               "grant. Had the pointer stayed in place, bank %d would grant otherwise in cycle S+%d, the latest "
+               "of the sixteen banks." % (seed, POINTER_ENGINE, latest, decided[latest]))
+    return seed, decided
+
+
 # GUARDED REVISION CASES
 
 GUARD_GATHER = "guard_gather"
@@ -1468,6 +1510,9 @@ def main():
         if case.name == "workload":
             rate = gather_full(model, os.path.join(args.out, "gather_full"))
             print("%-12s %.3f REs a cycle" % ("gather_full", rate))
+            seed, decided = gather_pointer(model, os.path.join(args.out, "gather_pointer"))
+            print("%-12s ready seed %d, pointer after engine %d decides by S+%d" %
+                  ("gather_pointer", seed, POINTER_ENGINE, max(decided)))
             rate = gather_full(model, os.path.join(args.out, GUARD_GATHER, "full_load"), guard=True)
             print("%-12s %.3f REs a cycle with the guard" % ("full_load", rate))
 
