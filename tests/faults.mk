@@ -1,7 +1,9 @@
 # FAULT BENCHES
 # Block-start, writer and FFT reset rules at the ports. The model's cases run in the locked bench, two of them
 # again in a case player whose FFT clock drifts through every phase, and the FFT reset's fall is swept over two
-# blocks in a bench of its own. Every test prints one PASS or FAIL line, and the target fails on any FAIL.
+# blocks in a bench of its own. The time of a MISSED report and the wait of a command for a free context are
+# checked at the ports by a bench of their own, and the arbiter's pointers by one more gather unit case. Every
+# test prints one PASS or FAIL line, and the target fails on any FAIL.
 FAULT_BUILD := $(BUILD)/faults
 FAULT_RUNS  := $(FAULT_BUILD)/runs
 FAULT_CASES := fifo_hold fifo_pair fifo_rb shared_close/seed=1 bundle_tail ring_release
@@ -14,6 +16,8 @@ FAULT_SHARED_SEEDS := 24
 FAULT_SHARED_ARGS  := +slow_ppm=0 +fast_ppm=10000 +ready_lanes=0a
 FAULT_RESET_SEEDS  := 1 2 3
 FAULT_RESET_ARGS   := +trials=480 +slow_ppm=2000 +fast_ppm=2000
+FAULT_OCCASION_TESTS := missed_at_block queue_full
+FAULT_GATHER_CASES   := gather_pointer
 
 .PHONY: fault-bench
 
@@ -25,6 +29,11 @@ $(FAULT_BUILD)/phase/Vphase: tests/phase_case_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
 $(FAULT_BUILD)/reset/Vreset: tests/reset_cut_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
 	@mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module reset_cut_tb -o Vreset \
+	  -v $(BENCH_CELLS) $^ > $(@D)/build.log 2>&1 || (tail -n 20 $(@D)/build.log; exit 1)
+
+$(FAULT_BUILD)/occasion/Voccasion: tests/occasion_wait_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
+	@mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module occasion_wait_tb -o Voccasion \
 	  -v $(BENCH_CELLS) $^ > $(@D)/build.log 2>&1 || (tail -n 20 $(@D)/build.log; exit 1)
 
 # fault_line(TEST, FAILED SEEDS OR RUNS, WHAT RAN, LOG)
@@ -44,7 +53,8 @@ define fault_phase
 	$(call fault_line,$(1)_phase,$$failed,$(2) seeds,$(FAULT_RUNS)/$(1)_phase_SEED.log)
 endef
 
-fault-bench: $(BENCH_BUILD)/verilator/Vredm_tb $(FAULT_BUILD)/phase/Vphase $(FAULT_BUILD)/reset/Vreset
+fault-bench: $(BENCH_BUILD)/verilator/Vredm_tb $(FAULT_BUILD)/phase/Vphase $(FAULT_BUILD)/reset/Vreset \
+             $(FAULT_BUILD)/occasion/Voccasion $(BENCH_BUILD)/gather/Vgather_tb
 	@mkdir -p $(FAULT_RUNS)
 	@rm -f $(FAULT_RUNS)/failed
 
@@ -65,6 +75,20 @@ fault-bench: $(BENCH_BUILD)/verilator/Vredm_tb $(FAULT_BUILD)/phase/Vphase $(FAU
 	  grep -v '^- ' $(FAULT_RUNS)/reset_cut_$$seed.log | tail -n 1 | grep -q '^RESET CUT PASS' || failed="$$failed $$seed"; \
 	done; \
 	$(call fault_line,reset_cut,$$failed,seeds $(FAULT_RESET_SEEDS),$(FAULT_RUNS)/reset_cut_SEED.log)
+
+	@for name in $(FAULT_OCCASION_TESTS); do \
+	  log=$(FAULT_RUNS)/$$name.log; \
+	  $(FAULT_BUILD)/occasion/Voccasion +test=$$name > $$log 2>&1; \
+	  failed=""; last=$$(grep -v '^- ' $$log | tail -n 1); [ "$$last" = "OCCASION PASS $$name" ] || failed=" $${last:-no result}"; \
+	  $(call fault_line,$$name,$$failed,port bench,$$log); \
+	done
+
+	@for name in $(FAULT_GATHER_CASES); do \
+	  log=$(FAULT_RUNS)/$$name.log; \
+	  $(BENCH_BUILD)/gather/Vgather_tb +test=$$name +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  failed=""; last=$$(grep -v '^- ' $$log | tail -n 1); [ "$$last" = "BENCH PASS" ] || failed=" $${last:-no result}"; \
+	  $(call fault_line,$$name,$$failed,gather bench,$$log); \
+	done
 
 	@if [ -s $(FAULT_RUNS)/failed ]; then echo "fault-bench: failed" $$(cat $(FAULT_RUNS)/failed); exit 1; fi
 	@echo "fault-bench: every test passed"

@@ -266,7 +266,9 @@ rumur (protocol models, outside CI) and Python 3.
   monitors bound in (`runs/restart_flags.rst`).
 - `make fault-bench`: the block-start, shared-write, ring and FFT reset
   cases in the locked bench, in a case player at drifting clock phases and in
-  a sweep of the FFT reset over two blocks (`runs/fault_tests.rst`).
+  a sweep of the FFT reset over two blocks (`runs/fault_tests.rst`), and the
+  time of a MISSED report, a command's wait for a free context and the
+  arbiter's pointer moves (run record "Mutant tests").
 - `make meco-trial`: the trial mapping of a doubled flag mask onto the guarded
   layout's spares (`runs/spare_trial.rst`).
 - `make idle-tree`: after `make checks`, the idle run's power by instance and
