@@ -15,7 +15,9 @@ Clocks and resets
   The block gates its own clocks. Nothing in the block is clocked by a
   divided or forwarded clock.
 - ``core_rst_n`` and ``fft_rst_n`` may be asserted and released at any time.
-  Each must be held low for at least 8 ``fft_clk`` cycles (16.3 ns).
+  Each must be held low for at least 8 ``fft_clk`` cycles (16.3 ns). The
+  first reset after power-up must include ``core_rst_n``, since only the core
+  reset restarts the input FIFO's pointers.
 - In scan mode both resets act directly. Leaving shift needs both resets.
 
 Port timing
