@@ -165,8 +165,8 @@ w0_term = dict(zip(list(range(8)) + [28, 29, 30, 31], w0_terms))
 packet_term = need("packet", packet, "packet_q")
 clear_term = need("write_clear", write_clear, "the clear packet's write")
 
-# The mask packet's decode differs from the clear's in bit 28 alone. Where the clear's write is an AND whose inputs
-# include packet_q with bit 28 low, the other inputs are shared and only that one is built anew.
+# The mask packet's decode differs from the clear's in bit 28 alone. Where the clear's write is an AND with one input
+# that holds bit 28 low (alone or with packet_q), the other inputs are shared and only that one is built anew.
 decode_terms = None
 clear_net = inputs["write_clear"][0]
 driver = netlist.driver.get(clear_net)
@@ -176,7 +176,7 @@ if driver is not None and not clear_term.startswith("~"):
     product = M
     for source in sources:
         product &= sim.values[source]
-    own = [source for source in sources if sim.values[source] == packet & (M ^ w0[28])]
+    own = [source for source in sources if sim.values[source] in (packet & (M ^ w0[28]), M ^ w0[28])]
     if product == write_clear and len(own) == 1:
         decode_terms = []
         for index, source in enumerate(source for source in sources if source not in own):
@@ -202,8 +202,24 @@ COMPLEMENTS = {  # master prefix: (spare gate in Yosys's internal cells, the dri
     "OA21x": ("$_OAI3_", ["A1", "A2", "B"]),
     "AND2x": ("$_NAND_", ["A", "B"]),
 }
+
+
+# Where no complement applies, a flag whose next-state gate has an input that carries its event alone is masked at
+# that input: the input is held at the value that the masked next state needs (flag kept, the clear still acting),
+# so the flag's clear and reset stay in the base gate and the mask passes two spare gates. On the base of the
+# 16-entry FIFO, the generic enable read the clear's decode through five spare gates and missed setup by 307 ps.
+def forced_output(master, pins, output, pin, value):
+    scope = {"M": M}
+    for name in cells[master].inputs:
+        scope[name] = sim.values.get(pins.get(name), 0)
+    scope[pin] = value
+    function = sim.function(master, output)
+    return eval(function[1], scope) & M if function else None
+
+
 flag_data = []
 next_gates = []
+event_pins = {}
 for bit in range(8):
     name = register(f"{UNIT}flags_q[{bit}]")
     data = netlist.instances[name][1].get("D")
@@ -213,7 +229,27 @@ for bit in range(8):
     driver = netlist.driver.get(data)
     master, pins = netlist.instances[driver[0]] if driver is not None else (None, {})
     kind = next((entry for prefix, entry in COMPLEMENTS.items() if master and master.startswith(prefix)), None)
-    if kind is not None and all(pins.get(pin) for pin in kind[1]):
+    masked = sim.values[data] & flags[bit] & (M ^ (write_clear & w0[bit]))
+    event = None
+    if kind is None and bit != 2 and master is not None and not cells[master].sequential:
+        output = next(pin for pin, net in pins.items() if net == data)
+        for pin in cells[master].inputs:
+            if not pins.get(pin) or pins[pin] in CONSTANTS:
+                continue
+            for value in (0, M):
+                if forced_output(master, pins, output, pin, value) == masked:
+                    event = (pin, value)
+                    break
+            if event is not None:
+                break
+    if event is not None:
+        pin, value = event
+        inputs[f"event_{bit}"] = [pins[pin]]
+        event_pins[bit] = (driver[0], pin, value)
+        next_gates.append(None)
+        say(f"anchor: flags_q[{bit}] takes its next state from {data}, a {master}, whose input {pin} "
+            f"({pins[pin]}) carries the event; the mask holds it at {1 if value else 0}")
+    elif kind is not None and all(pins.get(pin) for pin in kind[1]):
         ports = []
         for pin in kind[1]:
             port = f"next_{bit}_{pin}"
@@ -245,6 +281,10 @@ free_lines = [f"assign write_mask = {write_mask_term};"]
 for bit in range(8):
     mask = f"~mask_qn_{bit}"
     free_lines.append(f"assign mask_free_n_{bit} = ~(write_mask ? {w0_term[bit]} : {mask});")
+    if bit in event_pins:
+        held = "event_{0} | ~mask_qn_{0}" if event_pins[bit][2] else "event_{0} & mask_qn_{0}"
+        free_lines.append(f"assign event_new_{bit} = {held.format(bit)};")
+        continue
     enable = f"(~{mask} | ({flag_terms[bit]} & ~({clear_term} & {w0_term[bit]})))"
     if bit == 2:
         enable = f"(~write_mask & {enable})"
@@ -257,12 +297,15 @@ for bit in range(8):
 if "reset" not in inputs or reset_term not in ("reset", "~reset"):
     fail("the core reset has no anchor")
 # The driver's last input enters patch_free, where the enable is folded into it.
-next_ports = [port for kind, pins in next_gates for port in (pins if pins[0].startswith("flag_next_") else pins[:-1])]
+gate_bits = [bit for bit in range(8) if bit not in event_pins]
+next_ports = [port for bit in gate_bits for port in
+              (next_gates[bit][1] if next_gates[bit][1][0].startswith("flag_next_") else next_gates[bit][1][:-1])]
 ports = sorted(inputs) + [f"mask_qn_{bit}" for bit in range(8)]
-free = [f"mask_free_n_{bit}" for bit in range(8)] + [f"enable_{bit}" for bit in range(8)] + ["error_2"]
-outputs = [f"mask_next_{bit}" for bit in range(8)] + [f"flag_new_{bit}" for bit in range(8)]
+event_outputs = [f"event_new_{bit}" for bit in sorted(event_pins)]
+free = [f"mask_free_n_{bit}" for bit in range(8)] + [f"enable_{bit}" for bit in gate_bits] + ["error_2"] + event_outputs
+outputs = [f"mask_next_{bit}" for bit in range(8)] + [f"flag_new_{bit}" for bit in gate_bits] + event_outputs
 free_ports = [port for port in ports if port != "reset" and port not in next_ports]
-gate_inputs = ["reset"] + next_ports + free
+gate_inputs = ["reset"] + next_ports + [port for port in free if port not in event_outputs]
 
 
 def gate(handle, kind, name, pins, output):
@@ -284,10 +327,11 @@ with open(arguments.module, "w") as handle:
         handle.write(f"  {line}\n")
     handle.write("endmodule\n\n")
     handle.write("(* keep_hierarchy *)\n")
-    handle.write(f"module patch_gates ({', '.join(gate_inputs + outputs)});\n")
+    gate_outputs = [port for port in outputs if port not in event_outputs]
+    handle.write(f"module patch_gates ({', '.join(gate_inputs + gate_outputs)});\n")
     for port in gate_inputs:
         handle.write(f"  input {port};\n")
-    for port in outputs:
+    for port in gate_outputs:
         handle.write(f"  output {port};\n")
     handle.write("  wire r, rn, error_n;\n")
     if reset_term == "reset":
@@ -300,6 +344,8 @@ with open(arguments.module, "w") as handle:
     for bit in range(8):
         handle.write(f"  wire g_{bit};\n")
         gate(handle, "$_NOR_", f"g_mask_{bit}", ["r", f"mask_free_n_{bit}"], f"mask_next_{bit}")
+        if bit in event_pins:
+            continue
         kind, pins = next_gates[bit]
         if pins[0].startswith("flag_next_"):
             gate(handle, kind, f"g_next_{bit}", pins + [f"enable_{bit}"], f"g_{bit}")
@@ -316,10 +362,11 @@ with open(arguments.module, "w") as handle:
     for port in outputs:
         handle.write(f"  output {port};\n")
     for port in free:
-        handle.write(f"  wire {port};\n")
+        if port not in event_outputs:
+            handle.write(f"  wire {port};\n")
     connections = ", ".join(f".{port}({port})" for port in free_ports + free)
     handle.write(f"  patch_free free ({connections});\n")
-    connections = ", ".join(f".{port}({port})" for port in gate_inputs + outputs)
+    connections = ", ".join(f".{port}({port})" for port in gate_inputs + gate_outputs)
     handle.write(f"  patch_gates gates ({connections});\n")
     handle.write("endmodule\n")
 
@@ -331,7 +378,11 @@ with open(arguments.anchors, "w") as handle:
     for bit in range(8):
         handle.write(f"register {UNIT}flag_mask_q[{bit}]$_DFFE_PP_ mask_next_{bit} mask_qn_{bit}\n")
     for bit in range(8):
-        handle.write(f"pin {flag_data[bit]} D flag_new_{bit}\n")
-say(f"patch: {len(inputs)} anchors, 8 registers, 8 flag inputs moved")
+        if bit in event_pins:
+            instance, pin, value = event_pins[bit]
+            handle.write(f"pin {instance} {pin} event_new_{bit}\n")
+        else:
+            handle.write(f"pin {flag_data[bit]} D flag_new_{bit}\n")
+say(f"patch: {len(inputs)} anchors, 8 registers, {len(gate_bits)} flag inputs and {len(event_pins)} event inputs moved")
 with open(arguments.report, "w") as handle:
     handle.write("\n".join(report_lines) + "\n")
