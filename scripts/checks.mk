@@ -185,3 +185,17 @@ hold-buffers:
 	python3 scripts/hold_buffers.py report --lef $(HOLD_LEF) --netlist $(PNR_DIR)/final.v \
 	    --def $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.txt --routed-spef $(HOLD_ROUTED_SPEF) \
 	    --paths $(HOLD_DIR)/paths_func.tsv --csv $(HOLD_DIR)/hold_buffers.csv | tee $(HOLD_DIR)/summary.txt
+
+# VIEW COMPARISON
+# After make handoff: the guarded revision's timing models against the base's and the metal-only revision's
+# against the guarded one's, at the slow and fast corners.
+.PHONY: view-compare
+
+view-compare:
+	@$(call need_files,build/handoff/redm_ss.lib build/eco/handoff/redm_ss.lib build/meco/handoff/redm_ss.lib)
+	for corner in ss ff; do \
+	  echo "guarded against base, $$corner"; \
+	  python3 scripts/view_compare.py build/handoff/redm_$$corner.lib build/eco/handoff/redm_$$corner.lib || exit 1; \
+	  echo "metal-only against guarded, $$corner"; \
+	  python3 scripts/view_compare.py build/eco/handoff/redm_$$corner.lib build/meco/handoff/redm_$$corner.lib || exit 1; \
+	done
