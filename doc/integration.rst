@@ -88,31 +88,50 @@ Supply and scan
 Revisions
 ---------
 
-Two revisions of the block ship. The base revision has the round-robin
-arbiter. The guarded revision adds the starvation guard of the late change,
-built as an ECO on the base's routed database. They are drop-in equivalents
-at the boundary:
+Three revisions of the block ship. The base revision (``redm``) has the
+round-robin arbiter. The guarded revision (``redm_eco``) adds the starvation
+guard of the late change, built as an ECO on the base's routed database. The
+metal-only revision (``redm_meco``) adds the flag mask on spare cells of the
+guarded layout, in metal alone. They are drop-in equivalents at the boundary:
 
 - The ports, pin shapes and places, the outline (286.848 x 179.280 um), the
-  supply pins, the macros and the clock tree are the same. The two LEF
-  abstracts, each written from its own layout, are identical.
-- The lane beats carry the same candidates with the same contents. Only the
-  cycles in which they appear differ, since the guarded arbiter grants in
-  another order. The demodulator's blind-decode schedule must be taken from
-  the model of the revision that is placed (the reference model with or
-  without its guard option).
-- The timing models differ in the clock-to-output arcs of some
-  ``pdsch_data`` bits (102 arcs of 52 bits at SS, up to 9.5 ps slower, and 79
-  arcs at FF, up to 5.8 ps slower, from repair buffers near the arbiter), in
-  ``scan_out[9]`` (1.5 ps at SS), and in the minimum period of ``core_clk``,
-  17.9 ps longer at SS (983.1 against 965.2 ps) and 9.4 ps at FF in the
-  guarded revision, whose setup slack is smaller. Every other first table
-  entry is equal to within 0.5 ps. Each revision's Liberty, SPEF and netlist
-  must be used together and never mixed.
-- In the guarded revision, ten of the fourteen ``core_clk`` scan chains are
-  one flop longer (1,368 flops), which the test program's patterns must
-  follow. The chain of each count flop is listed in the ECO's scan chain file.
+  supply pins, the macros and the clock tree are the same in all three.
+- The lane beats carry the same candidates with the same contents. In the
+  guarded and metal-only revisions the guarded arbiter grants in another
+  order, so the beats come in other cycles, and the demodulator's
+  blind-decode schedule must be taken from the reference model with its
+  guard option.
+- Packet type 7 (flag mask) is accepted only by the metal-only revision. The
+  base and guarded revisions discard it and set ``cfg_error``.
+- Scan chains: the base has 14 ``core_clk`` chains of 1,371 or 1,372 flops and
+  2 ``fft_clk`` chains of 1,299 and 1,300. The guarded revision adds one count
+  flop to ten ``core_clk`` chains, and the metal-only revision keeps the
+  guarded chains, with the used spare flops under their registers' names.
+  Each revision's scan chain file lists its order, which the test program's
+  patterns must follow.
 
-``make handoff`` builds the views of both revisions from their final layouts
-and reads each back: the base's into ``build/handoff`` and the guarded
-revision's into ``build/eco/handoff``.
+``make handoff`` builds the views of the three revisions from their final
+layouts and reads each back: the base's into ``build/handoff``, the guarded
+revision's into ``build/eco/handoff`` and the metal-only revision's into
+``build/meco/handoff``. Each revision's Liberty, SPEF and netlist must be used
+together and never mixed. ``make view-compare`` compares the first table
+entry of every arc of the views (5,228 entries a corner). In the views of
+commit fd9508c (runs port-faults, port-faults-eco and port-faults-meco) every
+entry not listed below is equal to within 0.5 ps.
+
+================================= ============================== ==============================
+arcs                              guarded against base           metal-only against guarded
+================================= ============================== ==============================
+``core_clk`` minimum period       +15.5 ps at SS (998.1 ps),     +18.6 ps at SS (1,016.7 ps),
+                                  +10.4 ps at FF                 equal at FF
+``pdsch_data`` clock to output    41 pins, up to +7.2 ps at SS,  one pin, -0.6 ps at SS
+                                  31 pins, up to +5.6 ps at FF
+``scan_out`` clock to output      4 pins, up to +3.7 ps at SS    equal
+                                  and +1.9 ps at FF
+``status_flags`` clock to output  equal                          2 pins, up to +25.4 ps at SS
+                                                                 and +10.5 ps at FF
+``cfg_valid``, ``cfg_first`` and  equal                          +1.7 ps at SS, +0.9 ps at FF
+``cfg_last`` setup
+``cfg_ready`` clock to output     equal                          up to +0.7 ps at SS
+``pdsch_ready`` setup             up to +0.6 ps at SS            equal
+================================= ============================== ==============================

@@ -604,19 +604,22 @@ output register in every cycle in which it is valid.
 Floorplan and clocking
 ----------------------
 
-The floorplan is built by the layout scripts from the netlist's measured area,
-so these figures are those of the layout at the time of RTL freeze (the
-placement and sign-off run records give their runs).
+The floorplan is built by the layout scripts from the netlist's measured area.
+The die was fixed at RTL freeze, and the core has since grown into its
+margins with the 16-entry FIFO (the placement and sign-off run records give
+their runs).
 
-- Core: 279.936 x 174.960 um (1.6:1, long side west to east). Its height is
+- Core: 283.392 x 177.120 um (1.6:1, long side west to east). Its height is
   the smallest multiple of the 2.16 um macro grid that holds the placed design
   (scan flops, clock gates, taps and the macros' 12,640 um2) at no more than
   52%, and its width is 1.6 times the height on the site grid. The placed
-  design fills 51.7% of it, and one grid step lower would take it to 53.0%.
+  design fills 53.0% of it, and one grid step lower would take it to 54.3%.
+  At RTL freeze the core was 279.936 x 174.960 um, filled to 51.7%.
 - Die: 286.848 x 179.280 um (51,426 um2), also 1.6:1, since the die is the
-  outline that chip integration places. The north and south margins are
-  2.16 um and the west and east margins 3.456 um (64 sites, 12 M4 pitches),
-  so the die is the core's 1.6:1 rectangle grown by its height margins.
+  outline that chip integration places, and the outline goal of the RTL
+  freeze. The north and south margins are 1.08 um and the west and east
+  margins 1.728 um (32 sites, 6 M4 pitches). Macro origins stand on the die's
+  2.16 um grid, so the south bank row starts 1.08 um above the core's edge.
 - Grid banks: two rows of eight along the north and south edges, in facing
   pairs (MY then R0) so that each pair's pins face a shared channel. A channel
   must take 2 x 139 pins on 32 free vertical tracks per um (8.7 um) and the
@@ -656,26 +659,26 @@ placement and sign-off run records give their runs).
 Spare cells
 ~~~~~~~~~~~
 
-The base layout carries 862 spare cells (about 1.1% of the placed cells) in
-54 clusters, so that a fix after tapeout can be made in metal alone. Their
+The base layout carries 847 spare cells (about 1.1% of the placed cells) in
+53 clusters, so that a fix after tapeout can be made in metal alone. Their
 number and mix come from the largest fix that we plan for: the flag mask of
-the metal-only revision maps onto 8 flops and 83 gates (32 NAND2, 20
-inverters, 12 NOR2, 10 OAI21 and 9 AOI21, with every gate that drives more
-than four loads cloned), and the four dense clusters beside the
-configuration decoder hold 58 of the 91 cells that the change used. The
-grid keeps one cluster for about 1,000 um2 of the core. A trial mapping of
-twice the flag mask maps at the decoder with all 16 spare flops of
-``u_cg_cfg``, and maps elsewhere only with its registers on that gate.
-Within 80 um of the arbiter there are 17 spare flops over three gates, 9 of
-them on ``u_cg_rob``, and 13 on that gate in the whole core, so a doubled
-fix of gather state does not map (``runs/spare_trial.rst``). Gates are not
-the limit: the doubled fix needs 64 NAND2, and 52 lie within 80 um of the
-decoder.
+the metal-only revision mapped onto 8 flops and 83 gates on release 1.2's
+base (32 NAND2, 20 inverters, 12 NOR2, 10 OAI21 and 9 AOI21, with every gate
+that drives more than four loads cloned), and onto 8 flops and 66 gates on
+the current one. The grid keeps one cluster for about 1,000 um2 of the core,
+and 47 of its 84 points find a usable bin in the current layout. On release
+1.2's layout a trial mapping of twice the flag mask mapped at the decoder
+with all 16 spare flops of ``u_cg_cfg``, and elsewhere only with its
+registers on that gate. Within 80 um of the arbiter there were 17 spare flops
+over three gates, 9 of them on ``u_cg_rob``, and 13 on that gate in the whole
+core, so a doubled fix of gather state did not map (``runs/spare_trial.rst``).
+Gates were not the limit: the doubled fix needs 64 NAND2, and 52 lay within
+80 um of the decoder. The trial was not repeated on the current layout.
 
 ============ ===== ==================================================================
 cluster      count cells
 ============ ===== ==================================================================
-grid         48    2 INVx1, BUFx2, HB1xp67, 2 NAND2x1, 2 NOR2x1, 2 AOI21x1, OAI21x1,
+grid         47    2 INVx1, BUFx2, HB1xp67, 2 NAND2x1, 2 NOR2x1, 2 AOI21x1, OAI21x1,
                    AO22x1, XOR2x1, SDFHx1, TIELOx1
 arbiter edge 2     as a grid cluster
 dense        4     4 INVx1, BUFx2, HB1xp67, 4 NAND2x1, 3 NOR2x1, 6 AOI21x1, 3 OAI21x1,
@@ -889,7 +892,11 @@ mask serves any flag.
 - Layout: the revision starts from the guarded revision's final routed
   database. Only connections change. The mask register and its logic use
   spare cells of the base layout, and cells, masters and places stay as they
-  are.
+  are. Where a flag's next-state gate has an input that carries the flag's
+  event alone, the mask holds that input at its neutral value, and the flag's
+  clear and reset stay in the base gate (six flags in the current layout).
+  The other flags take their next state ANDed with an enable that keeps a
+  masked flag unless it is cleared.
 - Model and tests: the reference model's flag-mask option is this revision's
   model. The mask cases are generated from it in their own case folder and
   run within the configuration run of this revision's testbench, so the

@@ -7,7 +7,9 @@ guarded revision's final routed database in metal alone, as revision
 ``build/meco19/pnr`` on the guarded layout ``build/eco19/pnr`` of the
 hold-missed base ``build/pnr19b`` (``runs/hold_missed.rst``), with the
 scripts of commit 6e7efff. Runs meco-1 and meco-2, on the earlier base of
-run spares-base, are described at the end.
+run spares-base, are described at the end. The metal-only revision on the base of the
+16-entry FIFO (runs meco-new-1 to meco-new-3) is recorded in
+``runs/port_faults.rst``.
 
 Patch
 -----
