@@ -208,11 +208,12 @@ COMPLEMENTS = {  # master prefix: (spare gate in Yosys's internal cells, the dri
 # that input: the input is held at the value that the masked next state needs (flag kept, the clear still acting),
 # so the flag's clear and reset stay in the base gate and the mask passes two spare gates. On the base of the
 # 16-entry FIFO, the generic enable read the clear's decode through five spare gates and missed setup by 307 ps.
-def forced_output(master, pins, output, pin, value):
+def forced_output(master, pins, output, forced, value):
     scope = {"M": M}
     for name in cells[master].inputs:
         scope[name] = sim.values.get(pins.get(name), 0)
-    scope[pin] = value
+    for name in forced:
+        scope[name] = value
     function = sim.function(master, output)
     return eval(function[1], scope) & M if function else None
 
@@ -233,22 +234,24 @@ for bit in range(8):
     event = None
     if kind is None and bit != 2 and master is not None and not cells[master].sequential:
         output = next(pin for pin, net in pins.items() if net == data)
-        for pin in cells[master].inputs:
-            if not pins.get(pin) or pins[pin] in CONSTANTS:
+        # Every input on the event's net is held together: an OA331 reads the event in both of its OR terms.
+        for net in sorted({pins[pin] for pin in cells[master].inputs if pins.get(pin)}):
+            if net in CONSTANTS:
                 continue
+            group = [pin for pin in cells[master].inputs if pins.get(pin) == net]
             for value in (0, M):
-                if forced_output(master, pins, output, pin, value) == masked:
-                    event = (pin, value)
+                if forced_output(master, pins, output, group, value) == masked:
+                    event = (group, value)
                     break
             if event is not None:
                 break
     if event is not None:
-        pin, value = event
-        inputs[f"event_{bit}"] = [pins[pin]]
-        event_pins[bit] = (driver[0], pin, value)
+        group, value = event
+        inputs[f"event_{bit}"] = [pins[group[0]]]
+        event_pins[bit] = (driver[0], group, value)
         next_gates.append(None)
-        say(f"anchor: flags_q[{bit}] takes its next state from {data}, a {master}, whose input {pin} "
-            f"({pins[pin]}) carries the event; the mask holds it at {1 if value else 0}")
+        say(f"anchor: flags_q[{bit}] takes its next state from {data}, a {master}, whose inputs {' '.join(group)} "
+            f"({pins[group[0]]}) carry the event; the mask holds them at {1 if value else 0}")
     elif kind is not None and all(pins.get(pin) for pin in kind[1]):
         ports = []
         for pin in kind[1]:
@@ -379,8 +382,9 @@ with open(arguments.anchors, "w") as handle:
         handle.write(f"register {UNIT}flag_mask_q[{bit}]$_DFFE_PP_ mask_next_{bit} mask_qn_{bit}\n")
     for bit in range(8):
         if bit in event_pins:
-            instance, pin, value = event_pins[bit]
-            handle.write(f"pin {instance} {pin} event_new_{bit}\n")
+            instance, group, value = event_pins[bit]
+            for pin in group:
+                handle.write(f"pin {instance} {pin} event_new_{bit}\n")
         else:
             handle.write(f"pin {flag_data[bit]} D flag_new_{bit}\n")
 say(f"patch: {len(inputs)} anchors, 8 registers, {len(gate_bits)} flag inputs and {len(event_pins)} event inputs moved")
