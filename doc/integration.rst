@@ -116,22 +116,22 @@ revision's into ``build/eco/handoff`` and the metal-only revision's into
 ``build/meco/handoff``. Each revision's Liberty, SPEF and netlist must be used
 together and never mixed. ``make view-compare`` compares the first table
 entry of every arc of the views (5,228 entries a corner). In the views of
-commit fd9508c (runs port-faults, port-faults-eco and port-faults-meco) every
+commit 8f63518 (runs port-faults, port-faults-eco and port-faults-meco) every
 entry not listed below is equal to within 0.5 ps.
 
 ================================= ============================== ==============================
 arcs                              guarded against base           metal-only against guarded
 ================================= ============================== ==============================
-``core_clk`` minimum period       +15.5 ps at SS (998.1 ps),     +18.6 ps at SS (1,016.7 ps),
+``core_clk`` minimum period       +15.5 ps at SS (998.1 ps),     +19.6 ps at SS (1,017.7 ps),
                                   +10.4 ps at FF                 equal at FF
 ``pdsch_data`` clock to output    41 pins, up to +7.2 ps at SS,  one pin, -0.6 ps at SS
                                   31 pins, up to +5.6 ps at FF
 ``scan_out`` clock to output      4 pins, up to +3.7 ps at SS    equal
                                   and +1.9 ps at FF
-``status_flags`` clock to output  equal                          2 pins, up to +25.4 ps at SS
-                                                                 and +10.5 ps at FF
-``cfg_valid``, ``cfg_first`` and  equal                          +1.7 ps at SS, +0.9 ps at FF
-``cfg_last`` setup
+``status_flags`` clock to output  equal                          2 pins, up to +24.9 ps at SS
+                                                                 and +10.4 ps at FF
+``cfg_valid``, ``cfg_first`` and  equal                          up to +3.8 ps at SS and
+``cfg_last`` setup                                               +2.1 ps at FF
 ``cfg_ready`` clock to output     equal                          up to +0.7 ps at SS
 ``pdsch_ready`` setup             up to +0.6 ps at SS            equal
 ================================= ============================== ==============================

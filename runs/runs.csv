@@ -73,3 +73,14 @@ release-1.2-trial-meco,66d64f9,signoff,13.6,0,16.7,0,0,13120.1,73528,"same clone
 release-1.2,37fc391,signoff,40.8,0,16.7,0,0,13083.3,73148,"clone next to the locked files, make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=14: SIGNOFF PASS redm (29 checks, lock 3 of 3, record 16 of 16), floorplan check and own checks pass; final DEF identical to build/pnr19b (runs/release_1_2.rst)"
 release-1.2-eco,37fc391,signoff,38.1,0,16.7,0,0,13120.1,73528,"same run: SIGNOFF PASS redm_eco (30 checks, record 17 of 17), both ECO proofs complete, 8 moved and 27 resized, floorplan check and own checks pass; final DEF identical to build/eco19/pnr"
 release-1.2-meco,37fc391,signoff,13.6,0,16.7,0,0,13120.1,73528,"same run: SIGNOFF PASS redm_meco (30 checks, record 18 of 18), 0 moved or resized, floorplan check and own checks pass; final DEF identical to build/meco19/pnr"
+port-faults-trial,5efe081,finish,36.8,0,16.9,0,0,,,"first layout of the mended RTL with the 2.16 um margins: die 290.304 x 181.440 um (52673 um2) over the outline goal of 51430 um2; not signed off (runs/port_faults.rst)"
+port-faults-margins,7edac19,finish,49.2,0,16.8,0,0,,,"margins of 1.08 um without the macro grid change (uncommitted tree): every macro 24 nm off the row grid, 20 bank port cells outside their channel (floorplan check)"
+port-faults,7edac19,finish,45.1,0,17.0,0,0,13663.4,75551,"margins of 1.08 um, macro origins on the die's grid: die 286.848 x 179.280 um, utilization 53.0 %, arbiter loop +243.0 ps, floorplan check passes"
+port-faults-signoff,9e0cc40,signoff,47.1,0,17.0,0,0,13663.4,75551,"make signoff-redm with --record: SIGNOFF PASS redm (28 checks); port-register skew 12.1 ps at SS; power 60.552 mW; IR drop 1.05 %; floorplan check and own checks pass (SLVT 4.9 %, idle 9.3 %, 16 chains)"
+port-faults-eco,7edac19,finish,35.3,0,17.0,0,0,13711.8,76056,"ECO stage on the port-faults base: 67 moved and 54 resized base cells (121 in the goal, 110 distinct), 16 removed; arbiter loop +80.7 ps; both proofs complete (2535 and 48957 points)"
+port-faults-eco-signoff,d2b62e8,signoff,36.8,0,17.0,0,0,13711.8,76056,"make signoff-redm_eco with --record: SIGNOFF PASS redm_eco (29 checks); goal 121 of 200 moved or resized; port-register skew 12.1 ps; power 60.611 mW; floorplan check and own checks pass (SLVT 5.4 %, idle 9.3 %, 16 chains)"
+meco-new-1,d2c209d,finish,-497.6,-4730.3,17.0,0,0,,,"flag mask on the port-faults guarded layout: 135 spare gates, the mask decode's twenty-bit zero test built from the registers; 16 setup misses, 31 slew misses (runs/port_faults.rst)"
+meco-new-2,d2b62e8,finish,-307.4,-575.1,17.0,0,0,,,"uncommitted tree before fd9508c: the clear's decode inputs shared (AND5 with ~w0_q[28] alone): 84 gates; the generic enable reads the clear's write through five spare gates (2 misses)"
+meco-new-3,fd9508c,finish,11.4,0,16.9,0,0,13711.8,76056,"six flags masked at their OA331 event input: 66 gates and 8 spare flops, 0 slew misses, netlist check 0 differing endpoints"
+meco-new-3-signoff,1f9deff,signoff,14.7,0,16.9,0,0,13712,76056,"make signoff-redm_meco with --record: SIGNOFF FAIL redm_meco (27 passed; equiv and rtl failed, six flags' next states differ); the patch held one of the two event inputs of each OA331"
+meco-new-4,8f63518,finish,11.6,0,16.9,0,0,13711.8,76056,"every input on a flag's event net held: 66 spare gates; strict paired proof of the final netlist against the synthesized patched RTL complete"

@@ -1,33 +1,33 @@
 name,figure,value
 redm,bench_gather_re_per_cycle,3.477
-redm,cell_area_um2,13083.3
-redm,core_area_um2,48977.6
+redm,cell_area_um2,13663.4
+redm,core_area_um2,50194.4
 redm,die_area_um2,51426.1
-redm,excepted_endpoints,770
+redm,excepted_endpoints,668
 redm,exceptions,8
-redm,hold_slack_ns,0.016747
+redm,hold_slack_ns,0.017004
 redm,max_delays_ns,25.9345
 redm,period_ns,1.01725
-redm,power_mw,60.326
-redm,setup_slack_ns,0.040831
-redm,synth_cells,63208
-redm,timed_endpoints,88202
-redm,wire_length_um,704030
+redm,power_mw,60.5521
+redm,setup_slack_ns,0.047122
+redm,synth_cells,65375
+redm,timed_endpoints,92888
+redm,wire_length_um,720056
 redm_eco,bench_gather_re_per_cycle,3.436
-redm_eco,cell_area_um2,13120.1
-redm_eco,cells_moved_or_resized,35
-redm_eco,core_area_um2,48977.6
+redm_eco,cell_area_um2,13711.8
+redm_eco,cells_moved_or_resized,121
+redm_eco,core_area_um2,50194.4
 redm_eco,die_area_um2,51426.1
-redm_eco,excepted_endpoints,770
+redm_eco,excepted_endpoints,668
 redm_eco,exceptions,8
-redm_eco,hold_slack_ns,0.016747
+redm_eco,hold_slack_ns,0.017036
 redm_eco,max_delays_ns,25.9345
 redm_eco,period_ns,1.01725
-redm_eco,power_mw,60.3793
-redm_eco,setup_slack_ns,0.038072
-redm_eco,synth_cells,65752
-redm_eco,timed_endpoints,88242
-redm_eco,wire_length_um,707608
+redm_eco,power_mw,60.6114
+redm_eco,setup_slack_ns,0.036837
+redm_eco,synth_cells,65195
+redm_eco,timed_endpoints,92928
+redm_eco,wire_length_um,724462
 redm_meco,bench_gather_re_per_cycle,3.436
 redm_meco,cell_area_um2,13120.1
 redm_meco,cells_added_or_removed,16
