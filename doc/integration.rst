@@ -135,3 +135,10 @@ arcs                              guarded against base           metal-only agai
 ``cfg_ready`` clock to output     equal                          up to +0.7 ps at SS
 ``pdsch_ready`` setup             up to +0.6 ps at SS            equal
 ================================= ============================== ==============================
+
+The minimum period of the timing models leaves out the removal of clock
+reconvergence pessimism (22 ps on a flag path of an earlier metal-only
+mapping), so it reads 12 to 18 ps above the period less the sign-off's
+setup slack. The metal-only revision's 1,017.7 ps at SS therefore lies above
+the 1,017.25 ps period, while its setup slack at SS is +14.8 ps in the
+sign-off (run port-faults-meco-signoff).

@@ -178,3 +178,38 @@ step, is complete::
 
     drop_spares: 773 spare cells left out of final_ports.v, each driving only spare cells or scan inputs, and 41 of their nets tied low
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register
+
+Sign-off
+--------
+
+Each level ran ``make signoff-<level> SIGNOFF_ARGS=--record`` in the working
+build, which runs the floorplan check and the own checks after the
+sign-off::
+
+    SIGNOFF PASS redm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS redm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS redm_meco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    check-scan-shift: PASS 16 chains
+    check-reset-x: PASS rtl and synth
+    check-idle-power: PASS idle standard-cell power 9.3% of full load, against at most 15%
+
+============================== ============== ============== ============== ==============
+figure                         1.2 base       base           1.2 guarded    guarded
+============================== ============== ============== ============== ==============
+setup, SS                      +40.8 ps       +47.1 ps       +38.1 ps       +36.8 ps
+hold, FF                       +16.7 ps       +17.0 ps       +16.7 ps       +17.0 ps
+cell area                      13,083.3 um2   13,663.4 um2   13,120.1 um2   13,711.8 um2
+placed cells                   73,148         75,551         73,528         76,056
+power at the workload          60.326 mW      60.552 mW      60.379 mW      60.611 mW
+idle standard-cell power       9.4 %          9.3 %          9.4 %          9.3 %
+hold buffers                   2,307          1,897          2,318          1,903
+moved or resized (goal 200)                                  35             121
+============================== ============== ============== ============== ==============
+
+The metal-only revision (run port-faults-meco-signoff, 8f63518) signs off
+with setup +14.8 ps at SS against release 1.2's +13.6 ps, hold +16.8 ps at
+FF, 0 cells moved or resized, power 60.611 mW and SLVT 5.4 %.
+
+Not run: a release run from a clean clone (``--release``), and the doubled
+flag-mask trial (``make meco-trial``) on the new layout. The sign-offs ran
+with other runs beside them on the same machine.

@@ -29,18 +29,18 @@ redm_eco,synth_cells,65195
 redm_eco,timed_endpoints,92928
 redm_eco,wire_length_um,724462
 redm_meco,bench_gather_re_per_cycle,3.436
-redm_meco,cell_area_um2,13120.1
+redm_meco,cell_area_um2,13711.8
 redm_meco,cells_added_or_removed,16
 redm_meco,cells_moved_or_resized,0
-redm_meco,core_area_um2,48977.6
+redm_meco,core_area_um2,50194.4
 redm_meco,die_area_um2,51426.1
-redm_meco,excepted_endpoints,770
+redm_meco,excepted_endpoints,668
 redm_meco,exceptions,8
-redm_meco,hold_slack_ns,0.016747
+redm_meco,hold_slack_ns,0.016777
 redm_meco,max_delays_ns,25.9345
 redm_meco,period_ns,1.01725
-redm_meco,power_mw,60.38
-redm_meco,setup_slack_ns,0.013584
-redm_meco,synth_cells,63963
-redm_meco,timed_endpoints,88258
-redm_meco,wire_length_um,709826
+redm_meco,power_mw,60.6115
+redm_meco,setup_slack_ns,0.014839
+redm_meco,synth_cells,65574
+redm_meco,timed_endpoints,92944
+redm_meco,wire_length_um,726176

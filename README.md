@@ -71,12 +71,12 @@ hold, and stage-3 REs offered once (`runs/port_faults.rst`,
 RTL. The die of the RTL freeze is kept around the larger core, whose margins
 narrow to 1.08 um (7edac19), and the metal-only patch shares the clear's
 decode and holds the mask at each flag's event inputs (fd9508c, 8f63518). In
-the working build, `make signoff-redm` and `make signoff-redm_eco` with
-`SIGNOFF_ARGS=--record` gave SIGNOFF PASS with the floorplan check and the
-own checks (runs port-faults-signoff and port-faults-eco-signoff), and `make
-handoff` wrote and read back the three revisions' views. The metal-only
-revision's sign-off is under Status. This layout has had no release run from
-a clean clone.
+the working build, `make signoff-redm`, `make signoff-redm_eco` and `make
+signoff-redm_meco` with `SIGNOFF_ARGS=--record` gave SIGNOFF PASS at each
+level with the floorplan check and the own checks (runs
+port-faults-signoff, port-faults-eco-signoff and port-faults-meco-signoff),
+and `make handoff` wrote and read back the three revisions' views. This
+layout has had no release run from a clean clone.
 
 ## Targets and results
 
@@ -89,28 +89,28 @@ figures are in their release records and in `runs/runs.csv`.
 
 | target | limit | 1.2 base | 1.2 guarded | 1.2 metal-only | base | guarded | metal-only |
 |---|---|---|---|---|---|---|---|
-| core_clk setup slack, SS, func | >= 0 | +40.8 ps | +38.1 ps | +13.6 ps | +47.1 ps | +36.8 ps | +11.6 ps (flow), sign-off pending |
-| hold slack, FF, func and shift | >= 0 | +16.7 ps | +16.7 ps | +16.7 ps | +17.0 ps | +17.0 ps | +16.9 ps (flow) |
-| setup slack, SS, shift (10 ns) | >= 0 | +3.446 ns | +3.446 ns | +3.446 ns | +3.548 ns | +3.547 ns | pending |
+| core_clk setup slack, SS, func | >= 0 | +40.8 ps | +38.1 ps | +13.6 ps | +47.1 ps | +36.8 ps | +14.8 ps |
+| hold slack, FF, func and shift | >= 0 | +16.7 ps | +16.7 ps | +16.7 ps | +17.0 ps | +17.0 ps | +16.8 ps |
+| setup slack, SS, shift (10 ns) | >= 0 | +3.446 ns | +3.446 ns | +3.446 ns | +3.548 ns | +3.547 ns | +3.547 ns |
 | arbiter loop slack, SS (flow) | one cycle; the base keeps 100 ps for the change | +266.7 ps | +77.7 ps | +77.7 ps | +243.0 ps | +80.7 ps | +80.7 ps |
-| port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.7 ps at SS | 9.7 ps at SS | 9.7 ps at SS | 12.1 ps at SS | 12.1 ps at SS | pending |
+| port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.7 ps at SS | 9.7 ps at SS | 9.7 ps at SS | 12.1 ps at SS | 12.1 ps at SS | 12.2 ps at SS |
 | hold buffers (`make hold-buffers`) | at most 5,000 in the base | 2,307 (160.5 um2) | 2,318 (161.1 um2) | not counted | 1,897 (136.4 um2) | 1,903 (136.7 um2) | not counted |
-| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 | 63,963 | 65,375 | 65,195 | pending |
+| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 | 63,963 | 65,375 | 65,195 | 65,574 |
 | placed cells | | 73,148 | 73,528 | 73,528 (the guarded layout's) | 75,551 | 76,056 | 76,056 (the guarded layout's) |
 | cell area | | 13,083.3 um2 | 13,120.1 um2 | 13,120.1 um2 | 13,663.4 um2 | 13,711.8 um2 | 13,711.8 um2 (the guarded layout's) |
-| wire length | | 704,030 um | 707,608 um | 709,826 um | 720,056 um | 724,462 um | pending |
-| cells moved or resized by the ECO | <= 200 | | 35 (8 moved, 27 resized) | 0 | | 121 (67 moved, 54 resized) | pending |
+| wire length | | 704,030 um | 707,608 um | 709,826 um | 720,056 um | 724,462 um | 726,176 um |
+| cells moved or resized by the ECO | <= 200 | | 35 (8 moved, 27 resized) | 0 | | 121 (67 moved, 54 resized) | 0 (8 used spare flops renamed, counted as 8 added and 8 removed) |
 | macros and clock tree | frozen in the ECO | | unchanged (frozen check) | unchanged, with base layers, ports, pins and outline (frozen check) | | unchanged (frozen check) | unchanged, with base layers, ports, pins and outline (frozen check) |
 | SRAM macros | 21 | 21 | 21 | 21 | 21 | 21 | 21 |
 | core | 1.6:1, 52 % at RTL freeze | 279.936 x 174.960 um | same | same | 283.392 x 177.120 um (53.0 %) | same | same |
 | die | 1.6:1, at most 51,430 um2 | 286.848 x 179.280 um, 51,426 um2 | same | same | 286.848 x 179.280 um, 51,426 um2 | same | same |
-| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 | 3.436 | 3.436 | 3.477 | 3.436 | pending |
-| SLVT share | <= 35 % of cells | 5.6 % | 5.7 % | 5.7 % | 4.9 % | 5.4 % | pending |
+| gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 | 3.436 | 3.436 | 3.477 | 3.436 | 3.436 |
+| SLVT share | <= 35 % of cells | 5.6 % | 5.7 % | 5.7 % | 4.9 % | 5.4 % | 5.4 % |
 | idle standard-cell power | <= 15 % of full load | 0.818 of 8.701 mW (9.4 %) | 0.819 of 8.715 mW (9.4 %) | 0.819 of 8.715 mW (9.4 %) | 0.828 of 8.885 mW (9.3 %) | 0.833 of 8.914 mW (9.3 %) | pending |
-| static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | 1.13 % | 1.05 % | 1.05 % | pending |
-| power at the workload | | 60.326 mW | 60.379 mW | 60.380 mW | 60.552 mW | 60.611 mW | pending |
+| static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | 1.13 % | 1.05 % | 1.05 % | 1.05 % |
+| power at the workload | | 60.326 mW | 60.379 mW | 60.380 mW | 60.552 mW | 60.611 mW | 60.611 mW |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean |
-| scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | pending |
+| scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass |
 | equivalence with the RTL | complete proof | sign-off equiv check passes | two steps, both complete (46,597 points in the second) | sign-off equiv passes | sign-off equiv check passes | two steps, both complete (2,535 and 48,957 points) | sign-off equiv passes |
 
 Timing and power that touch the SRAMs rest on their typical-only views and are
@@ -131,12 +131,12 @@ Closed:
 - The changed plan was reviewed from the requirements alone (design review,
   PF-1 to PF-11). Two of its faults needed RTL (the PDSCH pace and the cut
   entry's place behind a full FIFO, abb6c2c), the rest the documents.
-- The base and guarded revisions are laid out again from the new RTL and sign
-  off in the working build: SIGNOFF PASS at `redm` (28 checks, run
-  port-faults-signoff at 9e0cc40) and `redm_eco` (29 checks,
-  port-faults-eco-signoff at d2b62e8), each written with `--record` into
-  `runs/signoff.csv`, with the floorplan check and the own checks on each
-  layout. The guarded revision's netlist is proved equal to its
+- The three revisions are laid out again from the new RTL and sign off in the
+  working build: SIGNOFF PASS at `redm` (28 checks, run port-faults-signoff
+  at 9e0cc40), `redm_eco` (29 checks, port-faults-eco-signoff at d2b62e8)
+  and `redm_meco` (29 checks, port-faults-meco-signoff at 8f63518), each
+  written with `--record` into `runs/signoff.csv`, with the floorplan check
+  and the own checks on each layout. The guarded revision's netlist is proved equal to its
   RTL in two complete steps (2,535 and 48,957 points). The die stays the
   outline of the RTL freeze.
 - `make handoff` wrote and read back the three revisions' views, and `make
@@ -156,11 +156,6 @@ Closed:
 
 Open:
 
-- The metal-only revision is not signed off at this commit. Its first
-  sign-off (patch of fd9508c) failed equiv and rtl, because six flags' gates
-  read the event on two inputs and the patch held one. Commit 8f63518 holds
-  both, a strict paired proof of its final netlist passes, and its sign-off
-  is running.
 - The current layout has no release run from a clean clone: its sign-off ran
   in the working build (`--record`), so the record check and the lock were
   not judged with the release bars.
@@ -175,8 +170,11 @@ Open:
   limit but above release 1.1's 7.6 %. The free `core_clk` tree's delay
   chains are the cause (`runs/idle_tree.rst`), and a shared delay trunk near
   the root was not tried.
-- The metal-only revision's setup margin is +11.6 ps in the flow, on the
-  flag paths of the mask.
+- The metal-only revision's setup margin is +14.8 ps at sign-off (+11.6 ps in
+  the flow), on the flag paths of the mask. Its first sign-off failed equiv
+  and rtl (`runs/port_faults.rst`), and the patch's search by random
+  patterns missed the differing state, so only the sign-off's equivalence
+  checks caught it.
 - Review findings MECO-4 and MECO-7 stay open (`doc/design_review.rst`): the
   masking of `cfg_error`, which the change request asks for, and the clocks
   of spare flops for gather state. A doubled fix of gather state does not map
