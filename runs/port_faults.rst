@@ -208,7 +208,8 @@ moved or resized (goal 200)                                  35             121
 
 The metal-only revision (run port-faults-meco-signoff, 8f63518) signs off
 with setup +14.8 ps at SS against release 1.2's +13.6 ps, hold +16.8 ps at
-FF, 0 cells moved or resized, power 60.611 mW and SLVT 5.4 %.
+FF, 0 cells moved or resized, power 60.611 mW, SLVT 5.4 % and idle power
+9.3 % (0.833 of 8.914 mW).
 
 Not run: a release run from a clean clone (``--release``), and the doubled
 flag-mask trial (``make meco-trial``) on the new layout. The sign-offs ran

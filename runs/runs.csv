@@ -84,4 +84,4 @@ meco-new-2,d2b62e8,finish,-307.4,-575.1,17.0,0,0,,,"uncommitted tree before fd95
 meco-new-3,fd9508c,finish,11.4,0,16.9,0,0,13711.8,76056,"six flags masked at their OA331 event input: 66 gates and 8 spare flops, 0 slew misses, netlist check 0 differing endpoints"
 meco-new-3-signoff,1f9deff,signoff,14.7,0,16.9,0,0,13712,76056,"make signoff-redm_meco with --record: SIGNOFF FAIL redm_meco (27 passed; equiv and rtl failed, six flags' next states differ); the patch held one of the two event inputs of each OA331"
 meco-new-4,8f63518,finish,11.6,0,16.9,0,0,13711.8,76056,"every input on a flag's event net held: 66 spare gates; strict paired proof of the final netlist against the synthesized patched RTL complete"
-port-faults-meco-signoff,8f63518,signoff,14.8,0,16.8,0,0,13711.8,76056,"make signoff-redm_meco with --record: SIGNOFF PASS redm_meco (29 checks); 0 moved or resized, 16 added or removed (the renamed spare flops); port-register skew 12.2 ps; power 60.611 mW; floorplan check and own checks pass (SLVT 5.4 %, 16 chains)"
+port-faults-meco-signoff,8f63518,signoff,14.8,0,16.8,0,0,13711.8,76056,"make signoff-redm_meco with --record: SIGNOFF PASS redm_meco (29 checks); 0 moved or resized, 16 added or removed (the renamed spare flops); port-register skew 12.2 ps; power 60.611 mW; floorplan check and own checks pass (SLVT 5.4 %, idle 9.3 %, 16 chains)"

@@ -106,7 +106,7 @@ figures are in their release records and in `runs/runs.csv`.
 | die | 1.6:1, at most 51,430 um2 | 286.848 x 179.280 um, 51,426 um2 | same | same | 286.848 x 179.280 um, 51,426 um2 | same | same |
 | gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 | 3.436 | 3.436 | 3.477 | 3.436 | 3.436 |
 | SLVT share | <= 35 % of cells | 5.6 % | 5.7 % | 5.7 % | 4.9 % | 5.4 % | 5.4 % |
-| idle standard-cell power | <= 15 % of full load | 0.818 of 8.701 mW (9.4 %) | 0.819 of 8.715 mW (9.4 %) | 0.819 of 8.715 mW (9.4 %) | 0.828 of 8.885 mW (9.3 %) | 0.833 of 8.914 mW (9.3 %) | pending |
+| idle standard-cell power | <= 15 % of full load | 0.818 of 8.701 mW (9.4 %) | 0.819 of 8.715 mW (9.4 %) | 0.819 of 8.715 mW (9.4 %) | 0.828 of 8.885 mW (9.3 %) | 0.833 of 8.914 mW (9.3 %) | 0.833 of 8.914 mW (9.3 %) |
 | static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | 1.13 % | 1.05 % | 1.05 % | 1.05 % |
 | power at the workload | | 60.326 mW | 60.379 mW | 60.380 mW | 60.552 mW | 60.611 mW | 60.611 mW |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean |
