@@ -136,9 +136,9 @@ Closed:
   at 9e0cc40), `redm_eco` (29 checks, port-faults-eco-signoff at d2b62e8)
   and `redm_meco` (29 checks, port-faults-meco-signoff at 8f63518), each
   written with `--record` into `runs/signoff.csv`, with the floorplan check
-  and the own checks on each layout. The guarded revision's netlist is proved equal to its
-  RTL in two complete steps (2,535 and 48,957 points). The die stays the
-  outline of the RTL freeze.
+  and the own checks on each layout. The guarded revision's netlist is proved
+  equal to its RTL in two complete steps (2,535 and 48,957 points). The die
+  stays the outline of the RTL freeze.
 - `make handoff` wrote and read back the three revisions' views, and `make
   view-compare` lists where their timing models differ (integration notes,
   Revisions).
@@ -156,9 +156,9 @@ Closed:
 
 Open:
 
-- The current layout has no release run from a clean clone: its sign-off ran
-  in the working build (`--record`), so the record check and the lock were
-  not judged with the release bars.
+- The current layout has no release run from a clean clone: its sign-offs ran
+  in the working build with `--record`, so the release bars and the record
+  check were not applied. The lock check passed in each.
 - The FIFO's fill has no margin left in the worst case that we derived (15 or
   16 of 16 entries), and runs of one-RB blocks whose REs two occasions share
   drift by about half an entry a block (PF-3). That drift was not measured
