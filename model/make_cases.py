@@ -1002,9 +1002,34 @@ def case_ring_release():
     return case
 
 
+CHAIN_CORESET = Coreset(bitmap(0, 6), 3, False, 6, 2, 0)
+CHAIN_SPACE = SearchSpace(True, (1, 0, 0, 0, 0))
+
+
+def case_pair_chain():
+    case = Case("pair_chain", "Blocks of exactly 12 REs (RB 0) back to back at the full FFT rate on carrier 0, slot "
+                "1, symbols 0 to 13, after a leading filler block of slot 0 that nothing uses. CORESET 0 covers RBs "
+                "0 to 5 in 3 symbols, not interleaved, and the common set has one AL-1 candidate, so each occasion "
+                "uses CCE 0 (RBs 0 and 1). Occasions A (RNTI 0x11) and B (0x21) start at symbol 0 and C (0x31) and D "
+                "(0x41) at symbol 3, and all four are generated before the first RE of slot 1. Each pair shares "
+                "every data RE of its three blocks, and the symbol-3 block start drops A and B, releases them and "
+                "arms C and D. PDSCH covers RBs 0 to 272 in every symbol (DMRS in symbols 2, 5, 8 and 11). Every "
+                "PDSCH RE must be forwarded and fifo_overflow stays clear. A and B are DROPPED at symbol 3 and C "
+                "and D at symbol 6, since their CCE reaches RB 1 (flag 80).", seed=26)
+    case.send(coreset_packet(0, CHAIN_CORESET))
+    case.send(search_space_packet(0, CHAIN_SPACE))
+    case.send(pdsch_packet(0, 1, 0, 14, 0, 0, 273, 0x924))
+    for first, rnti in ((0, 0x11), (0, 0x21), (3, 0x31), (3, 0x41)):
+        case.send(occasion_packet(0, 1, first, 0, 0, None, rnti))
+    case.idle(4400)
+    for symbol in range(14):
+        case.block(0, 1, symbol, 1)
+    return case
+
+
 CASES = [case_workload, case_lanes, case_overlap, case_credit, case_big_coreset, case_pdsch_stall,
          case_reset_fft, case_reset_core, case_reset_both, case_slots, case_config, case_fifo_hold, case_fifo_pair,
-         case_fifo_rb, case_shared_close, case_bundle_tail, case_ring_release]
+         case_fifo_rb, case_shared_close, case_bundle_tail, case_ring_release, case_pair_chain]
 
 
 
