@@ -1027,9 +1027,79 @@ def case_pair_chain():
     return case
 
 
+# Two pairs a round, each as (carrier, slot, first symbol). The last round runs its pairs on two carriers at once.
+CHAIN_ROUNDS = [((0, 1, 0), (0, 1, 3)), ((0, 2, 5), (0, 2, 8)), ((0, 3, 8), (0, 3, 11)),
+                ((0, 4, 11), (0, 5, 0)), ((0, 6, 2), (1, 6, 2))]
+CHAIN_PAUSE = 1500      # fft_clk cycles at the end of each of three blocks before the next round
+
+
+def chain_blocks():
+    # one block a symbol on carrier 0 in slots 1 to 6, and on carrier 1 as well in slot 6
+    blocks = []
+    for slot in range(1, 7):
+        for symbol in range(14):
+            blocks.append((0, slot, symbol))
+            if slot == 6:
+                blocks.append((1, slot, symbol))
+    return blocks
+
+
+def case_pair_chain_long():
+    case = Case("pair_chain_long", "Five rounds of two pairs of occasions on the CORESET and set of pair_chain, in "
+                "blocks of exactly 12 REs (RB 0) on carrier 0 in slots 1 to 6 and on carrier 1 as well in slot 6. "
+                "In each round both occasions of a pair share every data RE of its three blocks. The first four "
+                "rounds arm their second pair at the block start that drops the first, at symbols 0 and 3 of slot "
+                "1, 5 and 8 of slot 2, 8 and 11 of slot 3 (the second pair dropped at symbol 0 of slot 4) and "
+                "symbol 11 of slot 4 and symbol 0 of slot 5. The last round arms a pair on each of carriers 0 and "
+                "1 at symbol 2 of slot 6, and they are dropped at two block starts in a row. A round's commands "
+                "are sent three blocks after the block start that frees their contexts, so the report of the "
+                "command four before on the same carrier comes first. A context is free only once its pair is "
+                "reported, and candidate generation may take 2,000 core cycles a command, one at a time, so no "
+                "more than two pairs can follow each other without a pause. The FFT therefore pauses for 1,500 "
+                "fft_clk cycles at the end of each of the three blocks that follow the next round's last commands "
+                "(4,500 in all) and sends its blocks back to back otherwise. PDSCH covers RBs 0 to 272 in every "
+                "symbol (DMRS in symbols 2, 5, 8 and 11). Every PDSCH RE must be forwarded and fifo_overflow "
+                "stays clear. All 20 occasions are DROPPED (flag 80).", seed=27)
+    case.send(coreset_packet(0, CHAIN_CORESET))
+    case.send(search_space_packet(0, CHAIN_SPACE))
+    blocks = chain_blocks()
+
+    # packets sent after each block start
+    sends = {}
+    pauses = set()
+    for slot in range(2, 7):
+        carriers = (0, 1) if slot == 6 else (0,)
+        sends[blocks.index((0, slot - 1, 2))] = [pdsch_packet(c, slot, 0, 14, 0, 0, 273, 0x924) for c in carriers]
+    for number, pairs in enumerate(CHAIN_ROUNDS):
+        commands = []
+        for position, (carrier, slot, first) in enumerate(pairs):
+            for k in range(2):
+                rnti = (number + 1) << 8 | 2 * position + k
+                commands.append(occasion_packet(carrier, slot, first, 0, 0, None, rnti))
+        if number == 0:
+            case.send(pdsch_packet(0, 1, 0, 14, 0, 0, 273, 0x924))
+            for packet in commands:
+                case.send(packet)
+            continue
+        for position, (carrier, slot, first) in enumerate(CHAIN_ROUNDS[number - 1]):
+            freed = blocks.index((carrier, slot, first + 2)) + 1
+            sends.setdefault(freed + 3, []).extend(commands[2 * position:2 * position + 2])
+        pauses.update(range(freed + 3, freed + 6))
+
+    case.idle(4400)
+    for index, (carrier, slot, symbol) in enumerate(blocks):
+        case.block(carrier, slot, symbol, 1)
+        for packet in sends.get(index, []):
+            case.send(packet)
+        if index in pauses:
+            case.idle(CHAIN_PAUSE)
+    return case
+
+
 CASES = [case_workload, case_lanes, case_overlap, case_credit, case_big_coreset, case_pdsch_stall,
          case_reset_fft, case_reset_core, case_reset_both, case_slots, case_config, case_fifo_hold, case_fifo_pair,
-         case_fifo_rb, case_shared_close, case_bundle_tail, case_ring_release, case_pair_chain]
+         case_fifo_rb, case_shared_close, case_bundle_tail, case_ring_release, case_pair_chain,
+         case_pair_chain_long]
 
 
 
