@@ -1,12 +1,13 @@
 # FAULT BENCHES
-# Block-start, writer and FFT reset rules at the ports. The model's cases run in the locked bench, two of them
+# Block-start, writer and FFT reset rules at the ports. The model's cases run in the locked bench, four of them
 # again in a case player whose FFT clock drifts through every phase, and the FFT reset's fall is swept over two
 # blocks in a bench of its own. The time of a MISSED report and the wait of a command for a free context are
 # checked at the ports by a bench of their own, and the arbiter's pointers by one more gather unit case. Every
 # test prints one PASS or FAIL line, and the target fails on any FAIL.
 FAULT_BUILD := $(BUILD)/faults
 FAULT_RUNS  := $(FAULT_BUILD)/runs
-FAULT_CASES := fifo_hold fifo_pair fifo_rb shared_close/seed=1 bundle_tail ring_release
+FAULT_CASES := fifo_hold fifo_pair fifo_rb shared_close/seed=1 bundle_tail ring_release pair_chain \
+               pair_chain_long
 
 # Only an FFT clock faster than twice the core clock brings two REs closer than two core cycles, which the shared
 # occasions' close needs, so its runs drift fast only.
@@ -14,6 +15,9 @@ FAULT_PAIR_SEEDS   := 16
 FAULT_PAIR_ARGS    := +slow_ppm=2000 +fast_ppm=10000
 FAULT_SHARED_SEEDS := 24
 FAULT_SHARED_ARGS  := +slow_ppm=0 +fast_ppm=10000 +ready_lanes=0a
+# The chains of one-RB blocks run with the FFT clock up to 0.2 % either side of half the core clock.
+FAULT_CHAIN_SEEDS  := 16
+FAULT_CHAIN_ARGS   := +slow_ppm=2000 +fast_ppm=2000
 FAULT_RESET_SEEDS  := 1 2 3
 FAULT_RESET_ARGS   := +trials=480 +slow_ppm=2000 +fast_ppm=2000
 FAULT_OCCASION_TESTS := missed_at_block queue_full
@@ -67,6 +71,8 @@ fault-bench: $(BENCH_BUILD)/verilator/Vredm_tb $(FAULT_BUILD)/phase/Vphase $(FAU
 
 	$(call fault_phase,fifo_pair,$(FAULT_PAIR_SEEDS),$(FAULT_PAIR_ARGS))
 	$(call fault_phase,shared_close,$(FAULT_SHARED_SEEDS),$(FAULT_SHARED_ARGS))
+	$(call fault_phase,pair_chain,$(FAULT_CHAIN_SEEDS),$(FAULT_CHAIN_ARGS))
+	$(call fault_phase,pair_chain_long,$(FAULT_CHAIN_SEEDS),$(FAULT_CHAIN_ARGS))
 
 	@echo $(FAULT_RESET_SEEDS) | tr ' ' '\n' | xargs -P $(THREADS) -I{} sh -c \
 	  '$(FAULT_BUILD)/reset/Vreset +seed={} $(FAULT_RESET_ARGS) > $(FAULT_RUNS)/reset_cut_{}.log 2>&1'; \
