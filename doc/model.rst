@@ -100,29 +100,31 @@ candidate generation or for the lanes to drain, is spent as ``gap`` cycles
 before the last REs of a block or in a short block of the last carrier at
 symbol 13.
 
-============== ======== ========== ============ ======= ======= =====
-case           FFT REs  cfg words  lane beats   PDSCH   reports flags
-============== ======== ========== ============ ======= ======= =====
-workload       19,587   29         7,668        8,355   2       00
-lanes          15,154   35         10,260       0       6       80
-overlap        22,341   36         15,444       0       7       10
-credit         8,085    19         4,536        1,728   2       00
-big_coreset    7,662    11         4,860        0       2       20
-pdsch_stall    5,775    10         1,188        4,608   1       02
-reset_fft      22,719   46         12,636       2,602   6       80
-reset_core     26,511   105        3,888        14,324  5       00
-reset_both     10,379   40         3,888        7,078   4       00
-slots          29,382   52         1,944        11,760  6       48
-config         11,260   33         2,916        0       6       04
-fifo_hold      540      14         1,296        504     3       00
-fifo_pair      23,057   122        31,104       23,048  32      00
-fifo_rb        85       12         0            76      2       80
-shared_close   17,308   42         15,552       0       16      00
-bundle_tail    118      7          54           0       1       00
-ring_release   9,657    27         6,048        0       5       80
-============== ======== ========== ============ ======= ======= =====
+================ ======== ========== ============ ======= ======= =====
+case             FFT REs  cfg words  lane beats   PDSCH   reports flags
+================ ======== ========== ============ ======= ======= =====
+workload         19,587   29         7,668        8,355   2       00
+lanes            15,154   35         10,260       0       6       80
+overlap          22,341   36         15,444       0       7       10
+credit           8,085    19         4,536        1,728   2       00
+big_coreset      7,662    11         4,860        0       2       20
+pdsch_stall      5,775    10         1,188        4,608   1       02
+reset_fft        22,719   46         12,636       2,602   6       80
+reset_core       26,511   105        3,888        14,324  5       00
+reset_both       10,379   40         3,888        7,078   4       00
+slots            29,382   52         1,944        11,760  6       48
+config           11,260   33         2,916        0       6       04
+fifo_hold        540      14         1,296        504     3       00
+fifo_pair        23,057   122        31,104       23,048  32      00
+fifo_rb          85       12         0            76      2       80
+shared_close     17,308   42         15,552       0       16      00
+bundle_tail      118      7          54           0       1       00
+ring_release     9,657    27         6,048        0       5       80
+pair_chain       186      16         0            168     4       80
+pair_chain_long  1,194    66         0            1,176   20      80
+================ ======== ========== ============ ======= ======= =====
 
-The last six cases cover the block-start wait, the shared writes and the
+The last eight cases cover the block-start wait, the shared writes and the
 ring at a block start. They are not among the sign-off's runs and run with
 ``make fault-bench`` (below).
 
