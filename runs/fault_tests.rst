@@ -210,3 +210,100 @@ Not run or open
 - Gate-level and four-state runs of the new benches, and the core reset's
   version of rule 5.
 - None of the new runs is among the sign-off's bench runs.
+
+Chains of shared one-RB blocks
+------------------------------
+
+The FIFO bound of the specification (Sizes and margins) holds for one block
+start from a drained FIFO. When two ARMED occasions share every data RE of a
+one-RB block, the writer needs 18 writes for 12 REs that arrive over 24 core
+cycles, so the FIFO hardly drains between block starts. A chain of such
+blocks with closings, releases and armings then carries a backlog from one
+block start to the next. Two cases made by the model hold such chains, and
+``make fault-bench`` runs each in the locked bench and in the case player
+over 16 seeds, with ``fft_clk`` between 0.2 % fast and 0.2 % slow of half
+the core clock.
+
+Tests
+~~~~~
+
+========================= ============================================ ====================================
+test                      sends                                        checks
+========================= ============================================ ====================================
+``pair_chain``            14 blocks of 12 REs back to back, A and B    every PDSCH RE, four DROPPED,
+                          sharing symbols 0 to 2, C and D symbols 3    flags 80
+                          to 5, all four generated before the first RE
+``pair_chain_long``       five rounds of two chained pairs in slots 1  every PDSCH RE, 20 DROPPED, flags 80
+                          to 6, the last on two carriers at once
+``pair_chain_phase``      ``pair_chain``, 16 seeds, 0.2 % fast to      as ``pair_chain``
+                          0.2 % slow
+``pair_chain_long_phase`` ``pair_chain_long``, as above                as ``pair_chain_long``
+========================= ============================================ ====================================
+
+Flag 80 comes from the DROPPED reports. Each occasion's CCE spans RBs 0 and 1,
+and the blocks carry RB 0 only.
+
+The rounds of ``pair_chain_long`` start at symbols 0 and 3 of slot 1, 5 and
+8 of slot 2, 8 and 11 of slot 3, symbol 11 of slot 4 and symbol 0 of slot 5,
+and symbol 2 of slot 6 on carriers 0 and 1. A round's commands are sent three
+blocks after the block start that frees their contexts. A context frees only
+with its pair's report, and candidate generation may take 2,000 core cycles a
+command, one command at a time. A third pair can therefore not follow the
+second without a pause, and the FFT pauses for 4,500 ``fft_clk`` cycles
+before each round after the first. Every round starts from a drained FIFO, so
+the long case repeats the two-pair chain at other places in the slot and
+across the slot boundary rather than lengthening it.
+
+Results on the RTL at b98e462
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``make fault-bench`` at 4 threads. It took 70 s from a clean build
+folder, of which the four new runs take about 2 s::
+
+    FAIL  pair_chain           locked bench, failed: BENCH FAIL  build/faults/runs/pair_chain.log
+    FAIL  pair_chain_long      locked bench, failed: BENCH FAIL  build/faults/runs/pair_chain_long.log
+    FAIL  pair_chain_phase     16 seeds, failed: 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16  build/faults/runs/pair_chain_phase_SEED.log
+    FAIL  pair_chain_long_phase 16 seeds, failed: 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16  build/faults/runs/pair_chain_long_phase_SEED.log
+    fault-bench: failed pair_chain pair_chain_long pair_chain_phase pair_chain_long_phase
+
+Every other test of the target passes. In both cases the first RE lost is
+RE 5 of the symbol-7 block of slot 1, at the locked bench's phase and at every
+seed of the phase runs (1,782 ppm fast to 1,386 ppm slow). REs 5 to 11 of
+that block never come out, the symbol-8 block follows and ``fifo_overflow``
+is set (``pair_chain``, locked bench and seed 4)::
+
+    pdsch cycle 9496 RE 89: expected first 0 dmrs 0 carrier 0 symbol 7 data 51f7eb37b58a7a359ba6ac660733bfd9, got first 1 dmrs 1 carrier 0 symbol 8 data 2279dd57127aa291ee9abca7cf1ec839
+    status_flags 81, expected 80
+
+    phase run pair_chain seed 4: core_clk 1018 ps, fft_clk 2032.370 ps (-1782 ppm), offset 1677 ps, lanes 00000000 at 70%
+    cycle 9479: pdsch RE 89: expected first 0 carrier 0 symbol 7 data 51f7eb37b58a7a359ba6ac660733bfd9, got first 1 carrier 0 symbol 8 data 2279dd57127aa291ee9abca7cf1ec839
+    status_flags 81, expected 80
+
+Both benches compare the PDSCH stream in order and stop after 20 or 10
+mismatches, so on this RTL the later rounds of ``pair_chain_long`` are not
+seen. As a cross-check we ran scratch copies of the case, outside the tree,
+that keep one of rounds 2 to 5 alone. Each fails the locked bench in the same
+way, and the first RE lost lies in the symbol-12 block of slot 2, the
+symbol-1 block of slot 4, the symbol-4 block of slot 5 and the carrier-1
+block of symbol 5 of slot 6.
+
+Results on the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Not run yet.
+
+Not run or open
+~~~~~~~~~~~~~~~
+
+- The model does not simulate the FIFO, so its expected outputs take no RE
+  as lost. The cases rest on the rule of the interface specification (FFT
+  input) that one RE in every ``fft_clk`` cycle is absorbed when every block
+  holds at least one RB.
+- No case made by the model chains more than two pairs of one-RB blocks
+  without a pause, for the reason given above. The RTL may generate
+  candidates faster than 2,000 cycles, and a controller can then arm a third
+  pair right behind the second. The outcome of such a stream (ARMED or
+  MISSED) depends on the generation time, which the interface does not give,
+  so it is not tested.
+- Gate-level and four-state runs of the new cases. Neither case is among the
+  sign-off's bench runs.
