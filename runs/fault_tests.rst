@@ -232,7 +232,7 @@ test                      sends                                        checks
 ========================= ============================================ ====================================
 ``pair_chain``            14 blocks of 12 REs back to back, A and B    every PDSCH RE, four DROPPED,
                           sharing symbols 0 to 2, C and D symbols 3    flags 80
-                          to 5, all four generated before the first RE
+                          to 5, all four generated before slot 1
 ``pair_chain_long``       five rounds of two chained pairs in slots 1  every PDSCH RE, 20 DROPPED, flags 80
                           to 6, the last on two carriers at once
 ``pair_chain_phase``      ``pair_chain``, 16 seeds, 0.2 % fast to      as ``pair_chain``
