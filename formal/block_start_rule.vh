@@ -19,7 +19,7 @@
 
   // UNIT STATE
   // Connected by the job script from inside the classifier and the writer.
-  wire [1:0]  rule_classifier_state;     // u_re_classifier.state_q
+  wire        rule_event_out;            // u_re_classifier.event_out_q
   wire        rule_stage2_valid;         // u_re_classifier.s2_valid_q
   wire        rule_stage2_event;         // u_re_classifier.s2_event_q
   wire [72:0] rule_queue_word0;          // u_grid_writer.queue_q[0] to [3]
@@ -46,10 +46,10 @@
 
   // ONE BLOCK START IN FLIGHT
   // A block start is in the classifier's second or third stage, in the writer's queue or being
-  // acknowledged, and the classifier waits exactly while one is.
+  // acknowledged, and the classifier holds the next one exactly while one is.
   wire rule_in_stage2 = rule_stage2_valid & rule_stage2_event;
   wire rule_in_stage3 = wq_valid & wq_event;
-  wire rule_waiting   = (rule_classifier_state == 2'd2);
+  wire rule_waiting   = rule_event_out;
 
   always @(*) begin
     if (rule_live) begin

@@ -69,7 +69,8 @@
 
   // CONTEXT INVARIANTS
   // An armed context whose last symbol lies behind the block start in process
-  // was closed when that block start reached the head of the queue.
+  // was closed when that block start reached the head of the queue, unless its
+  // last writes were in flight then.
   generate
     for (g = 0; g < 4; g = g + 1) begin : rule_ctx
       wire [4:0] last = {1'b0, first_q[g]} + {3'd0, duration_q[g]} - 5'd1;
@@ -83,8 +84,8 @@
         assert (st_q[g] <= ST_ENDED);
         assert (!(is_pending[g] | is_armed[g]) | (duration_q[g] != 2'd0));
         assert (is_free[g] | (time_last_q[g] == time_last));
-        assert (!ev_arm_q | ~behind);
-        assert (!ev_setup | (on_block[g] == mutant_on_block));
+        assert (!ev_arm_q | ~behind | complete[g]);
+        assert (!ev_setup | (setup_on[g] == (mutant_on_block & ~complete[g] & ~(close_now[g] & ev_begin))));
       end
     end
   endgenerate

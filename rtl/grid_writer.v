@@ -46,6 +46,7 @@ module grid_writer #(
 
   // contexts seen by the classifier
   output wire [3:0]      ctx_armed,
+  output wire [3:0]      ctx_pending,
   output wire [7:0]      ctx_carrier,
   output wire [19:0]     ctx_slot,
   output wire [15:0]     ctx_first,
@@ -494,6 +495,18 @@ module grid_writer #(
     end
   endfunction
 
+  // A block start no longer waits for the write pipeline, so a context whose last writes are still in
+  // flight counts as complete. It becomes CLOSED when they land.
+  reg [3:0] complete;
+  reg [1:0] in_flight;
+  always @(*) begin
+    for (n = 0; n < 4; n = n + 1) begin
+      in_flight   = {1'b0, w1_valid_q & (w1_ctx_q == n[1:0])} + {1'b0, w2_valid_q & (w2_ctx_q == n[1:0])}
+                  + {1'b0, out_valid_q & (out_ctx_q == n[1:0])};
+      complete[n] = (stored_q[n] + {10'd0, in_flight} == need_q[n]);
+    end
+  end
+
   // closing, arming and missing tests
   reg [3:0] close_now;
   reg [3:0] arm_cand;
@@ -505,11 +518,12 @@ module grid_writer #(
     carrier_armed = 3'd0;
     for (n = 0; n < 4; n = n + 1) begin
       ctx_last     = {1'b0, first_q[n]} + {3'd0, duration_q[n]} - 5'd1;
-      close_now[n] = is_armed[n] & (stored_q[n] != need_q[n]) & (last_started_q[n] | past(ev_time, time_last_q[n]));
-      arm_cand[n]  = is_pending[n] & prepared[n] & (carrier_q[n] == ev_carrier) & (slot_q[n] == ev_slot) & (first_q[n] == ev_symbol);
+      close_now[n] = is_armed[n] & ~complete[n] & (last_started_q[n] | past(ev_time, time_last_q[n]));
+      arm_cand[n]  = is_pending[n] & prepared[n] & q_mask[n] & (carrier_q[n] == ev_carrier) & (slot_q[n] == ev_slot)
+                   & (first_q[n] == ev_symbol);
       miss_now[n]  = is_pending[n] & past(ev_time, time_first_q[n]);
       on_block[n]  = is_armed[n] & (carrier_q[n] == ev_carrier) & (slot_q[n] == ev_slot) & (ev_symbol >= first_q[n]) & ({1'b0, ev_symbol} <= ctx_last);
-      if (is_armed[n] & (carrier_q[n] == ev_carrier))
+      if (is_armed[n] & ~complete[n] & (carrier_q[n] == ev_carrier))
         carrier_armed = carrier_armed + 3'd1;
     end
   end
@@ -539,28 +553,33 @@ module grid_writer #(
       arm_pick = 2'd3;
   end
 
-  wire          arm_room   = (free_q >= {{(SW-11){1'b0}}, need_q[arm_pick]}) & (carrier_armed < 3'd2);
-  wire [SW:0]   alloc_sum  = {1'b0, alloc_q} + {{(SW-11){1'b0}}, need_q[arm_pick]};
-  wire [SW-1:0] alloc_next = (alloc_sum >= NS) ? alloc_sum[SW-1:0] - NS[SW-1:0] : alloc_sum[SW-1:0];
-  wire          arm_now    = ev_arm_q & ~ring_release & (arm_cand != 4'd0);
+  // The slots that the ring releases in this cycle count as free.
+  wire [SW:0]   free_now     = free_q + (ring_release ? {{(SW-11){1'b0}}, need_q[oldest]} : {(SW+1){1'b0}});
+  wire          arm_room     = (free_now >= {{(SW-11){1'b0}}, need_q[arm_pick]}) & (carrier_armed < 3'd2);
+  wire [SW:0]   alloc_sum    = {1'b0, alloc_q} + {{(SW-11){1'b0}}, need_q[arm_pick]};
+  wire [SW-1:0] alloc_next   = (alloc_sum >= NS) ? alloc_sum[SW-1:0] - NS[SW-1:0] : alloc_sum[SW-1:0];
+  wire [1:0]    next_oldest  = order_q[order_head_q + 2'd1];
+  wire          release_more = ring_release & (order_count_q >= 3'd2) & is_ended[next_oldest];
+  wire          arm_now      = ev_arm_q & (arm_cand != 4'd0) & (arm_room | ~release_more);
 
-  // Closing and missing are applied when the event reaches the head with no write in flight. Arming
-  // waits while the ring releases slots, so that the occasions closed here free theirs first. Then one
-  // arming a cycle, and the cycle that finds nothing left to arm sets up the block and acknowledges it.
-  // A cut is acknowledged in the cycle it aborts the ARMED occasions.
+  // Closing and missing are applied when the event reaches the head. Then one arming a cycle. An
+  // occasion without room waits while more ENDED occasions are to release their slots after this cycle's
+  // release, so that the occasions closed here free theirs first. The cycle that finds nothing left to
+  // arm sets up the block and acknowledges it, the first one already when there is nothing to arm. A cut
+  // waits for the write pipeline to drain and is acknowledged in the cycle it aborts the ARMED occasions.
   wire drained        = ~w1_valid_q & ~w2_valid_q & ~out_valid_q;
   wire q_cut          = q_event & q_data[11];
-  wire ev_begin       = ~ev_arm_q & q_valid & q_event & ~q_cut & drained;
+  wire ev_begin       = ~ev_arm_q & q_valid & q_event & ~q_cut;
   wire fft_reset_core = ~ev_arm_q & q_valid & q_cut & drained;
-  wire ev_setup       = ev_arm_q & ~ring_release & (arm_cand == 4'd0);
+  wire ev_setup       = (ev_begin | ev_arm_q) & (arm_cand == 4'd0);
 
   always @(posedge clk) begin
     if (rst)
       ev_arm_q <= 1'b0;
-    else if (ev_begin)
-      ev_arm_q <= 1'b1;
     else if (ev_setup)
       ev_arm_q <= 1'b0;
+    else if (ev_begin)
+      ev_arm_q <= 1'b1;
   end
 
   reg ack_q;
@@ -578,10 +597,14 @@ module grid_writer #(
     q_pop = ev_setup | fft_reset_core | re_drop | (re_serve & re_last);
   end
 
+  // A context closed in the setup cycle itself, or complete with its last writes in flight, is not on
+  // the block.
+  wire [3:0] setup_on = on_block & ~complete & ~(close_now & {4{ev_begin}});
+
   always @(*) begin
     for (n = 0; n < 4; n = n + 1) begin
       pre_fill[n] = fill_q & (fill_pick_q == n[1:0]);
-      pre_load[n] = ev_setup & on_block[n];
+      pre_load[n] = ev_setup & setup_on[n];
       pre_step[n] = step_q[n];
     end
   end
@@ -753,8 +776,8 @@ module grid_writer #(
       end
       if (ev_setup) begin
         for (n = 0; n < 4; n = n + 1) begin
-          blk_on_q[n] <= on_block[n];
-          if (on_block[n]) begin
+          blk_on_q[n] <= setup_on[n];
+          if (setup_on[n]) begin
             t9_q[n]     <= {ev_symbol[1:0] - first_q[n][1:0], 3'd0} + {3'd0, ev_symbol[1:0] - first_q[n][1:0]};
             rb_pos_q[n] <= span_q[n] - 3'd1;
             if ({1'b0, ev_symbol} == {1'b0, first_q[n]} + {3'd0, duration_q[n]} - 5'd1)
@@ -843,6 +866,7 @@ module grid_writer #(
   generate
     for (g = 0; g < 4; g = g + 1) begin : g_ctx_out
       assign ctx_armed[g]              = is_armed[g];
+      assign ctx_pending[g]            = is_pending[g];
       assign ctx_carrier[2*g+1:2*g]    = carrier_q[g];
       assign ctx_slot[5*g+4:5*g]       = slot_q[g];
       assign ctx_first[4*g+3:4*g]      = first_q[g];

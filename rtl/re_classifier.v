@@ -13,6 +13,7 @@ module re_classifier (
 
   // occasion contexts
   input  wire [3:0]    ctx_armed,
+  input  wire [3:0]    ctx_pending,
   input  wire [7:0]    ctx_carrier,
   input  wire [19:0]   ctx_slot,
   input  wire [15:0]   ctx_first,
@@ -39,7 +40,7 @@ module re_classifier (
   output wire          wq_valid,
   input  wire          wq_ready,
   output wire          wq_event,        // block start (carrier, slot and symbol in wq_data[10:0]) or cut (wq_data[11])
-  output wire [3:0]    wq_mask,
+  output wire [3:0]    wq_mask,         // a block start's contexts on the block, which alone may be armed
   output wire [3:0]    wq_index,        // data RE index d within the REG
   output wire [63:0]   wq_data,
   input  wire          block_ack,
@@ -55,8 +56,7 @@ module re_classifier (
 
   localparam [1:0] ST_DISCARD = 2'd0;
   localparam [1:0] ST_RUN     = 2'd1;
-  localparam [1:0] ST_WAIT    = 2'd2;
-  localparam [1:0] ST_LATCH   = 2'd3;
+  localparam [1:0] ST_FIRST   = 2'd2;
 
   integer n;
   integer m;
@@ -89,16 +89,19 @@ module re_classifier (
   // A gap entry that starts a block only says that the previous block lost REs. A cut entry marks
   // an FFT reset and goes to the writer like a block start, so that the writer aborts its occasions
   // after every earlier RE has been written.
-  reg  cut_wait_q;
-  wire block_go   = (state_q == ST_WAIT) & block_ack & ~cut_wait_q;
-  wire cut_done   = (state_q == ST_WAIT) & block_ack & cut_wait_q;
-  wire latching   = block_go | (state_q == ST_LATCH);
-  wire take_gap   = in_valid_q & in_gap & ~in_first & ~in_cut & (state_q != ST_WAIT) & (state_q != ST_LATCH);
-  wire take_start = in_valid_q & in_first & ((state_q == ST_RUN) | (state_q == ST_DISCARD));
-  wire take_cut   = in_valid_q & in_cut & ((state_q == ST_RUN) | (state_q == ST_DISCARD));
+  // The block's REs follow its block start into the writer's queue at once, and the writer masks them
+  // with the contexts it has armed. Only the next block start or cut waits for block_ack, because the
+  // writer keeps one event's fields in registers.
+  reg  event_out_q;
+  wire first_data = (state_q == ST_FIRST);
+  wire event_free = ~event_out_q;
+  wire take_gap   = in_valid_q & in_gap & ~in_first & ~in_cut & ~first_data;
+  wire take_start = in_valid_q & in_first & ~first_data & event_free;
+  wire take_cut   = in_valid_q & in_cut & ~first_data & event_free;
   wire take_drop  = in_valid_q & ~in_gap & ~in_first & ~in_cut & (state_q == ST_DISCARD);
-  wire take_data  = in_valid_q & (((state_q == ST_RUN) & ~in_first & ~in_gap & ~in_cut) | latching);
-  wire consume    = (~stall & (take_gap | take_drop | take_data)) | cut_done;
+  wire take_data  = in_valid_q & (((state_q == ST_RUN) & ~in_first & ~in_gap & ~in_cut) | first_data);
+  wire latching   = ~stall & take_start;
+  wire consume    = ~stall & (take_gap | take_drop | take_data | take_cut);
 
   assign rd_pop = active & rd_valid & (~in_valid_q | consume);
   assign set_fifo_overflow = ~stall & (take_gap | ((take_start | take_cut) & in_gap));
@@ -121,29 +124,23 @@ module re_classifier (
   always @(posedge clk) begin
     if (rst)
       state_q <= ST_DISCARD;
-    else if (cut_done)
-      state_q <= ST_DISCARD;
     else if (~stall) begin
-      case (state_q)
-        ST_DISCARD: if (take_start | take_cut) state_q <= ST_WAIT;
-        ST_RUN: begin
-          if (take_start | take_cut)
-            state_q <= ST_WAIT;
-          else if (take_gap)
-            state_q <= ST_DISCARD;
-        end
-        ST_WAIT:  if (block_ack) state_q <= ST_RUN;
-        default:  state_q <= ST_RUN;
-      endcase
-    end else if (block_go)
-      state_q <= ST_LATCH;
+      if (take_cut)
+        state_q <= ST_DISCARD;
+      else if (take_start)
+        state_q <= ST_FIRST;
+      else if (first_data)
+        state_q <= ST_RUN;
+      else if (take_gap)
+        state_q <= ST_DISCARD;
+    end
   end
 
   always @(posedge clk) begin
-    if (rst)
-      cut_wait_q <= 1'b0;
+    if (rst | block_ack)
+      event_out_q <= 1'b0;
     else if (~stall & (take_start | take_cut))
-      cut_wait_q <= take_cut;
+      event_out_q <= 1'b1;
   end
 
   // BLOCK LATCH
@@ -167,7 +164,7 @@ module re_classifier (
   always @(*) begin
     for (n = 0; n < 4; n = n + 1) begin
       last_next = {1'b0, ctx_first[4*n +: 4]} + {3'd0, ctx_duration[2*n +: 2]};
-      ctx_on_next[n] = ctx_armed[n] & (ctx_carrier[2*n +: 2] == in_carrier) & (ctx_slot[5*n +: 5] == in_slot)
+      ctx_on_next[n] = (ctx_armed[n] | ctx_pending[n]) & (ctx_carrier[2*n +: 2] == in_carrier) & (ctx_slot[5*n +: 5] == in_slot)
                      & (in_symbol >= ctx_first[4*n +: 4]) & ({1'b0, in_symbol} < last_next);
     end
     for (n = 0; n < 8; n = n + 1) begin
@@ -199,7 +196,7 @@ module re_classifier (
     end
   end
 
-  assign block_valid   = block_go;
+  assign block_valid   = latching;
   assign block_carrier = in_carrier;
   assign block_slot    = in_slot;
   assign block_symbol  = in_symbol;
@@ -210,10 +207,10 @@ module re_classifier (
   reg [5:0] group_q;       // rb / 6, the bitmap bit
   reg [2:0] group_pos_q;   // rb mod 6
 
-  wire [8:0] rb_now        = latching ? 9'd0 : rb_q;
-  wire [3:0] sc_now        = latching ? 4'd0 : sc_q;
-  wire [5:0] group_now     = latching ? 6'd0 : group_q;
-  wire [2:0] group_pos_now = latching ? 3'd0 : group_pos_q;
+  wire [8:0] rb_now        = first_data ? 9'd0 : rb_q;
+  wire [3:0] sc_now        = first_data ? 4'd0 : sc_q;
+  wire [5:0] group_now     = first_data ? 6'd0 : group_q;
+  wire [2:0] group_pos_now = first_data ? 3'd0 : group_pos_q;
 
   always @(posedge clk) begin
     if (~stall & take_data) begin
@@ -266,19 +263,21 @@ module re_classifier (
       s2_data_q     <= (take_start | take_cut) ? {116'd0, take_cut, in_carrier, in_slot, in_symbol} : in_data;
       s2_rb_q       <= rb_now;
       s2_sc_q       <= sc_now;
-      s2_ctx_rb_q   <= ctx_rb_hit & (latching ? ctx_on_next : ctx_on_q);
+      s2_ctx_rb_q   <= take_start ? ctx_on_next : take_cut ? 4'd0 : ctx_rb_hit & ctx_on_q;
     end
   end
 
   // STAGE 3: TAGS
   reg        s3_first_q;
   reg        s3_dmrs_q;
+  reg [1:0]  s3_carrier_q;     // the next block is latched while this RE is in flight
+  reg [3:0]  s3_symbol_q;
   reg [3:0]  s3_index_q;
   reg [127:0] s3_data_q;
   reg [63:0] s3_round_q;
 
   wire       dmrs_sc      = (s2_sc_q == 4'd1) | (s2_sc_q == 4'd5) | (s2_sc_q == 4'd9);
-  wire [3:0] coreset_data = dmrs_sc ? 4'd0 : (s2_ctx_rb_q & ctx_armed);
+  wire [3:0] coreset_data = dmrs_sc ? 4'd0 : (s2_ctx_rb_q & (ctx_armed | ctx_pending));
 
   reg [7:0] pd_cover;
   reg       rm_hit;
@@ -332,9 +331,11 @@ module re_classifier (
   always @(posedge clk) begin
     if (~stall) begin
       s3_event_q <= s2_event_q;
-      s3_mask_q  <= s2_event_q ? 4'd0 : coreset_data;
+      s3_mask_q  <= s2_event_q ? s2_ctx_rb_q : coreset_data;
       s3_pdsch_q <= pdsch_tag;
       s3_first_q <= ~pdsch_seen_q;
+      s3_carrier_q <= blk_carrier_q;
+      s3_symbol_q  <= blk_symbol_q;
       s3_dmrs_q  <= (pd_cover & pd_dmrs_on_q) != 8'd0;
       s3_index_q <= data_index;
       s3_data_q  <= s2_data_q;
@@ -363,10 +364,10 @@ module re_classifier (
   assign px_valid   = s3_valid_q & s3_pdsch_q & ~stall;
   assign px_first   = s3_first_q;
   assign px_dmrs    = s3_dmrs_q;
-  assign px_carrier = blk_carrier_q;
-  assign px_symbol  = blk_symbol_q;
+  assign px_carrier = s3_carrier_q;
+  assign px_symbol  = s3_symbol_q;
   assign px_data    = s3_data_q;
 
-  assign busy = in_valid_q | s2_valid_q | s3_valid_q | (state_q == ST_WAIT) | (state_q == ST_LATCH);
+  assign busy = in_valid_q | s2_valid_q | s3_valid_q | event_out_q;
 
 endmodule

@@ -288,6 +288,7 @@ module redm #(
 
   // CLASSIFIER AND PDSCH COMPACTION
   wire [3:0]   ctx_armed;
+  wire [3:0]   ctx_pending;
   wire [7:0]   ctx_carrier;
   wire [19:0]  ctx_slot;
   wire [15:0]  ctx_first;
@@ -316,6 +317,7 @@ module redm #(
     .rd_pop            (fifo_pop),
     .set_fifo_overflow (set_fifo_overflow),
     .ctx_armed         (ctx_armed),
+    .ctx_pending       (ctx_pending),
     .ctx_carrier       (ctx_carrier),
     .ctx_slot          (ctx_slot),
     .ctx_first         (ctx_first),
@@ -507,6 +509,7 @@ module redm #(
     .res_first_cand     (res_first_cand),
     .res_num_cand       (res_num_cand),
     .ctx_armed          (ctx_armed),
+    .ctx_pending        (ctx_pending),
     .ctx_carrier        (ctx_carrier),
     .ctx_slot           (ctx_slot),
     .ctx_first          (ctx_first),
