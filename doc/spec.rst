@@ -155,26 +155,30 @@ The classifier pops at most one entry a cycle. It keeps the subcarrier index
 ``k`` (0 at ``fft_first``), ``rb = k / 12`` and ``sc = k mod 12``.
 
 - An entry with ``fft_first`` starts a block (one carrier-symbol). The
-  classifier passes a block-start event (carrier, slot, symbol) to the grid
-  writer and waits until the writer has applied it (arming, missing and
-  closing) before it tags the first RE. No second block start enters the
-  writer's queue before the writer acknowledges the first (``block_ack``).
+  classifier latches the block's tags and passes a block-start event
+  (carrier, slot, symbol and the contexts on the block) to the grid writer.
+  A context is on the block when it is PENDING or ARMED, its carrier and slot
+  are the block's and the symbol lies in its CORESET symbols. The block's REs
+  follow the event into the writer's queue at once. No second block start or
+  cut enters the queue before the writer acknowledges the first
+  (``block_ack``), so the classifier holds the next block's first entry until
+  then.
 - An entry with ``gap`` set and ``fft_first`` clear is treated as lost data:
   the classifier discards it and the rest of the block, as after a reset. An
   entry with both set starts its block normally (only the previous block lost
   REs).
 - A cut entry goes to the writer's queue as an event, like a block start, and
-  the classifier waits for its ``block_ack`` too. It then discards entries
-  until the next ``fft_first``. A cut raises ``fifo_overflow`` only when it
-  carries ``gap``.
-- The writer applies a block start only when its input queue ahead of the
-  event and its write pipeline are empty, so every RE of earlier blocks has
-  been written before closing is decided. The classifier holds the block's
-  first RE for at most 19 core cycles: 8 for four queued REs with two owners
-  each, 3 for the write pipeline, 1 for closing and missing, 4 for the ring's
-  releases and the armings together (each context is released or armed at
-  most once), 1 for the setup and 2 for the acknowledgement and the latch.
-  The FIFO absorbs it (see Sizes and margins).
+  the classifier then discards entries until the next ``fft_first``. A cut
+  raises ``fifo_overflow`` only when it carries ``gap``.
+- The writer applies a block start when it reaches the head of its queue, so
+  every RE of earlier blocks has been served before closing is decided.
+  Writes still in the write pipeline count toward their context's
+  ``n * 54``. The writer arms only contexts that the event names, and it
+  writes an RE only for the contexts that it has armed. A block start takes
+  the writer one cycle when nothing is to be armed (closing, missing and the
+  setup), and otherwise one for closing and missing, one for each occasion
+  armed or skipped, the cycles in which an occasion without room waits for
+  the ring's releases, and one for the setup (see Sizes and margins).
 - An RE is CORESET data for context ``x`` when ``x`` is ARMED, its carrier is
   the RE's carrier, the symbol lies in its CORESET symbols, bit ``rb / 6`` of
   its frequency bitmap is set and ``sc`` is not 1, 5 or 9. REs at ``sc`` 1, 5
@@ -187,9 +191,11 @@ The classifier pops at most one entry a cycle. It keeps the subcarrier index
   patterns, as the network does.
 - Every other RE is unused and dropped.
 
-CORESET data REs go to the grid writer with a 4-bit context mask. When the
-writer's input queue (4 REs) is full the classifier stalls and the FIFO
-absorbs the delay. The classifier never waits on ``pdsch_ready``.
+The REs of the contexts on the block that lie in their CORESET RBs and are
+not DMRS go to the grid writer with a 4-bit context mask. The writer takes one
+cycle for each ARMED context in the mask, and one for an RE with none. When
+the writer's input queue (4 entries) is full the classifier stalls and the
+FIFO absorbs the delay. The classifier never waits on ``pdsch_ready``.
 
 PDSCH compaction
 ----------------
@@ -236,11 +242,13 @@ Block starts are ordered by their time ``T = 14 * slot + symbol`` modulo 280
 
 1. Closing. Every ARMED context whose last CORESET symbol has already started
    in an earlier block, or whose last CORESET symbol time ``T`` is past, ends
-   as DROPPED (some RE was lost).
+   as DROPPED (some RE was lost), unless its writes, those in flight
+   included, have reached ``n * 54``.
 2. Arming. Every PENDING context of carrier ``c`` with slot ``s`` and first
-   symbol ``l`` is armed if the ring has ``n * 54`` free slots (``n`` used
-   CCEs) and carrier ``c`` has fewer than two ARMED contexts. Otherwise it is
-   SKIPPED. Contexts are taken in the order their commands were accepted.
+   symbol ``l`` that the block-start event names is armed if the ring has
+   ``n * 54`` free slots (``n`` used CCEs) and carrier ``c`` has fewer than
+   two ARMED contexts with writes still to come. Otherwise it is SKIPPED.
+   Contexts are taken in the order their commands were accepted.
 3. Missing. Every PENDING context, of any carrier, whose first CORESET symbol
    time ``T`` is past is MISSED.
 
@@ -251,10 +259,12 @@ ends every ARMED context that has fewer writes as ABORTED, when it reaches
 the head of the writer's queue with no write in flight.
 
 Closing can end the oldest armed contexts, and their slots are released one
-context a cycle from the cycle after closing. Arming waits while a release is
-under way, so the slots of every context closed at the block start that is
-the oldest, or behind only contexts that closing also ended, are free before
-the first arming is judged. A context closed behind an older one that is still
+context a cycle from the cycle after closing. The slots released in a cycle
+count as free in it, and an occasion without room waits while more ENDED
+occasions are to release theirs after that cycle. So the slots of every
+context closed at the block start that is the oldest, or behind only contexts
+that closing also ended, are free before an occasion is skipped for want of
+room. A context closed behind an older one that is still
 held (being gathered, say) keeps its slots until that one is released.
 
 CLOSED contexts are gathered one at a time in arming order. The gather of an
@@ -505,20 +515,34 @@ Sizes and margins
 - Reorder buffer: 128 entries cover the four-cycle grant-to-write latency, the
   window and the lane queue many times over. A lane stall only stops that
   lane's engine once its 128 credits are taken.
-- FIFO: 16 entries. The core side drains at one RE a cycle against one RE
-  every two cycles written, so the FIFO fills while the classifier is held,
-  for at most 19 core cycles at a block start. The held cycles add 10 entries
-  at the full rate. About 5 more are in flight between the two pointer views
-  (the write pointer's synchronizer and the pop, then the read pointer's
-  synchronizer into ``fft_clk``), so 15 of the 16 are taken in the worst case
-  from an empty FIFO, and 16 if both synchronizers resolve late. With 8
-  entries a block start with two armings lost REs. The bound assumes that the
-  FIFO has drained since the last block start. A block of one RB whose data
-  REs two occasions share costs the writer 25 core cycles (18 writes and 7
-  for the block start) against 24 of input, so a run of such blocks adds
-  about half an entry a block. Such runs last at most the 3 symbols of a pair
-  of occasions unless a new pair is armed at once behind it, which we have
-  not measured.
+- Block start: one writer cycle for closing and missing, one for each
+  occasion armed or skipped, one for each release that an occasion without
+  room waits behind while more follow, and one for the setup, which is the
+  first cycle when nothing is to be armed. Each context is armed, skipped or
+  released at most once, and the cycle of the last release also decides, so a
+  block start takes at most 5 cycles, or 6 when the event names all four
+  contexts. Then no context was ARMED in the block before.
+- FIFO: 16 entries. The FFT sends an RE every 1.996 core cycles at the
+  fastest (``fft_clk`` 0.2% above half the core rate). The writer takes at
+  most 2 cycles for an RE (two ARMED occasions of its carrier) and none for
+  DMRS, PDSCH and unused REs, so a block of ``R`` REs (``R`` at least 12)
+  costs it at most ``1.5 * R`` cycles of writes and its block start. That is
+  at most 23 cycles for 12 REs against 23.95 of input, and a 6-cycle block
+  start follows a block without writes, which leaves the writer idle. The
+  core side therefore gains on every block, so no backlog builds up over any
+  run of blocks, whatever came before. The three DMRS REs of a block's last
+  RB give back 6 cycles before the next block start, so the work waiting at
+  any time is at most one block start and the RE in service, 8 cycles. The
+  writer's 4-entry queue and the classifier's three stages hold it, and the
+  FIFO carries REs only across the clock boundary. The pointer
+  synchronizers and the pop keep up to about 5 entries in flight as the write
+  side sees them, so at least 11 of the 16 are spare.
+- PDSCH latency: an RE is sampled into the port register, written into the
+  FIFO on the next ``fft_clk`` edge, and its write pointer crosses in 2 core
+  cycles. The pop, the classifier's stages, the PDSCH buffer and the port
+  transfer take 5 more, and the clock phase up to one. Waiting behind the
+  writer adds at most 8 core cycles, so with ``pdsch_ready`` high every PDSCH
+  RE has left the port within 10 ``fft_clk`` cycles of being sampled.
 
 Gather core ports
 -----------------
