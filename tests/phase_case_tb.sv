@@ -21,6 +21,8 @@ module phase_case_tb;
   int fast_ppm = 2000;
   int ready_lanes = 0;                    // lanes whose ready drops at random
   int ready_percent = 70;
+  int fifo_view_limit = 5;                // FIFO entries in flight as the write side sees them
+  real latency_limit = 10.0;              // fft_clk cycles from the port register to the PDSCH transfer
   int core_half_ps = 509;
   longint fft_half_fs;
   int fft_offset_ps;
@@ -52,6 +54,8 @@ module phase_case_tb;
     void'($value$plusargs("fast_ppm=%d", fast_ppm));
     void'($value$plusargs("ready_lanes=%h", ready_lanes));
     void'($value$plusargs("ready_percent=%d", ready_percent));
+    void'($value$plusargs("fifo_view_limit=%d", fifo_view_limit));
+    void'($value$plusargs("latency_limit=%f", latency_limit));
     random_state = next_random(32'h2545f491 ^ (seed * 32'h9e3779b9));
     ppm = int'(random_state % (slow_ppm + fast_ppm + 1)) - fast_ppm;
     fft_half_fs = longint'(2 * core_half_ps) * (1000000 + ppm) / 1000;
@@ -91,6 +95,7 @@ module phase_case_tb;
   logic cfg_last = 1'b0;
   logic [31:0] cfg_data = '0;
   logic [4:0] pdcch_ready = 5'h1f;
+  logic pdsch_ready = 1'b1;               // held high, which the latency bound assumes
 
   wire cfg_ready;
   wire status_valid;
@@ -140,7 +145,7 @@ module phase_case_tb;
     .pdcch_occ      (pdcch_occ),
     .pdcch_data     (pdcch_data),
     .pdsch_valid    (pdsch_valid),
-    .pdsch_ready    (1'b1),
+    .pdsch_ready    (pdsch_ready),
     .pdsch_first    (pdsch_first),
     .pdsch_dmrs     (pdsch_dmrs),
     .pdsch_carrier  (pdsch_carrier),
@@ -339,6 +344,69 @@ module phase_case_tb;
     idle_cycles = moved ? 0 : idle_cycles + 1;
   end
 
+  // FIFO FILL
+  // The view counts the entry in the write register, because the write side's full check counts it too.
+  function automatic logic [4:0] gray_to_binary(logic [4:0] gray);
+    logic [4:0] value;
+    value[4] = gray[4];
+    for (int b = 3; b >= 0; b--)
+      value[b] = value[b + 1] ^ gray[b];
+    return value;
+  endfunction
+
+  int fifo_view_peak = 0;
+  int fifo_held_peak = 0;
+
+  always @(posedge fft_clk)
+    if (!dut.u_fft_fifo.core_reset_fft) begin
+      int view;
+      view = int'(5'(dut.u_fft_fifo.wr_ptr_next - gray_to_binary(dut.u_fft_fifo.rd_gray_sync)));
+      if (view > fifo_view_peak)
+        fifo_view_peak = view;
+    end
+
+  always @(posedge fft_clk or posedge core_clk)
+    if (!dut.u_fft_fifo.core_reset_fft && !dut.u_fft_fifo.core_reset) begin
+      int held;
+      held = int'(5'(dut.u_fft_fifo.wr_ptr_q - dut.u_fft_fifo.rd_ptr_q));
+      if (held > fifo_held_peak)
+        fifo_held_peak = held;
+    end
+
+  // PDSCH LATENCY
+  // REs are matched by their data, which the cases draw at random. Only the filler REs repeat
+  // (all zero), and they are never forwarded.
+  realtime sampled_at [logic [127:0]][$];
+  realtime latency_peak = 0.0;
+  int latency_count = 0;
+  int ready_low_cycles = 0;
+
+  always @(posedge fft_clk)
+    if (core_rst_n && fft_rst_n && fft_valid)
+      sampled_at[fft_data].push_back($realtime);
+
+  always @(posedge core_clk)
+    if (core_rst_n) begin
+      if (!pdsch_ready)
+        ready_low_cycles++;
+      if (pdsch_valid === 1'b1 && pdsch_ready && sampled_at.exists(pdsch_data) && sampled_at[pdsch_data].size() > 0) begin
+        realtime latency;
+        latency = ($realtime - sampled_at[pdsch_data].pop_front()) * 1.0e6 / (2 * fft_half_fs);
+        if (latency > latency_peak)
+          latency_peak = latency;
+        latency_count++;
+      end
+    end
+
+  function automatic string bound_failures();
+    string text = "";
+    if (fifo_view_peak > fifo_view_limit)
+      text = $sformatf("fifo view %0d above %0d", fifo_view_peak, fifo_view_limit);
+    if (ready_low_cycles == 0 && latency_peak > latency_limit)
+      text = {text, text.len() > 0 ? ", " : "", $sformatf("latency %.2f above %.1f fft cycles", latency_peak, latency_limit)};
+    return text;
+  endfunction
+
   // END OF RUN
   function automatic bit all_consumed();
     for (int i = 0; i < 5; i++)
@@ -347,6 +415,7 @@ module phase_case_tb;
   endfunction
 
   task automatic finish_run(string reason);
+    string failures;
     if (reason.len() > 0)
       $display("stopped: %s", reason);
     for (int i = 0; i < 5; i++)
@@ -357,10 +426,20 @@ module phase_case_tb;
       $display("status_flags %h, expected %h", status_flags, flags_list[0]);
       errors++;
     end
-    if (reason.len() == 0 && errors == 0 && setup_errors == 0 && all_consumed())
+    $display("FIGURE fifo_view_peak %0d", fifo_view_peak);
+    $display("FIGURE fifo_held_peak %0d", fifo_held_peak);
+    if (latency_count == 0)
+      $display("FIGURE pdsch_latency_fft none, no PDSCH RE left the port");
+    else if (ready_low_cycles > 0)
+      $display("FIGURE pdsch_latency_fft %.2f over %0d REs, not judged, pdsch_ready low in %0d cycles", latency_peak,
+               latency_count, ready_low_cycles);
+    else
+      $display("FIGURE pdsch_latency_fft %.2f over %0d REs", latency_peak, latency_count);
+    failures = bound_failures();
+    if (reason.len() == 0 && errors == 0 && setup_errors == 0 && all_consumed() && failures.len() == 0)
       $display("PHASE PASS %s seed %0d", test, seed);
     else
-      $display("PHASE FAIL %s seed %0d", test, seed);
+      $display("PHASE FAIL %s seed %0d%s%s", test, seed, failures.len() > 0 ? ": " : "", failures);
     $finish;
   endtask
 
