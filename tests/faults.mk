@@ -3,7 +3,8 @@
 # again in a case player whose FFT clock drifts through every phase, and the FFT reset's fall is swept over two
 # blocks in a bench of its own. The time of a MISSED report and the wait of a command for a free context are
 # checked at the ports by a bench of their own, and the arbiter's pointers by one more gather unit case. Every
-# test prints one PASS or FAIL line, and the target fails on any FAIL.
+# test prints one PASS or FAIL line, and the target fails on any FAIL. A phase test's line also gives the largest
+# FIFO fill and PDSCH latency over its seeds.
 FAULT_BUILD := $(BUILD)/faults
 FAULT_RUNS  := $(FAULT_BUILD)/runs
 FAULT_CASES := fifo_hold fifo_pair fifo_rb shared_close/seed=1 bundle_tail ring_release pair_chain \
@@ -42,9 +43,21 @@ $(FAULT_BUILD)/occasion/Voccasion: tests/occasion_wait_tb.sv $(BENCH_MODELS) $(B
 
 # fault_line(TEST, FAILED SEEDS OR RUNS, WHAT RAN, LOG)
 define fault_line
-	if [ -z "$(2)" ]; then printf 'PASS  %-20s %s\n' $(1) "$(3)"; \
-	else printf 'FAIL  %-20s %s, failed:%s  %s\n' $(1) "$(3)" "$(2)" $(4); echo $(1) >> $(FAULT_RUNS)/failed; fi
+	if [ -z "$(2)" ]; then printf 'PASS  %-21s %s\n' $(1) "$(3)"; \
+	else printf 'FAIL  %-21s %s, failed:%s  %s\n' $(1) "$(3)" "$(2)" $(4); echo $(1) >> $(FAULT_RUNS)/failed; fi
 endef
+
+# Largest FIGURE value of each kind over a phase test's logs
+FAULT_FIGURES = \
+  function largest(name) { return (name in seen) ? peak[name] : "none" } \
+  $$1 == "FIGURE" && $$3 ~ /^[0-9.]+$$/ { seen[$$2] = 1; if ($$3 + 0 > peak[$$2]) peak[$$2] = $$3 + 0 } \
+  /^FIGURE pdsch_latency_fft .*not judged/ { unjudged++ } \
+  END { \
+    printf "fifo view <= %s, held <= %s", largest("fifo_view_peak"), largest("fifo_held_peak"); \
+    if ("pdsch_latency_fft" in seen) printf ", latency <= %.2f fft cycles", peak["pdsch_latency_fft"]; \
+    else printf ", no PDSCH RE"; \
+    if (unjudged) printf " (not judged in %d seeds)", unjudged \
+  }
 
 # fault_phase(CASE, SEEDS, PLUSARGS)
 define fault_phase
@@ -54,7 +67,9 @@ define fault_phase
 	for seed in $$(seq 1 $(2)); do \
 	  grep -v '^- ' $(FAULT_RUNS)/$(1)_phase_$$seed.log | tail -n 1 | grep -q '^PHASE PASS' || failed="$$failed $$seed"; \
 	done; \
-	$(call fault_line,$(1)_phase,$$failed,$(2) seeds,$(FAULT_RUNS)/$(1)_phase_SEED.log)
+	figures=$$(for seed in $$(seq 1 $(2)); do cat $(FAULT_RUNS)/$(1)_phase_$$seed.log; done | awk '$(FAULT_FIGURES)'); \
+	what="$(2) seeds, $$figures"; \
+	$(call fault_line,$(1)_phase,$$failed,$$what,$(FAULT_RUNS)/$(1)_phase_SEED.log)
 endef
 
 fault-bench: $(BENCH_BUILD)/verilator/Vredm_tb $(FAULT_BUILD)/phase/Vphase $(FAULT_BUILD)/reset/Vreset \
