@@ -290,7 +290,102 @@ block of symbol 5 of slot 6.
 Results on the mended RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Not run yet.
+We ran ``make fault-bench`` at 4 threads on the RTL of commit bbe68e5, whose
+RTL last changed in 15caa83. Every test passes, the two chain cases included,
+and it took 71 s from a clean build folder::
+
+    PASS  fifo_hold             locked bench
+    PASS  fifo_pair             locked bench
+    PASS  fifo_rb               locked bench
+    PASS  shared_close          locked bench
+    PASS  bundle_tail           locked bench
+    PASS  ring_release          locked bench
+    PASS  pair_chain            locked bench
+    PASS  pair_chain_long       locked bench
+    PASS  fifo_pair_phase       16 seeds, fifo view <= 5, held <= 3, latency <= 6.53 fft cycles
+    PASS  shared_close_phase    24 seeds, fifo view <= 5, held <= 3, no PDSCH RE
+    PASS  pair_chain_phase      16 seeds, fifo view <= 4, held <= 2, latency <= 6.01 fft cycles
+    PASS  pair_chain_long_phase 16 seeds, fifo view <= 5, held <= 3, latency <= 6.01 fft cycles
+    PASS  reset_cut             seeds 1 2 3
+    PASS  missed_at_block       port bench
+    PASS  queue_full            port bench
+    PASS  gather_pointer        gather bench
+    fault-bench: every test passed
+
+In both cases every PDSCH RE comes out (168 and 1,176), ``fifo_overflow``
+stays clear and ``status_flags`` ends at 80, in the locked bench and at every
+seed. A block's REs no longer wait behind its block start, so the FIFO does
+not fill across the chain.
+
+FIFO fill and PDSCH latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification derives two bounds in Sizes and margins, and the case
+player measures both in every phase run:
+
+- FIFO view. The write side counts an entry from the cycle it sits in the
+  write register, as its full check does, until its pop shows through the
+  read-pointer synchronizer. The count is sampled at every ``fft_clk`` edge.
+  The specification keeps it to about 5, which leaves at least 11 of the 16
+  entries spare, so a run fails when its peak is above 5
+  (``+fifo_view_limit``). The true fill (write pointer less read pointer) is
+  sampled at every edge of either clock and printed without a limit.
+- PDSCH latency. Every PDSCH RE is matched by its data to the ``fft_clk``
+  edge that sampled it with ``fft_valid`` high, and is timed to the
+  ``core_clk`` edge at which it leaves the port. The time is given in periods
+  of the run's ``fft_clk``, and only REs that come out count. With
+  ``pdsch_ready`` high the specification gives at most 10 cycles, so a run
+  fails above 10 (``+latency_limit``).
+
+The latency is judged only in a run where ``pdsch_ready`` stays high, and
+otherwise printed with a note. The case player holds ``pdsch_ready`` high and
+refuses cases with stall events, so all four phase tests are judged
+(``shared_close_phase`` stalls PDCCH lanes 1 and 3 only). ``shared_close``
+forwards no PDSCH and gives no latency. Each run prints its figures before its
+PHASE line, and the line of each phase test gives the largest over its seeds.
+
+========================= ========= ========= ====== ==================
+test                      RTL       FIFO view held   latency (fft_clk)
+========================= ========= ========= ====== ==================
+``pair_chain_phase``      b98e462   16        14     18.08
+\                         bbe68e5   4         2      6.01
+``pair_chain_long_phase`` b98e462   16        14     18.13
+\                         bbe68e5   5         3      6.01
+``fifo_pair_phase``       b98e462   8         6      9.59
+\                         bbe68e5   5         3      6.53
+``shared_close_phase``    b98e462   8         6      none
+\                         bbe68e5   5         3      none
+========================= ========= ========= ====== ==================
+
+On b98e462 we built the case player against that commit's classifier,
+writer and top in a scratch folder outside the tree (the other RTL files are
+unchanged) and ran the target there. Both checks fail at every seed of both
+chain tests. A view of 16 is a full FIFO, at which the write side drops REs
+as recorded above. The lines, without their log paths::
+
+    FAIL  pair_chain_phase      16 seeds, fifo view <= 16, held <= 14, latency <= 18.08 fft cycles, failed: 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+    FAIL  pair_chain_long_phase 16 seeds, fifo view <= 16, held <= 14, latency <= 18.13 fft cycles, failed: 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+    PHASE FAIL pair_chain seed 3: fifo view 16 above 5, latency 18.08 above 10.0 fft cycles
+    PHASE FAIL pair_chain_long seed 16: fifo view 16 above 5, latency 18.13 above 10.0 fft cycles
+
+The FIFO check also fails every seed of ``fifo_pair_phase`` and
+``shared_close_phase`` on b98e462, with a view of 7 or 8 and no RE lost,
+where both passed before the check. That RTL held the classifier at each
+block start, and the bound is derived for the RTL that does not.
+
+On bbe68e5 the view reaches 5 but never passes it. That happens in 4 of the
+16 ``fifo_pair_phase`` seeds (0.5 % to 0.9 % fast), 4 of the 24
+``shared_close_phase`` seeds (0.6 % to 0.9 % fast) and seeds 5 and 16 of
+``pair_chain_long_phase``
+(0.14 % and 0.16 % fast), so the check has no margin left at its limit. In
+those runs the peak is 4 when the entry in the write register is not counted.
+The true fill never passes 3, and the longest latency leaves 3.5 cycles of
+the 10.
+
+The monitors add about 7 % to the processor time of the phase runs, about
+1 s of the target at 4 threads. From a clean build folder the target took
+71 s and 84 s in two runs, against 74 s before the monitors, which is within
+the spread between runs.
 
 Not run or open
 ~~~~~~~~~~~~~~~
@@ -307,3 +402,5 @@ Not run or open
   so it is not tested.
 - Gate-level and four-state runs of the new cases. Neither case is among the
   sign-off's bench runs.
+- The fill and latency checks run in the case player only, not in the locked
+  bench, and no run judges the latency while ``pdsch_ready`` stalls.
