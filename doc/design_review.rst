@@ -719,3 +719,77 @@ that follow it answer the rows below.
      - low
      - Edited.
      - documents
+
+Review of the block-start change
+--------------------------------
+
+Chains of one-RB blocks that pairs of occasions share overflowed the FIFO at
+b98e462, so commit 15caa83 lets a block's REs follow its block start into the
+writer's queue, and the writer arms only the contexts that the event names
+and counts writes in flight. A reader with the requirements and the changed
+specification and interface specification alone worked cases through the
+change. The documents that follow it answer the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - BS-1
+     - The classifier section still called an RE CORESET data only for an
+       ARMED context, so a one-CCE occasion's first block, tagged while the
+       occasion is PENDING, would be dropped and the occasion DROPPED.
+     - medium
+     - The rule names the contexts on the block, PENDING or ARMED, and the
+       writer stores for those ARMED when it serves the RE, as the RTL does.
+     - every case of ``make bench`` with an occasion, since each occasion's
+       first block is now tagged while it is PENDING
+   * - BS-2
+     - "Waits while more ENDED occasions are to release theirs" reads as a
+       wait for a whole gather when a DROPPED occasion sits behind one that
+       is being gathered, which would stop the writer for about 1,800 cycles
+       and overflow the FIFO.
+     - medium
+     - The rule says that an occasion waits only while a release is under
+       way and the next context in arming order has ENDED too. The writer
+       decides at once when the oldest is still held.
+     - ``ring_release`` in ``make fault-bench``
+   * - BS-3
+     - The FIFO derivation had wrong steps: ``1.5 * R`` writes fails at 13
+       REs, a 6-cycle block start with two armings loses up to 0.1 cycles on
+       a short block, the block before it can have held an ARMED occasion,
+       and the DMRS give back 5.99 cycles, not 6.
+     - low
+     - Rewritten on ``2 * R - 6 * floor(R / 12)`` writes and on the rule
+       that a losing block start is followed by one that names at most two
+       contexts.
+     - the FIFO view check of the phase runs in ``make fault-bench``
+   * - BS-4
+     - The interface said that runs of 1 to 4 REs overflow the FIFO, which
+       the 1-cycle block start no longer makes true for every such run.
+     - low
+     - It says that shorter blocks can overflow.
+     - documents
+   * - BS-5
+     - The rest paragraph blamed a block-start hold that is gone.
+     - low
+     - It names a last block of fewer than 12 REs after a block start with
+       armings, which delays the last RE by up to about 6 cycles.
+     - documents
+   * - BS-6
+     - The RTL freeze table had no row for the change.
+     - low
+     - Added, with its reason.
+     - documents
+   * - BS-7
+     - Two meets that the change moves were not listed: candidates ready
+       near an occasion's first block start, and a gather that ends within a
+       cycle of a block start that needs its slots.
+     - low
+     - Both are listed in the interface's table of meets, with the order
+       free.
+     - documents

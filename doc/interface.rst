@@ -75,8 +75,8 @@ subcarrier index counts from 0 at ``fft_first``, and RB ``k / 12`` is the
 carrier's RB. ``fft_carrier``, ``fft_slot`` and ``fft_symbol`` are read with
 ``fft_first`` and hold for the block. The block absorbs one RE in every
 ``fft_clk`` cycle as long as every block holds at least one RB (12 REs). Each
-block start costs the core a few cycles, so a run of blocks of 1 to 4 REs at
-the full rate overflows the input FIFO; the lost REs are then flagged as
+block start costs the core a few cycles, so a run of shorter blocks at the
+full rate can overflow the input FIFO; the lost REs are then flagged as
 ``fifo_overflow``.
 
 PDCCH lanes
@@ -315,10 +315,12 @@ reset             effect at the ports
 No port accepts a transfer while the logic behind it is in reset:
 ``cfg_ready`` and the ``valid`` outputs are forced low by the synchronized
 reset in the cycle it asserts. The first configuration word can be accepted
-in the first cycle after ``cfg_ready`` rises. REs sent in the 4 ``fft_clk``
-cycles before ``core_rst_n`` falls may be lost with the FIFO's contents, so
-the block they belong to may be cut short. The first reset after power-up must
-include ``core_rst_n``.
+in the first cycle after ``cfg_ready`` rises. REs that have not come out
+when the reset acts are lost with the FIFO and the PDSCH buffer. With
+``pdsch_ready`` high, these are at most the REs sent in the last 11
+``fft_clk`` cycles before ``core_rst_n`` falls, so the block they belong to
+may be cut short. The first reset after power-up must include
+``core_rst_n``.
 
 Where requests meet
 -------------------
@@ -337,6 +339,10 @@ two occasions of one carrier start together      armed in acceptance order while
                                                  the two-per-carrier limit allow
 a table write while a command that uses it is    the command keeps its copied values
 queued
+an occasion's candidates ready within a few      it is armed at that block start or MISSED
+cycles of its first block's start                at the next; the order is free
+a gather that ends within a cycle of a block     its slots count for that block start's
+start whose arming needs them                    arming or not; the order is free
 a flag set and cleared in one cycle              set
 several occasions end in one cycle               reported one per cycle, lowest context
                                                  first; order between them is free

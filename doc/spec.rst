@@ -179,10 +179,11 @@ The classifier pops at most one entry a cycle. It keeps the subcarrier index
   setup), and otherwise one for closing and missing, one for each occasion
   armed or skipped, the cycles in which an occasion without room waits for
   the ring's releases, and one for the setup (see Sizes and margins).
-- An RE is CORESET data for context ``x`` when ``x`` is ARMED, its carrier is
-  the RE's carrier, the symbol lies in its CORESET symbols, bit ``rb / 6`` of
-  its frequency bitmap is set and ``sc`` is not 1, 5 or 9. REs at ``sc`` 1, 5
-  and 9 of a CORESET RB are PDCCH DMRS and are not stored.
+- An RE is CORESET data for context ``x`` when ``x`` is on the block and
+  still PENDING or ARMED, bit ``rb / 6`` of its frequency bitmap is set and
+  ``sc`` is not 1, 5 or 9. The writer stores it for the contexts that are
+  ARMED when it serves the RE. REs at ``sc`` 1, 5 and 9 of a CORESET RB are
+  PDCCH DMRS and are not stored.
 - An RE is PDSCH when an active PDSCH command of its carrier covers its symbol
   and RB and no rate-matching pattern selected by that command covers it. It
   is tagged DMRS when its symbol is set in the DMRS bitmap of a command that
@@ -260,8 +261,9 @@ the head of the writer's queue with no write in flight.
 
 Closing can end the oldest armed contexts, and their slots are released one
 context a cycle from the cycle after closing. The slots released in a cycle
-count as free in it, and an occasion without room waits while more ENDED
-occasions are to release theirs after that cycle. So the slots of every
+count as free in it. An occasion without room waits only while a release is
+under way and the next context in arming order has ENDED too, so it never
+waits for a gather. So the slots of every
 context closed at the block start that is the oldest, or behind only contexts
 that closing also ended, are free before an occasion is skipped for want of
 room. A context closed behind an older one that is still
@@ -496,10 +498,11 @@ full-load workload's. Every clock gate, the FIFO entry gates included, must
 be closed once the block has been at rest for 16 core cycles, at rest meaning
 every input sent and every output taken, counted from the last port
 transfer. The last RE of a case takes about 10 cycles through the FIFO, the
-classifier and the writer when the FIFO holds no backlog, and the 16 cycles
-cover it. A backlog left by a block-start hold delays it by about a cycle an
-entry, so a case that ends within about 20 core cycles of a block start with
-armings can keep the gates open past 16 cycles.
+classifier and the writer when nothing waits ahead of it, and the 16 cycles
+cover it. A block of fewer than 12 REs can end while the writer still works
+on its block start, which delays its last RE by up to about 6 cycles, so a
+case that ends with such a block after a block start with armings can keep
+the gates open past 16 cycles.
 
 Sizes and margins
 -----------------
@@ -517,32 +520,42 @@ Sizes and margins
   lane's engine once its 128 credits are taken.
 - Block start: one writer cycle for closing and missing, one for each
   occasion armed or skipped, one for each release that an occasion without
-  room waits behind while more follow, and one for the setup, which is the
-  first cycle when nothing is to be armed. Each context is armed, skipped or
-  released at most once, and the cycle of the last release also decides, so a
-  block start takes at most 5 cycles, or 6 when the event names all four
-  contexts. Then no context was ARMED in the block before.
+  room waits behind, and one for the setup, which is the first cycle when
+  nothing is to be armed. Each context is armed, skipped or released at most
+  once, and the cycle of the last release also decides, so a block start takes
+  at most 5 cycles, or 6 when the event names all four contexts.
 - FIFO: 16 entries. The FFT sends an RE every 1.996 core cycles at the
   fastest (``fft_clk`` 0.2% above half the core rate). The writer takes at
   most 2 cycles for an RE (two ARMED occasions of its carrier) and none for
-  DMRS, PDSCH and unused REs, so a block of ``R`` REs (``R`` at least 12)
-  costs it at most ``1.5 * R`` cycles of writes and its block start. That is
-  at most 23 cycles for 12 REs against 23.95 of input, and a 6-cycle block
-  start follows a block without writes, which leaves the writer idle. The
-  core side therefore gains on every block, so no backlog builds up over any
+  DMRS, PDSCH and unused REs. A block of ``R`` REs has at least 3 DMRS REs in
+  each of its ``floor(R / 12)`` whole RBs, so it costs the writer at most
+  ``2 * R - 6 * floor(R / 12)`` cycles of writes and its block start. With a
+  block start of at most 5 cycles, a block of 12 REs or more leaves the core
+  side at least 0.9 cycles ahead of its input. A 6-cycle block start that
+  arms two occasions on a block of 12 to 23 REs can lose up to 0.1 cycles.
+  Those occasions are still ARMED or are dropped at the next block start,
+  since such a block cannot complete one, so the next block start names at
+  most two contexts and gains again. No backlog therefore builds up over any
   run of blocks, whatever came before. The three DMRS REs of a block's last
-  RB give back 6 cycles before the next block start, so the work waiting at
-  any time is at most one block start and the RE in service, 8 cycles. The
-  writer's 4-entry queue and the classifier's three stages hold it, and the
-  FIFO carries REs only across the clock boundary. The pointer
-  synchronizers and the pop keep up to about 5 entries in flight as the write
-  side sees them, so at least 11 of the 16 are spare.
-- PDSCH latency: an RE is sampled into the port register, written into the
-  FIFO on the next ``fft_clk`` edge, and its write pointer crosses in 2 core
-  cycles. The pop, the classifier's stages, the PDSCH buffer and the port
-  transfer take 5 more, and the clock phase up to one. Waiting behind the
-  writer adds at most 8 core cycles, so with ``pdsch_ready`` high every PDSCH
-  RE has left the port within 10 ``fft_clk`` cycles of being sampled.
+  RB give back 5.99 cycles before the next block start, so the work waiting
+  at any time is at most about one block start and the RE in service, 8
+  cycles.
+- PDSCH latency: an RE is sampled into the port register, loaded into the
+  FIFO's write register on the next ``fft_clk`` edge and into its entry, with
+  the write pointer, on the edge after. The pointer crosses in 2 core cycles
+  and the clock phase adds up to one. The pop, the classifier's stages, the
+  PDSCH buffer and the port transfer take 5 more, 2 ``fft_clk`` and 8 core
+  cycles in all. The classifier can be held behind the writer's work (at most
+  8 cycles), by the PDSCH pace (one cycle) and while it takes a block's first
+  entry twice, as event and as RE (one cycle). So with ``pdsch_ready`` high
+  every PDSCH RE has left the port within 11 ``fft_clk`` cycles of being
+  sampled.
+- FIFO fill: with the classifier never held, an entry is popped about 1.5
+  ``fft_clk`` cycles after it is written, and the write side sees the pop 2
+  to 3 of its edges later. With the write register, about 5 entries are then
+  taken as the write side sees them. The longest hold of the classifier (10
+  core cycles, above) adds 5, so at most 11 of the 16 entries are taken and
+  no RE is lost.
 
 Gather core ports
 -----------------
@@ -633,12 +646,15 @@ The die was fixed at RTL freeze, and the core has since grown into its
 margins with the 16-entry FIFO (the placement and sign-off run records give
 their runs).
 
-- Core: 283.392 x 177.120 um (1.6:1, long side west to east). Its height is
-  the smallest multiple of the 2.16 um macro grid that holds the placed design
-  (scan flops, clock gates, taps and the macros' 12,640 um2) at no more than
-  52%, and its width is 1.6 times the height on the site grid. The placed
-  design fills 53.0% of it, and one grid step lower would take it to 54.3%.
-  At RTL freeze the core was 279.936 x 174.960 um, filled to 51.7%.
+- Core: 283.392 x 177.120 um (1.6:1, long side west to east). The floorplan
+  sizes it from the synthesized netlist: standard cells after the scan swap,
+  taps and the macros' 12,640 um2, 25,765 um2 in all. The core's height is
+  the smallest multiple of the 2.16 um macro grid at which these take at most
+  52% of it, and its width is 1.6 times the height on the site grid. They take
+  51.3%, and one grid step lower would take 52.6%. Placement, the clock tree
+  and repair then add cells, and the routed design fills 53.2% of the core
+  (54.5% one grid step lower). The same 52% rule sized the core at RTL
+  freeze, 279.936 x 174.960 um.
 - Die: 286.848 x 179.280 um (51,426 um2), also 1.6:1, since the die is the
   outline that chip integration places, and the outline goal of the RTL
   freeze. The north and south margins are 1.08 um and the west and east
@@ -788,6 +804,11 @@ commit    change and reason
 abb6c2c   PDSCH pace after a block-start hold, stage-3 REs offered once, the
           cut ahead of later REs. Faults of 5efe081's plan found by its
           review (design review, port faults).
+15caa83   The block's REs follow its block start into the writer's queue,
+          which arms only the contexts that the event names and counts
+          writes in flight. Chains of one-RB blocks that pairs of occasions
+          share overflowed the FIFO (fault test record, chains of shared
+          one-RB blocks).
 ========= ==================================================================
 
 Crossing budgets

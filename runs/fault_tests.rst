@@ -326,16 +326,16 @@ player measures both in every phase run:
 - FIFO view. The write side counts an entry from the cycle it sits in the
   write register, as its full check does, until its pop shows through the
   read-pointer synchronizer. The count is sampled at every ``fft_clk`` edge.
-  The specification keeps it to about 5, which leaves at least 11 of the 16
-  entries spare, so a run fails when its peak is above 5
+  The specification derives about 5 with the classifier never held and at
+  most 11 with its longest hold, so a run fails when its peak is above 11
   (``+fifo_view_limit``). The true fill (write pointer less read pointer) is
   sampled at every edge of either clock and printed without a limit.
 - PDSCH latency. Every PDSCH RE is matched by its data to the ``fft_clk``
   edge that sampled it with ``fft_valid`` high, and is timed to the
   ``core_clk`` edge at which it leaves the port. The time is given in periods
   of the run's ``fft_clk``, and only REs that come out count. With
-  ``pdsch_ready`` high the specification gives at most 10 cycles, so a run
-  fails above 10 (``+latency_limit``).
+  ``pdsch_ready`` high the specification gives at most 11 cycles, so a run
+  fails above 11 (``+latency_limit``).
 
 The latency is judged only in a run where ``pdsch_ready`` stays high, and
 otherwise printed with a note. The case player holds ``pdsch_ready`` high and
@@ -361,26 +361,25 @@ On b98e462 we built the case player against that commit's classifier,
 writer and top in a scratch folder outside the tree (the other RTL files are
 unchanged) and ran the target there. Both checks fail at every seed of both
 chain tests. A view of 16 is a full FIFO, at which the write side drops REs
-as recorded above. The lines, without their log paths::
+as recorded above. The first runs used limits of 5 entries and 10 cycles;
+the case player of that scratch build, run again with the limits of 11 and
+11, still fails every chain seed tried (1 to 3 of ``pair_chain``)::
 
     FAIL  pair_chain_phase      16 seeds, fifo view <= 16, held <= 14, latency <= 18.08 fft cycles, failed: 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
     FAIL  pair_chain_long_phase 16 seeds, fifo view <= 16, held <= 14, latency <= 18.13 fft cycles, failed: 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
-    PHASE FAIL pair_chain seed 3: fifo view 16 above 5, latency 18.08 above 10.0 fft cycles
-    PHASE FAIL pair_chain_long seed 16: fifo view 16 above 5, latency 18.13 above 10.0 fft cycles
+    PHASE FAIL pair_chain seed 3: fifo view 16 above 11, latency 18.08 above 11.0 fft cycles
 
-The FIFO check also fails every seed of ``fifo_pair_phase`` and
-``shared_close_phase`` on b98e462, with a view of 7 or 8 and no RE lost,
-where both passed before the check. That RTL held the classifier at each
-block start, and the bound is derived for the RTL that does not.
+At the limits of 5 and 10 the FIFO check also failed every seed of
+``fifo_pair_phase`` and ``shared_close_phase`` on b98e462, with a view of 7
+or 8 and no RE lost. At 11 those runs pass there.
 
-On bbe68e5 the view reaches 5 but never passes it. That happens in 4 of the
-16 ``fifo_pair_phase`` seeds (0.5 % to 0.9 % fast), 4 of the 24
-``shared_close_phase`` seeds (0.6 % to 0.9 % fast) and seeds 5 and 16 of
-``pair_chain_long_phase``
-(0.14 % and 0.16 % fast), so the check has no margin left at its limit. In
-those runs the peak is 4 when the entry in the write register is not counted.
-The true fill never passes 3, and the longest latency leaves 3.5 cycles of
-the 10.
+On bbe68e5 the view reaches 5 in 4 of the 16 ``fifo_pair_phase`` seeds
+(0.5 % to 0.9 % fast), 4 of the 24 ``shared_close_phase`` seeds (0.6 % to
+0.9 % fast) and seeds 5 and 16 of ``pair_chain_long_phase`` (0.14 % and
+0.16 % fast), the figure that the specification derives with the classifier
+never held. In those runs the peak is 4 when the entry in the write register
+is not counted. The true fill never passes 3, and the longest latency is
+6.53 cycles.
 
 The monitors add about 7 % to the processor time of the phase runs, about
 1 s of the target at 4 threads. From a clean build folder the target took

@@ -21,8 +21,8 @@ module phase_case_tb;
   int fast_ppm = 2000;
   int ready_lanes = 0;                    // lanes whose ready drops at random
   int ready_percent = 70;
-  int fifo_view_limit = 5;                // FIFO entries in flight as the write side sees them
-  real latency_limit = 10.0;              // fft_clk cycles from the port register to the PDSCH transfer
+  int fifo_view_limit = 11;               // FIFO entries in flight as the write side sees them
+  real latency_limit = 11.0;              // fft_clk cycles from the port register to the PDSCH transfer
   int core_half_ps = 509;
   longint fft_half_fs;
   int fft_offset_ps;
