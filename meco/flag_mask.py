@@ -183,8 +183,50 @@ if driver is not None and not clear_term.startswith("~"):
             inputs[f"decode_{index}"] = [source]
             decode_terms.append(f"decode_{index}")
             say(f"anchor: the clear's decode input {source} is shared")
+# Otherwise the mask's decode is taken from up to six nets of the clear's cone that are high wherever the mask packet's write is,
+# the most selective first, until they and packet_q and bit 28 give that write exactly. On the base of the RTL that
+# lets a block's REs follow its block start, the clear's write was no such AND, and the decode built from the
+# registers through spare gates missed setup by 522 ps.
+target = packet & type_field[1] & clear_ok
+if decode_terms is None and target:
+    cone = set()
+    frontier = [clear_net]
+    for level in range(8):
+        following = []
+        for net in frontier:
+            driver = netlist.driver.get(net)
+            if driver is None or net in cone:
+                continue
+            cone.add(net)
+            master, pins = netlist.instances[driver[0]]
+            if cells[master].sequential:
+                continue
+            following += [pins[pin] for pin in cells[master].inputs if pins.get(pin)]
+        frontier = following
+    candidates = []
+    for net in sorted(cone):
+        if net in CONSTANTS or net not in sim.values:
+            continue
+        for value, inverted in ((sim.values[net], False), (M ^ sim.values[net], True)):
+            if value != M and value & target == target:
+                candidates.append((bin(value).count("1"), net, inverted, value))
+    reached = packet & w0[28]
+    chosen = []
+    while reached != target and len(chosen) < 6:
+        best = min(candidates, key=lambda entry: (bin(reached & entry[3]).count("1"), entry[0], entry[1]),
+                   default=None)
+        if best is None or reached & best[3] == reached:
+            break
+        chosen.append(best)
+        reached &= best[3]
+    if reached == target:
+        decode_terms = []
+        for index, (_, net, inverted, _) in enumerate(chosen):
+            inputs[f"decode_{index}"] = [net]
+            decode_terms.append(f"~decode_{index}" if inverted else f"decode_{index}")
+            say(f"anchor: the clear's cone gives {'the complement of ' if inverted else ''}{net} to the mask's decode")
 if decode_terms is None:
-    say("anchor: the clear's write is no AND with a term of bit 28, so the decode is built from the registers")
+    say("anchor: the clear's cone gives no decode for the mask, so it is built from the registers")
     zero_terms = [need(f"w0_{bit}", w0[bit], f"w0_q[{bit}]") for bit in range(8, 28)]
     decode_terms = [need("words_0", words[0], "packet_words_q[0]"), "~" + need("words_1", words[1], "packet_words_q[1]"),
                     "~" + need("long", long_packet, "packet_long_q"),
@@ -218,6 +260,26 @@ def forced_output(master, pins, output, forced, value):
     return eval(function[1], scope) & M if function else None
 
 
+# Gates between a net and the registers or ports behind it, the patch's stand-in for arrival time. Buffers and
+# inverters count a quarter, since a buffer tree such as the reset's is far faster than logic of as many cells.
+depth_memo = {}
+
+
+def depth(net):
+    if net in depth_memo:
+        return depth_memo[net]
+    depth_memo[net] = 0
+    driver = netlist.driver.get(net)
+    result = 0
+    if driver is not None:
+        master, pins = netlist.instances[driver[0]]
+        if not cells[master].sequential:
+            step = 0.25 if master.startswith(("BUF", "HB", "INV")) else 1
+            result = step + max((depth(pins[pin]) for pin in cells[master].inputs if pins.get(pin)), default=0)
+    depth_memo[net] = result
+    return result
+
+
 flag_data = []
 next_gates = []
 event_pins = {}
@@ -245,13 +307,39 @@ for bit in range(8):
                     break
             if event is not None:
                 break
+    # Otherwise an input that gives the masked next state when it is ANDed with the flag takes the mask there, the
+    # earliest such input by depth. On the base of the RTL that lets a block's REs follow its block start, flag 7's
+    # AND2 had its late input rebuilt through four spare gates and missed setup by 345 ps, while its other input,
+    # the reset's, can take the mask.
+    if event is None and bit != 2 and master is not None and not cells[master].sequential:
+        output = next(pin for pin, net in pins.items() if net == data)
+        function = sim.function(master, output)
+        options = []
+        for net in sorted({pins[pin] for pin in cells[master].inputs if pins.get(pin)}):
+            if net in CONSTANTS or function is None:
+                continue
+            group = [pin for pin in cells[master].inputs if pins.get(pin) == net]
+            scope = {"M": M}
+            for name in cells[master].inputs:
+                scope[name] = sim.values.get(pins.get(name), 0)
+            for name in group:
+                scope[name] &= flags[bit]
+            if eval(function[1], scope) & M == masked:
+                options.append((depth(net), net, group))
+        if options:
+            _, net, group = min(options)
+            event = (group, "flag")
     if event is not None:
         group, value = event
         inputs[f"event_{bit}"] = [pins[group[0]]]
         event_pins[bit] = (driver[0], group, value)
         next_gates.append(None)
-        say(f"anchor: flags_q[{bit}] takes its next state from {data}, a {master}, whose inputs {' '.join(group)} "
-            f"({pins[group[0]]}) carry the event; the mask holds them at {1 if value else 0}")
+        if value == "flag":
+            say(f"anchor: flags_q[{bit}] takes its next state from {data}, a {master}, whose inputs {' '.join(group)} "
+                f"({pins[group[0]]}, depth {depth(pins[group[0]]):g}) the mask ANDs with the flag")
+        else:
+            say(f"anchor: flags_q[{bit}] takes its next state from {data}, a {master}, whose inputs {' '.join(group)} "
+                f"({pins[group[0]]}) carry the event; the mask holds them at {1 if value else 0}")
     elif kind is not None and all(pins.get(pin) for pin in kind[1]):
         ports = []
         for pin in kind[1]:
@@ -278,20 +366,24 @@ for bit in range(8):
 # decides each output:
 #   g    = ~(next & en)                         with en folded into the driver's last input where it is rebuilt
 #   flag = ~g                                   flags other than 2
-#   flag = ~(g & ~(rn & (write_mask & error)))  flag 2, error = flag | (cut & ~mask)
+#   flag = ~((write_mask | g) & ~(write_mask & rn & error))
+#                                               flag 2, error = flag | (cut & ~mask), so that the mask packet's
+#                                               decode, the latest input, passes one or two gates
 #   mask = ~(r | ~mask_value)
 free_lines = [f"assign write_mask = {write_mask_term};"]
 for bit in range(8):
     mask = f"~mask_qn_{bit}"
     free_lines.append(f"assign mask_free_n_{bit} = ~(write_mask ? {w0_term[bit]} : {mask});")
     if bit in event_pins:
-        held = "event_{0} | ~mask_qn_{0}" if event_pins[bit][2] else "event_{0} & mask_qn_{0}"
-        free_lines.append(f"assign event_new_{bit} = {held.format(bit)};")
+        if event_pins[bit][2] == "flag":
+            held = f"event_{bit} & (mask_qn_{bit} | {flag_terms[bit]})"
+        else:
+            held = ("event_{0} | ~mask_qn_{0}" if event_pins[bit][2] else "event_{0} & mask_qn_{0}").format(bit)
+        free_lines.append(f"assign event_new_{bit} = {held};")
         continue
     enable = f"(~{mask} | ({flag_terms[bit]} & ~({clear_term} & {w0_term[bit]})))"
     if bit == 2:
-        enable = f"(~write_mask & {enable})"
-        free_lines.append(f"assign error_{bit} = write_mask & ({flag_terms[bit]} | ({cut_term} & ~{mask}));")
+        free_lines.append(f"assign error_{bit} = {flag_terms[bit]} | ({cut_term} & ~{mask});")
     kind, pins = next_gates[bit]
     if pins[0].startswith("flag_next_"):
         free_lines.append(f"assign enable_{bit} = {enable};")
@@ -305,7 +397,8 @@ next_ports = [port for bit in gate_bits for port in
               (next_gates[bit][1] if next_gates[bit][1][0].startswith("flag_next_") else next_gates[bit][1][:-1])]
 ports = sorted(inputs) + [f"mask_qn_{bit}" for bit in range(8)]
 event_outputs = [f"event_new_{bit}" for bit in sorted(event_pins)]
-free = [f"mask_free_n_{bit}" for bit in range(8)] + [f"enable_{bit}" for bit in gate_bits] + ["error_2"] + event_outputs
+free = ([f"mask_free_n_{bit}" for bit in range(8)] + [f"enable_{bit}" for bit in gate_bits] + ["error_2", "write_mask"]
+        + event_outputs)
 outputs = [f"mask_next_{bit}" for bit in range(8)] + [f"flag_new_{bit}" for bit in gate_bits] + event_outputs
 free_ports = [port for port in ports if port != "reset" and port not in next_ports]
 gate_inputs = ["reset"] + next_ports + [port for port in free if port not in event_outputs]
@@ -325,7 +418,6 @@ with open(arguments.module, "w") as handle:
         handle.write(f"  input {port};\n")
     for port in free:
         handle.write(f"  output {port};\n")
-    handle.write("  wire write_mask;\n")
     for line in free_lines:
         handle.write(f"  {line}\n")
     handle.write("endmodule\n\n")
@@ -336,7 +428,7 @@ with open(arguments.module, "w") as handle:
         handle.write(f"  input {port};\n")
     for port in gate_outputs:
         handle.write(f"  output {port};\n")
-    handle.write("  wire r, rn, error_n;\n")
+    handle.write("  wire r, rn, error_n, error_p, error_m;\n")
     if reset_term == "reset":
         gate(handle, "$_NOT_", "g_reset_n", ["reset"], "rn")
         gate(handle, "$_NOT_", "g_reset", ["rn"], "r")
@@ -344,6 +436,8 @@ with open(arguments.module, "w") as handle:
         gate(handle, "$_NOT_", "g_reset", ["reset"], "r")
         gate(handle, "$_NOT_", "g_reset_n", ["r"], "rn")
     gate(handle, "$_NAND_", "g_error", ["rn", "error_2"], "error_n")
+    gate(handle, "$_NOT_", "g_error_p", ["error_n"], "error_p")
+    gate(handle, "$_NAND_", "g_error_m", ["write_mask", "error_p"], "error_m")
     for bit in range(8):
         handle.write(f"  wire g_{bit};\n")
         gate(handle, "$_NOR_", f"g_mask_{bit}", ["r", f"mask_free_n_{bit}"], f"mask_next_{bit}")
@@ -355,7 +449,7 @@ with open(arguments.module, "w") as handle:
         else:
             gate(handle, kind, f"g_next_{bit}", pins[:-1] + [f"enable_{bit}"], f"g_{bit}")
         if bit == 2:
-            gate(handle, "$_NAND_", f"g_flag_{bit}", [f"g_{bit}", "error_n"], f"flag_new_{bit}")
+            gate(handle, "$_OAI3_", f"g_flag_{bit}", ["write_mask", f"g_{bit}", "error_m"], f"flag_new_{bit}")
         else:
             gate(handle, "$_NOT_", f"g_flag_{bit}", [f"g_{bit}"], f"flag_new_{bit}")
     handle.write("endmodule\n\n")
