@@ -260,26 +260,6 @@ def forced_output(master, pins, output, forced, value):
     return eval(function[1], scope) & M if function else None
 
 
-# Gates between a net and the registers or ports behind it, the patch's stand-in for arrival time. Buffers and
-# inverters count a quarter, since a buffer tree such as the reset's is far faster than logic of as many cells.
-depth_memo = {}
-
-
-def depth(net):
-    if net in depth_memo:
-        return depth_memo[net]
-    depth_memo[net] = 0
-    driver = netlist.driver.get(net)
-    result = 0
-    if driver is not None:
-        master, pins = netlist.instances[driver[0]]
-        if not cells[master].sequential:
-            step = 0.25 if master.startswith(("BUF", "HB", "INV")) else 1
-            result = step + max((depth(pins[pin]) for pin in cells[master].inputs if pins.get(pin)), default=0)
-    depth_memo[net] = result
-    return result
-
-
 flag_data = []
 next_gates = []
 event_pins = {}
@@ -303,43 +283,57 @@ for bit in range(8):
             group = [pin for pin in cells[master].inputs if pins.get(pin) == net]
             for value in (0, M):
                 if forced_output(master, pins, output, group, value) == masked:
-                    event = (group, value)
+                    event = ([(driver[0], pin) for pin in group], value, net)
                     break
             if event is not None:
                 break
-    # Otherwise an input that gives the masked next state when it is ANDed with the flag takes the mask there, the
-    # earliest such input by depth. On the base of the RTL that lets a block's REs follow its block start, flag 7's
-    # AND2 had its late input rebuilt through four spare gates and missed setup by 345 ps, while its other input,
-    # the reset's, can take the mask.
+    # Otherwise the event may enter one gate earlier, at a gate that drives the next-state gate, and every pin of the
+    # two that its net reaches is held. On the base of the RTL that lets a block's REs follow its block start, flag
+    # 7's next state is an AND2 of the reset and an AO332 that holds the set, the keep and the clear; rebuilding the
+    # AO332's late output through four spare gates missed setup by 345 ps.
     if event is None and bit != 2 and master is not None and not cells[master].sequential:
         output = next(pin for pin, net in pins.items() if net == data)
         function = sim.function(master, output)
-        options = []
-        for net in sorted({pins[pin] for pin in cells[master].inputs if pins.get(pin)}):
-            if net in CONSTANTS or function is None:
+        for inner_pin in cells[master].inputs:
+            inner_net = pins.get(inner_pin)
+            inner_driver = netlist.driver.get(inner_net) if inner_net else None
+            if inner_driver is None or function is None:
                 continue
-            group = [pin for pin in cells[master].inputs if pins.get(pin) == net]
-            scope = {"M": M}
-            for name in cells[master].inputs:
-                scope[name] = sim.values.get(pins.get(name), 0)
-            for name in group:
-                scope[name] &= flags[bit]
-            if eval(function[1], scope) & M == masked:
-                options.append((depth(net), net, group))
-        if options:
-            _, net, group = min(options)
-            event = (group, "flag")
+            inner_master, inner_pins = netlist.instances[inner_driver[0]]
+            if cells[inner_master].sequential:
+                continue
+            inner_output = next(pin for pin, net in inner_pins.items() if net == inner_net)
+            for net in sorted({inner_pins[pin] for pin in cells[inner_master].inputs if inner_pins.get(pin)}):
+                if net in CONSTANTS:
+                    continue
+                inner_group = [pin for pin in cells[inner_master].inputs if inner_pins.get(pin) == net]
+                outer_group = [pin for pin in cells[master].inputs if pins.get(pin) == net]
+                for value in (0, M):
+                    inner_value = forced_output(inner_master, inner_pins, inner_output, inner_group, value)
+                    scope = {"M": M}
+                    for name in cells[master].inputs:
+                        scope[name] = sim.values.get(pins.get(name), 0)
+                    for name in cells[master].inputs:
+                        if pins.get(name) == inner_net:
+                            scope[name] = inner_value
+                    for name in outer_group:
+                        scope[name] = value
+                    if eval(function[1], scope) & M == masked:
+                        event = ([(inner_driver[0], pin) for pin in inner_group]
+                                 + [(driver[0], pin) for pin in outer_group], value, net)
+                        break
+                if event is not None:
+                    break
+            if event is not None:
+                break
     if event is not None:
-        group, value = event
-        inputs[f"event_{bit}"] = [pins[group[0]]]
-        event_pins[bit] = (driver[0], group, value)
+        held_pins, value, net = event
+        inputs[f"event_{bit}"] = [net]
+        event_pins[bit] = (held_pins, value)
         next_gates.append(None)
-        if value == "flag":
-            say(f"anchor: flags_q[{bit}] takes its next state from {data}, a {master}, whose inputs {' '.join(group)} "
-                f"({pins[group[0]]}, depth {depth(pins[group[0]]):g}) the mask ANDs with the flag")
-        else:
-            say(f"anchor: flags_q[{bit}] takes its next state from {data}, a {master}, whose inputs {' '.join(group)} "
-                f"({pins[group[0]]}) carry the event; the mask holds them at {1 if value else 0}")
+        where = ", ".join(f"{instance}/{pin}" for instance, pin in held_pins)
+        say(f"anchor: flags_q[{bit}] takes its next state from {data}, a {master}; the event {net} enters at {where}, "
+            f"and the mask holds it at {1 if value else 0}")
     elif kind is not None and all(pins.get(pin) for pin in kind[1]):
         ports = []
         for pin in kind[1]:
@@ -375,11 +369,8 @@ for bit in range(8):
     mask = f"~mask_qn_{bit}"
     free_lines.append(f"assign mask_free_n_{bit} = ~(write_mask ? {w0_term[bit]} : {mask});")
     if bit in event_pins:
-        if event_pins[bit][2] == "flag":
-            held = f"event_{bit} & (mask_qn_{bit} | {flag_terms[bit]})"
-        else:
-            held = ("event_{0} | ~mask_qn_{0}" if event_pins[bit][2] else "event_{0} & mask_qn_{0}").format(bit)
-        free_lines.append(f"assign event_new_{bit} = {held};")
+        held = "event_{0} | ~mask_qn_{0}" if event_pins[bit][1] else "event_{0} & mask_qn_{0}"
+        free_lines.append(f"assign event_new_{bit} = {held.format(bit)};")
         continue
     enable = f"(~{mask} | ({flag_terms[bit]} & ~({clear_term} & {w0_term[bit]})))"
     if bit == 2:
@@ -476,8 +467,7 @@ with open(arguments.anchors, "w") as handle:
         handle.write(f"register {UNIT}flag_mask_q[{bit}]$_DFFE_PP_ mask_next_{bit} mask_qn_{bit}\n")
     for bit in range(8):
         if bit in event_pins:
-            instance, group, value = event_pins[bit]
-            for pin in group:
+            for instance, pin in event_pins[bit][0]:
                 handle.write(f"pin {instance} {pin} event_new_{bit}\n")
         else:
             handle.write(f"pin {flag_data[bit]} D flag_new_{bit}\n")

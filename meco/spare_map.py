@@ -371,6 +371,51 @@ chosen_gates = assign(gate_keys, lambda key: [
     name for name, (master, x, y, gate) in spares.items()
     if name not in taken and master == SPARE_GATES[gates[key[1]][0]][0]])
 
+# The greedy assignment takes each gate's nearest spare in turn, so later gates can land far from their neighbours.
+# Each gate then moves to a free spare of its type wherever that shortens its wires to its neighbours, in passes
+# until none does. On the guarded layout of the RTL that lets a block's REs follow its block start, the mask packet's
+# decode reached the mask flops through spare gates up to 74 um apart and missed setup (run meco-bs-5).
+def place_of(key):
+    if key in chosen_gates:
+        return spares[chosen_gates[key][0]][1:3]
+    return position[key]
+
+
+def wire(key, point):
+    total = 0.0
+    for kind, other in neighbours[key]:
+        there = other if kind == "fixed" else place_of((kind, other))
+        total += abs(there[0] - point[0]) + abs(there[1] - point[1])
+    return total
+
+
+free_spares = {}
+for name, (master, x, y, gate) in sorted(spares.items()):
+    if name not in taken and not cells[master].sequential:
+        free_spares.setdefault(master, set()).add(name)
+for key, (spare, distance) in chosen_gates.items():
+    free_spares[spares[spare][0]].discard(spare)
+for improvement_pass in range(20):
+    moved = 0
+    for key in sorted(chosen_gates):
+        spare, distance = chosen_gates[key]
+        master = spares[spare][0]
+        best = (wire(key, spares[spare][1:3]), spare)
+        for other in sorted(free_spares[master]):
+            length = wire(key, spares[other][1:3])
+            if length < best[0] - 0.01:
+                best = (length, other)
+        if best[1] != spare:
+            free_spares[master].add(spare)
+            free_spares[master].discard(best[1])
+            x, y = position[key]
+            sx, sy = spares[best[1]][1:3]
+            chosen_gates[key] = (best[1], abs(sx - x) + abs(sy - y))
+            moved += 1
+    if not moved:
+        break
+say(f"placement: {improvement_pass + 1} passes of moves to shorter wires")
+
 readers = {}
 for key, (spare, distance) in chosen_gates.items():
     for bit in gates[key[1]][1]:
