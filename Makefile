@@ -116,7 +116,7 @@ MECO_CHECKS = CHECKS_DIR=$(BUILD)/meco/checks CHECK_LAYOUT=$(BUILD)/meco/pnr/fin
               CHECK_SYNTH_NETLIST=$(BUILD)/meco/synth/redm.v CHECK_DESIGN=$(BUILD)/meco/src/design.json \
               CHECK_BENCH=$(BUILD)/meco/src/tb/redm_tb.sv
 
-signoff-redm_meco: meco-gds $(BUILD)/meco/redm_meco.frozen.toml
+signoff-redm_meco: meco-gds $(BUILD)/meco/redm_meco.frozen.toml $(BUILD)/meco/pnr/scan_chains.txt
 	cmp signoff/redm_meco.frozen.toml $(BUILD)/meco/redm_meco.frozen.toml \
 	    || { echo "signoff/redm_meco.frozen.toml differs from the metal stage's spare flops: copy it"; exit 1; }
 	signoff run signoff/redm_meco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_redm_meco.log
