@@ -85,3 +85,15 @@ meco-new-3,fd9508c,finish,11.4,0,16.9,0,0,13711.8,76056,"six flags masked at the
 meco-new-3-signoff,1f9deff,signoff,14.7,0,16.9,0,0,13712,76056,"make signoff-redm_meco with --record: SIGNOFF FAIL redm_meco (27 passed; equiv and rtl failed, six flags' next states differ); the patch held one of the two event inputs of each OA331"
 meco-new-4,8f63518,finish,11.6,0,16.9,0,0,13711.8,76056,"every input on a flag's event net held: 66 spare gates; strict paired proof of the final netlist against the synthesized patched RTL complete"
 port-faults-meco-signoff,8f63518,signoff,14.8,0,16.8,0,0,13711.8,76056,"make signoff-redm_meco with --record: SIGNOFF PASS redm_meco (29 checks); 0 moved or resized, 16 added or removed (the renamed spare flops); port-register skew 12.2 ps; power 60.611 mW; floorplan check and own checks pass (SLVT 5.4 %, idle 9.3 %, 16 chains)"
+block-start,15caa83,finish,64.2,0,16.8,0,0,13793.4,77849,"RTL whose block's REs follow its block start (runs/block_start.rst): 67,818 synthesized cells, core and die unchanged, netlist at 51.3% of the core, routed at 53.2%; arbiter loop +305.8 ps"
+block-start-signoff,568c757,signoff,67.6,0,16.8,0,0,13793.4,77849,"make signoff-redm with --record: SIGNOFF PASS redm (28 checks); port-register skew 11.4 ps; power 60.905 mW; IR 1.05 %; floorplan check and own checks pass (SLVT 7.5 %, idle 8.8 %, 16 chains); 1,872 hold buffers"
+block-start-eco,15caa83,finish,35.2,0,17.1,0,0,13834,78254,"ECO stage on the block-start base: 20 moved and 45 resized base cells (65 in the goal), 8 removed; both proofs complete (2,535 and 48,972 points); arbiter loop +90.0 ps"
+block-start-eco-signoff,5717cbf,signoff,37.2,0,16.8,0,0,13834,78254,"make signoff-redm_eco with --record: SIGNOFF PASS redm_eco (29 checks); 65 moved or resized; power 60.961 mW; floorplan check and own checks pass (SLVT 7.6 %, idle 8.8 %, 16 chains); 1,878 hold buffers"
+meco-bs-1,5717cbf,finish,-522.3,-4094.0,16.9,0,0,,,"flag mask on the block-start guarded layout: the clear's write an AND4 whose ~w0_q[28] input carries other terms, so the decode was built from the registers; 10 misses"
+meco-bs-2,(note),finish,-344.7,-401.2,17.1,0,0,,,"uncommitted tree: decode from four nets of the clear's cone; flag 7's AND2 late input rebuilt through four spare gates; flag 2 -40.8, two mask flops -9.8 and -5.9"
+meco-bs-3,(note),finish,-37.3,-44.3,,0,0,,,"uncommitted tree: flag 7's mask folded into its reset input; flag 2 and two mask flops short"
+meco-bs-4,a296b32,finish,5.8,0,,0,0,,,"flag 2 an OAI21 of the mask write; strict paired proof NOT EQUIVALENT at flags_q[7] (a set and a clear of the masked flag in one cycle)"
+meco-bs-5,(note),finish,-102.3,-138.0,,0,0,,,"uncommitted tree: flag 7's set input held one gate earlier; mapped mask multiplexers one gate deeper (2 misses)"
+meco-bs-6,(note),finish,-42.5,-73.9,,0,0,,,"uncommitted tree: mask multiplexers and five copies of the mask write built by hand, 90 spare gates up to 74 um apart (3 misses); taken out again"
+meco-bs-7,e2a1dee,finish,35.2,0,17.1,0,0,13834,78254,"mapped multiplexers, spare gates moved to shorter wires: 68 spare gates and 8 spare flops, 0 slew misses, netlist check 0 differing endpoints; strict paired proof EQUIVALENT"
+block-start-meco-signoff,7738865,signoff,37.2,0,17.0,0,0,13834,78254,"make signoff-redm_meco with --record: SIGNOFF PASS redm_meco (29 checks); 0 moved or resized, 16 added or removed (the renamed spare flops); worst setup the guarded gather path, the mask paths +35.2 ps in the flow; port-register skew 11.5 ps; power 60.961 mW; floorplan check and own checks pass (SLVT 7.6 %, idle 8.8 %, 16 chains)"
