@@ -103,7 +103,7 @@ guarded layout, in metal alone. They are drop-in equivalents at the boundary:
   guard option.
 - Packet type 7 (flag mask) is accepted only by the metal-only revision. The
   base and guarded revisions discard it and set ``cfg_error``.
-- Scan chains: the base has 14 ``core_clk`` chains of 1,371 or 1,372 flops and
+- Scan chains: the base has 14 ``core_clk`` chains of 1,372 or 1,373 flops and
   2 ``fft_clk`` chains of 1,299 and 1,300. The guarded revision adds one count
   flop to ten ``core_clk`` chains, and the metal-only revision keeps the
   guarded chains, with the used spare flops under their registers' names.
@@ -116,29 +116,35 @@ revision's into ``build/eco/handoff`` and the metal-only revision's into
 ``build/meco/handoff``. Each revision's Liberty, SPEF and netlist must be used
 together and never mixed. ``make view-compare`` compares the first table
 entry of every arc of the views (5,228 entries a corner). In the views of
-commit 8f63518 (runs port-faults, port-faults-eco and port-faults-meco) every
-entry not listed below is equal to within 0.5 ps.
+commit e2a1dee (runs block-start, block-start-eco and meco-bs-7) every entry
+not listed below is equal to within 0.5 ps.
 
 ================================= ============================== ==============================
 arcs                              guarded against base           metal-only against guarded
 ================================= ============================== ==============================
-``core_clk`` minimum period       +15.5 ps at SS (998.1 ps),     +19.6 ps at SS (1,017.7 ps),
-                                  +10.4 ps at FF                 equal at FF
-``pdsch_data`` clock to output    41 pins, up to +7.2 ps at SS,  one pin, -0.6 ps at SS
-                                  31 pins, up to +5.6 ps at FF
-``scan_out`` clock to output      4 pins, up to +3.7 ps at SS    equal
-                                  and +1.9 ps at FF
-``status_flags`` clock to output  equal                          2 pins, up to +24.9 ps at SS
-                                                                 and +10.4 ps at FF
-``cfg_valid``, ``cfg_first`` and  equal                          up to +3.8 ps at SS and
-``cfg_last`` setup                                               +2.1 ps at FF
-``cfg_ready`` clock to output     equal                          up to +0.7 ps at SS
-``pdsch_ready`` setup             up to +0.6 ps at SS            equal
+``core_clk`` minimum period       +38.2 ps at SS (1,000.8 ps),   equal
+                                  +4.2 ps at FF
+``pdsch_data`` clock to output    53 pins, -6.5 to +14.1 ps at   equal
+                                  SS, 46 pins, -3.4 to +7.0 ps
+                                  at FF
+``scan_out`` clock to output      7 pins, -2.2 to +2.3 ps at SS  equal
+``status_valid`` clock to output  up to +59.7 ps at SS and       up to +0.9 ps at SS
+                                  +33.1 ps at FF
+``cfg_ready`` clock to output     up to +86.6 ps at SS and       equal
+                                  +33.3 ps at FF
+``fft_data`` setup and hold       2 pins, setup up to +32.5 ps   equal
+                                  and hold down to -28.1 ps at
+                                  SS
+``status_flags`` clock to output  equal                          2 pins, up to +93.0 ps at SS
+                                                                 and +36.6 ps at FF
+``status_event`` clock to output  equal                          up to +7.7 ps at SS
+``cfg_*`` setup and hold,         equal                          up to 1.4 ps
+``scan_in`` hold
 ================================= ============================== ==============================
 
 The minimum period of the timing models leaves out the removal of clock
-reconvergence pessimism (22 ps on a flag path of an earlier metal-only
-mapping), so it reads 12 to 18 ps above the period less the sign-off's
-setup slack. The metal-only revision's 1,017.7 ps at SS therefore lies above
-the 1,017.25 ps period, while its setup slack at SS is +14.8 ps in the
-sign-off (run port-faults-meco-signoff).
+reconvergence pessimism, so it reads 13 to 21 ps above the period less the
+sign-off's setup slack: 962.7 ps at SS for the base (+67.6 ps of slack in
+run block-start-signoff), 1,000.8 ps for the guarded revision (+37.2 ps) and
+1,000.8 ps for the metal-only revision (+37.2 ps in run
+block-start-meco-signoff).

@@ -684,7 +684,7 @@ their runs).
   ``core_clk`` insertion delay is about 300 ps at SS with about 20 ps of skew
   at the registers, and ``fft_clk`` about 170 ps. Each SRAM's clock pin has its
   own buffer beside a leaf of its own gated clock.
-- Scan: 14 ``core_clk`` chains of 1,371 or 1,372 flops (the spare flops
+- Scan: 14 ``core_clk`` chains of 1,372 or 1,373 flops (the spare flops
   included) and 2 ``fft_clk`` chains of 1,299 and 1,300,
   stitched by location after global placement for the placer, and stitched
   again once the clock tree is built, in the order of a walk down the tree:
@@ -699,14 +699,14 @@ their runs).
 Spare cells
 ~~~~~~~~~~~
 
-The base layout carries 847 spare cells (about 1.1% of the placed cells) in
-53 clusters, so that a fix after tapeout can be made in metal alone. Their
+The base layout carries 862 spare cells (about 1.1% of the placed cells) in
+54 clusters, so that a fix after tapeout can be made in metal alone. Their
 number and mix come from the largest fix that we plan for: the flag mask of
 the metal-only revision mapped onto 8 flops and 83 gates on release 1.2's
 base (32 NAND2, 20 inverters, 12 NOR2, 10 OAI21 and 9 AOI21, with every gate
-that drives more than four loads cloned), and onto 8 flops and 66 gates on
+that drives more than four loads cloned), and onto 8 flops and 68 gates on
 the current one. The grid keeps one cluster for about 1,000 um2 of the core,
-and 47 of its 84 points find a usable bin in the current layout. On release
+and 48 of its 84 points find a usable bin in the current layout. On release
 1.2's layout a trial mapping of twice the flag mask mapped at the decoder
 with all 16 spare flops of ``u_cg_cfg``, and elsewhere only with its
 registers on that gate. Within 80 um of the arbiter there were 17 spare flops
@@ -937,11 +937,13 @@ mask serves any flag.
 - Layout: the revision starts from the guarded revision's final routed
   database. Only connections change. The mask register and its logic use
   spare cells of the base layout, and cells, masters and places stay as they
-  are. Where a flag's next-state gate has an input that carries the flag's
-  event alone, the mask holds that input at its neutral value, and the flag's
-  clear and reset stay in the base gate (six flags in the current layout).
-  The other flags take their next state ANDed with an enable that keeps a
-  masked flag unless it is cleared.
+  are. Where a flag's next-state gate, or a gate that drives it, has an input
+  that carries the flag's event alone, the mask holds that input at its
+  neutral value, and the flag's clear and reset stay in the base gates (six
+  flags in the current layout, one of them one gate before its next-state
+  gate). The other flags take their next state ANDed with an enable that
+  keeps a masked flag unless it is cleared. The mask packet's decode is built
+  from nets of the clear's decode, with bit 28 in place of its complement.
 - Model and tests: the reference model's flag-mask option is this revision's
   model. The mask cases are generated from it in their own case folder and
   run within the configuration run of this revision's testbench, so the

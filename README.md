@@ -7,10 +7,10 @@ candidates of up to four 100 MHz carriers into five aggregation-level lanes
 for the demodulator. It is one flat block in ASAP7 at 983.04 MHz with 16 grid
 banks and 5 reorder buffers (21 SRAM macros).
 
-![Routed layout](runs/routed_port_faults.png)
+![Routed layout](runs/routed_block_start.png)
 
 The picture is the routed base revision of the current layout (run
-port-faults, flow of commit 7edac19): grid banks in facing pairs
+block-start, RTL of commit 15caa83): grid banks in facing pairs
 along the north and south edges with their bank ports in the channels
 between them, the 16-entry input FIFO at the west edge beside the FFT pins,
 and the reorder buffers at the east end beside the lane pins. Release 1.2's
@@ -75,43 +75,62 @@ the working build, `make signoff-redm`, `make signoff-redm_eco` and `make
 signoff-redm_meco` with `SIGNOFF_ARGS=--record` gave SIGNOFF PASS at each
 level with the floorplan check and the own checks (runs
 port-faults-signoff, port-faults-eco-signoff and port-faults-meco-signoff),
-and `make handoff` wrote and read back the three revisions' views. This
-layout has had no release run from a clean clone.
+and `make handoff` wrote and read back the three revisions' views. That
+layout had no release run from a clean clone.
+
+At b98e462 the FIFO still overflowed at one RE per `fft_clk` cycle on one-RB
+blocks whose data REs two occasions share, chained pair after pair, because
+the classifier held each block's first RE while the grid writer applied the
+block start (`runs/block_start.rst`). Commit 15caa83 lets a block's REs
+follow its block start into the writer's queue, which arms only the contexts
+that the event names and counts writes in flight, so every block of 12 REs or
+more leaves the core side ahead of its input (specification, Sizes and
+margins). The three revisions were laid out again from it with the same die,
+and the metal-only patch's scripts were changed for the new guarded netlist
+(a296b32, e2a1dee). In the working build, `make signoff-redm`, `make
+signoff-redm_eco` and `make signoff-redm_meco` with `SIGNOFF_ARGS=--record`
+gave SIGNOFF PASS at each level with the floorplan check and the own checks
+(runs block-start-signoff, block-start-eco-signoff and
+block-start-meco-signoff), and `make handoff` wrote and read back the three
+revisions' views. This layout has had no release run from a clean clone.
 
 ## Targets and results
 
-The current columns are from runs port-faults-signoff (commit 9e0cc40),
-port-faults-eco-signoff (d2b62e8) and port-faults-meco-signoff (8f63518),
-each a sign-off with `--record` of the working build (`runs/port_faults.rst`). The 1.2 columns are from run release-1.2 (commit
-37fc391), whose figures equal those of the working build at 6e7efff. Flow
-figures (arbiter loop) come from each working build. Release 1.0 and 1.1
-figures are in their release records and in `runs/runs.csv`.
+The current columns are from runs block-start-signoff (layout of commit
+15caa83, signed off at 568c757), block-start-eco-signoff (5717cbf) and
+block-start-meco-signoff (7738865), each a sign-off with `--record` of the
+working build (`runs/block_start.rst`). The 1.2 columns are from run
+release-1.2 (commit 37fc391), whose figures equal those of the working build
+at 6e7efff. Flow figures (arbiter loop) come from each working build. Release
+1.0 and 1.1 figures and those of the layout before this one (runs
+port-faults-signoff, port-faults-eco-signoff and port-faults-meco-signoff)
+are in their records and in `runs/runs.csv`.
 
 | target | limit | 1.2 base | 1.2 guarded | 1.2 metal-only | base | guarded | metal-only |
 |---|---|---|---|---|---|---|---|
-| core_clk setup slack, SS, func | >= 0 | +40.8 ps | +38.1 ps | +13.6 ps | +47.1 ps | +36.8 ps | +14.8 ps |
-| hold slack, FF, func and shift | >= 0 | +16.7 ps | +16.7 ps | +16.7 ps | +17.0 ps | +17.0 ps | +16.8 ps |
-| setup slack, SS, shift (10 ns) | >= 0 | +3.446 ns | +3.446 ns | +3.446 ns | +3.548 ns | +3.547 ns | +3.547 ns |
-| arbiter loop slack, SS (flow) | one cycle; the base keeps 100 ps for the change | +266.7 ps | +77.7 ps | +77.7 ps | +243.0 ps | +80.7 ps | +80.7 ps |
-| port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.7 ps at SS | 9.7 ps at SS | 9.7 ps at SS | 12.1 ps at SS | 12.1 ps at SS | 12.2 ps at SS |
-| hold buffers (`make hold-buffers`) | at most 5,000 in the base | 2,307 (160.5 um2) | 2,318 (161.1 um2) | not counted | 1,897 (136.4 um2) | 1,903 (136.7 um2) | not counted |
-| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 | 63,963 | 65,375 | 65,195 | 65,574 |
-| placed cells | | 73,148 | 73,528 | 73,528 (the guarded layout's) | 75,551 | 76,056 | 76,056 (the guarded layout's) |
-| cell area | | 13,083.3 um2 | 13,120.1 um2 | 13,120.1 um2 | 13,663.4 um2 | 13,711.8 um2 | 13,711.8 um2 (the guarded layout's) |
-| wire length | | 704,030 um | 707,608 um | 709,826 um | 720,056 um | 724,462 um | 726,176 um |
-| cells moved or resized by the ECO | <= 200 | | 35 (8 moved, 27 resized) | 0 | | 121 (67 moved, 54 resized) | 0 (8 used spare flops renamed, counted as 8 added and 8 removed) |
+| core_clk setup slack, SS, func | >= 0 | +40.8 ps | +38.1 ps | +13.6 ps | +67.6 ps | +37.2 ps | +37.2 ps |
+| hold slack, FF, func and shift | >= 0 | +16.7 ps | +16.7 ps | +16.7 ps | +16.8 ps | +16.8 ps | +17.0 ps |
+| setup slack, SS, shift (10 ns) | >= 0 | +3.446 ns | +3.446 ns | +3.446 ns | +3.597 ns | +3.509 ns | +3.508 ns |
+| arbiter loop slack, SS (flow) | one cycle; the base keeps 100 ps for the change | +266.7 ps | +77.7 ps | +77.7 ps | +305.8 ps | +90.0 ps | +90.0 ps |
+| port registers from the mean clock arrival, func | 5 % of the period (50.9 ps) | 9.7 ps at SS | 9.7 ps at SS | 9.7 ps at SS | 11.4 ps at SS | 11.4 ps at SS | 11.5 ps at SS |
+| hold buffers (`make hold-buffers`) | at most 5,000 in the base | 2,307 (160.5 um2) | 2,318 (161.1 um2) | not counted | 1,872 (133.1 um2) | 1,878 (133.5 um2) | not counted |
+| synthesized cells | about 50,000 planned, corrected to the measured size | 63,208 | 65,752 | 63,963 | 67,797 | 65,633 | 65,736 |
+| placed cells | | 73,148 | 73,528 | 73,528 (the guarded layout's) | 77,849 | 78,254 | 78,254 (the guarded layout's) |
+| cell area | | 13,083.3 um2 | 13,120.1 um2 | 13,120.1 um2 | 13,793.4 um2 | 13,834 um2 | 13,834 um2 (the guarded layout's) |
+| wire length | | 704,030 um | 707,608 um | 709,826 um | 722,971 um | 728,230 um | 729,880 um |
+| cells moved or resized by the ECO | <= 200 | | 35 (8 moved, 27 resized) | 0 | | 65 (20 moved, 45 resized) | 0 (8 used spare flops renamed, counted as 8 added and 8 removed) |
 | macros and clock tree | frozen in the ECO | | unchanged (frozen check) | unchanged, with base layers, ports, pins and outline (frozen check) | | unchanged (frozen check) | unchanged, with base layers, ports, pins and outline (frozen check) |
 | SRAM macros | 21 | 21 | 21 | 21 | 21 | 21 | 21 |
-| core | 1.6:1, 52 % at RTL freeze | 279.936 x 174.960 um | same | same | 283.392 x 177.120 um (53.0 %) | same | same |
+| core | 1.6:1, 52 % at RTL freeze | 279.936 x 174.960 um | same | same | 283.392 x 177.120 um (53.2 %) | same | same |
 | die | 1.6:1, at most 51,430 um2 | 286.848 x 179.280 um, 51,426 um2 | same | same | 286.848 x 179.280 um, 51,426 um2 | same | same |
 | gather throughput, full-load occasion | >= 3.0 REs a cycle | 3.477 | 3.436 | 3.436 | 3.477 | 3.436 | 3.436 |
-| SLVT share | <= 35 % of cells | 5.6 % | 5.7 % | 5.7 % | 4.9 % | 5.4 % | 5.4 % |
-| idle standard-cell power | <= 15 % of full load | 0.818 of 8.701 mW (9.4 %) | 0.819 of 8.715 mW (9.4 %) | 0.819 of 8.715 mW (9.4 %) | 0.828 of 8.885 mW (9.3 %) | 0.833 of 8.914 mW (9.3 %) | 0.833 of 8.914 mW (9.3 %) |
+| SLVT share | <= 35 % of cells | 5.6 % | 5.7 % | 5.7 % | 7.5 % | 7.6 % | 7.6 % |
+| idle standard-cell power | <= 15 % of full load | 0.818 of 8.701 mW (9.4 %) | 0.819 of 8.715 mW (9.4 %) | 0.819 of 8.715 mW (9.4 %) | 0.812 of 9.210 mW (8.8 %) | 0.814 of 9.225 mW (8.8 %) | 0.814 of 9.225 mW (8.8 %) |
 | static IR drop | <= 3 % per rail | 1.13 % | 1.13 % | 1.13 % | 1.05 % | 1.05 % | 1.05 % |
-| power at the workload | | 60.326 mW | 60.379 mW | 60.380 mW | 60.552 mW | 60.611 mW | 60.611 mW |
+| power at the workload | | 60.326 mW | 60.379 mW | 60.380 mW | 60.905 mW | 60.961 mW | 60.961 mW |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean |
 | scan chains, shift simulation | every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass |
-| equivalence with the RTL | complete proof | sign-off equiv check passes | two steps, both complete (46,597 points in the second) | sign-off equiv passes | sign-off equiv check passes | two steps, both complete (2,535 and 48,957 points) | sign-off equiv passes |
+| equivalence with the RTL | complete proof | sign-off equiv check passes | two steps, both complete (46,597 points in the second) | sign-off equiv passes | sign-off equiv check passes | two steps, both complete (2,535 and 48,972 points) | sign-off equiv passes; strict paired proof complete |
 
 Timing and power that touch the SRAMs rest on their typical-only views and are
 estimates. The moved-or-resized figure is the sign-off's goal, the sum of the
@@ -123,32 +142,38 @@ the 16-entry FIFO (about 1,150 more flops).
 
 Closed:
 
-- The five faults at the ports are mended in the RTL (5efe081, abb6c2c), each
-  with a test in `make fault-bench` that fails on release 1.2's RTL and passes
-  on the current one (`runs/fault_tests.rst`, `runs/port_faults.rst`). The
-  locked bench passes its eleven runs on the new RTL, and the grid writer
-  proofs and the restart benches pass.
+- The FIFO overflow on one-RB blocks that pairs of occasions share in turn is
+  mended in the RTL (15caa83). Its tests in `make fault-bench` fail on the
+  RTL of b98e462 and pass on the current one (pair_chain, pair_chain_long and
+  their phase runs, which also hold the FIFO fill and the PDSCH latency to the
+  bounds of the specification's Sizes and margins; `runs/fault_tests.rst`,
+  `runs/block_start.rst`). The locked bench passes its eleven runs, and the
+  grid writer proofs, the block-start rule's proof and the restart benches
+  pass.
 - The changed plan was reviewed from the requirements alone (design review,
-  PF-1 to PF-11). Two of its faults needed RTL (the PDSCH pace and the cut
-  entry's place behind a full FIFO, abb6c2c), the rest the documents.
+  BS-1 to BS-7). Every finding was in the documents.
 - The three revisions are laid out again from the new RTL and sign off in the
-  working build: SIGNOFF PASS at `redm` (28 checks, run port-faults-signoff
-  at 9e0cc40), `redm_eco` (29 checks, port-faults-eco-signoff at d2b62e8)
-  and `redm_meco` (29 checks, port-faults-meco-signoff at 8f63518), each
-  written with `--record` into `runs/signoff.csv`, with the floorplan check
-  and the own checks on each layout. The guarded revision's netlist is proved
-  equal to its RTL in two complete steps (2,535 and 48,957 points). The die
-  stays the outline of the RTL freeze.
+  working build: SIGNOFF PASS at `redm` (28 checks, run block-start-signoff),
+  `redm_eco` (29 checks, block-start-eco-signoff) and `redm_meco` (29 checks,
+  block-start-meco-signoff), each written with `--record` into
+  `runs/signoff.csv`, with the floorplan check and the own checks on each
+  layout. The guarded revision's netlist is proved equal to its RTL in two
+  complete steps (2,535 and 48,972 points), and the metal-only netlist to its
+  synthesized RTL by a strict paired proof. The die stays the outline of the
+  RTL freeze.
 - `make handoff` wrote and read back the three revisions' views, and `make
   view-compare` lists where their timing models differ (integration notes,
   Revisions).
-- Mutant survivors 96, 97 and 102 of the sign-off's draw on the new RTL have
-  tests of their own in `make fault-bench` (`runs/mutant_tests.rst`), and
-  survivor 1 is equivalent (`runs/port_faults.rst`).
+- Mutant survivors 96 and 98 of the sign-off's draw on the new RTL have tests
+  of their own in `make fault-bench`, and survivors 14, 97 and 103 are killed
+  by tests there (`runs/mutant_tests.rst`).
+- The five faults at the ports found in release 1.2's RTL stay mended
+  (5efe081, abb6c2c), with their tests (`runs/port_faults.rst`).
 - Release 1.2 (commit 37fc391) signed off from one clean checkout next to the
   locked files through `make signoff SIGNOFF_ARGS=--release` at all three
   levels (run release-1.2, `runs/release_1_2.rst`). It holds the five faults
-  above. Releases 1.1 (e07303b) and 1.0 (c17e9a1) stay buildable as they are.
+  above and the FIFO overflow. Releases 1.1 (e07303b) and 1.0 (c17e9a1) stay
+  buildable as they are.
 - Spare cells, the hold margin at its cause, the hold buffers' rise and the
   FFT restarts and flag mask stand as recorded for release 1.2
   (`runs/spare_cells.rst`, `runs/flow_vs_signoff.rst`, `runs/hold_missed.rst`,
@@ -159,22 +184,23 @@ Open:
 - The current layout has no release run from a clean clone: its sign-offs ran
   in the working build with `--record`, so the release bars and the record
   check were not applied. The lock check passed in each.
-- The FIFO's fill has no margin left in the worst case that we derived (15 or
-  16 of 16 entries), and runs of one-RB blocks whose REs two occasions share
-  drift by about half an entry a block (PF-3). That drift was not measured
-  beyond the fault cases.
-- A case that ends within about 20 core cycles of a block start with armings
-  can keep a clock gate open past the 16 cycles of rest (PF-10). The locked
-  cases do not reach it.
-- Idle standard-cell power is 9.3 % of full load in the base, within the 15 %
+- The FIFO and PDSCH latency bounds are derived and checked in the phase runs
+  of the fault cases. The reference model cannot make a chain of more than two
+  pairs of occasions without a pause, since it frees a context only with its
+  pair's report.
+- A case that ends with a block of fewer than 12 REs after a block start with
+  armings can keep a clock gate open past the 16 cycles of rest (PF-10,
+  BS-5). The locked cases do not reach it.
+- Idle standard-cell power is 8.8 % of full load in the base, within the 15 %
   limit but above release 1.1's 7.6 %. The free `core_clk` tree's delay
   chains are the cause (`runs/idle_tree.rst`), and a shared delay trunk near
   the root was not tried.
-- The metal-only revision's setup margin is +14.8 ps at sign-off (+11.6 ps in
-  the flow), on the flag paths of the mask. Its first sign-off failed equiv
-  and rtl (`runs/port_faults.rst`), and the patch's search by random
-  patterns missed the differing state, so only the sign-off's equivalence
-  checks caught it.
+- The flag mask's own paths in the metal-only revision read +35.2 ps of setup
+  at SS in the flow (its sign-off's worst, +37.2 ps, is the guarded
+  revision's gather path). Its scripts took four changes for this
+  layout's guarded netlist, and one trial (meco-bs-4) was not equivalent in a
+  state that the patch's search by random patterns missed. The strict paired
+  proof caught it, before the sign-off.
 - Review findings MECO-4 and MECO-7 stay open (`doc/design_review.rst`): the
   masking of `cfg_error`, which the change request asks for, and the clocks
   of spare flops for gather state. A doubled fix of gather state does not map
@@ -190,9 +216,9 @@ Open:
   that it changes no output of the grid writer under two input rules, and
   `make proof-writer-rules` proves those rules on the classifier and the
   candidate generator in the top's glue. The two proofs are not joined into
-  one at the top. The tests of survivors 11, 96, 97 and 102 are extra
+  one at the top. The tests of survivors 14, 96, 97, 98 and 103 are extra
   benches, which do not count at a release.
-- The synthesized size is about 65,000 cells, not the planned 52,000; every
+- The synthesized size is about 68,000 cells, not the planned 52,000; every
   bank count from 12 to 18 gave about the same (`runs/trial_netlist.rst`), so
   the bank count stays at 16.
 
