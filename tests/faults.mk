@@ -21,7 +21,7 @@ FAULT_CHAIN_SEEDS  := 16
 FAULT_CHAIN_ARGS   := +slow_ppm=2000 +fast_ppm=2000
 FAULT_RESET_SEEDS  := 1 2 3
 FAULT_RESET_ARGS   := +trials=480 +slow_ppm=2000 +fast_ppm=2000
-FAULT_OCCASION_TESTS := missed_at_block queue_full
+FAULT_OCCASION_TESTS := missed_at_block missed_last_context queue_full
 FAULT_GATHER_CASES   := gather_pointer
 
 .PHONY: fault-bench

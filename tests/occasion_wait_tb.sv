@@ -219,14 +219,23 @@ module occasion_wait_tb;
 
   // TESTS
   // missed_at_block: blocks of slot 0 up to symbol 3, then a command for symbol 1 of that slot while the
-  // stream is quiet. The command is past, but it is MISSED only at the next block start.
-  task automatic missed_at_block();
+  // stream is quiet. The command is past, but it is MISSED only at the next block start. With held set,
+  // commands for slot 5 of carriers 1 to held go first and stay pending, so the past command takes the
+  // next context.
+  task automatic missed_at_block(int held);
     int block_cycle;
     configure();
     for (int symbol = 0; symbol < 4; symbol++)
       send_block(2'd0, 5'd0, 4'(symbol), block_cycle);
     idle_core(500);
     expect_no_report("before the command");
+
+    if (held > 0) begin
+      for (int n = 1; n <= held; n++)
+        send_occasion(2'(n), 5'd5, 4'd0, 16'(16'h0200 + n));
+      idle_core(500);
+      expect_no_report("while the held commands wait");
+    end
 
     send_occasion(2'd0, 5'd0, 4'd1, 16'h1234);
     idle_core(QUIET_CYCLES);
@@ -299,8 +308,9 @@ module occasion_wait_tb;
     repeat (16) @(negedge fft_clk);
 
     case (test)
-      "missed_at_block": missed_at_block();
-      "queue_full":      queue_full();
+      "missed_at_block":     missed_at_block(0);
+      "missed_last_context": missed_at_block(3);
+      "queue_full":          queue_full();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
