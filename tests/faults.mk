@@ -2,7 +2,8 @@
 # Block-start, writer and FFT reset rules at the ports. The model's cases run in the locked bench, four of them
 # again in a case player whose FFT clock drifts through every phase, and the FFT reset's fall is swept over two
 # blocks in a bench of its own. The time of a MISSED report and the wait of a command for a free context are
-# checked at the ports by a bench of their own, and the arbiter's pointers by one more gather unit case. Every
+# checked at the ports by a bench of their own, and the arbiter's pointers by one more gather unit case. The
+# block tags of REs that wait in the classifier while the next block start is taken have a bench too. Every
 # test prints one PASS or FAIL line, and the target fails on any FAIL. A phase test's line also gives the largest
 # FIFO fill and PDSCH latency over its seeds.
 FAULT_BUILD := $(BUILD)/faults
@@ -21,6 +22,8 @@ FAULT_CHAIN_SEEDS  := 16
 FAULT_CHAIN_ARGS   := +slow_ppm=2000 +fast_ppm=2000
 FAULT_RESET_SEEDS  := 1 2 3
 FAULT_RESET_ARGS   := +trials=480 +slow_ppm=2000 +fast_ppm=2000
+FAULT_STALL_SEEDS  := 1 2 3
+FAULT_STALL_ARGS   := +slow_ppm=2000 +fast_ppm=2000
 FAULT_OCCASION_TESTS := missed_at_block missed_last_context queue_full
 FAULT_GATHER_CASES   := gather_pointer
 
@@ -39,6 +42,11 @@ $(FAULT_BUILD)/reset/Vreset: tests/reset_cut_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
 $(FAULT_BUILD)/occasion/Voccasion: tests/occasion_wait_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
 	@mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module occasion_wait_tb -o Voccasion \
+	  -v $(BENCH_CELLS) $^ > $(@D)/build.log 2>&1 || (tail -n 20 $(@D)/build.log; exit 1)
+
+$(FAULT_BUILD)/stall/Vstall: tests/block_stall_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
+	@mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --Mdir $(@D) --top-module block_stall_tb -o Vstall \
 	  -v $(BENCH_CELLS) $^ > $(@D)/build.log 2>&1 || (tail -n 20 $(@D)/build.log; exit 1)
 
 # fault_line(TEST, FAILED SEEDS OR RUNS, WHAT RAN, LOG)
@@ -73,7 +81,7 @@ define fault_phase
 endef
 
 fault-bench: $(BENCH_BUILD)/verilator/Vredm_tb $(FAULT_BUILD)/phase/Vphase $(FAULT_BUILD)/reset/Vreset \
-             $(FAULT_BUILD)/occasion/Voccasion $(BENCH_BUILD)/gather/Vgather_tb
+             $(FAULT_BUILD)/occasion/Voccasion $(FAULT_BUILD)/stall/Vstall $(BENCH_BUILD)/gather/Vgather_tb
 	@mkdir -p $(FAULT_RUNS)
 	@rm -f $(FAULT_RUNS)/failed
 
@@ -96,6 +104,14 @@ fault-bench: $(BENCH_BUILD)/verilator/Vredm_tb $(FAULT_BUILD)/phase/Vphase $(FAU
 	  grep -v '^- ' $(FAULT_RUNS)/reset_cut_$$seed.log | tail -n 1 | grep -q '^RESET CUT PASS' || failed="$$failed $$seed"; \
 	done; \
 	$(call fault_line,reset_cut,$$failed,seeds $(FAULT_RESET_SEEDS),$(FAULT_RUNS)/reset_cut_SEED.log)
+
+	@echo $(FAULT_STALL_SEEDS) | tr ' ' '\n' | xargs -P $(THREADS) -I{} sh -c \
+	  '$(FAULT_BUILD)/stall/Vstall +seed={} $(FAULT_STALL_ARGS) > $(FAULT_RUNS)/block_stall_{}.log 2>&1'; \
+	failed=""; \
+	for seed in $(FAULT_STALL_SEEDS); do \
+	  grep -v '^- ' $(FAULT_RUNS)/block_stall_$$seed.log | tail -n 1 | grep -q '^BLOCK STALL PASS' || failed="$$failed $$seed"; \
+	done; \
+	$(call fault_line,block_stall,$$failed,seeds $(FAULT_STALL_SEEDS),$(FAULT_RUNS)/block_stall_SEED.log)
 
 	@for name in $(FAULT_OCCASION_TESTS); do \
 	  log=$(FAULT_RUNS)/$$name.log; \
