@@ -174,3 +174,173 @@ Not run or open
   above the sign-off's target of 3.0.
 - The guarded and metal-only revisions, gate-level netlists and the
   four-state simulator were not run with the new tests.
+
+Survivors of the draw on the RTL of 15caa83
+-------------------------------------------
+
+The sign-off's mutant check at function level left six survivors on the
+top-level bench with the RTL of 15caa83. We applied each one by hand to a
+scratch copy of the RTL outside the tree and ran ``make bench``, ``make
+fault-bench`` and ``make restart-bench`` on it, with the copy as
+``BENCH_RTL`` and a build folder of its own. The RTL was not changed.
+
+For 97 and 98 the statement that the check's text names is not the one that
+the change reaches, so the copies follow the mutated netlist that the check
+simulates. There,
+``win[63]`` is bit 3 of bank 3 in the flattened ``win`` and drives only the
+enable of ``pointer[3] <= 3'd4`` (the text names line 78, ``pointer[b] <=
+3'd3``). The inverted ``ev_begin`` drives only the enable of
+``st_q[3] <= ST_ENDED`` in the missing step, while ``code_q[3]`` still
+takes MISSED only at a block start. Both differ from the mutants of the
+earlier draw that carry the same names in the table above.
+
+====== ================================================ ============================================
+number change as applied                                  killed by
+====== ================================================ ============================================
+14     ``fft_fifo``: first stage of the read-pointer     ``reset_cut``, the four phase tests and
+       synchronizer's bit 4 held at 1                    ``block_stall``, the restart stress runs
+17     ``grid_writer`` line 525: ``ev_symbol[3]`` read   none, proved to change no writer output
+       as 0 in ``{1'b0, ev_symbol} <= ctx_last``         under the writer's two input rules
+96     ``re_classifier``: ``latching`` without           ``block_stall`` (new)
+       ``~stall``
+97     ``bank_arbiter``: bank 3 keeps its pointer        ``gather_pointer``
+       after a grant to engine 3
+98     ``grid_writer``: context 3 ends MISSED outside    ``missed_last_context`` (new)
+       a block start, its code set only at one
+103    ``ctx_available`` tied to 1                       ``queue_full``
+====== ================================================ ============================================
+
+For 17 we only confirmed that line 525 holds the expression, which the
+mutant patch of the grid writer proof still changes (equivalence run
+record, Survivor 17). ``make proof-grid-writer`` was not run again.
+
+Survivor 14
+~~~~~~~~~~~
+
+With bit 4 of the synchronized read pointer at 1, the write side reads a
+read pointer ``r`` below 16 as ``31 - r``, and its full test fires when the
+next write pointer is ``15 - r``. An empty FIFO at rest on entry 7, for
+example, loses the second RE of the next block, and the rest of the block
+is discarded after its ``gap``. The top-level bench's cases do not meet such
+a pointer pair, but the fault bench does at the ports, and the phase runs' FIFO view, which is taken from the
+synchronized pointer, reads 31 at every seed. We added no test::
+
+    reset cut: 480 trials, 73 failed, 8209 REs sent 5 or more cycles before a fall lost (leads up to 454 cycles), 0 REs out of place
+    status_flags 01, expected 00
+    PHASE FAIL fifo_pair seed 1: fifo view 31 above 5
+    trial 0 (block A of 1 REs, gap 0): 8 of 25 PDSCH REs came out
+    after 400 resets: flag 0 rose 12 times, status_flags 00
+    STRESS FAIL
+
+On the RTL the stress run's flag 0 rises 0 times after 400 resets.
+
+Survivor 96
+~~~~~~~~~~~
+
+The mutant changes the outputs only when the classifier stalls with the
+next block's first entry in stage 1 and the last RE of the block before it
+in stage 2. The block tags are then latched a cycle early, and that RE
+leaves with the next block's symbol and DMRS tag. The classifier stalls
+only when the writer's queue is full, which needs REs back to back from a
+FIFO backlog. With blocks of at least one RB the writer keeps up (Sizes and
+margins), and a probe bound into the classifier in a scratch build counted
+no stall cycle in the top-level bench's eleven runs, the eight fault cases
+or seeds 1, 5 and 9 of the four phase tests.
+
+``tests/block_stall_tb.sv`` drives the ports only, with the clocks of the
+reset bench. Each trial uses its own slot of carrier 0, with a PDSCH
+command over RBs 0 to 9 of the slot (DMRS in symbol 3) and two commands for
+symbol 2 on the one-CCE CORESET of the occasion bench. Three one-RE blocks
+of carriers 1 to 3 go ahead of block A (symbol 2), and their block starts
+hold the classifier while the FFT goes on. A's REs then arrive back to back,
+and the writer's queue fills behind A's start, which arms both occasions.
+Block B (symbol 3, 24 REs) follows A and drops them. A takes 1 to 16 REs,
+with 0 or 1 idle cycles before B. Every PDSCH RE of A and B must come out
+in order with its own tags, both reports are DROPPED and the flags are 80.
+``make fault-bench`` runs seeds 1 to 3 with ``fft_clk`` within 0.2 % of
+half the core clock. On the mutant six of the 32 trials fail at every seed
+(A of 9, 10, 13 and 14 REs)::
+
+    trial 16 (block A of 9 REs, gap 0): PDSCH RE 8: expected first 0 dmrs 0 carrier 0 symbol 2 data 04f9896b8c9793106ddf8077eee6bd0a, got first 0 dmrs 1 carrier 0 symbol 3 data 04f9896b8c9793106ddf8077eee6bd0a
+    block stall: 32 trials, 6 failed
+    BLOCK STALL FAIL
+    FAIL  block_stall           seeds 1 2 3, failed: 1 2 3  .../faults/runs/block_stall_SEED.log
+
+A copy of the bench that expects DONE reports fails on the RTL at both
+reports of its first trial.
+
+Survivors 97, 98 and 103
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``gather_pointer`` kills 97 at bank 3::
+
+    trace cycle 5010 (trace line 1552) bank 3: expected engine 1, got 3
+    grant trace: 2569 cycles compared, 15 with a mismatch
+    BENCH FAIL
+
+``missed_at_block`` puts its command in context 0 and passes on 98. The
+new ``missed_last_context`` in ``tests/occasion_wait_tb.sv`` sends three
+commands for slot 5 of carriers 1 to 3 first, so the past command takes
+context 3. On the mutant it ends as soon as its candidate is ready, with
+the code that the fill gave it (REJECTED)::
+
+    cycle 7189: report event 5 carrier 0 count 0 in cycle 1254, with no block start since the command (quiet for 6000 core cycles)
+    cycle 8190: no report within 1000 core cycles of the block start in cycle 7190
+    cycle 9190: status_flags 20, expected 40
+    OCCASION FAIL missed_last_context
+
+``queue_full`` kills 103 as before::
+
+    cycle 6284: ninth command taken in cycle 316, 56 core cycles after it was offered, with four contexts held and the queue full
+    OCCASION FAIL queue_full
+
+Results
+~~~~~~~
+
+``make fault-bench`` on the RTL (4 threads)::
+
+    PASS  reset_cut             seeds 1 2 3
+    PASS  block_stall           seeds 1 2 3
+    PASS  missed_at_block       port bench
+    PASS  missed_last_context   port bench
+    PASS  queue_full            port bench
+    PASS  gather_pointer        gather bench
+    fault-bench: every test passed
+
+with every earlier test passing as well. The lines of the new tests::
+
+    block stall: 32 trials, 0 failed
+    BLOCK STALL PASS
+    block start in cycle 7190, report event 4 carrier 0 count 0 in cycle 7205
+    OCCASION PASS missed_last_context
+
+======= ============== ================================================ ===================
+copy    ``make bench`` ``make fault-bench``                             ``restart-bench``
+======= ============== ================================================ ===================
+RTL     11 pass        every test passes                                pass
+14      11 pass        FAIL the four phase tests, ``reset_cut`` and     FAIL, stress seed 1
+                       ``block_stall``
+96      11 pass        FAIL ``block_stall``                             pass
+97      11 pass        FAIL ``gather_pointer``                          pass
+98      11 pass        FAIL ``missed_last_context``                     pass
+103     11 pass        FAIL ``queue_full``                              pass
+======= ============== ================================================ ===================
+
+The block stall bench's build adds about 14 s to ``make fault-bench`` at 4
+threads, and its three runs about 0.5 s. ``missed_last_context`` takes
+0.02 s in the occasion bench, which was built already. With the top-level
+and gather benches built, the whole target took 82 s.
+
+Not run or open
+~~~~~~~~~~~~~~~
+
+- The sign-off's mutant check runs only the top-level bench and its extra
+  run, so it will still list these survivors. The fault benches are not
+  among its runs.
+- The interface promises no loss only while every block holds at least one
+  RB. That the three one-RE blocks ahead of A lose no RE is our expectation,
+  which the RTL meets at every trial and seed.
+- No check of ``block_valid`` (one pulse for each block start) was added,
+  since the port bench sees the mutant.
+- Gate-level and four-state runs, the guarded and metal-only revisions and
+  the sign-off were not run with the new tests.
