@@ -261,8 +261,9 @@ rumur (protocol models, outside CI) and Python 3.
 - `make fault-bench`: the block-start, shared-write, ring and FFT reset
   cases in the locked bench, in a case player at drifting clock phases and in
   a sweep of the FFT reset over two blocks (`runs/fault_tests.rst`), and the
-  time of a MISSED report, a command's wait for a free context and the
-  arbiter's pointer moves (`runs/mutant_tests.rst`).
+  time of a MISSED report, a command's wait for a free context, the
+  arbiter's pointer moves and the tags of an RE that the classifier holds
+  while the next block starts (`runs/mutant_tests.rst`).
 - `make meco-trial`: the trial mapping of a doubled flag mask onto the guarded
   layout's spares (`runs/spare_trial.rst`).
 - `make idle-tree`: after `make checks`, the idle run's power by instance and
