@@ -317,10 +317,11 @@ No port accepts a transfer while the logic behind it is in reset:
 reset in the cycle it asserts. The first configuration word can be accepted
 in the first cycle after ``cfg_ready`` rises. REs that have not come out
 when the reset acts are lost with the FIFO and the PDSCH buffer. With
-``pdsch_ready`` high, these are at most the REs sent in the last 11
-``fft_clk`` cycles before ``core_rst_n`` falls, so the block they belong to
-may be cut short. The first reset after power-up must include
-``core_rst_n``.
+``pdsch_ready`` high and every block of at least 12 REs, these are at most
+the REs sent in the last 11 ``fft_clk`` cycles before ``core_rst_n`` falls,
+so the block they belong to may be cut short; after a run of shorter
+blocks, every RE still in the input FIFO may be lost as well. The first
+reset after power-up must include ``core_rst_n``.
 
 Where requests meet
 -------------------

@@ -549,7 +549,7 @@ Sizes and margins
   8 cycles), by the PDSCH pace (one cycle) and while it takes a block's first
   entry twice, as event and as RE (one cycle). So with ``pdsch_ready`` high
   every PDSCH RE has left the port within 11 ``fft_clk`` cycles of being
-  sampled.
+  sampled, while every block holds at least 12 REs.
 - FIFO fill: with the classifier never held, an entry is popped about 1.5
   ``fft_clk`` cycles after it is written, and the write side sees the pop 2
   to 3 of its edges later. With the write register, about 5 entries are then
