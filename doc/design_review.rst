@@ -514,9 +514,12 @@ failing cases. Where a finding stays open, the fix column says so.
      - "Inputs tied low" contradicted the spare flops' clock and scan
        connections, and type 7 in the base and guarded revisions has no case.
      - low
-     - The specification says which inputs are tied. A type-7 case in the
-       base and guarded configuration runs was not added.
-     - none yet
+     - The specification says which inputs are tied. The model's case
+       ``type7`` sends the one-word type-7 packet to the base and guarded
+       revisions, which must discard it with ``cfg_error`` and mask nothing.
+       The configuration runs themselves are unchanged.
+     - ``make fault-bench`` (``type7`` in the locked bench, ``type7_guarded``
+       in the guarded bench); not among the sign-off's bench runs
 
 Findings of the release 1.2 plan
 --------------------------------

@@ -830,6 +830,34 @@ def case_flag_mask():
     return case
 
 
+def case_type7():
+    # Packet type 7 in the base and guarded revisions, where it is an unknown type
+    case = Case("type7", "Packet type 7 in the base and guarded revisions, where it has no meaning: each "
+                "one-word type-7 packet (the metal-only revision's flag mask) is discarded with cfg_error and "
+                "masks nothing. CORESET 0 covers RBs 0 to 47 in one symbol and the common set has one AL-8 "
+                "candidate. A type-7 word with every mask bit set comes between the search-space packet and "
+                "carrier 2's command for CORESET 15, which is never written, so it is REJECTED and "
+                "occasion_rejected rises; carrier 0's command for slot 2, symbol 0, sent in the next cycle, is "
+                "gathered in full from a 48-RB block. A clear of cfg_error is followed by a type-7 word with "
+                "no mask bit set, which sets cfg_error again (flags 24). The metal-only revision would end "
+                "with no flag set.", seed=15)
+    case.block(0, 1, 12, 2)
+    case.send(coreset_packet(0, FM_CORESET))
+    case.send(search_space_packet(0, FM_SPACE))
+    case.send(flag_mask_packet(0xFF))
+    case.send(occasion_packet(2, 2, 0, EMPTY_CORESET, 0, None, 4))
+    case.send(occasion_packet(0, 2, 0, 0, 0, None, 1))
+    case.idle(4300)
+    case.block(0, 2, 0, 48)
+    case.block(0, 2, 1, 12)
+    case.send(clear_packet(0x04))
+    case.send(flag_mask_packet(0x00))
+    case.idle(400)
+    case.block(0, 2, 2, 12)
+    case.finish(2500)
+    return case
+
+
 # BLOCK-START AND WRITER CASES
 
 def case_fifo_hold():
@@ -1099,7 +1127,7 @@ def case_pair_chain_long():
 CASES = [case_workload, case_lanes, case_overlap, case_credit, case_big_coreset, case_pdsch_stall,
          case_reset_fft, case_reset_core, case_reset_both, case_slots, case_config, case_fifo_hold, case_fifo_pair,
          case_fifo_rb, case_shared_close, case_bundle_tail, case_ring_release, case_pair_chain,
-         case_pair_chain_long]
+         case_pair_chain_long, case_type7]
 
 
 

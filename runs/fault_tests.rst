@@ -403,3 +403,45 @@ Not run or open
   sign-off's bench runs.
 - The fill and latency checks run in the case player only, not in the locked
   bench, and no run judges the latency while ``pdsch_ready`` stalls.
+
+Packet type 7 in the base and guarded revisions
+-----------------------------------------------
+
+Type 7 is the metal-only revision's flag mask. In the base and guarded
+revisions it is an unknown type, and the configuration run of each (the
+locked ``config`` case) sends it only as a packet of two words. The model's
+case ``type7`` sends the one-word form. ``make fault-bench`` runs it in the
+locked bench (``type7``) and in the guarded revision's bench
+(``type7_guarded``), both built from the same case folder.
+
+- After the CORESET and search-space packets, a type-7 word with every mask
+  bit set (``ff``), then carrier 2's command for CORESET 15, which is never
+  written, so it is REJECTED, and carrier 0's command for slot 2, symbol 0,
+  with one AL-8 candidate.
+- A 48-RB block at slot 2, symbol 0 carries the whole CORESET, so the
+  candidate is gathered in full: 432 beats on lane 3 and a DONE report.
+- A clear of ``cfg_error``, then a type-7 word with no mask bit set.
+
+Both type-7 words must be discarded with ``cfg_error`` and mask nothing, so
+``status_flags`` ends at 24 (``cfg_error`` and ``occasion_rejected``). A
+design that took the first word as a mask would hide both flags.
+
+We ran ``make fault-bench`` at 8 threads on the tree of commit a742486 with
+the case added (RTL unchanged since 15caa83), in a build folder of its own. Both runs pass, and so does every other test of the
+target::
+
+    PASS  type7                 locked bench
+    PASS  type7_guarded         guarded bench
+    fault-bench: every test passed
+
+On a bad input: the metal-only revision's bench (``meco/bench.mk``), built
+in the same folder from its patched RTL, where type 7 loads the flag mask,
+fails the case. Its lanes and reports match, and only the flags differ::
+
+    status: 2 of 2 reports, 0 errors
+    status_flags 00, expected 24
+    BENCH FAIL
+
+The model cannot make the same case with its flag-mask option, since it
+refuses a flag event within 200 cycles of a mask change, so that run is not
+part of the target. Gate-level runs of the case were not made.

@@ -1,6 +1,6 @@
 # FAULT BENCHES
-# Block-start, writer and FFT reset rules at the ports. The model's cases run in the locked bench, four of them
-# again in a case player whose FFT clock drifts through every phase, and the FFT reset's fall is swept over two
+# Block-start, writer and FFT reset rules at the ports. The model's cases run in the locked bench, one of them in
+# the guarded revision's bench as well, four of them again in a case player whose FFT clock drifts through every phase, and the FFT reset's fall is swept over two
 # blocks in a bench of its own. The time of a MISSED report and the wait of a command for a free context are
 # checked at the ports by a bench of their own, and the arbiter's pointers by one more gather unit case. The
 # block tags of REs that wait in the classifier while the next block start is taken have a bench too. Every
@@ -9,7 +9,9 @@
 FAULT_BUILD := $(BUILD)/faults
 FAULT_RUNS  := $(FAULT_BUILD)/runs
 FAULT_CASES := fifo_hold fifo_pair fifo_rb shared_close/seed=1 bundle_tail ring_release pair_chain \
-               pair_chain_long
+               pair_chain_long type7
+# Cases that the guarded revision's bench runs as well: packet type 7 has no meaning there either.
+FAULT_ECO_CASES := type7
 
 # Only an FFT clock faster than twice the core clock brings two REs closer than two core cycles, which the shared
 # occasions' close needs, so its runs drift fast only.
@@ -81,7 +83,8 @@ define fault_phase
 endef
 
 fault-bench: $(BENCH_BUILD)/verilator/Vredm_tb $(FAULT_BUILD)/phase/Vphase $(FAULT_BUILD)/reset/Vreset \
-             $(FAULT_BUILD)/occasion/Voccasion $(FAULT_BUILD)/stall/Vstall $(BENCH_BUILD)/gather/Vgather_tb
+             $(FAULT_BUILD)/occasion/Voccasion $(FAULT_BUILD)/stall/Vstall $(BENCH_BUILD)/gather/Vgather_tb \
+             $(ECO_BENCH_BUILD)/verilator/Vredm_tb
 	@mkdir -p $(FAULT_RUNS)
 	@rm -f $(FAULT_RUNS)/failed
 
@@ -90,6 +93,13 @@ fault-bench: $(BENCH_BUILD)/verilator/Vredm_tb $(FAULT_BUILD)/phase/Vphase $(FAU
 	  $(BENCH_BUILD)/verilator/Vredm_tb +test=$$name$$extra +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  failed=""; last=$$(grep -v '^- ' $$log | tail -n 1); [ "$$last" = "BENCH PASS" ] || failed=" $${last:-no result}"; \
 	  $(call fault_line,$$name,$$failed,locked bench,$$log); \
+	done
+
+	@for name in $(FAULT_ECO_CASES); do \
+	  log=$(FAULT_RUNS)/$${name}_guarded.log; \
+	  $(ECO_BENCH_BUILD)/verilator/Vredm_tb +test=$$name +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  failed=""; last=$$(grep -v '^- ' $$log | tail -n 1); [ "$$last" = "BENCH PASS" ] || failed=" $${last:-no result}"; \
+	  $(call fault_line,$${name}_guarded,$$failed,guarded bench,$$log); \
 	done
 
 	$(call fault_phase,fifo_pair,$(FAULT_PAIR_SEEDS),$(FAULT_PAIR_ARGS))

@@ -206,9 +206,10 @@ Open:
   of spare flops for gather state. A doubled fix of gather state does not map
   on the spare flops of one gate (`runs/spare_trial.rst`, release 1.2's
   layout, not repeated on this one).
-- The release draw of 30 mutants held none in the flag mask's logic (DR-17),
-  and type 7 has no case in the base and guarded configuration runs
-  (MECO-12).
+- The release draw of 30 mutants held none in the flag mask's logic (DR-17).
+  The one-word type-7 packet is tested in the base and guarded revisions by
+  the case `type7` of `make fault-bench` (MECO-12, `runs/fault_tests.rst`),
+  which the sign-off's bench runs do not include.
 - No lockup latch serves the links from root gate enable flops
   (`runs/scan_order.rst`), so the flow buffers those links.
 - Mutant survivor 17 (`rtl/grid_writer.v`, `ev_symbol[3]` read as 0) stays a
@@ -286,7 +287,8 @@ rumur (protocol models, outside CI) and Python 3.
   monitors bound in (`runs/restart_flags.rst`).
 - `make fault-bench`: the block-start, shared-write, ring and FFT reset
   cases in the locked bench, in a case player at drifting clock phases and in
-  a sweep of the FFT reset over two blocks (`runs/fault_tests.rst`), and the
+  a sweep of the FFT reset over two blocks, the one-word type-7 packet in the
+  locked and guarded benches (`runs/fault_tests.rst`), and the
   time of a MISSED report, a command's wait for a free context, the
   arbiter's pointer moves and the tags of an RE that the classifier holds
   while the next block starts (`runs/mutant_tests.rst`).
