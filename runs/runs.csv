@@ -97,3 +97,6 @@ meco-bs-5,(note),finish,-102.3,-138.0,,0,0,,,"uncommitted tree: flag 7's set inp
 meco-bs-6,(note),finish,-42.5,-73.9,,0,0,,,"uncommitted tree: mask multiplexers and five copies of the mask write built by hand, 90 spare gates up to 74 um apart (3 misses); taken out again"
 meco-bs-7,e2a1dee,finish,35.2,0,17.1,0,0,13834,78254,"mapped multiplexers, spare gates moved to shorter wires: 68 spare gates and 8 spare flops, 0 slew misses, netlist check 0 differing endpoints; strict paired proof EQUIVALENT"
 block-start-meco-signoff,7738865,signoff,37.2,0,17.0,0,0,13834,78254,"make signoff-redm_meco with --record: SIGNOFF PASS redm_meco (29 checks); 0 moved or resized, 16 added or removed (the renamed spare flops); worst setup the guarded gather path, the mask paths +35.2 ps in the flow; port-register skew 11.5 ps; power 60.961 mW; floorplan check and own checks pass (SLVT 7.6 %, idle 8.8 %, 16 chains)"
+release-1.3,a742486,signoff,67.6,0,16.8,0,0,13793.4,77849,"clone next to the locked files with an empty HOME, make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=14: SIGNOFF PASS redm (29 checks, lock 3 of 3, record 16 of 16, mutants by the own bench 27 of 30 and 16 of 20), floorplan check and own checks pass (idle 8.8 %); final DEF identical to the working build of block-start-signoff (runs/release_1_3.rst)"
+release-1.3-eco,a742486,signoff,37.2,0,16.8,0,0,13834,78254,"same run: SIGNOFF PASS redm_eco (30 checks, record 17 of 17, mutants 26 of 30 and 17 of 20), both ECO proofs complete (2,535 and 48,972 points), 20 moved and 45 resized, floorplan check and own checks pass; final DEF identical to block-start-eco-signoff's"
+release-1.3-meco,a742486,signoff,37.2,0,17.0,0,0,13834,78254,"same run: SIGNOFF PASS redm_meco (30 checks, record 18 of 18, mutants 28 of 30 and 17 of 20), 0 moved or resized, floorplan check and own checks pass; final DEF identical to block-start-meco-signoff's; whole target 2 h 33 min"

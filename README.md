@@ -92,14 +92,28 @@ signoff-redm_eco` and `make signoff-redm_meco` with `SIGNOFF_ARGS=--record`
 gave SIGNOFF PASS at each level with the floorplan check and the own checks
 (runs block-start-signoff, block-start-eco-signoff and
 block-start-meco-signoff), and `make handoff` wrote and read back the three
-revisions' views. This layout has had no release run from a clean clone.
+revisions' views.
+
+Release 1.3 is commit a742486, that layout with the documents of the
+block-start change. `make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=14` in
+a clean clone of it next to the locked files, with an empty `HOME` (run
+release-1.3), gave SIGNOFF PASS at `redm` (29 checks), `redm_eco` (30) and
+`redm_meco` (30) with the release bars, with the floorplan check and the own
+checks on each layout, in 2 hours 33 minutes, and `make handoff` built and
+read back the three revisions' views in the same clone
+(`runs/release_1_3.rst`). Its three final DEFs equal those of the working
+build of runs block-start-signoff, block-start-eco-signoff and
+block-start-meco-signoff, and each level's record check compared the level
+with them. Later commits add tests and records alone.
 
 ## Targets and results
 
-The current columns are from runs block-start-signoff (layout of commit
-15caa83, signed off at 568c757), block-start-eco-signoff (5717cbf) and
-block-start-meco-signoff (7738865), each a sign-off with `--record` of the
-working build (`runs/block_start.rst`). The 1.2 columns are from run
+The current columns are from run release-1.3 (commit a742486,
+`runs/release_1_3.rst`), whose figures equal those of runs
+block-start-signoff (layout of commit 15caa83, signed off at 568c757),
+block-start-eco-signoff (5717cbf) and block-start-meco-signoff (7738865),
+each a sign-off with `--record` of the working build
+(`runs/block_start.rst`). The 1.2 columns are from run
 release-1.2 (commit 37fc391), whose figures equal those of the working build
 at 6e7efff. Flow figures (arbiter loop) come from each working build. Release
 1.0 and 1.1 figures and those of the layout before this one (runs
@@ -169,6 +183,10 @@ Closed:
   by tests there (`runs/mutant_tests.rst`).
 - The five faults at the ports found in release 1.2's RTL stay mended
   (5efe081, abb6c2c), with their tests (`runs/port_faults.rst`).
+- Release 1.3 (commit a742486) signs off from one clean checkout next to the
+  locked files through `make signoff SIGNOFF_ARGS=--release` at all three
+  levels (run release-1.3, `runs/release_1_3.rst`), with final DEFs equal to
+  the working build's.
 - Release 1.2 (commit 37fc391) signed off from one clean checkout next to the
   locked files through `make signoff SIGNOFF_ARGS=--release` at all three
   levels (run release-1.2, `runs/release_1_2.rst`). It holds the five faults
@@ -181,9 +199,6 @@ Closed:
 
 Open:
 
-- The current layout has no release run from a clean clone: its sign-offs ran
-  in the working build with `--record`, so the release bars and the record
-  check were not applied. The lock check passed in each.
 - The FIFO and PDSCH latency bounds are derived and checked in the phase runs
   of the fault cases. The reference model cannot make a chain of more than two
   pairs of occasions without a pause, since it frees a context only with its
@@ -218,7 +233,11 @@ Open:
   `make proof-writer-rules` proves those rules on the classifier and the
   candidate generator in the top's glue. The two proofs are not joined into
   one at the top. The tests of survivors 14, 96, 97, 98 and 103 are extra
-  benches, which do not count at a release.
+  benches, which do not count at a release. At release 1.3 the design's own
+  bench also left survivor 12 (the gather hold count, seen only by the bound
+  check of clock gates at rest) at every level and survivor 2 (a reset value
+  that no read reaches, not proved) at the guarded level, which met the
+  release bar of 26 of 30 with no mutant to spare (`runs/release_1_3.rst`).
 - The synthesized size is about 68,000 cells, not the planned 52,000; every
   bank count from 12 to 18 gave about the same (`runs/trial_netlist.rst`), so
   the bank count stays at 16.
