@@ -104,7 +104,8 @@ read back the three revisions' views in the same clone
 (`runs/release_1_3.rst`). Its three final DEFs equal those of the working
 build of runs block-start-signoff, block-start-eco-signoff and
 block-start-meco-signoff, and each level's record check compared the level
-with them. Later commits add tests and records alone.
+with them. Later commits add one test case and records alone, and leave the
+RTL, constraints and flow as they are.
 
 ## Targets and results
 
